@@ -1,0 +1,383 @@
+Ortalis-HRB specification
+=========================
+
+Ortalis-HRB is the hot embedding-row buffer of the recommendation inference
+accelerator. The chip carries sixteen instances, one per lookup cluster.
+Software profiles embedding traffic and pins the hottest rows here, so that a
+hit never touches HBM. Eight lookup lanes each present one 40-bit key a cycle.
+A hit returns the 256-bit row at a fixed latency of 7 cycles on the response
+port of the bank that holds it. A miss leaves on one of two miss ports toward
+the HBM gather path. A swap engine installs new rows from a list that software
+writes, while lookups continue.
+
+The block is built in ASAP7 at 1.0 GHz as eight identical hardened partitions
+(`hrb_bank`) and a shared top (`hrb_top`). What is seen at the ports and
+registers is given in the Ortalis-HRB interface document. This document gives
+the structure behind it, the clocks and resets, and the floorplans.
+
+Levels and names
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Name
+     - Value
+   * - top level
+     - `hrb_top`
+     - shared logic in edge strips, partitions `u_bank0` to `u_bank7`
+   * - partition
+     - `hrb_bank`
+     - one hardened block, built once and placed eight times
+   * - core clock
+     - `clk`
+     - 1.0 ns
+   * - fabric clock
+     - `hclk`
+     - 1.666 ns, asynchronous to `clk`, AHB-Lite only
+   * - resets
+     - `rst_n`, `hresetn`
+     - active low, asserted asynchronously, released through a synchronizer
+   * - modes
+     - `func`, `shift`
+     - `shift` runs every clock at 10 ns with `scan_en` high
+   * - banks
+     - `NUM_BANKS`
+     - 8
+   * - lane queue depth
+     - `QUEUE_DEPTH`
+     - 4, from the throughput study in the reference model
+   * - return credits
+     - `RET_CREDITS`
+     - 4 miss entries a bank at the top
+   * - swap pacing
+     - `SWAP_PACE`
+     - 64 cycles between swaps of one bank
+   * - fill drain
+     - `FILL_DRAIN`
+     - 1,024 cycles after a core reset
+
+Units
+-----
+
+The top's units sit in strips along the die's edges, next to the ports they
+serve.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Strip
+     - Function
+   * - `hrb_lane_ingress`
+     - west
+     - a two-entry skid buffer per lane with a registered ready, the hash, a
+       credit counter per lane and bank, and one launch register per row of
+       partitions driving that row's request bus
+   * - `hrb_rsp_station`
+     - south
+     - two register stages per bank between the partition and the port;
+       valid flops clocked every cycle, payload flops behind a clock gate
+       enabled by the incoming valid
+   * - `hrb_miss_merge`
+     - east
+     - a miss FIFO per bank with credits back to the bank, round robin onto
+       the two miss ports, and a read-data register per bank for maintenance
+       reads
+   * - `hrb_miss_sampler`
+     - east
+     - 16 sampled miss keys with a count each
+   * - `hrb_swap_engine`
+     - east
+     - the 32-entry swap list, four 256-bit fill buffers, the maintenance
+       launch register of each row, and the per-bank operation handshake
+   * - `hrb_ahb_slave`
+     - north
+     - AHB-Lite slave on `hclk`, request side of the register handshake
+   * - `hrb_csr`
+     - north
+     - registers on `clk`, acknowledge side of the register handshake
+   * - `hrb_sync`, `hrb_reset_sync`, `hrb_clock_gate`
+     - all
+     - two-flop synchronizer, reset synchronizer, ASAP7 integrated clock gate
+
+Each partition holds the units below and four macros: two `fakeram_256x128`
+for the row store, one `fakeram7_64x256` for the remap table and one
+`fakeregfile_64x64` for the hit counts. Thirty-two macros in all.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Function
+   * - `hrb_bank_ingress`
+     - request registers at the west edge, bank match, eight lane queues of
+       `QUEUE_DEPTH`, credit pulses
+   * - `hrb_probe_arb`
+     - round robin over the eight lanes and the maintenance slot, with bypass
+       of an empty queue; admits a probe only with a free miss entry
+   * - `hrb_remap_table`
+     - wrapper of the 64x256 macro: 64 buckets of four 64-bit ways
+   * - `hrb_tag_match`
+     - compares the four ways and selects the slot
+   * - `hrb_row_store`
+     - wrapper of the two 256x128 macros, low and high halves of each row,
+       always written together
+   * - `hrb_hit_counter`
+     - read, increment and masked write of the hit-count words, with
+       forwarding between back-to-back updates of one word
+   * - `hrb_bank_maint`
+     - executes maintenance operations, keeps the bucket image from
+       INVALIDATE to VALIDATE, runs the clearing sweep after reset
+   * - `hrb_bank_return`
+     - the miss FIFO (four entries, reserved at admission), the read-data
+       register, and the return bus
+
+A way is stored as {15'b0, valid, slot[7:0], key[39:0]}, way w in bits
+[64w +: 64] of the bucket.
+
+Lookup pipeline
+---------------
+
+Edge E0 is the edge that accepts a key on a lane. Every bank's path holds the
+same registers, so the hit latency of 7 cycles holds by construction for every
+bank.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Place
+     - What is registered
+   * - E0
+     - west strip
+     - skid buffer entry
+   * - E1
+     - west strip
+     - launch register, after the hash and the credit check
+   * - E2
+     - partition, west edge
+     - request register, all lanes, in every partition of the row
+   * - E3
+     - partition
+     - probe register after bank match, bypass or queue, and arbitration;
+       the remap macro samples the bucket
+   * - E4
+     - partition
+     - tag compare and slot select done; the row macros sample the slot and
+       the counter macro samples its word
+   * - E5
+     - partition, south edge
+     - response register; the counter word is written back
+   * - E6
+     - south strip
+     - response station
+   * - E7
+     - south strip
+     - output register at the port
+
+Tag compare and slot select have the one cycle between E3 and E4. The path is
+the remap macro's clock-to-output (218 ps in its typical view, 10% derated),
+four 40-bit compares and a four-way select of 8 bits, into the row macros'
+address setup. A hit's miss-or-hit result is known at E4, where a miss is
+pushed into the return FIFO.
+
+The arbiter admits a probe only while the return FIFO has a free entry not
+reserved by a probe already in the pipeline, so a miss always has a place.
+Maintenance operations take the ninth round-robin slot and need no miss entry.
+Each arbiter slot is one of: a probe, the read or the write of INVALIDATE, a
+WRITE_ROW, a VALIDATE, a READ_REMAP or a READ_COUNT.
+
+Hit counts
+^^^^^^^^^^
+
+The counter macro is read at E4 with the slot's word and written at E5 with a
+bit mask over the slot's 16-bit field. A hit adds one, saturating. VALIDATE
+writes zero. A READ_COUNT returns the word. The write of one slot and the read
+of the next meet on one edge, so the unit keeps the last written word and its
+address, and a read of the same word in the next cycle takes the kept word.
+VALIDATE's zero write goes through the same comparison, so the first hit on a
+new row counts 1.
+
+Swap protocol
+-------------
+
+For each list entry the swap engine fetches the row into a fill buffer, then
+sends the bank INVALIDATE, WRITE_ROW and VALIDATE, each after the previous
+one's `maint_done`. INVALIDATE takes two arbiter slots: the read, which loads
+the bucket image into the bank, and the write, which writes the image back
+with the way cleared. The remap macro has no write mask, so VALIDATE writes
+the same image with the new way merged. WRITE_ROW writes the row macros at
+E4 of its slot, the stage at which probes read them, so every probe chosen
+before it has read the old row. A swap costs its bank four slots, and a bank
+gets at most one swap every 64 cycles, so lookups lose at most about 6% of a
+bank's slots while a list runs.
+
+The engine runs the list in order, one entry at a time, while fill requests
+run up to four entries ahead. Running in list order keeps the rule that an
+entry's slot must be free, the way's own, or freed by an earlier entry. The
+per-bank handshake on `maint_done` keeps at most one operation outstanding in
+each bank, whatever the miss ports do, and enforces one swap per bank at a
+time.
+
+These rules were model-checked in Murphi before the bank's RTL was written.
+The models and what they leave out are described in the section Protocol
+models.
+
+Clocks
+------
+
+`clk` runs all lookup, miss, fill and swap logic. `hclk` runs only the AHB
+slave and the request side of the register handshake. The two are
+asynchronous. Single signals cross through `hrb_sync`. The register handshake
+is a four-phase request and acknowledge, with the address, write data and
+read data held stable while the request or acknowledge is up.
+
+Each partition gates its own tree with one clock gate right after its clock
+pin. The reset synchronizer and the enable logic sit on the ungated clock,
+ahead of the gate. The enable is the OR of the registered `wake`, the
+partition's own busy signal (any valid bit, queue entry, pending operation,
+credit pulse or miss entry) and its reset, held for two cycles after release.
+The top raises a bank's `wake` from any lane activity, from a maintenance
+operation for that bank, and from a return credit for that bank, in each case
+at least two cycles before the signal reaches the partition. The top's
+response stations gate their payload flops by valid. Wide enable registers
+elsewhere are gated by synthesis. Together these keep the idle standard-cell
+power, with lanes quiet and no swap, within 15% of the sustained workload's.
+
+Resets
+------
+
+Flip-flops have synchronous resets, since the ASAP7 scan flops have none. The
+raw `rst_n` and `hresetn` each pass through their own `hrb_reset_sync` in
+every place that uses them: one for `rst_n` in each partition, one for each
+domain at the top. The synchronizer asserts its output asynchronously and
+releases it on the second edge. In `scan_mode` it passes the raw reset
+straight through.
+
+Each domain also sees the other's reset through an `hrb_sync`, because both
+ends of the register handshake are cleared on either reset. The minimum reset
+lengths in the interface document come from these paths:
+
+- `rst_n`: the core-side reset lasts the pulse plus two `clk` cycles. The
+  fabric side sees it after at most three `hclk` cycles (5.0 ns), drops its
+  request at the next `hclk` edge (6.7 ns), and the core side sees the request
+  low after three more `clk` cycles (9.7 ns). A pulse of 16 `clk` cycles keeps
+  the core side in reset past that with 6 ns to spare, so a write that was
+  waiting can never land after release. It also gives every partition's clock
+  gate, which opens on reset, more than ten edges to clear its flops.
+- `hresetn`: the fabric side's reset lasts the pulse plus two `hclk` cycles.
+  The core side sees it within three `clk` cycles and drops its acknowledge,
+  and the fabric side sees the acknowledge low within three more `hclk`
+  cycles (8 ns in all). A pulse of 8 `hclk` cycles (13.3 ns) covers that.
+
+After a core reset each partition sweeps its remap table and hit counts to
+zero, since the macros keep their contents, and only then raises `bank_ready`.
+`lane_ready` is the AND of each lane's registered skid state, the
+asynchronously asserted reset status and the registered AND of every
+`bank_ready`, so no lane handshake happens while any part of the path is in
+reset or sweeping.
+
+Test
+----
+
+Scan chains hold at most 1,000 flops, each within one clock domain: five in
+each partition and sixteen at the top (fifteen on `clk`, one on `hclk`), each
+on its own `scan_in` and `scan_out` port. Clock gates take `scan_en` on their
+test enable. No chain ends on a synchronizer's first stage. In `shift` mode
+every clock runs at 10 ns.
+
+Floorplans
+----------
+
+Partition
+^^^^^^^^^
+
+Each partition is about 85 um wide and 170 um tall (2:1), sized for 53%
+starting utilization counting standard cells and macros over the core.
+Requests enter and lane credits leave on the west edge, responses leave on the
+south edge, maintenance enters and the return bus leaves on the east edge, and
+the clock, reset, wake, strap, ready and scan pins use the north edge. The two
+row macros stand side by side in the lower half, the left one mirrored, so
+that both pin edges face a central spine that holds the tag compare, the slot
+select and the response register. The remap macro sits above them with its
+read pins facing the top of the spine, and the counter macro beside it. The
+lane queues and the arbiter fill the upper region next to the west edge. No
+macro touches an edge that carries pins. The partition routes M1 to M5, with
+M2 rails, M5 straps and its power pins on M5.
+
+Top
+^^^
+
+Four columns of two partitions, all placed R0, with 12 um channels. The strips
+are about 12 um wide on the west, south and north and 30 um on the east, where
+the miss, sampler and swap units sit. That gives a die near 418 by 376 um
+(1.11:1). The top routes M1 to M7 and owns M6 and M7 over the partitions,
+where it places no cell. M8 and M9 carry a power mesh fed at a bump grid and
+dropped by via stacks onto the partitions' M5 pins and the strips' own grid.
+
+Long buses
+^^^^^^^^^^
+
+Every segment over a partition is one unrepeated wire from a register in a
+strip, or at a partition's edge, to a register at its far end.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bus
+     - Width
+     - Path
+     - Layer
+     - Longest segment
+   * - request row bus
+     - 496 a row
+     - west strip to the west edge of each partition in the row
+     - M6
+     - about 330 um
+   * - lane credits
+     - 8 a bank
+     - partition west edge to west strip
+     - M6
+     - about 330 um
+   * - responses
+     - 272 a bank
+     - partition south edge to south strip, row 1 across row 0
+     - M7
+     - about 190 um
+   * - maintenance
+     - 319 a row
+     - east strip to the east edge of each partition in the row
+     - M6
+     - about 340 um
+   * - return bus and credit, done
+     - 66 + 1 + 1 a bank
+     - partition east edge to east strip
+     - M6
+     - about 340 um
+
+The row buses are laid on every other track to keep their far-end slew near
+200 ps, within the library's 320 ps.
+
+Power
+-----
+
+The static IR drop limit of 2.5% of each rail is shared out as 0.8% inside a
+partition and 1.7% at the top, since the drops add. SRAM power for IR uses the
+estimates of 5 mW per 256x128 macro, 4 mW per 64x256 macro and 1.5 mW per
+64x64 register file, 15.5 mW a partition. At the top, each partition is
+counted with its own measured power (its cells at the sustained workload plus
+those estimates), drawn at its M5 pins. SLVT is held under 28% of cells over
+all levels.
+
+Protocol models
+---------------
+
+(Written with the models; see model/murphi.)
+
+Sizing
+------
+
+(Cell counts of the first synthesis and the resulting choice of `NUM_BANKS`
+are recorded here and in the runs record.)
