@@ -1,0 +1,139 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had only the
+requirements and the plan, and again later from the requirements and the
+specification. Each finding below was worked through a concrete case, and the
+specification was fixed where it held. The last column names the bench run
+(`+test=NAME` of the top-level testbench) or flow run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 35 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - The partition's reset synchronizer and synchronous resets sat behind
+       its own clock gate, enabled by wake OR busy. After power-up with busy
+       low the partition saw no edge in reset, kept random credit counts and
+       lost the first key after reset. Return credits sent while it was gated
+       were lost.
+     - high
+     - Reset synchronizer and enable logic on the ungated clock. The enable
+       is wake OR busy OR reset, held two cycles after release. The top
+       raises wake ahead of requests, operations and return credits.
+       `lane_ready` waits for every `bank_ready`.
+     - `core_reset` (a key on every lane from the first cycle after reset,
+       each answered once; return credits to an idle bank),
+       `both_resets` (no earlier reset), gate-level runs from random starts
+   * - R2
+     - `fill_id` is 2 bits and the fill return had no ready. Four fills
+       outstanding across a core reset returned into buffers reallocated to
+       new keys, so VALIDATE mapped a new key to another key's row.
+     - high
+     - `fill_ready` is low in reset. For `FILL_DRAIN` (1,024) cycles after
+       release the engine requests nothing and drops every return. The
+       interface bounds the fill latency at 1,000 cycles.
+     - `core_reset` (four fills outstanding, returned 200 cycles after
+       release, then a new list: every hit returns its own row)
+   * - R3
+     - Response stations gated by valid kept `rsp_valid` high after a lone
+       hit, so the pooling engine would add the row every cycle.
+     - high
+     - Valid flops are clocked every cycle. Only the payload is gated.
+     - `basic` (a lone hit per bank, then 20 idle cycles: one pulse each);
+       every run counts responses against hits
+   * - R4
+     - The remap macro has no write mask. VALIDATE wrote a whole bucket with
+       no source for the other ways, so an install into an empty way erased
+       three resident rows.
+     - high
+     - INVALIDATE runs on every swap, install included, and the bank keeps
+       the bucket image until VALIDATE merges the new way into it.
+     - `swap_race` (ways 0, 1 and 3 full, install into way 2, four hits)
+   * - R5
+     - The north strip would carry the maintenance trunk and the returns of
+       eight banks: about 1,050 wires at its busiest cut against 728 tracks.
+     - high
+     - Maintenance and a 66-bit return bus per bank use the partitions' east
+       edges and M6 to a 30 um east strip. The north strip keeps only AHB.
+     - global route of the top with every bus pin placed (issue of the first
+       full pass), per-layer use in the bus plan
+   * - R6
+     - The hit count cleared in VALIDATE raced the first hit on the new row,
+       which wrote the evicted row's count plus one.
+     - medium
+     - The clear is a zero write in VALIDATE's own counter slot and goes
+       through the forwarding compare like an increment.
+     - `swap_race` (old count nonzero, hit right after VALIDATE, count 1)
+   * - R7
+     - `lane_ready` stayed high in the cycle after an asynchronous core reset,
+       and an AHB write pending across a core reset could land after release.
+     - medium
+     - `lane_ready` includes the asynchronously asserted reset status. During
+       a core reset the slave answers ERROR and raises no request. Both ends
+       of the handshake are cleared on either reset. The minimum reset
+       lengths are derived in the specification.
+     - `core_reset`, `reset_sweep` (a reset at every offset of a transfer)
+   * - R8
+     - With six banks an XOR bank field sent two banks a quarter of the keys
+       each, and 2:1 partitions in three columns gave a 1.27:1 die.
+     - medium
+     - Bank = (h[15:0] x `NUM_BANKS`) >> 16, bucket from other hash bits;
+       six banks use partitions near 1.6:1.
+     - `make bench-six` (sustained rate at six banks), the floorplan check at
+       both bank counts
+   * - R9
+     - The kit's macro models do not serve: the 256x128 model ORs each write,
+       the 64x256 model is empty, the register file's has other pins.
+     - medium
+     - The project's own model of each macro, to its Liberty pins, replacing
+       on write and honouring the mask.
+     - `swap_race` (a new row that clears bits of the old returns exactly the
+       fill data)
+   * - S1
+     - Nothing cleared the remap table's valid bits after power-up or a core
+       reset. A key installed before a reset and installed again after it
+       was valid twice, and random power-up contents could hit on rows that
+       were never written.
+     - high
+     - After every core reset each partition writes zero to its 64 buckets
+       and 64 hit-count words and only then raises `bank_ready`.
+     - `core_reset` (keys installed before the reset miss after it),
+       `both_resets`
+   * - S2
+     - Swaps run in fill-return order could write a slot that a resident key
+       still maps to, when an earlier entry of the list was to free it.
+     - high
+     - The engine runs each list in order, one entry at a time. The
+       interface states the slot rule for software.
+     - `swap_race` (entry 2's fill returned first; the resident key returns
+       its own row or a miss)
+   * - S3
+     - The engine could not tell whether a bank had taken a maintenance
+       operation, so with the return path stalled operations could be
+       overwritten and one swap per bank was not enforced.
+     - high
+     - Each partition pulses `maint_done` when an operation has taken
+       effect, and the engine sends the next one only after it.
+     - `miss_stall` (a list runs while misses are stalled; no operation lost)
+   * - S4
+     - Maintenance read data queued behind stalled misses, so a register read
+       had no time bound and no reset length could clear the handshake.
+     - medium
+     - Read data has its own register in each partition and at the top and
+       goes ahead of misses. The register interface reads by command and
+       status, so no AHB transfer waits on a bank.
+     - `miss_stall` (a hit-count read completes with `miss_ready` low)
+   * - S5
+     - The top's IR run had no power figure for the partitions, so it could
+       pass with most of the current missing.
+     - medium
+     - The partition counts at the top with its own run's measured power,
+       SRAM estimates included, drawn at its M5 pins (the sign-off command's
+       default for a hardened block).
+     - the top's IR run in the first full pass (not run yet)
