@@ -6,11 +6,10 @@ lane ingress holds the same number of credits for every lane and bank pair. A
 lane stops when the bank of the key at the head of its skid buffer has no
 credit left, and the keys behind it wait too. The depth therefore decides how
 much of the peak rate of `NUM_BANKS` lookups a cycle survives random bank
-conflicts. This note describes the cycle-level study that sets the depth, and
-the rate that it predicts with and without a bulk swap.
+conflicts.
 
 You run the study with ``make study``, which calls
-``python3 model/hrb_model.py study``. It takes about two minutes on one core,
+``python3 model/hrb_model.py study``. It takes about 90 seconds on one core,
 prints every figure as it is measured, and exits non-zero when no depth meets
 the rule below or when a bulk swap costs more than 10% of the rate. The
 figures in this note come from that command.
