@@ -63,8 +63,9 @@ Throughput
 ^^^^^^^^^^
 
 Peak is `NUM_BANKS` lookups a cycle. With all eight lanes always valid and
-keys drawn uniformly from resident rows, the sustained rate is at least 80% of
-peak. During a bulk swap it is at least 90% of the rate without one. The
+keys drawn uniformly from resident rows, the same number of them in every
+bank, the sustained rate is at least 80% of peak. A table that holds more rows
+in one bank than in another caps the rate at the share of the fullest bank. During a bulk swap it is at least 90% of the rate without one. The
 testbench measures both (figures `lookup_rate_pct` and `swap_rate_ratio_pct`).
 
 Top ports
@@ -364,8 +365,8 @@ bank three operations:
 
 Entries run in list order, one at a time. The fill requests run ahead in list
 order, up to four. A bank starts at most one swap every 64 cycles
-(`SWAP_PACE`). An entry that names a bank at or above `NUM_BANKS` is skipped
-and counts as finished. Installing a row into an empty way runs the same three
+(`SWAP_PACE`). An entry that names a bank at or above `NUM_BANKS` is skipped,
+with no fill request, and counts as finished. Installing a row into an empty way runs the same three
 operations, so the other ways of the bucket are kept.
 
 The slot of an entry must be free, or the current slot of the entry's own way,
@@ -397,8 +398,11 @@ the counter reloads. A sampled key that a valid entry holds adds one to that
 entry's count, saturating at 65535. Otherwise it takes the lowest-numbered
 invalid entry, or, with none free, the entry at a replacement pointer that
 then advances by one, modulo 16. A new entry starts with count 1.
-`CTRL.SAMPLER_CLEAR` empties the table and restarts the counter. A read of an
-entry in the cycle that it is updated returns the value before the update.
+`CTRL.SAMPLER_CLEAR` empties the table, sets the replacement pointer to
+entry 0 and reloads the counter. A new `SAMPLE_INTERVAL` takes effect at the
+next reload. While `SAMPLER_EN` is low the counter holds and nothing is
+sampled. A read of an entry in the cycle that it is updated returns the value
+before the update.
 
 Resets
 ------

@@ -47,7 +47,7 @@ Levels and names
      - 8
    * - lane queue depth
      - `QUEUE_DEPTH`
-     - 4, from the throughput study in the reference model
+     - 4, from the lookup rate study (91.3% of peak at 8 banks)
    * - return credits
      - `RET_CREDITS`
      - 4 miss entries a bank at the top
