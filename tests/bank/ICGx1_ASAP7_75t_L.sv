@@ -1,0 +1,21 @@
+// Simulation model of the ASAP7 integrated clock gate
+
+module ICGx1_ASAP7_75t_L (
+  input  logic CLK,
+  input  logic ENA,
+  input  logic SE,
+  output logic GCLK
+);
+
+  logic enable_latched;
+
+  // Open while the clock is low
+  always_latch begin
+    if (!CLK) begin
+      enable_latched = ENA || SE;
+    end
+  end
+
+  assign GCLK = CLK && enable_latched;
+
+endmodule
