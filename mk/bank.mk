@@ -3,8 +3,7 @@
 BANK_RTL := rtl/hrb_sync.sv rtl/hrb_reset_sync.sv rtl/hrb_clock_gate.sv \
 	rtl/hrb_bank.sv rtl/hrb_bank_ingress.sv rtl/hrb_probe_arb.sv \
 	rtl/hrb_remap_table.sv rtl/hrb_tag_match.sv rtl/hrb_row_store.sv \
-	rtl/hrb_hit_counter.sv rtl/hrb_bank_maint.sv rtl/hrb_bank_return.sv \
-	rtl/hrb_bank_response.sv
+	rtl/hrb_hit_counter.sv rtl/hrb_bank_maint.sv rtl/hrb_bank_return.sv
 BANK_MODELS := rtl/models/fakeram_256x128.sv rtl/models/fakeram7_64x256.sv \
 	rtl/models/fakeregfile_64x64.sv tests/bank/ICGx1_ASAP7_75t_L.sv
 BANK_BUILD := build/bank

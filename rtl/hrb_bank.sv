@@ -96,7 +96,6 @@ module hrb_bank (
   logic         row_access;
   logic         row_write;
   logic [7:0]   row_slot;
-  logic [255:0] row_data;
   logic         count_read;
   logic [5:0]   count_word;
   logic [63:0]  count_data;
@@ -247,13 +246,21 @@ module hrb_bank (
     .busy         (match_busy)
   );
 
+  // Row store and E5 response register
   hrb_row_store u_row_store (
     .clk       (gclk),
+    .rst       (rst),
     .access    (row_access),
     .write     (row_write),
     .slot      (row_slot),
     .write_data(op_row_data),
-    .read_data (row_data)
+    .e4_hit    (e4_hit),
+    .e4_lane   (e4_lane),
+    .e4_tag    (e4_tag),
+    .rsp_valid (rsp_valid),
+    .rsp_lane  (rsp_lane),
+    .rsp_tag   (rsp_tag),
+    .rsp_data  (rsp_data)
   );
 
   hrb_hit_counter u_hit_counter (
@@ -266,20 +273,6 @@ module hrb_bank (
     .sweep     (sweep),
     .sweep_word(sweep_index),
     .word      (count_data)
-  );
-
-  // E5 response register
-  hrb_bank_response u_response (
-    .clk      (gclk),
-    .rst      (rst),
-    .e4_hit   (e4_hit),
-    .e4_lane  (e4_lane),
-    .e4_tag   (e4_tag),
-    .row_data (row_data),
-    .rsp_valid(rsp_valid),
-    .rsp_lane (rsp_lane),
-    .rsp_tag  (rsp_tag),
-    .rsp_data (rsp_data)
   );
 
   // Maintenance and sweep
