@@ -68,9 +68,9 @@ set_input_delay {*}$core -min 0 $north_inputs
 set_output_delay {*}$core -max 650 $north_outputs
 set_output_delay {*}$core -min 0 $north_outputs
 
-# The raw reset is asynchronous. Its assertion must reach the synchronizer,
-# the clock gate enable and every register within 600 ps, which leaves the top
-# 400 ps of the clock period to bring it to the pin.
+# The raw reset is asynchronous and reaches the timer only at the
+# synchronizer's clear pins. The top brings it to the pin within 400 ps, which
+# leaves 600 ps of the core cycle inside.
 set_max_delay 600 -ignore_clock_latency -from [get_ports rst_n]
 # Release is synchronized, so the reset has no hold check.
 set_false_path -hold -from [get_ports rst_n]

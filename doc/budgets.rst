@@ -1,0 +1,137 @@
+Timing budgets
+==============
+
+Each `hrb_bank` partition is timed on its own against the budgets below, and
+the top is timed against the budgets of the interface document. Both levels
+use a 1,000 ps `clk` period, 30 ps setup and 8 ps hold uncertainty, and 5%
+early and late derates on cells and nets. The SRAM macros have a typical view
+only, so they take 10% each way. Port delays count from the mean clock
+arrival at the registers.
+
+Partition ports
+---------------
+
+Every partition pin but the clock, reset and scan pins is driven by a top
+register, or captured by one, across one unrepeated wire over the partitions
+(see Long buses in the specification). The partition constraints give that
+wire and the top register 650 ps of the cycle and give the partition 350 ps.
+Less the 30 ps uncertainty, the partition has 320 ps for an input buffer and
+a register at the pin, or for a register and the output driver. You should
+therefore keep every port register at its pin, as the floorplan places the
+request and response registers.
+
+The outside estimates below come from a timing run at the slow corner with
+the late derate: a DFFHQNx2 register and a BUFx12f driver into a distributed
+RC model of the wire, with the platform's resistance and capacitance per
+layer, and a DFFHQNx1 at the far end. For an input the estimate runs from the
+top register's clock pin to the partition pin. For an output it runs from the
+partition pin to the top register's setup, because the partition's own driver
+sees the wire as its load. The estimates are from before layout, and flat
+timing across both levels decides.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Pins
+     - Top register
+     - Wire
+     - Outside estimate
+     - Budget
+   * - request row bus
+     - `req_*` in
+     - launch register, west strip (E1)
+     - M6, 330 um
+     - 190 ps
+     - 650 ps
+   * - lane credits
+     - `credit` out
+     - credit counters, west strip
+     - M6, 330 um
+     - 135 ps
+     - 650 ps
+   * - responses
+     - `rsp_*` out
+     - response station, south strip (E6)
+     - M7, 190 um
+     - 50 ps
+     - 650 ps
+   * - maintenance and return credit
+     - `maint_*`, `ret_credit` in
+     - maintenance launch register and miss merge, east strip
+     - M6, 340 um
+     - 195 ps
+     - 650 ps
+   * - return bus and done
+     - `ret_*`, `maint_done` out
+     - miss merge and swap engine, east strip
+     - M6, 340 um
+     - 140 ps
+     - 650 ps
+   * - wake and ready
+     - `wake` in, `bank_ready` out
+     - wake registers and the ready register, in the strips
+     - M6, at most 340 um
+     - 195 ps in, 140 ps out
+     - 650 ps
+
+`bank_id` is tied at the top and has the budget of the north pins. Every
+minimum delay is 0, so the partition holds its own pin paths with no credit
+for the top's clock-to-output or the wire. Inputs are driven by a
+BUFx2_ASAP7_75t_L. Outputs carry 60 fF, the capacitance of 340 um of M6 and
+the far register, and the responses 30 fF for 190 um of M7.
+
+Resets and crossings
+--------------------
+
+`rst_n` and `hresetn` are asynchronous, so their paths are bounded by
+set_max_delay with no hold check. Assertion must reach every register within
+one `clk` cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Bound
+   * - `rst_n` to every register and synchronizer
+     - 1,000 ps
+   * - `rst_n` to the pin of each partition
+     - 400 ps
+   * - partition `rst_n` pin to every register inside
+     - 600 ps
+   * - `rst_n` to `lane_ready` and `fill_ready`
+     - 600 ps
+   * - `hresetn` to every register and synchronizer
+     - 1,000 ps
+   * - `hresetn` to `ahb_hreadyout`
+     - 916 ps
+
+The 600 ps and 916 ps bounds leave the receiver its port budget (400 ps and
+750 ps) within the cycle of its clock. Every path between `clk` and `hclk`
+is bounded to 1,000 ps, the shorter period, with clock latency ignored and
+no hold check. The register handshake holds its address, write data and read
+data while the synchronized request or acknowledge is up, so the data always
+settles before it is taken.
+
+Scan shift
+----------
+
+In shift every clock runs at 10,000 ps with `scan_en` and `scan_mode` high.
+The tester budget of 2,500 ps applies to every top pin. The top's last chain
+(`scan_in[55]` and `scan_out[55]`) holds the `hclk` flops and is timed on
+`hclk`, because the chain stitcher hands the larger domain the lower chain
+numbers. The partition scan pins get 4,000 ps each way, which leaves the top
+1,500 ps to route between its own scan pins and the partition. Functional
+partition pins keep their 650 ps, since their wires and top registers are the
+same in shift. Paths between `clk` and `hclk` keep their functional bound,
+because the two tester clocks have no fixed phase.
+
+In functional mode the scan pins carry nothing. Once the chains are stitched
+they are bounded to 1,000 ps so that the chain ends stay timed.
+
+Flow use
+--------
+
+The flow sources the same files. Set the Tcl variable `hrb_port_drivers` to
+0 before you source a file to leave out the input drivers, for example when
+you write the partition's timing views.
