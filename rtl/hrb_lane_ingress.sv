@@ -1,0 +1,152 @@
+// Lane ingress
+
+module hrb_lane_ingress #(
+  parameter int NUM_BANKS = 8,
+  parameter int QUEUE_DEPTH = 4
+) (
+  input  logic                   clk,
+  input  logic                   rst,
+  input  logic                   banks_ready,
+  input  logic [7:0]             lane_valid,
+  output logic [7:0]             lane_ready,
+  input  logic [319:0]           lane_key,
+  input  logic [95:0]            lane_tag,
+  input  logic [8*NUM_BANKS-1:0] bank_credit,
+  output logic [1:0][7:0]        req_valid,
+  output logic [1:0][319:0]      req_key,
+  output logic [1:0][95:0]       req_tag,
+  output logic [1:0][23:0]       req_bank,
+  output logic [1:0][47:0]       req_bucket,
+  output logic                   active
+);
+
+  localparam int HALF = NUM_BANKS / 2;
+  localparam int COUNT_BITS = $clog2(QUEUE_DEPTH + 1);
+
+  logic [7:0] head_valid;
+  logic [7:0] launch;
+  logic [8*NUM_BANKS-1:0] credit_q;
+
+  // Credit pulses from the partitions
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      credit_q <= '0;
+    end else begin
+      credit_q <= bank_credit;
+    end
+  end
+
+  for (genvar lane = 0; lane < 8; lane++) begin : gen_lane
+    logic ready_q;
+    logic second_valid;
+    logic push;
+    logic [39:0] head_key;
+    logic [11:0] head_tag;
+    logic [39:0] second_key;
+    logic [11:0] second_tag;
+    logic [2:0] bank;
+    logic [5:0] bucket;
+    logic [NUM_BANKS-1:0] bank_select;
+    logic [NUM_BANKS-1:0] credit_available;
+    logic remain_second;
+    logic row;
+
+    // Accept a key
+    assign lane_ready[lane] = ready_q & ~rst & banks_ready;
+    assign push = lane_valid[lane] & lane_ready[lane];
+
+    // Skid state, where a push never meets a full buffer
+    assign remain_second = (second_valid | (push & head_valid[lane])) & ~launch[lane];
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        head_valid[lane] <= 1'b0;
+        second_valid <= 1'b0;
+        ready_q <= 1'b0;
+      end else begin
+        head_valid[lane] <= second_valid | push | (head_valid[lane] & ~launch[lane]);
+        second_valid <= remain_second;
+        ready_q <= ~remain_second;
+      end
+    end
+
+    // Skid payload
+    always_ff @(posedge clk) begin
+      if (launch[lane] & second_valid) begin
+        head_key <= second_key;
+        head_tag <= second_tag;
+      end else if (push & (~head_valid[lane] | launch[lane])) begin
+        head_key <= lane_key[40*lane +: 40];
+        head_tag <= lane_tag[12*lane +: 12];
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (push & head_valid[lane] & ~launch[lane]) begin
+        second_key <= lane_key[40*lane +: 40];
+        second_tag <= lane_tag[12*lane +: 12];
+      end
+    end
+
+    // Hash the head key
+    hrb_hash #(
+      .NUM_BANKS(NUM_BANKS)
+    ) u_hash (
+      .key   (head_key),
+      .bank  (bank),
+      .bucket(bucket)
+    );
+
+    // Launch when the head's bank holds a credit for this lane
+    for (genvar target = 0; target < NUM_BANKS; target++) begin : gen_credit
+      logic [COUNT_BITS-1:0] count;
+
+      assign bank_select[target] = (bank == 3'(target));
+      assign credit_available[target] = (count != '0);
+
+      always_ff @(posedge clk) begin
+        if (rst) begin
+          count <= COUNT_BITS'(QUEUE_DEPTH);
+        end else if (credit_q[8*target + lane] & ~(launch[lane] & bank_select[target])) begin
+          count <= count + 1'b1;
+        end else if (~credit_q[8*target + lane] & launch[lane] & bank_select[target]) begin
+          count <= count - 1'b1;
+        end
+      end
+    end
+
+    assign launch[lane] = head_valid[lane] & |(credit_available & bank_select);
+    assign row = (bank >= 3'(HALF));
+
+    // Launch registers, one per row of partitions. The rows are kept apart in
+    // synthesis because each drives its own long bus.
+    for (genvar target_row = 0; target_row < 2; target_row++) begin : gen_row
+      logic row_launch;
+
+      assign row_launch = launch[lane] & (row == target_row[0]);
+
+      (* keep *)
+      always_ff @(posedge clk) begin
+        if (rst) begin
+          req_valid[target_row][lane] <= 1'b0;
+        end else begin
+          req_valid[target_row][lane] <= row_launch;
+        end
+      end
+
+      (* keep *)
+      always_ff @(posedge clk) begin
+        if (row_launch) begin
+          req_key[target_row][40*lane +: 40] <= head_key;
+          req_tag[target_row][12*lane +: 12] <= head_tag;
+          req_bank[target_row][3*lane +: 3] <= bank;
+          req_bucket[target_row][6*lane +: 6] <= bucket;
+        end
+      end
+    end
+  end
+
+  // Lane activity for the partitions' wake
+  assign active = |lane_valid | |head_valid | |req_valid;
+
+endmodule

@@ -1,0 +1,201 @@
+// Miss merge
+
+module hrb_miss_merge #(
+  parameter int NUM_BANKS = 8,
+  parameter int RET_CREDITS = 4
+) (
+  input  logic                    clk,
+  input  logic                    rst,
+  input  logic [NUM_BANKS-1:0]    ret_valid,
+  input  logic [NUM_BANKS-1:0]    ret_kind,
+  input  logic [64*NUM_BANKS-1:0] ret_data,
+  output logic [NUM_BANKS-1:0]    ret_credit,
+  output logic [NUM_BANKS-1:0]    wake_request,
+  output logic [NUM_BANKS-1:0]    read_valid,
+  output logic [64*NUM_BANKS-1:0] read_data,
+  output logic [1:0]              miss_valid,
+  input  logic [1:0]              miss_ready,
+  output logic [79:0]             miss_key,
+  output logic [5:0]              miss_lane,
+  output logic [23:0]             miss_tag
+);
+
+  localparam int POINTER_BITS = $clog2(RET_CREDITS);
+
+  logic [NUM_BANKS-1:0] waiting;
+  logic [NUM_BANKS-1:0] pop;
+  logic [NUM_BANKS-1:0][54:0] head;
+  logic [NUM_BANKS-1:0] credit_stage1;
+  logic [NUM_BANKS-1:0] credit_stage2;
+  logic [NUM_BANKS-1:0] priority_mask;
+  logic [1:0][NUM_BANKS-1:0] owner;
+  logic [1:0][54:0] port_miss;
+  logic [NUM_BANKS-1:0] eligible0;
+  logic [NUM_BANKS-1:0] eligible1;
+  logic [NUM_BANKS-1:0] first0;
+  logic [NUM_BANKS-1:0] first1_after0;
+  logic [NUM_BANKS-1:0] first1_alone;
+  logic [NUM_BANKS-1:0] grant0;
+  logic [NUM_BANKS-1:0] grant1;
+  logic [NUM_BANKS-1:0] granted;
+  logic [NUM_BANKS-1:0] granted_wrapped;
+  logic [NUM_BANKS-1:0] last;
+  logic load0;
+  logic load1;
+  logic [1:0] taken;
+
+  function automatic logic [NUM_BANKS-1:0] lowest(input logic [NUM_BANKS-1:0] vector);
+    return vector & (~vector + 1'b1);
+  endfunction
+
+  function automatic logic [NUM_BANKS-1:0] highest(input logic [NUM_BANKS-1:0] vector);
+    logic [NUM_BANKS-1:0] result;
+    result = '0;
+    for (int index = 0; index < NUM_BANKS; index++) begin
+      if (vector[index]) begin
+        result = '0;
+        result[index] = 1'b1;
+      end
+    end
+    return result;
+  endfunction
+
+  // First requester at or above the pointer, else the first overall
+  function automatic logic [NUM_BANKS-1:0] first_from(input logic [NUM_BANKS-1:0] vector,
+                                                      input logic [NUM_BANKS-1:0] mask);
+    logic [NUM_BANKS-1:0] upper;
+    upper = vector & mask;
+    return (upper != '0) ? lowest(upper) : lowest(vector);
+  endfunction
+
+  for (genvar bank = 0; bank < NUM_BANKS; bank++) begin : gen_bank
+    logic [RET_CREDITS-1:0][54:0] entry;
+    logic [POINTER_BITS:0] write_pointer;
+    logic [POINTER_BITS:0] read_pointer;
+    logic push;
+    logic read_return;
+
+    assign push = ret_valid[bank] & ~ret_kind[bank];
+    assign read_return = ret_valid[bank] & ret_kind[bank];
+
+    // Miss FIFO, sized to the partition's return credits
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        write_pointer <= '0;
+        read_pointer <= '0;
+      end else begin
+        write_pointer <= write_pointer + (POINTER_BITS+1)'(push);
+        read_pointer <= read_pointer + (POINTER_BITS+1)'(pop[bank]);
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (push) begin
+        entry[write_pointer[POINTER_BITS-1:0]] <= ret_data[64*bank +: 55];
+      end
+    end
+
+    assign waiting[bank] = (write_pointer != read_pointer);
+    assign head[bank] = entry[read_pointer[POINTER_BITS-1:0]];
+
+    // Maintenance read data
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        read_valid[bank] <= 1'b0;
+      end else begin
+        read_valid[bank] <= read_return;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (read_return) begin
+        read_data[64*bank +: 64] <= ret_data[64*bank +: 64];
+      end
+    end
+  end
+
+  // Return credits trail the pop by three edges so that wake leads them by two
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      credit_stage1 <= '0;
+      credit_stage2 <= '0;
+      ret_credit <= '0;
+    end else begin
+      credit_stage1 <= pop;
+      credit_stage2 <= credit_stage1;
+      ret_credit <= credit_stage2;
+    end
+  end
+
+  assign wake_request = pop | credit_stage1 | credit_stage2;
+
+  // Keep a bank out of one port while the other holds its miss, so that misses
+  // of one bank leave in FIFO order
+  assign eligible0 = waiting & ~owner[1];
+  assign eligible1 = waiting & ~owner[0];
+
+  // Round robin, port 0 first
+  assign first0 = first_from(eligible0, priority_mask);
+  assign first1_after0 = first_from(eligible1 & ~first0, priority_mask);
+  assign first1_alone = first_from(eligible1, priority_mask);
+
+  assign load0 = ~miss_valid[0] | miss_ready[0];
+  assign load1 = ~miss_valid[1] | miss_ready[1];
+  assign grant0 = load0 ? first0 : '0;
+  assign grant1 = load1 ? (load0 ? first1_after0 : first1_alone) : '0;
+  assign pop = grant0 | grant1;
+  assign taken = {grant1 != '0, grant0 != '0};
+
+  // Move the pointer past the last grant in round-robin order
+  assign granted = grant0 | grant1;
+  assign granted_wrapped = granted & ~priority_mask;
+  assign last = (granted_wrapped != '0) ? highest(granted_wrapped) : highest(granted);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      priority_mask <= '1;
+    end else if (granted != '0) begin
+      priority_mask <= ~((last << 1) - 1'b1);
+    end
+  end
+
+  // Miss port registers
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      miss_valid <= '0;
+      owner <= '0;
+    end else begin
+      if (load0) begin
+        miss_valid[0] <= taken[0];
+        owner[0] <= grant0;
+      end
+      if (load1) begin
+        miss_valid[1] <= taken[1];
+        owner[1] <= grant1;
+      end
+    end
+  end
+
+  always_comb begin
+    port_miss = '0;
+    for (int index = 0; index < NUM_BANKS; index++) begin
+      port_miss[0] = port_miss[0] | ({55{grant0[index]}} & head[index]);
+      port_miss[1] = port_miss[1] | ({55{grant1[index]}} & head[index]);
+    end
+  end
+
+  for (genvar port = 0; port < 2; port++) begin : gen_port
+    logic [54:0] held;
+
+    always_ff @(posedge clk) begin
+      if (taken[port]) begin
+        held <= port_miss[port];
+      end
+    end
+
+    assign miss_key[40*port +: 40] = held[39:0];
+    assign miss_lane[3*port +: 3] = held[42:40];
+    assign miss_tag[12*port +: 12] = held[54:43];
+  end
+
+endmodule

@@ -1,0 +1,710 @@
+// Hot embedding-row buffer top
+
+module hrb_top #(
+  parameter int NUM_BANKS = 8,
+  localparam int SCAN_CHAINS = 5 * NUM_BANKS + 16
+) (
+  input  logic                     clk,
+  input  logic                     rst_n,
+  input  logic                     hclk,
+  input  logic                     hresetn,
+
+  input  logic [7:0]               lane_valid,
+  output logic [7:0]               lane_ready,
+  input  logic [319:0]             lane_key,
+  input  logic [95:0]              lane_tag,
+
+  output logic [NUM_BANKS-1:0]     rsp_valid,
+  output logic [3*NUM_BANKS-1:0]   rsp_lane,
+  output logic [12*NUM_BANKS-1:0]  rsp_tag,
+  output logic [256*NUM_BANKS-1:0] rsp_data,
+
+  output logic [1:0]               miss_valid,
+  input  logic [1:0]               miss_ready,
+  output logic [79:0]              miss_key,
+  output logic [5:0]               miss_lane,
+  output logic [23:0]              miss_tag,
+
+  output logic                     fill_req_valid,
+  input  logic                     fill_req_ready,
+  output logic [39:0]              fill_req_key,
+  output logic [1:0]               fill_req_id,
+  input  logic                     fill_valid,
+  output logic                     fill_ready,
+  input  logic [1:0]               fill_id,
+  input  logic [255:0]             fill_data,
+
+  input  logic                     ahb_hsel,
+  input  logic [31:0]              ahb_haddr,
+  input  logic [1:0]               ahb_htrans,
+  input  logic                     ahb_hwrite,
+  input  logic [2:0]               ahb_hsize,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [2:0]               ahb_hburst,
+  input  logic [3:0]               ahb_hprot,
+  /* verilator lint_on UNUSEDSIGNAL */
+  input  logic [31:0]              ahb_hwdata,
+  input  logic                     ahb_hready,
+  output logic                     ahb_hreadyout,
+  output logic                     ahb_hresp,
+  output logic [31:0]              ahb_hrdata,
+
+  input  logic                     scan_en,
+  input  logic                     scan_mode,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [SCAN_CHAINS-1:0]   scan_in,
+  /* verilator lint_on UNUSEDSIGNAL */
+  output logic [SCAN_CHAINS-1:0]   scan_out
+);
+
+  localparam int QUEUE_DEPTH = 4;
+  localparam int RET_CREDITS = 4;
+  localparam int LIST_ENTRIES = 32;
+  localparam int SAMPLER_ENTRIES = 16;
+  localparam int SWAP_PACE = 64;
+  localparam int FILL_DRAIN = 1024;
+  localparam int HALF = NUM_BANKS / 2;
+
+  // Resets and their status across the clocks
+  logic rst;
+  logic hrst;
+  logic core_up;
+  logic fabric_up;
+
+  // Row buses
+  logic [1:0][7:0] row_req_valid;
+  logic [1:0][319:0] row_req_key;
+  logic [1:0][95:0] row_req_tag;
+  logic [1:0][23:0] row_req_bank;
+  logic [1:0][47:0] row_req_bucket;
+  logic [1:0] row_maint_valid;
+  logic [1:0][2:0] row_maint_bank;
+  logic [1:0][2:0] row_maint_op;
+  logic [1:0][5:0] row_maint_bucket;
+  logic [1:0][1:0] row_maint_way;
+  logic [1:0][7:0] row_maint_slot;
+  logic [1:0][39:0] row_maint_key;
+  logic [1:0][255:0] row_maint_data;
+
+  // Per-bank wiring
+  logic [NUM_BANKS-1:0][7:0] req_valid;
+  logic [NUM_BANKS-1:0][319:0] req_key;
+  logic [NUM_BANKS-1:0][95:0] req_tag;
+  logic [NUM_BANKS-1:0][23:0] req_bank;
+  logic [NUM_BANKS-1:0][47:0] req_bucket;
+  logic [NUM_BANKS-1:0][7:0] credit;
+  logic [NUM_BANKS-1:0] bank_rsp_valid;
+  logic [NUM_BANKS-1:0][2:0] bank_rsp_lane;
+  logic [NUM_BANKS-1:0][11:0] bank_rsp_tag;
+  logic [NUM_BANKS-1:0][255:0] bank_rsp_data;
+  logic [NUM_BANKS-1:0] maint_valid;
+  logic [NUM_BANKS-1:0][2:0] maint_bank;
+  logic [NUM_BANKS-1:0][2:0] maint_op;
+  logic [NUM_BANKS-1:0][5:0] maint_bucket;
+  logic [NUM_BANKS-1:0][1:0] maint_way;
+  logic [NUM_BANKS-1:0][7:0] maint_slot;
+  logic [NUM_BANKS-1:0][39:0] maint_key;
+  logic [NUM_BANKS-1:0][255:0] maint_data;
+  logic [NUM_BANKS-1:0] maint_done;
+  logic [NUM_BANKS-1:0] ret_valid;
+  logic [NUM_BANKS-1:0] ret_kind;
+  logic [NUM_BANKS-1:0][63:0] ret_data;
+  logic [NUM_BANKS-1:0] ret_credit;
+  logic [NUM_BANKS-1:0] bank_ready;
+  logic [NUM_BANKS-1:0] wake;
+  logic [NUM_BANKS-1:0][4:0] bank_scan_out;
+
+  // Top-level state
+  logic [NUM_BANKS-1:0] bank_ready_q;
+  logic banks_ready_q;
+  logic lane_active;
+  logic [NUM_BANKS-1:0] maint_wake;
+  logic [NUM_BANKS-1:0] credit_wake;
+  logic [NUM_BANKS-1:0] read_valid;
+  logic [64*NUM_BANKS-1:0] read_data;
+
+  // Register handshake
+  logic xfer_req;
+  logic [9:0] xfer_addr;
+  logic xfer_write;
+  logic [31:0] xfer_wdata;
+  logic xfer_ack;
+  logic [31:0] xfer_rdata;
+
+  // Register fields
+  logic list_write;
+  logic list_write_entry;
+  logic [4:0] list_write_index;
+  logic [31:0] write_data;
+  logic list_read;
+  logic [4:0] list_read_index;
+  logic [58:0] list_rdata;
+  logic count_write;
+  logic swap_start;
+  logic swap_busy;
+  logic fill_drain;
+  logic [5:0] swap_done;
+  logic [5:0] swap_count;
+  logic mread_start;
+  logic [2:0] mread_bank;
+  logic mread_kind;
+  logic [5:0] mread_index;
+  logic [1:0] mread_way;
+  logic sampler_enable;
+  logic [7:0] sample_interval;
+  logic sampler_clear;
+  logic [3:0] sample_index;
+  logic [39:0] sample_key;
+  logic sample_valid;
+  logic [15:0] sample_count;
+
+  // Synchronize each reset in its own domain
+  hrb_reset_sync u_core_reset (
+    .clk      (clk),
+    .rst_n_raw(rst_n),
+    .scan_mode(scan_mode),
+    .rst      (rst)
+  );
+
+  hrb_reset_sync u_fabric_reset (
+    .clk      (hclk),
+    .rst_n_raw(hresetn),
+    .scan_mode(scan_mode),
+    .rst      (hrst)
+  );
+
+  // Show each domain whether the other is out of reset
+  hrb_sync u_core_up_sync (
+    .clk(hclk),
+    .rst(hrst),
+    .d  (~rst),
+    .q  (core_up)
+  );
+
+  hrb_sync u_fabric_up_sync (
+    .clk(clk),
+    .rst(rst),
+    .d  (~hrst),
+    .q  (fabric_up)
+  );
+
+  // Partition status
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      bank_ready_q <= '0;
+      banks_ready_q <= 1'b0;
+    end else begin
+      bank_ready_q <= bank_ready;
+      banks_ready_q <= &bank_ready;
+    end
+  end
+
+  // Wake each partition ahead of every request, operation and return credit
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      wake <= '0;
+    end else begin
+      wake <= {NUM_BANKS{lane_active}} | maint_wake | credit_wake;
+    end
+  end
+
+  // Lane ingress, west
+  hrb_lane_ingress #(
+    .NUM_BANKS  (NUM_BANKS),
+    .QUEUE_DEPTH(QUEUE_DEPTH)
+  ) u_lane_ingress (
+    .clk        (clk),
+    .rst        (rst),
+    .banks_ready(banks_ready_q),
+    .lane_valid (lane_valid),
+    .lane_ready (lane_ready),
+    .lane_key   (lane_key),
+    .lane_tag   (lane_tag),
+    .bank_credit(credit),
+    .req_valid  (row_req_valid),
+    .req_key    (row_req_key),
+    .req_tag    (row_req_tag),
+    .req_bank   (row_req_bank),
+    .req_bucket (row_req_bucket),
+    .active     (lane_active)
+  );
+
+  // Row buses to the partitions, first half of the banks on row 0
+  for (genvar bank = 0; bank < NUM_BANKS; bank++) begin : gen_bank
+    localparam int ROW = bank / HALF;
+
+    assign req_valid[bank] = row_req_valid[ROW];
+    assign req_key[bank] = row_req_key[ROW];
+    assign req_tag[bank] = row_req_tag[ROW];
+    assign req_bank[bank] = row_req_bank[ROW];
+    assign req_bucket[bank] = row_req_bucket[ROW];
+    assign maint_valid[bank] = row_maint_valid[ROW];
+    assign maint_bank[bank] = row_maint_bank[ROW];
+    assign maint_op[bank] = row_maint_op[ROW];
+    assign maint_bucket[bank] = row_maint_bucket[ROW];
+    assign maint_way[bank] = row_maint_way[ROW];
+    assign maint_slot[bank] = row_maint_slot[ROW];
+    assign maint_key[bank] = row_maint_key[ROW];
+    assign maint_data[bank] = row_maint_data[ROW];
+
+    // Response station, south
+    hrb_rsp_station u_rsp_station (
+      .clk      (clk),
+      .rst      (rst),
+      .scan_en  (scan_en),
+      .in_valid (bank_rsp_valid[bank]),
+      .in_lane  (bank_rsp_lane[bank]),
+      .in_tag   (bank_rsp_tag[bank]),
+      .in_data  (bank_rsp_data[bank]),
+      .out_valid(rsp_valid[bank]),
+      .out_lane (rsp_lane[3*bank +: 3]),
+      .out_tag  (rsp_tag[12*bank +: 12]),
+      .out_data (rsp_data[256*bank +: 256])
+    );
+  end
+
+  // Partitions
+  hrb_bank u_bank0 (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .wake        (wake[0]),
+    .bank_id     (3'd0),
+    .bank_ready  (bank_ready[0]),
+    .scan_en     (scan_en),
+    .scan_mode   (scan_mode),
+    .scan_in     (scan_in[0 +: 5]),
+    .scan_out    (bank_scan_out[0]),
+    .req_valid   (req_valid[0]),
+    .req_key     (req_key[0]),
+    .req_tag     (req_tag[0]),
+    .req_bank    (req_bank[0]),
+    .req_bucket  (req_bucket[0]),
+    .credit      (credit[0]),
+    .rsp_valid   (bank_rsp_valid[0]),
+    .rsp_lane    (bank_rsp_lane[0]),
+    .rsp_tag     (bank_rsp_tag[0]),
+    .rsp_data    (bank_rsp_data[0]),
+    .maint_valid (maint_valid[0]),
+    .maint_bank  (maint_bank[0]),
+    .maint_op    (maint_op[0]),
+    .maint_bucket(maint_bucket[0]),
+    .maint_way   (maint_way[0]),
+    .maint_slot  (maint_slot[0]),
+    .maint_key   (maint_key[0]),
+    .maint_data  (maint_data[0]),
+    .maint_done  (maint_done[0]),
+    .ret_valid   (ret_valid[0]),
+    .ret_kind    (ret_kind[0]),
+    .ret_data    (ret_data[0]),
+    .ret_credit  (ret_credit[0])
+  );
+
+  hrb_bank u_bank1 (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .wake        (wake[1]),
+    .bank_id     (3'd1),
+    .bank_ready  (bank_ready[1]),
+    .scan_en     (scan_en),
+    .scan_mode   (scan_mode),
+    .scan_in     (scan_in[5 +: 5]),
+    .scan_out    (bank_scan_out[1]),
+    .req_valid   (req_valid[1]),
+    .req_key     (req_key[1]),
+    .req_tag     (req_tag[1]),
+    .req_bank    (req_bank[1]),
+    .req_bucket  (req_bucket[1]),
+    .credit      (credit[1]),
+    .rsp_valid   (bank_rsp_valid[1]),
+    .rsp_lane    (bank_rsp_lane[1]),
+    .rsp_tag     (bank_rsp_tag[1]),
+    .rsp_data    (bank_rsp_data[1]),
+    .maint_valid (maint_valid[1]),
+    .maint_bank  (maint_bank[1]),
+    .maint_op    (maint_op[1]),
+    .maint_bucket(maint_bucket[1]),
+    .maint_way   (maint_way[1]),
+    .maint_slot  (maint_slot[1]),
+    .maint_key   (maint_key[1]),
+    .maint_data  (maint_data[1]),
+    .maint_done  (maint_done[1]),
+    .ret_valid   (ret_valid[1]),
+    .ret_kind    (ret_kind[1]),
+    .ret_data    (ret_data[1]),
+    .ret_credit  (ret_credit[1])
+  );
+
+  hrb_bank u_bank2 (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .wake        (wake[2]),
+    .bank_id     (3'd2),
+    .bank_ready  (bank_ready[2]),
+    .scan_en     (scan_en),
+    .scan_mode   (scan_mode),
+    .scan_in     (scan_in[10 +: 5]),
+    .scan_out    (bank_scan_out[2]),
+    .req_valid   (req_valid[2]),
+    .req_key     (req_key[2]),
+    .req_tag     (req_tag[2]),
+    .req_bank    (req_bank[2]),
+    .req_bucket  (req_bucket[2]),
+    .credit      (credit[2]),
+    .rsp_valid   (bank_rsp_valid[2]),
+    .rsp_lane    (bank_rsp_lane[2]),
+    .rsp_tag     (bank_rsp_tag[2]),
+    .rsp_data    (bank_rsp_data[2]),
+    .maint_valid (maint_valid[2]),
+    .maint_bank  (maint_bank[2]),
+    .maint_op    (maint_op[2]),
+    .maint_bucket(maint_bucket[2]),
+    .maint_way   (maint_way[2]),
+    .maint_slot  (maint_slot[2]),
+    .maint_key   (maint_key[2]),
+    .maint_data  (maint_data[2]),
+    .maint_done  (maint_done[2]),
+    .ret_valid   (ret_valid[2]),
+    .ret_kind    (ret_kind[2]),
+    .ret_data    (ret_data[2]),
+    .ret_credit  (ret_credit[2])
+  );
+
+  hrb_bank u_bank3 (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .wake        (wake[3]),
+    .bank_id     (3'd3),
+    .bank_ready  (bank_ready[3]),
+    .scan_en     (scan_en),
+    .scan_mode   (scan_mode),
+    .scan_in     (scan_in[15 +: 5]),
+    .scan_out    (bank_scan_out[3]),
+    .req_valid   (req_valid[3]),
+    .req_key     (req_key[3]),
+    .req_tag     (req_tag[3]),
+    .req_bank    (req_bank[3]),
+    .req_bucket  (req_bucket[3]),
+    .credit      (credit[3]),
+    .rsp_valid   (bank_rsp_valid[3]),
+    .rsp_lane    (bank_rsp_lane[3]),
+    .rsp_tag     (bank_rsp_tag[3]),
+    .rsp_data    (bank_rsp_data[3]),
+    .maint_valid (maint_valid[3]),
+    .maint_bank  (maint_bank[3]),
+    .maint_op    (maint_op[3]),
+    .maint_bucket(maint_bucket[3]),
+    .maint_way   (maint_way[3]),
+    .maint_slot  (maint_slot[3]),
+    .maint_key   (maint_key[3]),
+    .maint_data  (maint_data[3]),
+    .maint_done  (maint_done[3]),
+    .ret_valid   (ret_valid[3]),
+    .ret_kind    (ret_kind[3]),
+    .ret_data    (ret_data[3]),
+    .ret_credit  (ret_credit[3])
+  );
+
+  hrb_bank u_bank4 (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .wake        (wake[4]),
+    .bank_id     (3'd4),
+    .bank_ready  (bank_ready[4]),
+    .scan_en     (scan_en),
+    .scan_mode   (scan_mode),
+    .scan_in     (scan_in[20 +: 5]),
+    .scan_out    (bank_scan_out[4]),
+    .req_valid   (req_valid[4]),
+    .req_key     (req_key[4]),
+    .req_tag     (req_tag[4]),
+    .req_bank    (req_bank[4]),
+    .req_bucket  (req_bucket[4]),
+    .credit      (credit[4]),
+    .rsp_valid   (bank_rsp_valid[4]),
+    .rsp_lane    (bank_rsp_lane[4]),
+    .rsp_tag     (bank_rsp_tag[4]),
+    .rsp_data    (bank_rsp_data[4]),
+    .maint_valid (maint_valid[4]),
+    .maint_bank  (maint_bank[4]),
+    .maint_op    (maint_op[4]),
+    .maint_bucket(maint_bucket[4]),
+    .maint_way   (maint_way[4]),
+    .maint_slot  (maint_slot[4]),
+    .maint_key   (maint_key[4]),
+    .maint_data  (maint_data[4]),
+    .maint_done  (maint_done[4]),
+    .ret_valid   (ret_valid[4]),
+    .ret_kind    (ret_kind[4]),
+    .ret_data    (ret_data[4]),
+    .ret_credit  (ret_credit[4])
+  );
+
+  hrb_bank u_bank5 (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .wake        (wake[5]),
+    .bank_id     (3'd5),
+    .bank_ready  (bank_ready[5]),
+    .scan_en     (scan_en),
+    .scan_mode   (scan_mode),
+    .scan_in     (scan_in[25 +: 5]),
+    .scan_out    (bank_scan_out[5]),
+    .req_valid   (req_valid[5]),
+    .req_key     (req_key[5]),
+    .req_tag     (req_tag[5]),
+    .req_bank    (req_bank[5]),
+    .req_bucket  (req_bucket[5]),
+    .credit      (credit[5]),
+    .rsp_valid   (bank_rsp_valid[5]),
+    .rsp_lane    (bank_rsp_lane[5]),
+    .rsp_tag     (bank_rsp_tag[5]),
+    .rsp_data    (bank_rsp_data[5]),
+    .maint_valid (maint_valid[5]),
+    .maint_bank  (maint_bank[5]),
+    .maint_op    (maint_op[5]),
+    .maint_bucket(maint_bucket[5]),
+    .maint_way   (maint_way[5]),
+    .maint_slot  (maint_slot[5]),
+    .maint_key   (maint_key[5]),
+    .maint_data  (maint_data[5]),
+    .maint_done  (maint_done[5]),
+    .ret_valid   (ret_valid[5]),
+    .ret_kind    (ret_kind[5]),
+    .ret_data    (ret_data[5]),
+    .ret_credit  (ret_credit[5])
+  );
+
+  // The last two partitions exist only at eight banks
+  if (NUM_BANKS > 6) begin : gen_upper
+    hrb_bank u_bank6 (
+      .clk         (clk),
+      .rst_n       (rst_n),
+      .wake        (wake[6]),
+      .bank_id     (3'd6),
+      .bank_ready  (bank_ready[6]),
+      .scan_en     (scan_en),
+      .scan_mode   (scan_mode),
+      .scan_in     (scan_in[30 +: 5]),
+      .scan_out    (bank_scan_out[6]),
+      .req_valid   (req_valid[6]),
+      .req_key     (req_key[6]),
+      .req_tag     (req_tag[6]),
+      .req_bank    (req_bank[6]),
+      .req_bucket  (req_bucket[6]),
+      .credit      (credit[6]),
+      .rsp_valid   (bank_rsp_valid[6]),
+      .rsp_lane    (bank_rsp_lane[6]),
+      .rsp_tag     (bank_rsp_tag[6]),
+      .rsp_data    (bank_rsp_data[6]),
+      .maint_valid (maint_valid[6]),
+      .maint_bank  (maint_bank[6]),
+      .maint_op    (maint_op[6]),
+      .maint_bucket(maint_bucket[6]),
+      .maint_way   (maint_way[6]),
+      .maint_slot  (maint_slot[6]),
+      .maint_key   (maint_key[6]),
+      .maint_data  (maint_data[6]),
+      .maint_done  (maint_done[6]),
+      .ret_valid   (ret_valid[6]),
+      .ret_kind    (ret_kind[6]),
+      .ret_data    (ret_data[6]),
+      .ret_credit  (ret_credit[6])
+    );
+
+    hrb_bank u_bank7 (
+      .clk         (clk),
+      .rst_n       (rst_n),
+      .wake        (wake[7]),
+      .bank_id     (3'd7),
+      .bank_ready  (bank_ready[7]),
+      .scan_en     (scan_en),
+      .scan_mode   (scan_mode),
+      .scan_in     (scan_in[35 +: 5]),
+      .scan_out    (bank_scan_out[7]),
+      .req_valid   (req_valid[7]),
+      .req_key     (req_key[7]),
+      .req_tag     (req_tag[7]),
+      .req_bank    (req_bank[7]),
+      .req_bucket  (req_bucket[7]),
+      .credit      (credit[7]),
+      .rsp_valid   (bank_rsp_valid[7]),
+      .rsp_lane    (bank_rsp_lane[7]),
+      .rsp_tag     (bank_rsp_tag[7]),
+      .rsp_data    (bank_rsp_data[7]),
+      .maint_valid (maint_valid[7]),
+      .maint_bank  (maint_bank[7]),
+      .maint_op    (maint_op[7]),
+      .maint_bucket(maint_bucket[7]),
+      .maint_way   (maint_way[7]),
+      .maint_slot  (maint_slot[7]),
+      .maint_key   (maint_key[7]),
+      .maint_data  (maint_data[7]),
+      .maint_done  (maint_done[7]),
+      .ret_valid   (ret_valid[7]),
+      .ret_kind    (ret_kind[7]),
+      .ret_data    (ret_data[7]),
+      .ret_credit  (ret_credit[7])
+    );
+  end
+
+  // Scan chains of the top are inserted by the flow
+  assign scan_out = {16'd0, bank_scan_out};
+
+  // Response ports and miss returns, east
+  hrb_miss_merge #(
+    .NUM_BANKS  (NUM_BANKS),
+    .RET_CREDITS(RET_CREDITS)
+  ) u_miss_merge (
+    .clk         (clk),
+    .rst         (rst),
+    .ret_valid   (ret_valid),
+    .ret_kind    (ret_kind),
+    .ret_data    (ret_data),
+    .ret_credit  (ret_credit),
+    .wake_request(credit_wake),
+    .read_valid  (read_valid),
+    .read_data   (read_data),
+    .miss_valid  (miss_valid),
+    .miss_ready  (miss_ready),
+    .miss_key    (miss_key),
+    .miss_lane   (miss_lane),
+    .miss_tag    (miss_tag)
+  );
+
+  hrb_miss_sampler #(
+    .ENTRIES       (SAMPLER_ENTRIES),
+    .RESET_INTERVAL(16)
+  ) u_miss_sampler (
+    .clk             (clk),
+    .rst             (rst),
+    .enable          (sampler_enable),
+    .interval        (sample_interval),
+    .clear           (sampler_clear),
+    .miss_valid      (miss_valid),
+    .miss_ready      (miss_ready),
+    .miss_key        (miss_key),
+    .read_index      (sample_index),
+    .read_key        (sample_key),
+    .read_entry_valid(sample_valid),
+    .read_count      (sample_count)
+  );
+
+  // Swap engine and fill port, east
+  assign fill_ready = ~rst;
+
+  hrb_swap_engine #(
+    .NUM_BANKS   (NUM_BANKS),
+    .LIST_ENTRIES(LIST_ENTRIES),
+    .SWAP_PACE   (SWAP_PACE),
+    .FILL_DRAIN  (FILL_DRAIN)
+  ) u_swap_engine (
+    .clk             (clk),
+    .rst             (rst),
+    .list_write      (list_write),
+    .list_write_entry(list_write_entry),
+    .list_write_index(list_write_index),
+    .write_data      (write_data),
+    .list_read       (list_read),
+    .list_read_index (list_read_index),
+    .list_rdata      (list_rdata),
+    .count_write     (count_write),
+    .start           (swap_start),
+    .busy            (swap_busy),
+    .drain           (fill_drain),
+    .done_count      (swap_done),
+    .count           (swap_count),
+    .mread_start     (mread_start),
+    .mread_bank      (mread_bank),
+    .mread_kind      (mread_kind),
+    .mread_index     (mread_index),
+    .mread_way       (mread_way),
+    .fill_req_valid  (fill_req_valid),
+    .fill_req_ready  (fill_req_ready),
+    .fill_req_key    (fill_req_key),
+    .fill_req_id     (fill_req_id),
+    .fill_valid      (fill_valid),
+    .fill_id         (fill_id),
+    .fill_data       (fill_data),
+    .bank_ready      (bank_ready_q),
+    .maint_done      (maint_done),
+    .maint_valid     (row_maint_valid),
+    .maint_bank      (row_maint_bank),
+    .maint_op        (row_maint_op),
+    .maint_bucket    (row_maint_bucket),
+    .maint_way       (row_maint_way),
+    .maint_slot      (row_maint_slot),
+    .maint_key       (row_maint_key),
+    .maint_data      (row_maint_data),
+    .wake_request    (maint_wake)
+  );
+
+  // Register interface, north
+  hrb_ahb_slave u_ahb_slave (
+    .hclk      (hclk),
+    .rst       (hrst),
+    .core_up   (core_up),
+    .hsel      (ahb_hsel),
+    .haddr     (ahb_haddr),
+    .htrans    (ahb_htrans),
+    .hwrite    (ahb_hwrite),
+    .hsize     (ahb_hsize),
+    .hwdata    (ahb_hwdata),
+    .hready    (ahb_hready),
+    .hreadyout (ahb_hreadyout),
+    .hresp     (ahb_hresp),
+    .hrdata    (ahb_hrdata),
+    .req       (xfer_req),
+    .xfer_addr (xfer_addr),
+    .xfer_write(xfer_write),
+    .xfer_wdata(xfer_wdata),
+    .ack       (xfer_ack),
+    .core_rdata(xfer_rdata)
+  );
+
+  hrb_csr #(
+    .NUM_BANKS      (NUM_BANKS),
+    .QUEUE_DEPTH    (QUEUE_DEPTH),
+    .LIST_ENTRIES   (LIST_ENTRIES),
+    .SAMPLER_ENTRIES(SAMPLER_ENTRIES),
+    .RESET_INTERVAL (16)
+  ) u_csr (
+    .clk             (clk),
+    .rst             (rst),
+    .fabric_up       (fabric_up),
+    .req             (xfer_req),
+    .addr            (xfer_addr),
+    .write           (xfer_write),
+    .wdata           (xfer_wdata),
+    .ack             (xfer_ack),
+    .rdata           (xfer_rdata),
+    .list_write      (list_write),
+    .list_write_entry(list_write_entry),
+    .list_write_index(list_write_index),
+    .write_data      (write_data),
+    .list_read       (list_read),
+    .list_read_index (list_read_index),
+    .list_rdata      (list_rdata),
+    .count_write     (count_write),
+    .swap_start      (swap_start),
+    .swap_busy       (swap_busy),
+    .fill_drain      (fill_drain),
+    .swap_done       (swap_done),
+    .swap_count      (swap_count),
+    .mread_start     (mread_start),
+    .mread_bank      (mread_bank),
+    .mread_kind      (mread_kind),
+    .mread_index     (mread_index),
+    .mread_way       (mread_way),
+    .read_valid      (read_valid),
+    .read_data       (read_data),
+    .banks_ready     (banks_ready_q),
+    .sampler_enable  (sampler_enable),
+    .sample_interval (sample_interval),
+    .sampler_clear   (sampler_clear),
+    .sample_index    (sample_index),
+    .sample_key      (sample_key),
+    .sample_valid    (sample_valid),
+    .sample_count    (sample_count)
+  );
+
+endmodule
