@@ -9,7 +9,7 @@ BANK_MODELS := rtl/models/fakeram_256x128.sv rtl/models/fakeram7_64x256.sv \
 BANK_BUILD := build/bank
 BANK_SEEDS ?= 1 2 3
 
-.PHONY: bank-lint bank-test
+.PHONY: bank-lint bank-xcheck bank-test
 
 bank-lint:
 	verilator --lint-only -Wall tests/bank/lint.vlt $(BANK_RTL) $(BANK_MODELS) --top-module hrb_bank
@@ -20,7 +20,15 @@ $(BANK_BUILD)/obj/Vhrb_bank_tb: $(BANK_RTL) $(BANK_MODELS) tests/bank/hrb_bank_t
 		--Mdir $(BANK_BUILD)/obj --top-module hrb_bank_tb \
 		$(BANK_RTL) $(BANK_MODELS) tests/bank/hrb_bank_tb.sv
 
-bank-test: bank-lint $(BANK_BUILD)/obj/Vhrb_bank_tb
+# Four-state run: no control output is unknown once reset has acted
+bank-xcheck: $(BANK_RTL) $(BANK_MODELS) tests/bank/hrb_bank_xcheck_tb.sv
+	@mkdir -p $(BANK_BUILD)
+	iverilog -g2012 -o $(BANK_BUILD)/xcheck.vvp -s hrb_bank_xcheck_tb \
+		$(BANK_RTL) $(BANK_MODELS) tests/bank/hrb_bank_xcheck_tb.sv 2>&1 | grep -v "sorry: constant selects" || true
+	vvp -n $(BANK_BUILD)/xcheck.vvp | tee $(BANK_BUILD)/xcheck.log
+	@grep -q "BENCH FAIL" $(BANK_BUILD)/xcheck.log && exit 1; grep -q "^BENCH PASS" $(BANK_BUILD)/xcheck.log
+
+bank-test: bank-lint bank-xcheck $(BANK_BUILD)/obj/Vhrb_bank_tb
 	@for seed in $(BANK_SEEDS); do \
 		echo "bank-test: seed $$seed"; \
 		$(BANK_BUILD)/obj/Vhrb_bank_tb +verilator+rand+reset+2 +verilator+seed+$$seed +seed=$$seed \
