@@ -82,6 +82,6 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]
 # register, so they get one core cycle, and the core reset keeps its 400 ps
 # to the partition pins.
 set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_n hresetn}]
-set_max_delay 400 -ignore_clock_latency -from [get_ports rst_n] -to [get_pins u_bank*/rst_n]
+set_max_delay 400 -ignore_clock_latency -from [get_ports rst_n] -to [get_pins *u_bank*/rst_n]
 # A reset has no hold check against the shift clocks.
 set_false_path -hold -from [get_ports {rst_n hresetn}]

@@ -85,33 +85,23 @@ Resets and crossings
 --------------------
 
 `rst_n` and `hresetn` are asynchronous, so their paths are bounded by
-set_max_delay with no hold check. Assertion must reach every register within
-one `clk` cycle.
+set_max_delay with no hold check. In functional mode a reset pin reaches the
+timer only at the clear pins of the reset synchronizers, because the timer
+does not trace through a clear. Each pin must reach the top's synchronizers
+and every partition pin within 400 ps, and a partition has 600 ps from its
+pin to its own synchronizer, so the assertion arrives within one `clk` cycle
+everywhere. `lane_ready`, `fill_ready` and `ahb_hreadyout` then follow
+through the synchronizer's clear. The rest of that path is the registered
+path from the synchronizer to the pin, which meets the port budget.
 
-.. list-table::
-   :header-rows: 1
+In shift, `scan_mode` passes each reset pin straight to every register of
+its domain. The bound is then 1,000 ps at the top, still with 400 ps to the
+partition pins, and 600 ps inside a partition.
 
-   * - Path
-     - Bound
-   * - `rst_n` to every register and synchronizer
-     - 1,000 ps
-   * - `rst_n` to the pin of each partition
-     - 400 ps
-   * - partition `rst_n` pin to every register inside
-     - 600 ps
-   * - `rst_n` to `lane_ready` and `fill_ready`
-     - 600 ps
-   * - `hresetn` to every register and synchronizer
-     - 1,000 ps
-   * - `hresetn` to `ahb_hreadyout`
-     - 916 ps
-
-The 600 ps and 916 ps bounds leave the receiver its port budget (400 ps and
-750 ps) within the cycle of its clock. Every path between `clk` and `hclk`
-is bounded to 1,000 ps, the shorter period, with clock latency ignored and
-no hold check. The register handshake holds its address, write data and read
-data while the synchronized request or acknowledge is up, so the data always
-settles before it is taken.
+Every path between `clk` and `hclk` is bounded to 1,000 ps, the shorter
+period, with clock latency ignored and no hold check. The register handshake
+holds its address, write data and read data while the synchronized request
+or acknowledge is up, so the data always settles before it is taken.
 
 Scan shift
 ----------
@@ -126,8 +116,9 @@ partition pins keep their 650 ps, since their wires and top registers are the
 same in shift. Paths between `clk` and `hclk` keep their functional bound,
 because the two tester clocks have no fixed phase.
 
-In functional mode the scan pins carry nothing. Once the chains are stitched
-they are bounded to 1,000 ps so that the chain ends stay timed.
+In functional mode the scan pins carry nothing. Every chain that is
+connected, to a partition or by the flow's stitching, is bounded to
+1,000 ps there so that its ends stay timed.
 
 Flow use
 --------

@@ -94,7 +94,7 @@ reason = "reset status, a level, through hrb_sync in the other domain"
 [[crossing]]
 scheme = "other"
 from = ["rst_n"]
-to = ["u_bank*"]
+to = ["*u_bank*"]
 reason = "each partition brings the raw reset through its own hrb_reset_sync, which the partition's own run checks"
 
 [[crossing]]
