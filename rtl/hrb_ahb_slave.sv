@@ -2,6 +2,7 @@
 
 module hrb_ahb_slave (
   input  logic        hclk,
+  input  logic        hresetn,
   input  logic        rst,
   input  logic        core_up,
 
@@ -53,14 +54,14 @@ module hrb_ahb_slave (
   // Decode the address phase
   assign select = hsel & hready & htrans[1];
   assign word = haddr[11:2];
-  assign mapped = (word <= 10'h008) | (word[9:6] == 4'b0100) | (word[9:5] == 5'b10000);
+  assign mapped = (word <= 10'h008) | (word[9:6] == 4'b0001) | (word[9:5] == 5'b00100);
   assign accept = (hsize == 3'd2) & (haddr[1:0] == 2'b00) & mapped & core_up;
 
   // Response and handshake
   always_ff @(posedge hclk) begin
     if (rst) begin
       state <= STATE_IDLE;
-      ready_q <= 1'b1;
+      ready_q <= 1'b0;
       hresp <= 1'b0;
       req <= 1'b0;
     end else begin
@@ -92,6 +93,7 @@ module hrb_ahb_slave (
             ready_q <= 1'b0;
             hresp <= 1'b1;
           end else begin
+            ready_q <= 1'b1;
             hresp <= 1'b0;
           end
         end
@@ -99,8 +101,9 @@ module hrb_ahb_slave (
     end
   end
 
-  // A transfer stays ready while its reset is asserted
-  assign hreadyout = ready_q | rst;
+  // Ready while the reset pin is low, then waiting until the synchronized reset
+  // has released, so that a transfer right after the release is served
+  assign hreadyout = ready_q | ~hresetn;
 
   // Address phase
   always_ff @(posedge hclk) begin

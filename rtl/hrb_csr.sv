@@ -100,8 +100,8 @@ module hrb_csr #(
   assign is_count = (addr == 10'h004);
   assign is_interval = (addr == 10'h005);
   assign is_mread_cmd = (addr == 10'h006);
-  assign is_list = (addr[9:6] == 4'b0100);
-  assign is_sample = (addr[9:5] == 5'b10000);
+  assign is_list = (addr[9:6] == 4'b0001);
+  assign is_sample = (addr[9:5] == 5'b00100);
 
   // Commands to the swap engine and sampler, one cycle after the write
   assign mread_accept = write_access & is_mread_cmd & ~mread_busy & (4'(wdata[2:0]) < 4'(NUM_BANKS));

@@ -173,10 +173,12 @@ module hrb_top #(
     .rst      (hrst)
   );
 
-  // Show each domain whether the other is out of reset
+  // Show each domain whether the other is out of reset. The core status is not
+  // cleared by the fabric reset, so that a transfer right after that reset is
+  // served instead of answered with ERROR.
   hrb_sync u_core_up_sync (
     .clk(hclk),
-    .rst(hrst),
+    .rst(1'b0),
     .d  (~rst),
     .q  (core_up)
   );
@@ -641,6 +643,7 @@ module hrb_top #(
   // Register interface, north
   hrb_ahb_slave u_ahb_slave (
     .hclk      (hclk),
+    .hresetn   (hresetn),
     .rst       (hrst),
     .core_up   (core_up),
     .hsel      (ahb_hsel),
