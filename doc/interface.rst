@@ -341,9 +341,11 @@ Offsets are byte addresses in `ahb_haddr[11:0]`. Reset values hold after
      - 0
      - [7:0] key [39:32], [8] valid, [31:16] count
 
-Unlisted offsets, and the unused fields above, read as zero where mapped and
-give ERROR where unmapped. The swap list entries are not cleared by reset and
-read back whatever was last written. `STATUS` after `rst_n` reads
+Unused fields of a listed register read as zero. Every offset that the table
+does not list gives ERROR. The swap list entries are not cleared by reset and
+read back whatever was last written. A write to them that ends in ERROR
+because a core reset arrived during its data phase may or may not have taken
+effect. `STATUS` after `rst_n` reads
 `FILL_DRAIN` = 1 for 1,024 cycles and `BANKS_READY` = 0 until every bank has
 swept its tables.
 
@@ -503,8 +505,9 @@ Ordering where requests meet
        reported twice, and no response or miss leaves after the first edge in
        reset.
    * - An AHB write and a core reset
-     - Takes effect before the reset (OKAY) or not at all (ERROR). It never
-       lands after the release.
+     - Takes effect before the reset (OKAY) or not at all (ERROR), except
+       that a swap list write that ends in ERROR may have taken effect. It
+       never lands after the release.
 
 No lookup ever returns a row that mixes two rows, or a row of another key
 than its own.
@@ -666,9 +669,13 @@ miss.
 Wake
 ^^^^
 
-The partition stops its own clock when it is idle. The top keeps `wake` high
-from at least two cycles before any request, maintenance operation or return
-credit reaches the partition's pins, up to and including that cycle. The
-partition registers `wake` and keeps its clock running while the registered
-`wake` is high, while it holds any work, and during reset and two cycles after
-it.
+The partition stops its own clock when it is idle. A request, maintenance
+operation or return credit that is at the partition's pins in cycle c is
+captured at the edge that ends it. The top holds `wake` high at the pins in
+cycle c-1 and in cycle c, so `wake` rises at least two edges ahead of the
+capturing edge. The partition registers `wake` at the edge that ends cycle
+c-1, and its clock gate passes the next edge. It keeps its clock running while
+the registered `wake` is high, while it holds any work, and during reset and
+two cycles after it. For a lookup this lead comes from `lane_valid` itself:
+the key is at the ports in the cycle before E0, and its request reaches the
+partition in the cycle after E1.

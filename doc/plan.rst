@@ -241,7 +241,8 @@ partition's own busy signal (any valid bit, queue entry, pending operation,
 credit pulse or miss entry) and its reset, held for two cycles after release.
 The top raises a bank's `wake` from any lane activity, from a maintenance
 operation for that bank, and from a return credit for that bank, in each case
-at least two cycles before the signal reaches the partition. The top's
+at least two edges before the edge that captures the signal in the
+partition. The top's
 response stations gate their payload flops by valid. Wide enable registers
 elsewhere are gated by synthesis. Together these keep the idle standard-cell
 power, with lanes quiet and no swap, within 15% of the sustained workload's.
