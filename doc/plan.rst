@@ -83,8 +83,8 @@ serve.
    * - `hrb_miss_merge`
      - east
      - a miss FIFO per bank with credits back to the bank, round robin onto
-       the two miss ports, and a read-data register per bank for maintenance
-       reads
+       the two miss ports, and one read-data register for maintenance reads,
+       of which one is outstanding at a time
    * - `hrb_miss_sampler`
      - east
      - 16 sampled miss keys with a count each

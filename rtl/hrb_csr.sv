@@ -37,8 +37,8 @@ module hrb_csr #(
   output logic                    mread_kind,
   output logic [5:0]              mread_index,
   output logic [1:0]              mread_way,
-  input  logic [NUM_BANKS-1:0]    read_valid,
-  input  logic [64*NUM_BANKS-1:0] read_data,
+  input  logic                    read_valid,
+  input  logic [63:0]             read_data,
   input  logic                    banks_ready,
 
   output logic                    sampler_enable,
@@ -67,7 +67,6 @@ module hrb_csr #(
   logic mread_busy;
   logic mread_accept;
   logic [63:0] mread_data;
-  logic [7:0] read_arrived;
   logic [31:0] read_value;
   logic [31:0] list_value;
   logic [31:0] sample_value;
@@ -143,8 +142,6 @@ module hrb_csr #(
   end
 
   // Maintenance read command and result
-  assign read_arrived = 8'(read_valid);
-
   always_ff @(posedge clk) begin
     if (rst) begin
       mread_busy <= 1'b0;
@@ -159,9 +156,9 @@ module hrb_csr #(
       mread_kind <= wdata[4];
       mread_index <= wdata[13:8];
       mread_way <= wdata[17:16];
-    end else if (mread_busy & read_arrived[mread_bank]) begin
+    end else if (mread_busy & read_valid) begin
       mread_busy <= 1'b0;
-      mread_data <= read_data[64*mread_bank +: 64];
+      mread_data <= read_data;
     end
   end
 

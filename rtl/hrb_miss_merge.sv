@@ -11,8 +11,8 @@ module hrb_miss_merge #(
   input  logic [64*NUM_BANKS-1:0] ret_data,
   output logic [NUM_BANKS-1:0]    ret_credit,
   output logic [NUM_BANKS-1:0]    wake_request,
-  output logic [NUM_BANKS-1:0]    read_valid,
-  output logic [64*NUM_BANKS-1:0] read_data,
+  output logic                    read_valid,
+  output logic [63:0]             read_data,
   output logic [1:0]              miss_valid,
   input  logic [1:0]              miss_ready,
   output logic [79:0]             miss_key,
@@ -42,6 +42,9 @@ module hrb_miss_merge #(
   logic [NUM_BANKS-1:0] last;
   logic load0;
   logic load1;
+  logic [NUM_BANKS-1:0] read_select;
+  logic [NUM_BANKS-1:0][63:0] read_word;
+  logic [63:0] read_merged;
   logic [1:0] taken;
 
   function automatic logic [NUM_BANKS-1:0] lowest(input logic [NUM_BANKS-1:0] vector);
@@ -98,19 +101,29 @@ module hrb_miss_merge #(
     assign waiting[bank] = (write_pointer != read_pointer);
     assign head[bank] = entry[read_pointer[POINTER_BITS-1:0]];
 
-    // Maintenance read data
-    always_ff @(posedge clk) begin
-      if (rst) begin
-        read_valid[bank] <= 1'b0;
-      end else begin
-        read_valid[bank] <= read_return;
-      end
-    end
+    assign read_select[bank] = read_return;
+    assign read_word[bank] = ret_data[64*bank +: 64] & {64{read_return}};
+  end
 
-    always_ff @(posedge clk) begin
-      if (read_return) begin
-        read_data[64*bank +: 64] <= ret_data[64*bank +: 64];
-      end
+  // Maintenance read data, one place for all banks since one read is outstanding at a time
+  always_comb begin
+    read_merged = '0;
+    for (int bank = 0; bank < NUM_BANKS; bank++) begin
+      read_merged = read_merged | read_word[bank];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      read_valid <= 1'b0;
+    end else begin
+      read_valid <= |read_select;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (|read_select) begin
+      read_data <= read_merged;
     end
   end
 

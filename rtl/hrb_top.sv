@@ -120,8 +120,8 @@ module hrb_top #(
   logic lane_active;
   logic [NUM_BANKS-1:0] maint_wake;
   logic [NUM_BANKS-1:0] credit_wake;
-  logic [NUM_BANKS-1:0] read_valid;
-  logic [64*NUM_BANKS-1:0] read_data;
+  logic read_valid;
+  logic [63:0] read_data;
 
   // Register handshake
   logic xfer_req;
