@@ -30,7 +30,7 @@ set north_outputs [get_ports bank_ready]
 
 # Drive every input like a top-level pin. Set hrb_port_drivers to 0 to
 # leave the drivers out, as for writing the partition's timing views.
-if {![info exists hrb_port_drivers] || $hrb_port_drivers} {
+if {![info exists ::hrb_port_drivers] || $::hrb_port_drivers} {
   set driven [get_ports {clk rst_n scan_in*}]
   foreach group {west_inputs east_inputs north_inputs} {
     set driven [concat $driven [set $group]]

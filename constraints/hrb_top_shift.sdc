@@ -35,7 +35,7 @@ set ahb_outputs [get_ports {ahb_hreadyout ahb_hrdata* ahb_hresp*}]
 
 # Drive every input from a mid-size buffer. Set hrb_port_drivers to 0 to
 # leave the drivers out.
-if {![info exists hrb_port_drivers] || $hrb_port_drivers} {
+if {![info exists ::hrb_port_drivers] || $::hrb_port_drivers} {
   set driven [get_ports {clk hclk rst_n hresetn scan_in*}]
   set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [concat $driven $core_inputs $ahb_inputs]
 }
