@@ -123,6 +123,6 @@ connected, to a partition or by the flow's stitching, is bounded to
 Flow use
 --------
 
-The flow sources the same files. Set the global Tcl variable `hrb_port_drivers` to
-0 before you source a file to leave out the input drivers, for example when
-you write the partition's timing views.
+The flow sources the same files. Set the global Tcl variable
+`hrb_port_drivers` to 0 before you source a file to leave out the input
+drivers, for example when you write the partition's timing views.
