@@ -233,9 +233,10 @@ port and the resets is on `clk`.
      - north
      - one per chain
 
-Every output is driven by a register, apart from `lane_ready`, `fill_ready`
-and `ahb_hreadyout`, which also fall as soon as the reset behind them is
-asserted. In functional mode, hold `scan_en` and `scan_mode` low.
+Every output is driven by a register, apart from `lane_ready` and
+`fill_ready`, which also fall as soon as the core reset is asserted, and
+`ahb_hreadyout`, which is high while `hresetn` is asserted. In functional
+mode, hold `scan_en` and `scan_mode` low. In shift mode, hold both high.
 
 Fill port
 ^^^^^^^^^

@@ -284,8 +284,9 @@ Test
 ----
 
 Scan chains hold at most 1,000 flops, each within one clock domain: five in
-each partition and sixteen at the top (fifteen on `clk`, one on `hclk`), each
-on its own `scan_in` and `scan_out` port. Clock gates take `scan_en` on their
+each partition and sixteen at the top (fifteen on `clk`, and the last one,
+`scan_in[55]` to `scan_out[55]`, on `hclk`), each on its own `scan_in` and
+`scan_out` port. Clock gates take `scan_en` on their
 test enable. No chain ends on a synchronizer's first stage. In `shift` mode
 every clock runs at 10 ns.
 
@@ -360,6 +361,16 @@ strip, or at a partition's edge, to a register at its far end.
 
 The row buses are laid on every other track to keep their far-end slew near
 200 ps, within the library's 320 ps.
+
+Partition budgets
+^^^^^^^^^^^^^^^^^
+
+Every partition pin but the clock, reset and scan pins is launched or
+captured by a top register across one of these wires. The partition's
+constraints give the wire and the top register 650 ps of the cycle and the
+partition 350 ps, so every port register stands at its pin. The derivation,
+with the estimated outside delay of each bus, is in the Timing budgets
+document.
 
 Power
 -----
