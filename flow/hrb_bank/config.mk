@@ -1,0 +1,56 @@
+# hrb_bank partition
+
+export PLATFORM       = asap7
+export DESIGN_NAME    = hrb_bank
+export DESIGN_NICKNAME = hrb_bank
+
+HRB_FLOW = $(HRB_ROOT)/flow
+HRB_BANK = $(HRB_FLOW)/hrb_bank
+
+export VERILOG_FILES ?= $(sort $(wildcard $(HRB_ROOT)/rtl/*.sv))
+export SDC_FILE      ?= $(HRB_ROOT)/constraints/hrb_bank_func.sdc
+
+# Synthesis
+export CORNER          = WC
+export ASAP7_USE_VT    = LVT SLVT
+export ADDER_MAP_FILE  =
+export SYNTH_ARGS      = -noabc
+export SYNTH_HIERARCHICAL = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+export SYNTH_SCRIPT    = $(HRB_FLOW)/lib/synth.tcl
+export HRB_CLOCK_GATE  = ICGx1_ASAP7_75t_L
+export HRB_CLOCK_GATE_MIN_FLOPS = 16
+
+export HRB_MACROS      = fakeram_256x128 fakeram7_64x256 fakeregfile_64x64
+export ADDITIONAL_LEFS = $(foreach m,$(HRB_MACROS),$(PLATFORM_DIR)/lef/$(m).lef)
+export ADDITIONAL_LIBS = $(foreach m,$(HRB_MACROS),$(LIB_DIR)/$(m).lib)
+
+export CORNERS         = slow fast
+export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# Floorplan
+export CORE_UTILIZATION  = 53
+export CORE_ASPECT_RATIO = 2
+export CORE_MARGIN       = 1.08
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M5
+export LAYER_PARASITICS_FILE = $(HRB_BANK)/setup.tcl
+export PRE_FLOORPLAN_TCL   = $(HRB_FLOW)/lib/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(HRB_BANK)/floorplan.tcl
+export MACRO_ROWS_HALO_X = 1.0
+export MACRO_ROWS_HALO_Y = 1.0
+export PDN_TCL           = $(HRB_BANK)/pdn.tcl
+
+# Placement
+export PLACE_DENSITY      = 0.62
+export POST_GLOBAL_PLACE_TCL = $(HRB_FLOW)/lib/scan_stitch.tcl
+export HRB_SCAN_MAX_LENGTH = 1000
+export TNS_END_PERCENT    = 100
+
+# Clock tree
+export PRE_CTS_TCL        = $(HRB_BANK)/clock.tcl
+export HOLD_SLACK_MARGIN  = 0.02
+
+# Finishing
+export GDS_ALLOW_EMPTY    = fake.*

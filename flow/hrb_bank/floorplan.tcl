@@ -1,0 +1,90 @@
+# hrb_bank floorplan
+
+source $::env(HRB_ROOT)/flow/lib/pins.tcl
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set core_x0 [expr { double([$core xMin]) / $dbu }]
+set core_y0 [expr { double([$core yMin]) / $dbu }]
+set core_x1 [expr { double([$core xMax]) / $dbu }]
+set core_y1 [expr { double([$core yMax]) / $dbu }]
+set width [expr { $core_x1 - $core_x0 }]
+set height [expr { $core_y1 - $core_y0 }]
+
+# Find the macros by master
+proc macro_of { master_name } {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if { [[$inst getMaster] getName] == $master_name } {
+      lappend found $inst
+    }
+  }
+  return [lsort -command { apply { { a b } { string compare [$a getName] [$b getName] } } } $found]
+}
+set rows [macro_of fakeram_256x128]
+set remap [macro_of fakeram7_64x256]
+set counter [macro_of fakeregfile_64x64]
+if { [llength $rows] != 2 || [llength $remap] != 1 || [llength $counter] != 1 } {
+  utl::error FLW 910 "Expected two row SRAMs, one remap SRAM and one counter RF."
+}
+proc master_size { inst } {
+  set master [$inst getMaster]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  return [list [expr { double([$master getWidth]) / $dbu }] [expr { double([$master getHeight]) / $dbu }]]
+}
+lassign [master_size [lindex $rows 0]] row_w row_h
+lassign [master_size $remap] remap_w remap_h
+lassign [master_size $counter] counter_w counter_h
+
+# Stand the row SRAMs close to the side edges, which carry no pins beside them,
+# and share the height left over between the gap above them and the north strip
+set side_gap 3.0
+set south_gap 4.0
+set slack [expr { $height - $south_gap - $row_h - $remap_h }]
+set middle_gap [expr { 0.5 * $slack }]
+
+# Leave an east strip beside the remap SRAM for the maintenance logic, and a
+# channel between its pins and the counter RF
+set east_strip [expr { 0.18 * $width }]
+set channel [expr { 0.125 * $width }]
+
+# Put the row SRAMs side by side, pin edges facing the spine
+set row_y [expr { $core_y0 + $south_gap }]
+set left_x [expr { $core_x0 + $side_gap }]
+set right_x [expr { $core_x1 - $side_gap - $row_w }]
+set row_sram_left [lindex $rows 0]
+set row_sram_right [lindex $rows 1]
+place_macro -macro_name [$row_sram_left getName] -location [list $left_x $row_y] -orientation MY
+place_macro -macro_name [$row_sram_right getName] -location [list $right_x $row_y] -orientation R0
+
+# Put the remap SRAM above them, pins facing the top of the spine
+set remap_x [expr { $core_x1 - $east_strip - $remap_w }]
+set remap_y [expr { $row_y + $row_h + $middle_gap }]
+place_macro -macro_name [$remap getName] -location [list $remap_x $remap_y] -orientation R0
+
+# Put the counter RF across the channel from the remap pins, mirrored to face them
+set counter_x [expr { $remap_x - $channel - $counter_w }]
+place_macro -macro_name [$counter getName] -location [list $counter_x $remap_y] -orientation MY
+
+foreach inst [concat $rows $remap $counter] {
+  $inst setPlacementStatus FIRM
+  set box [$inst getBBox]
+  puts [format "Macro %-28s %-18s at (%.3f %.3f) %s" [$inst getName] [[$inst getMaster] getName] \
+    [expr { double([$box xMin]) / $dbu }] [expr { double([$box yMin]) / $dbu }] [$inst getOrient]]
+}
+
+# Keep the side pins above the row SRAMs, where they can be reached across,
+# and the responses under the spine
+set die [$block getDieArea]
+set die_height [expr { double([$die dy]) / $dbu }]
+set die_width [expr { double([$die dx]) / $dbu }]
+set upper [expr { ($row_y + $row_h + 1.0) / $die_height }]
+set spine_left [expr { ($left_x + $row_w) / $die_width }]
+set spine_right [expr { $right_x / $die_width }]
+
+# Place the pins by interface edge
+place_edge_pins [ports_matching {req_valid* req_key* req_tag* req_bank* req_bucket* credit*}] west M4 $upper 0.99
+place_edge_pins [ports_matching {rsp_valid* rsp_lane* rsp_tag* rsp_data*}] south M5 $spine_left $spine_right
+place_edge_pins [ports_matching {maint_* ret_*}] east M4 $upper 0.99
+place_edge_pins [ports_matching {clk rst_n wake bank_id* bank_ready scan_*}] north M5 0.35 0.65

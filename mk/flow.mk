@@ -1,0 +1,127 @@
+# Physical flow
+
+FLOW_HOME ?= /opt/orfs/flow
+NUM_CORES ?= 8
+HRB_ROOT := $(CURDIR)
+OPENROAD ?= openroad
+
+# Flops without a scan twin, and latches, are kept out of synthesis
+FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DHL* DLL*
+
+FLOW_BANK_MODULES = hrb_sync hrb_reset_sync hrb_clock_gate hrb_bank_ingress hrb_probe_arb \
+	hrb_remap_table hrb_tag_match hrb_row_store hrb_hit_counter \
+	hrb_bank_maint hrb_bank_return hrb_bank
+FLOW_BANK_RTL ?= $(foreach module,$(FLOW_BANK_MODULES),$(HRB_ROOT)/rtl/$(module).sv)
+FLOW_BANK_SDC ?= $(HRB_ROOT)/constraints/hrb_bank_func.sdc
+FLOW_TOP_RTL ?= $(filter-out $(HRB_ROOT)/rtl/hrb_bank.sv,$(sort $(wildcard $(HRB_ROOT)/rtl/*.sv)))
+FLOW_TOP_SDC ?= $(HRB_ROOT)/constraints/hrb_top_func.sdc
+
+FLOW_BANK_RESULTS = build/hrb_bank/results/asap7/hrb_bank/base
+FLOW_TOP_RESULTS = build/hrb_top/results/asap7/hrb_top/base
+FLOW_BANK_VIEWS = build/hrb_bank/views
+
+FLOW_LIB = flow/lib/synth.tcl flow/lib/pins.tcl flow/lib/scan_swap.tcl flow/lib/scan_stitch.tcl
+
+flow_orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+	DESIGN_CONFIG=$(HRB_ROOT)/flow/$(1)/config.mk \
+	WORK_HOME=$(HRB_ROOT)/build/$(1) HRB_ROOT=$(HRB_ROOT) \
+	NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(FLOW_DONT_USE)' \
+	VERILOG_FILES='$(2)' SDC_FILE=$(3)
+
+# Run ORFS targets for one stage when the content of its inputs changed.
+# $(1) level, $(2) stage, $(3) input files, $(4) config.mk section that ends
+# the stage's settings, $(5) ORFS targets, $(6) result, $(7) RTL, $(8) SDC
+define flow_stage
+	@mkdir -p build/$(1)/stamps
+	@hash=$$( { for file in $(3); do echo "== $$file"; cat $$file; done; \
+	    awk '/^# $(4)$$/ { exit } { print }' flow/$(1)/config.mk; \
+	    echo '$(FLOW_DONT_USE)'; } | sha256sum | cut -c1-16 ); \
+	stamp=build/$(1)/stamps/$(2); \
+	if [ -f $(6) ] && [ "$$(cat $$stamp 2>/dev/null)" = "$$hash" ]; then \
+	  echo "[$(1)] $(2) is up to date ($$hash)"; \
+	else \
+	  echo "[$(1)] $(2) starts ($$hash)"; \
+	  rm -f $$stamp; \
+	  $(call flow_orfs,$(1),$(7),$(8)) $(5) && echo $$hash > $$stamp; \
+	fi
+endef
+
+.PHONY: synth-bank floorplan-bank place-bank abstract-bank report-bank
+.PHONY: synth-top floorplan-top place-top
+.PHONY: ci-flow check-floorplan check-floorplan-bad report-bank picture-bank
+
+synth-bank:
+	$(call flow_stage,hrb_bank,synth,$(FLOW_BANK_RTL) $(FLOW_BANK_SDC) flow/lib/synth.tcl,Floorplan,do-yosys-canonicalize do-yosys do-1_synth,$(FLOW_BANK_RESULTS)/1_synth.odb,$(FLOW_BANK_RTL),$(FLOW_BANK_SDC))
+	@cp $(FLOW_BANK_RESULTS)/1_2_yosys.v build/hrb_bank/synth.v
+	@HRB_ODB=$(FLOW_BANK_RESULTS)/1_synth.odb $(OPENROAD) -exit -no_splash flow/lib/count_cells.tcl \
+	  | grep -v '^OpenROAD\|^Features\|^This program\|^Components' | tee build/hrb_bank/synth_cells.txt
+
+floorplan-bank: synth-bank
+	$(call flow_stage,hrb_bank,floorplan,build/hrb_bank/stamps/synth $(FLOW_LIB) flow/hrb_bank/setup.tcl flow/hrb_bank/floorplan.tcl flow/hrb_bank/pdn.tcl,Placement,do-floorplan,$(FLOW_BANK_RESULTS)/2_floorplan.odb,$(FLOW_BANK_RTL),$(FLOW_BANK_SDC))
+
+place-bank: floorplan-bank
+	$(call flow_stage,hrb_bank,place,build/hrb_bank/stamps/floorplan $(FLOW_LIB),Clock tree,do-place do-3_6_place_repair_timing,$(FLOW_BANK_RESULTS)/3_6_place_repair_timing.odb,$(FLOW_BANK_RTL),$(FLOW_BANK_SDC))
+
+# Placed database and reports of the partition
+FLOW_PLATFORM = $(FLOW_HOME)/platforms/asap7
+FLOW_SLOW_LIBS = $(wildcard $(FLOW_PLATFORM)/lib/NLDM/asap7sc7p5t_*_LVT_SS_nldm_*.lib*) \
+	$(wildcard $(FLOW_PLATFORM)/lib/NLDM/asap7sc7p5t_*_SLVT_SS_nldm_*.lib*) \
+	$(foreach macro,fakeram_256x128 fakeram7_64x256 fakeregfile_64x64,$(FLOW_PLATFORM)/lib/NLDM/$(macro).lib)
+
+build/hrb_bank/placed.odb: place-bank
+	@cp $(FLOW_BANK_RESULTS)/3_6_place_repair_timing.odb $@
+
+# CI: the partition through placement, held to its constraints, macros, supplies and floorplan
+ci-flow: place-bank
+	@cp $(FLOW_BANK_RESULTS)/3_6_place_repair_timing.odb build/hrb_bank/placed.odb
+	@echo "[hrb_bank] checking the placed partition"
+	@HRB_ODB=build/hrb_bank/placed.odb HRB_SDC=$(FLOW_BANK_SDC) HRB_LIBS='$(FLOW_SLOW_LIBS)' \
+	  PLATFORM_DIR=$(FLOW_PLATFORM) $(OPENROAD) -exit -no_splash -threads $(NUM_CORES) \
+	  flow/lib/ci_checks.tcl 2>&1 | grep -v '^read_liberty' | tee build/hrb_bank/ci_checks.log
+	@! grep -E 'unconstrained endpoints|not found|missing set_input_delay|unclocked|STA-[0-9]+.*(no match|not found)' \
+	  build/hrb_bank/ci_checks.log || { echo "[hrb_bank] FAIL constraints"; exit 1; }
+	$(MAKE) --no-print-directory check-floorplan check-floorplan-bad
+
+check-floorplan:
+	@python3 scripts/check_floorplan.py hrb_bank $(FLOW_BANK_RESULTS)/2_1_floorplan.odb \
+	  build/hrb_bank/placed.odb flow/hrb_bank/config.mk
+
+# The check must reject a floorplan that breaks its targets
+check-floorplan-bad:
+	@echo "[check] a floorplan that breaks its targets must fail"
+	@! python3 scripts/check_floorplan.py --facts tests/cases/floorplan_bad.json
+	@echo "[check] rejected as expected"
+
+# Timing, size and global-route overflow of the placed partition
+report-bank: build/hrb_bank/placed.odb
+	@mkdir -p build/hrb_bank/reports_flow
+	@HRB_ODB=build/hrb_bank/placed.odb HRB_SDC=$(FLOW_BANK_SDC) HRB_LIBS='$(FLOW_SLOW_LIBS)' \
+	  HRB_GLOBAL_ROUTE=1 HRB_CONGESTION=build/hrb_bank/reports_flow/congestion.rpt \
+	  PLATFORM_DIR=$(FLOW_PLATFORM) MIN_ROUTING_LAYER=M2 MIN_CLK_ROUTING_LAYER=M4 MAX_ROUTING_LAYER=M5 \
+	  $(OPENROAD) -exit -no_splash -threads $(NUM_CORES) flow/lib/report.tcl 2>&1 \
+	  | grep -v '^read_liberty' > build/hrb_bank/reports_flow/placed.txt
+	@grep -A16 "GRT-0096" build/hrb_bank/reports_flow/placed.txt | grep -E "^M[0-9]|^Total"
+	@grep '^summary' build/hrb_bank/reports_flow/placed.txt
+
+# Partition views for the top, written from the placed partition one corner a session
+FLOW_CORNER_LIBS_slow = $(FLOW_SLOW_LIBS)
+FLOW_CORNER_LIBS_fast = $(wildcard $(FLOW_PLATFORM)/lib/NLDM/asap7sc7p5t_*_LVT_FF_nldm_*.lib*) \
+	$(wildcard $(FLOW_PLATFORM)/lib/NLDM/asap7sc7p5t_*_SLVT_FF_nldm_*.lib*) \
+	$(foreach macro,fakeram_256x128 fakeram7_64x256 fakeregfile_64x64,$(FLOW_PLATFORM)/lib/NLDM/$(macro).lib)
+FLOW_CORNER_LIBS_typical = $(wildcard $(FLOW_PLATFORM)/lib/NLDM/asap7sc7p5t_*_LVT_TT_nldm_*.lib*) \
+	$(wildcard $(FLOW_PLATFORM)/lib/NLDM/asap7sc7p5t_*_SLVT_TT_nldm_*.lib*) \
+	$(foreach macro,fakeram_256x128 fakeram7_64x256 fakeregfile_64x64,$(FLOW_PLATFORM)/lib/NLDM/$(macro).lib)
+
+abstract-bank: place-bank
+	@mkdir -p $(FLOW_BANK_VIEWS)
+	@cp $(FLOW_BANK_RESULTS)/3_6_place_repair_timing.odb build/hrb_bank/placed.odb
+	@for corner in slow fast typical; do \
+	  case $$corner in slow) libs='$(FLOW_CORNER_LIBS_slow)';; fast) libs='$(FLOW_CORNER_LIBS_fast)';; \
+	    *) libs='$(FLOW_CORNER_LIBS_typical)';; esac; \
+	  lef=; [ $$corner = slow ] && lef=$(FLOW_BANK_VIEWS)/hrb_bank.lef; \
+	  env HRB_ODB=build/hrb_bank/placed.odb HRB_SDC=$(FLOW_BANK_SDC) HRB_LIBS="$$libs" HRB_CORNER=$$corner \
+	    HRB_LIB_OUT=$(FLOW_BANK_VIEWS)/hrb_bank_$$corner.lib $${lef:+HRB_LEF_OUT=$$lef} \
+	    PLATFORM_DIR=$(FLOW_PLATFORM) $(OPENROAD) -exit -no_splash -threads $(NUM_CORES) flow/lib/abstract.tcl \
+	    > build/hrb_bank/views/$$corner.log 2>&1 || { tail -20 build/hrb_bank/views/$$corner.log; exit 1; }; \
+	  tail -1 build/hrb_bank/views/$$corner.log; \
+	done
