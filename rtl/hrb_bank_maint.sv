@@ -52,7 +52,7 @@ module hrb_bank_maint (
   logic         known_op;
   logic         pending_q;
   logic         issued_q;
-  logic         written_q;
+  logic         write_phase_q;
   logic         invalidate_q;
   logic         write_row_q;
   logic         validate_q;
@@ -97,18 +97,18 @@ module hrb_bank_maint (
   end
 
   // Finish on the edge at which the operation takes effect
-  assign finish = (grant && invalidate_q && written_q) || e3_write_row || e4_clear || read_sent;
+  assign finish = (grant && invalidate_q && write_phase_q) || e3_write_row || e4_clear || read_sent;
 
   // INVALIDATE asks for a second slot once its image is loaded
   always_ff @(posedge clk) begin
     if (rst) begin
       pending_q <= 1'b0;
       issued_q <= 1'b0;
-      written_q <= 1'b0;
+      write_phase_q <= 1'b0;
     end else if (capture) begin
       pending_q <= known_op;
       issued_q <= 1'b0;
-      written_q <= 1'b0;
+      write_phase_q <= 1'b0;
     end else begin
       if (finish) begin
         pending_q <= 1'b0;
@@ -117,19 +117,19 @@ module hrb_bank_maint (
         issued_q <= 1'b1;
       end else if (e3_invalidate_read) begin
         issued_q <= 1'b0;
-        written_q <= 1'b1;
+        write_phase_q <= 1'b1;
       end
     end
   end
 
   assign request = pending_q && !issued_q;
-  assign request_invalidate_read = invalidate_q && !written_q;
+  assign request_invalidate_read = invalidate_q && !write_phase_q;
   assign request_write_row = write_row_q;
   assign request_validate = validate_q;
   assign request_read_remap = read_remap_q;
   assign request_read_count = read_count_q;
   assign remap_access = invalidate_q || validate_q || read_remap_q;
-  assign remap_write = (invalidate_q && written_q) || validate_q;
+  assign remap_write = (invalidate_q && write_phase_q) || validate_q;
   assign bucket = bucket_q;
   assign slot = slot_q;
   assign row_data = data_q;
