@@ -91,7 +91,6 @@ module hrb_bank_tb;
   maint_t       maint_queue [$];
   maint_t       maint_current;
   logic         maint_busy = 1'b0;
-  int           maint_launched = 0;
   int           credit_due [$];
   int           lane_credits [LANES];
   int           lane_seq [LANES];
@@ -400,6 +399,10 @@ module hrb_bank_tb;
       end
     end
 
+    if (scan_out != 5'd0) begin
+      fail("scan_out is not tied low before scan insertion");
+    end
+
     // Lane credits, none before the sweep is done
     if ((|credit) && !bank_ready) begin
       fail("a request was granted before bank_ready");
@@ -476,7 +479,6 @@ module hrb_bank_tb;
     if (can_send && !maint_busy && maint_queue.size() != 0) begin
       maint_current = maint_queue.pop_front();
       maint_busy = 1'b1;
-      maint_launched = cycle;
       maint_valid = 1'b1;
       maint_bank = BANK;
       maint_op = maint_current.op;
