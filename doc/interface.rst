@@ -661,6 +661,9 @@ most one is outstanding.
      - slot (word = slot[7:2])
      - with the read data on the return bus
 
+Other values of `maint_op` are ignored: they take no slot and give no
+`maint_done`.
+
 On the return bus, a miss carries {9'b0, tag[11:0], lane[2:0], key[39:0]}
 and read data carries the 64-bit result. The partition sends a miss only with
 a return credit. It starts with 4 after reset and gets one back with each
