@@ -116,7 +116,9 @@ The checks are:
 Results
 -------
 
-The runs below were made with `make model` on 2 threads.
+The runs below were made with `make model` on 2 threads. A fault run stops at
+its first error, so its state count varies a little from run to run with the
+threads' timing.
 
 .. list-table::
    :header-rows: 1

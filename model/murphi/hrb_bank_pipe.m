@@ -107,7 +107,8 @@ begin
   end;
 end;
 
--- Take the kept word when it was written at the edge that read this one.
+-- With one word, the kept word equals the macro word after its last write, so
+-- every read may take it, and a read on the edge of that write must.
 function forward(word : Word) : Word;
 begin
   if FAULT != 2 & kept_valid then

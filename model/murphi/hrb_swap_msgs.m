@@ -225,7 +225,7 @@ begin
   ret_credit_pulses := 0;
 end;
 
--- start after a reset, with a chosen reset budget and miss-port behaviour
+-- power up with a reset budget and a miss port that flows or stalls
 -- Each start has a twin that never resets or stalls, so liveness is checked without either.
 ruleset budget : 0..RESETS; may_stall : boolean do
   startstate "power up"
