@@ -241,9 +241,10 @@ mode, hold `scan_en` and `scan_mode` low. In shift mode, hold both high.
 Fill port
 ^^^^^^^^^
 
-The swap engine asks for rows by key, in the order of its swap list, with at
-most four requests outstanding. `fill_req_id` names the fill buffer and is
-the entry's index in the list modulo 4. The gather path returns each row once,
+The swap engine asks for rows by key, in the order of its swap list, at most
+four entries ahead of the entry it is executing: the request of entry i waits
+until entry i-4 has finished, which frees its buffer. `fill_req_id` names the
+fill buffer and is the entry's index in the list modulo 4. The gather path returns each row once,
 with the request's ID, in any order, within 1,000 cycles of the request's
 handshake. That bound is part of this interface: the engine relies on it after
 a core reset (see Resets). `fill_ready` is high whenever the core domain is
@@ -373,8 +374,11 @@ with no fill request, and counts as finished. Installing a row into an empty way
 operations, so the other ways of the bucket are kept.
 
 The slot of an entry must be free, or the current slot of the entry's own way,
-or freed by an earlier entry of the same list. Software that breaks this rule
-can make a resident key return another key's row.
+or freed by an earlier entry of the same list. A slot is free when no valid
+way other than the entry's own holds it once the earlier entries have run. An
+entry's key must not already be resident, not even in the entry's own way.
+Software that breaks these rules can make a resident key return another key's
+row.
 
 Maintenance reads
 ^^^^^^^^^^^^^^^^^

@@ -386,7 +386,37 @@ all levels.
 Protocol models
 ---------------
 
-(Written with the models; see model/murphi.)
+Two Murphi models check the swap and lookup ordering, as the Protocol models
+document describes: one of the messages between the swap engine, the fill
+port and a bank, and one of the bank pipeline edge by edge. `make model` runs
+both, and a broken variant of each, in under two minutes. Both pass, at one
+bank with a bucket of one or two ways, two or three slots and keys, and a list
+of three entries. Each counterexample of the broken variants is a directed
+case in tests/cases/. The models settled the following rules, which the RTL
+follows:
+
+- The fill request of entry i waits until entry i-4 has finished. Limiting
+  only the number of requests outstanding would let a returned row be
+  overwritten in its buffer before its WRITE_ROW.
+- The write slot of INVALIDATE comes at least two cycles after its read slot,
+  since the image is registered at E4 of the read.
+- `maint_done` rises after INVALIDATE's write, WRITE_ROW's row write at E4,
+  VALIDATE's counter write at E5, and with the read data of READ_REMAP and
+  READ_COUNT. A maintenance read may fall between two operations of one swap.
+- The kept word of the hit counter is the whole word as written: the word read
+  at E4, with forwarding applied and the slot's field changed. VALIDATE reads
+  the word at E4 like a hit and writes it back with the field zeroed, and
+  READ_COUNT takes the forwarding too. A VALIDATE that wrote a zero word
+  without reading it would drop the counts of the word's other three slots
+  from the kept word.
+- A probe holds its miss reservation from arbitration to E4, so probes in
+  consecutive cycles need two free miss entries.
+- A core reset clears `SWAP_COUNT`. A list that a reset cut short is not
+  resumed.
+
+The models leave out more than one bank, `wake` and clock gating,
+`SWAP_PACE`, lane arbitration order, the miss port order, the sampler, the
+fabric reset and the register handshake. The bench covers those.
 
 Sizing
 ------
