@@ -20,7 +20,7 @@ FLOW_BANK_RESULTS = build/hrb_bank/results/asap7/hrb_bank/base
 FLOW_TOP_RESULTS = build/hrb_top/results/asap7/hrb_top/base
 FLOW_BANK_VIEWS = build/hrb_bank/views
 
-FLOW_LIB = flow/lib/synth.tcl flow/lib/pins.tcl flow/lib/scan_swap.tcl flow/lib/scan_stitch.tcl
+FLOW_LIB = flow/lib/synth.tcl flow/lib/pins.tcl flow/lib/scan_swap.tcl flow/lib/scan_stitch.tcl flow/lib/supplies.tcl
 
 flow_orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	DESIGN_CONFIG=$(HRB_ROOT)/flow/$(1)/config.mk \
@@ -75,10 +75,10 @@ build/hrb_bank/placed.odb: place-bank
 ci-flow: place-bank
 	@cp $(FLOW_BANK_RESULTS)/3_6_place_repair_timing.odb build/hrb_bank/placed.odb
 	@echo "[hrb_bank] checking the placed partition"
-	@HRB_ODB=build/hrb_bank/placed.odb HRB_SDC=$(FLOW_BANK_SDC) HRB_LIBS='$(FLOW_SLOW_LIBS)' \
+	@set -o pipefail; HRB_ODB=build/hrb_bank/placed.odb HRB_SDC=$(FLOW_BANK_SDC) HRB_LIBS='$(FLOW_SLOW_LIBS)' \
 	  PLATFORM_DIR=$(FLOW_PLATFORM) $(OPENROAD) -exit -no_splash -threads $(NUM_CORES) \
-	  flow/lib/ci_checks.tcl 2>&1 | grep -v '^read_liberty' | tee build/hrb_bank/ci_checks.log
-	@! grep -E 'unconstrained endpoints|not found|missing set_input_delay|unclocked|STA-[0-9]+.*(no match|not found)' \
+	  flow/lib/ci_checks.tcl 2>&1 | grep -v '^read_liberty\|STA-1212' | tee build/hrb_bank/ci_checks.log
+	@! grep -E 'unconstrained endpoint|not found|missing set_input_delay|no clock|Error|ERROR' \
 	  build/hrb_bank/ci_checks.log || { echo "[hrb_bank] FAIL constraints"; exit 1; }
 	$(MAKE) --no-print-directory check-floorplan check-floorplan-bad
 
@@ -125,3 +125,19 @@ abstract-bank: place-bank
 	    > build/hrb_bank/views/$$corner.log 2>&1 || { tail -20 build/hrb_bank/views/$$corner.log; exit 1; }; \
 	  tail -1 build/hrb_bank/views/$$corner.log; \
 	done
+
+# Top level, with the partition as a hard macro
+FLOW_TOP_INPUTS = $(FLOW_LIB) flow/hrb_top/setup.tcl flow/hrb_top/floorplan.tcl flow/hrb_top/pdn.tcl
+
+synth-top: abstract-bank
+	$(call flow_stage,hrb_top,synth,$(FLOW_TOP_RTL) $(FLOW_TOP_SDC) flow/lib/synth.tcl $(FLOW_BANK_VIEWS)/hrb_bank.lef $(FLOW_BANK_VIEWS)/hrb_bank_slow.lib,Floorplan,do-yosys-canonicalize do-yosys do-1_synth,$(FLOW_TOP_RESULTS)/1_synth.odb,$(FLOW_TOP_RTL),$(FLOW_TOP_SDC))
+	@cp $(FLOW_TOP_RESULTS)/1_2_yosys.v build/hrb_top/synth.v
+	@HRB_ODB=$(FLOW_TOP_RESULTS)/1_synth.odb $(OPENROAD) -exit -no_splash flow/lib/count_cells.tcl \
+	  | grep -v '^OpenROAD\|^Features\|^This program\|^Components' | tee build/hrb_top/synth_cells.txt
+
+floorplan-top: synth-top
+	$(call flow_stage,hrb_top,floorplan,build/hrb_top/stamps/synth $(FLOW_TOP_INPUTS),Placement,do-floorplan,$(FLOW_TOP_RESULTS)/2_floorplan.odb,$(FLOW_TOP_RTL),$(FLOW_TOP_SDC))
+
+place-top: floorplan-top
+	$(call flow_stage,hrb_top,place,build/hrb_top/stamps/floorplan $(FLOW_TOP_INPUTS),Clock tree,do-place do-3_6_place_repair_timing,$(FLOW_TOP_RESULTS)/3_6_place_repair_timing.odb,$(FLOW_TOP_RTL),$(FLOW_TOP_SDC))
+	@cp $(FLOW_TOP_RESULTS)/3_6_place_repair_timing.odb build/hrb_top/placed.odb

@@ -41,7 +41,7 @@ facts["core"] = box_um(block.getCoreArea(), dbu)
 
 macros = [i for i in block.getInsts() if is_macro(i)]
 facts["macros"] = [
-    {"name": m.getName(), "master": m.getMaster().getName(), "box": box_um(m.getBBox().getBox(), dbu),
+    {"name": m.getName(), "master": m.getMaster().getName(), "box": box_um(m.getBBox(), dbu),
      "orient": m.getOrient(), "status": m.getPlacementStatus()}
     for m in macros
 ]
@@ -50,13 +50,13 @@ facts["macros"] = [
 halo = int(0.5 * dbu)
 boxes = []
 for m in macros:
-    b = m.getBBox().getBox()
+    b = m.getBBox()
     boxes.append((b.xMin() - halo, b.yMin() - halo, b.xMax() + halo, b.yMax() + halo))
 inside = 0
 for inst in block.getInsts():
     if is_macro(inst) or not inst.isPlaced():
         continue
-    b = inst.getBBox().getBox()
+    b = inst.getBBox()
     for x0, y0, x1, y1 in boxes:
         if b.xMin() < x1 and x0 < b.xMax() and b.yMin() < y1 and y0 < b.yMax():
             inside += 1
@@ -65,7 +65,7 @@ facts["cells_in_macro_halo"] = inside
 
 # Channels between neighbouring partitions
 channels = []
-partitions = [m.getBBox().getBox() for m in macros if m.getMaster().getName() == "hrb_bank"]
+partitions = [m.getBBox() for m in macros if m.getMaster().getName() == "hrb_bank"]
 for a in partitions:
     right = [b.xMin() - a.xMax() for b in partitions
              if b.xMin() >= a.xMax() and b.yMin() < a.yMax() and a.yMin() < b.yMax()]

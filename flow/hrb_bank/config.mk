@@ -15,6 +15,7 @@ export CORNER          = WC
 export ASAP7_USE_VT    = LVT SLVT
 export ADDER_MAP_FILE  =
 export SYNTH_ARGS      = -noabc
+export SYNTH_HDL_FRONTEND = slang
 export SYNTH_HIERARCHICAL = 1
 export SYNTH_MINIMUM_KEEP_SIZE = 0
 export SYNTH_SCRIPT    = $(HRB_FLOW)/lib/synth.tcl
@@ -47,6 +48,7 @@ export PLACE_DENSITY      = 0.62
 export POST_GLOBAL_PLACE_TCL = $(HRB_FLOW)/lib/scan_stitch.tcl
 export HRB_SCAN_MAX_LENGTH = 1000
 export TNS_END_PERCENT    = 100
+export POST_REPAIR_TIMING_POST_PLACE_TCL = $(HRB_FLOW)/lib/supplies.tcl
 
 # Clock tree
 export PRE_CTS_TCL        = $(HRB_BANK)/clock.tcl

@@ -38,11 +38,12 @@ lassign [master_size $remap] remap_w remap_h
 lassign [master_size $counter] counter_w counter_h
 
 # Stand the row SRAMs close to the side edges, which carry no pins beside them,
-# and share the height left over between the gap above them and the north strip
+# and the remap SRAM close to the north edge, so that the logic between them
+# forms one band that can be crossed on every layer
 set side_gap 3.0
 set south_gap 4.0
-set slack [expr { $height - $south_gap - $row_h - $remap_h }]
-set middle_gap [expr { 0.5 * $slack }]
+set north_gap 3.0
+set middle_gap [expr { $height - $south_gap - $row_h - $remap_h - $north_gap }]
 
 # Leave an east strip beside the remap SRAM for the maintenance logic, and a
 # channel between its pins and the counter RF
@@ -65,7 +66,8 @@ place_macro -macro_name [$remap getName] -location [list $remap_x $remap_y] -ori
 
 # Put the counter RF across the channel from the remap pins, mirrored to face them
 set counter_x [expr { $remap_x - $channel - $counter_w }]
-place_macro -macro_name [$counter getName] -location [list $counter_x $remap_y] -orientation MY
+set counter_y [expr { $remap_y + $remap_h - $counter_h }]
+place_macro -macro_name [$counter getName] -location [list $counter_x $counter_y] -orientation MY
 
 foreach inst [concat $rows $remap $counter] {
   $inst setPlacementStatus FIRM
@@ -87,4 +89,4 @@ set spine_right [expr { $right_x / $die_width }]
 place_edge_pins [ports_matching {req_valid* req_key* req_tag* req_bank* req_bucket* credit*}] west M4 $upper 0.99
 place_edge_pins [ports_matching {rsp_valid* rsp_lane* rsp_tag* rsp_data*}] south M5 $spine_left $spine_right
 place_edge_pins [ports_matching {maint_* ret_*}] east M4 $upper 0.99
-place_edge_pins [ports_matching {clk rst_n wake bank_id* bank_ready scan_*}] north M5 0.35 0.65
+place_edge_pins [ports_matching {clk rst_n wake bank_id* bank_ready scan_*}] north M5 0.05 0.2

@@ -14,7 +14,7 @@ set failures 0
 
 # Flag unconstrained endpoints and unclocked registers
 puts "Checking constraints"
-check_setup -verbose -unconstrained_endpoints -unclocked -no_input_delay -generated_clocks -loops
+check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -no_input_delay -generated_clocks -loops
 report_checks -unconstrained -path_delay max -group_path_count 5 -format end
 
 # Check that every macro is fixed, inside the core, legal and apart

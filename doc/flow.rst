@@ -1,0 +1,172 @@
+Physical flow
+=============
+
+The flow hardens the partition `hrb_bank` once and places it eight times in
+`hrb_top`. Both levels run on OpenROAD-flow-scripts (ORFS) for the ASAP7
+platform, driven by the targets in `mk/flow.mk`, with the project's own
+scripts hooked into the ORFS stages. Every run pins its thread count with
+`NUM_CORES` (8 unless you give another).
+
+Running it
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - What it does
+   * - `make synth-bank`
+     - synthesizes the partition and counts its cells (`build/hrb_bank/synth_cells.txt`)
+   * - `make floorplan-bank`
+     - swaps in the scan flops, sizes the core, places the macros and pins, inserts taps and the power grid
+   * - `make place-bank`
+     - global placement, scan stitching, repair, detailed placement and timing repair
+   * - `make report-bank`
+     - timing at the slow corner, cell count, SLVT share and a global route for the overflow
+   * - `make abstract-bank`
+     - writes the partition's LEF abstract and its slow, fast and typical timing views
+   * - `make synth-top`, `make floorplan-top`, `make place-top`
+     - the same stages for the top, with the partition as a hard macro
+   * - `make ci-flow`
+     - the partition through placement, then the constraint, macro, supply and floorplan checks
+   * - `make check-floorplan-bad`
+     - shows that the floorplan check rejects a bad floorplan (`tests/cases/floorplan_bad.json`)
+
+A stage runs again only when the content of its inputs changes: the RTL, the
+SDC, the project's flow scripts, the section of `config.mk` up to that stage,
+and the stamp of the stage before it. Dates do not matter. The stamps are in
+`build/LEVEL/stamps`, and deleting one forces its stage and every later one.
+ORFS writes its logs, reports and databases under `build/LEVEL/logs`,
+`reports` and `results`. The placed partition is copied to
+`build/hrb_bank/placed.odb` and the placed top to `build/hrb_top/placed.odb`.
+
+Scripts
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Stage
+     - Contents
+   * - `flow/LEVEL/config.mk`
+     - all
+     - ORFS settings, by stage
+   * - `flow/lib/synth.tcl`
+     - synthesis
+     - Yosys script of both levels
+   * - `flow/LEVEL/setup.tcl`
+     - every session
+     - layer parasitics and the clock wire estimate
+   * - `flow/lib/scan_swap.tcl`
+     - before the floorplan
+     - scan flops and clock gate test enables
+   * - `flow/LEVEL/floorplan.tcl`
+     - floorplan
+     - die and core (top), macro placement, pins by edge
+   * - `flow/LEVEL/pdn.tcl`
+     - floorplan
+     - power grid
+   * - `flow/lib/scan_stitch.tcl`
+     - after global placement
+     - chains by clock domain and location
+   * - `flow/LEVEL/clock.tcl`
+     - before clock tree synthesis
+     - clock wire estimate
+   * - `flow/LEVEL/eco.tcl`
+     - after routing
+     - ECO changes, empty for now
+
+Synthesis
+---------
+
+Synthesis maps at the slow corner (SS, 0.63 V, 100 C) with LVT cells first
+and SLVT second, so flops and clock buffers are LVT and only logic can be
+SLVT. The stock adder map is left out and Yosys runs no ABC of its own
+(`SYNTH_ARGS = -noabc`), which gives faster logic on this library. Every
+module is kept as hierarchy and every flop is named after its register, so
+that equivalence can match the registers.
+
+Only flops that have a scan twin are allowed. The flow passes
+`DONT_USE_CELLS` on make's command line, because the platform sets that
+variable itself. It bars DFFHQx4 and DFFLQx4 (no twin) and the latches. The
+reset synchronizers keep their asynchronous flops (DFFASRHQNx1), which have
+no scan twin and are not scanned.
+
+Yosys gates the clock of every register of 16 or more flops that shares an
+enable, with `ICGx1_ASAP7_75t_L`. This removes the enable muxes (10,965
+cells against 17,657 without gating on the first partition netlist) and is
+what the plan counts on for idle power. The pass ties the gate's test enable
+low, and the scan step moves it to `scan_en`.
+
+Scan
+----
+
+The platform's `scan_replace` crashes, so `scan_swap.tcl` replaces each
+DFFHQN flop by the SDFH flop of the same drive before the floorplan is sized,
+which keeps the 53% starting utilization true with scan in. After global
+placement `scan_stitch.tcl` groups the scan flops by the clock port that
+drives them, shares the level's free chains between the domains by flop
+count, orders each domain along a serpentine of 10 um bands and cuts it into
+chains. SDFH has only an inverting output, so the chain inverts at every
+flop. Flops of the two-flop synchronizers (`*_sync/*`, set by
+`HRB_SCAN_EXCLUDE`) are not scanned, so no chain can end on a first stage.
+
+Partition floorplan
+-------------------
+
+The core is sized by ORFS from the synthesized area, with scan, at 53% and a
+height of twice the width. The macros are then found by master and placed
+relative to the core:
+
+- the two row macros stand 3 um from the west and east edges and 4 um above
+  the south edge, the left one mirrored, so that both pin edges face the
+  central spine;
+- the remap macro stands 3 um below the north edge and 18% of the width from
+  the east edge, its pins facing the top of the spine;
+- the counter macro stands one eighth of the width to the left of the remap
+  pins, mirrored to face them.
+
+The macros block M1 to M4 and leave only M5 across them, so the pins of the
+west and east edges are kept to the height above the row macros, where the
+lane queues, the arbiter and the maintenance logic sit and every layer can
+cross. The response pins spread along the south edge under the spine, and the
+clock, reset, wake, strap, ready and scan pins take the west part of the north
+edge. Rows stop 1 um from every macro.
+
+The grid has M1 and M2 rails under M5 straps of 0.12 um every 5.4 um, which
+cross the macros' M4 supply bars and are the partition's power pins.
+
+Top floorplan
+-------------
+
+The top's die is sized from the partition's abstract before ORFS initializes
+it: strips of 14 um (west), 16 um (south), 12 um (north) and 30 um (east),
+four columns of two partitions with 12 um channels, and a 1.08 um margin. The
+partitions are found by master and placed R0, bank 2c in row 0 of column c and
+bank 2c+1 in row 1. The channels carry hard placement blockages. Each bank's
+response pins take half the width of its column on the south edge.
+
+The grid has M1 and M2 rails and M5 straps in the strips, and a mesh of
+1.6 um straps every 12 um on M8 and M9, with via stacks onto the partitions'
+M5 straps. M6 and M7 carry no power.
+
+Checks
+------
+
+`make ci-flow` fails on any of these:
+
+- `check_setup` reports an unconstrained endpoint, an input without delay or
+  an unclocked register, or the SDC names an object that does not exist;
+- a macro is unplaced, outside the core, rotated, off the manufacturing grid or
+  overlapping another;
+- a supply pin is not on a supply net of its kind, or `check_power_grid`
+  fails;
+- `scripts/check_floorplan.py` finds a starting utilization outside 52 to
+  55%, a partition shape outside 1.5:1 to 2:1, a macro within 2 um of the core
+  edge or not oriented as planned, cells inside a macro's keep-out, a pin on
+  the wrong edge, a signal layer above M5, a chain of more than 1,000 flops or
+  two clock domains, or an unscanned flop.
+
+`make check-floorplan-bad` runs the same check on a floorplan that breaks
+these targets and passes only when the check fails.

@@ -1,0 +1,4 @@
+# hrb_top clock tree
+
+# Estimate the tree's wires on M5, where it is routed
+set_wire_rc -clock -layer M5

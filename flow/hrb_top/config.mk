@@ -1,0 +1,57 @@
+# hrb_top, with the partitions as hard macros
+
+export PLATFORM        = asap7
+export DESIGN_NAME     = hrb_top
+export DESIGN_NICKNAME = hrb_top
+
+HRB_FLOW = $(HRB_ROOT)/flow
+HRB_TOP = $(HRB_FLOW)/hrb_top
+HRB_VIEWS = $(HRB_ROOT)/build/hrb_bank/views
+
+export VERILOG_FILES ?= $(sort $(wildcard $(HRB_ROOT)/rtl/*.sv))
+export SDC_FILE      ?= $(HRB_ROOT)/constraints/hrb_top_func.sdc
+
+# Synthesis
+export CORNER          = WC
+export ASAP7_USE_VT    = LVT SLVT
+export ADDER_MAP_FILE  =
+export SYNTH_ARGS      = -noabc
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_HIERARCHICAL = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+export SYNTH_SCRIPT    = $(HRB_FLOW)/lib/synth.tcl
+export SYNTH_BLACKBOXES = hrb_bank
+export HRB_CLOCK_GATE  = ICGx1_ASAP7_75t_L
+export HRB_CLOCK_GATE_MIN_FLOPS = 16
+
+export ADDITIONAL_LEFS = $(HRB_VIEWS)/hrb_bank.lef
+export ADDITIONAL_LIBS = $(HRB_VIEWS)/hrb_bank_slow.lib
+
+export CORNERS         = slow fast
+export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(HRB_VIEWS)/hrb_bank_slow.lib
+export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(HRB_VIEWS)/hrb_bank_fast.lib
+
+# Floorplan
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+export LAYER_PARASITICS_FILE = $(HRB_TOP)/setup.tcl
+export PRE_FLOORPLAN_TCL   = $(HRB_TOP)/floorplan.tcl
+export MACRO_PLACEMENT_TCL = $(HRB_TOP)/floorplan.tcl
+export MACRO_ROWS_HALO_X = 1.0
+export MACRO_ROWS_HALO_Y = 1.0
+export PDN_TCL           = $(HRB_TOP)/pdn.tcl
+
+# Placement
+export PLACE_DENSITY      = 0.60
+export POST_GLOBAL_PLACE_TCL = $(HRB_FLOW)/lib/scan_stitch.tcl
+export HRB_SCAN_MAX_LENGTH = 1000
+export HRB_SCAN_EXCLUDE   = *_sync/*
+export TNS_END_PERCENT    = 100
+export POST_REPAIR_TIMING_POST_PLACE_TCL = $(HRB_FLOW)/lib/supplies.tcl
+
+# Clock tree
+export PRE_CTS_TCL        = $(HRB_TOP)/clock.tcl
+export HOLD_SLACK_MARGIN  = 0.02
+
+# Finishing
+export GDS_ALLOW_EMPTY    = fake.*

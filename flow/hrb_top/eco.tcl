@@ -1,0 +1,1 @@
+# hrb_top ECO

@@ -1,0 +1,119 @@
+# hrb_top floorplan
+
+source $::env(HRB_ROOT)/flow/lib/pins.tcl
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Strips around the partition array and the channels between partitions
+set west_strip 14.0
+set south_strip 16.0
+set north_strip 12.0
+set east_strip 30.0
+set channel 12.0
+set margin 1.08
+
+# Find the partitions, in bank order
+set banks {}
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] getName] == "hrb_bank" } {
+    regexp {([0-9]+)$} [$inst getName] -> index
+    lappend banks [list $index $inst]
+  }
+}
+set banks [lsort -integer -index 0 $banks]
+set count [llength $banks]
+if { $count != 6 && $count != 8 } {
+  utl::error FLW 940 "Expected 6 or 8 partitions, found $count."
+}
+set columns [expr { $count / 2 }]
+set bank_master [[lindex $banks 0 1] getMaster]
+set bank_w [expr { double([$bank_master getWidth]) / $dbu }]
+set bank_h [expr { double([$bank_master getHeight]) / $dbu }]
+
+# Size the die from the partitions before ORFS initializes it
+if { [$block getRows] == "" } {
+  set die_w [expr { 2 * $margin + $west_strip + $columns * $bank_w + ($columns - 1) * $channel + $east_strip }]
+  set die_h [expr { 2 * $margin + $south_strip + 2 * $bank_h + $channel + $north_strip }]
+  set ::env(DIE_AREA) [format "0 0 %.3f %.3f" $die_w $die_h]
+  set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $margin $margin [expr { $die_w - $margin }] [expr { $die_h - $margin }]]
+  puts [format "Die %.3f x %.3f um (%.2f:1) for %d partitions of %.3f x %.3f um" \
+    $die_w $die_h [expr { max($die_w, $die_h) / min($die_w, $die_h) }] $count $bank_w $bank_h]
+  source $::env(HRB_ROOT)/flow/lib/scan_swap.tcl
+  return
+}
+
+# Place the partitions in columns of two, all R0, bank 2c in row 0 and 2c+1 in row 1
+set core [$block getCoreArea]
+set x0 [expr { double([$core xMin]) / $dbu + $west_strip }]
+set y0 [expr { double([$core yMin]) / $dbu + $south_strip }]
+foreach entry $banks {
+  lassign $entry index inst
+  set column [expr { $index / 2 }]
+  set row [expr { $index % 2 }]
+  set x [expr { $x0 + $column * ($bank_w + $channel) }]
+  set y [expr { $y0 + $row * ($bank_h + $channel) }]
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation R0
+  $inst setPlacementStatus FIRM
+  puts [format "Partition %s at (%.3f %.3f)" [$inst getName] $x $y]
+}
+
+# Keep a channel plain: no rows, so no taps, and a hard blockage
+proc clear_channel { x0 y0 x1 y1 } {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  lassign [list [expr { int($x0 * $dbu) }] [expr { int($y0 * $dbu) }] \
+    [expr { int($x1 * $dbu) }] [expr { int($y1 * $dbu) }]] left bottom right top
+  odb::dbBlockage_create $block $left $bottom $right $top
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if { [$box yMax] <= $bottom || [$box yMin] >= $top || [$box xMax] <= $left || [$box xMin] >= $right } {
+      continue
+    }
+    set site [$row getSite]
+    set step [$site getWidth]
+    set name [$row getName]
+    set orient [$row getOrient]
+    set y [$box yMin]
+    set row_left [$box xMin]
+    set row_right [$box xMax]
+    odb::dbRow_destroy $row
+    set sites [expr { ($left - $row_left) / $step }]
+    if { $sites > 0 } {
+      odb::dbRow_create $block ${name}_w $site $row_left $y $orient HORIZONTAL $sites $step
+    }
+    set start [expr { $row_left + (($right - $row_left + $step - 1) / $step) * $step }]
+    set sites [expr { ($row_right - $start) / $step }]
+    if { $sites > 0 } {
+      odb::dbRow_create $block ${name}_e $site $start $y $orient HORIZONTAL $sites $step
+    }
+  }
+}
+
+set array_right [expr { $x0 + $columns * $bank_w + ($columns - 1) * $channel }]
+set array_top [expr { $y0 + 2 * $bank_h + $channel }]
+for { set column 1 } { $column < $columns } { incr column } {
+  set left [expr { $x0 + $column * ($bank_w + $channel) - $channel }]
+  clear_channel $left $y0 [expr { $left + $channel }] $array_top
+}
+clear_channel $x0 [expr { $y0 + $bank_h }] $array_right [expr { $y0 + $bank_h + $channel }]
+
+# Place the pins by interface edge, each bank's responses under its own column
+set die [$block getDieArea]
+set die_w [expr { double([$die dx]) / $dbu }]
+place_edge_pins [ports_matching {lane_*}] west M4 0.05 0.95
+place_edge_pins [ports_matching {miss_* fill_*}] east M4 0.05 0.95
+place_edge_pins [ports_matching {clk rst_n hclk hresetn ahb_* scan_*}] north M5 0.05 0.95
+for { set bank 0 } { $bank < $count } { incr bank } {
+  set column [expr { $bank / 2 }]
+  set half [expr { $bank % 2 }]
+  set from [expr { ($x0 + $column * ($bank_w + $channel) + $half * $bank_w / 2) / $die_w }]
+  set to [expr { $from + 0.5 * $bank_w / $die_w }]
+  set ports [list "rsp_valid\[$bank\]"]
+  foreach {bus width} {rsp_lane 3 rsp_tag 12 rsp_data 256} {
+    for { set bit [expr { $bank * $width }] } { $bit < ($bank + 1) * $width } { incr bit } {
+      lappend ports "$bus\[$bit\]"
+    }
+  }
+  place_edge_pins $ports south M5 $from $to
+}
