@@ -104,6 +104,13 @@ check-flat:
 	@python3 scripts/check_flat.py $(CHECK_BUILD)/flat $(CHECK_TOP_NETLIST) $(CHECK_BANK_NETLIST) \
 	  $(CHECK_TOP_PARASITICS) $(CHECK_BANK_PARASITICS) constraints/hrb_top_func.sdc constraints/hrb_top_shift.sdc
 
+# Idle standard-cell power against the workload's, from the bench on the final netlists
+check-idle-power: $(filter $(CHECK_BUILD)/%,$(CHECK_TOP_NETLIST) $(CHECK_BANK_NETLIST))
+	$(call check_inputs,check-idle-power,$(CHECK_TOP_NETLIST) $(CHECK_BANK_NETLIST))
+	@python3 scripts/cell_models.py $(CHECK_CELLS) $(CHECK_TOP_NETLIST) $(CHECK_BANK_NETLIST)
+	@python3 scripts/check_idle_power.py $(CHECK_BUILD)/power $(CHECK_CELLS) $(CHECK_TOP_NETLIST) $(CHECK_BANK_NETLIST) \
+	  $(CHECK_TOP_PARASITICS) $(CHECK_BANK_PARASITICS) constraints/hrb_top_func.sdc
+
 # Bad inputs that each check must reject. $(1) name, $(2) command
 define check_rejects
 	@echo "checks-bad: $(1)"
@@ -142,4 +149,7 @@ checks-bad: $(CHECK_BAD_PLACED)
 	$(call check_rejects,flat_unrouted,python3 scripts/check_flat.py $(CHECK_BUILD)/bad/flat build/hrb_top/synth.v \
 	  build/hrb_bank/synth.v $(CHECK_BUILD)/bad/no_parasitics $(CHECK_BUILD)/bad/no_parasitics \
 	  constraints/hrb_top_func.sdc constraints/hrb_top_shift.sdc)
+	$(call check_rejects,idle_power_unrouted,python3 scripts/check_idle_power.py $(CHECK_BUILD)/bad/power $(CHECK_CELLS) \
+	  build/hrb_top/synth.v build/hrb_bank/synth.v $(CHECK_BUILD)/bad/no_parasitics $(CHECK_BUILD)/bad/no_parasitics \
+	  constraints/hrb_top_func.sdc)
 	@echo "checks-bad: PASS, every bad input was rejected"

@@ -204,6 +204,8 @@ def write_bench(level, name, count, cycles, path, memory):
         f"  {name} dut (.*);",
         "",
     ]
+    if not clocks:
+        return clocks
     for clock in clocks:
         lines.append(f"  always #{SHIFT_HALF_NS} {clock} = ~{clock};")
     first = clocks[0]

@@ -1,0 +1,113 @@
+#!/usr/bin/env python3
+"""Idle standard-cell power against the sustained workload's.
+
+    check_idle_power.py OUTDIR CELLS.v TOP_NETLIST PARTITION_NETLIST TOP_PARASITICS_DIR PARTITION_PARASITICS_DIR FUNC.sdc
+"""
+
+import glob
+import os
+import re
+import subprocess
+import sys
+
+from check_corners import corner_libs, run_session
+
+LIMIT_PCT = 15.0
+CORNER = "TT"
+BENCH = ["tb/hrb_top_tb.sv", "tests/cases/checks_power_dump.sv"]
+SCOPE = "checks_power_dump/bench/dut"
+THREADS = os.environ.get("CHECK_THREADS", "4")
+SCRIPT = os.path.join(os.path.dirname(os.path.abspath(__file__)), "check_idle_power.tcl")
+FIGURES = ["workload_start_ns", "workload_end_ns", "idle_start_ns", "idle_end_ns"]
+
+
+def simulate(binary, log, arguments):
+    with open(log, "w") as handle:
+        result = subprocess.run([binary, "+test=workload", "+verilator+rand+reset+2"] + arguments,
+                                stdout=handle, stderr=subprocess.STDOUT, timeout=3600)
+    with open(log) as handle:
+        return result.returncode, handle.read()
+
+
+def group_power(lines):
+    """Total and macro power in watts from report_power."""
+    groups = {}
+    for line in lines:
+        fields = line.split()
+        if len(fields) >= 5 and fields[0] in ("Sequential", "Combinational", "Clock", "Macro", "Pad", "Total"):
+            try:
+                groups[fields[0]] = float(fields[4])
+            except ValueError:
+                pass
+    return groups
+
+
+def main():
+    if len(sys.argv) != 8:
+        raise SystemExit(__doc__)
+    outdir, cells, top_netlist, partition_netlist, top_parasitics, partition_parasitics, sdc = sys.argv[1:]
+    os.makedirs(outdir, exist_ok=True)
+
+    # Every input must exist before anything is simulated
+    top_spef = os.path.join(top_parasitics, f"{CORNER}.spef")
+    partition_spef = os.path.join(partition_parasitics, f"{CORNER}.spef")
+    missing = [path for path in [cells, top_netlist, partition_netlist, top_spef, partition_spef, sdc] + BENCH
+               if not os.path.exists(path)]
+    if missing:
+        for path in missing:
+            print(f"power: missing {path}")
+        print(f"check-idle-power: FAIL, the final netlists and parasitics of both levels are needed "
+              f"({len(missing)} inputs missing)")
+        sys.exit(1)
+
+    # Build the bench on the final netlists
+    obj = os.path.join(outdir, "obj")
+    sources = [cells] + sorted(glob.glob("rtl/models/*.sv")) + [partition_netlist, top_netlist] + BENCH
+    command = ["verilator", "--binary", "--timing", "-j", THREADS, "--trace-saif", "--x-assign", "unique",
+               "--x-initial", "unique", "-Wno-fatal", "-Wno-lint", "-Wno-style", "--timescale", "1ns/1ps",
+               "--Mdir", obj, "--top-module", "checks_power_dump"] + sources
+    print("power: building the bench on the netlists")
+    with open(os.path.join(outdir, "build.log"), "w") as log:
+        if subprocess.run(command, stdout=log, stderr=subprocess.STDOUT, timeout=7200).returncode != 0:
+            raise SystemExit(f"check-idle-power: FAIL, Verilator build failed, see {outdir}/build.log")
+    binary = os.path.join(obj, "Vchecks_power_dump")
+
+    # Find the windows in a plain workload run
+    print("power: running the workload to find its windows")
+    code, text = simulate(binary, os.path.join(outdir, "workload.log"), [])
+    figures = dict(re.findall(r"^FIGURE (\w+) (\d+)", text, re.M))
+    if code != 0 or "BENCH PASS" not in text or any(name not in figures for name in FIGURES):
+        raise SystemExit(f"check-idle-power: FAIL, the workload run did not pass with its windows, "
+                         f"see {outdir}/workload.log")
+
+    # Dump each window, then time its power
+    power = {}
+    for window in ("workload", "idle"):
+        start, end = figures[f"{window}_start_ns"], figures[f"{window}_end_ns"]
+        saif = os.path.join(outdir, f"{window}.saif")
+        print(f"power: dumping the {window} window, {start} to {end} ns")
+        code, text = simulate(binary, os.path.join(outdir, f"{window}_dump.log"),
+                              [f"+dump_from_ns={start}", f"+dump_to_ns={end}", f"+dump_file={saif}"])
+        if code != 0 or not os.path.exists(saif):
+            raise SystemExit(f"check-idle-power: FAIL, no activity for the {window} window")
+        environment = {"HRB_LIBS": " ".join(corner_libs(CORNER)), "HRB_TOP_NETLIST": top_netlist,
+                       "HRB_PARTITION_NETLIST": partition_netlist, "HRB_TOP_SPEF": top_spef,
+                       "HRB_PARTITION_SPEF": partition_spef, "HRB_SDC": sdc, "HRB_SCOPE": SCOPE, "HRB_SAIF": saif}
+        ok, lines = run_session(["sta", "-no_splash", "-exit", SCRIPT], environment,
+                                os.path.join(outdir, f"{window}_power.log"), 3600)
+        groups = group_power(lines)
+        if not ok or "Total" not in groups:
+            raise SystemExit(f"check-idle-power: FAIL, no power report for the {window} window")
+        power[window] = groups["Total"] - groups.get("Macro", 0.0) - groups.get("Pad", 0.0)
+        print(f"power: {window} standard cells {power[window] * 1e3:.3f} mW "
+              f"(total {groups['Total'] * 1e3:.3f} mW, macros {groups.get('Macro', 0.0) * 1e3:.3f} mW)")
+
+    percent = 100.0 * power["idle"] / power["workload"]
+    print(f"FIGURE idle_power_pct {percent:.2f}")
+    verdict = "PASS" if percent <= LIMIT_PCT else "FAIL"
+    print(f"check-idle-power: {verdict}, idle_power_pct {percent:.2f} (at most {LIMIT_PCT:g})")
+    sys.exit(0 if verdict == "PASS" else 1)
+
+
+if __name__ == "__main__":
+    main()
