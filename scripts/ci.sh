@@ -1,0 +1,78 @@
+#!/usr/bin/env bash
+# Continuous integration steps
+set -u
+
+cd "$(dirname "$0")/.."
+mkdir -p build/ci
+jobs=${CI_JOBS:-8}
+passed=0
+failed=0
+failures=()
+
+# Run one step, keep its log, and count it
+step() {
+  local name=$1
+  shift
+  local start=$SECONDS
+  echo "ci: $name starts"
+  if "$@" > build/ci/$name.log 2>&1; then
+    passed=$((passed + 1))
+    echo "ci: $name passed in $((SECONDS - start)) s"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "ci: $name FAILED in $((SECONDS - start)) s; its last lines:"
+    tail -25 build/ci/$name.log | sed 's/^/    /'
+  fi
+}
+
+# Check that a signoff run ended with one of the allowed verdicts
+verdict() {
+  local log=$1
+  shift
+  local last
+  last=$(grep -E '^SIGNOFF ' "$log" | tail -1)
+  echo "verdict: ${last:-none}"
+  for allowed in "$@"; do
+    [ "$last" = "SIGNOFF $allowed" ] && return 0
+  done
+  return 1
+}
+
+signoff_step() {
+  local config=$1
+  local only=$2
+  local out=$3
+  signoff run "$config" --only "$only" -j "$jobs" --out "$out" | tee "$out.log"
+  verdict "$out.log" PARTIAL
+}
+
+early_step() {
+  local config=$1
+  local database=$2
+  local out=$3
+  [ -f "$database" ] || { echo "no $database"; return 1; }
+  signoff run "$config" --early "$database" -j "$jobs" --out "$out" | tee "$out.log"
+  verdict "$out.log" PARTIAL
+}
+
+mkdir -p build/signoff
+
+# Reference model
+step model-test make model-test
+
+# Function at both levels: lock, design, bench and mutants
+step function-top signoff_step signoff/hrb_top.toml lock,design,bench,mutants build/signoff/ci-top
+step function-bank signoff_step signoff/hrb_bank.toml lock,design,bench,mutants build/signoff/ci-bank
+
+# Partition through placement, with its constraint, macro, supply and floorplan checks
+step flow-bank make ci-flow NUM_CORES="$jobs"
+
+# Constraints before routing: the placed partition and the synthesized top
+step early-bank early_step signoff/hrb_bank.toml build/hrb_bank/placed.odb build/signoff/ci-bank.early
+step synth-top make synth-top NUM_CORES="$jobs"
+step early-top early_step signoff/hrb_top.toml build/hrb_top/synth.v build/signoff/ci-top.early
+
+echo "ci: failed steps: ${failures[*]:-none}"
+echo "ci: $passed passed, $failed failed"
+[ "$failed" -eq 0 ]
