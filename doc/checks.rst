@@ -5,8 +5,9 @@ The `signoff` command judges most targets of the specification. The checks
 here cover the rest: a four-state reset run of the top, the SLVT share over
 both levels, the partition's starting utilization, a scan shift through every
 chain, skew at the port registers, flat timing across both levels and the idle
-power. Each is a make target in `mk/checks.mk`. `make checks` runs them all,
-and `make signoff` runs them after the sign-off runs of both levels.
+power. Each is a make target in `mk/checks.mk`. `make checks` runs them all.
+They are meant to follow the sign-off runs of both levels, whose views they
+read.
 
 Every check prints its progress, a `FIGURE` line and one closing line that
 starts with its name and says PASS or FAIL with the figure. It exits non-zero
@@ -300,3 +301,24 @@ views that exist now.
    * - `check-skew`, `check-flat`, `check-idle-power`
      - defaults
      - FAIL, no final database, netlist or parasitics
+
+Some parts were tried by hand on the views that exist, outside the make
+targets. The skew script, with its parasitics read left out, read the placed
+partition and stopped at the tree test (`clk` reaches its sinks through no
+buffer), as it should before clock tree synthesis. With the tree test left out
+as well it found 1,171 port registers in functional mode and 1,178 in shift
+mode, all with a clock arrival. The flat timing script, with its parasitics
+reads left out, linked the synthesized top with eight copies of the
+synthesized partition (`gen_upper.u_bank6` and `gen_upper.u_bank7` among
+them) and reported all five bus segments at SS in functional mode. Its
+figures mean nothing before the clock trees exist.
+
+Not yet run:
+
+- every check on the final views, and `check-scan-top` on a top whose own
+  chains are stitched
+- the idle power check beyond its input test. A build of the bench on the
+  synthesized netlists with SAIF tracing was tried, and its C++ compile of
+  one source file of about 75 MB had not finished after ten minutes, so the
+  SAIF windows, the annotation scope (`checks_power_dump/bench/dut`) and the
+  reading of `report_power` are untested

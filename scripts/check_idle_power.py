@@ -63,7 +63,8 @@ def main():
     # Build the bench on the final netlists
     obj = os.path.join(outdir, "obj")
     sources = [cells] + sorted(glob.glob("rtl/models/*.sv")) + [partition_netlist, top_netlist] + BENCH
-    command = ["verilator", "--binary", "--timing", "-j", THREADS, "--trace-saif", "--x-assign", "unique",
+    command = ["verilator", "--binary", "--timing", "-j", THREADS, "--trace-saif", "--output-split-cfuncs", "5000",
+               "--output-split-ctrace", "5000", "--x-assign", "unique",
                "--x-initial", "unique", "-Wno-fatal", "-Wno-lint", "-Wno-style", "--timescale", "1ns/1ps",
                "--Mdir", obj, "--top-module", "checks_power_dump"] + sources
     print("power: building the bench on the netlists")
