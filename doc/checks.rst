@@ -318,7 +318,8 @@ Not yet run:
 - every check on the final views, and `check-scan-top` on a top whose own
   chains are stitched
 - the idle power check beyond its input test. A build of the bench on the
-  synthesized netlists with SAIF tracing was tried, and its C++ compile of
-  one source file of about 75 MB had not finished after ten minutes, so the
-  SAIF windows, the annotation scope (`checks_power_dump/bench/dut`) and the
+  synthesized netlists with SAIF tracing was tried twice, the second time
+  with `--output-split-cfuncs`. Each time the C++ compile of one generated
+  source file of 74 to 80 MB had not finished after about ten minutes and was
+  stopped, so the SAIF windows, the annotation scope (`checks_power_dump/bench/dut`) and the
   reading of `report_power` are untested
