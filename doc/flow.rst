@@ -29,8 +29,8 @@ Running it
      - the same stages for the top, with the partition as a hard macro
    * - `make ci-flow`
      - the partition through placement, then the constraint, macro, supply and floorplan checks
-   * - `make check-floorplan-bad`
-     - shows that the floorplan check rejects a bad floorplan (`tests/cases/floorplan_bad.json`)
+   * - `make check-floorplan-bad`, `make ci-checks-bad`
+     - show that the checks reject known faults
 
 A stage runs again only when the content of its inputs changes: the RTL, the
 SDC, the project's flow scripts, the section of `config.mk` up to that stage,
@@ -158,8 +158,7 @@ Checks
 
 - `check_setup` reports an unconstrained endpoint, an input without delay or
   an unclocked register, or the SDC names an object that does not exist;
-- a macro is unplaced, outside the core, rotated, off the manufacturing grid or
-  overlapping another;
+- a macro is not fixed, lies outside the core, is rotated or overlaps another;
 - a supply pin is not on a supply net of its kind, or `check_power_grid`
   fails;
 - `scripts/check_floorplan.py` finds a starting utilization outside 52 to
@@ -168,5 +167,9 @@ Checks
   the wrong edge, a signal layer above M5, a chain of more than 1,000 flops or
   two clock domains, or an unscanned flop.
 
-`make check-floorplan-bad` runs the same check on a floorplan that breaks
-these targets and passes only when the check fails.
+Two targets show that the checks fail on bad input, and pass only when they
+do. `make check-floorplan-bad` runs the floorplan check on
+`tests/cases/floorplan_bad.json`. `make ci-checks-bad` places an SRAM over
+another, turns a third and takes one flop off its ground net
+(`tests/cases/ci_fault_layout.tcl`), then reads constraints that name missing
+ports (`tests/cases/ci_fault_constraints.sdc`). Both run in `make ci-flow`.

@@ -47,8 +47,8 @@ define flow_stage
 endef
 
 .PHONY: synth-bank floorplan-bank place-bank abstract-bank report-bank
-.PHONY: synth-top floorplan-top place-top
-.PHONY: ci-flow check-floorplan check-floorplan-bad report-bank picture-bank
+.PHONY: synth-top floorplan-top place-top report-top
+.PHONY: ci-flow ci-checks-bad check-floorplan check-floorplan-bad report-bank picture-bank
 
 synth-bank:
 	$(call flow_stage,hrb_bank,synth,$(FLOW_BANK_RTL) $(FLOW_BANK_SDC) flow/lib/synth.tcl,Floorplan,do-yosys-canonicalize do-yosys do-1_synth,$(FLOW_BANK_RESULTS)/1_synth.odb,$(FLOW_BANK_RTL),$(FLOW_BANK_SDC))
@@ -80,7 +80,23 @@ ci-flow: place-bank
 	  flow/lib/ci_checks.tcl 2>&1 | grep -v '^read_liberty\|STA-1212' | tee build/hrb_bank/ci_checks.log
 	@! grep -E 'unconstrained endpoint|not found|missing set_input_delay|no clock|Error|ERROR' \
 	  build/hrb_bank/ci_checks.log || { echo "[hrb_bank] FAIL constraints"; exit 1; }
-	$(MAKE) --no-print-directory check-floorplan check-floorplan-bad
+	$(MAKE) --no-print-directory check-floorplan check-floorplan-bad ci-checks-bad
+
+# The CI checks must reject a placement and constraints with known faults
+ci-checks-bad: build/hrb_bank/placed.odb
+	@echo "[check] a partition with a moved macro and an unconnected ground pin must fail"
+	@HRB_ODB=build/hrb_bank/placed.odb HRB_SDC=$(FLOW_BANK_SDC) HRB_LIBS='$(FLOW_SLOW_LIBS)' \
+	  HRB_FAULT=tests/cases/ci_fault_layout.tcl PLATFORM_DIR=$(FLOW_PLATFORM) \
+	  $(OPENROAD) -exit -no_splash -threads $(NUM_CORES) flow/lib/ci_checks.tcl \
+	  > build/hrb_bank/ci_fault_layout.log 2>&1; test $$? -ne 0
+	@grep -E '^FAIL macros .* overlap' build/hrb_bank/ci_fault_layout.log
+	@grep -E '^FAIL .* is rotated' build/hrb_bank/ci_fault_layout.log
+	@grep -E '^FAIL .*/VSS is not on a GROUND net' build/hrb_bank/ci_fault_layout.log
+	@echo "[check] constraints naming a missing port must fail"
+	@HRB_ODB=build/hrb_bank/placed.odb HRB_SDC=tests/cases/ci_fault_constraints.sdc HRB_LIBS='$(FLOW_SLOW_LIBS)' \
+	  PLATFORM_DIR=$(FLOW_PLATFORM) $(OPENROAD) -exit -no_splash -threads $(NUM_CORES) flow/lib/ci_checks.tcl 2>&1 \
+	  | grep -E 'not found|unconstrained endpoint' | head -5 | grep . 
+	@echo "[check] both faults rejected as expected"
 
 check-floorplan:
 	@python3 scripts/check_floorplan.py hrb_bank $(FLOW_BANK_RESULTS)/2_1_floorplan.odb \
@@ -96,11 +112,10 @@ check-floorplan-bad:
 report-bank: build/hrb_bank/placed.odb
 	@mkdir -p build/hrb_bank/reports_flow
 	@HRB_ODB=build/hrb_bank/placed.odb HRB_SDC=$(FLOW_BANK_SDC) HRB_LIBS='$(FLOW_SLOW_LIBS)' \
-	  HRB_GLOBAL_ROUTE=1 HRB_CONGESTION=build/hrb_bank/reports_flow/congestion.rpt \
+	  HRB_GLOBAL_ROUTE=1 HRB_CONGESTION=build/hrb_bank/reports_flow/congestion.rpt HRB_SETUP=flow/hrb_bank/setup.tcl \
 	  PLATFORM_DIR=$(FLOW_PLATFORM) MIN_ROUTING_LAYER=M2 MIN_CLK_ROUTING_LAYER=M4 MAX_ROUTING_LAYER=M5 \
 	  $(OPENROAD) -exit -no_splash -threads $(NUM_CORES) flow/lib/report.tcl 2>&1 \
 	  | grep -v '^read_liberty' > build/hrb_bank/reports_flow/placed.txt
-	@grep -A16 "GRT-0096" build/hrb_bank/reports_flow/placed.txt | grep -E "^M[0-9]|^Total"
 	@grep '^summary' build/hrb_bank/reports_flow/placed.txt
 
 # Partition views for the top, written from the placed partition one corner a session
@@ -127,7 +142,7 @@ abstract-bank: place-bank
 	done
 
 # Top level, with the partition as a hard macro
-FLOW_TOP_INPUTS = $(FLOW_LIB) flow/hrb_top/setup.tcl flow/hrb_top/floorplan.tcl flow/hrb_top/pdn.tcl
+FLOW_TOP_INPUTS = $(FLOW_LIB) flow/hrb_top/setup.tcl flow/hrb_top/floorplan.tcl flow/hrb_top/pdn.tcl flow/hrb_top/place.tcl
 
 synth-top: abstract-bank
 	$(call flow_stage,hrb_top,synth,$(FLOW_TOP_RTL) $(FLOW_TOP_SDC) flow/lib/synth.tcl $(FLOW_BANK_VIEWS)/hrb_bank.lef $(FLOW_BANK_VIEWS)/hrb_bank_slow.lib,Floorplan,do-yosys-canonicalize do-yosys do-1_synth,$(FLOW_TOP_RESULTS)/1_synth.odb,$(FLOW_TOP_RTL),$(FLOW_TOP_SDC))
@@ -139,5 +154,15 @@ floorplan-top: synth-top
 	$(call flow_stage,hrb_top,floorplan,build/hrb_top/stamps/synth $(FLOW_TOP_INPUTS),Placement,do-floorplan,$(FLOW_TOP_RESULTS)/2_floorplan.odb,$(FLOW_TOP_RTL),$(FLOW_TOP_SDC))
 
 place-top: floorplan-top
-	$(call flow_stage,hrb_top,place,build/hrb_top/stamps/floorplan $(FLOW_TOP_INPUTS),Clock tree,do-place do-3_6_place_repair_timing,$(FLOW_TOP_RESULTS)/3_6_place_repair_timing.odb,$(FLOW_TOP_RTL),$(FLOW_TOP_SDC))
-	@cp $(FLOW_TOP_RESULTS)/3_6_place_repair_timing.odb build/hrb_top/placed.odb
+	$(call flow_stage,hrb_top,place,build/hrb_top/stamps/floorplan $(FLOW_TOP_INPUTS),Clock tree,do-place,$(FLOW_TOP_RESULTS)/3_place.odb,$(FLOW_TOP_RTL),$(FLOW_TOP_SDC))
+	@cp $(FLOW_TOP_RESULTS)/3_place.odb build/hrb_top/placed.odb
+
+# Timing and size of the placed top, with the partition's slow view
+report-top:
+	@mkdir -p build/hrb_top/reports_flow
+	@HRB_ODB=build/hrb_top/placed.odb HRB_SDC=$(FLOW_TOP_SDC) \
+	  HRB_LIBS='$(filter-out %fakeram_256x128.lib %fakeram7_64x256.lib %fakeregfile_64x64.lib,$(FLOW_SLOW_LIBS)) $(FLOW_BANK_VIEWS)/hrb_bank_slow.lib' \
+	  HRB_GLOBAL_ROUTE=0 HRB_SETUP=flow/hrb_top/setup.tcl PLATFORM_DIR=$(FLOW_PLATFORM) \
+	  $(OPENROAD) -exit -no_splash -threads $(NUM_CORES) flow/lib/report.tcl 2>&1 \
+	  | grep -v '^read_liberty' > build/hrb_top/reports_flow/placed.txt
+	@grep '^summary' build/hrb_top/reports_flow/placed.txt

@@ -43,11 +43,13 @@ export PDN_TCL           = $(HRB_TOP)/pdn.tcl
 
 # Placement
 export PLACE_DENSITY      = 0.60
+export DETAIL_PLACEMENT_ARGS = -max_displacement {100 60}
 export POST_GLOBAL_PLACE_TCL = $(HRB_FLOW)/lib/scan_stitch.tcl
 export HRB_SCAN_MAX_LENGTH = 1000
 export HRB_SCAN_EXCLUDE   = *_sync/*
+export HRB_SCAN_ORDER     = ring
 export TNS_END_PERCENT    = 100
-export POST_REPAIR_TIMING_POST_PLACE_TCL = $(HRB_FLOW)/lib/supplies.tcl
+export POST_DETAIL_PLACE_TCL = $(HRB_TOP)/place.tcl
 
 # Clock tree
 export PRE_CTS_TCL        = $(HRB_TOP)/clock.tcl

@@ -98,6 +98,24 @@ for { set column 1 } { $column < $columns } { incr column } {
 }
 clear_channel $x0 [expr { $y0 + $bank_h }] $array_right [expr { $y0 + $bank_h + $channel }]
 
+# Keep the buses to and from the partitions unrepeated, since no cell may sit over a
+# partition or in a channel. Repair then sizes their drivers instead. Wide nets such
+# as scan_en are left free.
+set held 0
+foreach entry $banks {
+  foreach iterm [[lindex $entry 1] getITerms] {
+    set net [$iterm getNet]
+    if { $net == "NULL" || [$net getSigType] != "SIGNAL" || [$net isDoNotTouch] } {
+      continue
+    }
+    if { [llength [$net getITerms]] + [llength [$net getBTerms]] <= 10 } {
+      $net setDoNotTouch 1
+      incr held
+    }
+  }
+}
+puts "Held $held partition nets unrepeated"
+
 # Place the pins by interface edge, each bank's responses under its own column
 set die [$block getDieArea]
 set die_w [expr { double([$die dx]) / $dbu }]

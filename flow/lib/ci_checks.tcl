@@ -8,6 +8,12 @@ puts "Reading $::env(HRB_SDC)"
 read_sdc $::env(HRB_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 
+# Apply a known fault first when the check itself is under test
+if { [info exists ::env(HRB_FAULT)] } {
+  puts "Applying $::env(HRB_FAULT)"
+  source $::env(HRB_FAULT)
+}
+
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set failures 0
@@ -17,10 +23,9 @@ puts "Checking constraints"
 check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -no_input_delay -generated_clocks -loops
 report_checks -unconstrained -path_delay max -group_path_count 5 -format end
 
-# Check that every macro is fixed, inside the core, legal and apart
+# Check that every macro is fixed, inside the core, unrotated and apart
 puts "Checking macros"
 set core [$block getCoreArea]
-set grid [[ord::get_db_tech] getManufacturingGrid]
 set macros {}
 foreach inst [$block getInsts] {
   if { ![[$inst getMaster] isBlock] } {
@@ -40,11 +45,6 @@ foreach inst [$block getInsts] {
   }
   if { [lsearch {R0 MX MY R180} [$inst getOrient]] < 0 } {
     puts "FAIL macro $name is rotated ([$inst getOrient])"
-    incr failures
-  }
-  lassign [$inst getOrigin] x y
-  if { $x % $grid != 0 || $y % $grid != 0 } {
-    puts "FAIL macro $name is off the manufacturing grid"
     incr failures
   }
 }

@@ -5,13 +5,13 @@ foreach lib $::env(HRB_LIBS) {
   read_liberty $lib
 }
 read_sdc $::env(HRB_SDC)
-source $::env(PLATFORM_DIR)/setRC.tcl
-set_wire_rc -clock -layer M5
+source $::env(HRB_SETUP)
 estimate_parasitics -placement
 
 # Report the worst paths at the slow corner
 report_checks -path_delay max -group_path_count 3 -fields {slew cap fanout} -digits 1
 report_checks -path_delay min -group_path_count 1 -digits 1
+report_checks -path_delay max -group_path_count 40 -format end
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]

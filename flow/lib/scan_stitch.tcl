@@ -152,19 +152,29 @@ for { set i 0 } { $i < [llength $roots] } { incr i } {
   incr left -$share
 }
 
-# Order each domain's flops along a serpentine of 10 um bands and cut it into chains
+# Order each domain's flops and cut the order into chains. A partition orders
+# along a serpentine of 10 um bands. A top, whose flops lie in strips around
+# the partitions, orders by angle around the die centre, so that each chain
+# follows the strips and no link crosses a partition.
+set order [expr { [info exists ::env(HRB_SCAN_ORDER)] ? $::env(HRB_SCAN_ORDER) : "bands" }]
+set die [$block getDieArea]
+set centre_x [expr { ([$die xMin] + [$die xMax]) / 2.0 }]
+set centre_y [expr { ([$die yMin] + [$die yMax]) / 2.0 }]
 set band [expr { 10 * $dbu }]
 set next 0
 foreach root $roots {
   set keyed {}
   foreach inst [dict get $domains $root] {
     lassign [$inst getLocation] x y
-    set row [expr { $y / $band }]
-    set key [expr { $row % 2 ? -$x : $x }]
-    lappend keyed [list $row $key $inst]
+    if { $order == "ring" } {
+      lappend keyed [list 0 [expr { atan2($y - $centre_y, $x - $centre_x) }] $inst]
+    } else {
+      set row [expr { $y / $band }]
+      lappend keyed [list $row [expr { $row % 2 ? -$x : $x }] $inst]
+    }
   }
   set ordered {}
-  foreach entry [lsort -integer -index 1 [lsort -integer -index 0 $keyed]] {
+  foreach entry [lsort -integer -index 0 [lsort -real -index 1 $keyed]] {
     lappend ordered [lindex $entry 2]
   }
 
