@@ -421,5 +421,40 @@ fabric reset and the register handshake. The bench covers those.
 Sizing
 ------
 
-(Cell counts of the first synthesis and the resulting choice of `NUM_BANKS`
-are recorded here and in the runs record.)
+The first synthesis of each level, at the slow corner with LVT and SLVT cells,
+gave the counts below (`make synth-bank` and `make synth-top`, first full
+netlists of the RTL as it landed).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Cells
+     - Flops
+     - Buffers and inverters
+     - SLVT
+   * - `hrb_bank`, each
+     - 10,965
+     - 3,854
+     - 2,238
+     - 19.3%
+   * - `hrb_top`, own logic
+     - 40,303
+     - 13,694
+     - 11,296
+     - 11.7%
+   * - all levels, eight banks
+     - 128,023
+     - 44,526
+     -
+     - 16.9%
+
+Eight banks give 128,023 cells and six would give about 102,000, so
+`NUM_BANKS` stays at 8, the nearer of the two to the planned 210,000. The
+design is still well under that figure with every unit in: the planned
+partition estimate of 24,000 cells was high by a factor of two, while the
+top's own logic is more than twice its estimate of 17,000, mostly because of
+its storage (response stations 4,352 flops, swap list 1,888, miss FIFOs
+1,760, fill buffers 1,024, launch registers 992). The planned size of the
+block is therefore corrected to about 130,000 cells. Placement, repair and
+the clock trees add to these counts.
