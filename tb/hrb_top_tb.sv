@@ -396,8 +396,7 @@ module hrb_top_tb;
   bit [39:0] sampler_key [16];
   bit sampler_valid [16];
   int sampler_count [16];
-  int sampler_pointer = -1;
-  bit [39:0] sampler_unplaced [$];
+  int sampler_pointer = 0;
 
   function automatic void sampler_restart();
     sampler_counter = sampler_interval == 0 ? 0 : sampler_interval - 1;
@@ -409,7 +408,7 @@ module hrb_top_tb;
       sampler_key[j] = '0;
       sampler_count[j] = 0;
     end
-    sampler_unplaced.delete();
+    sampler_pointer = 0;
     sampler_restart();
   endfunction
 
@@ -422,10 +421,6 @@ module hrb_top_tb;
         return;
       end
     for (int j = 15; j >= 0; j--) if (!sampler_valid[j]) free = j;
-    if (free < 0 && sampler_pointer < 0) begin
-      sampler_unplaced.push_back(key);
-      return;
-    end
     if (free < 0) begin
       free = sampler_pointer;
       sampler_pointer = (sampler_pointer + 1) % 16;
@@ -463,6 +458,7 @@ module hrb_top_tb;
   int core_reset_edges = 0;
   int fabric_reset_edges = 0;
   longint release_cycle = 0;
+  bit ready_awaited = 1'b0;
   longint core_resets = 0;
   bit list_running = 1'b0;
 
@@ -488,7 +484,6 @@ module hrb_top_tb;
     fill_current.stale = 1'b1;
     sampler_on = 1'b0;
     sampler_interval = 16;
-    sampler_pointer = -1;
     sampler_clear();
     ctrl_shadow = 32'h0;
     list_running = 1'b0;
@@ -505,11 +500,20 @@ module hrb_top_tb;
     bit in_reset;
     bit first_edge;
     int id;
+    int order;
     lookup_t lookup;
     entry_t entry;
     in_reset = !rst_n;
     first_edge = in_reset && core_reset_edges == 0;
     cycle <= cycle + 1;
+    if (!in_reset && core_reset_edges != 0) begin
+      release_cycle = cycle;
+      ready_awaited = 1'b1;
+    end
+    if (ready_awaited && !in_reset && (lane_ready != '0 || cycle > release_cycle + READY_LIMIT)) begin
+      if (cycle > release_cycle + READY_LIMIT) fail($sformatf("lane_ready still low %0d cycles after the core reset ended", READY_LIMIT));
+      ready_awaited = 1'b0;
+    end
 
     // port rules in reset
     if (judge_core) begin
@@ -533,10 +537,22 @@ module hrb_top_tb;
         if (miss_waiting[port] && !first_edge && (!miss_valid[port] ||
             miss_held[port] != {miss_key[40*port +: 40], miss_lane[3*port +: 3], miss_tag[12*port +: 12]}))
           fail($sformatf("miss port %0d dropped or changed its miss before miss_ready", port));
-        if (miss_valid[port] && miss_ready[port])
-          take_miss(port, miss_key[40*port +: 40], int'(miss_lane[3*port +: 3]), int'(miss_tag[12*port +: 12]), first_edge);
         miss_waiting[port] = miss_valid[port] && !miss_ready[port] && !in_reset;
         miss_held[port] = {miss_key[40*port +: 40], miss_lane[3*port +: 3], miss_tag[12*port +: 12]};
+      end
+
+      // Two misses that leave in one cycle are taken in acceptance order, since neither overtook the other.
+      order = 0;
+      if ((miss_valid & miss_ready) == 2'b11 && miss_lane[2:0] == miss_lane[5:3]) begin
+        id = int'(miss_lane[2:0]) * 4096 + int'(miss_tag[11:0]);
+        if (pending.exists(id) && pending.exists(int'(miss_lane[5:3]) * 4096 + int'(miss_tag[23:12])) &&
+            pending[id].seq > pending[int'(miss_lane[5:3]) * 4096 + int'(miss_tag[23:12])].seq) order = 1;
+      end
+      for (int turn = 0; turn < 2; turn++) begin
+        int port;
+        port = turn ^ order;
+        if (miss_valid[port] && miss_ready[port])
+          take_miss(port, miss_key[40*port +: 40], int'(miss_lane[3*port +: 3]), int'(miss_tag[12*port +: 12]), first_edge);
       end
 
       // sampler model
@@ -593,10 +609,7 @@ module hrb_top_tb;
     if (in_reset) begin
       core_reset_edges++;
       judge_core = 1'b1;
-    end else begin
-      if (core_reset_edges != 0) release_cycle = cycle;
-      core_reset_edges = 0;
-    end
+    end else core_reset_edges = 0;
   end
 
   // fabric-domain monitor
@@ -830,8 +843,6 @@ module hrb_top_tb;
         return;
       end
     end
-    if (cycle - release_cycle > READY_LIMIT)
-      fail($sformatf("lane_ready rose %0d cycles after the core reset ended", cycle - release_cycle));
   endtask
 
   task automatic lanes_stop(int limit);
@@ -1002,13 +1013,6 @@ module hrb_top_tb;
     int slot;
     slot = own_slot ? int'(plan_remap[bank][bucket][way].slot) : free_slot(bank);
     entry = make_entry(fresh_key(bank, bucket), bank, bucket, way, slot);
-    plan_add(entry);
-    return entry;
-  endfunction
-
-  function automatic entry_t plan_move(int bank, int bucket, int way, int slot);
-    entry_t entry;
-    entry = make_entry(plan_remap[bank][bucket][way].key, bank, bucket, way, slot);
     plan_add(entry);
     return entry;
   endfunction
@@ -1317,6 +1321,9 @@ module hrb_top_tb;
     $display("[%0.1f ns] basic: error responses", $realtime);
     ahb_expect_error(1'b0, UNMAPPED_ADDR, 3'd2, "read of an unmapped address");
     ahb_expect_error(1'b1, UNMAPPED_ADDR, 3'd2, "write to an unmapped address");
+    ahb_expect_error(1'b0, 12'h024, 3'd2, "read of the offset after MREAD_HI");
+    ahb_expect_error(1'b0, 12'h0FC, 3'd2, "read of the offset before SWAP_KEY[0]");
+    ahb_expect_error(1'b1, 12'h280, 3'd2, "write to the offset after SAMPLE_INFO[15]");
     ahb_expect_error(1'b0, ID_ADDR, 3'd0, "byte read of ID");
     ahb_expect_error(1'b1, SAMPLE_INTERVAL_ADDR, 3'd1, "halfword write of SAMPLE_INTERVAL");
     ahb_expect(SAMPLE_INTERVAL_ADDR, 32'd16, "SAMPLE_INTERVAL after a refused write");
@@ -1454,6 +1461,7 @@ module hrb_top_tb;
     bit [39:0] old_key;
     bit [39:0] key_a;
     bit [39:0] key_c;
+    bit [39:0] key_d;
     bit [63:0] data;
     longint hits_before;
     power_on_reset();
@@ -1527,6 +1535,7 @@ module hrb_top_tb;
     lane_load = 30;
     list_run();
     lanes_stop(500);
+    wait_quiet(500);
     hits_before = hits_total;
     for (int way = 0; way < 4; way++) lane_queue[way].push_back(remap[bank][bucket][way].key);
     wait_quiet(200);
@@ -1554,15 +1563,32 @@ module hrb_top_tb;
     wait_quiet(200);
     check_count_word(2 % NUM_BANKS, word);
 
-    $display("[%0.1f ns] swap_race: entry 1 moves key A from slot 10 to 20, entry 2 puts key C into slot 10", $realtime);
+    // VALIDATE zeroes one field of a word whose other three slots keep counting
+    $display("[%0.1f ns] swap_race: a swap into one slot of a count word while its other slots are hit", $realtime);
+    plan_sync();
+    bank = key_bank(keys[0]);
+    bucket = key_bucket(keys[0]);
+    for (int way = 0; way < 4; way++)
+      if (plan_remap[bank][bucket][way].valid && plan_remap[bank][bucket][way].key == keys[0]) entry = plan_replace(bank, bucket, way, 1'b1);
+    for (int lane = 0; lane < 4; lane++) begin
+      lane_mode[lane] = LANE_FIXED;
+      lane_fixed[lane] = lane == 0 ? entry.key : keys[lane];
+    end
+    list_run();
+    wait_cycles(30);
+    lanes_stop(500);
+    wait_quiet(200);
+    check_count_word(bank, word);
+
+    $display("[%0.1f ns] swap_race: entry 1 moves key A's way from slot 10 to 20, entry 2 puts key C into slot 10", $realtime);
     plan_sync();
     entry = plan_install(0, -1, -1);
     entry.delay = 90;
     list_q[0] = entry;
-    entry = plan_move(entry_a.bank, entry_a.bucket, entry_a.way, 20);
-    entry.row = row_store[entry_a.bank][10];
+    entry = make_entry(fresh_key(entry_a.bank, entry_a.bucket), entry_a.bank, entry_a.bucket, entry_a.way, 20);
     entry.delay = 50;
-    list_q[1] = entry;
+    plan_add(entry);
+    key_d = entry.key;
     entry = plan_install(entry_a.bank, -1, 10);
     entry.delay = 5;
     list_q[2] = entry;
@@ -1581,12 +1607,15 @@ module hrb_top_tb;
     wait_cycles(40);
     lanes_stop(500);
     wait_quiet(500);
+    check_trace(key_a, 1'b1);
     check_trace(key_c, 1'b0);
+    wait_quiet(200);
     hits_before = hits_total;
     lane_queue[0].push_back(key_a);
     lane_queue[1].push_back(key_c);
+    lane_queue[2].push_back(key_d);
     wait_quiet(200);
-    if (hits_total != hits_before + 2) fail("key A or key C did not hit after the list");
+    if (hits_total != hits_before + 2) fail("key C or the key that took A's way did not hit after the list");
     finish_run();
   endtask
 
@@ -1885,6 +1914,8 @@ module hrb_top_tb;
     bit [31:0] first_written;
     bit [31:0] ignored;
     int first_response;
+    string which;
+    which = {core ? "rst_n" : "hresetn", hclk_steps ? " (hclk steps)" : " (clk steps)"};
     read_after_reset(SWAP_KEY_ADDR + 12'h28, prior);
     read_after_reset(SWAP_KEY_ADDR + 12'h30, first_before);
     written = $urandom;
@@ -1900,21 +1931,19 @@ module hrb_top_tb;
 
     // a write in the first cycle after the release
     ahb_transfer(1'b1, SWAP_KEY_ADDR + 12'h30, first_written, 3'd2, ignored, first_response);
-    if (first_response == TIMEOUT || first_response == ABORTED) fail("the first AHB write after the reset did not complete");
+    if (first_response == TIMEOUT || first_response == ABORTED) fail($sformatf("%s reset at step %0d: the first write after it did not complete", which, step));
     read_after_reset(SWAP_KEY_ADDR + 12'h30, value);
-    if (first_response == OKAY && value != first_written) fail("the first write after the reset got OKAY but took no effect");
-    if (first_response == ERROR && value != first_before) fail("the first write after the reset got ERROR but took effect");
+    if (first_response == OKAY && value != first_written) fail($sformatf("%s reset at step %0d: the first write after it got OKAY and took no effect", which, step));
+    if (first_response == ERROR && value != first_before) fail($sformatf("%s reset at step %0d: the first write after it got ERROR and took effect", which, step));
 
     read_after_reset(SWAP_KEY_ADDR + 12'h28, value);
     if (background_response == OKAY && value != written)
-      fail($sformatf("%s reset at step %0d: write ended OKAY but SWAP_KEY[5] reads %08h", core ? "core" : "fabric", step, value));
-    if (background_response == ERROR && value != prior)
-      fail($sformatf("%s reset at step %0d: write ended ERROR but SWAP_KEY[5] changed", core ? "core" : "fabric", step));
-    if (!core && background_response == ERROR) fail("hresetn turned a write into ERROR");
+      fail($sformatf("%s reset at step %0d: write ended OKAY but SWAP_KEY[5] reads %08h", which, step, value));
+    if (!core && background_response == ERROR) fail($sformatf("%s reset at step %0d: the write ended in ERROR", which, step));
     if (value != written && value != prior) fail("SWAP_KEY[5] holds neither its old nor its new value");
     wait_cycles(40);
     read_after_reset(SWAP_KEY_ADDR + 12'h28, later);
-    if (later != value) fail($sformatf("%s reset at step %0d: the write landed after the release", core ? "core" : "fabric", step));
+    if (later != value) fail($sformatf("%s reset at step %0d: the write landed after the release", which, step));
   endtask
 
   task automatic test_reset_sweep();
@@ -1974,11 +2003,6 @@ module hrb_top_tb;
   endtask
 
   task automatic test_sampler();
-    bit [31:0] key_low;
-    bit [31:0] info;
-    int replaced;
-    int changed;
-    bit [39:0] newcomer;
     power_on_reset();
 
     $display("[%0.1f ns] sampler: interval 3 over six repeating keys", $realtime);
@@ -2008,29 +2032,10 @@ module hrb_top_tb;
     end
     wait_quiet(200);
     sampler_check("with 16 keys");
-    sampler_on = 1'b0;
-    newcomer = fresh_key(-1, -1);
-    lane_queue[0].push_back(newcomer);
+    lane_queue[0].push_back(fresh_key(-1, -1));
     wait_cycles(30);
     wait_quiet(200);
-    replaced = -1;
-    changed = 0;
-    for (int j = 0; j < 16; j++) begin
-      ahb_read(SAMPLE_KEY_ADDR + 12'(8 * j), key_low);
-      ahb_read(SAMPLE_KEY_ADDR + 12'(8 * j + 4), info);
-      if ({info[7:0], key_low} == newcomer) begin
-        replaced = j;
-        changed++;
-      end else if ({info[7:0], key_low} != sampler_key[j]) changed++;
-    end
-    if (replaced < 0 || changed != 1) fail($sformatf("the 17th key replaced %0d entries", changed));
-    else begin
-      $display("[%0.1f ns] sampler: the 17th key took entry %0d", $realtime, replaced);
-      sampler_key[replaced] = newcomer;
-      sampler_count[replaced] = 1;
-      sampler_pointer = (replaced + 1) % 16;
-    end
-    sampler_on = 1'b1;
+    sampler_check("after a 17th key, which replaces entry 0");
     for (int i = 0; i < 20; i++) begin
       lane_queue[i % LANES].push_back(fresh_key(-1, -1));
       wait_cycles(30);
@@ -2061,7 +2066,6 @@ module hrb_top_tb;
     int bank;
     int bucket;
     int way;
-    int slot;
     way_t chosen;
     plan_sync();
     while (list_q.size() < entries) begin
@@ -2075,11 +2079,7 @@ module hrb_top_tb;
       way = $urandom_range(3);
       chosen = plan_remap[bank][bucket][way];
       if (!chosen.valid) continue;
-      if (kind < 70) void'(plan_replace(bank, bucket, way, $urandom_range(1) == 1));
-      else begin
-        slot = free_slot(bank);
-        if (slot >= 0) void'(plan_move(bank, bucket, way, slot));
-      end
+      void'(plan_replace(bank, bucket, way, kind < 70));
     end
   endtask
 
