@@ -605,11 +605,11 @@ module hrb_top_tb;
         end
     end
 
+    // Judge the ports from the fourth edge of the first reset, once it has acted from any start state.
     if (first_edge) forget_core_state();
-    if (in_reset) begin
-      core_reset_edges++;
-      judge_core = 1'b1;
-    end else core_reset_edges = 0;
+    if (in_reset && core_reset_edges >= 2) judge_core = 1'b1;
+    if (in_reset) core_reset_edges++;
+    else core_reset_edges = 0;
   end
 
   // fabric-domain monitor
@@ -618,8 +618,8 @@ module hrb_top_tb;
     if (!hresetn) begin
       if (judge_fabric && fabric_reset_edges > 0 && (!ahb_hreadyout || ahb_hresp))
         fail("ahb_hreadyout low or ahb_hresp ERROR while hresetn is asserted");
+      if (fabric_reset_edges >= 2) judge_fabric = 1'b1;
       fabric_reset_edges++;
-      judge_fabric = 1'b1;
     end else fabric_reset_edges = 0;
   end
 
@@ -914,6 +914,7 @@ module hrb_top_tb;
   // resets
   task automatic power_on_reset();
     $display("[%0.1f ns] %s: both resets", $realtime, test);
+    #0.05;
     rst_n = 1'b0;
     hresetn = 1'b0;
     repeat (CORE_RESET_CYCLES + 4) @(posedge clk);
@@ -2154,9 +2155,10 @@ module hrb_top_tb;
   endtask
 
   // run selection
+  // Start with both resets released, so that asserting them is an edge whatever the start state.
   initial begin : main
-    rst_n = 1'b0;
-    hresetn = 1'b0;
+    rst_n = 1'b1;
+    hresetn = 1'b1;
     void'($value$plusargs("test=%s", test));
     for (int lane = 0; lane < LANES; lane++) begin
       lane_mode[lane] = LANE_IDLE;
