@@ -370,11 +370,13 @@ module hrb_top_tb;
     int id;
     bit [255:0] data;
     longint due;
+    longint requested;
     bit stale;
   } fill_return_t;
 
   entry_t fill_expect [$];
   int fill_index = 0;
+  longint fill_request_at [LIST_LENGTH];
   bit fill_outstanding [4];
   fill_return_t fill_returns [$];
   fill_return_t fill_current;
@@ -581,7 +583,8 @@ module hrb_top_tb;
           if (fill_outstanding[fill_req_id]) fail($sformatf("fill ID %0d reused while its row is outstanding", fill_req_id));
           if (fills_outstanding() >= 4) fail("a fifth fill request while four are outstanding");
           fill_outstanding[fill_req_id] = 1'b1;
-          fill_returns.push_back('{int'(fill_req_id), entry.row, cycle + longint'(entry.delay), 1'b0});
+          fill_request_at[fill_index % LIST_LENGTH] = cycle;
+          fill_returns.push_back('{int'(fill_req_id), entry.row, cycle + longint'(entry.delay), cycle, 1'b0});
           fill_index++;
         end
       end
@@ -1508,9 +1511,9 @@ module hrb_top_tb;
     trace_log.delete();
     traced[old_key] = old_key;
     traced[entry.key] = entry.key;
-    for (int lane = 0; lane < 4; lane++) begin
+    for (int lane = 0; lane < LANES; lane++) begin
       lane_mode[lane] = LANE_FIXED;
-      lane_fixed[lane] = lane < 2 ? old_key : entry.key;
+      lane_fixed[lane] = (lane == 2 || lane == 3) ? entry.key : old_key;
     end
     lane_load = 100;
     wait_cycles(10);
@@ -1580,6 +1583,26 @@ module hrb_top_tb;
     lanes_stop(500);
     wait_quiet(200);
     check_count_word(bank, word);
+
+    $display("[%0.1f ns] swap_race: six entries for one bank, rows back two cycles after each request", $realtime);
+    plan_sync();
+    list_fill_delay = 2;
+    for (int count = 0; count < 6; count++) void'(plan_install(0, -1, -1));
+    list_fill_delay = 20;
+    for (int lane = 1; lane < LANES; lane++) begin
+      lane_mode[lane] = LANE_MISS;
+      lane_bank[lane] = 0;
+    end
+    lane_load = 100;
+    list_run();
+    lanes_stop(500);
+    wait_quiet(500);
+    if (fill_request_at[5] < fill_request_at[0] + 64)
+      fail($sformatf("entry 5 asked for its row %0d cycles after entry 0, before entry 1 can have finished", fill_request_at[5] - fill_request_at[0]));
+    hits_before = hits_total;
+    foreach (list_q[i]) lane_queue[0].push_back(list_q[i].key);
+    wait_quiet(200);
+    if (hits_total != hits_before + 6) fail("the six keys of one bank did not all hit");
 
     $display("[%0.1f ns] swap_race: entry 1 moves key A's way from slot 10 to 20, entry 2 puts key C into slot 10", $realtime);
     plan_sync();
@@ -1717,6 +1740,7 @@ module hrb_top_tb;
   // run: core_reset
   task automatic test_core_reset();
     bit [39:0] old_keys [$];
+    entry_t interrupted [$];
     bit [31:0] value;
     bit [31:0] status;
     int credit_bank;
@@ -1732,6 +1756,7 @@ module hrb_top_tb;
     list_fill_delay = 5000;
     for (int entry = 0; entry < 6; entry++) void'(plan_install(entry % NUM_BANKS, -1, -1));
     list_fill_delay = 20;
+    interrupted = list_q;
     list_launch();
     while (fills_outstanding() < 4) begin
       @(posedge clk);
@@ -1749,8 +1774,8 @@ module hrb_top_tb;
     set_lanes(LANE_SET, 100);
     pulse_core_reset();
     reset_release = cycle;
-    $display("[%0.1f ns] core_reset: rst_n released, stale fills return in 200 cycles", $realtime);
-    foreach (fill_returns[j]) fill_returns[j].due = reset_release + 200;
+    $display("[%0.1f ns] core_reset: rst_n released, stale rows return 200 cycles later and at the fill bound", $realtime);
+    foreach (fill_returns[j]) fill_returns[j].due = j % 2 == 0 ? reset_release + 200 : fill_returns[j].requested + 999;
     wait_background();
     if (background_response != OKAY && background_response != ERROR) fail("AHB write across rst_n did not end");
     $display("[%0.1f ns] core_reset: AHB write across rst_n ended with outcome %0d", $realtime, background_response);
@@ -1760,12 +1785,14 @@ module hrb_top_tb;
     read_status(status);
     if (!status[DRAIN_BIT] || status[SWAP_BUSY]) fail($sformatf("STATUS %08h after rst_n, expected FILL_DRAIN", status));
 
-    $display("[%0.1f ns] core_reset: a new list started inside FILL_DRAIN", $realtime);
-    wait_cycles(300);
-    if (fill_stale_returned != 4) fail($sformatf("%0d stale fills were taken, expected 4", fill_stale_returned));
+    $display("[%0.1f ns] core_reset: a new list on the same ways and slots, started inside FILL_DRAIN", $realtime);
     plan_sync();
-    for (int entry = 0; entry < 12; entry++) void'(plan_install(entry % NUM_BANKS, -1, -1));
+    foreach (interrupted[i])
+      plan_add(make_entry(fresh_key(interrupted[i].bank, interrupted[i].bucket), interrupted[i].bank, interrupted[i].bucket, interrupted[i].way,
+                          interrupted[i].slot));
+    for (int entry = 0; entry < 6; entry++) void'(plan_install(entry % NUM_BANKS, -1, -1));
     list_run();
+    if (fill_stale_returned != 4) fail($sformatf("%0d stale rows were taken, expected 4", fill_stale_returned));
     ahb_expect(SAMPLE_INTERVAL_ADDR, 32'd16, "SAMPLE_INTERVAL well after rst_n");
     foreach (resident_keys[i]) key_set.push_back(resident_keys[i]);
     wait_cycles(300);
@@ -2181,7 +2208,7 @@ module hrb_top_tb;
       miss_held[port] = '0;
     end
     for (int id = 0; id < 4; id++) fill_outstanding[id] = 1'b0;
-    fill_current = '{0, '0, 0, 1'b1};
+    fill_current = '{0, '0, 0, 0, 1'b1};
     clear_reference();
     sampler_clear();
     check_hash_vectors();
