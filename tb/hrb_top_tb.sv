@@ -447,6 +447,8 @@ module hrb_top_tb;
   int lane_bank [LANES];
   bit [39:0] lane_queue [LANES][$];
   bit [39:0] key_set [$];
+  int hot_bank = -1;
+  bit [39:0] hot_keys [$];
   int miss_ready_pct [2];
   int fill_req_ready_pct = 100;
   int list_fill_delay = 20;
@@ -649,7 +651,10 @@ module hrb_top_tb;
   function automatic bit [39:0] next_key(int lane);
     case (lane_mode[lane])
       LANE_RESIDENT: if (resident_keys.size() != 0) return resident_keys[$urandom_range(resident_keys.size() - 1)];
-      LANE_MIXED: if (resident_keys.size() != 0 && int'($urandom_range(99)) < hit_pct) return resident_keys[$urandom_range(resident_keys.size() - 1)];
+      LANE_MIXED: begin
+        if (hot_bank >= 0 && $urandom_range(1) == 0) return int'($urandom_range(99)) < hit_pct ? hot_keys[$urandom_range(hot_keys.size() - 1)] : fresh_key(hot_bank, -1);
+        if (resident_keys.size() != 0 && int'($urandom_range(99)) < hit_pct) return resident_keys[$urandom_range(resident_keys.size() - 1)];
+      end
       LANE_FIXED: return lane_fixed[lane];
       LANE_SET: if (key_set.size() != 0) return key_set[$urandom_range(key_set.size() - 1)];
       default: ;
@@ -1440,6 +1445,14 @@ module hrb_top_tb;
     list_launch();
     start_accepted = accepted_total;
     start_cycle = cycle;
+
+    // try to disturb the running list; every one of these writes must be ignored
+    ahb_write(SWAP_KEY_ADDR + 12'h08, ~list_q[1].key[31:0]);
+    ahb_write(SWAP_KEY_ADDR + 12'h0C, 32'h0);
+    ahb_write(SWAP_COUNT_ADDR, 32'd3);
+    write_ctrl(ctrl_shadow | 32'h1);
+    ahb_expect(SWAP_KEY_ADDR + 12'h08, list_q[1].key[31:0], "SWAP_KEY[1] written while SWAP_BUSY");
+    ahb_expect(SWAP_COUNT_ADDR, 32'(LIST_LENGTH), "SWAP_COUNT written while SWAP_BUSY");
     list_finish(6000, 1'b1);
     busy_cycles = cycle - start_cycle;
     rate_with = int'((accepted_total - start_accepted) * 100 / (busy_cycles * NUM_BANKS));
@@ -2145,15 +2158,23 @@ module hrb_top_tb;
     install_rows(3);
     hit_pct = 70;
     set_lanes(LANE_MIXED, 70);
-    for (int round = 0; round < 6; round++) begin
+    for (int round = 0; round < 10; round++) begin
       lane_load = 30 + $urandom_range(70);
       hit_pct = 40 + $urandom_range(50);
       miss_ready_pct[0] = $urandom_range(2) == 0 ? 30 : 100;
       miss_ready_pct[1] = $urandom_range(2) == 0 ? 0 : 80;
       fill_req_ready_pct = $urandom_range(1) == 0 ? 50 : 100;
       list_fill_delay = 5 + $urandom_range(300);
+
+      // Every other round sends half the keys to one bank, so its lane queues and credits run near their limits.
+      hot_bank = -1;
+      if (round % 2 == 1) begin
+        hot_keys = resident_keys.find(item) with (key_bank(item) == round % NUM_BANKS);
+        if (hot_keys.size() != 0) hot_bank = round % NUM_BANKS;
+      end
       random_list(6 + $urandom_range(14));
-      $display("[%0.1f ns] random: round %0d, list of %0d, load %0d%%, hits %0d%%", $realtime, round, list_q.size(), lane_load, hit_pct);
+      $display("[%0.1f ns] random: round %0d, list of %0d, load %0d%%, hits %0d%%, hot bank %0d", $realtime, round, list_q.size(), lane_load, hit_pct,
+               hot_bank);
       list_launch();
       start = cycle;
       forever begin
@@ -2176,6 +2197,7 @@ module hrb_top_tb;
       for (int step = 0; step < 4; step++) random_register_work();
     end
     fill_req_ready_pct = 100;
+    hot_bank = -1;
     drain();
     for (int step = 0; step < 6; step++) random_register_work();
     finish_run();

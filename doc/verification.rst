@@ -1,0 +1,200 @@
+Verification
+============
+
+The top-level testbench `tb/hrb_top_tb.sv` (module `hrb_top_tb`) drives
+`hrb_top`, instanced as `dut`, through its ports alone. It was written from
+the specification and the interface document, not from the RTL. It holds its
+own reference of the design: the hash, bank and bucket exactly as the
+interface gives them, every bank's remap table, the row in every slot and the
+hit count of every slot, all kept from the swap lists that the bench itself
+runs. The bench plays the lookup lanes, the pooling engine on the response
+ports, the HBM gather path on the miss and fill ports, and an AHB-Lite master.
+
+You run the bench in twelve runs, each selected by a plusarg. Every run starts
+from a power-on reset of both domains and ends with `BENCH PASS` or
+`BENCH FAIL`. A run stops at its tenth error, and a cycle watchdog of its own
+ends it with `BENCH FAIL` if it hangs.
+
+Running it
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Command
+     - What it does
+   * - `make bench`
+     - builds the bench with Verilator through `signoff` and runs all twelve
+       runs on the RTL, logs under `build/signoff/bench/`
+   * - `make bench-six`
+     - builds the bench directly with `NUM_BANKS` = 6 (`-DHRB_SIX_BANKS`) and
+       runs `+test=workload`, failing below 80% of peak
+   * - `python3 tests/cases/hash_vectors.py`
+     - rewrites `tests/cases/hash_vectors.txt`, the keys with the bank and
+       bucket that an independent Python copy of the hash gives them
+
+A run is one of the plusargs below, followed by `+period_ns=1.0`. `hclk` runs
+at 1.666 ns, started off the `clk` grid so that the two clocks slide past each
+other. The bench reads only `tests/cases/hash_vectors.txt` and checks its own
+hash against it at the start of every run.
+
+What every run checks
+---------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Rule
+   * - Every response matches one outstanding lookup by lane and tag, on the
+       port of the key's bank, once.
+     - Hit latency, Responses have no ready
+   * - A settled key hits with exactly the row of its slot, or misses if it
+       is not resident. A key that a running list touches hits with its old or
+       its new row, or misses, and never with any other row.
+     - Ordering where requests meet, last rule
+   * - Every miss matches one outstanding lookup by lane, tag and key, and is
+       held on its port until `miss_ready`.
+     - Misses
+   * - Hits of one lane and bank, and misses of one lane and bank, keep their
+       acceptance order.
+     - Hit latency, Misses
+   * - Fill requests follow the list with ID = index modulo 4, at most four
+       outstanding and no ID reused before its row returned, held until
+       `fill_req_ready`, and none within 1,024 cycles of a core reset.
+     - Fill port, Resets
+   * - `lane_ready` and `fill_ready` are low at every edge in core reset and
+       fall within 10 ps of its assertion. `rsp_valid`, `miss_valid` and
+       `fill_req_valid` are low from the second edge in reset. `lane_ready`
+       rises within 80 cycles of release.
+     - Resets
+   * - `ahb_hreadyout` is high and `ahb_hresp` OKAY while `hresetn` is
+       asserted. Every ERROR takes its two cycles.
+     - AHB-Lite port, Resets
+   * - Nothing is left outstanding at the end: every lookup answered, no list
+       or maintenance read busy, no fill request expected.
+     - all
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 40 46
+
+   * - Run
+     - Drives
+     - Checks and covers
+   * - `+test=basic`
+     - register reads and writes, two ERROR cases of size and five of
+       address, a list of four rows per bank, a hit and a miss on every lane
+       for every bank, maintenance reads of remap ways and count words, one
+       lone hit per bank
+     - reset values, field masks, `SWAP_COUNT` clamp at 32, read-only
+       writes ignored, ERROR for every unlisted offset tried; exactly one
+       `rsp_valid` pulse per bank in the 20 cycles after a lone hit (R3)
+   * - `+test=latency`
+     - one hit per bank from every lane in turn, queues empty
+     - 7 cycles from handshake edge to the edge that samples `rsp_valid`,
+       the same for all; prints `hit_latency_min_cycles` and
+       `hit_latency_max_cycles`
+   * - `+test=workload`
+     - 16 rows per bank installed by swap lists, then all lanes valid every
+       cycle on keys uniform over the resident rows for 3,000 cycles, then
+       2,100 cycles idle
+     - `lookup_rate_pct` of at least 80; prints the window and idle
+       boundaries (`workload_start_ns`, `workload_end_ns`, `idle_start_ns`,
+       `idle_end_ns`) for power
+   * - `+test=swap_bulk`
+     - the workload for 1,500 cycles, then again while a 32-entry list runs
+       over every bank
+     - `swap_rate_ratio_pct` of at least 90
+   * - `+test=swap_race`
+     - lookups of the old and the new key on all lanes across a swap of one
+       way and slot; an install into way 2 of a bucket whose other ways are
+       full; two lanes on one key in one cycle; four lanes on one count word;
+       a swap into one slot of a word whose other slots are being hit; six
+       entries for one bank with rows back two cycles after each request;
+       entry 1 taking key A's way to slot 20 while entry 2 puts key C into
+       slot 10, C's row returned first
+     - old key hits then misses, new key misses then hits, on every lane
+       (Murphi case of WRITE_ROW before INVALIDATE); exact counts after
+       VALIDATE over a nonzero old count (R6, Murphi back-to-back case); the
+       new row after an old row of all ones reads back exactly (R9); four
+       hits in the full bucket (R4); entry 5 asks for its row at least 64
+       cycles after entry 0 (Murphi fill buffer case); A never returns C's
+       row
+   * - `+test=miss_stall`
+     - both miss ports held until every lane has been blocked for 30 cycles,
+       a count read and an eight-entry list while blocked, then port 0 alone
+       for 400 cycles, then both
+     - the read finishes within the bound and the list finishes while the
+       misses are held; every miss delivered once; the new rows hit
+   * - `+test=core_reset`
+     - `rst_n` for 16 cycles just after an edge, with all lanes valid, an
+       AHB write in its data phase and four fills outstanding; lanes held on
+       the old keys across the reset; the stale rows returned 200 cycles after
+       release and at 999 cycles after their requests; a new list on the same
+       ways and slots started inside `FILL_DRAIN`; six rounds of misses to
+       one bank whose credits return while it is idle
+     - no lane handshake in reset (R7); the write ends OKAY or ERROR and
+       `SAMPLE_INTERVAL` reads its reset value twice after release; old keys
+       miss; every new key hits its own row (R2, Murphi stale return case);
+       misses to the idle bank never stall (R1)
+   * - `+test=fabric_reset`
+     - `hresetn` for 8 `hclk` cycles with a write pending, lookups and a list
+       running, then a read in the first `hclk` cycle after release
+     - lookups and the list carry on; `CTRL`, `MREAD_CMD` and `SWAP_COUNT`
+       keep their values; the pending write lands or not, and never later;
+       the first access completes
+   * - `+test=both_resets`
+     - no reset before the first; both resets for 16 cycles, a short check,
+       then both again in mid-traffic and the check again
+     - full function after each; gives R1 its run from the start state that
+       the simulator gives (see below)
+   * - `+test=reset_sweep`
+     - a write to `SWAP_KEY[5]` with `rst_n`, then `hresetn`, asserted at
+       every `clk` and every `hclk` offset over the whole transfer, and a
+       write in the first `hclk` cycle after each release
+     - OKAY means it took effect; ERROR after `hresetn` never happens; no
+       value changes after release; the first write after release takes
+       effect when it gets OKAY and does not when it gets ERROR
+   * - `+test=sampler`
+     - misses on repeating keys with intervals 3, 0 and 2 and random
+       `miss_ready` on both ports, misses with the sampler off, 37 distinct
+       keys one at a time with interval 1, clears
+     - the bench's own model of the sampler, fed from the miss handshakes at
+       the ports, matches all sixteen entries each time: interval, lowest
+       port, counts, replacement from entry 0 after a clear
+   * - `+test=random +seed=1`
+     - six rounds of random lane load and hit share, miss backpressure with
+       bursts of both ports held, `fill_req_ready` and fill delays, random
+       lists of installs and replacements, random register work and
+       maintenance reads during each list
+     - everything above; counts read during hits lie between the count at
+       the command and the count when the data arrived
+
+Run `+test=both_resets` with `+verilator+rand+reset+2` so that the design
+starts from random values. Every run passes from zero, all-ones and random
+start states, because the bench judges the ports only from the fourth edge of
+the first reset.
+
+Not covered
+-----------
+
+- A count at 65,535 needs as many hits on one slot, for the hit counts and the
+  sampler, and is not run.
+- The sampler rule for a read in the cycle of an update needs the read's
+  crossing cycle, which the ports do not show.
+- Unaligned transfers, `ahb_hburst` and `ahb_hprot` other than single and
+  data access, and scan.
+- Swap entries naming a bank at or above `NUM_BANKS` exist only with six
+  banks, where only the workload runs.
+
+Results
+-------
+
+On the RTL every run passes. The figures of `make bench` are a hit latency of
+7 cycles on every lane and bank, a sustained rate of 92% of peak and a rate
+during the bulk swap of 100% of the rate without one. All twelve runs take
+0.5 s of simulation together.
