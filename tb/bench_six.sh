@@ -34,7 +34,8 @@ if [ -z "$rate" ]; then
   echo "bench-six: FAIL, no lookup rate printed"
   exit 1
 fi
-if ! tail -n 1 "$out/workload.log" | grep -q '^BENCH PASS$'; then
+# Verilator's closing report follows the bench's own last line.
+if ! grep -v '^- ' "$out/workload.log" | tail -n 1 | grep -q '^BENCH PASS$'; then
   echo "bench-six: FAIL, the run did not pass"
   exit 1
 fi

@@ -2204,6 +2204,8 @@ module hrb_top_tb;
   endtask
 
   // run selection
+  bit bench_ready = 1'b0;
+
   // Start with both resets released, so that asserting them is an edge whatever the start state.
   initial begin : main
     rst_n = 1'b1;
@@ -2235,60 +2237,109 @@ module hrb_top_tb;
     sampler_clear();
     check_hash_vectors();
     $display("[%0.1f ns] run %s with %0d banks", $realtime, test, NUM_BANKS);
-    case (test)
-      "basic": begin
-        watchdog_limit = 40000;
-        test_basic();
-      end
-      "latency": begin
-        watchdog_limit = 20000;
-        test_latency();
-      end
-      "workload": begin
-        watchdog_limit = 40000;
-        test_workload();
-      end
-      "swap_bulk": begin
-        watchdog_limit = 30000;
-        test_swap_bulk();
-      end
-      "swap_race": begin
-        watchdog_limit = 30000;
-        test_swap_race();
-      end
-      "miss_stall": begin
-        watchdog_limit = 30000;
-        test_miss_stall();
-      end
-      "core_reset": begin
-        watchdog_limit = 30000;
-        test_core_reset();
-      end
-      "fabric_reset": begin
-        watchdog_limit = 30000;
-        test_fabric_reset();
-      end
-      "both_resets": begin
-        watchdog_limit = 30000;
-        test_both_resets();
-      end
-      "reset_sweep": begin
-        watchdog_limit = 60000;
-        test_reset_sweep();
-      end
-      "sampler": begin
-        watchdog_limit = 40000;
-        test_sampler();
-      end
-      "random": begin
-        watchdog_limit = 80000;
-        test_random();
-      end
-      default: begin
-        $display("BENCH FAIL: unknown test %s", test);
-        $finish;
-      end
-    endcase
+    if (!(test inside {"basic", "latency", "workload", "swap_bulk", "swap_race", "miss_stall", "core_reset", "fabric_reset", "both_resets", "reset_sweep", "sampler", "random"})) begin
+      $display("BENCH FAIL: unknown test %s", test);
+      $finish;
+    end
+    bench_ready = 1'b1;
+  end
+
+  // Give every run a process of its own, so that each compiles as a separate function.
+
+  initial begin : run_basic
+    wait (bench_ready);
+    if (test == "basic") begin
+      watchdog_limit = 40000;
+      test_basic();
+    end
+  end
+
+  initial begin : run_latency
+    wait (bench_ready);
+    if (test == "latency") begin
+      watchdog_limit = 20000;
+      test_latency();
+    end
+  end
+
+  initial begin : run_workload
+    wait (bench_ready);
+    if (test == "workload") begin
+      watchdog_limit = 40000;
+      test_workload();
+    end
+  end
+
+  initial begin : run_swap_bulk
+    wait (bench_ready);
+    if (test == "swap_bulk") begin
+      watchdog_limit = 30000;
+      test_swap_bulk();
+    end
+  end
+
+  initial begin : run_swap_race
+    wait (bench_ready);
+    if (test == "swap_race") begin
+      watchdog_limit = 30000;
+      test_swap_race();
+    end
+  end
+
+  initial begin : run_miss_stall
+    wait (bench_ready);
+    if (test == "miss_stall") begin
+      watchdog_limit = 30000;
+      test_miss_stall();
+    end
+  end
+
+  initial begin : run_core_reset
+    wait (bench_ready);
+    if (test == "core_reset") begin
+      watchdog_limit = 30000;
+      test_core_reset();
+    end
+  end
+
+  initial begin : run_fabric_reset
+    wait (bench_ready);
+    if (test == "fabric_reset") begin
+      watchdog_limit = 30000;
+      test_fabric_reset();
+    end
+  end
+
+  initial begin : run_both_resets
+    wait (bench_ready);
+    if (test == "both_resets") begin
+      watchdog_limit = 30000;
+      test_both_resets();
+    end
+  end
+
+  initial begin : run_reset_sweep
+    wait (bench_ready);
+    if (test == "reset_sweep") begin
+      watchdog_limit = 60000;
+      test_reset_sweep();
+    end
+  end
+
+  initial begin : run_sampler
+    wait (bench_ready);
+    if (test == "sampler") begin
+      watchdog_limit = 40000;
+      test_sampler();
+    end
+  end
+
+  initial begin : run_random
+    wait (bench_ready);
+    if (test == "random") begin
+      watchdog_limit = 80000;
+      test_random();
+    end
   end
 
 endmodule
