@@ -107,8 +107,10 @@ Runs
        `idle_end_ns`) for power
    * - `+test=swap_bulk`
      - the workload for 1,500 cycles, then again while a 32-entry list runs
-       over every bank
-     - `swap_rate_ratio_pct` of at least 90
+       over every bank; writes to the list, `SWAP_COUNT` and `SWAP_START`
+       while it runs
+     - `swap_rate_ratio_pct` of at least 90; the writes are ignored and the
+       list runs to its end
    * - `+test=swap_race`
      - lookups of the old and the new key on all lanes across a swap of one
        way and slot; an install into way 2 of a bucket whose other ways are
@@ -167,7 +169,8 @@ Runs
        the ports, matches all sixteen entries each time: interval, lowest
        port, counts, replacement from entry 0 after a clear
    * - `+test=random +seed=1`
-     - six rounds of random lane load and hit share, miss backpressure with
+     - ten rounds of random lane load and hit share, every other one sending
+       half the keys to one bank, miss backpressure with
        bursts of both ports held, `fill_req_ready` and fill delays, random
        lists of installs and replacements, random register work and
        maintenance reads during each list
@@ -194,7 +197,33 @@ Not covered
 Results
 -------
 
-On the RTL every run passes. The figures of `make bench` are a hit latency of
-7 cycles on every lane and bank, a sustained rate of 92% of peak and a rate
-during the bulk swap of 100% of the rate without one. All twelve runs take
-0.5 s of simulation together.
+On the RTL every run passes, from zero, all-ones and random start states.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Result
+     - Limit
+   * - `hit_latency_min_cycles`, `hit_latency_max_cycles`
+     - 7, 7
+     - equal, at most 14
+   * - `lookup_rate_pct`
+     - 92
+     - at least 80
+   * - `lookup_rate_pct` with six banks (`make bench-six`)
+     - 94
+     - at least 80
+   * - `swap_rate_ratio_pct`
+     - 100
+     - at least 90
+   * - simulation time of all twelve runs
+     - 0.7 s
+     - 40 s
+
+The sign-off coverage check passes, and its mutant check passes with four
+survivors of the thirty general mutants and four of the twenty in control
+logic. The survivors are a stuck clock-gate wake, two arbiter and swap-engine
+busy terms that only change when a bank is counted busy, a lane launch that
+also drives the other row of partitions, and the count saturation of the
+sampler, which no run reaches.

@@ -1150,6 +1150,11 @@ module hrb_top_tb;
     bit [31:0] low;
     bit [31:0] high;
     longint start;
+
+    // let an earlier read finish, since a command written while one is busy is ignored
+    start = cycle;
+    do read_status(status);
+    while (status[MREAD_BUSY] && cycle - start < 400);
     ahb_write(MREAD_CMD_ADDR, {14'b0, 2'(way), 2'b0, 6'(index), 3'b0, kind, 1'b0, 3'(bank)});
     start = cycle;
     forever begin
@@ -1186,14 +1191,15 @@ module hrb_top_tb;
     int low [4];
     bit known [4];
     int slot;
+    // A slot that a running list will validate keeps its old count in the design until VALIDATE.
     for (int field = 0; field < 4; field++) begin
       low[field] = hit_count[bank][4*word + field];
-      known[field] = count_known[bank][4*word + field];
+      known[field] = count_known[bank][4*word + field] && !(list_running && validated[bank][4*word + field]);
     end
     mread(bank, 1'b1, word, 0, data);
     for (int field = 0; field < 4; field++) begin
       slot = 4 * word + field;
-      if (!known[field] || !count_known[bank][slot]) continue;
+      if (!known[field] || !count_known[bank][slot] || (list_running && validated[bank][slot])) continue;
       if (int'(data[16*field +: 16]) < low[field] || int'(data[16*field +: 16]) > hit_count[bank][slot])
         fail($sformatf("hit count of bank %0d slot %0d reads %0d, expected %0d to %0d", bank, slot, data[16*field +: 16], low[field],
                        hit_count[bank][slot]));
