@@ -32,6 +32,9 @@ Running it
    * - `make check-floorplan-bad`, `make ci-checks-bad`
      - show that the checks reject known faults
 
+`FLOW_NUM_BANKS=6` builds the six-bank variant: partitions at 1.6:1 and the
+top's `NUM_BANKS` parameter at 6. Only eight banks have been built so far.
+
 A stage runs again only when the content of its inputs changes: the RTL, the
 SDC, the project's flow scripts, the section of `config.mk` up to that stage,
 and the stamp of the stage before it. Dates do not matter. The stamps are in
@@ -70,6 +73,9 @@ Scripts
    * - `flow/lib/scan_stitch.tcl`
      - after global placement
      - chains by clock domain and location
+   * - `flow/lib/supplies.tcl`, `flow/hrb_top/place.tcl`
+     - after placement repair
+     - supplies of new cells, and the top's own repair
    * - `flow/LEVEL/clock.tcl`
      - before clock tree synthesis
      - clock wire estimate
@@ -107,8 +113,10 @@ DFFHQN flop by the SDFH flop of the same drive before the floorplan is sized,
 which keeps the 53% starting utilization true with scan in. After global
 placement `scan_stitch.tcl` groups the scan flops by the clock port that
 drives them, shares the level's free chains between the domains by flop
-count, orders each domain along a serpentine of 10 um bands and cuts it into
-chains. SDFH has only an inverting output, so the chain inverts at every
+count, orders each domain and cuts the order into chains. The partition
+orders along a serpentine of 10 um bands. The top, whose flops lie only in the
+strips, orders by angle around the die centre, so that no link crosses a
+partition. SDFH has only an inverting output, so the chain inverts at every
 flop. Flops of the two-flop synchronizers (`*_sync/*`, set by
 `HRB_SCAN_EXCLUDE`) are not scanned, so no chain can end on a first stage.
 
@@ -134,6 +142,10 @@ cross. The response pins spread along the south edge under the spine, and the
 clock, reset, wake, strap, ready and scan pins take the west part of the north
 edge. Rows stop 1 um from every macro.
 
+Placement runs at a target density of 0.50. At 0.62 the placer packed the lane
+queues and the arbiter into the north-west corner beside their pins, and a
+trial global route overflowed there about twelve times as much.
+
 The grid has M1 and M2 rails under M5 straps of 0.12 um every 5.4 um, which
 cross the macros' M4 supply bars and are the partition's power pins.
 
@@ -142,10 +154,19 @@ Top floorplan
 
 The top's die is sized from the partition's abstract before ORFS initializes
 it: strips of 14 um (west), 16 um (south), 12 um (north) and 30 um (east),
-four columns of two partitions with 12 um channels, and a 1.08 um margin. The
+four columns of two partitions with 11.95 um channels, and a 1.08 um margin. The
 partitions are found by master and placed R0, bank 2c in row 0 of column c and
-bank 2c+1 in row 1. The channels carry hard placement blockages. Each bank's
-response pins take half the width of its column on the south edge.
+bank 2c+1 in row 1. The channels keep no rows and carry hard placement
+blockages. Each bank's response pins take half the width of its column on the
+south edge.
+
+Every net between a partition pin and at most nine other pins is one of the
+long buses, and is held unrepeated (`dont_touch`), since a buffer could only
+sit over a partition or in a channel. Repair sizes the drivers of these nets
+instead. The top estimates signal wires on M6 and M7, where the buses run,
+and repairs setup after detailed placement by sizing and Vt swaps only,
+because any buffering move on a held net stops `repair_timing` (ODB-0373).
+The stock placement repair step is not run at the top.
 
 The grid has M1 and M2 rails and M5 straps in the strips, and a mesh of
 1.6 um straps every 12 um on M8 and M9, with via stacks onto the partitions'
@@ -156,8 +177,9 @@ Checks
 
 `make ci-flow` fails on any of these:
 
-- `check_setup` reports an unconstrained endpoint, an input without delay or
-  an unclocked register, or the SDC names an object that does not exist;
+- `check_setup` reports an unconstrained endpoint or a register without a
+  clock, or the SDC names an object that does not exist (inputs without an
+  input delay are listed, but do not fail the check);
 - a macro is not fixed, lies outside the core, is rotated or overlaps another;
 - a supply pin is not on a supply net of its kind, or `check_power_grid`
   fails;

@@ -32,7 +32,8 @@ export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # Floorplan
 export CORE_UTILIZATION  = 53
-export CORE_ASPECT_RATIO = 2
+# Six banks take wider partitions, near 1.6:1
+export CORE_ASPECT_RATIO = $(if $(filter 6,$(HRB_NUM_BANKS)),1.6,2)
 export CORE_MARGIN       = 1.08
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M5
@@ -44,7 +45,7 @@ export MACRO_ROWS_HALO_Y = 1.0
 export PDN_TCL           = $(HRB_BANK)/pdn.tcl
 
 # Placement
-export PLACE_DENSITY      = 0.62
+export PLACE_DENSITY      = 0.50
 export POST_GLOBAL_PLACE_TCL = $(HRB_FLOW)/lib/scan_stitch.tcl
 export HRB_SCAN_MAX_LENGTH = 1000
 export TNS_END_PERCENT    = 100

@@ -5,12 +5,14 @@ source $::env(HRB_ROOT)/flow/lib/pins.tcl
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# Strips around the partition array and the channels between partitions
+# Strips around the partition array and the channels between partitions. The
+# channel is set a little under 12 um, since place_macro moves each partition
+# onto the track grid by up to 14 nm.
 set west_strip 14.0
 set south_strip 16.0
 set north_strip 12.0
 set east_strip 30.0
-set channel 12.0
+set channel 11.95
 set margin 1.08
 
 # Find the partitions, in bank order
