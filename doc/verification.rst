@@ -87,11 +87,13 @@ Runs
      - Checks and covers
    * - `+test=basic`
      - register reads and writes, two ERROR cases of size and five of
-       address, a list of four rows per bank, a hit and a miss on every lane
-       for every bank, maintenance reads of remap ways and count words, one
-       lone hit per bank
+       address, a list of four rows per bank on slots 40 to 43 (one count
+       word), a hit and a miss on every lane for every bank, 300 cycles of
+       all lanes on those rows, maintenance reads of remap ways and count
+       words, one lone hit per bank
      - reset values, field masks, `SWAP_COUNT` clamp at 32, read-only
-       writes ignored, ERROR for every unlisted offset tried; exactly one
+       writes ignored, ERROR for every unlisted offset tried; exact counts
+       after back-to-back hits on one word in every bank; exactly one
        `rsp_valid` pulse per bank in the 20 cycles after a lone hit (R3)
    * - `+test=latency`
      - one hit per bank from every lane in turn, queues empty
@@ -129,9 +131,12 @@ Runs
    * - `+test=miss_stall`
      - both miss ports held until every lane has been blocked for 30 cycles,
        a count read and an eight-entry list while blocked, then port 0 alone
-       for 400 cycles, then both
+       for 400 cycles, then both; every bank in turn taking half of all keys;
+       for every bank, twice, seven keys from each lane with both ports held,
+       then released
      - the read finishes within the bound and the list finishes while the
-       misses are held; every miss delivered once; the new rows hit
+       misses are held; every miss delivered once; the new rows hit; lane
+       credits that all return while the lanes wait are never overspent
    * - `+test=core_reset`
      - `rst_n` for 16 cycles just after an edge, with all lanes valid, an
        AHB write in its data phase and four fills outstanding; lanes held on

@@ -1343,8 +1343,11 @@ module hrb_top_tb;
     ahb_expect_error(1'b1, SAMPLE_INTERVAL_ADDR, 3'd1, "halfword write of SAMPLE_INTERVAL");
     ahb_expect(SAMPLE_INTERVAL_ADDR, 32'd16, "SAMPLE_INTERVAL after a refused write");
 
-    $display("[%0.1f ns] basic: install four rows in every bank", $realtime);
-    install_rows(4);
+    $display("[%0.1f ns] basic: install four rows in every bank, on slots 40 to 43", $realtime);
+    plan_sync();
+    for (int bank = 0; bank < NUM_BANKS; bank++)
+      for (int field = 0; field < 4; field++) void'(plan_install(bank, -1, 40 + field));
+    list_run();
     for (int bank = 0; bank < NUM_BANKS; bank++) begin
       key = resident_of_bank(bank);
       for (int way = 0; way < 4; way++)
@@ -1362,11 +1365,13 @@ module hrb_top_tb;
     drain();
     if (misses_total != LANES * NUM_BANKS || hits_total != LANES * NUM_BANKS)
       fail($sformatf("%0d hits and %0d misses, expected %0d of each", hits_total, misses_total, LANES * NUM_BANKS));
-    for (int bank = 0; bank < NUM_BANKS; bank++) begin
-      key = resident_of_bank(bank);
-      slot = find_slot(key);
-      check_count_word(bank, slot / 4);
-    end
+    for (int bank = 0; bank < NUM_BANKS; bank++) check_count_word(bank, 10);
+
+    $display("[%0.1f ns] basic: back-to-back hits on the count word of every bank", $realtime);
+    set_lanes(LANE_RESIDENT, 100);
+    wait_cycles(300);
+    drain();
+    for (int bank = 0; bank < NUM_BANKS; bank++) check_count_word(bank, 10);
 
     $display("[%0.1f ns] basic: a lone hit on every bank", $realtime);
     wait_cycles(20);
@@ -1715,6 +1720,34 @@ module hrb_top_tb;
     wait_cycles(30);
     wait_quiet(200);
     check_count_word(0, slot / 4);
+
+    // Send half of all keys to one bank at a time, so every lane's queue and credits for it run full.
+    $display("[%0.1f ns] miss_stall: every bank hot in turn", $realtime);
+    hit_pct = 60;
+    for (int bank = 0; bank < NUM_BANKS; bank++) begin
+      hot_keys = resident_keys.find(item) with (key_bank(item) == bank);
+      hot_bank = bank;
+      miss_ready_pct[0] = bank % 2 == 0 ? 100 : 50;
+      miss_ready_pct[1] = 100;
+      set_lanes(LANE_MIXED, 60 + 10 * (bank % 4));
+      wait_cycles(150);
+    end
+    hot_bank = -1;
+    drain();
+
+    // Run every lane's credits for a bank out, let them all return while the lanes wait, then run them out again.
+    $display("[%0.1f ns] miss_stall: lane credits of every bank spent, returned to idle lanes and spent again", $realtime);
+    for (int bank = 0; bank < NUM_BANKS; bank++)
+      for (int round = 0; round < 2; round++) begin
+        miss_ready_pct[0] = 0;
+        miss_ready_pct[1] = 0;
+        for (int lane = 0; lane < LANES; lane++)
+          for (int count = 0; count < 7; count++) lane_queue[lane].push_back(fresh_key(bank, -1));
+        wait_cycles(80);
+        miss_ready_pct[0] = 100;
+        miss_ready_pct[1] = 100;
+        wait_quiet(1500);
+      end
     finish_run();
   endtask
 
