@@ -226,9 +226,11 @@ On the RTL every run passes, from zero, all-ones and random start states.
      - 0.7 s
      - 40 s
 
-The sign-off coverage check passes, and its mutant check passes with four
-survivors of the thirty general mutants and four of the twenty in control
-logic. The survivors are a stuck clock-gate wake, two arbiter and swap-engine
-busy terms that only change when a bank is counted busy, a lane launch that
-also drives the other row of partitions, and the count saturation of the
-sampler, which no run reaches.
+The sign-off coverage check passes. The mutant check catches 16 of the 20
+mutants in control logic, which meets its bar, and 25 of the 30 general ones,
+one short of it. Of the survivors, a stuck clock-gate wake, two busy terms of
+the arbiter and the swap engine and a lane launch that also drives the other
+row of partitions change nothing that the ports show in these runs. The count
+saturation of the sampler is not run. Two survivors still need a test: a stuck
+key bit in one bank's tag compare, with which every lookup of that bank still
+hits, and an extra credit for one lane and bank pair.
