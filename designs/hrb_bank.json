@@ -56,7 +56,7 @@
       "+test=miss_stall",
       "+test=core_reset",
       "+test=fabric_reset",
-      "+test=both_resets",
+      "+test=both_resets +verilator+rand+reset+2",
       "+test=reset_sweep",
       "+test=sampler",
       "+test=random +seed=1"

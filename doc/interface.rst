@@ -255,7 +255,7 @@ AHB-Lite port
 ^^^^^^^^^^^^^
 
 The slave decodes `ahb_haddr[11:0]` when `ahb_hsel` is high. It accepts only
-aligned 32-bit transfers (`ahb_hsize` = 2). `ahb_hburst` and `ahb_hprot` are
+32-bit transfers (`ahb_hsize` = 2) aligned to a word (`ahb_haddr[1:0]` = 0). `ahb_hburst` and `ahb_hprot` are
 ignored, and bursts are taken as single transfers. Every transfer waits while
 it crosses to `clk` and back, so `ahb_hreadyout` is low for several `hclk`
 cycles in its data phase. A transfer of another size, to an unmapped address,
@@ -301,7 +301,7 @@ Offsets are byte addresses in `ahb_haddr[11:0]`. Reset values hold after
      - `SWAP_COUNT`
      - RW
      - 0
-     - [5:0] entries in the list, 0 to 32; a larger value is stored as 32
+     - [5:0] entries in the list, 0 to 32; a field value above 32 is stored as 32, and bits [31:6] are ignored
    * - 0x014
      - `SAMPLE_INTERVAL`
      - RW
@@ -385,7 +385,7 @@ Maintenance reads
 
 A write to `MREAD_CMD` while `MREAD_BUSY` is low, naming a bank below
 `NUM_BANKS`, sets `MREAD_BUSY` and sends the bank a read. Other writes to it
-are ignored. Kind 0 returns way `way` of bucket `bucket` as
+are ignored and leave the register as it was. Kind 0 returns way `way` of bucket `bucket` as
 {15'b0, valid, slot[7:0], key[39:0]}. Kind 1 returns the hit-count word
 `word`, which holds the counts of slots 4*word to 4*word+3, slot 4*word+f in
 bits [16f +: 16]. When the data has arrived, `MREAD_LO` and `MREAD_HI` hold
@@ -467,7 +467,9 @@ After `rst_n` is released:
   and when it gets OKAY it has taken effect.
 
 While `hresetn` is asserted, `ahb_hreadyout` is high and `ahb_hresp` is OKAY,
-and no transfer is taken. A write whose request had already reached the core
+and no transfer is taken. A transfer that starts after `hresetn` is released,
+while the slave's synchronizer still holds it in reset, waits with
+`ahb_hreadyout` low and is then served. A write whose request had already reached the core
 may or may not take effect. Lookups, swaps and maintenance reads in progress
 carry on.
 
