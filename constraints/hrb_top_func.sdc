@@ -90,6 +90,9 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]
 # cycle. lane_ready, fill_ready and ahb_hreadyout then follow through each
 # synchronizer's clear, within the port budget of their registered paths.
 set_max_delay 400 -ignore_clock_latency -from [get_ports {rst_n hresetn}]
+# ahb_hreadyout is forced high by the raw hresetn through one gate, so that
+# path gets the reset's 400 ps plus the port's 750 ps output budget.
+set_max_delay 1150 -ignore_clock_latency -from [get_ports hresetn] -to [get_ports ahb_hreadyout]
 # Releases are synchronized, so the resets have no hold check.
 set_false_path -hold -from [get_ports {rst_n hresetn}]
 

@@ -83,5 +83,8 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]
 # to the partition pins.
 set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_n hresetn}]
 set_max_delay 400 -ignore_clock_latency -from [get_ports rst_n] -to [get_pins *u_bank*/rst_n]
+# ahb_hreadyout follows the raw hresetn through one gate: the reset's cycle
+# plus the tester's 2,500 ps strobe.
+set_max_delay 3500 -ignore_clock_latency -from [get_ports hresetn] -to [get_ports ahb_hreadyout]
 # A reset has no hold check against the shift clocks.
 set_false_path -hold -from [get_ports {rst_n hresetn}]

@@ -120,6 +120,7 @@ module hrb_top #(
   logic lane_active;
   logic [NUM_BANKS-1:0] maint_wake;
   logic [NUM_BANKS-1:0] credit_wake;
+  logic [NUM_BANKS-1:0] east_wake;
   logic read_valid;
   logic [63:0] read_data;
 
@@ -201,12 +202,24 @@ module hrb_top #(
     end
   end
 
+  // Register the east strip's wake requests where they arise. Each already
+  // leads its operation or credit by three edges, so this stage keeps the
+  // two-edge lead at the partition while taking the die crossing off the
+  // path from the miss merge and swap engine to the wake registers.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      east_wake <= '0;
+    end else begin
+      east_wake <= maint_wake | credit_wake;
+    end
+  end
+
   // Wake each partition ahead of every request, operation and return credit
   always_ff @(posedge clk) begin
     if (rst) begin
       wake <= '0;
     end else begin
-      wake <= {NUM_BANKS{lane_active}} | maint_wake | credit_wake;
+      wake <= {NUM_BANKS{lane_active}} | east_wake;
     end
   end
 

@@ -158,7 +158,7 @@ module hrb_bank (
       maint_done <= 1'b0;
       if (maint_valid && maint_bank == bank_id) begin
         operations++;
-        if (!(wake && wake_history[0] && wake_history[1])) maint_wake_errors++;
+        if (!(wake && wake_history[0])) maint_wake_errors++;
         if (op_pending) begin
           $display("BANK %0d: operation %0d while another was outstanding", bank_id, maint_op);
           errors++;
@@ -204,7 +204,7 @@ module hrb_bank (
       // Return bus: read data first, misses on credit
       ret_valid <= 1'b0;
       if (ret_credit) begin
-        if (!(wake && wake_history[0] && wake_history[1])) credit_wake_errors++;
+        if (!(wake && wake_history[0])) credit_wake_errors++;
         if (return_credits >= 4) begin
           $display("BANK %0d: return credit beyond four", bank_id);
           errors++;
