@@ -27,8 +27,8 @@ specification was fixed where it held. The last column names the bench run
        is wake OR busy OR reset, held two cycles after release. The top
        raises wake ahead of requests, operations and return credits.
        `lane_ready` waits for every `bank_ready`.
-     - `core_reset` (a key on every lane from the first cycle after reset,
-       each answered once; return credits to an idle bank),
+     - `core_reset` (lanes held valid across the reset, each key answered
+       once after `lane_ready` rises; return credits to an idle bank),
        `both_resets` (no earlier reset), gate-level runs from random starts
    * - R2
      - `fill_id` is 2 bits and the fill return had no ready. Four fills
@@ -61,8 +61,8 @@ specification was fixed where it held. The last column names the bench run
      - high
      - Maintenance and a 66-bit return bus per bank use the partitions' east
        edges and M6 to a 30 um east strip. The north strip keeps only AHB.
-     - global route of the top with every bus pin placed (issue of the first
-       full pass), per-layer use in the bus plan
+     - global route of the top with every bus pin placed, with the
+       per-layer use in the bus plan (not run yet)
    * - R6
      - The hit count cleared in VALIDATE raced the first hit on the new row,
        which wrote the evicted row's count plus one.
@@ -136,4 +136,4 @@ specification was fixed where it held. The last column names the bench run
      - The partition counts at the top with its own run's measured power,
        SRAM estimates included, drawn at its M5 pins (the sign-off command's
        default for a hardened block).
-     - the top's IR run in the first full pass (not run yet)
+     - the top's IR run (not run yet)
