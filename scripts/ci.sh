@@ -61,9 +61,9 @@ mkdir -p build/signoff
 # Reference model
 step model-test make model-test
 
-# Function at both levels: lock, design, bench and mutants
-step function-top signoff_step signoff/hrb_top.toml lock,design,bench,mutants build/signoff/ci-top
-step function-bank signoff_step signoff/hrb_bank.toml lock,design,bench,mutants build/signoff/ci-bank
+# Function at both levels: lock, design, bench, coverage and mutants
+step function-top signoff_step signoff/hrb_top.toml lock,design,bench,coverage,mutants build/signoff/ci-top
+step function-bank signoff_step signoff/hrb_bank.toml lock,design,bench,coverage,mutants build/signoff/ci-bank
 
 # Partition through placement, with its constraint, macro, supply and floorplan checks
 step flow-bank make ci-flow NUM_CORES="$jobs"
