@@ -73,6 +73,9 @@ Scripts
    * - `flow/lib/scan_stitch.tcl`
      - after global placement
      - chains by clock domain and location
+   * - `flow/hrb_top/legalize.tcl`
+     - before detailed placement (top)
+     - cells left inside the partition array moved to the nearest strip
    * - `flow/lib/supplies.tcl`, `flow/hrb_top/place.tcl`
      - after placement repair
      - supplies of new cells, and the top's own repair
@@ -166,7 +169,9 @@ sit over a partition or in a channel. Repair sizes the drivers of these nets
 instead. The top estimates signal wires on M6 and M7, where the buses run,
 and repairs setup after detailed placement by sizing and Vt swaps only,
 because any buffering move on a held net stops `repair_timing` (ODB-0373).
-The stock placement repair step is not run at the top.
+The stock placement repair step is not run at the top. Cells that global
+placement or repair leave over a partition or in a channel are moved to the
+nearest strip before legalization, whose search reaches only 100 by 60 um.
 
 The grid has M1 and M2 rails and M5 straps in the strips, and a mesh of
 1.6 um straps every 12 um on M8 and M9, with via stacks onto the partitions'

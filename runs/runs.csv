@@ -8,3 +8,4 @@ top-02-scan-order,2026-12-25,hrb_top,detailed placement stopped after 10 minutes
 top-03-sizing-repair,2026-12-25,hrb_top,placement with sizing repair,-0.416,-1.286,0.012,-,-,7601.3,43882
 bank-05-density,2026-12-25,hrb_bank,placement and trial global route,0.000,0.000,-0.087,2715,-,2229.6,12273
 top-04-channel-width,2026-12-25,hrb_top,placement with sizing repair,-0.416,-1.433,0.012,-,-,7605.8,43882
+top-05-stragglers,2026-12-25,hrb_top,placement with sizing repair,-0.195,-0.641,0.011,-,-,7635.9,43986

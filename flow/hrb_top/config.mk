@@ -45,6 +45,7 @@ export PDN_TCL           = $(HRB_TOP)/pdn.tcl
 # Placement
 export PLACE_DENSITY      = 0.60
 export DETAIL_PLACEMENT_ARGS = -max_displacement {100 60}
+export PRE_DETAIL_PLACE_TCL = $(HRB_TOP)/legalize.tcl
 export POST_GLOBAL_PLACE_TCL = $(HRB_FLOW)/lib/scan_stitch.tcl
 export HRB_SCAN_MAX_LENGTH = 1000
 export HRB_SCAN_EXCLUDE   = *_sync/*
