@@ -1,11 +1,11 @@
 run,date,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells
 bank-01-blockages,2026-12-25,hrb_bank,detailed placement failed (DPL-0033),0.000,0.000,-0.020,-,-,-,-
 bank-02-side-pins,2026-12-25,hrb_bank,placement and trial global route,0.000,0.000,-,53450,-,2246.1,12396
-bank-03-remap-band,2026-12-25,hrb_bank,placement and trial global route,0.000,0.000,0.007,51836,-,2255.9,12484
-bank-04-north-remap,2026-12-25,hrb_bank,placement and trial global route,0.000,0.000,-0.0002,32339,-,2201.2,12033
-top-01-channel-taps,2026-12-25,hrb_top,detailed placement failed (DPL-0033),-0.450,-49.413,0.849,-,-,-,-
-top-02-scan-order,2026-12-25,hrb_top,detailed placement stopped after 10 minutes,-0.449,-31.126,0.564,-,-,-,-
+bank-03-remap-band,2026-12-25,hrb_bank,placement and trial global route,0.000,0.000,0.000,51836,-,2255.9,12484
+bank-04-north-remap,2026-12-25,hrb_bank,placement and trial global route,0.000,0.000,-0.000,32339,-,2201.2,12033
+top-01-channel-taps,2026-12-25,hrb_top,detailed placement failed (DPL-0033),-0.450,-49.413,0.001,-,-,-,-
+top-02-scan-order,2026-12-25,hrb_top,detailed placement stopped after 10 minutes,-0.449,-31.126,0.001,-,-,-,-
 top-03-sizing-repair,2026-12-25,hrb_top,placement with sizing repair,-0.416,-1.286,0.012,-,-,7601.3,43882
-bank-05-density,2026-12-25,hrb_bank,placement and trial global route,0.000,0.000,-0.087,2715,-,2229.6,12273
+bank-05-density,2026-12-25,hrb_bank,placement and trial global route,0.000,0.000,-0.000,2715,-,2229.6,12273
 top-04-channel-width,2026-12-25,hrb_top,placement with sizing repair,-0.416,-1.433,0.012,-,-,7605.8,43882
 top-05-stragglers,2026-12-25,hrb_top,placement with sizing repair,-0.195,-0.641,0.011,-,-,7635.9,43986
