@@ -75,10 +75,9 @@ set_max_delay 600 -ignore_clock_latency -from [get_ports rst_n]
 # Release is synchronized, so the reset has no hold check.
 set_false_path -hold -from [get_ports rst_n]
 
-# The scan pins carry nothing in functional mode, and the tester times them
-# in shift. Once the flow has stitched the chains, they are bounded to one
-# cycle so that the chain ends stay timed.
-if {[llength [get_fanout -flat -endpoints_only -from [get_ports scan_in*]]]} {
-  set_max_delay 1000 -from [get_ports scan_in*]
-  set_max_delay 1000 -to [get_ports scan_out*]
-}
+# Scan chains, static in functional mode. They take the partition budget of
+# the other pins so that the chain ends stay timed once the flow stitches them.
+set_input_delay {*}$core -max 650 [get_ports scan_in*]
+set_input_delay {*}$core -min 0 [get_ports scan_in*]
+set_output_delay {*}$core -max 650 [get_ports scan_out*]
+set_output_delay {*}$core -min 0 [get_ports scan_out*]
