@@ -523,7 +523,9 @@ Partition boundary
 ------------------
 
 Each `hrb_bank` has the ports below, all on `clk`. The top drives each
-partition from registers and takes each of its outputs into registers.
+partition from registers and takes each of its outputs into registers. The
+one exception is `wake`, the OR of a lane activity register in the west
+strip and the partition's own register in the east strip.
 
 .. list-table::
    :header-rows: 1

@@ -121,6 +121,8 @@ module hrb_top #(
   logic [NUM_BANKS-1:0] maint_wake;
   logic [NUM_BANKS-1:0] credit_wake;
   logic [NUM_BANKS-1:0] east_wake;
+  logic lane_wake;
+  logic fill_rst;
   logic read_valid;
   logic [63:0] read_data;
 
@@ -167,6 +169,15 @@ module hrb_top #(
     .rst      (rst)
   );
 
+  // A copy for the fill port in the east strip, so that fill_ready does not
+  // hang on the core reset's fanout tree
+  hrb_reset_sync u_fill_reset (
+    .clk      (clk),
+    .rst_n_raw(rst_n),
+    .scan_mode(scan_mode),
+    .rst      (fill_rst)
+  );
+
   hrb_reset_sync u_fabric_reset (
     .clk      (hclk),
     .rst_n_raw(hresetn),
@@ -202,10 +213,19 @@ module hrb_top #(
     end
   end
 
-  // Register the east strip's wake requests where they arise. Each already
-  // leads its operation or credit by three edges, so this stage keeps the
-  // two-edge lead at the partition while taking the die crossing off the
-  // path from the miss merge and swap engine to the wake registers.
+  // Register each strip's wake requests where they arise, and let only an
+  // OR gate stand between those registers and the partition pins. Lane
+  // activity is registered at E0 and must reach the partitions in the next
+  // cycle, so it gets no second stage. The east requests lead their
+  // operations and credits by three edges.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      lane_wake <= 1'b0;
+    end else begin
+      lane_wake <= lane_active;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       east_wake <= '0;
@@ -214,14 +234,7 @@ module hrb_top #(
     end
   end
 
-  // Wake each partition ahead of every request, operation and return credit
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      wake <= '0;
-    end else begin
-      wake <= {NUM_BANKS{lane_active}} | east_wake;
-    end
-  end
+  assign wake = {NUM_BANKS{lane_wake}} | east_wake;
 
   // Lane ingress, west
   hrb_lane_ingress #(
@@ -605,7 +618,7 @@ module hrb_top #(
   );
 
   // Swap engine and fill port, east
-  assign fill_ready = ~rst;
+  assign fill_ready = ~fill_rst;
 
   hrb_swap_engine #(
     .NUM_BANKS   (NUM_BANKS),
