@@ -296,28 +296,42 @@ Floorplans
 Partition
 ^^^^^^^^^
 
-Each partition is about 85 um wide and 170 um tall (2:1), sized for 53%
-starting utilization counting standard cells and macros over the core.
-Requests enter and lane credits leave on the west edge, responses leave on the
-south edge, maintenance enters and the return bus leaves on the east edge, and
-the clock, reset, wake, strap, ready and scan pins use the north edge. The two
-row macros stand side by side in the lower half, the left one mirrored, so
-that both pin edges face a central spine that holds the tag compare, the slot
-select and the response register. The remap macro sits above them with its
-read pins facing the top of the spine, and the counter macro beside it. The
-lane queues and the arbiter fill the upper region next to the west edge. No
-macro touches an edge that carries pins. The partition routes M1 to M5, with
-M2 rails, M5 straps and its power pins on M5.
+The partition's core is sized for 53% starting utilization, counting
+standard cells and macros over the core: 6,696 um2 for 4,599 um2 of macros
+and the scan-inserted cells, so a core of 79.43 by 158.76 um and a die of
+81.64 by 161.12 um (1.97:1). The plan's 85 by 170 um assumed the larger cell
+estimate. Requests enter and lane credits leave on the west edge, responses
+leave on the south edge, maintenance enters and the return bus leaves on the
+east edge, and the clock, reset, wake, strap, ready and scan pins use the
+west part of the north edge, above the lane queues.
+
+The two row macros stand side by side in the lower half, 3 um from the west
+and east edges and 4 um above the south edge, the left one mirrored, so that
+both pin edges face a central spine that holds the tag compare, the slot
+select and the response register. The response pins sit under the spine. The
+remap macro sits 3 um below the north edge with its pins facing the top of
+the spine, and the counter macro, mirrored, beside it and top-aligned with it,
+so that the logic between the two rows of macros is one band that every layer
+crosses. The lane queues and the arbiter fill the upper west region. West and
+east pins stand only above the row macros, since the macros block M1 to M4
+beside them. The partition routes M1 to M5, with M1 and M2 rails and M5
+straps of 0.12 um every 5.4 um, which are also its power pins. The placement
+density target is 0.50: at 0.62 the queues packed into the north-west corner
+and global routing overflowed.
 
 Top
 ^^^
 
-Four columns of two partitions, all placed R0, with 12 um channels. The strips
-are about 12 um wide on the west, south and north and 30 um on the east, where
-the miss, sampler and swap units sit. That gives a die near 418 by 376 um
-(1.11:1). The top routes M1 to M7 and owns M6 and M7 over the partitions,
-where it places no cell. M8 and M9 carry a power mesh fed at a bump grid and
-dropped by via stacks onto the partitions' M5 pins and the strips' own grid.
+Four columns of two partitions, all placed R0, with channels of 11.95 um
+(the macro placer moves each partition onto the track grid by up to 14 nm,
+so the channels measure 11.91 to 11.97 um). The strips are 14 um on the west,
+16 um on the south, 12 um on the north and 30 um on the east, where the miss,
+sampler and swap units sit. The west and south strips are wider than the
+planned 12 um to hold the lane ingress and the response stations. That gives
+a die of 408.57 by 364.35 um (1.12:1). The top routes M1 to M7 and owns M6 and
+M7 over the partitions, where it places no cell. M8 and M9 carry a mesh of
+1.6 um straps every 12 um, dropped by via stacks onto the partitions' M5
+straps and the strips' own grid.
 
 Long buses
 ^^^^^^^^^^
