@@ -34,7 +34,9 @@ verdict() {
   last=$(grep -E '^SIGNOFF ' "$log" | tail -1)
   echo "verdict: ${last:-none}"
   for allowed in "$@"; do
-    [ "$last" = "SIGNOFF $allowed" ] && return 0
+    case "$last" in
+      "SIGNOFF $allowed "*) return 0 ;;
+    esac
   done
   return 1
 }
