@@ -120,23 +120,39 @@ Runs
        a swap into one slot of a word whose other slots are being hit; six
        entries for one bank with rows back two cycles after each request;
        entry 1 taking key A's way to slot 20 while entry 2 puts key C into
-       slot 10, C's row returned first
+       slot 10, C's row returned first; in every bank, a bucket filled with
+       a key, its complement (which hashes to the same bucket) and a third
+       key, and its last way installed while all eight lanes look up other
+       buckets of that bank; every key one or two bits away from those four
+       that shares their bucket; in every bank in turn, three resident keys
+       replaced in their own slots and one install, with the lanes on the
+       old and new keys and `MREAD_CMD` written for that bank all along
      - old key hits then misses, new key misses then hits, on every lane
        (Murphi case of WRITE_ROW before INVALIDATE); exact counts after
        VALIDATE over a nonzero old count (R6, Murphi back-to-back case); the
        new row after an old row of all ones reads back exactly (R9); four
-       hits in the full bucket (R4); entry 5 asks for its row at least 64
-       cycles after entry 0 (Murphi fill buffer case); A never returns C's
-       row
+       hits in the full bucket (R4), in every bank, with all four ways
+       reading back; every near key misses, so each key bit is compared
+       both as 0 and as 1 in every bank; entry 5 asks for its row at least
+       64 cycles after entry 0 (Murphi fill buffer case); A never returns
+       C's row; every maintenance read that a swap overlaps finishes, and
+       the old keys never return the new rows
    * - `+test=miss_stall`
      - both miss ports held until every lane has been blocked for 30 cycles,
        a count read and an eight-entry list while blocked, then port 0 alone
        for 400 cycles, then both; every bank in turn taking half of all keys;
        for every bank, twice, seven keys from each lane with both ports held,
-       then released
+       then released; in eight rounds, twelve keys from each lane to a
+       different bank, so that every lane meets every bank alone behind held
+       ports; at the start and at the end of the run, all lanes sending
+       misses to one bank at a time with both ports held until every lane
+       has stalled for 40 cycles
      - the read finishes within the bound and the list finishes while the
        misses are held; every miss delivered once; the new rows hit; lane
-       credits that all return while the lanes wait are never overspent
+       credits that all return while the lanes wait are never overspent;
+       each bank takes in as many lookups behind held ports at the end of
+       the run as at its start, so no lane or return credit has been lost
+       or gained
    * - `+test=core_reset`
      - `rst_n` for 16 cycles just after an edge, with all lanes valid, an
        AHB write in its data phase and four fills outstanding; lanes held on
@@ -169,10 +185,14 @@ Runs
    * - `+test=sampler`
      - misses on repeating keys with intervals 3, 0 and 2 and random
        `miss_ready` on both ports, misses with the sampler off, 37 distinct
-       keys one at a time with interval 1, clears
+       keys one at a time with interval 1, clears; then one key missed on
+       four lanes and one row hit on the other four, with interval 1, until
+       both counts have stood at 65,535 for 300 cycles (about 115,000
+       cycles)
      - the bench's own model of the sampler, fed from the miss handshakes at
        the ports, matches all sixteen entries each time: interval, lowest
-       port, counts, replacement from entry 0 after a clear
+       port, counts, replacement from entry 0 after a clear; the sampler
+       count and the hit count both stop at 65,535
    * - `+test=random +seed=1`
      - ten rounds of random lane load and hit share, every other one sending
        half the keys to one bank, miss backpressure with
@@ -190,8 +210,6 @@ the first reset.
 Not covered
 -----------
 
-- A count at 65,535 needs as many hits on one slot, for the hit counts and the
-  sampler, and is not run.
 - The sampler rule for a read in the cycle of an update needs the read's
   crossing cycle, which the ports do not show.
 - Unaligned transfers, `ahb_hburst` and `ahb_hprot` other than single and
@@ -223,14 +241,48 @@ On the RTL every run passes, from zero, all-ones and random start states.
      - 100
      - at least 90
    * - simulation time of all twelve runs
-     - 0.7 s
+     - 1.5 s, of which the sampler run takes 0.9 s
      - 40 s
 
-The sign-off coverage check passes. The mutant check catches 16 of the 20
-mutants in control logic, which meets its bar, and 25 of the 30 general ones,
-one short of it. Of the survivors, a stuck clock-gate wake, two busy terms of
-the arbiter and the swap engine and a lane launch that also drives the other
-row of partitions change nothing that the ports show in these runs. The count
-saturation of the sampler is not run. Two survivors still need a test: a stuck
-key bit in one bank's tag compare, with which every lookup of that bank still
-hits, and an extra credit for one lane and bank pair.
+The sign-off coverage check passes. The mutant check of
+`signoff run signoff/hrb_top.toml --only lock,design,bench,mutants` and of
+the same run on `signoff/hrb_bank.toml` gave the figures below with the bench
+as it stands.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - General mutants caught
+     - Control mutants caught
+     - Bar
+   * - `hrb_top`
+     - 29 of 30
+     - 16 of 20
+     - 26 and 14
+   * - `hrb_bank`, through this bench
+     - 26 of 30
+     - 16 of 20
+     - 26 and 14
+
+The full buckets of `+test=swap_race` catch a stuck key bit in one bank's
+tag compare and an arbiter that marks every slot as the read of INVALIDATE.
+The maintenance reads during swaps catch a swap engine that mistakes which
+bank has a read outstanding. In `+test=miss_stall` the rounds of one lane
+against each bank catch a lane credit counter that counts up by two, and the
+repeated count of lookups taken behind held ports catches a partition that
+loses a return credit when a miss leaves in the cycle a credit comes back.
+
+No run shows a difference for the survivors. At the top they are the
+registered `wake` of one partition stuck high, a busy term of the arbiter,
+which feeds the partition's clock enable, a term of the swap engine's busy
+flag, a lane launch
+onto the register of the other row, whose partitions do not match that
+bank, and the sampler's compare against 65,535, with which the count in
+`+test=sampler` still stops at 65,535. In the partition they are busy terms
+of the maintenance unit, the arbiter, the ingress and the return path, the
+two-cycle hold of the clock enable after reset, a response register loaded
+on every probe (the top's station takes it only with a hit), the check of
+operation codes 6 and 7, which the top never sends, and a reset synchronizer
+without its asynchronous assertion, which delays the partition's reset by
+two edges.

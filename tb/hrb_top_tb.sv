@@ -1475,6 +1475,148 @@ module hrb_top_tb;
     finish_run();
   endtask
 
+  // Plan ways 0, 1 and 3 of an empty bucket: a key, its complement, which hashes alike, and a third key.
+  function automatic int plan_full_bucket(int bank);
+    int bucket;
+    bit [39:0] key;
+    do bucket = $urandom_range(63);
+    while (plan_remap[bank][bucket][0].valid || plan_remap[bank][bucket][1].valid || plan_remap[bank][bucket][2].valid ||
+           plan_remap[bank][bucket][3].valid);
+    do key = fresh_key(bank, bucket);
+    while (used_keys.exists(~key));
+    used_keys[~key] = 1'b1;
+    if (key_bank(~key) != bank || key_bucket(~key) != bucket) fail($sformatf("key %010h and its complement hash apart", key));
+    plan_add(make_entry(fresh_key(bank, bucket), bank, bucket, 0, free_slot(bank)));
+    plan_add(make_entry(key, bank, bucket, 1, free_slot(bank)));
+    plan_add(make_entry(~key, bank, bucket, 3, free_slot(bank)));
+    return bucket;
+  endfunction
+
+  // Plan a fresh key of the bank into any bucket but one.
+  function automatic void plan_install_beside(int bank, int avoided);
+    bit [39:0] key;
+    int way;
+    do begin
+      key = fresh_key(bank, -1);
+      way = free_way(bank, key_bucket(key));
+    end while (way < 0 || key_bucket(key) == avoided);
+    plan_add(make_entry(key, bank, key_bucket(key), way, free_slot(bank)));
+  endfunction
+
+  // Queue every key that differs from a resident key in one or two bits and shares its bank and bucket.
+  function automatic int queue_near_misses(bit [39:0] key, int first_lane);
+    bit [39:0] near;
+    int queued;
+    int pairs;
+    int low;
+    int high;
+    queued = 0;
+    pairs = 40 * 40;
+    for (int index = 0; index < pairs; index++) begin
+      low = index / 40;
+      high = index % 40;
+      if (high < low) continue;
+      near = key ^ (40'd1 << low);
+      if (high != low) near ^= 40'd1 << high;
+      if (key_bank(near) != key_bank(key) || key_bucket(near) != key_bucket(key) || used_keys.exists(near)) continue;
+      used_keys[near] = 1'b1;
+      lane_queue[(first_lane + queued) % LANES].push_back(near);
+      queued++;
+    end
+    return queued;
+  endfunction
+
+  // Fill one bucket of every bank, then install its last way while the lanes look up the other buckets of each bank.
+  task automatic full_bucket_installs();
+    int full_bucket [NUM_BANKS];
+    int near_total;
+    longint hits_before;
+    longint misses_before;
+    $display("[%0.1f ns] swap_race: full buckets in every bank, way 2 installed while other buckets are looked up", $realtime);
+    plan_sync();
+    for (int bank = 0; bank < NUM_BANKS; bank++) full_bucket[bank] = plan_full_bucket(bank);
+    list_run();
+    plan_sync();
+    for (int index = 0; index < 2 * NUM_BANKS; index++) plan_install_beside(index % NUM_BANKS, full_bucket[index % NUM_BANKS]);
+    list_run();
+
+    // Load the bank from every lane, so that each operation waits for its arbiter slot behind probes of other buckets.
+    for (int bank = 0; bank < NUM_BANKS; bank++) begin
+      key_set = resident_keys.find(item) with (key_bank(item) == bank && key_bucket(item) != full_bucket[bank]);
+      set_lanes(LANE_SET, 100);
+      plan_sync();
+      plan_add(make_entry(fresh_key(bank, full_bucket[bank]), bank, full_bucket[bank], 2, free_slot(bank)));
+      list_run();
+      lanes_stop(500);
+      wait_quiet(500);
+    end
+
+    // look up all four ways, and the keys one or two bits away from them, which must miss
+    hits_before = hits_total;
+    misses_before = misses_total;
+    near_total = 0;
+    for (int index = 0; index < 4 * NUM_BANKS; index++) begin
+      lane_queue[index % LANES].push_back(remap[index / 4][full_bucket[index / 4]][index % 4].key);
+      near_total += queue_near_misses(remap[index / 4][full_bucket[index / 4]][index % 4].key, index);
+    end
+    wait_quiet(8000);
+    if (hits_total != hits_before + 4 * NUM_BANKS) fail($sformatf("%0d of the %0d keys in full buckets hit", hits_total - hits_before, 4 * NUM_BANKS));
+    if (misses_total != misses_before + near_total)
+      fail($sformatf("%0d of the %0d keys next to resident ones missed", misses_total - misses_before, near_total));
+    $display("[%0.1f ns] swap_race: %0d keys next to the full buckets' keys missed", $realtime, near_total);
+    for (int index = 0; index < 4 * NUM_BANKS; index++) check_remap(index / 4, full_bucket[index / 4], index % 4);
+  endtask
+
+  // Write MREAD_CMD for one bank again and again until the list is done; a write that finds a read busy is ignored.
+  task automatic mread_during_list(int bank);
+    bit [31:0] status;
+    longint start;
+    int writes;
+    start = cycle;
+    writes = 0;
+    do begin
+      ahb_write(MREAD_CMD_ADDR, {14'b0, 2'(writes), 2'b0, 6'($urandom_range(63)), 3'b0, 1'(writes), 1'b0, 3'(bank)});
+      writes++;
+      read_status(status);
+    end while (status[SWAP_BUSY] && cycle - start < 8000);
+    start = cycle;
+    while (status[MREAD_BUSY] && cycle - start < 240) read_status(status);
+    if (status[MREAD_BUSY]) fail($sformatf("a maintenance read of bank %0d never finished while its swaps ran", bank));
+  endtask
+
+  // Replace three resident keys of each bank in turn, in their own slots, while the lanes look up the old and new keys
+  // and maintenance reads of the same bank keep coming.
+  task automatic swaps_under_reads();
+    longint hits_before;
+    entry_t entry;
+    int found;
+    $display("[%0.1f ns] swap_race: maintenance reads of each bank while its own swaps run", $realtime);
+    for (int bank = 0; bank < NUM_BANKS; bank++) begin
+      plan_sync();
+      key_set.delete();
+      found = 0;
+      for (int index = 0; index < 256 && found < 3; index++)
+        if (plan_remap[bank][index / 4][index % 4].valid) begin
+          key_set.push_back(plan_remap[bank][index / 4][index % 4].key);
+          entry = plan_replace(bank, index / 4, index % 4, 1'b1);
+          key_set.push_back(entry.key);
+          found++;
+        end
+      void'(plan_install(bank, -1, -1));
+      set_lanes(LANE_SET, 100);
+      list_launch();
+      mread_during_list(bank);
+      list_finish(6000, 1'b0);
+      lanes_stop(500);
+      wait_quiet(500);
+      hits_before = hits_total;
+      foreach (list_q[i]) lane_queue[i].push_back(list_q[i].key);
+      wait_quiet(300);
+      if (hits_total != hits_before + list_q.size()) fail($sformatf("bank %0d: the keys swapped in under maintenance reads did not all hit", bank));
+      check_remap(bank, list_q[0].bucket, list_q[0].way);
+    end
+  endtask
+
   // run: swap_race
   task automatic test_swap_race();
     int bank;
@@ -1664,7 +1806,44 @@ module hrb_top_tb;
     lane_queue[2].push_back(key_d);
     wait_quiet(200);
     if (hits_total != hits_before + 2) fail("key C or the key that took A's way did not hit after the list");
+
+    full_bucket_installs();
+    swaps_under_reads();
     finish_run();
+  endtask
+
+  // Count the lookups that one bank takes in with both miss ports held, until every lane has stalled for 40 cycles.
+  task automatic miss_capacity(int bank, output int taken);
+    longint start;
+    int stalled;
+    int waited;
+    miss_ready_pct[0] = 0;
+    miss_ready_pct[1] = 0;
+    for (int lane = 0; lane < LANES; lane++) lane_bank[lane] = bank;
+    start = accepted_total;
+    set_lanes(LANE_MISS, 100);
+    stalled = 0;
+    waited = 0;
+    while (stalled < 40 && waited < 3000) begin
+      @(posedge clk);
+      stalled = lane_ready == '0 ? stalled + 1 : 0;
+      waited++;
+    end
+    if (stalled < 40) fail($sformatf("lanes never stalled on bank %0d with both miss ports held", bank));
+    taken = int'(accepted_total - start);
+    drain();
+    for (int lane = 0; lane < LANES; lane++) lane_bank[lane] = -1;
+  endtask
+
+  // Send each lane against a different bank with both miss ports held, so that one lane alone fills its queue there.
+  task automatic lane_against_bank(int round);
+    miss_ready_pct[0] = 0;
+    miss_ready_pct[1] = 0;
+    for (int index = 0; index < 12 * LANES; index++) lane_queue[index % LANES].push_back(fresh_key((index % LANES + round) % NUM_BANKS, -1));
+    wait_cycles(100);
+    miss_ready_pct[0] = 100;
+    miss_ready_pct[1] = 100;
+    wait_quiet(1500);
   endtask
 
   // run: miss_stall
@@ -1674,8 +1853,14 @@ module hrb_top_tb;
     bit [39:0] counted;
     int slot;
     entry_t installed [$];
+    int capacity [NUM_BANKS];
+    int taken;
     power_on_reset();
     install_rows(2);
+
+    // The return credits fix how many misses a bank holds, so each bank must take the same number at the end of the run.
+    for (int bank = 0; bank < NUM_BANKS; bank++) miss_capacity(bank, capacity[bank]);
+    $display("[%0.1f ns] miss_stall: bank 0 takes %0d lookups behind held miss ports", $realtime, capacity[0]);
     counted = resident_of_bank(0);
     slot = find_slot(counted);
     repeat (5) lane_queue[3].push_back(counted);
@@ -1748,6 +1933,15 @@ module hrb_top_tb;
         miss_ready_pct[1] = 100;
         wait_quiet(1500);
       end
+
+    $display("[%0.1f ns] miss_stall: each lane alone against each bank behind held miss ports", $realtime);
+    for (int round = 0; round < NUM_BANKS; round++) lane_against_bank(round);
+
+    $display("[%0.1f ns] miss_stall: misses each bank holds behind held miss ports, again", $realtime);
+    for (int bank = 0; bank < NUM_BANKS; bank++) begin
+      miss_capacity(bank, taken);
+      if (taken != capacity[bank]) fail($sformatf("bank %0d took %0d lookups behind held miss ports, %0d at the start of the run", bank, taken, capacity[bank]));
+    end
     finish_run();
   endtask
 
@@ -2082,6 +2276,40 @@ module hrb_top_tb;
     sampler_on = 1'b1;
   endtask
 
+  // Miss one key on four lanes and hit one row on the other four until both counts have stood at 65535 for a while.
+  task automatic saturate_counts();
+    entry_t entry;
+    bit [39:0] missed;
+    longint start;
+    longint saturated_at;
+    $display("[%0.1f ns] sampler: one key missed and one row hit until both counts saturate", $realtime);
+    plan_sync();
+    entry = plan_install(0, -1, -1);
+    list_run();
+    missed = fresh_key(1 % NUM_BANKS, -1);
+    sampler_setup(1);
+    for (int lane = 0; lane < LANES; lane++) begin
+      lane_mode[lane] = LANE_FIXED;
+      lane_fixed[lane] = lane < 4 ? missed : entry.key;
+    end
+    lane_load = 100;
+    start = cycle;
+    saturated_at = 0;
+    while (saturated_at == 0 || cycle < saturated_at + 300) begin
+      wait_cycles(100);
+      if (saturated_at == 0 && sampler_count[0] == 65535 && hit_count[entry.bank][entry.slot] == 65535) saturated_at = cycle;
+      if (cycle - start > 150000) begin
+        fail($sformatf("counts still short of 65535 after %0d cycles (sample %0d, hit %0d)", cycle - start, sampler_count[0],
+                       hit_count[entry.bank][entry.slot]));
+        break;
+      end
+    end
+    drain();
+    $display("[%0.1f ns] sampler: both counts saturated after %0d cycles", $realtime, saturated_at - start);
+    sampler_check("after 65,535 samples of one key");
+    check_count_word(entry.bank, entry.slot / 4);
+  endtask
+
   task automatic test_sampler();
     power_on_reset();
 
@@ -2132,7 +2360,7 @@ module hrb_top_tb;
     sampler_clear();
     sampler_misses(400, 40);
     sampler_check("after repeated keys");
-    $display("[%0.1f ns] sampler: count saturation needs 65535 samples of one key and is not run", $realtime);
+    saturate_counts();
     write_ctrl(32'h2);
     sampler_on = 1'b0;
     sampler_clear();
@@ -2368,7 +2596,7 @@ module hrb_top_tb;
   initial begin : run_sampler
     wait (bench_ready);
     if (test == "sampler") begin
-      watchdog_limit = 40000;
+      watchdog_limit = 200000;
       test_sampler();
     end
   end
