@@ -257,7 +257,7 @@ as it stands.
      - Control mutants caught
      - Bar
    * - `hrb_top`
-     - 29 of 30
+     - 28 of 30
      - 16 of 20
      - 26 and 14
    * - `hrb_bank`, through this bench
@@ -274,7 +274,9 @@ repeated count of lookups taken behind held ports catches a partition that
 loses a return credit when a miss leaves in the cycle a credit comes back.
 
 No run shows a difference for the survivors. At the top they are the
-registered `wake` of one partition stuck high, a busy term of the arbiter,
+registered `wake` of one partition stuck high, the first stage of one
+partition's reset synchronizer without its reset, which only lets that
+partition leave reset two edges early, a busy term of the arbiter,
 which feeds the partition's clock enable, a term of the swap engine's busy
 flag, a lane launch
 onto the register of the other row, whose partitions do not match that
