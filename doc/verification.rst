@@ -275,8 +275,7 @@ loses a return credit when a miss leaves in the cycle a credit comes back.
 
 No run shows a difference for the survivors. At the top they are the
 registered `wake` of one partition stuck high, the first stage of one
-partition's reset synchronizer without its reset, which only lets that
-partition leave reset two edges early, a busy term of the arbiter,
+partition's reset synchronizer without its reset, a busy term of the arbiter,
 which feeds the partition's clock enable, a term of the swap engine's busy
 flag, a lane launch
 onto the register of the other row, whose partitions do not match that
@@ -286,5 +285,4 @@ of the maintenance unit, the arbiter, the ingress and the return path, the
 two-cycle hold of the clock enable after reset, a response register loaded
 on every probe (the top's station takes it only with a hit), the check of
 operation codes 6 and 7, which the top never sends, and a reset synchronizer
-without its asynchronous assertion, which delays the partition's reset by
-two edges.
+without its asynchronous assertion.
