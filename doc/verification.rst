@@ -269,7 +269,7 @@ The full buckets of `+test=swap_race` catch a stuck key bit in one bank's
 tag compare and an arbiter that marks every slot as the read of INVALIDATE.
 The maintenance reads during swaps catch a swap engine that mistakes which
 bank has a read outstanding. In `+test=miss_stall` the rounds of one lane
-against each bank catch a lane credit counter that counts up by two, and the
+against each bank catch a lane credit counter that gains credits, and the
 repeated count of lookups taken behind held ports catches a partition that
 loses a return credit when a miss leaves in the cycle a credit comes back.
 
@@ -277,9 +277,8 @@ No run shows a difference for the survivors. At the top they are the
 registered `wake` of one partition stuck high, the first stage of one
 partition's reset synchronizer without its reset, a busy term of the arbiter,
 which feeds the partition's clock enable, a term of the swap engine's busy
-flag, a lane launch
-onto the register of the other row, whose partitions do not match that
-bank, and the sampler's compare against 65,535, with which the count in
+flag, a lane launch onto the register of the other row, whose partitions
+do not match that bank, and the sampler's compare against 65,535, with which the count in
 `+test=sampler` still stops at 65,535. In the partition they are busy terms
 of the maintenance unit, the arbiter, the ingress and the return path, the
 two-cycle hold of the clock enable after reset, a response register loaded
