@@ -37,11 +37,11 @@ module hrb_miss_merge #(
   logic [NUM_BANKS-1:0] first1_alone;
   logic [NUM_BANKS-1:0] grant0;
   logic [NUM_BANKS-1:0] grant1;
-  logic [NUM_BANKS-1:0] granted;
-  logic [NUM_BANKS-1:0] granted_wrapped;
-  logic [NUM_BANKS-1:0] last;
   logic load0;
   logic load1;
+  logic [NUM_BANKS-1:0] mask_both;
+  logic [NUM_BANKS-1:0] mask_port0;
+  logic [NUM_BANKS-1:0] mask_port1;
   logic [NUM_BANKS-1:0] read_select;
   logic [NUM_BANKS-1:0][63:0] read_word;
   logic [63:0] read_merged;
@@ -61,6 +61,16 @@ module hrb_miss_merge #(
       end
     end
     return result;
+  endfunction
+
+  // Pointer after a set of grants: past the last one in round-robin order
+  function automatic logic [NUM_BANKS-1:0] next_mask(input logic [NUM_BANKS-1:0] grants,
+                                                     input logic [NUM_BANKS-1:0] mask);
+    logic [NUM_BANKS-1:0] wrapped;
+    logic [NUM_BANKS-1:0] final_grant;
+    wrapped = grants & ~mask;
+    final_grant = (wrapped != '0) ? highest(wrapped) : highest(grants);
+    return (grants != '0) ? ~((final_grant << 1) - 1'b1) : mask;
   endfunction
 
   // First requester at or above the pointer, else the first overall
@@ -159,16 +169,23 @@ module hrb_miss_merge #(
   assign pop = grant0 | grant1;
   assign taken = {grant1 != '0, grant0 != '0};
 
-  // Move the pointer past the last grant in round-robin order
-  assign granted = grant0 | grant1;
-  assign granted_wrapped = granted & ~priority_mask;
-  assign last = (granted_wrapped != '0) ? highest(granted_wrapped) : highest(granted);
+  // Move the pointer past the last grant in round-robin order. The next
+  // pointer is worked out for each pair of port loads ahead of miss_ready,
+  // which arrives late in the cycle and then only picks one of them.
+  assign mask_both = next_mask(first0 | first1_after0, priority_mask);
+  assign mask_port0 = next_mask(first0, priority_mask);
+  assign mask_port1 = next_mask(first1_alone, priority_mask);
 
   always_ff @(posedge clk) begin
     if (rst) begin
       priority_mask <= '1;
-    end else if (granted != '0) begin
-      priority_mask <= ~((last << 1) - 1'b1);
+    end else begin
+      case ({load1, load0})
+        2'b11: priority_mask <= mask_both;
+        2'b01: priority_mask <= mask_port0;
+        2'b10: priority_mask <= mask_port1;
+        default: priority_mask <= priority_mask;
+      endcase
     end
   end
 
