@@ -123,6 +123,7 @@ module hrb_top #(
   logic [NUM_BANKS-1:0] east_wake;
   logic lane_wake;
   logic fill_rst;
+  logic lane_rst;
   logic read_valid;
   logic [63:0] read_data;
 
@@ -169,8 +170,16 @@ module hrb_top #(
     .rst      (rst)
   );
 
-  // A copy for the fill port in the east strip, so that fill_ready does not
-  // hang on the core reset's fanout tree
+  // Copies for the lane port in the west strip and the fill port in the east
+  // strip, so that lane_ready and fill_ready do not hang on the core reset's
+  // fanout tree
+  hrb_reset_sync u_lane_reset (
+    .clk      (clk),
+    .rst_n_raw(rst_n),
+    .scan_mode(scan_mode),
+    .rst      (lane_rst)
+  );
+
   hrb_reset_sync u_fill_reset (
     .clk      (clk),
     .rst_n_raw(rst_n),
@@ -243,6 +252,7 @@ module hrb_top #(
   ) u_lane_ingress (
     .clk        (clk),
     .rst        (rst),
+    .port_rst   (lane_rst),
     .banks_ready(banks_ready_q),
     .lane_valid (lane_valid),
     .lane_ready (lane_ready),
