@@ -9,3 +9,6 @@ top-03-sizing-repair,2026-12-25,hrb_top,placement with sizing repair,-0.416,-1.2
 bank-05-density,2026-12-25,hrb_bank,placement and trial global route,0.000,0.000,-0.000,2715,-,2229.6,12273
 top-04-channel-width,2026-12-25,hrb_top,placement with sizing repair,-0.416,-1.433,0.012,-,-,7605.8,43882
 top-05-stragglers,2026-12-25,hrb_top,placement with sizing repair,-0.195,-0.641,0.011,-,-,7635.9,43986
+top-06-strip-wake,2026-12-25,hrb_top,placement with sizing repair,-0.053,-0.248,0.012,-,-,7621.4,43887
+top-07-miss-pointer,2026-12-25,hrb_top,placement with sizing repair,-0.111,-0.860,0.012,-,-,7622.4,44044
+top-08-lane-reset,2026-12-25,hrb_top,placement with sizing repair,-0.036,-0.059,0.012,-,-,7543.7,43206

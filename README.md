@@ -9,7 +9,7 @@ installs new rows from a list while lookups continue. The block is eight
 identical hardened partitions (`hrb_bank`, four SRAM macros each) and a shared
 top (`hrb_top`), controlled over AHB-Lite.
 
-![The top level after placement: eight partitions in four columns with the strips around them](runs/hrb_top_placed.png)
+![The top level after placement (run top-05): eight partitions in four columns with the strips around them](runs/hrb_top_placed.png)
 
 **Status: not signed off.** Both levels are synthesized and placed on their
 floorplans. Clock trees, routing, GDS and the whole sign-off run are the next
@@ -20,12 +20,13 @@ milestone. Every open item stands in `signoff/pending` with its figure.
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Hit latency, every bank | at most 14 cycles, equal | 7 min, 7 max | bench `+test=latency`, signoff `--only bench` of 2026-12-25 |
+| Bench quality | 90% lines and branches, mutant bars | 99.9% lines, 99.1% branches; mutants 28 of 30 and 16 of 20 (top), 26 of 30 and 16 of 20 (partition) | signoff `--only coverage,mutants` of 2026-12-25 |
 | Sustained lookup rate | at least 80% of peak | 92% (8 banks), 94% (6 banks) | bench `+test=workload`; `make bench-six` |
 | Rate during a bulk swap | at least 90% of the rate without | 100% | bench `+test=swap_bulk` |
 | Starting utilization, partition | 53% | 53.11% | `make check-utilization` on the partition floorplan |
 | SLVT share, all levels | at most 28% | 16.9% (synthesized netlists) | `make check-slvt` |
-| Setup slack at placement, partition | no worse than -0.05 ns | 0.000 ns | runs/bank-05-density.rst |
-| Setup slack at placement, top | no worse than -0.05 ns | -0.416 ns before the fixes of the RTL and constraints that followed | runs/top-04-channel-width.rst |
+| Setup slack at placement, partition | no worse than -0.05 ns | +0.014 ns | runs/bank-05-density.rst |
+| Setup slack at placement, top | no worse than -0.05 ns | -0.036 ns (clocked paths -0.002 ns) | runs/top-06-strip-wake.rst, run 8 |
 | Cells | 210,000 planned | 128,023 at first synthesis | runs/synthesis-cell-count.rst |
 | Setup and hold, SS and FF, both modes, extracted | no negative slack | not run (no routed level) | |
 | Static IR drop | 0.8% partition, 1.7% top | not run | |
