@@ -50,8 +50,9 @@ before the run.
 
 Run 8 meets the placement goal of -0.05 ns. Hold is +12 ps, cells 43,206,
 cell area 7,544 um2, SLVT 7.6% of the top's cells. The floorplan check passes
-all 129 items. The mutant check of the RTL of run 8 was not repeated; that of
-run 7 passed (28 of 30 and 16 of 20).
+all 129 items. On the RTL of run 8 the mutant check passes at the top (28 of 30 and 16 of
+20) and in the partition (26 of 30 and 16 of 20), in a CI run from a clean
+clone.
 
 Not done
 --------
