@@ -42,7 +42,16 @@ name = "rsp_*"
 output_ns = [0.0, 0.65]
 load_ff = 30
 
-# scan chains run from and to the top's scan pins, in shift only
+# scan chains run from and to the top's scan pins; static in func, where
+# they take the other pins' budget so that the stitched chain ends stay timed
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.65]
+output_ns = [0.0, 0.65]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 60
+
 [[timing.port]]
 name = "scan_*"
 modes = ["shift"]
