@@ -23,7 +23,7 @@ set_timing_derate -late 1.10 -cell_delay $sram_cells
 set west_inputs [get_ports {req_valid* req_key* req_tag* req_bank* req_bucket*}]
 set west_outputs [get_ports credit*]
 set south_outputs [get_ports {rsp_valid rsp_lane* rsp_tag* rsp_data*}]
-set east_inputs [get_ports {maint_valid maint_bank* maint_op* maint_bucket* maint_way* maint_slot* maint_key* maint_data* ret_credit}]
+set east_inputs [get_ports {maint_valid maint_op* maint_bucket* maint_way* maint_slot* maint_key* maint_data* ret_credit}]
 set east_outputs [get_ports {maint_done ret_valid ret_kind ret_data*}]
 set north_inputs [get_ports {wake bank_id*}]
 set north_outputs [get_ports bank_ready]

@@ -594,10 +594,10 @@ strip and the partition's own register in the east strip.
      - in
      - 1
      - east
-     - a maintenance operation on the row's bus
-   * - `maint_bank`, `maint_op`, `maint_bucket`, `maint_way`, `maint_slot`
+     - a maintenance operation for this partition
+   * - `maint_op`, `maint_bucket`, `maint_way`, `maint_slot`
      - in
-     - 3, 3, 6, 2, 8
+     - 3, 6, 2, 8
      - east
      - its fields
    * - `maint_key`, `maint_data`
@@ -635,9 +635,13 @@ bypasses it, into the probe pipeline.
 Maintenance bus and return bus
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
-The top's maintenance launch register of each row drives `maint_*` for one
-cycle per operation. The partition acts when `maint_valid` is high and
-`maint_bank` equals `bank_id`. The top sends a partition a new operation only
+The top's maintenance launch register of each row drives the operation's
+fields to the row's partitions for one cycle per operation, and raises the
+`maint_valid` of the addressed partition alone. The partition acts when its
+`maint_valid` is high and ignores the fields otherwise. The valid is decoded
+in the launch register because it is the enable of the partition's capture
+registers, whose clock gates leave little of the cycle after the pins. The top
+sends a partition a new operation only
 after `maint_done` for its previous one and while `bank_ready` is high, so at
 most one is outstanding.
 

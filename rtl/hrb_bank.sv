@@ -21,7 +21,6 @@ module hrb_bank (
   output logic [11:0]  rsp_tag,
   output logic [255:0] rsp_data,
   input  logic         maint_valid,
-  input  logic [2:0]   maint_bank,
   input  logic [2:0]   maint_op,
   input  logic [5:0]   maint_bucket,
   input  logic [1:0]   maint_way,
@@ -279,9 +278,7 @@ module hrb_bank (
   hrb_bank_maint u_maint (
     .clk                    (gclk),
     .rst                    (rst),
-    .bank_id                (bank_id_q),
     .maint_valid            (maint_valid),
-    .maint_bank             (maint_bank),
     .maint_op               (maint_op),
     .maint_bucket           (maint_bucket),
     .maint_way              (maint_way),

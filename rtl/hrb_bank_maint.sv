@@ -3,9 +3,7 @@
 module hrb_bank_maint (
   input  logic         clk,
   input  logic         rst,
-  input  logic [2:0]   bank_id,
   input  logic         maint_valid,
-  input  logic [2:0]   maint_bank,
   input  logic [2:0]   maint_op,
   input  logic [5:0]   maint_bucket,
   input  logic [1:0]   maint_way,
@@ -72,8 +70,10 @@ module hrb_bank_maint (
   logic [5:0]   sweep_count_q;
   logic         ready_q;
 
-  // Capture an operation for this bank at the east edge
-  assign capture = maint_valid && (maint_bank == bank_id);
+  // Capture an operation at the east edge. The top raises maint_valid only for
+  // the partition it addresses, so the valid alone enables the capture
+  // registers, whose clock gates have little time after the pins.
+  assign capture = maint_valid;
   assign known_op = (maint_op != 3'd0) && !(maint_op[2] && maint_op[1]);
 
   always_ff @(posedge clk) begin
@@ -91,7 +91,7 @@ module hrb_bank_maint (
   end
 
   always_ff @(posedge clk) begin
-    if (capture && (maint_op == OP_WRITE_ROW)) begin
+    if (capture) begin
       data_q <= maint_data;
     end
   end

@@ -39,8 +39,7 @@ module hrb_swap_engine #(
 
   input  logic [NUM_BANKS-1:0] bank_ready,
   input  logic [NUM_BANKS-1:0] maint_done,
-  output logic [1:0]           maint_valid,
-  output logic [1:0][2:0]      maint_bank,
+  output logic [NUM_BANKS-1:0] maint_valid,
   output logic [1:0][2:0]      maint_op,
   output logic [1:0][5:0]      maint_bucket,
   output logic [1:0][1:0]      maint_way,
@@ -370,6 +369,18 @@ module hrb_swap_engine #(
                               | (stage_b_valid & (stage_b_bank == 3'(bank)));
   end
 
+  // Decode the partition in the launch register, so that each partition can
+  // use its own maint_valid as the enable of its capture registers
+  for (genvar bank = 0; bank < NUM_BANKS; bank++) begin : gen_launch_valid
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        maint_valid[bank] <= 1'b0;
+      end else begin
+        maint_valid[bank] <= stage_b_valid & (stage_b_bank == 3'(bank));
+      end
+    end
+  end
+
   // Maintenance launch registers, one per row of partitions
   for (genvar row = 0; row < 2; row++) begin : gen_row
     logic row_launch;
@@ -377,16 +388,7 @@ module hrb_swap_engine #(
     assign row_launch = stage_b_valid & ((stage_b_bank >= 3'(HALF)) == row[0]);
 
     always_ff @(posedge clk) begin
-      if (rst) begin
-        maint_valid[row] <= 1'b0;
-      end else begin
-        maint_valid[row] <= row_launch;
-      end
-    end
-
-    always_ff @(posedge clk) begin
       if (row_launch) begin
-        maint_bank[row] <= stage_b_bank;
         maint_op[row] <= stage_b_op;
         maint_bucket[row] <= stage_b_mread ? mread_index : entry_fields[53:48];
         maint_way[row] <= stage_b_mread ? mread_way : entry_fields[55:54];

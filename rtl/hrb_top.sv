@@ -77,8 +77,6 @@ module hrb_top #(
   logic [1:0][95:0] row_req_tag;
   logic [1:0][23:0] row_req_bank;
   logic [1:0][47:0] row_req_bucket;
-  logic [1:0] row_maint_valid;
-  logic [1:0][2:0] row_maint_bank;
   logic [1:0][2:0] row_maint_op;
   logic [1:0][5:0] row_maint_bucket;
   logic [1:0][1:0] row_maint_way;
@@ -98,7 +96,6 @@ module hrb_top #(
   logic [NUM_BANKS-1:0][11:0] bank_rsp_tag;
   logic [NUM_BANKS-1:0][255:0] bank_rsp_data;
   logic [NUM_BANKS-1:0] maint_valid;
-  logic [NUM_BANKS-1:0][2:0] maint_bank;
   logic [NUM_BANKS-1:0][2:0] maint_op;
   logic [NUM_BANKS-1:0][5:0] maint_bucket;
   logic [NUM_BANKS-1:0][1:0] maint_way;
@@ -276,8 +273,6 @@ module hrb_top #(
     assign req_tag[bank] = row_req_tag[ROW];
     assign req_bank[bank] = row_req_bank[ROW];
     assign req_bucket[bank] = row_req_bucket[ROW];
-    assign maint_valid[bank] = row_maint_valid[ROW];
-    assign maint_bank[bank] = row_maint_bank[ROW];
     assign maint_op[bank] = row_maint_op[ROW];
     assign maint_bucket[bank] = row_maint_bucket[ROW];
     assign maint_way[bank] = row_maint_way[ROW];
@@ -323,7 +318,6 @@ module hrb_top #(
     .rsp_tag     (bank_rsp_tag[0]),
     .rsp_data    (bank_rsp_data[0]),
     .maint_valid (maint_valid[0]),
-    .maint_bank  (maint_bank[0]),
     .maint_op    (maint_op[0]),
     .maint_bucket(maint_bucket[0]),
     .maint_way   (maint_way[0]),
@@ -358,7 +352,6 @@ module hrb_top #(
     .rsp_tag     (bank_rsp_tag[1]),
     .rsp_data    (bank_rsp_data[1]),
     .maint_valid (maint_valid[1]),
-    .maint_bank  (maint_bank[1]),
     .maint_op    (maint_op[1]),
     .maint_bucket(maint_bucket[1]),
     .maint_way   (maint_way[1]),
@@ -393,7 +386,6 @@ module hrb_top #(
     .rsp_tag     (bank_rsp_tag[2]),
     .rsp_data    (bank_rsp_data[2]),
     .maint_valid (maint_valid[2]),
-    .maint_bank  (maint_bank[2]),
     .maint_op    (maint_op[2]),
     .maint_bucket(maint_bucket[2]),
     .maint_way   (maint_way[2]),
@@ -428,7 +420,6 @@ module hrb_top #(
     .rsp_tag     (bank_rsp_tag[3]),
     .rsp_data    (bank_rsp_data[3]),
     .maint_valid (maint_valid[3]),
-    .maint_bank  (maint_bank[3]),
     .maint_op    (maint_op[3]),
     .maint_bucket(maint_bucket[3]),
     .maint_way   (maint_way[3]),
@@ -463,7 +454,6 @@ module hrb_top #(
     .rsp_tag     (bank_rsp_tag[4]),
     .rsp_data    (bank_rsp_data[4]),
     .maint_valid (maint_valid[4]),
-    .maint_bank  (maint_bank[4]),
     .maint_op    (maint_op[4]),
     .maint_bucket(maint_bucket[4]),
     .maint_way   (maint_way[4]),
@@ -498,7 +488,6 @@ module hrb_top #(
     .rsp_tag     (bank_rsp_tag[5]),
     .rsp_data    (bank_rsp_data[5]),
     .maint_valid (maint_valid[5]),
-    .maint_bank  (maint_bank[5]),
     .maint_op    (maint_op[5]),
     .maint_bucket(maint_bucket[5]),
     .maint_way   (maint_way[5]),
@@ -535,7 +524,6 @@ module hrb_top #(
       .rsp_tag     (bank_rsp_tag[6]),
       .rsp_data    (bank_rsp_data[6]),
       .maint_valid (maint_valid[6]),
-      .maint_bank  (maint_bank[6]),
       .maint_op    (maint_op[6]),
       .maint_bucket(maint_bucket[6]),
       .maint_way   (maint_way[6]),
@@ -570,7 +558,6 @@ module hrb_top #(
       .rsp_tag     (bank_rsp_tag[7]),
       .rsp_data    (bank_rsp_data[7]),
       .maint_valid (maint_valid[7]),
-      .maint_bank  (maint_bank[7]),
       .maint_op    (maint_op[7]),
       .maint_bucket(maint_bucket[7]),
       .maint_way   (maint_way[7]),
@@ -665,8 +652,7 @@ module hrb_top #(
     .fill_data       (fill_data),
     .bank_ready      (bank_ready_q),
     .maint_done      (maint_done),
-    .maint_valid     (row_maint_valid),
-    .maint_bank      (row_maint_bank),
+    .maint_valid     (maint_valid),
     .maint_op        (row_maint_op),
     .maint_bucket    (row_maint_bucket),
     .maint_way       (row_maint_way),

@@ -44,7 +44,7 @@ set segments {
   request {req_*}
   credits {credit*}
   responses {rsp_*}
-  maintenance {maint_valid maint_bank* maint_op* maint_bucket* maint_way* maint_slot* maint_key* maint_data*}
+  maintenance {maint_valid maint_op* maint_bucket* maint_way* maint_slot* maint_key* maint_data*}
   return {ret_valid ret_kind ret_data* ret_credit maint_done}
 }
 foreach {segment patterns} $segments {

@@ -48,7 +48,6 @@ module hrb_bank_tb;
   logic [11:0]  rsp_tag;
   logic [255:0] rsp_data;
   logic         maint_valid = 1'b0;
-  logic [2:0]   maint_bank = '0;
   logic [2:0]   maint_op = '0;
   logic [5:0]   maint_bucket = '0;
   logic [1:0]   maint_way = '0;
@@ -480,7 +479,6 @@ module hrb_bank_tb;
       maint_current = maint_queue.pop_front();
       maint_busy = 1'b1;
       maint_valid = 1'b1;
-      maint_bank = BANK;
       maint_op = maint_current.op;
       maint_bucket = maint_current.bucket;
       maint_way = maint_current.way;
@@ -489,8 +487,7 @@ module hrb_bank_tb;
       maint_data = maint_current.data;
       widen_outcomes();
     end else if (noise && random_below(8) == 0) begin
-      maint_valid = 1'b1;
-      maint_bank = BANK ^ 3'(1 + random_below(7));
+      // Operations for other banks share the payload wires, without maint_valid
       maint_op = 3'(1 + random_below(5));
       maint_data = random_row();
     end

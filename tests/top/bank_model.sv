@@ -21,7 +21,6 @@ module hrb_bank (
   output logic [11:0]  rsp_tag,
   output logic [255:0] rsp_data,
   input  logic         maint_valid,
-  input  logic [2:0]   maint_bank,
   input  logic [2:0]   maint_op,
   input  logic [5:0]   maint_bucket,
   input  logic [1:0]   maint_way,
@@ -156,7 +155,7 @@ module hrb_bank (
 
       // Maintenance operations, one outstanding
       maint_done <= 1'b0;
-      if (maint_valid && maint_bank == bank_id) begin
+      if (maint_valid) begin
         operations++;
         if (!(wake && wake_history[0])) maint_wake_errors++;
         if (op_pending) begin
