@@ -37,10 +37,11 @@ lassign [master_size [lindex $rows 0]] row_w row_h
 lassign [master_size $remap] remap_w remap_h
 lassign [master_size $counter] counter_w counter_h
 
-# Stand the row SRAMs close to the side edges, which carry no pins beside them,
+# Put the row SRAMs flush with the side edges, which carry no pins beside them,
 # and the remap SRAM close to the north edge, so that the logic between them
-# forms one band that can be crossed on every layer
-set side_gap 3.0
+# forms one band that can be crossed on every layer. Cells in a gap beside a
+# row SRAM could only reach the spine across it, where only vertical M5 runs.
+set side_gap 0.0
 set south_gap 4.0
 set north_gap 3.0
 set middle_gap [expr { $height - $south_gap - $row_h - $remap_h - $north_gap }]
