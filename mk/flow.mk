@@ -47,8 +47,8 @@ define flow_stage
 	fi
 endef
 
-.PHONY: synth-bank floorplan-bank place-bank abstract-bank report-bank
-.PHONY: synth-top floorplan-top place-top report-top check-floorplan-top
+.PHONY: synth-bank floorplan-bank place-bank cts-bank route-bank finish-bank abstract-bank report-bank
+.PHONY: synth-top floorplan-top place-top cts-top route-top finish-top report-top check-floorplan-top
 .PHONY: ci-flow ci-checks-bad check-floorplan check-floorplan-bad report-bank picture-bank
 
 synth-bank:
@@ -68,6 +68,22 @@ FLOW_PLATFORM = $(FLOW_HOME)/platforms/asap7
 FLOW_SLOW_LIBS = $(wildcard $(FLOW_PLATFORM)/lib/NLDM/asap7sc7p5t_*_LVT_SS_nldm_*.lib*) \
 	$(wildcard $(FLOW_PLATFORM)/lib/NLDM/asap7sc7p5t_*_SLVT_SS_nldm_*.lib*) \
 	$(foreach macro,fakeram_256x128 fakeram7_64x256 fakeregfile_64x64,$(FLOW_PLATFORM)/lib/NLDM/$(macro).lib)
+
+# Clock tree, routing and GDS of the partition
+FLOW_BANK_PLACE = build/hrb_bank/stamps/place flow/lib/post_cts.tcl flow/lib/sram_clocks.tcl flow/lib/split_gates.tcl flow/hrb_bank/clock.tcl
+
+cts-bank: place-bank
+	@cp $(FLOW_BANK_RESULTS)/3_6_place_repair_timing.odb $(FLOW_BANK_RESULTS)/3_place.odb
+	$(call flow_stage,hrb_bank,cts,$(FLOW_BANK_PLACE),Routing,do-cts,$(FLOW_BANK_RESULTS)/4_cts.odb,$(FLOW_BANK_RTL),$(FLOW_BANK_SDC))
+
+route-bank: cts-bank
+	$(call flow_stage,hrb_bank,route,build/hrb_bank/stamps/cts,Finishing,do-route,$(FLOW_BANK_RESULTS)/5_route.odb,$(FLOW_BANK_RTL),$(FLOW_BANK_SDC))
+
+finish-bank: route-bank
+	$(call flow_stage,hrb_bank,finish,build/hrb_bank/stamps/route,End,do-finish do-gds,$(FLOW_BANK_RESULTS)/6_final.gds,$(FLOW_BANK_RTL),$(FLOW_BANK_SDC))
+	@cp $(FLOW_BANK_RESULTS)/6_final.odb build/hrb_bank/final.odb
+	@cp $(FLOW_BANK_RESULTS)/6_final.gds build/hrb_bank/final.gds
+	@cp $(FLOW_BANK_RESULTS)/6_final.v build/hrb_bank/final.v
 
 build/hrb_bank/placed.odb: place-bank
 	@cp $(FLOW_BANK_RESULTS)/3_6_place_repair_timing.odb $@
@@ -128,14 +144,21 @@ FLOW_CORNER_LIBS_typical = $(wildcard $(FLOW_PLATFORM)/lib/NLDM/asap7sc7p5t_*_LV
 	$(wildcard $(FLOW_PLATFORM)/lib/NLDM/asap7sc7p5t_*_SLVT_TT_nldm_*.lib*) \
 	$(foreach macro,fakeram_256x128 fakeram7_64x256 fakeregfile_64x64,$(FLOW_PLATFORM)/lib/NLDM/$(macro).lib)
 
-abstract-bank: place-bank
+# CI takes the views of the placed partition, and make signoff those of the
+# routed one (FLOW_BANK_ABSTRACT=final)
+FLOW_BANK_ABSTRACT ?= placed
+FLOW_BANK_ABSTRACT_ODB = $(if $(filter final,$(FLOW_BANK_ABSTRACT)),build/hrb_bank/final.odb,build/hrb_bank/placed.odb)
+
+abstract-bank: $(if $(filter final,$(FLOW_BANK_ABSTRACT)),finish-bank,place-bank)
 	@mkdir -p $(FLOW_BANK_VIEWS)
-	@cp $(FLOW_BANK_RESULTS)/3_6_place_repair_timing.odb build/hrb_bank/placed.odb
+	@[ $(FLOW_BANK_ABSTRACT) = final ] || cp $(FLOW_BANK_RESULTS)/3_6_place_repair_timing.odb build/hrb_bank/placed.odb
+	@echo "[hrb_bank] views from $(FLOW_BANK_ABSTRACT_ODB)"
 	@for corner in slow fast typical; do \
 	  case $$corner in slow) libs='$(FLOW_CORNER_LIBS_slow)';; fast) libs='$(FLOW_CORNER_LIBS_fast)';; \
 	    *) libs='$(FLOW_CORNER_LIBS_typical)';; esac; \
 	  lef=; [ $$corner = slow ] && lef=$(FLOW_BANK_VIEWS)/hrb_bank.lef; \
-	  env HRB_ODB=build/hrb_bank/placed.odb HRB_SDC=$(FLOW_BANK_SDC) HRB_LIBS="$$libs" HRB_CORNER=$$corner \
+	  env HRB_ODB=$(FLOW_BANK_ABSTRACT_ODB) HRB_ROUTED=$(if $(filter final,$(FLOW_BANK_ABSTRACT)),1,0) \
+	    HRB_SDC=$(FLOW_BANK_SDC) HRB_LIBS="$$libs" HRB_CORNER=$$corner \
 	    HRB_LIB_OUT=$(FLOW_BANK_VIEWS)/hrb_bank_$$corner.lib $${lef:+HRB_LEF_OUT=$$lef} \
 	    PLATFORM_DIR=$(FLOW_PLATFORM) $(OPENROAD) -exit -no_splash -threads $(NUM_CORES) flow/lib/abstract.tcl \
 	    > build/hrb_bank/views/$$corner.log 2>&1 || { tail -20 build/hrb_bank/views/$$corner.log; exit 1; }; \
@@ -157,6 +180,21 @@ floorplan-top: synth-top
 place-top: floorplan-top
 	$(call flow_stage,hrb_top,place,build/hrb_top/stamps/floorplan $(FLOW_TOP_INPUTS),Clock tree,do-place,$(FLOW_TOP_RESULTS)/3_place.odb,$(FLOW_TOP_RTL),$(FLOW_TOP_SDC))
 	@cp $(FLOW_TOP_RESULTS)/3_place.odb build/hrb_top/placed.odb
+
+# Clock tree, routing and GDS of the top
+FLOW_TOP_PLACE = build/hrb_top/stamps/place flow/lib/post_cts.tcl flow/lib/split_gates.tcl flow/hrb_top/clock.tcl
+
+cts-top: place-top
+	$(call flow_stage,hrb_top,cts,$(FLOW_TOP_PLACE),Routing,do-cts,$(FLOW_TOP_RESULTS)/4_cts.odb,$(FLOW_TOP_RTL),$(FLOW_TOP_SDC))
+
+route-top: cts-top
+	$(call flow_stage,hrb_top,route,build/hrb_top/stamps/cts,Finishing,do-route,$(FLOW_TOP_RESULTS)/5_route.odb,$(FLOW_TOP_RTL),$(FLOW_TOP_SDC))
+
+finish-top: route-top
+	$(call flow_stage,hrb_top,finish,build/hrb_top/stamps/route flow/hrb_top/final.tcl build/hrb_bank/final.gds,End,do-finish do-gds,$(FLOW_TOP_RESULTS)/6_final.gds,$(FLOW_TOP_RTL),$(FLOW_TOP_SDC))
+	@cp $(FLOW_TOP_RESULTS)/6_final.odb build/hrb_top/final.odb
+	@cp $(FLOW_TOP_RESULTS)/6_final.gds build/hrb_top/final.gds
+	@cp $(FLOW_TOP_RESULTS)/6_final.v build/hrb_top/final.v
 
 # Timing and size of the placed top, with the partition's slow view
 report-top:

@@ -52,8 +52,19 @@ export TNS_END_PERCENT    = 100
 export POST_REPAIR_TIMING_POST_PLACE_TCL = $(HRB_FLOW)/lib/supplies.tcl
 
 # Clock tree
+# Timing is repaired after the SDC is read again on the built tree
 export PRE_CTS_TCL        = $(HRB_BANK)/clock.tcl
+export HRB_GATE_FANOUT    = 24
+export HRB_GATE_MASTER    = ICGx4_ASAP7_75t_L
+export HRB_ROOT_GATE_MASTER = ICGx5_ASAP7_75t_L
+export HRB_HOLD_CELLS     = HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL       = $(HRB_FLOW)/lib/post_cts.tcl
+export HRB_SDC_FILE       = $(SDC_FILE)
 export HOLD_SLACK_MARGIN  = 0.02
+
+# Routing
+export MIN_CLK_ROUTING_LAYER = M4
 
 # Finishing
 export GDS_ALLOW_EMPTY    = fake.*

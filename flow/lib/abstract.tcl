@@ -1,16 +1,32 @@
-# Abstract and timing view of the placed partition, one corner a session
+# Abstract and timing view of the partition, one corner a session
 
 foreach lib $::env(HRB_LIBS) {
   read_liberty $lib
 }
 read_db $::env(HRB_ODB)
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_wire_rc -clock -layer M5
+
+# Extract a routed partition before the constraints are read, since the port
+# budgets are set against the clock arrival that the parasitics give. The
+# parasitics are read again after the SDC, whose loads they must see.
+set routed [expr { [info exists ::env(HRB_ROUTED)] && $::env(HRB_ROUTED) }]
+if { $routed } {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  set spef [file rootname $::env(HRB_LIB_OUT)].spef
+  write_spef $spef
+  set ::clock_tree_built 1
+}
 
 # Leave the port drivers out, since the model would count them into every arc
 set hrb_port_drivers 0
 read_sdc $::env(HRB_SDC)
-source $::env(PLATFORM_DIR)/setRC.tcl
-set_wire_rc -clock -layer M5
-estimate_parasitics -placement
+if { $routed } {
+  read_spef $spef
+} else {
+  estimate_parasitics -placement
+}
 
 # Keep only the clock latency inside the partition
 set_clock_latency -source 0 [all_clocks]
