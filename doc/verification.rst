@@ -244,10 +244,15 @@ On the RTL every run passes, from zero, all-ones and random start states.
      - 1.5 s, of which the sampler run takes 0.9 s
      - 40 s
 
-The sign-off coverage check passes. The mutant check of
-`signoff run signoff/hrb_top.toml --only lock,design,bench,mutants` and of
-the same run on `signoff/hrb_bank.toml` gave the figures below with the bench
-as it stands.
+The sign-off coverage check passes. The mutant check was last run as
+`signoff run signoff/hrb_top.toml -j 4 --only lock,design,bench,mutants` and
+the same command on `signoff/hrb_bank.toml`, on the RTL of commit 078b77e, in
+which the top raises one `maint_valid` per partition. Each partition mutant
+is made in the `hrb_bank` module, so all eight partitions carry it, and this
+bench judges it through the top. The figures below are for the bench as it
+stands. Before the restart check of `+test=swap_bulk` and the last sampler
+entry of `+test=sampler` were added, the top caught 16 of 20 control mutants
+on the same RTL.
 
 .. list-table::
    :header-rows: 1
@@ -258,7 +263,7 @@ as it stands.
      - Bar
    * - `hrb_top`
      - 28 of 30
-     - 16 of 20
+     - 18 of 20
      - 26 and 14
    * - `hrb_bank`, through this bench
      - 26 of 30
@@ -272,16 +277,51 @@ bank has a read outstanding. In `+test=miss_stall` the rounds of one lane
 against each bank catch a lane credit counter that gains credits, and the
 repeated count of lookups taken behind held ports catches a partition that
 loses a return credit when a miss leaves in the cycle a credit comes back.
+In `+test=swap_bulk`, `SWAP_START` is written again once eight entries of
+the running list are done. `SWAP_DONE` must not fall and the list must run
+to its end, which catches a swap engine that restarts a running list. In
+`+test=sampler` one key is missed into entry 0 and another into entry 15,
+with port 1 held half the time so that port 0 carries both, until both
+counts and one hit count have stood at 65,535 for 300 cycles. This catches
+the compare against 65,535 lost in entry 15, which the earlier run, with
+only entry 0 saturated, missed. It costs about 17,000 cycles.
 
-No run shows a difference for the survivors. At the top they are the
-registered `wake` of one partition stuck high, the first stage of one
-partition's reset synchronizer without its reset, a busy term of the arbiter,
-which feeds the partition's clock enable, a term of the swap engine's busy
-flag, a lane launch onto the register of the other row, whose partitions
-do not match that bank, and the sampler's compare against 65,535, with which the count in
-`+test=sampler` still stops at 65,535. In the partition they are busy terms
-of the maintenance unit, the arbiter, the ingress and the return path, the
-two-cycle hold of the clock enable after reset, a response register loaded
-on every probe (the top's station takes it only with a hit), the check of
-operation codes 6 and 7, which the top never sends, and a reset synchronizer
-without its asynchronous assertion.
+The survivors below stay. Apart from the last, none changes anything that
+the interface makes visible at the ports. At the top they are:
+
+- the registered `wake` of partition 0 stuck high, and a busy term of
+  partition 2's arbiter inverted. Both only keep a partition's clock
+  running, and a partition whose clock runs while it is idle answers every
+  pin as it would with the clock stopped. Only idle power shows them.
+- the first stage of partition 6's reset synchronizer without its reset.
+  That partition can leave reset one edge ahead of the other seven, but
+  `lane_ready` waits for every `bank_ready`, and a swap or maintenance read
+  issued one cycle sooner cannot be told apart through `STATUS`, because
+  register accesses reach the core many cycles apart.
+- lane 4's launch register of row 0 loaded on its launches to row 1 as well.
+  The partitions of row 0 see a request whose bank is none of theirs, and
+  drop it.
+
+In the partition they are:
+
+- busy terms of the maintenance unit, the arbiter, the ingress and the
+  return path, and the two-cycle hold of the clock enable after reset. They
+  only keep the clock running. The ingress term is also covered by `wake`,
+  which the top holds high in the cycle in which a request is at the pins,
+  so the registered `wake` enables the next edge. The hold is also covered by
+  the sweep, which keeps the clock running for 64 cycles after release.
+- the response register loaded on every probe. It changes `rsp_lane`,
+  `rsp_tag` and `rsp_data` only while `rsp_valid` is low, where the
+  interface gives them no value, and the top's station takes them only with
+  a valid.
+- the partition's reset held off in `scan_mode`, where the synchronizer
+  should pass the pin straight through. It shows only with `scan_mode` high,
+  which functional mode never drives. Shift mode defines no function at the
+  ports that a reset could change, and the chains exist only after scan
+  insertion.
+- operation codes 6 and 7 taken as known operations. The top never sends
+  them, so no top-level run can reach them. The partition bench
+  (`make bank-test`) sends codes 0, 6 and 7 with `maint_valid`, each beside a
+  timed lookup on every lane right after a grant of lane 7, and fails on this
+  mutant with a hit latency of 4 edges instead of 3. The sign-off check of
+  the partition runs only the top-level bench, so the mutant survives there.

@@ -1436,6 +1436,25 @@ module hrb_top_tb;
     finish_run();
   endtask
 
+  // Write SWAP_START again once some entries are done; the running list must carry on where it is.
+  task automatic restart_mid_list(int done_wanted);
+    bit [31:0] status;
+    longint start;
+    int done_before;
+    start = cycle;
+    do read_status(status);
+    while (status[SWAP_BUSY] && int'(status[13:8]) < done_wanted && cycle - start < 6000);
+    if (!status[SWAP_BUSY]) begin
+      fail($sformatf("the list ended before %0d entries were done, so SWAP_START was not written mid-list", done_wanted));
+      return;
+    end
+    done_before = int'(status[13:8]);
+    $display("[%0.1f ns] %s: SWAP_START written again with %0d entries done", $realtime, test, done_before);
+    write_ctrl(ctrl_shadow | 32'h1);
+    read_status(status);
+    if (int'(status[13:8]) < done_before) fail($sformatf("SWAP_DONE fell from %0d to %0d after SWAP_START while SWAP_BUSY", done_before, status[13:8]));
+  endtask
+
   // run: swap_bulk
   task automatic test_swap_bulk();
     int rate_without;
@@ -1464,6 +1483,7 @@ module hrb_top_tb;
     write_ctrl(ctrl_shadow | 32'h1);
     ahb_expect(SWAP_KEY_ADDR + 12'h08, list_q[1].key[31:0], "SWAP_KEY[1] written while SWAP_BUSY");
     ahb_expect(SWAP_COUNT_ADDR, 32'(LIST_LENGTH), "SWAP_COUNT written while SWAP_BUSY");
+    restart_mid_list(8);
     list_finish(6000, 1'b1);
     busy_cycles = cycle - start_cycle;
     rate_with = int'((accepted_total - start_accepted) * 100 / (busy_cycles * NUM_BANKS));
@@ -2276,37 +2296,53 @@ module hrb_top_tb;
     sampler_on = 1'b1;
   endtask
 
-  // Miss one key on four lanes and hit one row on the other four until both counts have stood at 65535 for a while.
+  // Miss one key on two lanes into the first entry and another on two lanes into the last, and hit one row on the
+  // other four, until all three counts have stood at 65535 for a while.
   task automatic saturate_counts();
     entry_t entry;
-    bit [39:0] missed;
+    bit [39:0] first_missed;
+    bit [39:0] last_missed;
     longint start;
     longint saturated_at;
-    $display("[%0.1f ns] sampler: one key missed and one row hit until both counts saturate", $realtime);
+    $display("[%0.1f ns] sampler: two keys missed into entries 0 and 15 and one row hit until all three counts saturate", $realtime);
     plan_sync();
     entry = plan_install(0, -1, -1);
     list_run();
-    missed = fresh_key(1 % NUM_BANKS, -1);
+    first_missed = fresh_key(1 % NUM_BANKS, -1);
+    last_missed = fresh_key(2 % NUM_BANKS, -1);
     sampler_setup(1);
+
+    // fill entries 0 to 15 one key at a time
+    for (int j = 0; j < 16; j++) begin
+      lane_queue[0].push_back(j == 0 ? first_missed : j == 15 ? last_missed : fresh_key(-1, -1));
+      wait_cycles(30);
+      wait_quiet(200);
+    end
+    if (sampler_key[0] != first_missed || sampler_key[15] != last_missed) fail("the sampler model did not place the two keys in entries 0 and 15");
+
     for (int lane = 0; lane < LANES; lane++) begin
       lane_mode[lane] = LANE_FIXED;
-      lane_fixed[lane] = lane < 4 ? missed : entry.key;
+      lane_fixed[lane] = lane < 2 ? first_missed : lane < 4 ? last_missed : entry.key;
     end
     lane_load = 100;
+
+    // Hold port 1 at random, so that port 0, whose key is the one sampled, serves both banks in turn.
+    miss_ready_pct[1] = 50;
     start = cycle;
     saturated_at = 0;
     while (saturated_at == 0 || cycle < saturated_at + 300) begin
       wait_cycles(100);
-      if (saturated_at == 0 && sampler_count[0] == 65535 && hit_count[entry.bank][entry.slot] == 65535) saturated_at = cycle;
-      if (cycle - start > 150000) begin
-        fail($sformatf("counts still short of 65535 after %0d cycles (sample %0d, hit %0d)", cycle - start, sampler_count[0],
-                       hit_count[entry.bank][entry.slot]));
+      if (saturated_at == 0 && sampler_count[0] == 65535 && sampler_count[15] == 65535 && hit_count[entry.bank][entry.slot] == 65535)
+        saturated_at = cycle;
+      if (cycle - start > 180000) begin
+        fail($sformatf("counts still short of 65535 after %0d cycles (samples %0d and %0d, hit %0d)", cycle - start, sampler_count[0],
+                       sampler_count[15], hit_count[entry.bank][entry.slot]));
         break;
       end
     end
     drain();
-    $display("[%0.1f ns] sampler: both counts saturated after %0d cycles", $realtime, saturated_at - start);
-    sampler_check("after 65,535 samples of one key");
+    $display("[%0.1f ns] sampler: all three counts saturated after %0d cycles", $realtime, saturated_at - start);
+    sampler_check("after 65,535 samples in entries 0 and 15");
     check_count_word(entry.bank, entry.slot / 4);
   endtask
 

@@ -113,6 +113,8 @@ module hrb_bank_tb;
   logic         drive_enable = 1'b0;
   logic         ignore_ready = 1'b0;
   logic         swap_running = 1'b0;
+  logic         stray_pending = 1'b0;
+  logic [2:0]   stray_op = '0;
   int           release_cycle = 0;
   logic [63:0]  random_state = 64'h2545_f491_4f6c_dd1d;
   int           gclk_edges = 0;
@@ -418,7 +420,7 @@ module hrb_bank_tb;
 
   function automatic logic work_waiting();
     logic waiting;
-    waiting = (maint_queue.size() != 0) || (credit_due.size() != 0);
+    waiting = (maint_queue.size() != 0) || (credit_due.size() != 0) || stray_pending;
     for (int lane = 0; lane < LANES; lane++) begin
       waiting = waiting || (send_queue[lane].size() != 0);
     end
@@ -486,6 +488,14 @@ module hrb_bank_tb;
       maint_key = maint_current.key;
       maint_data = maint_current.data;
       widen_outcomes();
+    end else if (can_send && !maint_busy && stray_pending) begin
+      // An operation code that the partition must ignore, with maint_valid
+      maint_valid = 1'b1;
+      maint_op = stray_op;
+      maint_bucket = 6'(random64());
+      maint_way = 2'(random64());
+      maint_slot = 8'(random64());
+      stray_pending = 1'b0;
     end else if (noise && random_below(8) == 0) begin
       // Operations for other banks share the payload wires, without maint_valid
       maint_op = 3'(1 + random_below(5));
@@ -672,6 +682,29 @@ module hrb_bank_tb;
     for (int way = 0; way < 4; way++) begin
       read_remap(6'd40, 2'(way));
     end
+  endtask
+
+  task automatic test_unknown_ops();
+    logic [2:0] codes [3];
+    int timed;
+    $display("test unknown ops: codes 0, 6 and 7 with maint_valid take no slot and give no maint_done");
+    codes = '{3'd0, 3'd6, 3'd7};
+    timed = latency_checked;
+    for (int code = 0; code < 3; code++) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        // Grant the last lane first, so that the maintenance slot is next in the round robin
+        lookup(LANES - 1, resident_key[random_below(resident_key.size())], 1'b0);
+        drain("unknown op lead");
+        stray_op = codes[code];
+        stray_pending = 1'b1;
+        lookup(lane, resident_key[random_below(resident_key.size())], 1'b1);
+        drain("unknown op");
+      end
+    end
+    if (latency_checked - timed != 3 * LANES) begin
+      fail("a lookup beside an unknown operation was not timed");
+    end
+    read_remap(6'd40, 2'd2);
   endtask
 
   task automatic test_duplicate();
@@ -987,6 +1020,7 @@ module hrb_bank_tb;
     test_sweep();
     test_install();
     test_lanes();
+    test_unknown_ops();
     test_duplicate();
     test_counter();
     test_traffic(3000);
