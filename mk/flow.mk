@@ -77,7 +77,7 @@ cts-bank: place-bank
 	$(call flow_stage,hrb_bank,cts,$(FLOW_BANK_PLACE),Routing,do-cts,$(FLOW_BANK_RESULTS)/4_cts.odb,$(FLOW_BANK_RTL),$(FLOW_BANK_SDC))
 
 route-bank: cts-bank
-	$(call flow_stage,hrb_bank,route,build/hrb_bank/stamps/cts,Finishing,do-route,$(FLOW_BANK_RESULTS)/5_route.odb,$(FLOW_BANK_RTL),$(FLOW_BANK_SDC))
+	$(call flow_stage,hrb_bank,route,build/hrb_bank/stamps/cts flow/hrb_bank/fastroute.tcl,Finishing,do-route,$(FLOW_BANK_RESULTS)/5_route.odb,$(FLOW_BANK_RTL),$(FLOW_BANK_SDC))
 
 finish-bank: route-bank
 	$(call flow_stage,hrb_bank,finish,build/hrb_bank/stamps/route,End,do-finish do-gds,$(FLOW_BANK_RESULTS)/6_final.gds,$(FLOW_BANK_RTL),$(FLOW_BANK_SDC))

@@ -12,3 +12,8 @@ top-05-stragglers,2026-12-25,hrb_top,placement with sizing repair,-0.195,-0.641,
 top-06-strip-wake,2026-12-25,hrb_top,placement with sizing repair,-0.053,-0.248,0.012,-,-,7621.4,43887
 top-07-miss-pointer,2026-12-25,hrb_top,placement with sizing repair,-0.111,-0.860,0.012,-,-,7622.4,44044
 top-08-lane-reset,2026-12-25,hrb_top,placement with sizing repair,-0.036,-0.059,0.012,-,-,7543.7,43206
+bank-06-flush-rows,2026-12-26,hrb_bank,placement and trial global route,-0.006,-0.006,0.011,100,-,2234.0,12273
+bank-07-clock-tree,2026-12-26,hrb_bank,clock tree and repair (stock tree),-0.070,-,-0.022,-,-,-,-
+bank-08-maint-valid,2026-12-26,hrb_bank,clock tree stopped in hold repair (RSZ-0060),-0.077,-,-0.077,-,-,-,-
+bank-10-leaf-gates,2026-12-26,hrb_bank,clock tree and repair,0.001,0.000,0.000,-,-,-,-
+bank-11-pin-bands,2026-12-26,hrb_bank,global route stopped on overflow (GRT-0116),0.007,0.000,0.000,17,-,-,-

@@ -65,6 +65,7 @@ export HOLD_SLACK_MARGIN  = 0.02
 
 # Routing
 export MIN_CLK_ROUTING_LAYER = M4
+export PRE_GLOBAL_ROUTE_TCL = $(HRB_BANK)/fastroute.tcl
 
 # Finishing
 export GDS_ALLOW_EMPTY    = fake.*

@@ -77,6 +77,24 @@ foreach inst [concat $rows $remap $counter] {
     [expr { double([$box xMin]) / $dbu }] [expr { double([$box yMin]) / $dbu }] [$inst getOrient]]
 }
 
+# Keep cells out of a band along each SRAM's pin edge. Every pin there needs
+# a track to leave on, and the trial global route overflowed at the corners of
+# those edges where the spine's traffic turns.
+set pin_band 2.5
+proc pin_band_blockage { x0 y0 x1 y1 } {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set blockage [odb::dbBlockage_create $block [expr { int($x0 * $dbu) }] [expr { int($y0 * $dbu) }] \
+    [expr { int($x1 * $dbu) }] [expr { int($y1 * $dbu) }]]
+  $blockage setSoft
+}
+set row_top [expr { $row_y + $row_h }]
+pin_band_blockage [expr { $left_x + $row_w }] $row_y [expr { $left_x + $row_w + $pin_band }] $row_top
+pin_band_blockage [expr { $right_x - $pin_band }] $row_y $right_x $row_top
+pin_band_blockage [expr { $remap_x - $pin_band }] $remap_y $remap_x [expr { $remap_y + $remap_h }]
+pin_band_blockage [expr { $counter_x + $counter_w }] $counter_y [expr { $counter_x + $counter_w + $pin_band }] \
+  [expr { $counter_y + $counter_h }]
+
 # Keep the side pins above the row SRAMs, where they can be reached across,
 # and the responses under the spine
 set die [$block getDieArea]

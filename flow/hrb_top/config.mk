@@ -64,9 +64,15 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL       = $(HRB_FLOW)/lib/post_cts.tcl
 export HRB_SDC_FILE       = $(SDC_FILE)
 export HOLD_SLACK_MARGIN  = 0.02
+# Keep the tree's buffers off the partitions, where no cell may stand
+export HRB_CTS_ARGS       = -obstruction_aware
+# The first pass routes the top as its tree leaves it: the tree misses setup
+# by about 300 ps and hold by about 400 ps, which repair can't close
+export HRB_CTS_REPAIR     = 0
 
 # Routing
-export MIN_CLK_ROUTING_LAYER = M4
+export MIN_CLK_ROUTING_LAYER = M6
+export SKIP_INCREMENTAL_REPAIR = 1
 
 # Finishing
 export PRE_FINAL_REPORT_TCL = $(HRB_TOP)/final.tcl

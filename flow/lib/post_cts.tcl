@@ -17,7 +17,9 @@ if { [info exists ::env(HRB_HOLD_CELLS)] } {
     unset_dont_use [get_lib_cells */$cell]
   }
 }
-repair_timing_helper
+if { ![info exists ::env(HRB_CTS_REPAIR)] || $::env(HRB_CTS_REPAIR) } {
+  repair_timing_helper
+}
 detailed_placement
 check_placement -verbose
 report_worst_slack -max

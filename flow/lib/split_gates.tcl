@@ -2,17 +2,60 @@
 
 # Synthesis gives each enable one clock gate, however many registers it has,
 # and the tree builder then clocks that gate far ahead of the registers to
-# balance the tree below it, which leaves its enable little time. Each wide
-# gate is cloned here so that every copy clocks one placed group of at most
-# HRB_GATE_FANOUT registers. The tree builder then puts each copy close to the
-# leaves. Gates of the clock gate wrappers (u_icg) are left whole.
+# balance the tree below it, which leaves its enable little time. Each gate
+# that drives only registers is cloned here so that every copy clocks one
+# placed group of at most HRB_GATE_FANOUT registers, with no buffer between.
+# A gate that drives other gates, such as a partition's root gate, stays
+# whole and gets a tree.
 set block [ord::get_db_block]
 set limit $::env(HRB_GATE_FANOUT)
+
+proc hrb_drives_gates { inst } {
+  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+    if { [$iterm isInputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]] } {
+      return 1
+    }
+  }
+  return 0
+}
+
 set gates {}
+set root_gates {}
 foreach inst [$block getInsts] {
-  if { [string match ICG* [[$inst getMaster] getName]] && ![string match */u_icg [$inst getName]] } {
+  if { ![string match ICG* [[$inst getMaster] getName]] } {
+    continue
+  }
+  if { [hrb_drives_gates $inst] } {
+    lappend root_gates $inst
+  } else {
     lappend gates $inst
   }
+}
+
+# Connect a pin to a net that placement holds unrepeated
+proc hrb_connect { iterm net } {
+  set held [$net isDoNotTouch]
+  $net setDoNotTouch 0
+  $iterm connect $net
+  $net setDoNotTouch $held
+}
+
+proc hrb_bisect { loads limit } {
+  if { [llength $loads] <= $limit } {
+    return [list $loads]
+  }
+  set xs {}
+  set ys {}
+  foreach load $loads {
+    lappend xs [lindex $load 1]
+    lappend ys [lindex $load 2]
+  }
+  set width [expr { [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] }]
+  set height [expr { [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] }]
+  set sorted [lsort -integer -index [expr { $width >= $height ? 1 : 2 }] $loads]
+  set half [expr { [llength $sorted] / 2 }]
+  return [concat [hrb_bisect [lrange $sorted 0 [expr { $half - 1 }]] $limit] \
+    [hrb_bisect [lrange $sorted $half end] $limit]]
 }
 
 proc hrb_iterm_xy { iterm } {
@@ -35,20 +78,8 @@ foreach gate $gates {
     continue
   }
 
-  # Cut the loads into bands by height, then into groups along each band
-  set groups [expr { ($count + $limit - 1) / $limit }]
-  set bands [expr { max(1, int(round(sqrt($groups)))) }]
-  set per_band [expr { ($count + $bands - 1) / $bands }]
-  set by_y [lsort -integer -index 2 $loads]
-  set clusters {}
-  for { set start 0 } { $start < $count } { incr start $per_band } {
-    set band [lsort -integer -index 1 [lrange $by_y $start [expr { $start + $per_band - 1 }]]]
-    set band_groups [expr { ([llength $band] + $limit - 1) / $limit }]
-    set size [expr { ([llength $band] + $band_groups - 1) / $band_groups }]
-    for { set first 0 } { $first < [llength $band] } { incr first $size } {
-      lappend clusters [lrange $band $first [expr { $first + $size - 1 }]]
-    }
-  }
+  # Halve the loads across their longer side until each group is small enough
+  set clusters [hrb_bisect $loads $limit]
 
   # Keep the first group on the original gate and give each other one a copy
   set index 0
@@ -57,7 +88,7 @@ foreach gate $gates {
     set name "[$gate getName]_leaf$index"
     set copy [odb::dbInst_create $block [$gate getMaster] $name]
     foreach pin {CLK ENA SE} {
-      [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+      hrb_connect [$copy findITerm $pin] [[$gate findITerm $pin] getNet]
     }
     set leaf [odb::dbNet_create $block "[$net getName]_leaf$index"]
     $leaf setSigType CLOCK
@@ -80,16 +111,14 @@ foreach gate $gates {
 puts "Added $added clock gate copies"
 
 # Size the gates for their loads. A leaf gate drives its group without a
-# buffer below it, and a wrapper's gate drives a whole tree.
+# buffer below it, and a root gate drives a whole tree.
 set leaf_master [[ord::get_db] findMaster $::env(HRB_GATE_MASTER)]
 set root_master [[ord::get_db] findMaster $::env(HRB_ROOT_GATE_MASTER)]
+foreach inst $root_gates {
+  $inst swapMaster $root_master
+}
 foreach inst [$block getInsts] {
-  if { ![string match ICG* [[$inst getMaster] getName]] } {
-    continue
-  }
-  if { [string match */u_icg [$inst getName]] } {
-    $inst swapMaster $root_master
-  } else {
+  if { [string match ICG* [[$inst getMaster] getName]] && [lsearch $root_gates $inst] < 0 } {
     $inst swapMaster $leaf_master
   }
 }
@@ -97,7 +126,7 @@ foreach inst [$block getInsts] {
 # Give the copies their supplies
 global_connect
 
-# Build trees from the clock ports and the wrappers' gates only, so that the
+# Build trees from the clock ports and the root gates only, so that the
 # tree builder puts no buffers below a leaf gate. It balances each leaf gate
 # against the registers on the same tree.
 set roots {}
@@ -116,10 +145,13 @@ while { [llength $queue] > 0 } {
   lappend roots [$net getName]
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
-    if { [$iterm isInputSignal] && [string match */u_icg [$inst getName]] && [[$iterm getMTerm] getName] == "CLK" } {
+    if { [$iterm isInputSignal] && [lsearch $root_gates $inst] >= 0 && [[$iterm getMTerm] getName] == "CLK" } {
       lappend queue [[$inst findITerm GCLK] getNet]
     }
   }
 }
-set ::env(CTS_ARGS) "-sink_clustering_enable -repair_clock_nets -clk_nets {$roots}"
+set ::env(CTS_ARGS) "-sink_clustering_enable -repair_clock_nets -clk_nets {[join $roots " "]}"
+if { [info exists ::env(HRB_CTS_ARGS)] } {
+  append ::env(CTS_ARGS) " $::env(HRB_CTS_ARGS)"
+}
 puts "Clock tree roots: $roots"

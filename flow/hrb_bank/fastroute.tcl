@@ -1,0 +1,9 @@
+# hrb_bank global routing layers
+
+# Reserve a quarter of M2 and M3, which the cell pins crowd, and a tenth of M4
+# and M5. The overflow left at a quarter everywhere was horizontal, between
+# the remap SRAM's pins and the spine, while M4 was at 31% on average.
+set_global_routing_layer_adjustment M2-M3 0.25
+set_global_routing_layer_adjustment M4-M5 0.10
+set_routing_layers -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
