@@ -110,9 +110,9 @@ Runs
    * - `+test=swap_bulk`
      - the workload for 1,500 cycles, then again while a 32-entry list runs
        over every bank; writes to the list, `SWAP_COUNT` and `SWAP_START`
-       while it runs
-     - `swap_rate_ratio_pct` of at least 90; the writes are ignored and the
-       list runs to its end
+       while it runs, `SWAP_START` again once eight entries are done
+     - `swap_rate_ratio_pct` of at least 90; the writes are ignored,
+       `SWAP_DONE` never falls and the list runs to its end
    * - `+test=swap_race`
      - lookups of the old and the new key on all lanes across a swap of one
        way and slot; an install into way 2 of a bucket whose other ways are
@@ -188,11 +188,12 @@ Runs
        keys one at a time with interval 1, clears; then one key missed on
        four lanes and one row hit on the other four, with interval 1, until
        both counts have stood at 65,535 for 300 cycles (about 115,000
-       cycles)
+       cycles); then a second key saturated into entry 15 next to the first,
+       with port 1 held half the time
      - the bench's own model of the sampler, fed from the miss handshakes at
        the ports, matches all sixteen entries each time: interval, lowest
        port, counts, replacement from entry 0 after a clear; the sampler
-       count and the hit count both stop at 65,535
+       counts in entries 0 and 15 and the hit count all stop at 65,535
    * - `+test=random +seed=1`
      - ten rounds of random lane load and hit share, every other one sending
        half the keys to one bank, miss backpressure with
@@ -241,7 +242,7 @@ On the RTL every run passes, from zero, all-ones and random start states.
      - 100
      - at least 90
    * - simulation time of all twelve runs
-     - 1.5 s, of which the sampler run takes 0.9 s
+     - 2.5 s, of which the sampler run takes 1.1 to 1.5 s
      - 40 s
 
 The sign-off coverage check passes. The mutant check was last run as

@@ -20,7 +20,7 @@ milestone. Every open item stands in `signoff/pending` with its figure.
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Hit latency, every bank | at most 14 cycles, equal | 7 min, 7 max | bench `+test=latency`, signoff `--only bench` of 2026-12-25 |
-| Bench quality | 90% lines and branches, mutant bars | 99.9% lines, 99.1% branches; mutants 28 of 30 and 16 of 20 (top), 26 of 30 and 16 of 20 (partition) | signoff `--only coverage,mutants` of 2026-12-25 |
+| Bench quality | 90% lines and branches, mutant bars | 99.9% lines, 99.1% branches; mutants 28 of 30 and 18 of 20 (top), 26 of 30 and 16 of 20 (partition) | signoff `--only coverage,mutants` of 2026-12-25, mutants again on 2026-12-26 |
 | Sustained lookup rate | at least 80% of peak | 92% (8 banks), 94% (6 banks) | bench `+test=workload`; `make bench-six` |
 | Rate during a bulk swap | at least 90% of the rate without | 100% | bench `+test=swap_bulk` |
 | Starting utilization, partition | 53% | 53.11% | `make check-utilization` on the partition floorplan |
