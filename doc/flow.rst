@@ -130,9 +130,10 @@ The core is sized by ORFS from the synthesized area, with scan, at 53% and a
 height of twice the width. The macros are then found by master and placed
 relative to the core:
 
-- the two row macros stand 3 um from the west and east edges and 4 um above
+- the two row macros stand flush with the west and east edges and 4 um above
   the south edge, the left one mirrored, so that both pin edges face the
-  central spine;
+  central spine (with a gap at the side edges, cells there could reach the
+  spine only across the macro, and global routing overflowed over it);
 - the remap macro stands 3 um below the north edge and 18% of the width from
   the east edge, its pins facing the top of the spine;
 - the counter macro stands one eighth of the width to the left of the remap
@@ -143,7 +144,9 @@ west and east edges are kept to the height above the row macros, where the
 lane queues, the arbiter and the maintenance logic sit and every layer can
 cross. The response pins spread along the south edge under the spine, and the
 clock, reset, wake, strap, ready and scan pins take the west part of the north
-edge. Rows stop 1 um from every macro.
+edge. Rows stop 1 um from every macro, and soft placement blockages keep a
+2.5 um band along each macro's pin edge free of cells, which took the last
+global-route overflow at the corners of those edges away.
 
 Placement runs at a target density of 0.50. At 0.62 the placer packed the lane
 queues and the arbiter into the north-west corner beside their pins, and a
@@ -189,8 +192,8 @@ Checks
 - a supply pin is not on a supply net of its kind, or `check_power_grid`
   fails;
 - `scripts/check_floorplan.py` finds a starting utilization outside 52 to
-  55%, a partition shape outside 1.5:1 to 2:1, a macro within 2 um of the core
-  edge or not oriented as planned, cells inside a macro's keep-out, a pin on
+  55%, a partition shape outside 1.5:1 to 2:1, a macro within 2 um of a core
+  edge that has pins beside the macro, a macro not oriented as planned, cells inside a macro's keep-out, a pin on
   the wrong edge, a signal layer above M5, a chain of more than 1,000 flops or
   two clock domains, or an unscanned flop.
 

@@ -305,8 +305,9 @@ leave on the south edge, maintenance enters and the return bus leaves on the
 east edge, and the clock, reset, wake, strap, ready and scan pins use the
 west part of the north edge, above the lane queues.
 
-The two row macros stand side by side in the lower half, 3 um from the west
-and east edges and 4 um above the south edge, the left one mirrored, so that
+The two row macros stand side by side in the lower half, flush with the west
+and east edges of the core and 4 um above the south edge, the left one
+mirrored, so that
 both pin edges face a central spine that holds the tag compare, the slot
 select and the response register. The response pins sit under the spine. The
 remap macro sits 3 um below the north edge with its pins facing the top of
@@ -317,7 +318,10 @@ east pins stand only above the row macros, since the macros block M1 to M4
 beside them. The partition routes M1 to M5, with M1 and M2 rails and M5
 straps of 0.12 um every 5.4 um, which are also its power pins. The placement
 density target is 0.50: at 0.62 the queues packed into the north-west corner
-and global routing overflowed.
+and global routing overflowed. A cell in a gap beside a row macro could reach
+the spine only across the macro, where only the vertical M5 is free, so the
+macros leave no gap at the side edges. A 2.5 um band along each macro's pin
+edge is kept free of cells, so that every pin has a track to leave on.
 
 Top
 ^^^

@@ -126,8 +126,25 @@ def judge(facts):
         mx0, my0, mx1, my1 = macro["box"]
         gap = min(mx0 - cx0, my0 - cy0, cx1 - mx1, cy1 - my1)
         if level == "hrb_bank":
-            check(gap >= MACRO_EDGE_GAP_UM,
-                  f"macro {macro['name']} keeps {gap:.2f} um from the core edges (at least {MACRO_EDGE_GAP_UM:g})")
+            check(gap >= 0, f"macro {macro['name']} lies inside the core ({gap:.2f} um)")
+            # A macro may stand at a core edge only where that edge has no pin beside it
+            sides = {"west": (mx0 - cx0, 1, x0), "east": (cx1 - mx1, 1, x1),
+                     "south": (my0 - cy0, 0, y0), "north": (cy1 - my1, 0, y1)}
+            for side, (side_gap, along, edge) in sides.items():
+                if side_gap >= MACRO_EDGE_GAP_UM:
+                    continue
+                low, high = (my0, my1) if along else (mx0, mx1)
+                beside = []
+                for name, box in facts["pins"].items():
+                    if not box:
+                        continue
+                    on_edge = abs(box[0] - edge) < 0.5 or abs(box[2] - edge) < 0.5 if along else \
+                        abs(box[1] - edge) < 0.5 or abs(box[3] - edge) < 0.5
+                    position = (box[1] + box[3]) / 2 if along else (box[0] + box[2]) / 2
+                    if on_edge and low <= position <= high:
+                        beside.append(name)
+                check(not beside, f"macro {macro['name']} stands {side_gap:.2f} um from the {side} core edge "
+                      f"with {len(beside)} pins beside it {beside[:3]} (at least {MACRO_EDGE_GAP_UM:g} um where pins are)")
         else:
             check(gap >= 0, f"macro {macro['name']} lies inside the core ({gap:.2f} um)")
         allowed = rules["orientations"].get(macro["master"])
