@@ -23,10 +23,14 @@ Running it
      - global placement, scan stitching, repair, detailed placement and timing repair
    * - `make report-bank`
      - timing at the slow corner, cell count, SLVT share and a global route for the overflow
+   * - `make cts-bank`, `make route-bank`, `make finish-bank`
+     - clock tree and timing repair, global and detailed routing with fill cells, metal fill, final report and GDS
    * - `make abstract-bank`
-     - writes the partition's LEF abstract and its slow, fast and typical timing views
-   * - `make synth-top`, `make floorplan-top`, `make place-top`
+     - writes the partition's LEF abstract and its slow, fast and typical timing views, from the placed partition or, with `FLOW_BANK_ABSTRACT=final`, from the routed one
+   * - `make synth-top`, `make floorplan-top`, `make place-top`, `make cts-top`, `make route-top`, `make finish-top`
      - the same stages for the top, with the partition as a hard macro
+   * - `make signoff`
+     - both levels to GDS, the top on the routed partition's views, then `signoff run` on each level and the project's own checks (hours)
    * - `make ci-flow`
      - the partition through placement, then the constraint, macro, supply and floorplan checks
    * - `make check-floorplan-bad`, `make ci-checks-bad`
@@ -79,9 +83,21 @@ Scripts
    * - `flow/lib/supplies.tcl`, `flow/hrb_top/place.tcl`
      - after placement repair
      - supplies of new cells, and the top's own repair
-   * - `flow/LEVEL/clock.tcl`
+   * - `flow/LEVEL/clock.tcl`, `flow/lib/split_gates.tcl`
      - before clock tree synthesis
-     - clock wire estimate
+     - clock wire estimate, leaf clock gates, tree roots, SRAM clock pins taken off
+   * - `flow/lib/post_cts.tcl`, `flow/lib/sram_clocks.tcl`
+     - after clock tree synthesis
+     - SRAM clock pins on leaf nets, constraints read again, timing repair
+   * - `flow/hrb_bank/fastroute.tcl`
+     - before global routing (partition)
+     - layer adjustments, non-default rules taken off
+   * - `flow/hrb_top/final.tcl`
+     - before the final report (top)
+     - resistance of the mesh layers
+   * - `flow/lib/abstract.tcl`
+     - views
+     - LEF abstract and one timing view a session
    * - `flow/LEVEL/eco.tcl`
      - after routing
      - ECO changes, empty for now
@@ -179,6 +195,68 @@ nearest strip before legalization, whose search reaches only 100 by 60 um.
 The grid has M1 and M2 rails and M5 straps in the strips, and a mesh of
 1.6 um straps every 12 um on M8 and M9, with via stacks onto the partitions'
 M5 straps. M6 and M7 carry no power.
+
+Clock trees
+-----------
+
+Synthesis gives each enable one clock gate, however many registers it
+clocks. The tree builder then balances the tree below such a gate by clocking
+the gate far ahead of its registers: on the partition's first tree the gates
+of the maintenance capture registers were clocked 200 ps before the
+registers' mean, and their enables, which come from the east pins, missed
+setup by 67 ps. Before the tree is built, `split_gates.tcl` therefore clones
+every gate that drives only registers into leaf gates of at most 24 registers
+(`HRB_GATE_FANOUT`), grouped by halving the registers across the longer side
+of their spread, and sizes them to ICGx4. Gates that drive other gates, such
+as the partition's root gate, stay whole and are sized to ICGx5. Trees are
+built only from the clock ports and the root gates' outputs, so no buffer
+stands below a leaf gate and the builder balances each leaf gate against the
+registers on the same tree.
+
+The SRAM clock pins are taken off the clock net before the tree is built,
+since the builder would put them on a macro tree of their own, and are hung
+on the nearest leaf net of the register tree after it (`sram_clocks.tcl`).
+The constraints are then read again, so that the port budgets count from the
+mean arrival of the built tree, and setup and hold are repaired. Hold repair
+may use the HB delay cells (`HRB_HOLD_CELLS`), which the platform otherwise
+bars: an input's hold is measured from the register nearest the mean with the
+early derate against the capturing register with the late one, so about a
+tenth of the insertion delay has to be made up on every input.
+
+The partition's tree is estimated and routed on M4 and M5. Runs 7 to 10 of
+the partition (runs/bank-07-clock-tree.rst) compare the variants. The top
+estimates its tree on M7 and routes it on M6 and M7, keeps the tree's buffers
+off the partitions, and in this first pass skips repair after the tree, whose
+skew it cannot close (runs/top-09-clock-tree.rst).
+
+Routing and finishing
+---------------------
+
+The partition routes on M2 to M5 with its clock on M4 and M5. Global routing
+reserves a quarter of M2 and M3, which the cell pins crowd, and a tenth of M4
+and M5; with a quarter everywhere, it overflowed between the remap SRAM's pins
+and the spine. The tree's non-default rules are taken off before global
+routing, since with them it stopped with GRT-0183 while repair rerouted a new
+net. Detailed routing, fill cells, metal fill, the final report and the GDS
+follow the ORFS stages. The top routes on M2 to M7 without repair at global
+routing in this first pass, and its GDS takes the partition's GDS. Before its
+final report, M8 and M9 get the extraction rules' resistance, which the
+platform leaves out.
+
+The routed partition's views are written from `build/hrb_bank/final.odb`,
+extracted with the platform's rules, one corner a session and from the SDC
+without driving cells (`::hrb_port_drivers 0`), since the model would count
+the clock port's driver into every arc and the fast view would carry the slow
+clock-to-output if several corners were loaded.
+
+Sign-off
+--------
+
+`make signoff` builds both levels to GDS, runs `signoff run` on the partition
+and then on the top (the top's levels check reads the partition's run), each
+with its own `--out` under `build/signoff`, and then the project's own checks
+and their bad inputs (`make checks checks-bad`). It fails unless every level
+gives SIGNOFF PASS and every check passes.
 
 Checks
 ------

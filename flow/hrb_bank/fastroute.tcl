@@ -7,3 +7,11 @@ set_global_routing_layer_adjustment M2-M3 0.25
 set_global_routing_layer_adjustment M4-M5 0.10
 set_routing_layers -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+
+# Take the tree's non-default rules off. With them, global routing stopped
+# with GRT-0183 (heap underflow) while repair_design rerouted a new net.
+foreach net [[ord::get_db_block] getNets] {
+  if { [$net getNonDefaultRule] ne "NULL" } {
+    $net setNonDefaultRule NULL
+  }
+}
