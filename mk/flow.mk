@@ -49,7 +49,7 @@ endef
 
 .PHONY: synth-bank floorplan-bank place-bank cts-bank route-bank finish-bank abstract-bank report-bank
 .PHONY: synth-top floorplan-top place-top cts-top route-top finish-top report-top check-floorplan-top
-.PHONY: ci-flow ci-checks-bad check-floorplan check-floorplan-bad report-bank picture-bank
+.PHONY: ci-flow ci-checks-bad check-floorplan check-floorplan-bad report-bank picture-bank picture-top
 
 synth-bank:
 	$(call flow_stage,hrb_bank,synth,$(FLOW_BANK_RTL) $(FLOW_BANK_SDC) flow/lib/synth.tcl,Floorplan,do-yosys-canonicalize do-yosys do-1_synth,$(FLOW_BANK_RESULTS)/1_synth.odb,$(FLOW_BANK_RTL),$(FLOW_BANK_SDC))
@@ -180,6 +180,16 @@ floorplan-top: synth-top
 place-top: floorplan-top
 	$(call flow_stage,hrb_top,place,build/hrb_top/stamps/floorplan $(FLOW_TOP_INPUTS),Clock tree,do-place,$(FLOW_TOP_RESULTS)/3_place.odb,$(FLOW_TOP_RTL),$(FLOW_TOP_SDC))
 	@cp $(FLOW_TOP_RESULTS)/3_place.odb build/hrb_top/placed.odb
+
+# Layout pictures of the routed levels, for runs/
+FLOW_LAYERS = $(FLOW_PLATFORM)/KLayout/asap7.lyp
+PYTHON_EXE ?= python3
+
+picture-bank:
+	$(PYTHON_EXE) scripts/layout_picture.py build/hrb_bank/final.gds $(FLOW_LAYERS) runs/hrb_bank_routed.png 400
+
+picture-top:
+	$(PYTHON_EXE) scripts/layout_picture.py build/hrb_top/final.gds $(FLOW_LAYERS) runs/hrb_top_routed.png 640
 
 # Clock tree, routing and GDS of the top
 FLOW_TOP_PLACE = build/hrb_top/stamps/place flow/lib/post_cts.tcl flow/lib/split_gates.tcl flow/hrb_top/clock.tcl

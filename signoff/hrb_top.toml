@@ -108,3 +108,10 @@ scheme = "other"
 from = ["rst_n", "hresetn"]
 modes = ["shift"]
 reason = "scan_mode bypasses the synchronizers, and the tester holds the resets steady while it shifts"
+
+# power under the sustained workload: the bench's 3,000-cycle window of
+# uniform lookups, which it marks with workload_start_ns and workload_end_ns
+[power]
+mode = "func"
+from_ns = "workload_start_ns"
+to_ns = "workload_end_ns"

@@ -58,6 +58,18 @@ proc hrb_bisect { loads limit } {
     [hrb_bisect [lrange $sorted $half end] $limit]]
 }
 
+# Place a gate at the middle of the registers it clocks
+proc hrb_move_to { cluster gate } {
+  set sum_x 0
+  set sum_y 0
+  foreach load $cluster {
+    incr sum_x [lindex $load 1]
+    incr sum_y [lindex $load 2]
+  }
+  $gate setLocation [expr { $sum_x / [llength $cluster] }] [expr { $sum_y / [llength $cluster] }]
+  $gate setPlacementStatus PLACED
+}
+
 proc hrb_iterm_xy { iterm } {
   set location [[$iterm getInst] getLocation]
   return [list [lindex $location 0] [lindex $location 1]]
@@ -81,7 +93,9 @@ foreach gate $gates {
   # Halve the loads across their longer side until each group is small enough
   set clusters [hrb_bisect $loads $limit]
 
-  # Keep the first group on the original gate and give each other one a copy
+  # Keep the first group on the original gate, moved to that group, and give
+  # each other group a copy
+  hrb_move_to [lindex $clusters 0] $gate
   set index 0
   foreach cluster [lrange $clusters 1 end] {
     incr index
@@ -93,17 +107,12 @@ foreach gate $gates {
     set leaf [odb::dbNet_create $block "[$net getName]_leaf$index"]
     $leaf setSigType CLOCK
     [$copy findITerm GCLK] connect $leaf
-    set sum_x 0
-    set sum_y 0
     foreach load $cluster {
-      lassign $load iterm x y
+      set iterm [lindex $load 0]
       $iterm disconnect
       $iterm connect $leaf
-      incr sum_x $x
-      incr sum_y $y
     }
-    $copy setLocation [expr { $sum_x / [llength $cluster] }] [expr { $sum_y / [llength $cluster] }]
-    $copy setPlacementStatus PLACED
+    hrb_move_to $cluster $copy
     incr added
   }
   puts "Clock gate [$gate getName]: $count registers in [llength $clusters] groups"
