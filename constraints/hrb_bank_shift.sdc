@@ -62,8 +62,9 @@ set_input_delay {*}$core -min 0 $functional_inputs
 set_output_delay {*}$core -max 650 $functional_outputs
 set_output_delay {*}$core -min 0 $functional_outputs
 
-# The tester holds the reset during shift. Test mode passes it to every
-# register, within the 600 ps that the partition has in functional mode.
-set_max_delay 600 -ignore_clock_latency -from [get_ports rst_n]
+# The tester holds the reset during shift and changes it only between shift
+# sequences. Test mode passes it to every register, within the scan pins'
+# 4 ns of the 10 ns shift cycle.
+set_max_delay 4000 -ignore_clock_latency -from [get_ports rst_n]
 # A reset has no hold check against the shift clock.
 set_false_path -hold -from [get_ports rst_n]

@@ -9,6 +9,8 @@ HRB_BANK = $(HRB_FLOW)/hrb_bank
 
 export VERILOG_FILES ?= $(sort $(wildcard $(HRB_ROOT)/rtl/*.sv))
 export SDC_FILE      ?= $(HRB_ROOT)/constraints/hrb_bank_func.sdc
+# Leave scan_en free in the flow (see the SDC)
+export HRB_SCAN_FREE  = 1
 
 # Synthesis
 export CORNER          = WC

@@ -6,11 +6,14 @@ global_connect
 
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# Standard cell rails on M1 and M2, straps and block pins on M5
+# Standard cell rails on M1 and M2, straps and block pins on M5. At a
+# 5.4 um strap pitch the drop reached 1.34% of the supply on VSS, over the
+# partition's 0.8% share, along the thin rails between the straps; at 2.7 um
+# the longest rail run is halved.
 define_pdn_grid -name core -voltage_domains CORE -pins M5
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 1.2
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 1.2
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 

@@ -101,6 +101,7 @@ proc release_scan_out { index } {
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set max_length $::env(HRB_SCAN_MAX_LENGTH)
+set port_buffer [[ord::get_db] findMaster [lindex $::env(MIN_BUF_CELL_AND_PORTS) 0]]
 set exclude [expr { [info exists ::env(HRB_SCAN_EXCLUDE)] ? $::env(HRB_SCAN_EXCLUDE) : {} }]
 
 # Group the scan flops by clock domain
@@ -189,13 +190,21 @@ foreach root $roots {
     incr next
     set members [lrange $ordered [expr { $c * $length }] [expr { ($c + 1) * $length - 1 }]]
 
-    # Link scan_in through every flop to scan_out
+    # Link scan_in through a buffer at its pin and every flop to scan_out.
+    # Port buffering ran before the chains existed, so the buffer is added here.
     set in_term [$block findBTerm "scan_in\[$index\]"]
-    set source [$in_term getNet]
-    if { $source == "NULL" } {
-      set source [odb::dbNet_create $block "scan_in\[$index\]"]
-      $in_term connect $source
+    set port_net [$in_term getNet]
+    if { $port_net == "NULL" } {
+      set port_net [odb::dbNet_create $block "scan_in\[$index\]"]
+      $in_term connect $port_net
     }
+    set buffer [odb::dbInst_create $block $port_buffer "scan_in_buffer$index"]
+    [$buffer findITerm A] connect $port_net
+    set source [odb::dbNet_create $block "scan_in_buffered$index"]
+    [$buffer findITerm Y] connect $source
+    set pin_box [$in_term getBBox]
+    $buffer setLocation [$pin_box xMin] [$pin_box yMin]
+    $buffer setPlacementStatus PLACED
     foreach inst $members {
       [$inst findITerm SI] connect $source
       set output [$inst findITerm QN]
@@ -209,3 +218,6 @@ foreach root $roots {
     puts "Chain $index on $root: [llength $members] flops"
   }
 }
+
+# Give the new buffers their supplies
+global_connect
