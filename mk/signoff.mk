@@ -22,13 +22,13 @@ signoff-layouts:
 # The partition's whole run comes first, since the top's levels check reads it
 signoff-bank:
 	@mkdir -p build/signoff
-	@set -o pipefail; signoff run signoff/hrb_bank.toml -j $(SIGNOFF_THREADS) --out build/signoff/hrb_bank \
+	@set -o pipefail; signoff run signoff/hrb_bank.toml -j $(SIGNOFF_THREADS) --record --out build/signoff/hrb_bank \
 	  2>&1 | tee build/signoff/hrb_bank.log | grep -E "^(PASS|FAIL|OPEN|N/A|SIGNOFF)"; \
 	grep -q "^SIGNOFF PASS" build/signoff/hrb_bank.log
 
 signoff-top:
 	@mkdir -p build/signoff
-	@set -o pipefail; signoff run signoff/hrb_top.toml -j $(SIGNOFF_THREADS) --out build/signoff/hrb_top \
+	@set -o pipefail; signoff run signoff/hrb_top.toml -j $(SIGNOFF_THREADS) --record --out build/signoff/hrb_top \
 	  2>&1 | tee build/signoff/hrb_top.log | grep -E "^(PASS|FAIL|OPEN|N/A|SIGNOFF)"; \
 	grep -q "^SIGNOFF PASS" build/signoff/hrb_top.log
 
