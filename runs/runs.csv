@@ -17,3 +17,6 @@ bank-07-clock-tree,2026-12-26,hrb_bank,clock tree and repair (stock tree),-0.070
 bank-08-maint-valid,2026-12-26,hrb_bank,clock tree stopped in hold repair (RSZ-0060),-0.077,-,-0.077,-,-,-,-
 bank-10-leaf-gates,2026-12-26,hrb_bank,clock tree and repair,0.001,0.000,0.000,-,-,-,-
 bank-11-pin-bands,2026-12-26,hrb_bank,global route stopped on overflow (GRT-0116),0.007,0.000,0.000,17,-,-,-
+bank-12-route-layers,2026-12-26,hrb_bank,detailed route (0 violations),-,-,-,0,0,-,-
+bank-13-tree-rules,2026-12-26,hrb_bank,global route stopped (GRT-0183),-,-,-,-,-,-,-
+bank-14-first-signoff,2026-12-26,hrb_bank,GDS and whole sign-off (FAIL),-0.168,-12.52,-0.014,0,0,2555.1,14720
