@@ -50,6 +50,7 @@ export PDN_TCL           = $(HRB_BANK)/pdn.tcl
 export PLACE_DENSITY      = 0.50
 export POST_GLOBAL_PLACE_TCL = $(HRB_FLOW)/lib/scan_stitch.tcl
 export HRB_SCAN_MAX_LENGTH = 1000
+export HRB_PORT_BUFFER    = BUFx2_ASAP7_75t_L
 export TNS_END_PERCENT    = 100
 export POST_REPAIR_TIMING_POST_PLACE_TCL = $(HRB_FLOW)/lib/supplies.tcl
 

@@ -48,6 +48,7 @@ export DETAIL_PLACEMENT_ARGS = -max_displacement {100 60}
 export PRE_DETAIL_PLACE_TCL = $(HRB_TOP)/legalize.tcl
 export POST_GLOBAL_PLACE_TCL = $(HRB_FLOW)/lib/scan_stitch.tcl
 export HRB_SCAN_MAX_LENGTH = 1000
+export HRB_PORT_BUFFER    = BUFx2_ASAP7_75t_L
 export HRB_SCAN_EXCLUDE   = *_sync/*
 export HRB_SCAN_ORDER     = ring
 export TNS_END_PERCENT    = 100

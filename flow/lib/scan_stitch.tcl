@@ -101,7 +101,7 @@ proc release_scan_out { index } {
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set max_length $::env(HRB_SCAN_MAX_LENGTH)
-set port_buffer [[ord::get_db] findMaster [lindex $::env(MIN_BUF_CELL_AND_PORTS) 0]]
+set port_buffer [[ord::get_db] findMaster $::env(HRB_PORT_BUFFER)]
 set exclude [expr { [info exists ::env(HRB_SCAN_EXCLUDE)] ? $::env(HRB_SCAN_EXCLUDE) : {} }]
 
 # Group the scan flops by clock domain
