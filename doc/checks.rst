@@ -84,7 +84,7 @@ the project's own models in `rtl/models/`.
      - `scan_chain_max_flops`
    * - `check-skew`
      - each level's final database and parasitics
-     - 30 ps from the mean arrival
+     - 50 ps from the mean arrival
      - `port_skew_spread_ps`
    * - `check-flat`
      - both final netlists and parasitics
@@ -172,10 +172,12 @@ session each, with clocks propagated. It first requires a built clock tree,
 which means that every clock port reaches its sinks through at least one
 buffer or inverter. It then collects the registers that the paths of the
 ports start or end at, leaving out clocks, resets and `scan_en` and
-`scan_mode`, and in functional mode also the scan pins. For each clock it
-reports the number of such registers, the mean arrival of the clock at them
-(the insertion delay) and the largest distance of one arrival from that mean.
-That distance must stay within 30 ps.
+`scan_mode`, in functional mode also the scan pins, and clock gates, which
+clock their registers early by design. For each clock it reports the number
+of such registers, the mean arrival of the clock at them (the insertion
+delay) and the largest distance of one arrival from that mean. That distance
+must stay within the larger of 5% of the period and 30 ps, 50 ps at 1 GHz,
+as the sign-off clock check sets it for ASAP7.
 
 In shift mode the case analysis on `scan_en` is lifted, because OpenSTA passes
 no rising edge through a clock gate whose test enable is held high. The clock

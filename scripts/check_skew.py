@@ -10,7 +10,8 @@ import sys
 
 from check_corners import CORNERS, MODES, corner_libs, run_session
 
-LIMIT_PS = float(os.environ.get("CHECK_SKEW_LIMIT_PS", "30"))
+# The larger of 5% of the 1 ns period and 30 ps
+LIMIT_PS = float(os.environ.get("CHECK_SKEW_LIMIT_PS", "50"))
 SCRIPT = os.path.join(os.path.dirname(os.path.abspath(__file__)), "check_skew.tcl")
 LINE = re.compile(r"^skew: (\w+) (\w+) clock (\S+) registers (\d+) mean_ps (\S+) spread_ps (\S+) worst (\S+)$")
 

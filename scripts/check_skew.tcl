@@ -73,13 +73,19 @@ proc skipped {port} {
   }
   return 0
 }
+# Clock gates are no registers: they clock their registers early by design
+proc is_clock_gate {cell} {
+  return [string match ICG* [get_property $cell ref_name]]
+}
 set registers [dict create]
 foreach port [all_inputs] {
   if {[skipped $port]} {
     continue
   }
   foreach cell [get_fanout -from $port -endpoints_only -flat -only_cells] {
-    dict set registers [get_full_name $cell] 1
+    if {![is_clock_gate $cell]} {
+      dict set registers [get_full_name $cell] 1
+    }
   }
 }
 foreach port [all_outputs] {
@@ -87,7 +93,9 @@ foreach port [all_outputs] {
     continue
   }
   foreach cell [get_fanin -to $port -startpoints_only -flat -only_cells] {
-    dict set registers [get_full_name $cell] 1
+    if {![is_clock_gate $cell]} {
+      dict set registers [get_full_name $cell] 1
+    }
   }
 }
 
