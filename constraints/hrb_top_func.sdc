@@ -8,9 +8,16 @@ foreach clock {clk hclk} {
   set_clock_uncertainty -hold 8 [get_clocks $clock]
 }
 
-# Scan shift and the reset bypass are off in functional operation, so only
-# the functional leg of each scan mux and reset mux is timed.
-set_case_analysis 0 [get_ports scan_en]
+# Scan shift is off in functional operation, so only the functional leg of
+# each scan mux is timed. The flow sets HRB_SCAN_FREE and leaves scan_en
+# free, so that repair buffers it, which a constant would hide, and repairs
+# hold on the shift paths.
+if {![info exists ::env(HRB_SCAN_FREE)]} {
+  # Shift is off
+  set_case_analysis 0 [get_ports scan_en]
+}
+
+# Test mode's reset bypass is off, so only the synchronized resets are timed
 set_case_analysis 0 [get_ports scan_mode]
 
 # On-chip variation

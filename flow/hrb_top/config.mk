@@ -10,6 +10,8 @@ HRB_VIEWS = $(HRB_ROOT)/build/hrb_bank/views
 
 export VERILOG_FILES ?= $(sort $(wildcard $(HRB_ROOT)/rtl/*.sv))
 export SDC_FILE      ?= $(HRB_ROOT)/constraints/hrb_top_func.sdc
+# Leave scan_en free in the flow (see the SDC)
+export HRB_SCAN_FREE  = 1
 
 # Synthesis
 export CORNER          = WC
