@@ -52,6 +52,9 @@ export POST_GLOBAL_PLACE_TCL = $(HRB_FLOW)/lib/scan_stitch.tcl
 export HRB_SCAN_MAX_LENGTH = 1000
 export HRB_PORT_BUFFER    = BUFx2_ASAP7_75t_L
 export TNS_END_PERCENT    = 100
+# Repair slew to 80% of the limit: 8 pins ended at 369 ps against 320 ps after
+# routing (run bank-16)
+export SLEW_MARGIN        = 20
 export POST_REPAIR_TIMING_POST_PLACE_TCL = $(HRB_FLOW)/lib/supplies.tcl
 
 # Clock tree
@@ -64,7 +67,9 @@ export HRB_HOLD_CELLS     = HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL       = $(HRB_FLOW)/lib/post_cts.tcl
 export HRB_SDC_FILE       = $(SDC_FILE)
-export HOLD_SLACK_MARGIN  = 0.02
+# Hold margin for the routed wires: at 20 ps, 101 SRAM data inputs missed hold
+# at FF by up to 11 ps after routing (run bank-16)
+export HOLD_SLACK_MARGIN  = 0.04
 
 # Routing
 export MIN_CLK_ROUTING_LAYER = M4
