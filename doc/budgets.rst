@@ -96,7 +96,11 @@ path from the synchronizer to the pin, which meets the port budget.
 
 In shift, `scan_mode` passes each reset pin straight to every register of
 its domain. The bound is then 1,000 ps at the top, still with 400 ps to the
-partition pins, and 600 ps inside a partition.
+partition pins, and 4,000 ps inside a partition, the scan pins' share of the
+10 ns shift cycle. The tester changes the resets only between shift
+sequences. The functional 600 ps inside a partition was missed by 168 ps in
+shift on the first routed partition (run bank-14), where the reset fans out
+to all 3,854 registers.
 
 Every path between `clk` and `hclk` is bounded to 1,000 ps, the shorter
 period, with clock latency ignored and no hold check. The register handshake

@@ -378,7 +378,9 @@ strip, or at a partition's edge, to a register at its far end.
      - about 340 um
 
 The row buses are laid on every other track to keep their far-end slew near
-200 ps, within the library's 320 ps.
+200 ps, within the library's 320 ps. The first global route of the top shows
+that the side buses of a row do not fit the band of side pins above the row
+SRAMs, even on every track; the Bus plan document gives the figures.
 
 Partition budgets
 ^^^^^^^^^^^^^^^^^

@@ -49,7 +49,7 @@ endef
 
 .PHONY: synth-bank floorplan-bank place-bank cts-bank route-bank finish-bank abstract-bank report-bank
 .PHONY: synth-top floorplan-top place-top cts-top route-top finish-top report-top check-floorplan-top
-.PHONY: ci-flow ci-checks-bad check-floorplan check-floorplan-bad report-bank picture-bank picture-top
+.PHONY: ci-flow ci-checks-bad check-floorplan check-floorplan-bad report-bank picture-bank picture-top bus-slack-top bus-report-top
 
 synth-bank:
 	$(call flow_stage,hrb_bank,synth,$(FLOW_BANK_RTL) $(FLOW_BANK_SDC) flow/lib/synth.tcl,Floorplan,do-yosys-canonicalize do-yosys do-1_synth,$(FLOW_BANK_RESULTS)/1_synth.odb,$(FLOW_BANK_RTL),$(FLOW_BANK_SDC))
@@ -180,6 +180,18 @@ floorplan-top: synth-top
 place-top: floorplan-top
 	$(call flow_stage,hrb_top,place,build/hrb_top/stamps/floorplan $(FLOW_TOP_INPUTS),Clock tree,do-place,$(FLOW_TOP_RESULTS)/3_place.odb,$(FLOW_TOP_RTL),$(FLOW_TOP_SDC))
 	@cp $(FLOW_TOP_RESULTS)/3_place.odb build/hrb_top/placed.odb
+
+# Long buses of the top: slack through each bus at the slow corner, on the
+# placed top with ideal clocks, and lengths and layers on the routed top
+bus-slack-top:
+	@HRB_ODB=build/hrb_top/placed.odb HRB_SDC=$(FLOW_TOP_SDC) HRB_CLOCK_TREE=0 \
+	  HRB_LIBS='$(filter-out %fakeram_256x128.lib %fakeram7_64x256.lib %fakeregfile_64x64.lib,$(FLOW_SLOW_LIBS)) $(FLOW_BANK_VIEWS)/hrb_bank_slow.lib' \
+	  HRB_SETUP=flow/hrb_top/setup.tcl PLATFORM_DIR=$(FLOW_PLATFORM) \
+	  $(OPENROAD) -exit -no_splash -threads $(NUM_CORES) scripts/bus_slack.tcl 2>&1 | grep '^bus:'
+
+bus-report-top:
+	@HRB_ODB=build/hrb_top/final.odb $(OPENROAD) -exit -no_splash scripts/bus_report.tcl > build/hrb_top/bus_report.log 2>&1
+	@python3 scripts/bus_report.py build/hrb_top/bus_report.log
 
 # Layout pictures of the routed levels, for runs/
 FLOW_LAYERS = $(FLOW_PLATFORM)/KLayout/asap7.lyp

@@ -1,0 +1,124 @@
+Bus plan
+========
+
+Five kinds of long bus join the top's strips to the eight partitions. Each
+crossing is one wire from a register to a register: a launch or capture
+register in a strip, and a register at the partition pin. No repeater stands
+on the way, because no cell may stand over a partition or in a channel, so
+the drivers are sized instead. The wire and the top register get 650 ps of
+the 1 ns cycle and the partition 350 ps (see the Timing budgets document).
+The top's own lanes, responses, misses, fill port and AHB-Lite end at its
+die edge and are not long buses.
+
+Buses
+-----
+
+Widths are counted at the partition pins of the placed top. The
+lengths are the half-perimeters of the nets at placement (top run 10, placed
+on the views of partition run 14), which is the routed length less any
+detour.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bus
+     - Direction
+     - Width
+     - Planned layers
+     - Stations
+     - Repeaters
+     - Length, mean and longest
+   * - request row bus (`req_*`)
+     - west strip to the west pins of the row's four partitions
+     - 496 a row, broadcast
+     - M6 across the partitions, M7 to reach the pins
+     - launch register in the west strip (E1), request registers at the pins
+     - none
+     - 351 um, 490 um
+   * - lane credits (`credit`)
+     - west pins to the west strip
+     - 8 a partition
+     - M6
+     - credit register in the partition, credit counters in the west strip
+     - none
+     - 158 um, 388 um
+   * - responses (`rsp_*`)
+     - south pins to the south strip, row 1 across row 0
+     - 272 a partition
+     - M7
+     - response register in the partition, response station in the south strip (E6)
+     - none
+     - 86 um, 289 um
+   * - maintenance (`maint_*`)
+     - east strip to the east pins of the row's partitions
+     - 315 a row and one valid a partition
+     - M6, M7 to reach the pins
+     - maintenance launch register in the east strip, capture registers at the pins
+     - none
+     - 331 um, 482 um
+   * - return bus (`ret_*`, `maint_done`, `ret_credit`)
+     - east pins to the east strip, and the credit back
+     - 68 a partition
+     - M6
+     - return register in the partition, miss merge and swap engine in the east strip
+     - none
+     - 227 um, 443 um
+
+Slack by segment
+----------------
+
+The worst slack through each bus's partition pins, at the slow corner with
+the partition's slow view, from `make bus-slack-top` on the placed top of
+run 10 (ideal clocks, wires estimated on M6 and M7):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bus
+     - Setup slack
+     - Hold slack
+     - Worst setup path
+   * - request row bus
+     - 0.0 ps
+     - +423 ps
+     - `u_lane_ingress/req_key[18]` to `u_bank3/req_key[18]`
+   * - lane credits
+     - +614 ps
+     - +141 ps
+     - `gen_upper.u_bank7/credit[0]` to `u_lane_ingress/credit_q[56]`
+   * - responses
+     - +771 ps
+     - +112 ps
+     - `gen_upper.u_bank7/rsp_data[149]` to the station of bank 7
+   * - maintenance
+     - +13 ps
+     - +331 ps
+     - `u_swap_engine/maint_op[4]` to `gen_upper.u_bank6/maint_op[1]`
+   * - return bus
+     - +304 ps
+     - +141 ps
+     - `u_bank1/ret_valid` to `u_miss_merge/read_data[6]`
+
+These figures are not the plan's measured slack from the routed top and flat
+timing, which the top does not have yet: its clock tree misses by about
+500 ps and its global route overflows (below). They show only that every
+segment fits its budget with ideal clocks.
+
+Track use over the partitions
+-----------------------------
+
+A partition's side pins stand only in the band above its row SRAMs, about
+70 um of its 161 um height, because the SRAMs block M1 to M4 beside them. The
+request, maintenance, return and credit buses of a row, about 1,110 wires,
+all cross the partitions horizontally on M6 and converge on that band. M6
+over a 70 um band holds about 1,090 tracks, 780 after the global router's
+reserve of a quarter. The middle channel and the north strip add about 560
+horizontal tracks at most on M2, M4 and M6 beside the bands. The plan's rule of one
+wire on every other track does not fit.
+
+The first global route of the top (run 10) overflowed by 17,652 after five
+iterations and 16,642 after ten, 75% of it horizontal over the partitions,
+mostly on request key and tag bits, maintenance data and return data. It was
+stopped. Spreading the side buses over the full partition height, moving the
+side pins so that a bus reaches them over the SRAM region on M6 and M7, or
+fewer wires in a row bus are the options for the next milestone.
