@@ -61,6 +61,9 @@ export POST_REPAIR_TIMING_POST_PLACE_TCL = $(HRB_FLOW)/lib/supplies.tcl
 # Timing is repaired after the SDC is read again on the built tree
 export PRE_CTS_TCL        = $(HRB_BANK)/clock.tcl
 export HRB_GATE_FANOUT    = 24
+# A leaf gate drives its registers without a buffer: at 41 by 34 um, 16
+# registers saw 104 ps of clock slew at TT against 60 ps (run bank-17)
+export HRB_GATE_SPAN      = 20
 export HRB_GATE_MASTER    = ICGx4_ASAP7_75t_L
 export HRB_ROOT_GATE_MASTER = ICGx5_ASAP7_75t_L
 export HRB_HOLD_CELLS     = HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L
@@ -77,3 +80,8 @@ export PRE_GLOBAL_ROUTE_TCL = $(HRB_BANK)/fastroute.tcl
 
 # Finishing
 export GDS_ALLOW_EMPTY    = fake.*
+
+# ECO
+# The last violations are repaired on the routed partition, ahead of the
+# fill cells, with the routed wires extracted
+export PRE_FILLCELL_TCL   = $(HRB_BANK)/eco.tcl

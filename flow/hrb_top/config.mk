@@ -60,6 +60,9 @@ export POST_DETAIL_PLACE_TCL = $(HRB_TOP)/place.tcl
 # Timing is repaired after the SDC is read again on the built tree
 export PRE_CTS_TCL        = $(HRB_TOP)/clock.tcl
 export HRB_GATE_FANOUT    = 24
+# A leaf gate drives its registers without a buffer: at 41 by 34 um, 16
+# registers saw 104 ps of clock slew at TT against 60 ps (run bank-17)
+export HRB_GATE_SPAN      = 20
 export HRB_GATE_MASTER    = ICGx4_ASAP7_75t_L
 export HRB_ROOT_GATE_MASTER = ICGx5_ASAP7_75t_L
 export HRB_HOLD_CELLS     = HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L

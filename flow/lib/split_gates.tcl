@@ -4,7 +4,9 @@
 # and the tree builder then clocks that gate far ahead of the registers to
 # balance the tree below it, which leaves its enable little time. Each gate
 # that drives only registers is cloned here so that every copy clocks one
-# placed group of at most HRB_GATE_FANOUT registers, with no buffer between.
+# placed group of at most HRB_GATE_FANOUT registers within HRB_GATE_SPAN um,
+# with no buffer between. The groups are made by halving the registers across
+# their longer side.
 # A gate that drives other gates, such as a partition's root gate, stays
 # whole and gets a tree.
 set block [ord::get_db_block]
@@ -41,7 +43,7 @@ proc hrb_connect { iterm net } {
 }
 
 proc hrb_bisect { loads limit } {
-  if { [llength $loads] <= $limit } {
+  if { [llength $loads] <= 1 } {
     return [list $loads]
   }
   set xs {}
@@ -52,6 +54,10 @@ proc hrb_bisect { loads limit } {
   }
   set width [expr { [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] }]
   set height [expr { [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] }]
+  set span [expr { max($width, $height) / double([[ord::get_db_block] getDbUnitsPerMicron]) }]
+  if { [llength $loads] <= $limit && $span <= $::env(HRB_GATE_SPAN) } {
+    return [list $loads]
+  }
   set sorted [lsort -integer -index [expr { $width >= $height ? 1 : 2 }] $loads]
   set half [expr { [llength $sorted] / 2 }]
   return [concat [hrb_bisect [lrange $sorted 0 [expr { $half - 1 }]] $limit] \
@@ -86,12 +92,10 @@ foreach gate $gates {
     }
   }
   set count [llength $loads]
-  if { $count <= $limit } {
+  set clusters [hrb_bisect $loads $limit]
+  if { [llength $clusters] == 1 } {
     continue
   }
-
-  # Halve the loads across their longer side until each group is small enough
-  set clusters [hrb_bisect $loads $limit]
 
   # Keep the first group on the original gate, moved to that group, and give
   # each other group a copy
