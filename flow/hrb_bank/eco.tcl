@@ -1,10 +1,12 @@
 # hrb_bank ECO on the routed partition
 
-# Extract the routed wires and read the constraints as sign-off does
+# Extract the routed wires and read the functional constraints as sign-off
+# does, with scan shift off: shift holds the same paths at a 10 ns period
 source $::env(HRB_ROOT)/flow/hrb_bank/setup.tcl
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 set ::clock_tree_built 1
+unset -nocomplain ::env(HRB_SCAN_FREE)
 source $::env(HRB_SDC_FILE)
 set_propagated_clock [all_clocks]
 puts "ECO before: setup [format %.1f [worst_slack -max]] ps, hold [format %.1f [worst_slack -min]] ps"
