@@ -23,8 +23,8 @@ Running it
      - global placement, scan stitching, repair, detailed placement and timing repair
    * - `make report-bank`
      - timing at the slow corner, cell count, SLVT share and a global route for the overflow
-   * - `make cts-bank`, `make route-bank`, `make finish-bank`
-     - clock tree and timing repair, global and detailed routing with fill cells, metal fill, final report and GDS
+   * - `make cts-bank`, `make route-bank`, `make eco-bank`, `make finish-bank`
+     - clock tree and timing repair, global and detailed routing, the ECO and fill cells, metal fill, final report and GDS
    * - `make abstract-bank`
      - writes the partition's LEF abstract and its slow, fast and typical timing views, from the placed partition or, with `FLOW_BANK_ABSTRACT=final`, from the routed one
    * - `make synth-top`, `make floorplan-top`, `make place-top`, `make cts-top`, `make route-top`, `make finish-top`
@@ -98,9 +98,9 @@ Scripts
    * - `flow/lib/abstract.tcl`
      - views
      - LEF abstract and one timing view a session
-   * - `flow/LEVEL/eco.tcl`
-     - after routing
-     - ECO changes, empty for now
+   * - `flow/hrb_bank/eco.tcl`
+     - after detailed routing, before the fill cells (partition)
+     - setup and hold repair on the extracted wires, nets routed again
 
 Synthesis
 ---------
@@ -206,16 +206,20 @@ of the maintenance capture registers were clocked 200 ps before the
 registers' mean, and their enables, which come from the east pins, missed
 setup by 67 ps. Before the tree is built, `split_gates.tcl` therefore clones
 every gate that drives only registers into leaf gates of at most 24 registers
-(`HRB_GATE_FANOUT`), grouped by halving the registers across the longer side
-of their spread, and sizes them to ICGx4. Gates that drive other gates, such
+(`HRB_GATE_FANOUT`) within 20 um (`HRB_GATE_SPAN`), grouped by halving the
+registers across the longer side of their spread, places each at the middle
+of its group and sizes them to ICGx4. A leaf gate drives its registers
+without a buffer, so a wider group broke the 60 ps clock slew limit. Gates that drive other gates, such
 as the partition's root gate, stay whole and are sized to ICGx5. Trees are
 built only from the clock ports and the root gates' outputs, so no buffer
 stands below a leaf gate and the builder balances each leaf gate against the
 registers on the same tree.
 
 The SRAM clock pins are taken off the clock net before the tree is built,
-since the builder would put them on a macro tree of their own, and are hung
-on the nearest leaf net of the register tree after it (`sram_clocks.tcl`).
+since the builder would put them on a macro tree of their own. After it,
+each SRAM gets a buffer of the leaf buffers' cell beside its clock pin, fed
+from the net that feeds the nearest leaf buffer, so that it is clocked at
+the registers' level without stretching a leaf net (`sram_clocks.tcl`).
 The constraints are then read again, so that the port budgets count from the
 mean arrival of the built tree, and setup and hold are repaired. Hold repair
 may use the HB delay cells (`HRB_HOLD_CELLS`), which the platform otherwise
@@ -237,8 +241,13 @@ reserves a quarter of M2 and M3, which the cell pins crowd, and a tenth of M4
 and M5; with a quarter everywhere, it overflowed between the remap SRAM's pins
 and the spine. The tree's non-default rules are taken off before global
 routing, since with them it stopped with GRT-0183 while repair rerouted a new
-net. Detailed routing, fill cells, metal fill, the final report and the GDS
-follow the ORFS stages. The top routes on M2 to M7 without repair at global
+net. Detailed routing follows. Before the fill cells go in, the ECO stage
+(`make eco-bank`, `flow/hrb_bank/eco.tcl` as the ORFS fill-cell hook)
+extracts the routed wires, reads the functional constraints with scan shift
+off as sign-off does, sizes cells for setup, adds delay cells for hold with a
+10 ps margin, and routes again every net on a changed or new cell and every
+net that detailed routing left with a violation. Fill cells, metal fill, the
+final report and the GDS follow the ORFS stages. The top routes on M2 to M7 without repair at global
 routing in this first pass, and its GDS takes the partition's GDS. Before its
 final report, M8 and M9 get the extraction rules' resistance, which the
 platform leaves out.

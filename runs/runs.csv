@@ -20,3 +20,7 @@ bank-11-pin-bands,2026-12-26,hrb_bank,global route stopped on overflow (GRT-0116
 bank-12-route-layers,2026-12-26,hrb_bank,detailed route (0 violations),-,-,-,0,0,-,-
 bank-13-tree-rules,2026-12-26,hrb_bank,global route stopped (GRT-0183),-,-,-,-,-,-,-
 bank-14-first-signoff,2026-12-26,hrb_bank,GDS and whole sign-off (FAIL),-0.168,-12.52,-0.014,0,0,2555.1,14720
+bank-15-scan-free,2026-12-26,hrb_bank,global route stopped on overflow (GRT-0116),-,-,-,3,-,-,-
+bank-16-strap-pitch,2026-12-26,hrb_bank,GDS and whole sign-off (FAIL),0.002,0.000,-0.011,0,0,2511.3,14241
+bank-17-margins,2026-12-26,hrb_bank,GDS and whole sign-off (FAIL),-0.009,-0.009,-0.006,0,1,2502.3,14074
+top-10-first-route,2026-12-26,hrb_top,global route stopped (overflow 16642 at iteration 10),-0.539,-,-0.567,16642,-,7987.6,44513

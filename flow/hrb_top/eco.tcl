@@ -1,1 +1,0 @@
-# hrb_top ECO
