@@ -1,13 +1,13 @@
 # hrb_bank ECO on the routed partition
 
-# Extract the routed wires and read the functional constraints as sign-off
-# does, with scan shift off: shift holds the same paths at a 10 ns period
+# Extract the routed wires. The constraints are the ones the flow wrote after
+# the tree: reading the SDC again would add a second input delay to every
+# port, from another reference register, since OpenSTA keeps a delay that has
+# a reference pin. Scan shift is turned off, as in sign-off's functional mode.
 source $::env(HRB_ROOT)/flow/hrb_bank/setup.tcl
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-set ::clock_tree_built 1
-unset -nocomplain ::env(HRB_SCAN_FREE)
-source $::env(HRB_SDC_FILE)
+set_case_analysis 0 [get_ports scan_en]
 set_propagated_clock [all_clocks]
 puts "ECO before: setup [format %.1f [worst_slack -max]] ps, hold [format %.1f [worst_slack -min]] ps"
 
