@@ -18,16 +18,14 @@ foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
 }
 
-# Repair setup by sizing only and hold with delay cells, on the extracted wires
+# Repair setup by sizing only, on the extracted wires. Hold is not repaired
+# here: this session reads about 40 ps less hold slack at the input ports than
+# sign-off does, and would add delay cells on hundreds of paths that pass.
 global_route -start_incremental
 repair_timing -setup -sequence "sizeup,vt_swap" -skip_last_gasp -setup_margin 0.005
-foreach cell $::env(HRB_HOLD_CELLS) {
-  unset_dont_use [get_lib_cells */$cell]
-}
-repair_timing -hold -hold_margin 0.010 -allow_setup_violations
 detailed_placement
 
-# Route again every net on a changed or new cell, and every net that detailed
+# Route again every net on a resized cell, and every net that detailed
 # routing left with a violation
 set nets [dict create]
 foreach inst [$block getInsts] {
