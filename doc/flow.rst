@@ -23,8 +23,8 @@ Running it
      - global placement, scan stitching, repair, detailed placement and timing repair
    * - `make report-bank`
      - timing at the slow corner, cell count, SLVT share and a global route for the overflow
-   * - `make cts-bank`, `make route-bank`, `make eco-bank`, `make finish-bank`
-     - clock tree and timing repair, global and detailed routing, the ECO and fill cells, metal fill, final report and GDS
+   * - `make cts-bank`, `make route-bank`, `make fill-bank`, `make finish-bank`
+     - clock tree and timing repair, global and detailed routing, fill cells, metal fill, final report and GDS
    * - `make abstract-bank`
      - writes the partition's LEF abstract and its slow, fast and typical timing views, from the placed partition or, with `FLOW_BANK_ABSTRACT=final`, from the routed one
    * - `make synth-top`, `make floorplan-top`, `make place-top`, `make cts-top`, `make route-top`, `make finish-top`
@@ -98,9 +98,6 @@ Scripts
    * - `flow/lib/abstract.tcl`
      - views
      - LEF abstract and one timing view a session
-   * - `flow/hrb_bank/eco.tcl`
-     - after detailed routing, before the fill cells (partition)
-     - setup and hold repair on the extracted wires, nets routed again
 
 Synthesis
 ---------
@@ -241,13 +238,12 @@ reserves a quarter of M2 and M3, which the cell pins crowd, and a tenth of M4
 and M5; with a quarter everywhere, it overflowed between the remap SRAM's pins
 and the spine. The tree's non-default rules are taken off before global
 routing, since with them it stopped with GRT-0183 while repair rerouted a new
-net. Detailed routing follows. Before the fill cells go in, the ECO stage
-(`make eco-bank`, `flow/hrb_bank/eco.tcl` as the ORFS fill-cell hook)
-extracts the routed wires, reads the functional constraints with scan shift
-off as sign-off does, sizes cells for setup, adds delay cells for hold with a
-10 ps margin, and routes again every net on a changed or new cell and every
-net that detailed routing left with a violation. Fill cells, metal fill, the
-final report and the GDS follow the ORFS stages. The top routes on M2 to M7 without repair at global
+net. Detailed routing, fill cells (a stage of their own, `make fill-bank`), metal
+fill, the final report and the GDS follow the ORFS stages. The partition has
+no ECO stage yet: a first one, run in the fill-cell hook on the routed
+partition, read about 40 ps less hold slack at the input ports than sign-off
+and, rerouting nothing, still left the detailed router breaking 172 nets, so
+it was taken out (runs/bank-19-span.rst). The top routes on M2 to M7 without repair at global
 routing in this first pass, and its GDS takes the partition's GDS. Before its
 final report, M8 and M9 get the extraction rules' resistance, which the
 platform leaves out.

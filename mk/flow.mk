@@ -47,7 +47,7 @@ define flow_stage
 	fi
 endef
 
-.PHONY: synth-bank floorplan-bank place-bank cts-bank route-bank eco-bank finish-bank abstract-bank report-bank
+.PHONY: synth-bank floorplan-bank place-bank cts-bank route-bank fill-bank finish-bank abstract-bank report-bank
 .PHONY: synth-top floorplan-top place-top cts-top route-top finish-top report-top check-floorplan-top
 .PHONY: ci-flow ci-checks-bad check-floorplan check-floorplan-bad report-bank picture-bank picture-top bus-slack-top bus-report-top
 
@@ -79,12 +79,13 @@ cts-bank: place-bank
 route-bank: cts-bank
 	$(call flow_stage,hrb_bank,route,build/hrb_bank/stamps/cts flow/hrb_bank/fastroute.tcl,Finishing,do-5_1_grt do-5_2_route,$(FLOW_BANK_RESULTS)/5_2_route.odb,$(FLOW_BANK_RTL),$(FLOW_BANK_SDC))
 
-# The ECO runs on the routed partition before its fill cells go in
-eco-bank: route-bank
-	$(call flow_stage,hrb_bank,eco,build/hrb_bank/stamps/route flow/hrb_bank/eco.tcl,End,do-5_3_fillcell do-5_route do-5_route.sdc,$(FLOW_BANK_RESULTS)/5_route.odb,$(FLOW_BANK_RTL),$(FLOW_BANK_SDC))
+# Fill cells go in as a stage of their own, so that a repair on the routed
+# partition can come before them
+fill-bank: route-bank
+	$(call flow_stage,hrb_bank,fill,build/hrb_bank/stamps/route,End,do-5_3_fillcell do-5_route do-5_route.sdc,$(FLOW_BANK_RESULTS)/5_route.odb,$(FLOW_BANK_RTL),$(FLOW_BANK_SDC))
 
-finish-bank: eco-bank
-	$(call flow_stage,hrb_bank,finish,build/hrb_bank/stamps/eco,End,do-finish do-gds,$(FLOW_BANK_RESULTS)/6_final.gds,$(FLOW_BANK_RTL),$(FLOW_BANK_SDC))
+finish-bank: fill-bank
+	$(call flow_stage,hrb_bank,finish,build/hrb_bank/stamps/fill,End,do-finish do-gds,$(FLOW_BANK_RESULTS)/6_final.gds,$(FLOW_BANK_RTL),$(FLOW_BANK_SDC))
 	@cp $(FLOW_BANK_RESULTS)/6_final.odb build/hrb_bank/final.odb
 	@cp $(FLOW_BANK_RESULTS)/6_final.gds build/hrb_bank/final.gds
 	@cp $(FLOW_BANK_RESULTS)/6_final.v build/hrb_bank/final.v

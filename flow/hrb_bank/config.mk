@@ -81,7 +81,3 @@ export PRE_GLOBAL_ROUTE_TCL = $(HRB_BANK)/fastroute.tcl
 # Finishing
 export GDS_ALLOW_EMPTY    = fake.*
 
-# ECO
-# The last violations are repaired on the routed partition, ahead of the
-# fill cells, with the routed wires extracted
-export PRE_FILLCELL_TCL   = $(HRB_BANK)/eco.tcl
