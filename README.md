@@ -9,33 +9,47 @@ installs new rows from a list while lookups continue. The block is eight
 identical hardened partitions (`hrb_bank`, four SRAM macros each) and a shared
 top (`hrb_top`), controlled over AHB-Lite.
 
-![The top level after placement (run top-05): eight partitions in four columns with the strips around them](runs/hrb_top_placed.png)
+![The routed partition of run bank-19, signal metals M2 to M7 only: the two row SRAMs at the side edges, the remap SRAM and the counter register file above the spine](runs/hrb_bank_routed.png)
 
-**Status: not signed off.** Both levels are synthesized and placed on their
-floorplans. Clock trees, routing, GDS and the whole sign-off run are the next
-milestone. Every open item stands in `signoff/pending` with its figure.
+**Status: not signed off.** The partition `hrb_bank` is routed, has its GDS
+and gives SIGNOFF OPEN: 25 checks pass, and setup (-24 ps at SS), hold
+(-9.5 ps at FF) and one clock pin's slew (68 ps against 60 ps) stay open. The
+top `hrb_top` has its clock tree, but its tree misses setup by about 540 ps,
+and its global route overflows over the partitions, where the side buses of a
+row converge on the partitions' side pins (see the Bus plan document). It has
+no detailed route, no GDS and no whole sign-off run yet, so flat timing, the
+idle power figure and the top's own checks have not run. The RTL is not
+frozen, since the top's bus congestion may call for a change to the buses.
+Every open item stands in `signoff/pending` with its figure.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Hit latency, every bank | at most 14 cycles, equal | 7 min, 7 max | bench `+test=latency`, signoff `--only bench` of 2026-12-25 |
-| Bench quality | 90% lines and branches, mutant bars | 99.9% lines, 99.1% branches; mutants 28 of 30 and 18 of 20 (top), 26 of 30 and 16 of 20 (partition) | signoff `--only coverage,mutants` of 2026-12-25, mutants again on 2026-12-26 |
+| Hit latency, every bank | at most 14 cycles, equal | 7 min, 7 max | bench `+test=latency`, partition sign-off of run bank-19 |
+| Bench quality | 90% lines and branches, mutant bars | 100% lines, 99.1% branches; mutants 28 of 30 and 18 of 20 (top), 26 of 30 and 16 of 20 (partition) | partition sign-off of run bank-19; top mutants by signoff `--only mutants` of 2026-12-26 |
 | Sustained lookup rate | at least 80% of peak | 92% (8 banks), 94% (6 banks) | bench `+test=workload`; `make bench-six` |
 | Rate during a bulk swap | at least 90% of the rate without | 100% | bench `+test=swap_bulk` |
-| Starting utilization, partition | 53% | 53.11% | `make check-utilization` on the partition floorplan |
+| Starting utilization, partition | 53% | 53.08% | `make check-utilization` on the floorplan of run bank-19 |
 | SLVT share, all levels | at most 28% | 16.9% (synthesized netlists) | `make check-slvt` |
-| Setup slack at placement, partition | no worse than -0.05 ns | +0.014 ns | runs/bank-05-density.rst |
-| Setup slack at placement, top | no worse than -0.05 ns | -0.036 ns (clocked paths -0.002 ns) | runs/top-06-strip-wake.rst, run 8 |
-| Cells | 210,000 planned | 128,023 at first synthesis | runs/synthesis-cell-count.rst |
-| Setup and hold, SS and FF, both modes, extracted | no negative slack | not run (no routed level) | |
-| Static IR drop | 0.8% partition, 1.7% top | not run | |
-| Idle standard-cell power | at most 15% of the workload's | not run | |
-| Flat timing across both levels | no negative slack | not run | |
+| Setup and hold, partition, SS and FF, both modes, extracted | no negative slack | setup -24.3 ps (func SS, 20 endpoints), hold -9.5 ps (FF, 110 endpoints) | partition sign-off of run bank-19 |
+| Clock pin slew at TT, partition | at most 60 ps | 68 ps (1 of 3,854 pins) | partition sign-off of run bank-19 |
+| Skew at the port registers, partition | within 50 ps of the mean | 32 ps (sign-off); 40.8 ps, insertion 414 ps at SS and 254 ps at FF (own script, clock gates left out) | partition sign-off and `make check-skew-bank` of run bank-19 |
+| Static IR drop | 0.8% partition, 1.7% top | 0.50% partition; top not run | partition sign-off of run bank-19 |
+| DRC, LVS, routing, partition | clean | clean, no router violation | partition sign-off of run bank-19 |
+| Scan flush | every chain flushes | partition: 5 chains of at most 771 flops flush; top not routed | `make check-scan-bank` on run bank-19 |
+| Four-state reset | no control output unknown after reset | 0 unknown samples on the RTL; netlists not run (the top is not routed) | `make check-xreset-rtl` |
+| Setup and hold, top | no negative slack | -539 ps setup, -567 ps hold after the tree, before repair | runs/top-10-first-route.rst |
+| Global route, top | no overflow | 16,642 after ten iterations | runs/top-10-first-route.rst |
+| Cells | 210,000 planned | 157,689: 14,147 a partition (routed, eight copies) and 44,513 at the top (after the tree) | runs bank-19 and top-10 |
+| Idle standard-cell power | at most 15% of the workload's | not run (the top is not routed) | |
+| Flat timing across both levels | no negative slack | not run (the top is not routed) | |
 
 The constraints (period, uncertainty, port budgets, OCV, corners) are held to
 the specification's limits by `signoff`; the early check passes on the placed
-partition and the synthesized top.
+partition and the synthesized top. The partition's power in the workload
+window is 37.5 mW, of which about 30 mW are the SRAMs by the specification's
+estimates, so its power and drop are estimates.
 
 ## What you need
 
@@ -60,7 +74,10 @@ checks of both levels.
 | `make model` | the Murphi protocol models and their fault variants |
 | `make model-test`, `make study` | the reference model's tests and the lookup rate study |
 | `make place-bank`, `make place-top` | synthesis, floorplan and placement of each level |
+| `make finish-bank`, `make finish-top` | each level through the clock tree and routing to its GDS |
+| `make signoff` | both levels to GDS, `signoff run` on each, and the project's own checks (hours, outside CI) |
 | `make checks` | the project's own checks (four-state reset, SLVT, utilization, scan flush, skew, flat timing, idle power) |
+| `make bus-slack-top`, `make bus-report-top` | the long buses' slack on the placed top, and their routed lengths and layers |
 
 Keep `build/` as a link to a folder outside the checkout if you want results
 to survive a fresh checkout. Every stage is redone when the content of its
@@ -73,6 +90,7 @@ inputs changes.
 - `doc/interface.rst`: ports, registers and ordering rules, enough to verify
   from.
 - `doc/design_review.rst`: findings of the design reviews and their tests.
-- `doc/budgets.rst`, `doc/throughput.rst`, `doc/protocol_models.rst`,
-  `doc/verification.rst`, `doc/flow.rst`, `doc/checks.rst`.
+- `doc/budgets.rst`, `doc/bus_plan.rst`, `doc/throughput.rst`,
+  `doc/protocol_models.rst`, `doc/verification.rst`, `doc/flow.rst`,
+  `doc/checks.rst`.
 - `runs/`: the table of runs and a record of each run that decided something.
