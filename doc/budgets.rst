@@ -81,6 +81,17 @@ for the top's clock-to-output or the wire. Inputs are driven by a
 BUFx2_ASAP7_75t_L. Outputs carry 60 fF, the capacitance of 340 um of M6 and
 the far register, and the responses 30 fF for 190 um of M7.
 
+Maintenance valid
+^^^^^^^^^^^^^^^^^
+
+`maint_valid` is the one partition input that is not captured by a register
+at its pin. It enables the clock gates of the maintenance capture registers,
+which the flow clones into leaf gates at the registers, next to the east
+pins. A clock gate is clocked ahead of its registers and has its own setup,
+so this pin's share of the 350 ps inside is less than a register's. The
+sign-off command times it as a clock-gating check, which the routed partition
+meets (run bank-19); its worst setup is elsewhere.
+
 Resets and crossings
 --------------------
 

@@ -3,7 +3,9 @@ Design review
 
 The plan was reviewed before design work by reviewers who had only the
 requirements and the plan, and again later from the requirements and the
-specification. Each finding below was worked through a concrete case, and the
+specification. R10 and R11 come from a review of the change to one
+`maint_valid` per partition, from the requirements, the plan and the
+interface. Each finding below was worked through a concrete case, and the
 specification was fixed where it held. The last column names the bench run
 (`+test=NAME` of the top-level testbench) or flow run that covers it.
 
@@ -137,3 +139,22 @@ specification was fixed where it held. The last column names the bench run
        SRAM estimates included, drawn at its M5 pins (the sign-off command's
        default for a hardened block).
      - the top's IR run (not run yet)
+   * - R10
+     - After the change to one `maint_valid` per partition, that pin enables
+       the clock gates of about 315 capture registers instead of feeding a
+       register at the pin. The budgets gave every pin 350 ps for a register
+       at the pin, and stated nothing for a clock gate's earlier clock and
+       its setup.
+     - low
+     - The Timing budgets document states the pin's clock-gating check, and
+       the flow puts the leaf gates at their registers by the east pins.
+     - partition sign-off of run bank-19 (clock-gating setup met)
+   * - R11
+     - Scan shift leaves random values in the top's launch registers, so
+       several partitions of a row could see `maint_valid` high together,
+       and act on random operations, if functional operation resumed without
+       a core reset. Nothing required that reset.
+     - low
+     - The interface requires `rst_n` and `hresetn` for their minimum
+       lengths after leaving shift mode.
+     - no bench run: the bench does not leave shift mode

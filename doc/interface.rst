@@ -237,6 +237,9 @@ Every output is driven by a register, apart from `lane_ready` and
 `fill_ready`, which also fall as soon as the core reset is asserted, and
 `ahb_hreadyout`, which is high while `hresetn` is asserted. In functional
 mode, hold `scan_en` and `scan_mode` low. In shift mode, hold both high.
+Shift leaves random values in every register, including the launch registers
+of the row buses, so after leaving shift mode you must assert `rst_n` and
+`hresetn` for their minimum lengths before functional operation.
 
 Fill port
 ^^^^^^^^^
