@@ -63,8 +63,9 @@ specification was fixed where it held. The last column names the bench run
      - high
      - Maintenance and a 66-bit return bus per bank use the partitions' east
        edges and M6 to a 30 um east strip. The north strip keeps only AHB.
-     - global route of the top with every bus pin placed, with the
-       per-layer use in the bus plan (not run yet)
+     - global route of the top with every bus pin placed (run top-10): it
+       overflows by 16,642, mostly over the partitions' side-pin bands, not
+       in the north strip; the Bus plan document gives the track count
    * - R6
      - The hit count cleared in VALIDATE raced the first hit on the new row,
        which wrote the evicted row's count plus one.
