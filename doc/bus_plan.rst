@@ -69,7 +69,8 @@ Slack by segment
 
 The worst slack through each bus's partition pins, at the slow corner with
 the partition's slow view, from `make bus-slack-top` on the placed top of
-run 10 (ideal clocks, wires estimated on M6 and M7):
+run 11 (placed on the views of partition run 19, ideal clocks, wires
+estimated on M6 and M7):
 
 .. list-table::
    :header-rows: 1
@@ -79,25 +80,25 @@ run 10 (ideal clocks, wires estimated on M6 and M7):
      - Hold slack
      - Worst setup path
    * - request row bus
-     - 0.0 ps
-     - +423 ps
-     - `u_lane_ingress/req_key[18]` to `u_bank3/req_key[18]`
+     - +1.4 ps
+     - +369 ps
+     - `u_lane_ingress/req_key[19]` to `u_bank3/req_key[19]`
    * - lane credits
-     - +614 ps
-     - +141 ps
+     - +565 ps
+     - +157 ps
      - `gen_upper.u_bank7/credit[0]` to `u_lane_ingress/credit_q[56]`
    * - responses
-     - +771 ps
-     - +112 ps
-     - `gen_upper.u_bank7/rsp_data[149]` to the station of bank 7
+     - +702 ps
+     - +115 ps
+     - `u_bank3/rsp_valid` to the station of bank 3
    * - maintenance
-     - +13 ps
-     - +331 ps
-     - `u_swap_engine/maint_op[4]` to `gen_upper.u_bank6/maint_op[1]`
+     - +76 ps
+     - +273 ps
+     - `u_swap_engine/maint_data[203]` to `u_bank0/maint_data[203]`
    * - return bus
-     - +304 ps
-     - +141 ps
-     - `u_bank1/ret_valid` to `u_miss_merge/read_data[6]`
+     - +277 ps
+     - +133 ps
+     - `u_miss_merge/ret_credit[0]` to `u_bank0/ret_credit`
 
 These figures are not the plan's measured slack from the routed top and flat
 timing, which the top does not have yet: its clock tree misses by about

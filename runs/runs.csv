@@ -25,3 +25,4 @@ bank-16-strap-pitch,2026-12-26,hrb_bank,GDS and whole sign-off (FAIL),0.002,0.00
 bank-17-margins,2026-12-26,hrb_bank,GDS and whole sign-off (FAIL),-0.009,-0.009,-0.006,0,1,2502.3,14074
 top-10-first-route,2026-12-26,hrb_top,global route stopped (overflow 16642 at iteration 10),-0.539,-,-0.567,16642,-,7987.6,44513
 bank-19-span,2026-12-26,hrb_bank,GDS and whole sign-off (OPEN),-0.024,-0.201,-0.009,0,0,2518.1,14147
+top-11-final-views,2026-12-26,hrb_top,placement with sizing repair,0.000,0.000,0.012,-,-,7594.9,43563
