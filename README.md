@@ -39,7 +39,8 @@ Every open item stands in `signoff/pending` with its figure.
 | DRC, LVS, routing, partition | clean | clean, no router violation | partition sign-off of run bank-19 |
 | Scan flush | every chain flushes | partition: 5 chains of at most 771 flops flush; top not routed | `make check-scan-bank` on run bank-19 |
 | Four-state reset | no control output unknown after reset | 0 unknown samples on the RTL; netlists not run (the top is not routed) | `make check-xreset-rtl` |
-| Setup and hold, top | no negative slack | -539 ps setup, -567 ps hold after the tree, before repair | runs/top-10-first-route.rst |
+| Setup and hold at placement, top (ideal clocks) | no negative slack | +1 ps setup, +12 ps hold; every bus segment within its budget | runs/top-11-final-views.rst |
+| Setup and hold after the tree, top | no negative slack | -539 ps setup, -567 ps hold, before repair | runs/top-10-first-route.rst |
 | Global route, top | no overflow | 16,642 after ten iterations | runs/top-10-first-route.rst |
 | Cells | 210,000 planned | 157,689: 14,147 a partition (routed, eight copies) and 44,513 at the top (after the tree) | runs bank-19 and top-10 |
 | Idle standard-cell power | at most 15% of the workload's | not run (the top is not routed) | |
