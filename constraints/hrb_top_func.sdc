@@ -105,7 +105,9 @@ set_false_path -hold -from [get_ports {rst_n hresetn}]
 
 # The scan pins carry nothing in functional mode, and the tester times them
 # in shift. Every chain that is connected, to a partition or stitched by the
-# flow, is bounded to one cycle so that its ends stay timed.
+# flow, is bounded to one cycle so that its ends stay timed. The bound to the
+# outputs starts at the last flop's clock pin, since the insertion delay of
+# the strips' tree (about 550 ps) is no part of a chain's own delay.
 set chain_inputs {}
 set chain_outputs {}
 foreach input [get_ports scan_in*] {
@@ -116,5 +118,5 @@ foreach input [get_ports scan_in*] {
 }
 if {[llength $chain_inputs]} {
   set_max_delay 1000 -from $chain_inputs
-  set_max_delay 1000 -to $chain_outputs
+  set_max_delay 1000 -ignore_clock_latency -to $chain_outputs
 }

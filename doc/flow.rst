@@ -83,15 +83,15 @@ Scripts
    * - `flow/lib/supplies.tcl`, `flow/hrb_top/place.tcl`
      - after placement repair
      - supplies of new cells, and the top's own repair
-   * - `flow/LEVEL/clock.tcl`, `flow/lib/split_gates.tcl`
+   * - `flow/LEVEL/clock.tcl`, `flow/lib/split_gates.tcl`, `flow/hrb_top/trunk.tcl`
      - before clock tree synthesis
-     - clock wire estimate, leaf clock gates, tree roots, SRAM clock pins taken off
-   * - `flow/lib/post_cts.tcl`, `flow/lib/sram_clocks.tcl`
+     - clock wire estimate, leaf clock gates, tree roots, SRAM clock pins taken off, the top's trunk
+   * - `flow/lib/post_cts.tcl`, `flow/lib/sram_clocks.tcl`, `flow/hrb_top/post_cts.tcl`, `flow/hrb_top/balance.tcl`
      - after clock tree synthesis
-     - SRAM clock pins on leaf nets, constraints read again, timing repair
-   * - `flow/hrb_bank/fastroute.tcl`
-     - before global routing (partition)
-     - layer adjustments, non-default rules taken off
+     - SRAM clock pins on leaf nets, the top's branches padded, constraints read again, timing repair
+   * - `flow/LEVEL/fastroute.tcl`
+     - before global routing
+     - layer adjustments; non-default rules taken off (partition)
    * - `flow/hrb_top/final.tcl`
      - before the final report (top)
      - resistance of the mesh layers
@@ -225,10 +225,34 @@ early derate against the capturing register with the late one, so about a
 tenth of the insertion delay has to be made up on every input.
 
 The partition's tree is estimated and routed on M4 and M5. Runs 7 to 10 of
-the partition (runs/bank-07-clock-tree.rst) compare the variants. The top
-estimates its tree on M7 and routes it on M6 and M7, keeps the tree's buffers
-off the partitions, and in this first pass skips repair after the tree, whose
-skew it cannot close (runs/top-09-clock-tree.rst).
+the partition (runs/bank-07-clock-tree.rst) compare the variants.
+
+The top's registers lie only in the four strips around the partition array,
+where no cell may stand, and the stock tree builder's H-tree over the die gave
+insertion delays from 254 to 1,127 ps (runs/top-09-clock-tree.rst). The top
+therefore has a trunk of its own (`trunk.tcl`). The clock port sits at the
+middle of the north edge. A root buffer there feeds two chains of BUFx16f
+buffers, 100 um apart, that run along the strips in opposite directions and
+meet at the far side of the ring. Each strip is cut into regions of at most
+60 um, and each region's driver hangs off the nearest trunk buffer, with a
+tree of its own from the tree builder below it (`-clk_nets` lists the region
+nets, so no buffer goes below a leaf clock gate). Each partition's clock pin
+has a BUFx24 driver in the north strip above its column. A row-0 partition's
+pin lies 173 um away across the partition above it, so that branch gets a
+wide non-default rule (0.288 um on M6 and M7); at the minimum width it reached
+the pin's 29 fF with 250 ps of slew.
+
+After the tree, `balance.tcl` pads each branch with BUFx4f buffers until it
+arrives within one pad (about 17 ps) of the latest branch. A region counts by
+the mean late arrival at its registers, behind the leaf gates too, and a
+partition by its pin's arrival plus its own insertion delay, read from the
+slow view's `max_clock_tree_path` arc. The partitions are then clocked
+`HRB_BANK_CLOCK_OFFSET` (120 ps) later still, so that the request row bus,
+whose budget has the least slack, gains it, while the buses out of the
+partitions keep hundreds of ps (see the Bus plan). The leaf gates' enables,
+which now reach copies in more than one strip, are buffered by
+`repair_design`, and setup and hold are repaired after the constraints are
+read again.
 
 Routing and finishing
 ---------------------

@@ -209,13 +209,14 @@ picture-top:
 	$(PYTHON_EXE) scripts/layout_picture.py build/hrb_top/final.gds $(FLOW_LAYERS) runs/hrb_top_routed.png 640
 
 # Clock tree, routing and GDS of the top
-FLOW_TOP_PLACE = build/hrb_top/stamps/place flow/lib/post_cts.tcl flow/lib/split_gates.tcl flow/hrb_top/clock.tcl
+FLOW_TOP_PLACE = build/hrb_top/stamps/place flow/lib/post_cts.tcl flow/lib/split_gates.tcl flow/hrb_top/clock.tcl \
+	flow/hrb_top/trunk.tcl flow/hrb_top/balance.tcl flow/hrb_top/post_cts.tcl
 
 cts-top: place-top
 	$(call flow_stage,hrb_top,cts,$(FLOW_TOP_PLACE),Routing,do-cts,$(FLOW_TOP_RESULTS)/4_cts.odb,$(FLOW_TOP_RTL),$(FLOW_TOP_SDC))
 
 route-top: cts-top
-	$(call flow_stage,hrb_top,route,build/hrb_top/stamps/cts,Finishing,do-route,$(FLOW_TOP_RESULTS)/5_route.odb,$(FLOW_TOP_RTL),$(FLOW_TOP_SDC))
+	$(call flow_stage,hrb_top,route,build/hrb_top/stamps/cts flow/hrb_top/fastroute.tcl,Finishing,do-route,$(FLOW_TOP_RESULTS)/5_route.odb,$(FLOW_TOP_RTL),$(FLOW_TOP_SDC))
 
 finish-top: route-top
 	$(call flow_stage,hrb_top,finish,build/hrb_top/stamps/route flow/hrb_top/final.tcl build/hrb_bank/final.gds,End,do-finish do-gds,$(FLOW_TOP_RESULTS)/6_final.gds,$(FLOW_TOP_RTL),$(FLOW_TOP_SDC))

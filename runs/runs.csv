@@ -26,3 +26,4 @@ bank-17-margins,2026-12-26,hrb_bank,GDS and whole sign-off (FAIL),-0.009,-0.009,
 top-10-first-route,2026-12-26,hrb_top,global route stopped (overflow 16642 at iteration 10),-0.539,-,-0.567,16642,-,7987.6,44513
 bank-19-span,2026-12-26,hrb_bank,GDS and whole sign-off (OPEN),-0.024,-0.201,-0.009,0,0,2518.1,14147
 top-11-final-views,2026-12-26,hrb_top,placement with sizing repair,0.000,0.000,0.012,-,-,7594.9,43563
+top-12-trunk,2026-12-26,hrb_top,clock tree and repair; trial global routes on the run-11 placement,-0.092,-28.360,0.031,5188,-,8759.1,54779

@@ -57,7 +57,9 @@ export TNS_END_PERCENT    = 100
 export POST_DETAIL_PLACE_TCL = $(HRB_TOP)/place.tcl
 
 # Clock tree
-# Timing is repaired after the SDC is read again on the built tree
+# The tree is a trunk of the project's own along the strips, with a tree from
+# the tree builder under each region, padded to the latest branch after it
+# (trunk.tcl, balance.tcl). Timing is repaired after the SDC is read again.
 export PRE_CTS_TCL        = $(HRB_TOP)/clock.tcl
 export HRB_GATE_FANOUT    = 24
 # A leaf gate drives its registers without a buffer: at 41 by 34 um, 16
@@ -65,19 +67,28 @@ export HRB_GATE_FANOUT    = 24
 export HRB_GATE_SPAN      = 20
 export HRB_GATE_MASTER    = ICGx4_ASAP7_75t_L
 export HRB_ROOT_GATE_MASTER = ICGx5_ASAP7_75t_L
+export HRB_TRUNK_CLOCK    = clk
+export HRB_TRUNK_STEP     = 100
+export HRB_TRUNK_BUFFER   = BUFx16f_ASAP7_75t_L
+export HRB_REGION_LENGTH  = 60
+export HRB_REGION_BUFFER  = BUFx8_ASAP7_75t_L
+export HRB_BANK_BUFFER    = BUFx24_ASAP7_75t_L
+export HRB_BANK_WIDE_REACH = 40
+export HRB_PAD_BUFFER     = BUFx4f_ASAP7_75t_L
+export HRB_PAD_DELAY      = 25
+export HRB_BALANCE_TOLERANCE = 6
+# Clock the partitions this much later than the strips' registers, in ps,
+# which the request row bus needs (see balance.tcl)
+export HRB_BANK_CLOCK_OFFSET = 120
 export HRB_HOLD_CELLS     = HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL       = $(HRB_FLOW)/lib/post_cts.tcl
+export POST_CTS_TCL       = $(HRB_TOP)/post_cts.tcl
 export HRB_SDC_FILE       = $(SDC_FILE)
 export HOLD_SLACK_MARGIN  = 0.02
-# Keep the tree's buffers off the partitions, where no cell may stand
-export HRB_CTS_ARGS       = -obstruction_aware
-# The first pass routes the top as its tree leaves it: the tree misses setup
-# by about 300 ps and hold by about 400 ps, which repair can't close
-export HRB_CTS_REPAIR     = 0
 
 # Routing
 export MIN_CLK_ROUTING_LAYER = M6
+export PRE_GLOBAL_ROUTE_TCL = $(HRB_TOP)/fastroute.tcl
 export SKIP_INCREMENTAL_REPAIR = 1
 
 # Finishing

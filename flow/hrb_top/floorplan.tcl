@@ -102,12 +102,18 @@ clear_channel $x0 [expr { $y0 + $bank_h }] $array_right [expr { $y0 + $bank_h + 
 
 # Keep the buses to and from the partitions unrepeated, since no cell may sit over a
 # partition or in a channel. Repair then sizes their drivers instead. Wide nets such
-# as scan_en are left free.
+# as scan_en are left free, and so is the core reset, which must reach a
+# synchronizer in every strip within its 400 ps bound: unrepeated, it took
+# 460 ps to the east strip (run top-12).
+set free_nets {}
+foreach port {rst_n} {
+  lappend free_nets [[$block findBTerm $port] getNet]
+}
 set held 0
 foreach entry $banks {
   foreach iterm [[lindex $entry 1] getITerms] {
     set net [$iterm getNet]
-    if { $net == "NULL" || [$net getSigType] != "SIGNAL" || [$net isDoNotTouch] } {
+    if { $net == "NULL" || [$net getSigType] != "SIGNAL" || [$net isDoNotTouch] || [lsearch $free_nets $net] >= 0 } {
       continue
     }
     if { [llength [$net getITerms]] + [llength [$net getBTerms]] <= 10 } {
@@ -123,7 +129,14 @@ set die [$block getDieArea]
 set die_w [expr { double([$die dx]) / $dbu }]
 place_edge_pins [ports_matching {lane_*}] west M4 0.05 0.95
 place_edge_pins [ports_matching {miss_* fill_*}] east M4 0.05 0.95
-place_edge_pins [ports_matching {clk rst_n hclk hresetn ahb_* scan_*}] north M5 0.05 0.95
+
+# Put the clock port at the middle of the north edge, where the trunk's two
+# halves start, and the rest of the north pins on either side of it
+set north [ports_matching {rst_n hclk hresetn ahb_* scan_*}]
+set half [expr { [llength $north] / 2 }]
+place_edge_pins [lrange $north 0 [expr { $half - 1 }]] north M5 0.05 0.48
+place_edge_pins {clk} north M5 0.495 0.505
+place_edge_pins [lrange $north $half end] north M5 0.52 0.95
 for { set bank 0 } { $bank < $count } { incr bank } {
   set column [expr { $bank / 2 }]
   set half [expr { $bank % 2 }]

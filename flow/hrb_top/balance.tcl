@@ -1,0 +1,178 @@
+# hrb_top clock balance
+
+# Pad every branch of the trunk to the latest one. A region counts by the
+# mean late arrival at the clock pins of its registers, behind the leaf
+# clock gates too. A partition pin counts by its arrival plus the
+# partition's own insertion delay, from the slow view's clock-tree arc, so
+# that the registers on both sides of a bus see the same clock. The
+# partitions are then clocked HRB_BANK_CLOCK_OFFSET later still: the request
+# row bus into them has the least setup slack of the buses, and the buses
+# out of them have hundreds of ps to spare (see the Bus plan).
+set block [ord::get_db_block]
+set pad_master [[ord::get_db] findMaster $::env(HRB_PAD_BUFFER)]
+set tolerance $::env(HRB_BALANCE_TOLERANCE)
+
+# Read the partition's late insertion delay from its slow view
+set bank_latency ""
+foreach lib $::env(ADDITIONAL_LIBS) {
+  if { [string match *hrb_bank_slow.lib $lib] } {
+    set stream [open $lib]
+    set text [read $stream]
+    close $stream
+    regexp {max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)} $text -> bank_latency
+  }
+}
+if { $bank_latency == "" } {
+  utl::error FLW 950 "No max_clock_tree_path arc in the partition's slow view."
+}
+puts "Partition insertion delay from its slow view: $bank_latency ps"
+
+proc hrb_register_clock_pins { net } {
+  set found {}
+  set queue [list $net]
+  while { [llength $queue] > 0 } {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    foreach iterm [$net getITerms] {
+      if { ![$iterm isInputSignal] } {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if { [regexp {^(ICG|BUF|HB)} $master] } {
+        foreach output [$inst getITerms] {
+          if { [$output isOutputSignal] && [$output getNet] != "NULL" } {
+            lappend queue [$output getNet]
+          }
+        }
+      } else {
+        lappend found [$iterm getName]
+      }
+    }
+  }
+  return $found
+}
+
+proc hrb_driver_output { driver } {
+  foreach iterm [$driver getITerms] {
+    if { [$iterm isOutputSignal] } {
+      return [$iterm getNet]
+    }
+  }
+}
+
+proc hrb_driver_input { driver } {
+  foreach iterm [$driver getITerms] {
+    if { [$iterm isInputSignal] && [[$iterm getMTerm] getSigType] == "SIGNAL" } {
+      return $iterm
+    }
+  }
+}
+
+# Late arrival of a branch, in ps
+proc hrb_branch_arrival { kind driver bank_latency } {
+  set pins [hrb_register_clock_pins [hrb_driver_output $driver]]
+  set sum 0.0
+  set count 0
+  foreach name $pins {
+    set arrival [get_property [get_pins $name] arrival_max_rise]
+    if { ![string is double -strict $arrival] || abs($arrival) > 1e6 } {
+      continue
+    }
+    set sum [expr { $sum + $arrival }]
+    incr count
+  }
+  if { $count == 0 } {
+    utl::error FLW 951 "Clock branch [$driver getName] reaches no timed register."
+  }
+  set mean [expr { $sum / $count }]
+  if { $kind == "bank" } {
+    set mean [expr { $mean + $bank_latency - $::env(HRB_BANK_CLOCK_OFFSET) }]
+  }
+  return $mean
+}
+
+# Put a chain of pad buffers ahead of a driver
+proc hrb_pad { driver count master } {
+  set block [ord::get_db_block]
+  set input [hrb_driver_input $driver]
+  set net [$input getNet]
+  set location [$driver getLocation]
+  $input disconnect
+  for { set i 0 } { $i < $count } { incr i } {
+    set index 0
+    while { [$block findInst "[$driver getName]_pad$index"] != "NULL" } {
+      incr index
+    }
+    set name "[$driver getName]_pad$index"
+    set pad [odb::dbInst_create $block $master $name]
+    set output [odb::dbNet_create $block "${name}_net"]
+    $output setSigType CLOCK
+    [hrb_driver_input $pad] connect $net
+    foreach iterm [$pad getITerms] {
+      if { [$iterm isOutputSignal] } {
+        $iterm connect $output
+      }
+    }
+    $pad setLocation {*}$location
+    $pad setPlacementStatus PLACED
+    set net $output
+  }
+  $input connect $net
+}
+
+set_propagated_clock [all_clocks]
+set pad_delay $::env(HRB_PAD_DELAY)
+set padded [dict create]
+set previous [dict create]
+set added_now [dict create]
+for { set round 1 } { $round <= 8 } { incr round } {
+  estimate_parasitics -placement
+  set arrivals [dict create]
+  foreach branch $::hrb_clock_branches {
+    lassign $branch kind name
+    dict set arrivals $name [hrb_branch_arrival $kind [$block findInst $name] $bank_latency]
+  }
+
+  # Learn the pad delay from the last round's chains
+  set gained 0.0
+  set pads 0
+  dict for {name count} $added_now {
+    set gained [expr { $gained + [dict get $arrivals $name] - [dict get $previous $name] }]
+    incr pads $count
+  }
+  if { $pads > 0 && $gained > 0 } {
+    set pad_delay [expr { $gained / $pads }]
+    puts [format "Clock balance: %.1f ps a pad buffer" $pad_delay]
+  }
+  set previous $arrivals
+  set added_now [dict create]
+  set target [tcl::mathfunc::max {*}[dict values $arrivals]]
+  set worst 0.0
+  set added 0
+  dict for {name arrival} $arrivals {
+    set deficit [expr { $target - $arrival }]
+    set worst [expr { max($worst, $deficit) }]
+    puts [format "Clock balance round %d: %-28s %7.1f ps, %6.1f ps early" $round $name $arrival $deficit]
+    if { $deficit <= $tolerance } {
+      continue
+    }
+    set count [expr { int($deficit / $pad_delay) }]
+    if { $count == 0 } {
+      continue
+    }
+    hrb_pad [$block findInst $name] $count $pad_master
+    dict incr padded $name $count
+    dict set added_now $name $count
+    incr added $count
+  }
+  puts [format "Clock balance round %d: target %.1f ps, spread %.1f ps, %d pad buffers added" \
+    $round $target $worst $added]
+  if { $added == 0 } {
+    break
+  }
+}
+dict for {name count} $padded {
+  puts "Clock branch $name: $count pad buffers"
+}
+global_connect
