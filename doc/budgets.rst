@@ -20,6 +20,16 @@ a register at the pin, or for a register and the output driver. You should
 therefore keep every port register at its pin, as the floorplan places the
 request and response registers.
 
+The top's clock tree clocks every partition's registers 120 ps after the
+strips' registers (`HRB_BANK_CLOCK_OFFSET`, see the flow guide). The
+partition's own budgets are unchanged, since they count from its own mean
+arrival, but the top's share moves: a wire into a partition (requests,
+maintenance, return credits) has 770 ps from the top register's clock, and a
+wire out of one (credits, responses, returns) has 530 ps to the top
+register's setup. At placement the request row bus had the least setup
+slack (1.4 ps), and every bus out of the partitions had 277 ps or more (see
+the Bus plan).
+
 The outside estimates below come from a timing run at the slow corner with
 the late derate: a DFFHQNx2 register and a BUFx12f driver into a distributed
 RC model of the wire, with the platform's resistance and capacitance per

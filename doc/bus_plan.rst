@@ -109,17 +109,58 @@ Track use over the partitions
 -----------------------------
 
 A partition's side pins stand only in the band above its row SRAMs, about
-70 um of its 161 um height, because the SRAMs block M1 to M4 beside them. The
-request, maintenance, return and credit buses of a row, about 1,110 wires,
-all cross the partitions horizontally on M6 and converge on that band. M6
-over a 70 um band holds about 1,090 tracks, 780 after the global router's
-reserve of a quarter. The middle channel and the north strip add about 560
-horizontal tracks at most on M2, M4 and M6 beside the bands. The plan's rule of one
-wire on every other track does not fit.
+70 um of its 161 um height, because the SRAMs block M1 to M4 beside them.
+Every side bus of a row crosses the partitions horizontally on M6 and must be
+at its pin's height where it meets a channel. Over the partition in column c
+of a row, M6 carries the request bus on to the columns east of it, the
+maintenance bus on to the columns west of it, the return buses of the
+columns west of it and the credits of the columns east of it:
 
-The first global route of the top (run 10) overflowed by 17,652 after five
-iterations and 16,642 after ten, 75% of it horizontal over the partitions,
-mostly on request key and tag bits, maintenance data and return data. It was
-stopped. Spreading the side buses over the full partition height, moving the
-side pins so that a bus reaches them over the SRAM region on M6 and M7, or
-fewer wires in a row bus are the options for the next milestone.
+.. list-table::
+   :header-rows: 1
+
+   * - Column
+     - Request
+     - Maintenance
+     - Return
+     - Credits
+     - Wires over the partition
+   * - 0
+     - 496
+     - 0
+     - 0
+     - 24
+     - 520
+   * - 1
+     - 496
+     - 316
+     - 68
+     - 16
+     - 896
+   * - 2
+     - 496
+     - 316
+     - 136
+     - 8
+     - 956
+   * - 3
+     - 0
+     - 316
+     - 204
+     - 0
+     - 520
+
+M6 over a 70 um band holds about 1,090 tracks, and over the whole partition
+about 2,500, so a wire can leave the band on M7 over a partition and come
+back before the next channel. Where the wires meet the pins, in the
+channels and in the west strip beside the lane ingress, they cannot.
+
+The first global route of the top (run 10) overflowed by 16,642 after ten
+iterations. Two thirds of the shortage came from the router's model of M6,
+not from the buses (runs/top-12-trunk.rst): the via stacks from M8 down to the
+partitions' straps closed a quarter of the M6 tracks, and the router halves
+M6 above a macro whose top obstruction is on M5. With stacks of three rows of
+cuts and M6's capacity given back over the partitions, a trial on the same
+placement overflowed by 5,188 after 15 iterations, in the west strip beside
+the lane ingress, in the channels and along the pin bands. The plan's rule of
+one wire on every other track does not fit.

@@ -121,6 +121,30 @@ proc hrb_pad { driver count master } {
   $input connect $net
 }
 
+# Balance the two trees of each region apart. The tree builder gives the
+# leaf clock gates a tree of their own beside the registers' tree, and the
+# registers behind the gates came out 20 to 60 ps later than those on the
+# other tree of the same region (run top-13).
+set branches {}
+foreach branch $::hrb_clock_branches {
+  lassign $branch kind name
+  set children {}
+  if { $kind == "region" } {
+    foreach iterm [[hrb_driver_output [$block findInst $name]] getITerms] {
+      if { [$iterm isInputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]] } {
+        lappend children [[$iterm getInst] getName]
+      }
+    }
+  }
+  if { [llength $children] > 1 } {
+    foreach child $children {
+      lappend branches [list tree $child]
+    }
+  } else {
+    lappend branches $branch
+  }
+}
+
 set_propagated_clock [all_clocks]
 set pad_delay $::env(HRB_PAD_DELAY)
 set padded [dict create]
@@ -129,7 +153,7 @@ set added_now [dict create]
 for { set round 1 } { $round <= 8 } { incr round } {
   estimate_parasitics -placement
   set arrivals [dict create]
-  foreach branch $::hrb_clock_branches {
+  foreach branch $branches {
     lassign $branch kind name
     dict set arrivals $name [hrb_branch_arrival $kind [$block findInst $name] $bank_latency]
   }

@@ -89,6 +89,11 @@ export HOLD_SLACK_MARGIN  = 0.02
 # Routing
 export MIN_CLK_ROUTING_LAYER = M6
 export PRE_GLOBAL_ROUTE_TCL = $(HRB_TOP)/fastroute.tcl
+# Detailed routing starts with the global router's overflow left at the side
+# pins (about 5,000 after 15 iterations in run top-12). On a trial of run 11's
+# placement the detailed router took that from 39,201 violations to 9,224 in
+# its first two passes (runs/top-13-route.rst).
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 20 -congestion_report_iter_step 5 -verbose -allow_congestion
 export SKIP_INCREMENTAL_REPAIR = 1
 
 # Finishing

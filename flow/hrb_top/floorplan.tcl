@@ -131,11 +131,12 @@ place_edge_pins [ports_matching {lane_*}] west M4 0.05 0.95
 place_edge_pins [ports_matching {miss_* fill_*}] east M4 0.05 0.95
 
 # Put the clock port at the middle of the north edge, where the trunk's two
-# halves start, and the rest of the north pins on either side of it
-set north [ports_matching {rst_n hclk hresetn ahb_* scan_*}]
+# halves start, with the core reset beside it, which must reach every strip
+# within 400 ps, and the rest of the north pins on either side of them
+set north [ports_matching {hclk hresetn ahb_* scan_*}]
 set half [expr { [llength $north] / 2 }]
 place_edge_pins [lrange $north 0 [expr { $half - 1 }]] north M5 0.05 0.48
-place_edge_pins {clk} north M5 0.495 0.505
+place_edge_pins {clk rst_n} north M5 0.495 0.505
 place_edge_pins [lrange $north $half end] north M5 0.52 0.95
 for { set bank 0 } { $bank < $count } { incr bank } {
   set column [expr { $bank / 2 }]
