@@ -50,6 +50,7 @@ endef
 .PHONY: synth-bank floorplan-bank place-bank cts-bank route-bank fill-bank finish-bank abstract-bank report-bank
 .PHONY: synth-top floorplan-top place-top cts-top route-top finish-top report-top check-floorplan-top
 .PHONY: ci-flow ci-checks-bad check-floorplan check-floorplan-bad report-bank picture-bank picture-top bus-slack-top bus-report-top
+.PHONY: bump-sources-top
 
 synth-bank:
 	$(call flow_stage,hrb_bank,synth,$(FLOW_BANK_RTL) $(FLOW_BANK_SDC) flow/lib/synth.tcl,Floorplan,do-yosys-canonicalize do-yosys do-1_synth,$(FLOW_BANK_RESULTS)/1_synth.odb,$(FLOW_BANK_RTL),$(FLOW_BANK_SDC))
@@ -237,3 +238,9 @@ report-top:
 check-floorplan-top:
 	@python3 scripts/check_floorplan.py hrb_top $(FLOW_TOP_RESULTS)/2_1_floorplan.odb \
 	  build/hrb_top/placed.odb flow/hrb_top/config.mk
+
+# Feed points of the top's mesh for signoff/hrb_top.toml: a bump grid of 50 um
+# a rail and 16 um pads, printed for pasting under [power]
+bump-sources-top:
+	@HRB_ODB=$(FLOW_TOP_RESULTS)/2_floorplan.odb HRB_BUMP_PITCH=50 HRB_BUMP_PAD=16 \
+	  $(OPENROAD) -exit -no_splash scripts/bump_sources.tcl 2>&1 | grep -E '^(sources|bump_sources)'

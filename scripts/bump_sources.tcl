@@ -17,7 +17,7 @@ foreach net_name {VDD VSS} {
   set straps($net_name) {}
   foreach swire [[$block findNet $net_name] getSWires] {
     foreach box [$swire getWires] {
-      if { [[$box getTechLayer] getName] ne "M9" } {
+      if { [$box isVia] || [[$box getTechLayer] getName] ne "M9" } {
         continue
       }
       lappend straps($net_name) [list [expr { ([$box xMin] + [$box xMax]) / 2.0 / $dbu }] \
