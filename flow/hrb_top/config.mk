@@ -93,7 +93,7 @@ export PRE_GLOBAL_ROUTE_TCL = $(HRB_TOP)/fastroute.tcl
 # pins (about 5,000 after 15 iterations in run top-12). On a trial of run 11's
 # placement the detailed router took that from 39,201 violations to 9,224 in
 # its first two passes (runs/top-13-route.rst).
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 20 -congestion_report_iter_step 5 -verbose -allow_congestion
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 -verbose -allow_congestion
 export SKIP_INCREMENTAL_REPAIR = 1
 
 # Finishing

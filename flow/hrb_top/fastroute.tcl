@@ -23,3 +23,14 @@ foreach inst [$block getInsts] {
   set box [$inst getBBox]
   grt::add_region_adjustment [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$m6 getRoutingLevel] -1.0
 }
+
+# Take the tree builder's non-default rules off, and keep only the wide rule
+# of the partitions' clock branches (trunk.tcl). With them, the router spent
+# 20 iterations, then took the rules off the congested clock nets itself and
+# began 20 more (run top-14).
+foreach net [$block getNets] {
+  set rule [$net getNonDefaultRule]
+  if { $rule ne "NULL" && [$rule getName] ne "hrb_clock_wide" } {
+    $net setNonDefaultRule NULL
+  }
+}
