@@ -1,0 +1,257 @@
+# hrb_bank ECO on the routed partition
+
+set out $::env(HRB_ECO_DIR)
+
+# Load the three corners and the filled routed partition
+define_corners slow fast typical
+foreach corner {slow fast typical} {
+  foreach lib $::env(HRB_LIBS_[string toupper $corner]) {
+    read_liberty -corner $corner $lib
+  }
+}
+read_db $::env(HRB_ECO_IN)
+source $::env(HRB_ROOT)/flow/hrb_bank/setup.tcl
+set block [ord::get_db_block]
+
+# Annotate every corner with the wires extracted outside the session. A
+# session with several corners gets no parasitics from extract_parasitics
+# alone, and without them it read hold 38 ps worse at the input ports than
+# sign-off.
+proc annotate { spef } {
+  foreach corner {slow fast typical} {
+    read_spef -corner $corner $spef
+  }
+}
+annotate $::env(HRB_ECO_SPEF)
+
+# Read the functional constraints as sign-off does, after the parasitics,
+# since the port budgets count from the clock arrival that they give. The
+# parasitics are read again so that the SDC's loads are timed.
+set ::clock_tree_built 1
+source $::env(HRB_SDC)
+set_propagated_clock [all_clocks]
+annotate $::env(HRB_ECO_SPEF)
+
+# Report the worst slacks and the worst clock pin slew
+proc report_figures { label } {
+  set text "$label:"
+  foreach corner {slow fast typical} {
+    set scene [sta::find_scene $corner]
+    append text [format " %s setup %.1f hold %.1f," $corner \
+      [sta::time_sta_ui [sta::worst_slack_scene $scene max]] [sta::time_sta_ui [sta::worst_slack_scene $scene min]]]
+  }
+  set worst 0.0
+  foreach pin [all_registers -clock_pins] {
+    set worst [expr { max($worst, [get_property $pin slew_max]) }]
+  }
+  puts [format "%s clock pin slew %.1f ps" [string trimright $text ,] $worst]
+}
+report_figures "ECO before"
+
+# Keep the flow's cell choices, and free the delay cells for hold
+set_dont_use $::env(HRB_DONT_USE)
+foreach cell $::env(HRB_HOLD_CELLS) {
+  unset_dont_use [get_lib_cells */$cell]
+}
+
+# Take the fill cells out, so that sized and new cells find room
+set fillers {}
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] isFiller] } {
+    lappend fillers [[$inst getMaster] getName]
+  }
+}
+set fillers [lsort -unique $fillers]
+remove_fillers
+source $::env(HRB_ROOT)/flow/hrb_bank/fastroute.tcl
+
+# Start a round of edits: note each cell's master, place and status, and
+# lock every cell, so that the repair's own legalizer moves only the cells
+# that it adds
+proc begin_round { } {
+  global_route -start_incremental
+  set ::rerouted [dict create]
+  set ::before [dict create]
+  foreach inst [$::block getInsts] {
+    dict set ::before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] \
+      [$inst getOrient] [$inst getPlacementStatus]]
+    if { [$inst getPlacementStatus] eq "PLACED" } {
+      $inst setPlacementStatus LOCKED
+    }
+  }
+}
+
+# Finish a round of edits: repair setup by sizing only and hold with delay
+# cells, then legalize and route the changes
+proc finish_round { label } {
+  repair_timing -setup -sequence "sizeup,swap,vt_swap" -setup_margin 5 -skip_last_gasp
+  repair_timing -hold -hold_margin 3 -setup_margin 2
+
+  # Legalize only the new and resized cells
+  set changed 0
+  foreach inst [$::block getInsts] {
+    set name [$inst getName]
+    if { ![dict exists $::before $name] } {
+      incr changed
+    } elseif { [lindex [dict get $::before $name] 0] ne [[$inst getMaster] getName] } {
+      $inst setPlacementStatus PLACED
+      incr changed
+    }
+  }
+  detailed_placement
+  foreach inst [$::block getInsts] {
+    set name [$inst getName]
+    if { [dict exists $::before $name] } {
+      $inst setPlacementStatus [lindex [dict get $::before $name] 3]
+    }
+  }
+  check_placement -verbose
+
+  # Destroy the wires of every net on a new, resized or moved cell
+  foreach inst [$::block getInsts] {
+    set name [$inst getName]
+    if { [dict exists $::before $name] } {
+      lassign [dict get $::before $name] master location orient
+      if { $master eq [[$inst getMaster] getName] && $location eq [$inst getLocation]
+           && $orient eq [$inst getOrient] } {
+        continue
+      }
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if { $net ne "NULL" && [$net getSigType] ni {POWER GROUND} } {
+        dict set ::rerouted [$net getName] $net
+      }
+    }
+  }
+  dict for {name net} $::rerouted {
+    if { [$net getWire] ne "NULL" } {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  puts "ECO $label: $changed cells new or resized, [dict size $::rerouted] nets to route again"
+
+  # Route those nets and stop on any violation left
+  global_route -end_incremental -congestion_report_file $::out/congestion_$label.rpt
+  detailed_route -output_drc $::out/drc_$label.rpt -droute_end_iter 64 -verbose 1
+  set violations [drt::detailed_route_num_drvs]
+  set antennas [check_antennas -report_file $::out/antennas_$label.log]
+  puts "ECO $label: detailed route left $violations violations and $antennas antenna violations"
+  if { $violations > 0 || $antennas > 0 || ![design_is_routed] } {
+    utl::error FLW 920 "The ECO's route is not clean."
+  }
+}
+
+# Start the first round
+begin_round
+
+# Find the gate or port above a chain of clock buffers
+proc gate_of { inst } {
+  while { [string match BUF* [[$inst getMaster] getName]] } {
+    set input [[$inst findITerm A] getNet]
+    set driver {}
+    foreach iterm [$input getITerms] {
+      if { [$iterm isOutputSignal] } {
+        set driver [$iterm getInst]
+      }
+    }
+    if { $driver eq {} } {
+      return [$input getName]
+    }
+    set inst $driver
+  }
+  return [$inst getName]
+}
+
+# Find the cell that drives a net
+proc leaf_driver { net } {
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      return [$iterm getInst]
+    }
+  }
+  return {}
+}
+
+# Move each clock pin whose slew is over the limit to the nearest leaf
+# buffer behind the same clock gate. The limit is sign-off's 60 ps at TT,
+# read here at the slowest corner, which is stricter.
+set slew_limit 60.0
+set leaves {}
+foreach inst [$block getInsts] {
+  if { [string match clkbuf_leaf_* [$inst getName]] } {
+    lappend leaves $inst
+  }
+}
+foreach pin [all_registers -clock_pins] {
+  if { [get_property $pin slew_max] <= $slew_limit } {
+    continue
+  }
+  set iterm [sta::sta_to_db_pin $pin]
+  set old_net [$iterm getNet]
+  set old_driver [leaf_driver $old_net]
+  set gate [gate_of $old_driver]
+  lassign [[$iterm getInst] getLocation] x y
+  set best {}
+  set best_distance 1e12
+  foreach leaf $leaves {
+    if { $leaf eq $old_driver || [gate_of $leaf] ne $gate } {
+      continue
+    }
+    lassign [$leaf getLocation] leaf_x leaf_y
+    set distance [expr { abs($leaf_x - $x) + abs($leaf_y - $y) }]
+    if { $distance < $best_distance } {
+      set best $leaf
+      set best_distance $distance
+    }
+  }
+  if { $best eq {} } {
+    puts "ECO: no other leaf behind $gate for [get_full_name $pin]"
+    continue
+  }
+  set new_net [[$best findITerm Y] getNet]
+  puts [format "ECO: clock pin %s at %.1f ps moved from %s to %s, %.1f um away" [get_full_name $pin] \
+    [get_property $pin slew_max] [$old_net getName] [$new_net getName] \
+    [expr { double($best_distance) / [$block getDbUnitsPerMicron] }]]
+  $iterm disconnect
+  $iterm connect $new_net
+  dict set rerouted [$old_net getName] $old_net
+  dict set rerouted [$new_net getName] $new_net
+}
+
+# Find every pin's access points again. Without this, detailed routing
+# stopped with DRT-1231 (no access point) on the scan enable pin of a flop
+# that the ECO had not touched.
+pin_access
+
+# Run the first round. In a fresh session the detailed router routes every
+# net again, which moved the worst hold slack at FF by several ps.
+finish_round first
+
+# Extract the new wires in a session of their own, since OpenRCX rewrites
+# the wires of the database that it reads
+write_db $out/first.odb
+exec env HRB_ODB=$out/first.odb HRB_SPEF=$out/first.spef PLATFORM_DIR=$::env(PLATFORM_DIR) \
+  [info nameofexecutable] -exit -no_splash $::env(HRB_ROOT)/flow/lib/extract.tcl > $out/extract_first.log 2>@1
+annotate $out/first.spef
+report_figures "ECO first round"
+
+# Run a second round on the new wires. The router keeps its design in the
+# session this time, so this route is incremental.
+begin_round
+finish_round second
+
+# Fill again and tie the supplies of the new cells
+filler_placement $fillers
+check_placement
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+global_connect
+write_db $::env(HRB_ECO_OUT)
+
+# Time the result on its own extracted wires, once it is written
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $out/after.spef
+annotate $out/after.spef
+report_figures "ECO after"
