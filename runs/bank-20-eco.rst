@@ -131,7 +131,10 @@ estimates, but it has not been routed or signed off.
 Not checked
 -----------
 
-The `make eco-bank` target itself has not run, since the flow's folders were
+The stage ran twice from the same input and ended with the same figures
+(`ECO after: slow setup 8.7 hold 6.5, fast setup 137.6 hold -3.1, typical
+setup 91.0 hold 3.6`), so it is repeatable. The `make eco-bank` target itself
+has not run, since the flow's folders were
 left alone; its commands are those of the runs above. The whole sign-off run,
 IR drop, power and the gate-level simulation have not run on the result. The
 data slew at SS came within 1.5 ps of its limit, and the ECO runs no slew
