@@ -92,6 +92,9 @@ Scripts
    * - `flow/LEVEL/fastroute.tcl`
      - before global routing
      - layer adjustments; non-default rules taken off (partition)
+   * - `flow/hrb_bank/eco.tcl`, `flow/lib/extract.tcl`
+     - after the fill cells (partition)
+     - extraction, setup sizing, hold delay cells, incremental routing of the changed nets
    * - `flow/hrb_top/final.tcl`
      - before the final report (top)
      - resistance of the mesh layers
@@ -262,12 +265,18 @@ reserves a quarter of M2 and M3, which the cell pins crowd, and a tenth of M4
 and M5; with a quarter everywhere, it overflowed between the remap SRAM's pins
 and the spine. The tree's non-default rules are taken off before global
 routing, since with them it stopped with GRT-0183 while repair rerouted a new
-net. Detailed routing, fill cells (a stage of their own, `make fill-bank`), metal
-fill, the final report and the GDS follow the ORFS stages. The partition has
-no ECO stage yet: a first one, run in the fill-cell hook on the routed
-partition, read about 40 ps less hold slack at the input ports than sign-off
-and, rerouting nothing, still left the detailed router breaking 172 nets, so
-it was taken out (runs/bank-19-span.rst). The top routes on M2 to M7 without repair at global
+net. Detailed routing and the fill cells (a stage of their own, `make
+fill-bank`) follow the ORFS stages. The ECO stage (`make eco-bank`) then
+repairs the last misses on the routed partition: it extracts the wires in a
+session of its own (`extract.tcl`), sizes cells for setup, adds delay cells
+for hold with every other cell locked, moves a far clock pin to a nearer leaf
+buffer, and routes only the changed nets, in two rounds, the second on wires
+extracted again after the first. Extraction runs apart because
+`extract_parasitics` rewrites the wires of every net in the database it reads,
+and a detailed route after it broke about 170 untouched nets. The session
+reads the extracted SPEF into each corner with `read_spef -corner`, and then
+agrees with sign-off to the last printed digit (runs/bank-20-eco.rst). The
+final report and the GDS follow. The top routes on M2 to M7 without repair at global
 routing in this first pass, and its GDS takes the partition's GDS. Before its
 final report, M8 and M9 get the extraction rules' resistance, which the
 platform leaves out.

@@ -85,8 +85,8 @@ route-bank: cts-bank
 fill-bank: route-bank
 	$(call flow_stage,hrb_bank,fill,build/hrb_bank/stamps/route,End,do-5_3_fillcell do-5_route do-5_route.sdc,$(FLOW_BANK_RESULTS)/5_route.odb,$(FLOW_BANK_RTL),$(FLOW_BANK_SDC))
 
-finish-bank: fill-bank
-	$(call flow_stage,hrb_bank,finish,build/hrb_bank/stamps/fill,End,do-finish do-gds,$(FLOW_BANK_RESULTS)/6_final.gds,$(FLOW_BANK_RTL),$(FLOW_BANK_SDC))
+finish-bank: eco-bank
+	$(call flow_stage,hrb_bank,finish,build/hrb_bank/stamps/eco,End,do-finish do-gds,$(FLOW_BANK_RESULTS)/6_final.gds,$(FLOW_BANK_RTL),$(FLOW_BANK_SDC))
 	@cp $(FLOW_BANK_RESULTS)/6_final.odb build/hrb_bank/final.odb
 	@cp $(FLOW_BANK_RESULTS)/6_final.gds build/hrb_bank/final.gds
 	@cp $(FLOW_BANK_RESULTS)/6_final.v build/hrb_bank/final.v
