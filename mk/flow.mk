@@ -217,7 +217,7 @@ cts-top: place-top
 	$(call flow_stage,hrb_top,cts,$(FLOW_TOP_PLACE),Routing,do-cts,$(FLOW_TOP_RESULTS)/4_cts.odb,$(FLOW_TOP_RTL),$(FLOW_TOP_SDC))
 
 route-top: cts-top
-	$(call flow_stage,hrb_top,route,build/hrb_top/stamps/cts flow/hrb_top/fastroute.tcl,Finishing,do-route,$(FLOW_TOP_RESULTS)/5_route.odb,$(FLOW_TOP_RTL),$(FLOW_TOP_SDC))
+	$(call flow_stage,hrb_top,route,build/hrb_top/stamps/cts flow/hrb_top/fastroute.tcl flow/hrb_top/global_route_post.tcl,Finishing,do-route,$(FLOW_TOP_RESULTS)/5_route.odb,$(FLOW_TOP_RTL),$(FLOW_TOP_SDC))
 
 finish-top: route-top
 	$(call flow_stage,hrb_top,finish,build/hrb_top/stamps/route flow/hrb_top/final.tcl build/hrb_bank/final.gds,End,do-finish do-gds,$(FLOW_TOP_RESULTS)/6_final.gds,$(FLOW_TOP_RTL),$(FLOW_TOP_SDC))

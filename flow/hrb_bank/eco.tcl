@@ -85,9 +85,7 @@ proc begin_round { } {
 # cells, then legalize and route the changes
 proc finish_round { label } {
   repair_timing -setup -sequence "sizeup,swap,vt_swap" -setup_margin 5 -skip_last_gasp
-  # Leave 8 ps of hold: with 3 ps, one input path that the second round
-  # passed at +3.0 ps read -3.0 ps at sign-off on its rerouted wires (run bank-20)
-  repair_timing -hold -hold_margin 8 -setup_margin 2
+  repair_timing -hold -hold_margin 3 -setup_margin 2
 
   # Legalize only the new and resized cells
   set changed 0

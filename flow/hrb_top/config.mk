@@ -94,6 +94,10 @@ export PRE_GLOBAL_ROUTE_TCL = $(HRB_TOP)/fastroute.tcl
 # placement the detailed router took that from 39,201 violations to 9,224 in
 # its first two passes (runs/top-13-route.rst).
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 -verbose -allow_congestion
+export POST_GLOBAL_ROUTE_TCL = $(HRB_TOP)/global_route_post.tcl
+# The first pass stops the detailed router after ten iterations, so that the
+# top reaches its GDS and sign-off with whatever violations are left
+export DETAILED_ROUTE_END_ITERATION = 10
 export SKIP_INCREMENTAL_REPAIR = 1
 
 # Finishing

@@ -24,13 +24,31 @@ foreach inst [$block getInsts] {
   grt::add_region_adjustment [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$m6 getRoutingLevel] -1.0
 }
 
-# Take the tree builder's non-default rules off, and keep only the wide rule
-# of the partitions' clock branches (trunk.tcl). With them, the router spent
-# 20 iterations, then took the rules off the congested clock nets itself and
-# began 20 more (run top-14).
+# Take the non-default rules off for global routing. With them, the router
+# spent its iterations, took the rule off one congested clock net, and began
+# as many again, once for each of four partition clock branches (run
+# top-14). The wide rule of those branches goes back on after global routing
+# (global_route_post.tcl), so that the detailed router draws them wide.
+set ::hrb_wide_nets {}
 foreach net [$block getNets] {
   set rule [$net getNonDefaultRule]
-  if { $rule ne "NULL" && [$rule getName] ne "hrb_clock_wide" } {
+  if { $rule ne "NULL" } {
+    if { [$rule getName] eq "hrb_clock_wide" } {
+      lappend ::hrb_wide_nets [$net getName]
+    }
     $net setNonDefaultRule NULL
+  }
+}
+
+# ORFS routes the nets that its power recovery changed again, incrementally
+# and without -allow_congestion, and stops on the overflow that the first
+# route was allowed to leave. Pass the flag to those calls as well.
+if { [info commands ::hrb_global_route] eq "" } {
+  rename ::global_route ::hrb_global_route
+  proc ::global_route { args } {
+    if { [lsearch $args -end_incremental] >= 0 && [lsearch $args -allow_congestion] < 0 } {
+      lappend args -allow_congestion
+    }
+    uplevel 1 [list ::hrb_global_route {*}$args]
   }
 }
