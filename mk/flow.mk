@@ -48,7 +48,7 @@ define flow_stage
 endef
 
 .PHONY: synth-bank floorplan-bank place-bank cts-bank route-bank fill-bank finish-bank abstract-bank report-bank
-.PHONY: synth-top floorplan-top place-top cts-top route-top finish-top report-top check-floorplan-top
+.PHONY: synth-top floorplan-top place-top cts-top grt-top route-top finish-top report-top check-floorplan-top
 .PHONY: ci-flow ci-checks-bad check-floorplan check-floorplan-bad report-bank picture-bank picture-top bus-slack-top bus-report-top
 .PHONY: bump-sources-top
 
@@ -216,8 +216,34 @@ FLOW_TOP_PLACE = build/hrb_top/stamps/place flow/lib/post_cts.tcl flow/lib/split
 cts-top: place-top
 	$(call flow_stage,hrb_top,cts,$(FLOW_TOP_PLACE),Routing,do-cts,$(FLOW_TOP_RESULTS)/4_cts.odb,$(FLOW_TOP_RTL),$(FLOW_TOP_SDC))
 
-route-top: cts-top
-	$(call flow_stage,hrb_top,route,build/hrb_top/stamps/cts flow/hrb_top/fastroute.tcl flow/hrb_top/global_route_post.tcl,Finishing,do-route,$(FLOW_TOP_RESULTS)/5_route.odb,$(FLOW_TOP_RTL),$(FLOW_TOP_SDC))
+# Global routing of the top runs in a session of its own (global_route.tcl)
+FLOW_TOP_GRT = build/hrb_top/stamps/cts flow/hrb_top/global_route.tcl flow/hrb_top/fastroute.tcl \
+	flow/hrb_top/global_route_post.tcl flow/hrb_top/setup.tcl
+FLOW_TOP_GRT_ITERATIONS ?= 20
+
+grt-top: cts-top
+	@hash=$$( { for file in $(FLOW_TOP_GRT); do echo "== $$file"; cat $$file; done; \
+	    echo '$(FLOW_TOP_GRT_ITERATIONS)'; } | sha256sum | cut -c1-16 ); \
+	stamp=build/hrb_top/stamps/grt; \
+	if [ -f $(FLOW_TOP_RESULTS)/5_1_grt.odb ] && [ "$$(cat $$stamp 2>/dev/null)" = "$$hash" ]; then \
+	  echo "[hrb_top] grt is up to date ($$hash)"; \
+	else \
+	  echo "[hrb_top] grt starts ($$hash)"; \
+	  rm -f $$stamp $(FLOW_TOP_RESULTS)/5_1_grt.odb; \
+	  HRB_ROOT=$(HRB_ROOT) PLATFORM_DIR=$(FLOW_PLATFORM) HRB_IN=$(FLOW_TOP_RESULTS)/4_cts.odb \
+	    HRB_OUT=$(FLOW_TOP_RESULTS)/5_1_grt.odb HRB_SDC=$(FLOW_TOP_RESULTS)/4_cts.sdc \
+	    HRB_LIBS='$(filter-out %fakeram_256x128.lib %fakeram7_64x256.lib %fakeregfile_64x64.lib,$(FLOW_SLOW_LIBS)) $(FLOW_BANK_VIEWS)/hrb_bank_slow.lib' \
+	    HRB_CONGESTION=build/hrb_top/reports_flow/congestion.rpt HRB_GRT_ITERATIONS=$(FLOW_TOP_GRT_ITERATIONS) \
+	    MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7 MIN_CLK_ROUTING_LAYER=M6 \
+	    $(OPENROAD) -exit -no_splash -threads $(NUM_CORES) flow/hrb_top/global_route.tcl \
+	    > build/hrb_top/grt.log 2>&1 || { tail -20 build/hrb_top/grt.log; exit 1; }; \
+	  cp $(FLOW_TOP_RESULTS)/4_cts.sdc $(FLOW_TOP_RESULTS)/5_1_grt.sdc; \
+	  grep -A12 'Final congestion report' build/hrb_top/grt.log | grep Total; \
+	  echo $$hash > $$stamp; \
+	fi
+
+route-top: grt-top
+	$(call flow_stage,hrb_top,route,build/hrb_top/stamps/grt,Finishing,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,$(FLOW_TOP_RESULTS)/5_route.odb,$(FLOW_TOP_RTL),$(FLOW_TOP_SDC))
 
 finish-top: route-top
 	$(call flow_stage,hrb_top,finish,build/hrb_top/stamps/route flow/hrb_top/final.tcl build/hrb_bank/final.gds,End,do-finish do-gds,$(FLOW_TOP_RESULTS)/6_final.gds,$(FLOW_TOP_RTL),$(FLOW_TOP_SDC))

@@ -27,3 +27,6 @@ top-10-first-route,2026-12-26,hrb_top,global route stopped (overflow 16642 at it
 bank-19-span,2026-12-26,hrb_bank,GDS and whole sign-off (OPEN),-0.024,-0.201,-0.009,0,0,2518.1,14147
 top-11-final-views,2026-12-26,hrb_top,placement with sizing repair,0.000,0.000,0.012,-,-,7594.9,43563
 top-12-trunk,2026-12-26,hrb_top,clock tree and repair; trial global routes on the run-11 placement,-0.092,-28.360,0.031,5188,-,8759.1,54779
+top-13-scan-bound,2026-12-26,hrb_top,clock tree and repair,-0.086,-28.241,0.031,-,-,-,-
+top-14-region-trees,2026-12-26,hrb_top,clock tree and repair; global route lost (GRT-0116 after power recovery; overflow 4333),-0.047,-27.895,0.031,4333,-,-,-
+top-15-grt,2026-12-26,hrb_top,global route stopped (EST-0005 after the incremental call; overflow 9403),-,-,-,9403,-,-,-

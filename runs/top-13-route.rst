@@ -77,3 +77,61 @@ Each of the first two passes took about 35 minutes at five threads. On that
 evidence the top's route stage now lets global routing end with overflow
 (`-allow_congestion`) and starts the detailed route, against the flow's rule
 of starting it only with none.
+
+Global routing of run 14
+------------------------
+
+The route stage of run 14 (`make route-top`, ten threads) ended without a
+database. The global router finished with an overflow of 4,333 (3,744 of it
+on M6), after four rounds of ten iterations: at the end of each round it took
+the non-default rule off one of the partitions' wide clock branches and began
+again. ORFS then routed the nets changed by its power recovery again,
+incrementally and without `-allow_congestion`, and stopped:
+
+.. code-block:: text
+
+   [WARNING GRT-0273] Disabled NDR (to reduce congestion) for net: clk_bank_u_bank0
+   [WARNING GRT-0273] Disabled NDR (to reduce congestion) for net: clk_bank_gen_upper_u_bank6
+   [INFO GRT-0303] Global routing runtime = 01:05:11
+   [ERROR GRT-0116] Global routing finished with congestion. Check the congestion regions in the DRC Viewer.
+
+Run 15 takes every non-default rule off before global routing and puts the
+wide rule back on the four partition clock branches after it, and passes
+`-allow_congestion` to the incremental calls as well.
+
+Wider strips
+------------
+
+A trial in a scratch checkout widened the west strip from 14 to 24 um and the
+north strip from 12 to 18 um (die 418 by 370 um, 1.13:1), placed the top
+again and ran the same global route as the trials of run 12 (15 iterations,
+a tenth reserved on M6 and M7, M6 given back over the partitions):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Placement
+     - Overflow, M6
+     - Overflow, all layers
+   * - run 13 floorplan
+     - 4,807
+     - 5,445
+   * - run 13 floorplan, core via stacks of four rows as well
+     - 4,019
+     - 4,421
+   * - wider west and north strips
+     - 3,381
+     - 4,116
+
+The west strip's share fell from about 1,700 to under 300. What remains is
+over columns 2 and 3, where the maintenance and return buses from the east
+strip meet the pins, and along the north strip above row 1. Neither change
+is in the flow yet.
+
+Run 15 took the rules off and passed the flag, and then stopped one step
+later: with one round of ten iterations its overflow was 9,403, and after the
+incremental call the router held no routes to estimate parasitics from
+(`EST-0005 Run global_route before estimating parasitics for global
+routing`). Run 16 routes globally in a session of its own
+(`flow/hrb_top/global_route.tcl`, `make grt-top`, 20 iterations) and hands
+the database to the ORFS detailed-routing step.
