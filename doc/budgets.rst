@@ -20,15 +20,29 @@ a register at the pin, or for a register and the output driver. You should
 therefore keep every port register at its pin, as the floorplan places the
 request and response registers.
 
-The top's clock tree clocks every partition's registers 120 ps after the
-strips' registers (`HRB_BANK_CLOCK_OFFSET`, see the flow guide). The
-partition's own budgets are unchanged, since they count from its own mean
-arrival, but the top's share moves: a wire into a partition (requests,
-maintenance, return credits) has 770 ps from the top register's clock, and a
-wire out of one (credits, responses, returns) has 530 ps to the top
-register's setup. At placement the request row bus had the least setup
-slack (1.4 ps), and every bus out of the partitions had 277 ps or more (see
-the Bus plan).
+The top's clock tree clocks the partitions late on purpose. Each partition's
+pin is driven so that its arrival plus the partition's late insertion delay
+from the slow view (`max_clock_tree_path`, 361 ps) lies 120 ps after the
+mean arrival at the strips' registers (`HRB_BANK_CLOCK_OFFSET`, see the flow
+guide). A partition's registers lie between 265 and 361 ps behind its pin at
+SS, so they see each edge 24 to 120 ps after the strips' registers there, 72
+ps at the partition's mean. At FF the offset at the partition's late registers
+measured 83 to 128 ps on the top of run 12.
+
+The partition's own budgets count from its own mean arrival and do not move,
+but the top's share does. With the 5% derate on the clock paths that the two
+levels do not share (about 57 ps at SS), a wire into a partition (requests,
+maintenance, return credits, wake) has about 665 ps from the top register's
+clock and a wire out of one (credits, responses, returns) about 520 ps, at
+the mean offset. Hold moves the other way: an input into a partition needs up
+to about 180 ps more hold slack at SS and 165 ps at FF than with ideal
+clocks. The top's own timing sees both, since it times the
+partition by its views with the clock latency at the pin, so the top's hold
+repair after the tree pads those inputs, and flat timing across both levels
+is the final check. At placement the request row bus had the least setup
+slack (1.4 ps), and the outputs of the partitions had 565 ps (credits) and
+702 ps (responses) or more; the return bus's worst path is its credit into
+the partition (see the Bus plan).
 
 The outside estimates below come from a timing run at the slow corner with
 the late derate: a DFFHQNx2 register and a BUFx12f driver into a distributed

@@ -69,41 +69,64 @@ Slack by segment
 
 The worst slack through each bus's partition pins, at the slow corner with
 the partition's slow view, from `make bus-slack-top` on the placed top of
-run 11 (placed on the views of partition run 19, ideal clocks, wires
-estimated on M6 and M7):
+run 14 (placed on the views of partition run 19, ideal clocks, wires
+estimated on M6 and M7). The return bus is split by direction, and the
+single-bit wake and ready pins are given too.
 
 .. list-table::
    :header-rows: 1
 
    * - Bus
+     - Direction
      - Setup slack
      - Hold slack
      - Worst setup path
    * - request row bus
-     - +1.4 ps
-     - +369 ps
-     - `u_lane_ingress/req_key[19]` to `u_bank3/req_key[19]`
+     - into the partitions
+     - +0.5 ps
+     - +368 ps
+     - `u_lane_ingress/req_key[57]` to `u_bank3/req_key[57]`
+   * - maintenance
+     - into the partitions
+     - +59 ps
+     - +258 ps
+     - `u_swap_engine/maint_data[161]` to `u_bank0/maint_data[161]`
+   * - return credit (`ret_credit`)
+     - into the partitions
+     - +388 ps
+     - +253 ps
+     - `u_miss_merge/ret_credit[0]` to `u_bank0/ret_credit`
+   * - wake
+     - into the partitions
+     - +109 ps
+     - +278 ps
+     - `lane_wake` to `u_bank0/wake`
    * - lane credits
+     - out of the partitions
      - +565 ps
-     - +157 ps
+     - +155 ps
      - `gen_upper.u_bank7/credit[0]` to `u_lane_ingress/credit_q[56]`
    * - responses
-     - +702 ps
+     - out of the partitions
+     - +704 ps
      - +115 ps
      - `u_bank3/rsp_valid` to the station of bank 3
-   * - maintenance
-     - +76 ps
-     - +273 ps
-     - `u_swap_engine/maint_data[203]` to `u_bank0/maint_data[203]`
-   * - return bus
-     - +277 ps
-     - +133 ps
-     - `u_miss_merge/ret_credit[0]` to `u_bank0/ret_credit`
+   * - return bus (`ret_*`, `maint_done`)
+     - out of the partitions
+     - +318 ps
+     - +134 ps
+     - `u_bank1/ret_valid` to `u_miss_merge/read_data[54]`
+   * - bank ready
+     - out of the partitions
+     - +503 ps
+     - +178 ps
+     - `u_bank0/bank_ready` to `banks_ready_q`
 
 These figures are not the plan's measured slack from the routed top and flat
-timing, which the top does not have yet: its clock tree misses by about
-500 ps and its global route overflows (below). They show only that every
-segment fits its budget with ideal clocks.
+timing, which the top does not have yet (below). With ideal clocks they do
+not include the partitions' clock offset (see the Timing budgets document):
+after the tree, the inputs gain and the outputs lose about 15 to 60 ps of
+setup at SS, and the inputs need up to about 180 ps of their hold slack.
 
 Track use over the partitions
 -----------------------------

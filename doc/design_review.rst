@@ -5,7 +5,8 @@ The plan was reviewed before design work by reviewers who had only the
 requirements and the plan, and again later from the requirements and the
 specification. R10 and R11 come from a review of the change to one
 `maint_valid` per partition, from the requirements, the plan and the
-interface. Each finding below was worked through a concrete case, and the
+interface, and R12 to R14 from a review of the top's clock offset between the
+strips and the partitions, from the requirements and the specification. Each finding below was worked through a concrete case, and the
 specification was fixed where it held. The last column names the bench run
 (`+test=NAME` of the top-level testbench) or flow run that covers it.
 
@@ -159,3 +160,33 @@ specification was fixed where it held. The last column names the bench run
      - The interface requires `rst_n` and `hresetn` for their minimum
        lengths after leaving shift mode.
      - no bench run: the bench does not leave shift mode
+   * - R12
+     - With the partitions clocked 120 ps late, every wire into a partition
+       (requests, maintenance, `ret_credit`, `wake`) needs up to about 180 ps
+       more hold slack at SS and 165 ps at FF, with the 5% derate on the
+       clock paths that the levels do not share. The budgets gave only the
+       setup gain, and the return bus's one hold figure (+133 ps) was that
+       of `ret_credit`, an input, so it could fail by about 50 ps.
+     - high
+     - The Timing budgets document gives both sides of the offset. The top
+       times each partition by its views with the clock latency at its pin,
+       so its hold repair after the tree pads those inputs, and flat timing
+       across both levels checks them.
+     - top run 14 (hold +0.03 ps after the tree's repair, placement
+       parasitics); flat timing not run yet
+   * - R13
+     - The offset was stated against "the partition's insertion delay",
+       which spans 265 to 361 ps at SS, so it could mean anything from 72 to
+       168 ps at a port register, the difference between +17 and +108 ps of
+       request setup.
+     - medium
+     - The offset is defined at the slow view's late insertion delay (361
+       ps), and the budgets give the resulting 24 to 120 ps at the
+       registers and the FF figure.
+     - top runs 12 and 14 (partition pins 299 to 312 ps at SS)
+   * - R14
+     - The stated shares (770 ps into a partition, 530 ps out) left out the
+       derate, which takes about 57 ps from each at SS.
+     - medium
+     - The budgets give 665 ps and 520 ps at the mean offset.
+     - flat timing (not run yet)

@@ -247,6 +247,15 @@ response stations gate their payload flops by valid. Wide enable registers
 elsewhere are gated by synthesis. Together these keep the idle standard-cell
 power, with lanes quiet and no swap, within 15% of the sustained workload's.
 
+At the top, `clk` enters at the middle of the north edge. A buffered trunk
+carries it both ways along the strips to a local tree in each region of a
+strip, and a driver in the north strip feeds each partition's clock pin.
+Every branch is padded to the same latency, and each partition's pin gets the
+clock early by the partition's own insertion delay less 120 ps, so the
+partitions' registers see each edge 120 ps after the strips' registers. The
+request row bus, whose budget is the tightest, gains that time (see Timing
+budgets).
+
 Resets
 ------
 

@@ -29,7 +29,10 @@ set segments {
   credits {credit*}
   responses {rsp_*}
   maintenance {maint_valid maint_op* maint_bucket* maint_way* maint_slot* maint_key* maint_data*}
-  return {ret_valid ret_kind ret_data* ret_credit maint_done}
+  return {ret_valid ret_kind ret_data* maint_done}
+  return_credit {ret_credit}
+  wake {wake}
+  bank_ready {bank_ready}
 }
 foreach {segment patterns} $segments {
   set pins {}
