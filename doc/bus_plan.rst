@@ -124,9 +124,10 @@ single-bit wake and ready pins are given too.
 
 These figures are not the plan's measured slack from the routed top and flat
 timing, which the top does not have yet (below). With ideal clocks they do
-not include the partitions' clock offset (see the Timing budgets document):
-after the tree, the inputs gain and the outputs lose about 15 to 60 ps of
-setup at SS, and the inputs need up to about 180 ps of their hold slack.
+not include the partitions' clock offset (see the Timing budgets document).
+After the tree, with the offset of 24 to 120 ps at the partitions' registers
+and the derate of about 57 ps, the inputs' setup slack moves by -33 to +63 ps
+at SS, and the outputs' setup and the inputs' hold slack by -81 to -177 ps.
 
 Track use over the partitions
 -----------------------------
