@@ -236,10 +236,29 @@ exec env HRB_ODB=$out/first.odb HRB_SPEF=$out/first.spef PLATFORM_DIR=$::env(PLA
 annotate $out/first.spef
 report_figures "ECO first round"
 
-# Run a second round on the new wires. The router keeps its design in the
-# session this time, so this route is incremental.
-begin_round
-finish_round second
+# Run further rounds on the new wires until no corner misses setup or hold.
+# The router keeps its design in the session now, so each route is
+# incremental. One round was not always enough: the second round's own
+# reroute left one input at -3.1 ps of hold at FF (run bank-20).
+proc worst_slack_all { side } {
+  set worst 1e9
+  foreach corner {slow fast typical} {
+    set worst [expr { min($worst, [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $corner] $side]]) }]
+  }
+  return $worst
+}
+foreach label {second third fourth} {
+  begin_round
+  finish_round $label
+  write_db $out/$label.odb
+  exec env HRB_ODB=$out/$label.odb HRB_SPEF=$out/$label.spef PLATFORM_DIR=$::env(PLATFORM_DIR) \
+    [info nameofexecutable] -exit -no_splash $::env(HRB_ROOT)/flow/lib/extract.tcl > $out/extract_$label.log 2>@1
+  annotate $out/$label.spef
+  report_figures "ECO $label round"
+  if { [worst_slack_all min] >= 0 && [worst_slack_all max] >= 0 } {
+    break
+  }
+}
 
 # Fill again and tie the supplies of the new cells
 filler_placement $fillers

@@ -11,16 +11,17 @@ top (`hrb_top`), controlled over AHB-Lite.
 
 ![The routed partition of run bank-19, signal metals M2 to M7 only: the two row SRAMs at the side edges, the remap SRAM and the counter register file above the spine](runs/hrb_bank_routed.png)
 
-**Status: not signed off.** The partition `hrb_bank` is routed, has its GDS
-and gives SIGNOFF OPEN: 25 checks pass, and setup (-24 ps at SS), hold
-(-9.5 ps at FF) and one clock pin's slew (68 ps against 60 ps) stay open. The
-top `hrb_top` has its clock tree, but its tree misses setup by about 540 ps,
-and its global route overflows over the partitions, where the side buses of a
-row converge on the partitions' side pins (see the Bus plan document). It has
-no detailed route, no GDS and no whole sign-off run yet, so flat timing, the
-idle power figure and the top's own checks have not run. The RTL is not
-frozen, since the top's bus congestion may call for a change to the buses.
-Every open item stands in `signoff/pending` with its figure.
+**Status: not signed off.** The partition `hrb_bank` is routed, repaired by
+an ECO stage on its routed database and has its GDS; its sign-off figures are
+in the table below. The top `hrb_top` has a clock tree of its own design (a
+trunk along the strips, balanced to 476 to 550 ps at SS) and meets timing
+after the tree except for -47 ps on one clock gate's enable, but its global
+route still overflows by about 4,300 where the side buses of a row meet the
+partitions' side pins (see the Bus plan document). It has no detailed route,
+no GDS and no whole sign-off run yet, so flat timing, the idle power figure
+and the top's own checks have not run. The RTL is not frozen, since the bus
+congestion may call for fewer wires in the row buses. Every open item stands
+in `signoff/pending` with its figure.
 
 ## Targets and results
 
@@ -40,9 +41,10 @@ Every open item stands in `signoff/pending` with its figure.
 | Scan flush | every chain flushes | partition: 5 chains of at most 771 flops flush; top not routed | `make check-scan-bank` on run bank-19 |
 | Four-state reset | no control output unknown after reset | 0 unknown samples on the RTL; netlists not run (the top is not routed) | `make check-xreset-rtl` |
 | Setup and hold at placement, top (ideal clocks) | no negative slack | +1 ps setup, +12 ps hold; every bus segment within its budget | runs/top-11-final-views.rst |
-| Setup and hold after the tree, top | no negative slack | -539 ps setup, -567 ps hold, before repair | runs/top-10-first-route.rst |
-| Global route, top | no overflow | 16,642 after ten iterations | runs/top-10-first-route.rst |
-| Cells | 210,000 planned | 157,689: 14,147 a partition (routed, eight copies) and 44,513 at the top (after the tree) | runs bank-19 and top-10 |
+| Setup and hold after the tree, top | no negative slack | -47 ps setup (one clock gate enable), +0.03 ps hold, after repair, placement parasitics | runs/top-13-route.rst (run 14) |
+| Clock insertion at the top's registers | balanced | 476 to 550 ps at SS (mean 529 ps), 284 to 350 ps at FF; partitions 120 ps later by design | runs/top-13-route.rst (run 14) |
+| Global route, top | no overflow | 4,333 (run 14, 40 iterations); 4,116 in a trial with wider west and north strips | runs/top-13-route.rst |
+| Cells | 210,000 planned | about 164,000: 14,519 a partition (after the ECO, eight copies) and about 48,000 at the top (after the tree and repair, taps aside) | runs bank-20 and top-12 |
 | Idle standard-cell power | at most 15% of the workload's | not run (the top is not routed) | |
 | Flat timing across both levels | no negative slack | not run (the top is not routed) | |
 
