@@ -27,17 +27,17 @@ in `signoff/pending` with its figure.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Hit latency, every bank | at most 14 cycles, equal | 7 min, 7 max | bench `+test=latency`, partition sign-off of run bank-19 |
+| Hit latency, every bank | at most 14 cycles, equal | 7 min, 7 max | bench `+test=latency`, partition sign-off of run bank-20 |
 | Bench quality | 90% lines and branches, mutant bars | 100% lines, 99.1% branches; mutants 28 of 30 and 18 of 20 (top), 26 of 30 and 16 of 20 (partition) | partition sign-off of run bank-19; top mutants by signoff `--only mutants` of 2026-12-26 |
 | Sustained lookup rate | at least 80% of peak | 92% (8 banks), 94% (6 banks) | bench `+test=workload`; `make bench-six` |
 | Rate during a bulk swap | at least 90% of the rate without | 100% | bench `+test=swap_bulk` |
 | Starting utilization, partition | 53% | 53.08% | `make check-utilization` on the floorplan of run bank-19 |
 | SLVT share, all levels | at most 28% | 16.9% (synthesized netlists) | `make check-slvt` |
-| Setup and hold, partition, SS and FF, both modes, extracted | no negative slack | setup -24.3 ps (func SS, 20 endpoints), hold -9.5 ps (FF, 110 endpoints) | partition sign-off of run bank-19 |
-| Clock pin slew at TT, partition | at most 60 ps | 68 ps (1 of 3,854 pins) | partition sign-off of run bank-19 |
-| Skew at the port registers, partition | within 50 ps of the mean | 32 ps (sign-off); 40.8 ps, insertion 414 ps at SS and 254 ps at FF (own script, clock gates left out) | partition sign-off and `make check-skew-bank` of run bank-19 |
-| Static IR drop | 0.8% partition, 1.7% top | 0.50% partition; top not run | partition sign-off of run bank-19 |
-| DRC, LVS, routing, partition | clean | clean, no router violation | partition sign-off of run bank-19 |
+| Setup and hold, partition, SS and FF, both modes, extracted | no negative slack | setup +8.8 ps; hold -3.0 ps at FF (1 endpoint of 8,622) | partition sign-off of run bank-20 |
+| Clock pin slew at TT, partition | at most 60 ps | 41.2 ps | partition sign-off of run bank-20 |
+| Skew at the port registers, partition | within 50 ps of the mean | 32.6 ps, insertion 384 ps (sign-off); 40.8 ps with the own script on run bank-19 (clock gates left out) | partition sign-off of run bank-20; `make check-skew-bank` of run bank-19 |
+| Static IR drop | 0.8% partition, 1.7% top | 0.51% partition; top not run | partition sign-off of run bank-20 |
+| DRC, LVS, routing, partition | clean | clean, no router violation | partition sign-off of run bank-20 |
 | Scan flush | every chain flushes | partition: 5 chains of at most 771 flops flush; top not routed | `make check-scan-bank` on run bank-19 |
 | Four-state reset | no control output unknown after reset | 0 unknown samples on the RTL; netlists not run (the top is not routed) | `make check-xreset-rtl` |
 | Setup and hold at placement, top (ideal clocks) | no negative slack | +1 ps setup, +12 ps hold; every bus segment within its budget | runs/top-11-final-views.rst |
