@@ -27,7 +27,7 @@ Running it
      - clock tree and timing repair, global and detailed routing, fill cells, metal fill, final report and GDS
    * - `make abstract-bank`
      - writes the partition's LEF abstract and its slow, fast and typical timing views, from the placed partition or, with `FLOW_BANK_ABSTRACT=final`, from the routed one
-   * - `make synth-top`, `make floorplan-top`, `make place-top`, `make cts-top`, `make route-top`, `make finish-top`
+   * - `make synth-top`, `make floorplan-top`, `make place-top`, `make cts-top`, `make grt-top`, `make route-top`, `make finish-top`
      - the same stages for the top, with the partition as a hard macro
    * - `make signoff`
      - both levels to GDS, the top on the routed partition's views, then `signoff run` on each level and the project's own checks (hours)
@@ -277,10 +277,22 @@ setup or hold. Extraction runs apart because
 and a detailed route after it broke about 170 untouched nets. The session
 reads the extracted SPEF into each corner with `read_spef -corner`, and then
 agrees with sign-off to the last printed digit (runs/bank-20-eco.rst). The
-final report and the GDS follow. The top routes on M2 to M7 without repair at global
-routing in this first pass, and its GDS takes the partition's GDS. Before its
-final report, M8 and M9 get the extraction rules' resistance, which the
-platform leaves out.
+final report and the GDS follow.
+
+The top routes on M2 to M7, its clock on M6 and M7. It routes globally in a
+session of its own (`make grt-top`, `global_route.tcl`), since the ORFS step
+routes the changes of its power recovery again without `-allow_congestion`
+and stopped there on the overflow that the first route had been allowed to
+leave. The session reserves a quarter of M2 to M5 and a tenth of M6 and M7,
+gives M6 its whole capacity back over the partitions (the router halves a
+layer above a macro's top obstruction, for fat vias down into it, which the
+top never makes there), and takes the tree builder's non-default rules off,
+since the router otherwise spends another round of iterations for each one it
+gives up. The wide rule of the partition clock branches goes back on after
+it (`global_route_post.tcl`). The ORFS detailed route follows, stopped after
+ten iterations in this pass, and the top's GDS takes the partition's GDS.
+Before its final report, M8 and M9 get the extraction rules' resistance,
+which the platform leaves out.
 
 The routed partition's views are written from `build/hrb_bank/final.odb`,
 extracted with the platform's rules, one corner a session and from the SDC
