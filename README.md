@@ -35,10 +35,10 @@ in `signoff/pending` with its figure.
 | SLVT share, all levels | at most 28% | 16.9% (synthesized netlists) | `make check-slvt` |
 | Setup and hold, partition, SS and FF, both modes, extracted | no negative slack | setup +8.8 ps; hold -3.0 ps at FF (1 endpoint of 8,622) | partition sign-off of run bank-20 |
 | Clock pin slew at TT, partition | at most 60 ps | 41.2 ps | partition sign-off of run bank-20 |
-| Skew at the port registers, partition | within 50 ps of the mean | 32.6 ps, insertion 384 ps (sign-off); 40.8 ps with the own script on run bank-19 (clock gates left out) | partition sign-off of run bank-20; `make check-skew-bank` of run bank-19 |
+| Skew at the port registers, partition | within 50 ps of the mean | 32.6 ps, insertion 384 ps (sign-off); 41.0 ps, insertion 414 ps at SS and 254 ps at FF (own script, clock gates left out) | partition sign-off and `make check-skew-bank` of run bank-20 |
 | Static IR drop | 0.8% partition, 1.7% top | 0.51% partition; top not run | partition sign-off of run bank-20 |
 | DRC, LVS, routing, partition | clean | clean, no router violation | partition sign-off of run bank-20 |
-| Scan flush | every chain flushes | partition: 5 chains of at most 771 flops flush; top not routed | `make check-scan-bank` on run bank-19 |
+| Scan flush | every chain flushes | partition: 5 chains of at most 771 flops flush; top not routed | `make check-scan-bank` on run bank-20 |
 | Four-state reset | no control output unknown after reset | 0 unknown samples on the RTL; netlists not run (the top is not routed) | `make check-xreset-rtl` |
 | Setup and hold at placement, top (ideal clocks) | no negative slack | +1 ps setup, +12 ps hold; every bus segment within its budget | runs/top-11-final-views.rst |
 | Setup and hold after the tree, top | no negative slack | -47 ps setup (one clock gate enable), +0.03 ps hold, after repair, placement parasitics | runs/top-13-route.rst (run 14) |
