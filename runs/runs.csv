@@ -31,3 +31,4 @@ top-13-scan-bound,2026-12-26,hrb_top,clock tree and repair,-0.086,-28.241,0.031,
 top-14-region-trees,2026-12-26,hrb_top,clock tree and repair; global route lost (GRT-0116 after power recovery; overflow 4333),-0.047,-27.895,0.031,4333,-,-,-
 top-15-grt,2026-12-26,hrb_top,global route stopped (EST-0005 after the incremental call; overflow 9403),-,-,-,9403,-,-,-
 bank-20-eco,2026-12-26,hrb_bank,ECO stage and whole sign-off (FAIL on a stale pending row; hold open),0.009,0.000,-0.003,0,0,2556.3,14519
+top-16-grt,2026-12-26,hrb_top,global route in its own session; detailed route stopped,-3.510,-,-0.142,4931,-,-,-

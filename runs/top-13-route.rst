@@ -135,3 +135,27 @@ incremental call the router held no routes to estimate parasitics from
 routing`). Run 16 routes globally in a session of its own
 (`flow/hrb_top/global_route.tcl`, `make grt-top`, 20 iterations) and hands
 the database to the ORFS detailed-routing step.
+
+Run 16: global route in a session of its own
+--------------------------------------------
+
+`make -o abstract-bank route-top FLOW_BANK_ABSTRACT=final NUM_CORES=10`
+routed globally in its own session (20 iterations, no non-default rule, the
+wide rule put back on the four partition clock branches after it):
+
+.. code-block:: text
+
+   Total         11451656       4045796           35.33%            28 / 19 / 4931
+   Wide rule back on 4 partition clock branches
+   worst slack max -3510.06
+   worst slack min -142.35
+
+Timed on the global routes, the top is far from closed. The worst path is a
+maintenance data bit, driven by an INVx1 in the swap engine, whose detoured
+route to four partitions carries 239 fF (3.9 ns on the wire), and the core
+reset takes 1.9 ns to `u_bank0` against its 400 ps bound. The long buses are
+held unrepeated and their drivers were sized at placement for the estimated
+wires; the top runs no repair after global routing. The detailed route was
+started and then stopped after pin access, since it could not reach a GDS and
+a sign-off run in this session, and its result would not have been a
+candidate.

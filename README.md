@@ -16,8 +16,9 @@ an ECO stage on its routed database and has its GDS; its sign-off figures are
 in the table below. The top `hrb_top` has a clock tree of its own design (a
 trunk along the strips, balanced to 476 to 550 ps at SS) and meets timing
 after the tree except for -47 ps on one clock gate's enable, but its global
-route still overflows by about 4,300 where the side buses of a row meet the
-partitions' side pins (see the Bus plan document). It has no detailed route,
+route still overflows by about 4,900 where the side buses of a row meet the
+partitions' side pins (see the Bus plan document), and on the detoured global
+routes an unrepeated bus wire misses setup by 3.5 ns. It has no detailed route,
 no GDS and no whole sign-off run yet, so flat timing, the idle power figure
 and the top's own checks have not run. The RTL is not frozen, since the bus
 congestion may call for fewer wires in the row buses. Every open item stands
@@ -43,7 +44,7 @@ in `signoff/pending` with its figure.
 | Setup and hold at placement, top (ideal clocks) | no negative slack | +1 ps setup, +12 ps hold; every bus segment within its budget | runs/top-11-final-views.rst |
 | Setup and hold after the tree, top | no negative slack | -47 ps setup (one clock gate enable), +0.03 ps hold, after repair, placement parasitics | runs/top-13-route.rst (run 14) |
 | Clock insertion at the top's registers | balanced | 476 to 550 ps at SS (mean 529 ps), 284 to 350 ps at FF; partitions 120 ps later by design | runs/top-13-route.rst (run 14) |
-| Global route, top | no overflow | 4,333 (run 14, 40 iterations); 4,116 in a trial with wider west and north strips | runs/top-13-route.rst |
+| Global route, top | no overflow | 4,931 after 20 iterations (run 16); 4,116 in a trial with wider west and north strips | runs/top-13-route.rst |
 | Cells | 210,000 planned | about 164,000: 14,519 a partition (after the ECO, eight copies) and about 48,000 at the top (after the tree and repair, taps aside) | runs bank-20 and top-12 |
 | Idle standard-cell power | at most 15% of the workload's | not run (the top is not routed) | |
 | Flat timing across both levels | no negative slack | not run (the top is not routed) | |
