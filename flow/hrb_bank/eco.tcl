@@ -87,6 +87,19 @@ proc finish_round { label } {
   repair_timing -setup -sequence "sizeup,swap,vt_swap" -setup_margin 5 -skip_last_gasp
   repair_timing -hold -hold_margin 3 -setup_margin 2
 
+  # Put a delay cell right ahead of each endpoint that the repair left below
+  # zero. It passed the input req_key[92] at -3.1 ps of hold at FF, with
+  # 229 ps of setup to spare, through four rounds (run bank-20).
+  set delay_cell [lindex [get_lib_cells */[lindex $::env(HRB_HOLD_CELLS) 0]] 0]
+  foreach path [find_timing_paths -path_delay min -slack_max 0 -group_path_count 20 -endpoint_path_count 1] {
+    set pin [get_property $path endpoint]
+    puts [format "ECO: delay cell ahead of %s at %.1f ps of hold" [get_full_name $pin] [get_property $path slack]]
+    lassign [[[sta::sta_to_db_pin $pin] getInst] getLocation] x y
+    set dbu [$::block getDbUnitsPerMicron]
+    insert_buffer -buffer_cell $delay_cell -load_pins [list $pin] \
+      -location [list [expr { double($x) / $dbu }] [expr { double($y) / $dbu }]]
+  }
+
   # Legalize only the new and resized cells
   set changed 0
   foreach inst [$::block getInsts] {
