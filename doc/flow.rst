@@ -270,9 +270,10 @@ fill-bank`) follow the ORFS stages. The ECO stage (`make eco-bank`) then
 repairs the last misses on the routed partition: it extracts the wires in a
 session of its own (`extract.tcl`), sizes cells for setup, adds delay cells
 for hold with every other cell locked, moves a far clock pin to a nearer leaf
-buffer, and routes only the changed nets. It repeats the repair on wires
-extracted again after each round, up to four rounds, until no corner misses
-setup or hold. Extraction runs apart because
+buffer, puts a delay cell right ahead of any endpoint that the hold repair
+leaves below zero, and routes only the changed nets. It repeats the repair on
+wires extracted again after each round, up to four rounds, until no corner
+misses setup or hold. Extraction runs apart because
 `extract_parasitics` rewrites the wires of every net in the database it reads,
 and a detailed route after it broke about 170 untouched nets. The session
 reads the extracted SPEF into each corner with `read_spef -corner`, and then

@@ -166,3 +166,20 @@ freshly extracted wires, it read `fast ... hold -3.1`. The second round had
 repaired on the first round's wires and its own reroute moved that input.
 The stage now repeats the round on new wires, up to four rounds, until no
 corner misses.
+
+More rounds
+-----------
+
+A second run of the stage (`make finish-bank NUM_CORES=4`) repeated the
+round on freshly extracted wires up to four times. The same input stayed at
+-3.1 ps in every round, and the hold repair added no cell on it, though the
+path has 229 ps of setup slack at SS in sign-off:
+
+.. code-block:: text
+
+   ECO second round: slow setup 8.7 hold 6.5, fast setup 137.6 hold -3.1, typical setup 91.0 hold 3.6 clock pin slew 56.8 ps
+   ECO third round: slow setup 8.7 hold 6.5, fast setup 137.6 hold -3.1, typical setup 91.0 hold 3.6 clock pin slew 56.8 ps
+   ECO fourth round: slow setup 8.7 hold 6.5, fast setup 137.6 hold -3.1, typical setup 91.0 hold 3.6 clock pin slew 56.8 ps
+
+The stage now puts a delay cell right ahead of each endpoint that the repair
+leaves below zero.
