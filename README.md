@@ -78,7 +78,7 @@ checks of both levels.
 | `make model` | the Murphi protocol models and their fault variants |
 | `make model-test`, `make study` | the reference model's tests and the lookup rate study |
 | `make place-bank`, `make place-top` | synthesis, floorplan and placement of each level |
-| `make finish-bank`, `make finish-top` | each level through the clock tree and routing to its GDS |
+| `make finish-bank`, `make finish-top` | each level through the clock tree and routing to its GDS; the partition's ECO stage (`make eco-bank`) and the top's global route (`make grt-top`) are steps of these |
 | `make signoff` | both levels to GDS, `signoff run` on each, and the project's own checks (hours, outside CI) |
 | `make checks` | the project's own checks (four-state reset, SLVT, utilization, scan flush, skew, flat timing, idle power) |
 | `make bus-slack-top`, `make bus-report-top` | the long buses' slack on the placed top, and their routed lengths and layers |
