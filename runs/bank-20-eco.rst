@@ -183,3 +183,11 @@ path has 229 ps of setup slack at SS in sign-off:
 
 The stage now puts a delay cell right ahead of each endpoint that the repair
 leaves below zero.
+
+A third run (`make finish-bank NUM_CORES=8`, with the delay-cell step) gave
+the same figures round by round. The step never fired: after each round's
+hold repair the session read no endpoint below zero, and only the round's
+own reroute, timed on the next extraction, took the input back to -3.1 ps.
+Why the repair's view of that path differs from the routed one by 6 ps is not
+known. The stage's extra rounds cost about 8 minutes each and gained nothing
+here.
