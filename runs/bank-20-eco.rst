@@ -191,3 +191,11 @@ own reroute, timed on the next extraction, took the input back to -3.1 ps.
 Why the repair's view of that path differs from the routed one by 6 ps is not
 known. The stage's extra rounds cost about 8 minutes each and gained nothing
 here.
+
+The third run's whole sign-off (`make signoff-bank SIGNOFF_THREADS=12`, with
+the clock row gone from signoff/pending) gave:
+
+.. code-block:: text
+
+   OPEN  slack        40 of 42 items passed, 38 s
+   SIGNOFF OPEN hrb_bank (not signed off): 26 passed; open: slack; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record

@@ -32,3 +32,4 @@ top-14-region-trees,2026-12-26,hrb_top,clock tree and repair; global route lost 
 top-15-grt,2026-12-26,hrb_top,global route stopped (EST-0005 after the incremental call; overflow 9403),-,-,-,9403,-,-,-
 bank-20-eco,2026-12-26,hrb_bank,ECO stage and whole sign-off (FAIL on a stale pending row; hold open),0.009,0.000,-0.003,0,0,2556.3,14519
 top-16-grt,2026-12-26,hrb_top,global route in its own session; detailed route stopped,-3.510,-,-0.142,4931,-,-,-
+bank-20-eco-rounds,2026-12-26,hrb_bank,ECO stage with repeated rounds and whole sign-off (OPEN),0.009,0.000,-0.003,0,0,-,-

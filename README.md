@@ -12,8 +12,9 @@ top (`hrb_top`), controlled over AHB-Lite.
 ![The routed partition of run bank-19, signal metals M2 to M7 only: the two row SRAMs at the side edges, the remap SRAM and the counter register file above the spine](runs/hrb_bank_routed.png)
 
 **Status: not signed off.** The partition `hrb_bank` is routed, repaired by
-an ECO stage on its routed database and has its GDS; its sign-off figures are
-in the table below. The top `hrb_top` has a clock tree of its own design (a
+an ECO stage on its routed database and has its GDS. Its whole sign-off run
+gives SIGNOFF OPEN: 26 checks pass, and one input is left at -3.0 ps of hold
+at FF. The top `hrb_top` has a clock tree of its own design (a
 trunk along the strips, balanced to 476 to 550 ps at SS) and meets timing
 after the tree except for -47 ps on one clock gate's enable, but its global
 route still overflows by about 4,900 where the side buses of a row meet the
