@@ -9,7 +9,7 @@ installs new rows from a list while lookups continue. The block is eight
 identical hardened partitions (`hrb_bank`, four SRAM macros each) and a shared
 top (`hrb_top`), controlled over AHB-Lite.
 
-![The routed partition of run bank-19, signal metals M2 to M7 only: the two row SRAMs at the side edges, the remap SRAM and the counter register file above the spine](runs/hrb_bank_routed.png)
+![The routed partition of run bank-20, signal metals M2 to M7 only: the two row SRAMs at the side edges, the remap SRAM and the counter register file above the spine](runs/hrb_bank_routed.png)
 
 **Status: not signed off.** The partition `hrb_bank` is routed, repaired by
 an ECO stage on its routed database and has its GDS. Its whole sign-off run
