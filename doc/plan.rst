@@ -314,34 +314,38 @@ leave on the south edge, maintenance enters and the return bus leaves on the
 east edge, and the clock, reset, wake, strap, ready and scan pins use the
 west part of the north edge, above the lane queues.
 
-The two row macros stand side by side in the lower half, flush with the west
-and east edges of the core and 4 um above the south edge, the left one
-mirrored, so that
-both pin edges face a central spine that holds the tag compare, the slot
-select and the response register. The response pins sit under the spine. The
+The two row macros stand side by side in the lower half, 4 um in from the
+west and east edges of the core and 4 um above the south edge, the left one
+mirrored, so that both pin edges face a central spine that holds the tag
+compare, the slot select and the response register. The response pins sit under the spine. The
 remap macro sits 3 um below the north edge with its pins facing the top of
 the spine, and the counter macro, mirrored, beside it and top-aligned with it,
 so that the logic between the two rows of macros is one band that every layer
 crosses. The lane queues and the arbiter fill the upper west region. West and
-east pins stand only above the row macros, since the macros block M1 to M4
-beside them. The partition routes M1 to M5, with M1 and M2 rails and M5
-straps of 0.12 um every 5.4 um, which are also its power pins. The placement
-density target is 0.50: at 0.62 the queues packed into the north-west corner
-and global routing overflowed. A cell in a gap beside a row macro could reach
-the spine only across the macro, where only the vertical M5 is free, so the
-macros leave no gap at the side edges. A 2.5 um band along each macro's pin
-edge is kept free of cells, so that every pin has a track to leave on.
+east pins are spread over the upper 60% of the side edges, from 64 um up, so
+that the top's row buses have room for their wires at the pins (see Long
+buses). The 4 um channel between each row macro and its side edge has no
+rows, and carries the wires of the pins beside the macro up to the logic
+above it on M2 to M5. A cell there could reach the spine only across the
+macro, where only the vertical M5 is free. The partition routes M1 to M5,
+with M1 and M2 rails and M5 straps of 0.12 um every 5.4 um, which are also
+its power pins. The placement density target is 0.50: at 0.62 the queues
+packed into the north-west corner and global routing overflowed. A 2.5 um
+band along each macro's pin edge is kept free of cells, so that every pin has
+a track to leave on.
 
 Top
 ^^^
 
 Four columns of two partitions, all placed R0, with channels of 11.95 um
 (the macro placer moves each partition onto the track grid by up to 14 nm,
-so the channels measure 11.91 to 11.97 um). The strips are 14 um on the west,
-16 um on the south, 12 um on the north and 30 um on the east, where the miss,
+so the channels measure 11.91 to 11.97 um). The strips are 24 um on the west,
+16 um on the south, 18 um on the north and 30 um on the east, where the miss,
 sampler and swap units sit. The west and south strips are wider than the
-planned 12 um to hold the lane ingress and the response stations. That gives
-a die of 408.57 by 364.35 um (1.12:1). The top routes M1 to M7 and owns M6 and
+planned 12 um to hold the lane ingress and the response stations, and the
+west and north strips also to give the wires into the partitions' west pins
+and row 1's north pins room: at 14 and 12 um, global routing overflowed
+there. That gives a die of 418.01 by 369.79 um (1.13:1). The top routes M1 to M7 and owns M6 and
 M7 over the partitions, where it places no cell. M8 and M9 carry a mesh of
 1.6 um straps every 12 um, dropped by via stacks onto the partitions' M5
 straps and the strips' own grid.

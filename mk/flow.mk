@@ -21,7 +21,7 @@ FLOW_BANK_RESULTS = build/hrb_bank/results/asap7/hrb_bank/base
 FLOW_TOP_RESULTS = build/hrb_top/results/asap7/hrb_top/base
 FLOW_BANK_VIEWS = build/hrb_bank/views
 
-FLOW_LIB = flow/lib/synth.tcl flow/lib/pins.tcl flow/lib/scan_swap.tcl flow/lib/scan_stitch.tcl flow/lib/supplies.tcl
+FLOW_LIB = flow/lib/synth.tcl flow/lib/pins.tcl flow/lib/rows.tcl flow/lib/scan_swap.tcl flow/lib/scan_stitch.tcl flow/lib/supplies.tcl
 
 flow_orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	DESIGN_CONFIG=$(HRB_ROOT)/flow/$(1)/config.mk \

@@ -22,7 +22,8 @@ proc annotate { spef } {
     read_spef -corner $corner $spef
   }
 }
-annotate $::env(HRB_ECO_SPEF)
+set last_spef $::env(HRB_ECO_SPEF)
+annotate $last_spef
 
 # Read the functional constraints as sign-off does, after the parasitics,
 # since the port budgets count from the clock arrival that they give. The
@@ -85,19 +86,40 @@ proc begin_round { } {
 # cells, then legalize and route the changes
 proc finish_round { label } {
   repair_timing -setup -sequence "sizeup,swap,vt_swap" -setup_margin 5 -skip_last_gasp
-  repair_timing -hold -hold_margin 3 -setup_margin 2
+  repair_timing -hold -hold_margin 5 -setup_margin 2
 
-  # Put a delay cell right ahead of each endpoint that the repair left below
-  # zero. It passed the input req_key[92] at -3.1 ps of hold at FF, with
-  # 229 ps of setup to spare, through four rounds (run bank-20).
+  # Put a delay cell right ahead of each endpoint that is still below zero on
+  # the last extracted wires. The repair times every net on its global routes
+  # instead, where the input req_key[92] read +3 ps, and it stayed at -3.1 ps
+  # of hold at FF, with 229 ps of setup to spare, through four rounds (run
+  # bank-20). Nets that the repair added keep their estimates.
+  annotate $::last_spef
+
+  # Take each endpoint once, since a path comes back for every corner that
+  # misses, and a second insertion on one pin crashed the session
   set delay_cell [lindex [get_lib_cells */[lindex $::env(HRB_HOLD_CELLS) 0]] 0]
-  foreach path [find_timing_paths -path_delay min -slack_max 0 -group_path_count 20 -endpoint_path_count 1] {
+  set missing [dict create]
+  foreach path [find_timing_paths -path_delay min -slack_max 0 -group_path_count 40 -endpoint_path_count 1] {
     set pin [get_property $path endpoint]
-    puts [format "ECO: delay cell ahead of %s at %.1f ps of hold" [get_full_name $pin] [get_property $path slack]]
-    lassign [[[sta::sta_to_db_pin $pin] getInst] getLocation] x y
+    set name [get_full_name $pin]
+    if { ![dict exists $missing $name] } {
+      dict set missing $name [list $pin [get_property $path slack]]
+    }
+  }
+  dict for {name entry} $missing {
+    lassign $entry pin slack
+    set iterm [sta::sta_to_db_pin $pin]
+    if { $iterm eq "NULL" } {
+      puts [format "ECO: output %s at %.1f ps of hold left as it is" $name $slack]
+      continue
+    }
+    puts [format "ECO: delay cell ahead of %s at %.1f ps of hold" $name $slack]
+    lassign [$iterm getAvgXY] found x y
     set dbu [$::block getDbUnitsPerMicron]
+    incr ::delay_cells
     insert_buffer -buffer_cell $delay_cell -load_pins [list $pin] \
-      -location [list [expr { double($x) / $dbu }] [expr { double($y) / $dbu }]]
+      -location [list [expr { double($x) / $dbu }] [expr { double($y) / $dbu }]] \
+      -buffer_name eco_hold_$::delay_cells -net_name eco_hold_net_$::delay_cells
   }
 
   # Legalize only the new and resized cells
@@ -156,6 +178,7 @@ proc finish_round { label } {
 }
 
 # Start the first round
+set delay_cells 0
 begin_round
 
 # Find the gate or port above a chain of clock buffers
@@ -246,7 +269,8 @@ finish_round first
 write_db $out/first.odb
 exec env HRB_ODB=$out/first.odb HRB_SPEF=$out/first.spef PLATFORM_DIR=$::env(PLATFORM_DIR) \
   [info nameofexecutable] -exit -no_splash $::env(HRB_ROOT)/flow/lib/extract.tcl > $out/extract_first.log 2>@1
-annotate $out/first.spef
+set last_spef $out/first.spef
+annotate $last_spef
 report_figures "ECO first round"
 
 # Run further rounds on the new wires until no corner misses setup or hold.
@@ -266,7 +290,8 @@ foreach label {second third fourth} {
   write_db $out/$label.odb
   exec env HRB_ODB=$out/$label.odb HRB_SPEF=$out/$label.spef PLATFORM_DIR=$::env(PLATFORM_DIR) \
     [info nameofexecutable] -exit -no_splash $::env(HRB_ROOT)/flow/lib/extract.tcl > $out/extract_$label.log 2>@1
-  annotate $out/$label.spef
+  set last_spef $out/$label.spef
+  annotate $last_spef
   report_figures "ECO $label round"
   if { [worst_slack_all min] >= 0 && [worst_slack_all max] >= 0 } {
     break

@@ -1,6 +1,7 @@
 # hrb_bank floorplan
 
 source $::env(HRB_ROOT)/flow/lib/pins.tcl
+source $::env(HRB_ROOT)/flow/lib/rows.tcl
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -37,11 +38,13 @@ lassign [master_size [lindex $rows 0]] row_w row_h
 lassign [master_size $remap] remap_w remap_h
 lassign [master_size $counter] counter_w counter_h
 
-# Put the row SRAMs flush with the side edges, which carry no pins beside them,
-# and the remap SRAM close to the north edge, so that the logic between them
-# forms one band that can be crossed on every layer. Cells in a gap beside a
-# row SRAM could only reach the spine across it, where only vertical M5 runs.
-set side_gap 0.0
+# Put the row SRAMs near the side edges and the remap SRAM close to the north
+# edge, so that the logic between them forms one band that can be crossed on
+# every layer. The side pins reach down beside the row SRAMs, so each SRAM
+# stands off its edge by a routing channel, which is kept free of cells:
+# a cell there could reach the spine only across the SRAM, where only
+# vertical M5 runs.
+set side_gap 4.0
 set south_gap 4.0
 set north_gap 3.0
 set middle_gap [expr { $height - $south_gap - $row_h - $remap_h - $north_gap }]
@@ -89,18 +92,27 @@ proc pin_band_blockage { x0 y0 x1 y1 } {
   $blockage setSoft
 }
 set row_top [expr { $row_y + $row_h }]
+
+# Keep the side channels beside the row SRAMs for the side pins' wires
+clear_channel $core_x0 $row_y $left_x $row_top
+clear_channel [expr { $right_x + $row_w }] $row_y $core_x1 $row_top
 pin_band_blockage [expr { $left_x + $row_w }] $row_y [expr { $left_x + $row_w + $pin_band }] $row_top
 pin_band_blockage [expr { $right_x - $pin_band }] $row_y $right_x $row_top
 pin_band_blockage [expr { $remap_x - $pin_band }] $remap_y $remap_x [expr { $remap_y + $remap_h }]
 pin_band_blockage [expr { $counter_x + $counter_w }] $counter_y [expr { $counter_x + $counter_w + $pin_band }] \
   [expr { $counter_y + $counter_h }]
 
-# Keep the side pins above the row SRAMs, where they can be reached across,
-# and the responses under the spine
+# Spread the side pins over the upper 60% of each side edge, and keep the
+# responses under the spine. Confined to the band above the row SRAMs
+# (70 um), the side pins of the top's row buses needed 955 M6 tracks of 1,078
+# over a middle column, and the top's global route overflowed there (run
+# top-16). Pins beside a row SRAM reach the logic above it through the side
+# channel. Without one, routed over the SRAM on M5, the partition's global
+# route overflowed by 5,729 there (run bank-21).
 set die [$block getDieArea]
 set die_height [expr { double([$die dy]) / $dbu }]
 set die_width [expr { double([$die dx]) / $dbu }]
-set upper [expr { ($row_y + $row_h + 1.0) / $die_height }]
+set upper 0.40
 set spine_left [expr { ($left_x + $row_w) / $die_width }]
 set spine_right [expr { $right_x / $die_width }]
 

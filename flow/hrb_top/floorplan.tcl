@@ -1,16 +1,19 @@
 # hrb_top floorplan
 
 source $::env(HRB_ROOT)/flow/lib/pins.tcl
+source $::env(HRB_ROOT)/flow/lib/rows.tcl
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # Strips around the partition array and the channels between partitions. The
 # channel is set a little under 12 um, since place_macro moves each partition
-# onto the track grid by up to 14 nm.
-set west_strip 14.0
+# onto the track grid by up to 14 nm. The west and north strips are wider
+# than the plan's 12 um: at 14 and 12 um the lane ingress and the wires into
+# the north pins of row 1 overflowed there in global routing (run top-13).
+set west_strip 24.0
 set south_strip 16.0
-set north_strip 12.0
+set north_strip 18.0
 set east_strip 30.0
 set channel 11.95
 set margin 1.08
@@ -58,38 +61,6 @@ foreach entry $banks {
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation R0
   $inst setPlacementStatus FIRM
   puts [format "Partition %s at (%.3f %.3f)" [$inst getName] $x $y]
-}
-
-# Keep a channel plain: no rows, so no taps, and a hard blockage
-proc clear_channel { x0 y0 x1 y1 } {
-  set block [ord::get_db_block]
-  set dbu [$block getDbUnitsPerMicron]
-  lassign [list [expr { int($x0 * $dbu) }] [expr { int($y0 * $dbu) }] \
-    [expr { int($x1 * $dbu) }] [expr { int($y1 * $dbu) }]] left bottom right top
-  odb::dbBlockage_create $block $left $bottom $right $top
-  foreach row [$block getRows] {
-    set box [$row getBBox]
-    if { [$box yMax] <= $bottom || [$box yMin] >= $top || [$box xMax] <= $left || [$box xMin] >= $right } {
-      continue
-    }
-    set site [$row getSite]
-    set step [$site getWidth]
-    set name [$row getName]
-    set orient [$row getOrient]
-    set y [$box yMin]
-    set row_left [$box xMin]
-    set row_right [$box xMax]
-    odb::dbRow_destroy $row
-    set sites [expr { ($left - $row_left) / $step }]
-    if { $sites > 0 } {
-      odb::dbRow_create $block ${name}_w $site $row_left $y $orient HORIZONTAL $sites $step
-    }
-    set start [expr { $row_left + (($right - $row_left + $step - 1) / $step) * $step }]
-    set sites [expr { ($row_right - $start) / $step }]
-    if { $sites > 0 } {
-      odb::dbRow_create $block ${name}_e $site $start $y $orient HORIZONTAL $sites $step
-    }
-  }
 }
 
 set array_right [expr { $x0 + $columns * $bank_w + ($columns - 1) * $channel }]

@@ -25,4 +25,16 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
+
+# Size the drivers that the global routes leave short of setup. The buses to
+# and from the partitions are held unrepeated, so only their drivers can
+# change, and they were sized at placement for straight wires (a maintenance
+# bit on an INVx1 missed by 3.5 ns on detoured routes, run top-16).
+global_route -start_incremental
+repair_timing -setup -sequence "sizeup,swap,vt_swap" -setup_margin 10 -skip_last_gasp
+detailed_placement
+global_route -end_incremental -allow_congestion
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
 write_db $::env(HRB_OUT)
