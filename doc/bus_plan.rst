@@ -132,9 +132,8 @@ at SS, and the outputs' setup and the inputs' hold slack by -81 to -177 ps.
 Track use over the partitions
 -----------------------------
 
-A partition's side pins stand only in the band above its row SRAMs, about
-70 um of its 161 um height, because the SRAMs block M1 to M4 beside them.
-Every side bus of a row crosses the partitions horizontally on M6 and must be
+A partition's side pins stand on the upper 60% of its side edges, about
+95 um of its 161 um height. Every side bus of a row crosses the partitions horizontally on M6 and must be
 at its pin's height where it meets a channel. Over the partition in column c
 of a row, M6 carries the request bus on to the columns east of it, the
 maintenance bus on to the columns west of it, the return buses of the
@@ -174,10 +173,15 @@ columns west of it and the credits of the columns east of it:
      - 0
      - 520
 
-M6 over a 70 um band holds about 1,090 tracks, and over the whole partition
+M6 over a 95 um band holds about 1,480 tracks, and over the whole partition
 about 2,500, so a wire can leave the band on M7 over a partition and come
 back before the next channel. Where the wires meet the pins, in the
-channels and in the west strip beside the lane ingress, they cannot.
+channels and in the west strip beside the lane ingress, they cannot. The
+side pins first stood only in the 70 um band above the row SRAMs (about
+1,090 tracks), since the SRAMs block M1 to M4 beside them, and column 2's
+956 wires then filled 88% of it before the router's reserve. Each row SRAM
+now stands 4 um off its side edge, and the pins beside it reach the logic
+above through that channel.
 
 The first global route of the top (run 10) overflowed by 16,642 after ten
 iterations. Two thirds of the shortage came from the router's model of M6,
@@ -188,3 +192,14 @@ cuts and M6's capacity given back over the partitions, a trial on the same
 placement overflowed by 5,188 after 15 iterations, in the west strip beside
 the lane ingress, in the channels and along the pin bands. The plan's rule of
 one wire on every other track does not fit.
+
+With the side pins spread over 95 um, the west and north strips widened to
+24 and 18 um and the strips' own via stacks cut to four rows, a trial global
+route of the placed top (trial top-17, views of the placed partition, 15
+iterations) overflowed by 2,402, 1,845 of it on M6, against about 4,100 in
+the run-13 trial with the same strips. What is left lies where row 1's
+maintenance and return buses turn into the north strip above columns 2 and
+3, beside the lane ingress at the top of row 0's pin band, and in the south
+strip under column 0, where request wires from the lane ingress pass the
+response stations. With the return and credit pins spread among the
+others as well (trial top-18), the same trial gave 2,042, 1,534 of it on M6.

@@ -270,8 +270,13 @@ fill-bank`) follow the ORFS stages. The ECO stage (`make eco-bank`) then
 repairs the last misses on the routed partition: it extracts the wires in a
 session of its own (`extract.tcl`), sizes cells for setup, adds delay cells
 for hold with every other cell locked, moves a far clock pin to a nearer leaf
-buffer, puts a delay cell right ahead of any endpoint that the hold repair
-leaves below zero, and routes only the changed nets. It repeats the repair on
+buffer, and routes only the changed nets. The repair times the nets on their
+global routes, so after it the stage reads the last extraction again and
+checks each endpoint there. A delay cell on a path that misses setup is moved
+to the path's endpoint, and an endpoint still below zero on hold gets a delay
+cell right ahead of it. Hold repair had put HB4 cells between input ports and
+their port buffers, and legalized beside the row SRAMs, where the side
+channels have no rows, they drove long wires (runs/bank-21-side-pins.rst). It repeats the repair on
 wires extracted again after each round, up to four rounds, until no corner
 misses setup or hold. Extraction runs apart because
 `extract_parasitics` rewrites the wires of every net in the database it reads,
@@ -290,7 +295,8 @@ layer above a macro's top obstruction, for fat vias down into it, which the
 top never makes there), and takes the tree builder's non-default rules off,
 since the router otherwise spends another round of iterations for each one it
 gives up. The wide rule of the partition clock branches goes back on after
-it (`global_route_post.tcl`). The ORFS detailed route follows, stopped after
+it (`global_route_post.tcl`), and the drivers that the global routes leave
+short of setup are sized up, since the buses are held unrepeated. The ORFS detailed route follows, stopped after
 ten iterations in this pass, and the top's GDS takes the partition's GDS.
 Before its final report, M8 and M9 get the extraction rules' resistance,
 which the platform leaves out.

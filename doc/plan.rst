@@ -324,7 +324,9 @@ so that the logic between the two rows of macros is one band that every layer
 crosses. The lane queues and the arbiter fill the upper west region. West and
 east pins are spread over the upper 60% of the side edges, from 64 um up, so
 that the top's row buses have room for their wires at the pins (see Long
-buses). The 4 um channel between each row macro and its side edge has no
+buses). The return and credit pins are spread evenly among the maintenance
+and request pins, since their wires run on past the row's other partitions,
+each at its own pin's height. The 4 um channel between each row macro and its side edge has no
 rows, and carries the wires of the pins beside the macro up to the logic
 above it on M2 to M5. A cell there could reach the spine only across the
 macro, where only the vertical M5 is free. The partition routes M1 to M5,

@@ -33,3 +33,8 @@ top-15-grt,2026-12-26,hrb_top,global route stopped (EST-0005 after the increment
 bank-20-eco,2026-12-26,hrb_bank,ECO stage and whole sign-off (FAIL on a stale pending row; hold open),0.009,0.000,-0.003,0,0,2556.3,14519
 top-16-grt,2026-12-26,hrb_top,global route in its own session; detailed route stopped,-3.510,-,-0.142,4931,-,-,-
 bank-20-eco-rounds,2026-12-26,hrb_bank,ECO stage with repeated rounds and whole sign-off (OPEN),0.009,0.000,-0.003,0,0,-,-
+bank-21-pins-no-channel,2026-12-26,hrb_bank,global route stopped on overflow (GRT-0116),-,-,-,5729,-,-,-
+top-17-trial,2026-12-26,hrb_top,trial global route of the placed top (15 iterations),-,-,-,2402,-,-,-
+top-17-grt,2026-12-26,hrb_top,clock tree and global route (20 iterations); repair after it stopped,-2.941,-,0.030,2945,-,-,48168
+top-18-trial,2026-12-26,hrb_top,trial global route of the placed top with spread return pins (15 iterations),-,-,-,2042,-,-,-
+bank-21-side-pins,2026-12-26,hrb_bank,ECO stage and whole sign-off (FAIL: electrical; OPEN: slack),-0.007,-0.007,0.002,0,0,2599.6,15051

@@ -95,6 +95,59 @@ proc finish_round { label } {
   # bank-20). Nets that the repair added keep their estimates.
   annotate $::last_spef
 
+  # Move each delay cell on a path that misses setup on those wires to the
+  # path's endpoint, by connections only, since destroying the cell crashed
+  # the session. The hold repair put HB4 cells between input ports and
+  # their port buffers, and the legalizer then moved them far from the pins
+  # beside the row SRAMs, where no row is: an HB4 driving 10 fF of wire took
+  # 192 ps and the input missed setup by 160 ps (run bank-21).
+  set moved [dict create]
+  foreach path [find_timing_paths -path_delay max -slack_max 0 -group_path_count 100 -endpoint_path_count 1] {
+    set endpoint [get_property $path endpoint]
+    set end_iterm [sta::sta_to_db_pin $endpoint]
+    if { $end_iterm eq "NULL" } {
+      continue
+    }
+    foreach point [get_property $path points] {
+      set iterm [sta::sta_to_db_pin [get_property $point pin]]
+      if { $iterm eq "NULL" || ![$iterm isOutputSignal] } {
+        continue
+      }
+      set inst [$iterm getInst]
+      set out_net [$iterm getNet]
+      if { [string match HB* [[$inst getMaster] getName]] && ![dict exists $moved [$inst getName]]
+           && [$end_iterm getNet] ne $out_net && [llength [$out_net getITerms]] == 2
+           && [llength [$out_net getBTerms]] == 0 } {
+        dict set moved [$inst getName] $endpoint
+      }
+    }
+  }
+  set dbu [$::block getDbUnitsPerMicron]
+  dict for {name endpoint} $moved {
+    set inst [$::block findInst $name]
+    set input [$inst findITerm A]
+    set output [$inst findITerm Y]
+    set in_net [$input getNet]
+    set out_net [$output getNet]
+    foreach load [$out_net getITerms] {
+      if { $load ne $output } {
+        $load disconnect
+        $load connect $in_net
+      }
+    }
+    set end_iterm [sta::sta_to_db_pin $endpoint]
+    set end_net [$end_iterm getNet]
+    $input disconnect
+    $input connect $end_net
+    $end_iterm disconnect
+    $end_iterm connect $out_net
+    lassign [$end_iterm getAvgXY] found x y
+    $inst setPlacementStatus PLACED
+    $inst setLocation $x $y
+    dict set ::rerouted [$in_net getName] $in_net
+    puts "ECO: delay cell $name moved ahead of [get_full_name $endpoint]"
+  }
+
   # Take each endpoint once, since a path comes back for every corner that
   # misses, and a second insertion on one pin crashed the session
   set delay_cell [lindex [get_lib_cells */[lindex $::env(HRB_HOLD_CELLS) 0]] 0]
@@ -115,7 +168,6 @@ proc finish_round { label } {
     }
     puts [format "ECO: delay cell ahead of %s at %.1f ps of hold" $name $slack]
     lassign [$iterm getAvgXY] found x y
-    set dbu [$::block getDbUnitsPerMicron]
     incr ::delay_cells
     insert_buffer -buffer_cell $delay_cell -load_pins [list $pin] \
       -location [list [expr { double($x) / $dbu }] [expr { double($y) / $dbu }]] \

@@ -117,7 +117,15 @@ set spine_left [expr { ($left_x + $row_w) / $die_width }]
 set spine_right [expr { $right_x / $die_width }]
 
 # Place the pins by interface edge
-place_edge_pins [ports_matching {req_valid* req_key* req_tag* req_bank* req_bucket* credit*}] west M4 $upper 0.99
+# The return and credit wires run on past the other partitions of the row,
+# each at its own pin's height, while the request and maintenance wires are
+# shared by the row and end at its last partition. Spread among the others,
+# each return and credit wire finds a track of its own beside the shared
+# ones. Grouped at the top of the band, the return wires of row 1 needed
+# 272 tracks there over column 3 and turned into the north strip, where the
+# top's global route overflowed most (run top-17).
+place_edge_pins [interleave_ports [ports_matching {req_valid* req_key* req_tag* req_bank* req_bucket*}] \
+  [ports_matching {credit*}]] west M4 $upper 0.99
 place_edge_pins [ports_matching {rsp_valid* rsp_lane* rsp_tag* rsp_data*}] south M5 $spine_left $spine_right
-place_edge_pins [ports_matching {maint_* ret_*}] east M4 $upper 0.99
+place_edge_pins [interleave_ports [ports_matching {maint_*}] [ports_matching {ret_*}]] east M4 $upper 0.99
 place_edge_pins [ports_matching {clk rst_n wake bank_id* bank_ready scan_*}] north M5 0.05 0.2

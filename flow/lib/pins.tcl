@@ -72,3 +72,25 @@ proc place_edge_pins { ports edge layer from to } {
   }
   puts "Placed $count pins on the $edge edge ($layer)"
 }
+
+# Spread the second list's ports evenly among the first list's
+proc interleave_ports { ports spread } {
+  set total [expr { [llength $ports] + [llength $spread] }]
+  if { [llength $spread] == 0 } {
+    return $ports
+  }
+  set step [expr { double($total) / [llength $spread] }]
+  set merged {}
+  set next 0
+  set taken 0
+  for { set slot 0 } { $slot < $total } { incr slot } {
+    if { $taken < [llength $spread] && $slot >= int(($taken + 0.5) * $step) } {
+      lappend merged [lindex $spread $taken]
+      incr taken
+    } else {
+      lappend merged [lindex $ports $next]
+      incr next
+    }
+  }
+  return $merged
+}

@@ -9,44 +9,45 @@ installs new rows from a list while lookups continue. The block is eight
 identical hardened partitions (`hrb_bank`, four SRAM macros each) and a shared
 top (`hrb_top`), controlled over AHB-Lite.
 
-![The routed partition of run bank-20, signal metals M2 to M7 only: the two row SRAMs at the side edges, the remap SRAM and the counter register file above the spine](runs/hrb_bank_routed.png)
+![The routed partition of run bank-21, signal metals M2 to M7 only: the two row SRAMs 4 um in from the side edges, the remap SRAM and the counter register file above the spine](runs/hrb_bank_routed.png)
 
 **Status: not signed off.** The partition `hrb_bank` is routed, repaired by
-an ECO stage on its routed database and has its GDS. Its whole sign-off run
-gives SIGNOFF OPEN: 26 checks pass, and one input is left at -3.0 ps of hold
-at FF. The top `hrb_top` has a clock tree of its own design (a
-trunk along the strips, balanced to 476 to 550 ps at SS) and meets timing
-after the tree except for -47 ps on one clock gate's enable, but its global
-route still overflows by about 4,900 where the side buses of a row meet the
-partitions' side pins (see the Bus plan document), and on the detoured global
-routes an unrepeated bus wire misses setup by 3.5 ns. It has no detailed route,
-no GDS and no whole sign-off run yet, so flat timing, the idle power figure
-and the top's own checks have not run. The RTL is not frozen, since the bus
-congestion may call for fewer wires in the row buses. Every open item stands
-in `signoff/pending` with its figure.
+an ECO stage on its routed database and has its GDS. Its side pins now reach
+down beside the row SRAMs, for the top's buses. Its whole sign-off run (run
+bank-21) gives SIGNOFF FAIL: 25 checks pass, hold is met, one input misses
+setup by 7.1 ps at SS, and 15 scan-enable pins have 341 ps of slew against
+320 ps. The top `hrb_top` has a clock tree of its own design (a trunk along
+the strips, balanced to 543 ps within 17 ps at SS), and misses setup by
+70 ps after the tree on one input path. Its global route still overflows by
+about 2,900 (2,000 in a trial with the partition's return pins spread), and
+on the detoured routes the request wires miss setup by up to 2.9 ns. It has
+no detailed route, no GDS and no whole sign-off run yet, so flat timing, the
+idle power figure and the top's own checks have not run. The RTL is not
+frozen. Every open item stands in `signoff/pending` with its figure.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Hit latency, every bank | at most 14 cycles, equal | 7 min, 7 max | bench `+test=latency`, partition sign-off of run bank-20 |
+| Hit latency, every bank | at most 14 cycles, equal | 7 min, 7 max | bench `+test=latency`, partition sign-off of run bank-21 |
 | Bench quality | 90% lines and branches, mutant bars | 100% lines, 99.1% branches; mutants 28 of 30 and 18 of 20 (top), 26 of 30 and 16 of 20 (partition) | partition sign-off of run bank-19; top mutants by signoff `--only mutants` of 2026-12-26 |
 | Sustained lookup rate | at least 80% of peak | 92% (8 banks), 94% (6 banks) | bench `+test=workload`; `make bench-six` |
 | Rate during a bulk swap | at least 90% of the rate without | 100% | bench `+test=swap_bulk` |
 | Starting utilization, partition | 53% | 53.08% | `make check-utilization` on the floorplan of run bank-19 |
 | SLVT share, all levels | at most 28% | 16.9% (synthesized netlists) | `make check-slvt` |
-| Setup and hold, partition, SS and FF, both modes, extracted | no negative slack | setup +8.8 ps; hold -3.0 ps at FF (1 endpoint of 8,622) | partition sign-off of run bank-20 |
-| Clock pin slew at TT, partition | at most 60 ps | 41.2 ps | partition sign-off of run bank-20 |
-| Skew at the port registers, partition | within 50 ps of the mean | 32.6 ps, insertion 384 ps (sign-off); 41.0 ps, insertion 414 ps at SS and 254 ps at FF (own script, clock gates left out) | partition sign-off and `make check-skew-bank` of run bank-20 |
-| Static IR drop | 0.8% partition, 1.7% top | 0.51% partition; top not run | partition sign-off of run bank-20 |
-| DRC, LVS, routing, partition | clean | clean, no router violation | partition sign-off of run bank-20 |
-| Scan flush | every chain flushes | partition: 5 chains of at most 771 flops flush; top not routed | `make check-scan-bank` on run bank-20 |
+| Setup and hold, partition, SS and FF, both modes, extracted | no negative slack | setup -7.1 ps at SS (1 endpoint of 8,630); hold +1.8 ps | partition sign-off of run bank-21 |
+| Clock pin slew at TT, partition | at most 60 ps | 42.4 ps | partition sign-off of run bank-21 |
+| Data slew, partition | at most 320 ps | 341 ps at SS on 15 scan-enable pins | partition sign-off of run bank-21 |
+| Skew at the port registers, partition | within 50 ps of the mean | 26.3 ps (sign-off); 31.5 ps, insertion 407 ps at SS and 252 ps at FF (own script, clock gates left out) | partition sign-off and `make check-skew-bank` of run bank-21 |
+| Static IR drop | 0.8% partition, 1.7% top | 0.51% partition; top not run | partition sign-off of run bank-21 |
+| DRC, LVS, routing, partition | clean | clean, no router violation | partition sign-off of run bank-21 |
+| Scan flush | every chain flushes | partition: 5 chains of at most 771 flops flush; top not routed | `make check-scan-bank` on run bank-21 |
 | Four-state reset | no control output unknown after reset | 0 unknown samples on the RTL; netlists not run (the top is not routed) | `make check-xreset-rtl` |
 | Setup and hold at placement, top (ideal clocks) | no negative slack | +1 ps setup, +12 ps hold; every bus segment within its budget | runs/top-11-final-views.rst |
-| Setup and hold after the tree, top | no negative slack | -47 ps setup (one clock gate enable), +0.03 ps hold, after repair, placement parasitics | runs/top-13-route.rst (run 14) |
-| Clock insertion at the top's registers | balanced | 476 to 550 ps at SS (mean 529 ps), 284 to 350 ps at FF; partitions 120 ps later by design | runs/top-13-route.rst (run 14) |
-| Global route, top | no overflow | 4,931 after 20 iterations (run 16); 4,116 in a trial with wider west and north strips | runs/top-13-route.rst |
-| Cells | 210,000 planned | about 164,000: 14,519 a partition (after the ECO, eight copies) and about 48,000 at the top (after the tree and repair, taps aside) | runs bank-20 and top-12 |
+| Setup and hold after the tree, top | no negative slack | -69.6 ps setup (`miss_ready[0]` to a wake register), +0.03 ps hold with 1,883 hold buffers, after repair, placement parasitics | runs/top-17-side-pins.rst |
+| Clock insertion at the top's registers | balanced | 476 to 550 ps at SS (mean 529 ps), 284 to 350 ps at FF (run 14); branch drivers within 17 ps of 543 ps at SS (run 17); partitions 120 ps later by design | runs/top-13-route.rst, runs/top-17-side-pins.rst |
+| Global route, top | no overflow | 2,945 after 20 iterations (run 17); 2,042 in a trial with the partition's return pins spread (15 iterations) | runs/top-17-side-pins.rst |
+| Cells | 210,000 planned | about 168,000: 15,051 a partition (after the ECO, eight copies) and 48,168 at the top (after the tree and repair, taps included) | runs bank-21 and top-17 |
 | Idle standard-cell power | at most 15% of the workload's | not run (the top is not routed) | |
 | Flat timing across both levels | no negative slack | not run (the top is not routed) | |
 
