@@ -119,3 +119,19 @@ request and maintenance wires of row 1, and the west strip beside row 0's
 pins and the south strip under column 0 hold about 250 each. Those three
 spots are next. The spread pins are in the flow from this run on; the
 partition of run bank-21 was built before them.
+
+Trial 19: side-bus registers pulled level with their pins (failed)
+------------------------------------------------------------------
+
+In the placed top of trial 18 the request and maintenance launch registers
+of both rows spread over the whole height of the west and east strips
+(row 0's request registers from 14 to 317 um, median 227 um, against row 0's
+pins between 81 and 176 um). A scratch trial moved every top cell on a
+held side-bus net, and the register behind a driving inverter, to the inner
+edge of its strip, level with the mean height of the net's partition pins,
+before detailed placement (5,680 cells). Setup after the placement repair
+was -13.9 ps, but the same global route overflowed by 21,884 (3,929 on M6,
+2,523 on M7), since the cells piled up in a narrow column along each strip's
+inner edge. The change is not in the flow. A next attempt should spread the
+registers across the strip's width within the row's band, or bound them by
+region, rather than pull them to one line.
