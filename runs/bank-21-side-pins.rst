@@ -146,3 +146,16 @@ Routing, DRC, LVS, equivalence, gate-level simulation, crossings, IR, power,
 coverage and mutants passed. The scan-enable slew comes from the ECO, which
 repairs no slew. `make check-scan-bank` passed (5 chains, at most 771 flops)
 and `make check-skew-bank` gave 31.5 ps (at most 50).
+
+Run 22, stopped
+---------------
+
+The flow as landed after this run, with the return and credit pins spread
+among the others (`interleave_ports`), was built again with a slew repair
+added at the start of each ECO round. Placement, the tree and the global
+route were clean (overflow 0). The ECO read `slow setup -7.9 hold -2.0, fast
+hold -11.5` before its repair. Its first round inserted 11 buffers for slew
+and 446 delay cells for hold, and the detailed route of that round did not
+settle: 106 violations at its 21st iteration, 641 a few iterations later.
+It was stopped after 65 minutes, and the slew repair is not in the flow.
+Where the router's violations lay was not looked at.
