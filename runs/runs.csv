@@ -40,3 +40,4 @@ top-18-trial,2026-12-26,hrb_top,trial global route of the placed top with spread
 bank-21-side-pins,2026-12-26,hrb_bank,ECO stage and whole sign-off (FAIL: electrical; OPEN: slack),-0.007,-0.007,0.002,0,0,2599.6,15051
 top-19-trial,2026-12-26,hrb_top,trial global route with side-bus registers pulled to the strips' inner edges (15 iterations),-,-,-,21884,-,-,-
 bank-22-interleave,2026-12-26,hrb_bank,ECO first round's detailed route not settling (641 violations); stopped,-,-,-,0,-,-,-
+top-20-trial,2026-12-26,hrb_top,trial global route with side-bus registers moved level with their pins (15 iterations),-,-,-,21295,-,-,-

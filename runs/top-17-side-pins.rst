@@ -132,6 +132,13 @@ edge of its strip, level with the mean height of the net's partition pins,
 before detailed placement (5,680 cells). Setup after the placement repair
 was -13.9 ps, but the same global route overflowed by 21,884 (3,929 on M6,
 2,523 on M7), since the cells piled up in a narrow column along each strip's
-inner edge. The change is not in the flow. A next attempt should spread the
-registers across the strip's width within the row's band, or bound them by
-region, rather than pull them to one line.
+inner edge. The change is not in the flow.
+
+Trial 20 kept each moved cell's place across the strip and moved it only
+level with its pins (setup after placement -13.4 ps). It overflowed by
+21,295 (M3 11,606, M5 2,790, M6 3,510, M7 2,506): the vertical overflow is
+now on the lanes' wires up and down the strips to both rows' launch
+registers. Every lane feeds both rows, so the strips must carry that
+vertical traffic before the launch registers or the row buses must carry it
+after them. The free placement's choice routed better by a factor of ten,
+and the remaining overflow of trial 18 has to be reduced another way.
