@@ -342,15 +342,17 @@ Top
 Four columns of two partitions, all placed R0, with channels of 11.95 um
 (the macro placer moves each partition onto the track grid by up to 14 nm,
 so the channels measure 11.91 to 11.97 um). The strips are 24 um on the west,
-16 um on the south, 18 um on the north and 30 um on the east, where the miss,
+22 um on the south, 26 um on the north and 30 um on the east, where the miss,
 sampler and swap units sit. The west and south strips are wider than the
 planned 12 um to hold the lane ingress and the response stations, and the
 west and north strips also to give the wires into the partitions' west pins
 and row 1's north pins room: at 14 and 12 um, global routing overflowed
-there. That gives a die of 418.01 by 369.79 um (1.13:1). The top routes M1 to M7 and owns M6 and
+there. The south and north strips grew from 16 and 18 um in run top-21, when
+the response stations under column 0 and the swap engine above columns 2 and
+3 overflowed. That gives a die of 418.01 by 383.79 um (1.09:1). The top routes M1 to M7 and owns M6 and
 M7 over the partitions, where it places no cell. M8 and M9 carry a mesh of
-1.6 um straps every 12 um, dropped by via stacks onto the partitions' M5
-straps and the strips' own grid.
+1.6 um straps every 12 um, dropped by via stacks of two rows of cuts onto
+the partitions' M5 straps, and of four onto the strips' own grid.
 
 Long buses
 ^^^^^^^^^^

@@ -41,3 +41,7 @@ bank-21-side-pins,2026-12-26,hrb_bank,ECO stage and whole sign-off (FAIL: electr
 top-19-trial,2026-12-26,hrb_top,trial global route with side-bus registers pulled to the strips' inner edges (15 iterations),-,-,-,21884,-,-,-
 bank-22-interleave,2026-12-26,hrb_bank,ECO first round's detailed route not settling (641 violations); stopped,-,-,-,0,-,-,-
 top-20-trial,2026-12-26,hrb_top,trial global route with side-bus registers moved level with their pins (15 iterations),-,-,-,21295,-,-,-
+top-21-trial,2026-12-26,hrb_top,trial global route of trial 18's placement without the M6 and M7 reserve (15 iterations),-,-,-,744,-,-,-
+top-22-trial,2026-12-26,hrb_top,trial global route with south and north strips of 22 and 26 um (15 iterations),-,-,-,568,-,-,-
+top-23-trial,2026-12-26,hrb_top,trial global route with via stacks of two rows down to the partitions (15 iterations),-,-,-,740,-,-,-
+top-24-trial,2026-12-26,hrb_top,trial global route with the partitions' pin edges given capacity (15 iterations),-,-,-,107,-,-,-

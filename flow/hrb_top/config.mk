@@ -85,6 +85,11 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL       = $(HRB_TOP)/post_cts.tcl
 export HRB_SDC_FILE       = $(SDC_FILE)
 export HOLD_SLACK_MARGIN  = 0.02
+# The held bus nets are dont_touch, and the repair after the tree stopped on
+# one (ODB-0372, disconnecting u_miss_merge/_10791_/A from ret_valid[1], run
+# top-21) when it cloned a gate or swapped its pins there
+export SKIP_GATE_CLONING  = 1
+export SKIP_PIN_SWAP      = 1
 
 # Routing
 export MIN_CLK_ROUTING_LAYER = M6
@@ -95,9 +100,14 @@ export PRE_GLOBAL_ROUTE_TCL = $(HRB_TOP)/fastroute.tcl
 # its first two passes (runs/top-13-route.rst).
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 -verbose -allow_congestion
 export POST_GLOBAL_ROUTE_TCL = $(HRB_TOP)/global_route_post.tcl
-# The first pass stops the detailed router after ten iterations, so that the
-# top reaches its GDS and sign-off with whatever violations are left
-export DETAILED_ROUTE_END_ITERATION = 10
+# The drivers of nets over 100 um take the strongest inverter or buffer
+export PRE_DETAIL_ROUTE_TCL = $(HRB_TOP)/size_drivers.tcl
+export HRB_LONG_NET = 100
+# The detailed router stops after three iterations, so that the top reaches
+# its GDS and sign-off with whatever violations are left: at five threads
+# its first iteration took about 50 minutes and left 40,101 violations, and
+# the second about as long (run top-21)
+export DETAILED_ROUTE_END_ITERATION = 3
 export SKIP_INCREMENTAL_REPAIR = 1
 
 # Finishing

@@ -1,9 +1,13 @@
 # hrb_top global routing layers
 
-# Reserve a quarter of the lower layers, and a tenth of M6 and M7, which
-# carry long straight bus wires and the clock trunk
+# Reserve a quarter of the lower layers, and nothing on M6 and M7, which
+# carry long straight bus wires and the clock trunk. The reserve is taken
+# from each global-routing cell and rounded down: on the cells that the via
+# stacks down to the partitions leave with 2 to 4 M6 tracks, a tenth took a
+# quarter to a half of them. Without it, a trial global route of the placed
+# top overflowed by 744 instead of 2,042 (trial top-21).
 set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.25
-set_global_routing_layer_adjustment M6-M7 0.10
+set_global_routing_layer_adjustment M6-M7 0.0
 set_routing_layers -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
@@ -22,6 +26,28 @@ foreach inst [$block getInsts] {
   }
   set box [$inst getBBox]
   grt::add_region_adjustment [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$m6 getRoutingLevel] -1.0
+}
+
+# Give capacity back along the partitions' side edges. A side pin is a short
+# M4 shape at the edge, reached by its own M4 track from the strip or the
+# channel, but the global-routing cell that holds it lies inside the
+# partition, whose obstructions leave that cell about one horizontal track.
+# Every cell that a trial global route left over capacity lay in that column
+# (trial top-23). The adjustment multiplies the capacity of the cells within
+# 0.6 um of each side edge on M4 and M6.
+set tech [[ord::get_db] getTech]
+set edge [expr { int(0.6 * [$block getDbUnitsPerMicron]) }]
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] getName] != "hrb_bank" } {
+    continue
+  }
+  set box [$inst getBBox]
+  foreach x [list [$box xMin] [$box xMax]] {
+    foreach layer {M4 M6} {
+      grt::add_region_adjustment [expr { $x - $edge }] [$box yMin] [expr { $x + $edge }] [$box yMax] \
+        [[$tech findLayer $layer] getRoutingLevel] -4.0
+    }
+  }
 }
 
 # Take the non-default rules off for global routing. With them, the router

@@ -11,9 +11,13 @@ set dbu [$block getDbUnitsPerMicron]
 # onto the track grid by up to 14 nm. The west and north strips are wider
 # than the plan's 12 um: at 14 and 12 um the lane ingress and the wires into
 # the north pins of row 1 overflowed there in global routing (run top-13).
+# The south and north strips went from 16 and 18 um to 22 and 26 um, since
+# the response stations under column 0 and the swap engine above columns 2
+# and 3 overflowed by about 240 and 290 there (trial top-18); with them, a
+# trial global route left 2 in the strips (trial top-22).
 set west_strip 24.0
-set south_strip 16.0
-set north_strip 18.0
+set south_strip 22.0
+set north_strip 26.0
 set east_strip 30.0
 set channel 11.95
 set margin 1.08

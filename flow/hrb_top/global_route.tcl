@@ -20,21 +20,16 @@ global_route -congestion_iterations $::env(HRB_GRT_ITERATIONS) -allow_congestion
   -congestion_report_file $::env(HRB_CONGESTION)
 source $::env(HRB_ROOT)/flow/hrb_top/global_route_post.tcl
 
-# Report timing on the global routes
+# Write the routed database, then report its timing
+write_db $::env(HRB_OUT)
+
+# Report timing on the global routes, with the worst path in full
 set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
+report_checks -path_delay max -format full_clock_expanded -fields {slew cap input_pins fanout} -digits 1
 
-# Size the drivers that the global routes leave short of setup. The buses to
-# and from the partitions are held unrepeated, so only their drivers can
-# change, and they were sized at placement for straight wires (a maintenance
-# bit on an INVx1 missed by 3.5 ns on detoured routes, run top-16).
-global_route -start_incremental
-repair_timing -setup -sequence "sizeup,swap,vt_swap" -setup_margin 10 -skip_last_gasp
-detailed_placement
-global_route -end_incremental -allow_congestion
-estimate_parasitics -global_routing
-report_worst_slack -max
-report_worst_slack -min
-write_db $::env(HRB_OUT)
+# The drivers of the long nets are sized in the detailed-route stage
+# (size_drivers.tcl), since the sizing repair with incremental global routes
+# that stood here never ended a pass (runs top-17 and top-21).

@@ -22,8 +22,12 @@ add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078 -max_rows 4
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # Drop via stacks from the mesh onto the partitions' M5 straps. Each stack is
-# kept to four rows of cuts: at the strap's full width its M6 and M7 pads
+# kept to two rows of cuts: at the strap's full width its M6 and M7 pads
 # took every M6 track under the M8 straps, a quarter of M6 over the
-# partitions, where the buses cross (run top-12).
+# partitions, where the buses cross (run top-12). Four rows served until run
+# top-21, which took two to free more M6; a trial found M6's capacity only
+# 0.5% higher with two and the overflow no lower (trials top-22 and top-23),
+# since what was left lay at the partitions' pins. The top's drop check
+# judges the smaller stacks.
 define_pdn_grid -name partitions -voltage_domains CORE -macro -cells hrb_bank
-add_pdn_connect -grid partitions -layers {M5 M8} -cut_pitch 0.078 -max_rows 4
+add_pdn_connect -grid partitions -layers {M5 M8} -cut_pitch 0.078 -max_rows 2
