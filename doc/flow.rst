@@ -225,7 +225,11 @@ mean arrival of the built tree, and setup and hold are repaired. Hold repair
 may use the HB delay cells (`HRB_HOLD_CELLS`), which the platform otherwise
 bars: an input's hold is measured from the register nearest the mean with the
 early derate against the capturing register with the late one, so about a
-tenth of the insertion delay has to be made up on every input.
+tenth of the insertion delay has to be made up on every input. The repair's
+margin (`HOLD_SLACK_MARGIN`) is in the SDC's unit, ps: the partition's 0.04
+and the top's 0.02 were meant as ns and taken as hundredths of a ps
+(runs/bank-23-eco-hold.rst). The partition now repairs to 6 ps; at 15 ps it
+reached the repair's buffer limit. The top keeps 0.02 until its next run.
 
 The partition's tree is estimated and routed on M4 and M5. Runs 7 to 10 of
 the partition (runs/bank-07-clock-tree.rst) compare the variants.
@@ -255,7 +259,8 @@ whose budget has the least slack, gains it, while the buses out of the
 partitions keep hundreds of ps (see the Bus plan). The leaf gates' enables,
 which now reach copies in more than one strip, are buffered by
 `repair_design`, and setup and hold are repaired after the constraints are
-read again.
+read again, without gate cloning or pin swaps, since either one touched a
+held bus net (dont_touch) and stopped the stage with ODB-0372 (run top-21).
 
 Routing and finishing
 ---------------------
@@ -268,13 +273,19 @@ routing, since with them it stopped with GRT-0183 while repair rerouted a new
 net. Detailed routing and the fill cells (a stage of their own, `make
 fill-bank`) follow the ORFS stages. The ECO stage (`make eco-bank`) then
 repairs the last misses on the routed partition: it extracts the wires in a
-session of its own (`extract.tcl`), sizes cells for setup, adds delay cells
-for hold with every other cell locked, moves a far clock pin to a nearer leaf
-buffer, and routes only the changed nets. The repair times the nets on their
-global routes, so after it the stage reads the last extraction again and
-checks each endpoint there. A delay cell on a path that misses setup is moved
-to the path's endpoint, and an endpoint still below zero on hold gets a delay
-cell right ahead of it. Hold repair had put HB4 cells between input ports and
+session of its own (`extract.tcl`), sizes up the driver of any net with a
+pin over 300 ps of slew at SS on that extraction (the flow's
+`repair_design` added buffers there, and its route did not settle), sizes
+cells for setup with every other cell locked, adds delay cells for hold, moves a far clock
+pin to a nearer leaf buffer, and routes only the changed nets. The flow's
+repair times the nets on their global routes, so hold is not left to it: the
+stage reads the last extraction again and puts one delay cell right ahead of
+each endpoint under 5 ps of hold at any corner, the smallest that covers the
+shortfall at FF, unless the endpoint's setup cannot take it. A delay cell
+ahead of an SRAM input goes beside the input's driver, since at the pins
+they crowded the SRAM's pin edge (runs/bank-23-eco-hold.rst). A delay cell
+on a path that misses setup on the extraction is moved to the path's
+endpoint: the flow's hold repair had put HB4 cells between input ports and
 their port buffers, and legalized beside the row SRAMs, where the side
 channels have no rows, they drove long wires (runs/bank-21-side-pins.rst). It repeats the repair on
 wires extracted again after each round, up to four rounds, until no corner
@@ -289,15 +300,21 @@ The top routes on M2 to M7, its clock on M6 and M7. It routes globally in a
 session of its own (`make grt-top`, `global_route.tcl`), since the ORFS step
 routes the changes of its power recovery again without `-allow_congestion`
 and stopped there on the overflow that the first route had been allowed to
-leave. The session reserves a quarter of M2 to M5 and a tenth of M6 and M7,
-gives M6 its whole capacity back over the partitions (the router halves a
-layer above a macro's top obstruction, for fat vias down into it, which the
-top never makes there), and takes the tree builder's non-default rules off,
+leave. The session reserves a quarter of M2 to M5 and nothing on M6 and M7
+(the router takes a reserve from each routing cell and rounds down, which
+took a quarter to a half of the cells that the via stacks narrow), gives M6
+its whole capacity back over the partitions (the router halves a layer above
+a macro's top obstruction, for fat vias down into it, which the top never
+makes there), multiplies the capacity of the routing cells along the
+partitions' side edges on M4 and M6 (a side pin is reached along its own M4
+track from outside, but the cell that holds it lies inside the partition's
+obstruction; runs/top-21-strips.rst), and takes the tree builder's non-default rules off,
 since the router otherwise spends another round of iterations for each one it
 gives up. The wide rule of the partition clock branches goes back on after
 it (`global_route_post.tcl`), and the drivers that the global routes leave
-short of setup are sized up, since the buses are held unrepeated. The ORFS detailed route follows, stopped after
-ten iterations in this pass, and the top's GDS takes the partition's GDS.
+short of setup are sized up in at most 200 passes, since the buses are held
+unrepeated. The database is written before that repair as well. The ORFS detailed route follows, stopped after
+twenty iterations in this pass, and the top's GDS takes the partition's GDS.
 Before its final report, M8 and M9 get the extraction rules' resistance,
 which the platform leaves out.
 

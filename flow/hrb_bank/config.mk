@@ -70,9 +70,14 @@ export HRB_HOLD_CELLS     = HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL       = $(HRB_FLOW)/lib/post_cts.tcl
 export HRB_SDC_FILE       = $(SDC_FILE)
-# Hold margin for the routed wires: at 20 ps, 101 SRAM data inputs missed hold
-# at FF by up to 11 ps after routing (run bank-16)
-export HOLD_SLACK_MARGIN  = 0.04
+# Hold margin for the routed wires, in the SDC's unit, ps. It stood at 0.04,
+# read as 40 ps but taken as 0.04 ps, and after routing 547 endpoints were
+# under 5 ps of hold at some corner, down to -11.5 ps at FF (run bank-22);
+# the ECO's delay cells for them did not route clean (run bank-23). At
+# 15 ps, 4,220 endpoints missed and the repair stopped at its buffer limit
+# (RSZ-0060) after 2,920 delay cells (run bank-24); the ECO keeps 5 ps on
+# the extracted wires.
+export HOLD_SLACK_MARGIN  = 6
 
 # Routing
 export MIN_CLK_ROUTING_LAYER = M4

@@ -82,17 +82,96 @@ proc begin_round { } {
   }
 }
 
+# Move a point that lies within 10 um of an SRAM to the nearest point 10 um
+# from it. With delay cells where their endpoints are, the lane queues of
+# lanes 6 and 7 took 21 of them within 10 um of the remap SRAM's lower pin
+# corner, and the first detailed route was left with 8 to 27 violations
+# there after 40 iterations (run bank-23).
+proc clear_of_macros { x y } {
+  set gap [expr { 10 * [$::block getDbUnitsPerMicron] }]
+  foreach inst [$::block getInsts] {
+    if { ![[$inst getMaster] isBlock] } {
+      continue
+    }
+    set box [$inst getBBox]
+    set x0 [expr { [$box xMin] - $gap }]
+    set x1 [expr { [$box xMax] + $gap }]
+    set y0 [expr { [$box yMin] - $gap }]
+    set y1 [expr { [$box yMax] + $gap }]
+    if { $x <= $x0 || $x >= $x1 || $y <= $y0 || $y >= $y1 } {
+      continue
+    }
+    set moves [list [list [expr { $x - $x0 }] $x0 $y] [list [expr { $x1 - $x }] $x1 $y] \
+                    [list [expr { $y - $y0 }] $x $y0] [list [expr { $y1 - $y }] $x $y1]]
+    set core [$::block getCoreArea]
+    foreach move [lsort -real -index 0 $moves] {
+      lassign $move distance to_x to_y
+      if { $to_x > [$core xMin] && $to_x < [$core xMax] && $to_y > [$core yMin] && $to_y < [$core yMax] } {
+        set x $to_x
+        set y $to_y
+        break
+      }
+    }
+  }
+  return [list $x $y]
+}
+
+# Size the driver of each net that has a pin over the slew limit at the
+# slow corner to the strongest inverter or buffer of its kind and Vt
+proc size_slow_drivers { limit } {
+  set drivers [dict create]
+  foreach pin [get_pins -hierarchical -filter "direction == input" *] {
+    if { [get_property $pin slew_max] <= $limit } {
+      continue
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    if { $iterm eq "NULL" || [$iterm getNet] eq "NULL" } {
+      continue
+    }
+    foreach driver [[$iterm getNet] getITerms] {
+      if { [$driver isOutputSignal] } {
+        dict set drivers [[$driver getInst] getName] [get_full_name $pin]
+      }
+    }
+  }
+  dict for {name pin} $drivers {
+    set inst [$::block findInst $name]
+    set master [[$inst getMaster] getName]
+    if { ![regexp {^(INV|BUF)x([0-9]+)f?_ASAP7_75t_(L|SL|R)$} $master -> kind drive vt] } {
+      puts "ECO: $pin over $limit ps of slew, driven by $name ($master), left as it is"
+      continue
+    }
+    set target [expr { $kind eq "INV" ? "INVx13" : "BUFx16f" }]_ASAP7_75t_$vt
+    regexp {x([0-9]+)} $target -> target_drive
+    if { $drive >= $target_drive } {
+      puts "ECO: $pin over $limit ps of slew, driven by $name ($master), already the strongest"
+      continue
+    }
+    puts "ECO: $name sized from $master to $target for $pin"
+    $inst swapMaster [[ord::get_db] findMaster $target]
+  }
+}
+
 # Finish a round of edits: repair setup by sizing only and hold with delay
 # cells, then legalize and route the changes
 proc finish_round { label } {
+  # Size up the driver of every net with a pin over 300 ps of slew at SS on
+  # the last extraction, against sign-off's 320 ps: the lane queues'
+  # scan-enable pins ended at 341 ps after a stage without it (run bank-21).
+  # The flow's repair_design added buffers instead, and with them the first
+  # detailed route did not settle (301 violations after 19 iterations, run
+  # bank-23).
+  annotate $::last_spef
+  size_slow_drivers 300.0
   repair_timing -setup -sequence "sizeup,swap,vt_swap" -setup_margin 5 -skip_last_gasp
-  repair_timing -hold -hold_margin 5 -setup_margin 2
 
-  # Put a delay cell right ahead of each endpoint that is still below zero on
-  # the last extracted wires. The repair times every net on its global routes
-  # instead, where the input req_key[92] read +3 ps, and it stayed at -3.1 ps
-  # of hold at FF, with 229 ps of setup to spare, through four rounds (run
-  # bank-20). Nets that the repair added keep their estimates.
+  # Hold is repaired on the last extracted wires only, by a delay cell right
+  # ahead of each endpoint below the margin (below). The flow's hold repair
+  # times every net on its global routes instead: it left the input
+  # req_key[92] at -3.1 ps of hold through four rounds (run bank-20), and
+  # its 446 delay cells left a first detailed route that did not settle
+  # (641 violations after 25 iterations, run bank-22). Nets that the sizing
+  # added keep their estimates.
   annotate $::last_spef
 
   # Move each delay cell on a path that misses setup on those wires to the
@@ -149,14 +228,25 @@ proc finish_round { label } {
   }
 
   # Take each endpoint once, since a path comes back for every corner that
-  # misses, and a second insertion on one pin crashed the session
-  set delay_cell [lindex [get_lib_cells */[lindex $::env(HRB_HOLD_CELLS) 0]] 0]
+  # misses, and a second insertion on one pin crashed the session. The delay
+  # cell is the smallest whose delay at FF (about 10, 15, 21 and 29 ps for
+  # HB1 to HB4 at light load) covers the shortfall below the margin; an
+  # endpoint whose setup slack at SS cannot take it is left for the next
+  # round and reported.
+  set margin 5.0
+  set cells {}
+  foreach {name covers} [list [lindex $::env(HRB_HOLD_CELLS) 0] 9.0 [lindex $::env(HRB_HOLD_CELLS) 1] 14.0 \
+                             [lindex $::env(HRB_HOLD_CELLS) 2] 20.0 [lindex $::env(HRB_HOLD_CELLS) 3] 1e9] {
+    lappend cells [lindex [get_lib_cells */$name] 0] $covers
+  }
   set missing [dict create]
-  foreach path [find_timing_paths -path_delay min -slack_max 0 -group_path_count 40 -endpoint_path_count 1] {
+  foreach path [find_timing_paths -path_delay min -slack_max $margin -group_path_count 3000 \
+                  -endpoint_path_count 1] {
     set pin [get_property $path endpoint]
     set name [get_full_name $pin]
-    if { ![dict exists $missing $name] } {
-      dict set missing $name [list $pin [get_property $path slack]]
+    set slack [get_property $path slack]
+    if { ![dict exists $missing $name] || $slack < [lindex [dict get $missing $name] 1] } {
+      dict set missing $name [list $pin $slack]
     }
   }
   dict for {name entry} $missing {
@@ -166,10 +256,35 @@ proc finish_round { label } {
       puts [format "ECO: output %s at %.1f ps of hold left as it is" $name $slack]
       continue
     }
-    puts [format "ECO: delay cell ahead of %s at %.1f ps of hold" $name $slack]
+    set need [expr { $margin - $slack }]
+    foreach {cell covers} $cells {
+      if { $need <= $covers } {
+        break
+      }
+    }
+    set setup [get_property $pin slack_max]
+    set cost [expr { 2.0 * $covers > 1e8 ? 70.0 : 2.0 * $covers + 5.0 }]
+    if { $setup < $cost } {
+      puts [format "ECO: %s at %.1f ps of hold has %.1f ps of setup, too little for %s" $name $slack $setup \
+        [get_name $cell]]
+      continue
+    }
+    puts [format "ECO: %s ahead of %s at %.1f ps of hold" [get_name $cell] $name $slack]
     lassign [$iterm getAvgXY] found x y
+    # A delay cell ahead of an SRAM input goes beside the input's driver
+    # instead: legalized at the SRAM's pin edge, 34 such cells crowded its
+    # pins, and the detailed route was left with 8 shorts between the
+    # SRAM's output wires, its obstruction and its supply bars (run bank-23)
+    if { [[[$iterm getInst] getMaster] isBlock] } {
+      foreach driver [[$iterm getNet] getITerms] {
+        if { [$driver isOutputSignal] } {
+          lassign [$driver getAvgXY] found x y
+        }
+      }
+    }
+    lassign [clear_of_macros $x $y] x y
     incr ::delay_cells
-    insert_buffer -buffer_cell $delay_cell -load_pins [list $pin] \
+    insert_buffer -buffer_cell $cell -load_pins [list $pin] \
       -location [list [expr { double($x) / $dbu }] [expr { double($y) / $dbu }]] \
       -buffer_name eco_hold_$::delay_cells -net_name eco_hold_net_$::delay_cells
   }
@@ -220,7 +335,7 @@ proc finish_round { label } {
 
   # Route those nets and stop on any violation left
   global_route -end_incremental -congestion_report_file $::out/congestion_$label.rpt
-  detailed_route -output_drc $::out/drc_$label.rpt -droute_end_iter 64 -verbose 1
+  detailed_route -output_drc $::out/drc_$label.rpt -drc_report_iter_step 5 -droute_end_iter 40 -verbose 1
   set violations [drt::detailed_route_num_drvs]
   set antennas [check_antennas -report_file $::out/antennas_$label.log]
   puts "ECO $label: detailed route left $violations violations and $antennas antenna violations"
@@ -329,6 +444,14 @@ report_figures "ECO first round"
 # The router keeps its design in the session now, so each route is
 # incremental. One round was not always enough: the second round's own
 # reroute left one input at -3.1 ps of hold at FF (run bank-20).
+proc max_data_slew { } {
+  set worst 0.0
+  foreach pin [get_pins -hierarchical -filter "direction == input" *] {
+    set worst [expr { max($worst, [get_property $pin slew_max]) }]
+  }
+  puts [format "ECO: worst input pin slew %.1f ps" $worst]
+  return $worst
+}
 proc worst_slack_all { side } {
   set worst 1e9
   foreach corner {slow fast typical} {
@@ -345,7 +468,7 @@ foreach label {second third fourth} {
   set last_spef $out/$label.spef
   annotate $last_spef
   report_figures "ECO $label round"
-  if { [worst_slack_all min] >= 0 && [worst_slack_all max] >= 0 } {
+  if { [worst_slack_all min] >= 0 && [worst_slack_all max] >= 0 && [max_data_slew] <= 320.0 } {
     break
   }
 }
