@@ -203,3 +203,17 @@ maintenance and return buses turn into the north strip above columns 2 and
 strip under column 0, where request wires from the lane ingress pass the
 response stations. With the return and credit pins spread among the
 others as well (trial top-18), the same trial gave 2,042, 1,534 of it on M6.
+
+Most of that was again the router's model (runs/top-21-strips.rst). The
+router took its tenth reserved on M6 from each routing cell and rounded
+down, so the cells that the via stacks narrow to two to four tracks lost a
+quarter to a half of them; without the reserve, the trial gave 744. With
+the south and north strips at 22 and 26 um, 568, every cell left over
+capacity in the column just inside a partition's side edge, where a side
+pin's own M4 track enters the partition's obstruction. With that column's
+capacity raised, a trial gave 107, and the top's run 21 left 164 after 20
+iterations. On those global routes, a request wire to the partitions of
+columns 2 and 3 in both rows ran about 1,100 um, 530 um of it on M2 and M3,
+and its INVx1 driver missed setup by 2.4 ns: the unrepeated buses need the
+strongest drivers, and the top now sizes them before its detailed route.
+The slack of each segment on the routed top is still to be measured.

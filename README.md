@@ -11,19 +11,26 @@ top (`hrb_top`), controlled over AHB-Lite.
 
 ![The routed partition of run bank-21, signal metals M2 to M7 only: the two row SRAMs 4 um in from the side edges, the remap SRAM and the counter register file above the spine](runs/hrb_bank_routed.png)
 
-**Status: not signed off.** The partition `hrb_bank` is routed, repaired by
-an ECO stage on its routed database and has its GDS. Its side pins now reach
-down beside the row SRAMs, for the top's buses. Its whole sign-off run (run
-bank-21) gives SIGNOFF FAIL: 25 checks pass, hold is met, one input misses
-setup by 7.1 ps at SS, and 15 scan-enable pins have 341 ps of slew against
-320 ps. The top `hrb_top` has a clock tree of its own design (a trunk along
-the strips, balanced to 543 ps within 17 ps at SS), and misses setup by
-70 ps after the tree on one input path. Its global route still overflows by
-about 2,900 (2,000 in a trial with the partition's return pins spread), and
-on the detoured routes the request wires miss setup by up to 2.9 ns. It has
-no detailed route, no GDS and no whole sign-off run yet, so flat timing, the
-idle power figure and the top's own checks have not run. The RTL is not
-frozen. Every open item stands in `signoff/pending` with its figure.
+**Status: not signed off.** The last whole sign-off run of the partition
+`hrb_bank` is run bank-21: SIGNOFF FAIL, 25 checks pass, hold is met, one
+input misses setup by 7.1 ps at SS, and 15 scan-enable pins have 341 ps of
+slew against 320 ps. Since then its side pins were interleaved for the
+top's buses (run bank-22), and the ECO's delay cells for that layout never
+routed clean (run bank-23): the flow's hold margin had been written in ns
+and taken as hundredths of a ps, so 547 endpoints were left for the ECO.
+The margin is now 6 ps, and the partition is being rebuilt from its clock
+tree (run bank-24); its route settles slowly at the remap SRAM's lower pin
+corner, where the lane ingress and the SRAM's read data meet. The top
+`hrb_top` now routes globally with an overflow of 164 (2,945 before), all in
+the routing cells that hold the partitions' side pins, after changes to the
+global router's model of M6 and wider south and north strips (run top-21).
+Its detailed route is running, stopped after three iterations by design, so
+it has no GDS and no whole sign-off run yet, and flat timing, the idle
+power figure and the top's own checks have not run. On its global routes
+the top misses setup by 2.4 ns on request wires of about 1,100 um that an
+INVx1 drove; such drivers are now sized up before the detailed route. The
+RTL is not frozen. Every open item stands in `signoff/pending` with its
+figure.
 
 ## Targets and results
 
@@ -44,10 +51,10 @@ frozen. Every open item stands in `signoff/pending` with its figure.
 | Scan flush | every chain flushes | partition: 5 chains of at most 771 flops flush; top not routed | `make check-scan-bank` on run bank-21 |
 | Four-state reset | no control output unknown after reset | 0 unknown samples on the RTL; netlists not run (the top is not routed) | `make check-xreset-rtl` |
 | Setup and hold at placement, top (ideal clocks) | no negative slack | +1 ps setup, +12 ps hold; every bus segment within its budget | runs/top-11-final-views.rst |
-| Setup and hold after the tree, top | no negative slack | -69.6 ps setup (`miss_ready[0]` to a wake register), +0.03 ps hold with 1,883 hold buffers, after repair, placement parasitics | runs/top-17-side-pins.rst |
+| Setup and hold after the tree, top | no negative slack | -87.9 ps setup, +0.03 ps hold with 1,999 hold buffers, after repair, placement parasitics | runs/top-21-strips.rst |
 | Clock insertion at the top's registers | balanced | 476 to 550 ps at SS (mean 529 ps), 284 to 350 ps at FF (run 14); branch drivers within 17 ps of 543 ps at SS (run 17); partitions 120 ps later by design | runs/top-13-route.rst, runs/top-17-side-pins.rst |
-| Global route, top | no overflow | 2,945 after 20 iterations (run 17); 2,042 in a trial with the partition's return pins spread (15 iterations) | runs/top-17-side-pins.rst |
-| Cells | 210,000 planned | about 168,000: 15,051 a partition (after the ECO, eight copies) and 48,168 at the top (after the tree and repair, taps included) | runs bank-21 and top-17 |
+| Global route, top | no overflow | 164 after 20 iterations (run 21), all at the partitions' side pins; 2,945 in run 17 | runs/top-21-strips.rst |
+| Cells | 210,000 planned | about 176,000: 15,051 a partition (after the ECO of run bank-21, eight copies) and 55,395 at the top (after the tree and repair, taps included, run top-21) | runs bank-21 and top-21 |
 | Idle standard-cell power | at most 15% of the workload's | not run (the top is not routed) | |
 | Flat timing across both levels | no negative slack | not run (the top is not routed) | |
 
