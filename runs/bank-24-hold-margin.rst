@@ -51,7 +51,16 @@ its lower edge, and rows of cells start 1 um below it
 (`MACRO_ROWS_HALO_Y`), so the wires of those pins leave through a corner
 full of the lane ingress's cells, which the delay cells of this run and of
 the ECO of run bank-23 crowd further. That is a floorplan fault of the
-partition, not yet fixed: the band should reach below the corner. By iteration 30 the corner had cleared; the 4 violations left lay at the
-row SRAMs' pin edges (`u_row_store/u_row_hi` at 21.8 um, `u_row_lo` at
-59.7 um). The route was still running when this record was written, and
-the partition of this run has no ECO, GDS or sign-off run yet.
+partition, not yet fixed: the band should reach below the corner. By iteration 30 the corner had cleared. Three violations then stayed from
+about iteration 33 to 41, while each iteration grew to six and a half
+minutes at ten threads:
+
+.. code-block:: text
+
+   Metal Spacing  u_ingress/_2210_ and VSS on M3 at (23.93, 98.80)
+   Short          u_row_store/net2783 and VSS on M4 at (59.73, 73.44)
+   Short          u_row_store/net2783 and u_row_store/u_row_lo on M4 at (59.69, 73.44)
+
+The route was stopped there, at iteration 41 of at most 64, since the
+rest could not end within the session. The partition of this run has no
+ECO, GDS or sign-off run.

@@ -19,8 +19,9 @@ top's buses (run bank-22), and the ECO's delay cells for that layout never
 routed clean (run bank-23): the flow's hold margin had been written in ns
 and taken as hundredths of a ps, so 547 endpoints were left for the ECO.
 The margin is now 6 ps, and the partition is being rebuilt from its clock
-tree (run bank-24); its route settles slowly at the remap SRAM's lower pin
-corner, where the lane ingress and the SRAM's read data meet. The top
+tree (run bank-24); its route settled slowly at the remap SRAM's lower pin
+corner, where the lane ingress and the SRAM's read data meet, and was
+stopped with 3 violations after 41 iterations. The top
 `hrb_top` now routes globally with an overflow of 164 (2,945 before), all in
 the routing cells that hold the partitions' side pins, after changes to the
 global router's model of M6 and wider south and north strips (run top-21).
