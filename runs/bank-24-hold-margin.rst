@@ -64,3 +64,24 @@ minutes at ten threads:
 The route was stopped there, at iteration 41 of at most 64, since the
 rest could not end within the session. The partition of this run has no
 ECO, GDS or sign-off run.
+
+Trial: pin bands past the SRAM corners
+--------------------------------------
+
+In a scratch checkout each SRAM's pin band was extended 5 um past its ends
+(below and above the remap SRAM and the counter file, above the row SRAMs),
+and the partition built again from its floorplan (ten threads). The tree
+stage then needed only 562 delay cells (hold +6.01 ps, setup +0.48 ps). The
+global route was clean (0 overflow), but the repair after it found 362
+endpoints under the 6 ps margin, and its incremental route stopped the
+stage:
+
+.. code-block:: text
+
+   repair_timing -setup_margin 0 -hold_margin 6 -repair_tns 100 -verbose
+   [INFO RSZ-0046] Found 362 endpoints with hold violations.
+   [ERROR GRT-0232] Routing congestion too high. Check the congestion heatmap in the GUI.
+
+The extended bands are not in the flow. The partition's routing room, not
+only its one corner, limits how much hold repair it can take at a real
+margin.
