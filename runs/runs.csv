@@ -48,3 +48,4 @@ top-24-trial,2026-12-26,hrb_top,trial global route with the partitions' pin edge
 top-21-grt,2026-12-26,hrb_top,clock tree and global route (20 iterations); detailed route stopped after one of twenty iterations (40101 violations) and started again with three,-2.403,-,0.000,164,-,-,55395
 bank-23-eco,2026-12-26,hrb_bank,ECO variants on run 22's database; none of their first detailed routes settled (8 to 641 violations),-,-,-,0,-,-,-
 bank-24-hold-margin,2026-12-27,hrb_bank,clock tree with a 6 ps hold margin; detailed route stopped at 3 violations after 41 iterations,-,-,-,0,-,-,-
+top-21-route,2026-12-27,hrb_top,detailed route stopped after three iterations by design,-,-,-,164,2015,-,-

@@ -166,5 +166,21 @@ first iteration took about 50 minutes and ended with 40,101 violations, and
 the second was a fifth done after another 16 minutes, so it was stopped: the
 top could not reach its GDS in this session that way. The stage now stops
 after three iterations (`DETAILED_ROUTE_END_ITERATION`), so that the top
-reaches its GDS and a sign-off run with the violations left; that run was
-still routing when this record was written.
+reaches its GDS and a sign-off run with the violations left. Run again
+(`make -o abstract-bank route-top NUM_CORES=5`), it took 8,801 s:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 40101.
+   [INFO DRT-0199]   Number of violations = 9529.
+   [INFO DRT-0199]   Number of violations = 8562.
+   [INFO DRT-0199]   Number of violations = 2015.
+
+Of the 2,015 left, 814 lie in the east strip and 431 in the west strip at
+the height of the channel between the two rows of partitions, and 366 in
+the north strip above column 2; by layer, 636 on M2, 490 on M3, 440 on M4
+and 152 on M6 and M7; by kind, 856 end-of-line keep-outs, 441 shorts and
+239 spacing. They are in the strips' dense logic, not on the buses over the
+partitions. The routed top has no GDS yet: its finishing stage takes the
+partition's GDS, and the partition with these pins (runs bank-22 to
+bank-24) has none. No sign-off run of the top was made.

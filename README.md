@@ -25,8 +25,10 @@ stopped with 3 violations after 41 iterations. The top
 `hrb_top` now routes globally with an overflow of 164 (2,945 before), all in
 the routing cells that hold the partitions' side pins, after changes to the
 global router's model of M6 and wider south and north strips (run top-21).
-Its detailed route is running, stopped after three iterations by design, so
-it has no GDS and no whole sign-off run yet, and flat timing, the idle
+Its detailed route, stopped after three iterations by design, left 2,015
+violations, most in the strips' dense logic at the height of the channel
+between the rows; it has no GDS and no whole sign-off run yet, since the
+partition with these pins has no GDS, and flat timing, the idle
 power figure and the top's own checks have not run. On its global routes
 the top misses setup by 2.4 ns on request wires of about 1,100 um that an
 INVx1 drove; such drivers are now sized up before the detailed route. The
@@ -55,6 +57,7 @@ figure.
 | Setup and hold after the tree, top | no negative slack | -87.9 ps setup, +0.03 ps hold with 1,999 hold buffers, after repair, placement parasitics | runs/top-21-strips.rst |
 | Clock insertion at the top's registers | balanced | 476 to 550 ps at SS (mean 529 ps), 284 to 350 ps at FF (run 14); branch drivers within 17 ps of 543 ps at SS (run 17); partitions 120 ps later by design | runs/top-13-route.rst, runs/top-17-side-pins.rst |
 | Global route, top | no overflow | 164 after 20 iterations (run 21), all at the partitions' side pins; 2,945 in run 17 | runs/top-21-strips.rst |
+| Detailed route, top | no violation | 2,015 after three iterations (run 21) | runs/top-21-strips.rst |
 | Cells | 210,000 planned | about 176,000: 15,051 a partition (after the ECO of run bank-21, eight copies) and 55,395 at the top (after the tree and repair, taps included, run top-21) | runs bank-21 and top-21 |
 | Idle standard-cell power | at most 15% of the workload's | not run (the top is not routed) | |
 | Flat timing across both levels | no negative slack | not run (the top is not routed) | |
