@@ -83,8 +83,10 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]
 # to the partition pins.
 set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_n hresetn}]
 set_max_delay 400 -ignore_clock_latency -from [get_ports rst_n] -to [get_pins *u_bank*/rst_n]
-# ahb_hreadyout follows the raw hresetn through one gate: the reset's cycle
-# plus the tester's 2,500 ps strobe.
+# ahb_hreadyout follows the raw hresetn through one gate, and in test mode
+# lane_ready and fill_ready follow the raw rst_n through each strip's reset
+# synchronizer bypass: the reset's cycle plus the tester's 2,500 ps strobe.
 set_max_delay 3500 -ignore_clock_latency -from [get_ports hresetn] -to [get_ports ahb_hreadyout]
+set_max_delay 3500 -ignore_clock_latency -from [get_ports rst_n] -to [get_ports {lane_ready* fill_ready}]
 # A reset has no hold check against the shift clocks.
 set_false_path -hold -from [get_ports {rst_n hresetn}]

@@ -133,7 +133,11 @@ In shift, `scan_mode` passes each reset pin straight to every register of
 its domain. The bound is then 1,000 ps at the top, still with 400 ps to the
 partition pins, and 4,000 ps inside a partition, the scan pins' share of the
 10 ns shift cycle. The tester changes the resets only between shift
-sequences. The functional 600 ps inside a partition was missed by 168 ps in
+sequences. Through the bypass, `lane_ready` and `fill_ready` follow `rst_n`
+and `ahb_hreadyout` follows `hresetn` within one gate path, so those paths
+get the reset's 1,000 ps plus the tester's 2,500 ps strobe, 3,500 ps in all.
+Under the plain 1,000 ps bound the strobe left them 1,500 ps short (run
+top-21: -2,164.5 ps to `lane_ready[5]`). The functional 600 ps inside a partition was missed by 168 ps in
 shift on the first routed partition (run bank-14), where the reset fans out
 to all 3,854 registers.
 

@@ -184,12 +184,16 @@ Top floorplan
 -------------
 
 The top's die is sized from the partition's abstract before ORFS initializes
-it: strips of 14 um (west), 16 um (south), 12 um (north) and 30 um (east),
+it: strips of 24 um (west), 22 um (south), 26 um (north) and 30 um (east),
 four columns of two partitions with 11.95 um channels, and a 1.08 um margin. The
-partitions are found by master and placed R0, bank 2c in row 0 of column c and
-bank 2c+1 in row 1. The channels keep no rows and carry hard placement
-blockages. Each bank's response pins take half the width of its column on the
-south edge.
+partitions are found by master and placed R0, bank c in row 0 of column c and
+bank c+4 in row 1 (c+3 with six banks), because the first half of the banks
+shares one request row bus and one maintenance row bus, and the second half
+the other. Up to run top-23 the floorplan put banks 2c and 2c+1 in column c,
+so every row bus net reached both rows and ran up the channels on M3 and M5.
+The channels keep no rows and carry hard placement blockages. Each bank's
+response pins take half the width of its column on the south edge, row 0's
+bank the western half.
 
 Every net between a partition pin and at most nine other pins is one of the
 long buses, and is held unrepeated (`dont_touch`), since a buffer could only

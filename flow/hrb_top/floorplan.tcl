@@ -52,14 +52,17 @@ if { [$block getRows] == "" } {
   return
 }
 
-# Place the partitions in columns of two, all R0, bank 2c in row 0 and 2c+1 in row 1
+# Place the partitions in two rows, all R0, the first half of the banks in
+# row 0, since each half shares one request row bus and one maintenance row
+# bus. With bank 2c and 2c+1 in column c instead, every row bus net reached
+# both rows and ran up the channels on M3 and M5 (run top-22).
 set core [$block getCoreArea]
 set x0 [expr { double([$core xMin]) / $dbu + $west_strip }]
 set y0 [expr { double([$core yMin]) / $dbu + $south_strip }]
 foreach entry $banks {
   lassign $entry index inst
-  set column [expr { $index / 2 }]
-  set row [expr { $index % 2 }]
+  set column [expr { $index % $columns }]
+  set row [expr { $index / $columns }]
   set x [expr { $x0 + $column * ($bank_w + $channel) }]
   set y [expr { $y0 + $row * ($bank_h + $channel) }]
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation R0
@@ -142,8 +145,8 @@ place_edge_pins [lrange $north 0 [expr { $half - 1 }]] north M5 0.05 0.48
 place_edge_pins {clk rst_n} north M5 0.495 0.505
 place_edge_pins [lrange $north $half end] north M5 0.52 0.95
 for { set bank 0 } { $bank < $count } { incr bank } {
-  set column [expr { $bank / 2 }]
-  set half [expr { $bank % 2 }]
+  set column [expr { $bank % $columns }]
+  set half [expr { $bank / $columns }]
   set from [expr { ($x0 + $column * ($bank_w + $channel) + $half * $bank_w / 2) / $die_w }]
   set to [expr { $from + 0.5 * $bank_w / $die_w }]
   set ports [list "rsp_valid\[$bank\]"]
