@@ -70,13 +70,22 @@ define gate_reject
 	@echo "gate-equivalence-bad: $(1) rejected"
 endef
 
-# The check must stop on an output that differs when the miss merge's gate
-# misses the partitions' returns, or when the sampler's table stays behind
-# its gate after the clear left the enable, and on a lane gate that never
-# closes
+# The check must stop on an output that differs when a register that takes
+# a late input sits behind a root gate (the return stage, the lane skid, the
+# sampler's table without the clear in its gate's enable), when a gate's
+# enable misses the register that opens it a cycle ahead (row launch
+# payload, fill buffers, maintenance launch payload, read result), and when
+# fill_ready stays low past its two cycles after a core reset, and on a lane
+# gate that never closes
 gate-equivalence-bad: GATE_BANK_COUNTS = 8
 gate-equivalence-bad: $(GATE_BUILD)/base_$(GATE_BASE).sv
-	$(call gate_reject,merge_without_returns,s/merge_gate_enable = east_reset_open | (|ret_valid) | /merge_gate_enable = east_reset_open | /,differs,rtl/hrb_top.sv)
-	$(call gate_reject,sampler_clear_gated,s/posedge free_clk/posedge clk/,differs,rtl/hrb_miss_sampler.sv)
+	$(call gate_reject,merge_stage_gated,s/posedge free_clk/posedge clk/,differs,rtl/hrb_miss_merge.sv)
+	$(call gate_reject,lane_skid_gated,s/always_ff @(posedge free_clk)/always_ff @(posedge clk)/,differs,rtl/hrb_lane_ingress.sv)
+	$(call gate_reject,sampler_clear_gated,s/(rst | clear | seen)/(rst | seen)/,differs,rtl/hrb_miss_sampler.sv)
+	$(call gate_reject,launch_without_wake,s/launch_gate_enable = lane_wake/launch_gate_enable = |row_req_valid/,differs,rtl/hrb_top.sv)
+	$(call gate_reject,fill_without_busy,s/fill_active = busy | start | /fill_active = start | /,differs,rtl/hrb_swap_engine.sv)
+	$(call gate_reject,fill_without_launch,s/fill_active = busy | start | stage_a_valid/fill_active = busy | start/,differs,rtl/hrb_swap_engine.sv)
+	$(call gate_reject,csr_without_read,s/ | mread_start | mread_busy;/ | mread_start;/,differs,rtl/hrb_csr.sv)
+	$(call gate_reject,fill_ready_through_drain,s/(fill_rst | east_hold\[1\])/(fill_rst | east_hold[1] | fill_drain)/,fill_ready differs,rtl/hrb_top.sv)
 	$(call gate_reject,lane_always_open,s/lane_gate_enable = west_reset_open | /lane_gate_enable = 1'b1 | /,still open,rtl/hrb_top.sv)
 	@echo "gate-equivalence-bad: PASS, every broken enable was rejected"

@@ -8,7 +8,6 @@ module hrb_csr #(
   parameter int RESET_INTERVAL = 16
 ) (
   input  logic                    clk,
-  input  logic                    free_clk,
   input  logic                    rst,
   input  logic                    fabric_up,
 
@@ -149,9 +148,9 @@ module hrb_csr #(
     end
   end
 
-  // Take the read result on the ungated clock. The result comes from the
-  // east strip, and this keeps read_valid out of the root gate's enable.
-  always_ff @(posedge free_clk) begin
+  // Take the read result. The busy flag holds the root gate open until the
+  // result comes, so read_valid from the east strip needs no term of its own.
+  always_ff @(posedge clk) begin
     if (rst) begin
       mread_busy <= 1'b0;
       mread_data <= '0;
@@ -201,7 +200,7 @@ module hrb_csr #(
     end
   end
 
-  // Acknowledge or command pulses still to clear
-  assign busy = ack | list_write | count_write | swap_start | sampler_clear | mread_start;
+  // Acknowledge, command pulses still to clear, or a read result awaited
+  assign busy = ack | list_write | count_write | swap_start | sampler_clear | mread_start | mread_busy;
 
 endmodule

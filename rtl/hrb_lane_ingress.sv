@@ -6,6 +6,7 @@ module hrb_lane_ingress #(
 ) (
   input  logic                   clk,
   input  logic                   free_clk,
+  input  logic                   launch_clk,
   input  logic                   rst,
   input  logic                   port_rst,
   input  logic                   banks_ready,
@@ -61,10 +62,12 @@ module hrb_lane_ingress #(
     assign lane_ready[lane] = ready_q & ~port_rst & banks_ready;
     assign push = lane_valid[lane] & lane_ready[lane];
 
-    // Skid state, where a push never meets a full buffer
+    // Skid state, where a push never meets a full buffer. The skid takes
+    // lane_valid, which arrives 400 ps into the cycle, so it runs on the
+    // ungated clock and keeps lane_valid out of the root gate's enable.
     assign remain_second = (second_valid | (push & head_valid[lane])) & ~launch[lane];
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge free_clk) begin
       if (rst) begin
         head_valid[lane] <= 1'b0;
         second_valid <= 1'b0;
@@ -80,7 +83,7 @@ module hrb_lane_ingress #(
     assign ready_held[lane] = ready_q;
 
     // Skid payload
-    always_ff @(posedge clk) begin
+    always_ff @(posedge free_clk) begin
       if (launch[lane] & second_valid) begin
         head_key <= second_key;
         head_tag <= second_tag;
@@ -90,7 +93,7 @@ module hrb_lane_ingress #(
       end
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge free_clk) begin
       if (push & head_valid[lane] & ~launch[lane]) begin
         second_key <= lane_key[40*lane +: 40];
         second_tag <= lane_tag[12*lane +: 12];
@@ -129,9 +132,9 @@ module hrb_lane_ingress #(
     assign row = (bank >= 3'(HALF));
 
     // Launch registers, one per row of partitions. The rows are kept apart in
-    // synthesis because each drives its own long bus. The payload runs on the
-    // ungated clock under its own enable, since placement spreads it along the
-    // bus into other strips, where it would need copies of the root gate.
+    // synthesis because each drives its own long bus. The payload has a root
+    // gate of its own, opened by the registered lane activity, because
+    // placement spreads it along the bus into other strips.
     for (genvar target_row = 0; target_row < 2; target_row++) begin : gen_row
       logic row_launch;
 
@@ -147,7 +150,7 @@ module hrb_lane_ingress #(
       end
 
       (* keep *)
-      always_ff @(posedge free_clk) begin
+      always_ff @(posedge launch_clk) begin
         if (row_launch) begin
           req_key[target_row][40*lane +: 40] <= head_key;
           req_tag[target_row][12*lane +: 12] <= head_tag;
@@ -161,7 +164,8 @@ module hrb_lane_ingress #(
   // Lane activity for the partitions' wake
   assign active = |lane_valid | |head_valid | |req_valid;
 
-  // Any register away from its idle value. A partition sends a credit only
+  // Any register away from its idle value. The skid terms hold the gate open
+  // for the launch that follows a push. A partition sends a credit only
   // for a request that it holds, and the pair's count stays below
   // QUEUE_DEPTH from that request's launch until the edge after the credit
   // is taken, so the counts stand in for the late credit inputs.

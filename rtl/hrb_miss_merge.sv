@@ -24,6 +24,9 @@ module hrb_miss_merge #(
 
   localparam int POINTER_BITS = $clog2(RET_CREDITS);
 
+  logic [NUM_BANKS-1:0] stage_valid;
+  logic [NUM_BANKS-1:0] stage_kind;
+  logic [NUM_BANKS-1:0][63:0] stage_data;
   logic [NUM_BANKS-1:0] waiting;
   logic [NUM_BANKS-1:0] pop;
   logic [NUM_BANKS-1:0][54:0] head;
@@ -83,15 +86,42 @@ module hrb_miss_merge #(
     return (upper != '0) ? lowest(upper) : lowest(vector);
   endfunction
 
+  // Return stage on the ungated clock. The return bus arrives across the
+  // array, too late for the root gate's enable, so the stage takes every
+  // return and the gate opens on the stage's valid bits.
+  always_ff @(posedge free_clk) begin
+    if (rst) begin
+      stage_valid <= '0;
+    end else begin
+      stage_valid <= ret_valid;
+    end
+  end
+
+  for (genvar bank = 0; bank < NUM_BANKS; bank++) begin : gen_stage
+    always_ff @(posedge free_clk) begin
+      if (ret_valid[bank]) begin
+        stage_kind[bank] <= ret_kind[bank];
+        stage_data[bank] <= ret_data[64*bank +: 64];
+      end
+    end
+  end
+
+  // The stage stands as the newest entry of its bank's FIFO, so a miss can
+  // leave in the cycle after its return, as it did when the FIFO took the
+  // bus. It moves into the FIFO unless it leaves at once.
   for (genvar bank = 0; bank < NUM_BANKS; bank++) begin : gen_bank
     logic [RET_CREDITS-1:0][54:0] entry;
     logic [POINTER_BITS:0] write_pointer;
     logic [POINTER_BITS:0] read_pointer;
+    logic stage_miss;
+    logic stored;
     logic push;
     logic read_return;
 
-    assign push = ret_valid[bank] & ~ret_kind[bank];
-    assign read_return = ret_valid[bank] & ret_kind[bank];
+    assign stage_miss = stage_valid[bank] & ~stage_kind[bank];
+    assign stored = (write_pointer != read_pointer);
+    assign push = stage_miss & (stored | ~pop[bank]);
+    assign read_return = stage_valid[bank] & stage_kind[bank];
 
     // Miss FIFO, sized to the partition's return credits
     always_ff @(posedge clk) begin
@@ -100,24 +130,25 @@ module hrb_miss_merge #(
         read_pointer <= '0;
       end else begin
         write_pointer <= write_pointer + (POINTER_BITS+1)'(push);
-        read_pointer <= read_pointer + (POINTER_BITS+1)'(pop[bank]);
+        read_pointer <= read_pointer + (POINTER_BITS+1)'(pop[bank] & stored);
       end
     end
 
     always_ff @(posedge clk) begin
       if (push) begin
-        entry[write_pointer[POINTER_BITS-1:0]] <= ret_data[64*bank +: 55];
+        entry[write_pointer[POINTER_BITS-1:0]] <= stage_data[bank][54:0];
       end
     end
 
-    assign waiting[bank] = (write_pointer != read_pointer);
-    assign head[bank] = entry[read_pointer[POINTER_BITS-1:0]];
+    assign waiting[bank] = stored | stage_miss;
+    assign head[bank] = stored ? entry[read_pointer[POINTER_BITS-1:0]] : stage_data[bank][54:0];
 
     assign read_select[bank] = read_return;
-    assign read_word[bank] = ret_data[64*bank +: 64] & {64{read_return}};
+    assign read_word[bank] = stage_data[bank] & {64{read_return}};
   end
 
-  // Maintenance read data, one place for all banks since one read is outstanding at a time
+  // Maintenance read data straight from the stage, one place for all banks
+  // since one read is outstanding at a time
   always_comb begin
     read_merged = '0;
     for (int bank = 0; bank < NUM_BANKS; bank++) begin
@@ -125,21 +156,8 @@ module hrb_miss_merge #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      read_valid <= 1'b0;
-    end else begin
-      read_valid <= |read_select;
-    end
-  end
-
-  // The read data register runs on the ungated clock under its own enable,
-  // since placement takes part of it to the register block in the north strip
-  always_ff @(posedge free_clk) begin
-    if (|read_select) begin
-      read_data <= read_merged;
-    end
-  end
+  assign read_valid = |read_select;
+  assign read_data = read_merged;
 
   // Return credits trail the pop by three edges so that wake leads them by two
   always_ff @(posedge clk) begin
@@ -232,8 +250,9 @@ module hrb_miss_merge #(
     assign miss_tag[12*port +: 12] = held[54:43];
   end
 
-  // Any register away from its idle value. The pointer mask moves only with
-  // a grant, so it needs no term.
-  assign busy = |waiting | read_valid | |credit_stage1 | |credit_stage2 | |ret_credit | |miss_valid | |owner;
+  // Any register away from its idle value. A miss in the stage counts as
+  // waiting, and a read return in it moves no gated register. The pointer
+  // mask moves only with a grant, so it needs no term.
+  assign busy = |waiting | |credit_stage1 | |credit_stage2 | |ret_credit | |miss_valid | |owner;
 
 endmodule

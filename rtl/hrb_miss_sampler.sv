@@ -7,6 +7,7 @@ module hrb_miss_sampler #(
   input  logic                       clk,
   input  logic                       free_clk,
   input  logic                       rst,
+  input  logic                       scan_en,
   input  logic                       enable,
   input  logic [7:0]                 interval,
   input  logic                       clear,
@@ -36,6 +37,7 @@ module hrb_miss_sampler #(
   logic [ENTRIES-1:0] allocate;
   logic [INDEX_BITS-1:0] pointer;
   logic hit;
+  logic clear_clk;
 
   // Register the port handshakes, lowest port first
   assign handshake = miss_valid & miss_ready;
@@ -55,15 +57,24 @@ module hrb_miss_sampler #(
   end
 
   // Busy while a handshake is registered. Otherwise only a handshake or a
-  // clear moves a register, and the registers that a clear moves run on the
-  // ungated clock, so the clear from the north strip needs no gate term.
+  // clear moves a register, and the registers that a clear moves have a
+  // gate of their own, so the clear from the north strip needs no root term.
   assign busy = seen;
+
+  // Gate beside the clear's registers. It sees the clock with them, unlike
+  // the root gate's copies, so the clear arrives in time for its enable.
+  hrb_clock_gate u_clear_gate (
+    .clk        (free_clk),
+    .enable     (rst | clear | seen),
+    .test_enable(scan_en),
+    .gclk       (clear_clk)
+  );
 
   // Count miss cycles down to the next sample
   assign reload = (interval == 8'd0) ? 8'd0 : interval - 8'd1;
   assign sample = seen & (countdown == 8'd0) & ~clear;
 
-  always_ff @(posedge free_clk) begin
+  always_ff @(posedge clear_clk) begin
     if (rst) begin
       countdown <= 8'(RESET_INTERVAL - 1);
     end else if (clear) begin
@@ -92,7 +103,7 @@ module hrb_miss_sampler #(
     end
   end
 
-  always_ff @(posedge free_clk) begin
+  always_ff @(posedge clear_clk) begin
     if (rst | clear) begin
       pointer <= '0;
     end else if (sample & ~hit & (free == '0)) begin
@@ -102,7 +113,7 @@ module hrb_miss_sampler #(
 
   // Update the table
   for (genvar index = 0; index < ENTRIES; index++) begin : gen_entry
-    always_ff @(posedge free_clk) begin
+    always_ff @(posedge clear_clk) begin
       if (rst | clear) begin
         valid[index] <= 1'b0;
       end else if (sample & allocate[index]) begin

@@ -7,7 +7,7 @@ module hrb_swap_engine #(
   parameter int FILL_DRAIN = 1024
 ) (
   input  logic                 clk,
-  input  logic                 free_clk,
+  input  logic                 fill_clk,
   input  logic                 rst,
 
   input  logic                 list_write,
@@ -48,6 +48,7 @@ module hrb_swap_engine #(
   output logic [1:0][39:0]     maint_key,
   output logic [1:0][255:0]    maint_data,
   output logic [NUM_BANKS-1:0] wake_request,
+  output logic                 fill_active,
   output logic                 active
 );
 
@@ -184,10 +185,9 @@ module hrb_swap_engine #(
   end
 
   // The request payload, fill buffers and launch registers stand at the east
-  // edge, beside the fill port and the partitions' east pins. They run on the
-  // ungated clock under their own enables, each of which holds only while the
-  // engine is active, so that the root gate stays in the north strip.
-  always_ff @(posedge free_clk) begin
+  // edge, beside the fill port and the partitions' east pins. They have a
+  // root gate of their own there, opened a cycle after fill_active.
+  always_ff @(posedge fill_clk) begin
     if (walk_step & ~walk_skip) begin
       fill_req_key <= list_rdata[39:0];
       fill_req_id <= walk[1:0];
@@ -197,7 +197,7 @@ module hrb_swap_engine #(
   // Fill returns, dropped unless their buffer waits for one
   assign fill_accept = fill_valid & fill_outstanding[fill_id];
 
-  always_ff @(posedge free_clk) begin
+  always_ff @(posedge fill_clk) begin
     if (fill_accept) begin
       fill_buffer[fill_id] <= fill_data;
     end
@@ -395,7 +395,7 @@ module hrb_swap_engine #(
 
     assign row_launch = stage_b_valid & ((stage_b_bank >= 3'(HALF)) == row[0]);
 
-    always_ff @(posedge free_clk) begin
+    always_ff @(posedge fill_clk) begin
       if (row_launch) begin
         maint_op[row] <= stage_b_op;
         maint_bucket[row] <= stage_b_mread ? mread_index : entry_fields[53:48];
@@ -405,12 +405,17 @@ module hrb_swap_engine #(
       end
     end
 
-    always_ff @(posedge free_clk) begin
+    always_ff @(posedge fill_clk) begin
       if (row_launch & (stage_b_op == OP_WRITE_ROW)) begin
         maint_data[row] <= fill_buffer[current_slot];
       end
     end
   end
+
+  // Any load at the east edge in the next cycle. A walk step needs busy, and
+  // so does a fill return, since the list waits for every row it requested.
+  // A launch needs the second issue stage.
+  assign fill_active = busy | start | stage_a_valid;
 
   // Any register away from its idle value. A partition raises maint_done only
   // for an operation that swap_pending or mread_out still marks, and a fill

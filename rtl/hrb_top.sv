@@ -141,17 +141,23 @@ module hrb_top #(
   logic sampler_busy;
   logic swap_active;
   logic csr_busy;
+  logic fill_active;
+  logic fill_wake;
   logic lane_gate_enable;
+  logic launch_gate_enable;
   logic station_gate_enable;
   logic merge_gate_enable;
   logic sampler_gate_enable;
   logic swap_gate_enable;
+  logic fill_gate_enable;
   logic csr_gate_enable;
   logic lane_clk;
+  logic launch_clk;
   logic station_clk;
   logic merge_clk;
   logic sampler_clk;
   logic swap_clk;
+  logic fill_clk;
   logic csr_clk;
 
   // Register handshake
@@ -290,6 +296,16 @@ module hrb_top #(
 
   assign wake = {NUM_BANKS{lane_wake}} | east_wake;
 
+  // Register the swap engine's coming work at the east edge for the gate of
+  // its registers there
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      fill_wake <= 1'b0;
+    end else begin
+      fill_wake <= fill_active;
+    end
+  end
+
   // Hold each strip's root gates open in reset and for two edges after it.
   // Each strip takes its own reset copy, since the core reset reached the
   // gates in the far strips only after a whole cycle of wire (run top-22).
@@ -337,17 +353,20 @@ module hrb_top #(
   assign north_reset_open = north_rst | (|north_hold);
 
   // Root clock gates, open at every edge at which a register behind them can
-  // change. The enables are plain ORs of terms from the gate's own strip,
-  // because these gates see the clock well ahead of the registers. Late
-  // terms are lane_valid (400 ps input delay) and the partitions'
-  // ret_valid. The stations' first stage runs on the ungated clock, so
-  // rsp_valid needs no term. The fill port (550 ps) stays out, since a
-  // return is taken only into a buffer marked outstanding.
-  assign lane_gate_enable = west_reset_open | (|lane_valid) | lane_busy;
-  assign merge_gate_enable = east_reset_open | (|ret_valid) | merge_busy;
+  // change. These gates see the clock about 240 ps ahead of the registers,
+  // so every enable is a plain OR of registers in the gate's own strip, and
+  // no top input or partition output reaches one. The registers that take
+  // lane_valid, rsp_valid and ret_valid run on the ungated clock.
+  assign lane_gate_enable = west_reset_open | lane_busy;
+  assign merge_gate_enable = east_reset_open | merge_busy;
   assign sampler_gate_enable = east_reset_open | (|miss_valid) | sampler_busy;
   assign swap_gate_enable = north_reset_open | list_write | count_write | swap_start | mread_start | swap_active;
   assign csr_gate_enable = north_reset_open | xfer_req_seen | csr_busy;
+
+  // Payload gates, each opened by one register that is high in the cycle
+  // before every load. The payload has no reset, so no reset term is needed.
+  assign launch_gate_enable = lane_wake;
+  assign fill_gate_enable = fill_wake;
 
   // One gate serves every response station's port stage. They share the
   // south strip, the workload keeps every bank answering, and each port
@@ -359,6 +378,13 @@ module hrb_top #(
     .enable     (lane_gate_enable),
     .test_enable(scan_en),
     .gclk       (lane_clk)
+  );
+
+  hrb_clock_gate u_launch_gate (
+    .clk        (clk),
+    .enable     (launch_gate_enable),
+    .test_enable(scan_en),
+    .gclk       (launch_clk)
   );
 
   hrb_clock_gate u_station_gate (
@@ -389,6 +415,13 @@ module hrb_top #(
     .gclk       (swap_clk)
   );
 
+  hrb_clock_gate u_fill_gate (
+    .clk        (clk),
+    .enable     (fill_gate_enable),
+    .test_enable(scan_en),
+    .gclk       (fill_clk)
+  );
+
   hrb_clock_gate u_csr_gate (
     .clk        (clk),
     .enable     (csr_gate_enable),
@@ -403,6 +436,7 @@ module hrb_top #(
   ) u_lane_ingress (
     .clk        (lane_clk),
     .free_clk   (clk),
+    .launch_clk (launch_clk),
     .rst        (rst),
     .port_rst   (lane_rst),
     .banks_ready(banks_ready_q),
@@ -763,6 +797,7 @@ module hrb_top #(
     .clk             (sampler_clk),
     .free_clk        (clk),
     .rst             (rst),
+    .scan_en         (scan_en),
     .enable          (sampler_enable),
     .interval        (sample_interval),
     .clear           (sampler_clear),
@@ -776,8 +811,10 @@ module hrb_top #(
     .busy            (sampler_busy)
   );
 
-  // Swap engine and fill port, east
-  assign fill_ready = ~fill_rst;
+  // Swap engine and fill port, east. Hold fill_ready low until the east
+  // strip's reset hold has passed its second edge, since the core reset can
+  // release one edge after this strip's copy.
+  assign fill_ready = ~(fill_rst | east_hold[1]);
 
   hrb_swap_engine #(
     .NUM_BANKS   (NUM_BANKS),
@@ -786,7 +823,7 @@ module hrb_top #(
     .FILL_DRAIN  (FILL_DRAIN)
   ) u_swap_engine (
     .clk             (swap_clk),
-    .free_clk        (clk),
+    .fill_clk        (fill_clk),
     .rst             (rst),
     .list_write      (list_write),
     .list_write_entry(list_write_entry),
@@ -823,6 +860,7 @@ module hrb_top #(
     .maint_key       (row_maint_key),
     .maint_data      (row_maint_data),
     .wake_request    (maint_wake),
+    .fill_active     (fill_active),
     .active          (swap_active)
   );
 
@@ -858,7 +896,6 @@ module hrb_top #(
     .RESET_INTERVAL (16)
   ) u_csr (
     .clk             (csr_clk),
-    .free_clk        (clk),
     .rst             (rst),
     .fabric_up       (fabric_up),
     .req_seen        (xfer_req_seen),

@@ -526,6 +526,8 @@ module hrb_top_tb;
       if (in_reset && !first_edge && (rsp_valid != '0 || miss_valid != '0 || fill_req_valid))
         fail("rsp_valid, miss_valid or fill_req_valid high after the first edge in reset");
       if (!in_reset && cycle > release_cycle + 3 && !fill_ready) fail("fill_ready low out of reset");
+      if (!in_reset && cycle <= release_cycle + 3 && fill_ready)
+        fail($sformatf("fill_ready high %0d edges after rst_n was released, before the fourth", cycle - release_cycle));
     end
 
     if (judge_core && (!in_reset || first_edge)) begin
@@ -1956,6 +1958,23 @@ module hrb_top_tb;
 
     $display("[%0.1f ns] miss_stall: each lane alone against each bank behind held miss ports", $realtime);
     for (int round = 0; round < NUM_BANKS; round++) lane_against_bank(round);
+
+    // Each lone miss and maintenance read returns into an idle miss merge. Six
+    // misses a bank, more than its return credits, must all leave.
+    $display("[%0.1f ns] miss_stall: lone misses and maintenance reads into an idle miss merge", $realtime);
+    for (int bank = 0; bank < NUM_BANKS; bank++) begin
+      for (int round = 0; round < 6; round++) begin
+        longint prior;
+        wait_cycles(20);
+        prior = misses_total;
+        lane_queue[(bank + round) % LANES].push_back(fresh_key(bank, -1));
+        wait_quiet(100);
+        wait_cycles(4);
+        if (misses_total != prior + 1) fail($sformatf("bank %0d: lone miss %0d did not leave", bank, round));
+      end
+      wait_cycles(20);
+      check_count_word(bank, find_slot(resident_of_bank(bank)) / 4);
+    end
 
     $display("[%0.1f ns] miss_stall: misses each bank holds behind held miss ports, again", $realtime);
     for (int bank = 0; bank < NUM_BANKS; bank++) begin
