@@ -89,3 +89,47 @@ gate-equivalence-bad: $(GATE_BUILD)/base_$(GATE_BASE).sv
 	$(call gate_reject,fill_ready_through_drain,s/(fill_rst | east_hold\[1\])/(fill_rst | east_hold[1] | fill_drain)/,fill_ready differs,rtl/hrb_top.sv)
 	$(call gate_reject,lane_always_open,s/lane_gate_enable = west_reset_open | /lane_gate_enable = 1'b1 | /,still open,rtl/hrb_top.sv)
 	@echo "gate-equivalence-bad: PASS, every broken enable was rejected"
+
+# No root gate enable may have a combinational path from a top input or a
+# partition output, since the gates' copies see the clock about 240 ps ahead
+# of their registers. $(1) output folder, $(2) RTL
+GATE_ENABLE_MODELS := rtl/models/fakeram_256x128.sv rtl/models/fakeram7_64x256.sv rtl/models/fakeregfile_64x64.sv \
+	tests/bank/ICGx1_ASAP7_75t_L.sv
+GATE_ENABLE_GATES := lane launch station merge sampler swap fill csr
+
+define gate_enable_run
+	@rm -rf $(1)
+	@mkdir -p $(1)
+	@cd $(1) && yosys -q -l yosys.log \
+	  -p "read_slang --top hrb_top --blackboxed-module hrb_bank $(abspath $(2) $(GATE_ENABLE_MODELS)); script $(abspath scripts/check_gate_enables.ys)" \
+	  > /dev/null 2>&1 \
+	  || { grep -m3 ERROR $(abspath $(1))/yosys.log; echo "check-gate-enables: FAIL, yosys stopped"; exit 1; }
+	@failed=0; for gate in $(GATE_ENABLE_GATES); do \
+	  late=$$(cat $(1)/$$gate.inputs $(1)/$$gate.partitions | sed 's|^hrb_top/||' | tr '\n' ' '); \
+	  if [ -n "$$late" ]; then echo "check-gate-enables: u_$${gate}_gate takes $$late"; failed=1; \
+	  else echo "check-gate-enables: u_$${gate}_gate, registers only"; fi; \
+	done; [ $$failed -eq 0 ] || { echo "check-gate-enables: FAIL"; exit 1; }
+endef
+
+.PHONY: check-gate-enables check-gate-enables-bad
+
+check-gate-enables:
+	$(call gate_enable_run,$(GATE_BUILD)/enables,$(GATE_RTL))
+	@echo "check-gate-enables: PASS"
+
+# The check must fail on the enables of run top-23, with ret_valid and
+# lane_valid as terms
+check-gate-enables-bad:
+	@mkdir -p $(GATE_BUILD)/enables_bad
+	@sed -e 's/merge_gate_enable = east_reset_open | /merge_gate_enable = east_reset_open | (|ret_valid) | /' \
+	  -e 's/lane_gate_enable = west_reset_open | /lane_gate_enable = west_reset_open | (|lane_valid) | /' \
+	  rtl/hrb_top.sv > $(GATE_BUILD)/enables_bad/hrb_top.sv
+	@if $(MAKE) --no-print-directory check-gate-enables-run GATE_ENABLE_DIR=$(GATE_BUILD)/enables_bad/run \
+	  GATE_ENABLE_RTL="$(filter-out rtl/hrb_top.sv,$(GATE_RTL)) $(GATE_BUILD)/enables_bad/hrb_top.sv"; then \
+	  echo "check-gate-enables-bad: FAIL, the late terms were accepted"; exit 1; \
+	fi
+	@echo "check-gate-enables-bad: PASS, the late terms were rejected"
+
+.PHONY: check-gate-enables-run
+check-gate-enables-run:
+	$(call gate_enable_run,$(GATE_ENABLE_DIR),$(GATE_ENABLE_RTL))
