@@ -9,8 +9,10 @@ interface, and R12 to R14 from a review of the top's clock offset between the
 strips and the partitions, from the requirements and the specification. R15
 comes from the idle power check of runs top-21 and bank-26, not from a
 review, and R16 to R18 from a review of R15's root clock gates, from the
-requirements, the specification and the interface. R16 to R18 are open. Each finding below was worked through a concrete case, and the
-specification was fixed where it held. The last column names the bench run
+requirements, the specification and the interface. The RTL fixes of R16 to
+R18 are in, and R17 still waits for its idle power figure on a routed top.
+Each finding below was worked through a concrete case, and the specification
+was fixed where it held. The last column names the bench run
 (`+test=NAME` of the top-level testbench) or flow run that covers it.
 
 .. list-table::
@@ -229,13 +231,20 @@ specification was fixed where it held. The last column names the bench run
        the register block refuses every later read until a core reset. A
        late `lane_valid` drops a key that the port has accepted.
      - high
-     - Not fixed yet. The late inputs must leave the root enables, as
-       `rsp_valid` did: a first stage on the ungated clock for the return
-       bus (one more cycle in the return credit loop, to be checked
-       against `RET_CREDITS`), or a registered pin per partition that
-       announces a return a cycle ahead; the lane skid's push registers on
-       the ungated clock under `push`.
-     - open (run top-23's timing shows it)
+     - No root gate enable has a combinational path from a top input or a
+       partition output. The miss merge takes the return bus into a stage
+       on the ungated clock, which stands as the newest entry of its bank's
+       FIFO, so a miss still leaves in the cycle after its return and the
+       return credit loop keeps its length. The read result is taken from
+       the stage. The lane skid runs on the ungated clock, with its payload
+       behind leaf gates enabled by `push`. No port changes timing.
+     - `make check-gate-enables` (registers alone in every enable's cone;
+       its bad input with the two late terms fails); `make
+       gate-equivalence` (no difference at any output); its bad inputs
+       `merge_stage_gated` and `lane_skid_gated` (the stage or the skid
+       behind the root gate) stop on a difference; `+test=miss_stall`
+       (six lone misses per bank and a count read, each into an idle miss
+       merge); the enables' timing on the next placed top
    * - R17
      - Idle power cannot meet 15% with R15's registers outside their strips
        on the ungated clock: 15% of 39.9 mW is 5.99 mW, the partitions'
@@ -245,12 +254,20 @@ specification was fixed where it held. The last column names the bench run
        about 500 buffers for 511 leaf gates, 168 of them for the lane
        ingress's row launch payload.
      - high
-     - Not fixed yet. Gate those registers in their own strips from a
-       register known a cycle ahead (`lane_wake` for the row launch
-       payload, a registered flag of the swap engine and the miss merge for
-       the fill buffers, the maintenance launch payload and `read_data`),
-       and judge the result with the idle power check on a routed top.
-     - open (`make check-idle-power` on the next routed top)
+     - Each group has a gate of its own. The row launch payload (976 flops)
+       is behind `u_launch_gate`, enabled by `lane_wake`. The fill request
+       payload, fill buffers and maintenance launch payload (1,696 flops)
+       are behind `u_fill_gate`, enabled by `fill_wake`, which the top
+       registers from the swap engine's busy flag, start command and second
+       issue stage. The read result returns behind the register block's
+       root gate, whose busy term takes the read busy flag. The sampler's
+       clear-driven registers (28 flops) have a gate beside them. In idle
+       only about 80 single flops and the leaf gates of the skid, the
+       return stage and the station stage still see the clock.
+     - `make gate-equivalence`; its bad inputs `launch_without_wake`,
+       `fill_without_busy`, `fill_without_launch`, `csr_without_read` and
+       `sampler_clear_gated` stop on a difference; `make check-idle-power`
+       on the next routed top (not run yet)
    * - R18
      - `fill_ready` is the inverse of the east strip's reset copy, which may
        release one edge before the core reset. A fill return in that cycle
@@ -258,8 +275,12 @@ specification was fixed where it held. The last column names the bench run
        rule that no port accepts a transfer while the logic behind it is in
        reset. No data is harmed, since the drain drops the return anyway.
      - low
-     - Not fixed yet: hold `fill_ready` low until the east strip's reset
-       hold has passed its second edge. The lock-step check's reference
-       then differs at `fill_ready` for two cycles after each core reset,
-       which the check must allow.
-     - open
+     - `fill_ready` is the inverse of the east strip's reset copy OR the
+       second stage of its reset hold, so it rises two edges after that
+       copy releases, at the fourth edge after `rst_n` is released. The
+       lock-step check allows `fill_ready` to stay low for two more cycles
+       after each core reset.
+     - every bench run (`fill_ready` low until the fourth edge after each
+       release, high from the fifth; `+test=core_reset` at the minimum
+       length); `make gate-equivalence-bad` input
+       `fill_ready_through_drain` stops on `fill_ready`

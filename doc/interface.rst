@@ -196,7 +196,8 @@ port and the resets is on `clk`.
      - out
      - 1
      - east
-     - high whenever the core domain is out of reset
+     - high outside core reset, from two edges after the core domain's
+       release (see Resets)
    * - `fill_id`
      - in
      - 2
@@ -250,9 +251,9 @@ until entry i-4 has finished, which frees its buffer. `fill_req_id` names the
 fill buffer and is the entry's index in the list modulo 4. The gather path returns each row once,
 with the request's ID, in any order, within 1,000 cycles of the request's
 handshake. That bound is part of this interface: the engine relies on it after
-a core reset (see Resets). `fill_ready` is high whenever the core domain is
-out of reset. A return whose ID has no request outstanding is accepted and
-dropped.
+a core reset (see Resets). `fill_ready` is high outside core reset and low
+around it as the Resets section gives. A return whose ID has no request
+outstanding is accepted and dropped.
 
 AHB-Lite port
 ^^^^^^^^^^^^^
@@ -464,6 +465,10 @@ After `rst_n` is released:
   accepts and drops every fill return. This exceeds the 1,000-cycle fill
   bound, so a row requested before the reset never lands in a new buffer.
   A list started in that window waits for it to end.
+- `fill_ready` rises at the fourth edge of `clk` after the release, two
+  edges after the core domain leaves reset (one edge later if the release
+  falls close to an edge). No fill return is accepted while the swap engine
+  may still be in reset.
 - The AHB slave answers ERROR until it has seen the release through its
   synchronizer, which takes at most 4 `hclk` cycles after the core domain's
   own release. A transfer that starts in that window may get ERROR or OKAY,

@@ -82,9 +82,9 @@ serve.
        clock gate enabled by the incoming valid
    * - `hrb_miss_merge`
      - east
-     - a miss FIFO per bank with credits back to the bank, round robin onto
-       the two miss ports, and one read-data register for maintenance reads,
-       of which one is outstanding at a time
+     - a return stage per bank, a miss FIFO per bank with credits back to
+       the bank, round robin onto the two miss ports, and the read result of
+       maintenance reads, of which one is outstanding at a time
    * - `hrb_miss_sampler`
      - east
      - 16 sampled miss keys with a count each
@@ -256,14 +256,16 @@ root gate closes in idle. The root gates stop that tree when the lanes are
 quiet and no swap runs.
 
 A root gate must pass every edge at which a register behind it can change.
-Its enable is the OR of three things: the unit's own busy term, which is high
-while any of the unit's registers is away from its idle value, the inputs
-that can move a register out of idle, and the reset of the gate's own strip,
-held for two cycles after release. Every term is a register or an input, so
-the enables are plain ORs, which matters because a root gate sees the clock
-about 240 ps before the registers do. The late terms are `lane_valid` (400 ps
-of input delay) and the partitions' `ret_valid`, which arrives across the
-array. Every gate takes `scan_en` on its test enable.
+Its enable is the OR of the unit's own busy term, which is high while any of
+the unit's registers is away from its idle value, the registers of other
+units that can move one of its registers out of idle, and the reset of the gate's own strip,
+held for two cycles after release. A root gate's copies see the clock about
+240 ps before the registers do, and the gate's enable setup is about 83 ps
+at the slow corner, so an enable must settle about 320 ps before the
+registers' edge. Every term is therefore a register in the gate's own strip,
+and no top input or partition output reaches an enable. The registers that
+take such an input run on the ungated clock instead (see below). Every gate
+takes `scan_en` on its test enable.
 
 Each root gate and every term of its enable stay in one strip, because the
 flow gives a gate a copy in every region that holds its loads, and a copy in
@@ -279,7 +281,7 @@ register, one edge late:
 
    * - Strip
      - Reset copy
-     - Gates
+     - Gates with a reset term
    * - west
      - `u_lane_reset`
      - `u_lane_gate`
@@ -300,45 +302,82 @@ one edge later. A gate that opens late or closes early skips an edge at
 which its registers would only load their reset values again, because the
 reset lasts at least 16 cycles and every register whose reset value is not
 its idle value is in the unit's busy term. The difference is never seen at
-a port.
+a port. `fill_ready` must not rise before the swap engine leaves reset, so
+it stays low until the second stage of the east strip's hold has fallen,
+two edges after `u_fill_reset` releases.
+
+The flop counts below are those of the RTL at eight banks.
 
 .. list-table::
    :header-rows: 1
 
    * - Gate
-     - Unit
-     - Busy term
-     - Input terms
+     - Strip
+     - Registers
+     - Flops
+     - Enable terms besides the reset term
    * - `u_lane_gate`
-     - `hrb_lane_ingress`
-     - a skid entry, `ready` low, a launch register valid, a
-       registered credit pulse, a credit count below `QUEUE_DEPTH`
-     - `lane_valid`
+     - west
+     - the lane ingress's credit pulses and counts, the launch valids
+     - 272
+     - a skid entry, a skid `ready` low, a launch valid, a registered
+       credit pulse, a credit count below `QUEUE_DEPTH`
+   * - `u_launch_gate`
+     - west, along the row buses
+     - the payload of both rows' launch registers (`req_key`, `req_tag`,
+       `req_bank`, `req_bucket`)
+     - 976
+     - `lane_wake` alone, no reset term
    * - `u_station_gate`
-     - every `hrb_rsp_station`
-     - a station or output valid
-     - (none)
+     - south
+     - every station's port stage, its payload behind a gate enabled by the
+       station valid
+     - 2,176
+     - a station or port valid
    * - `u_merge_gate`
-     - `hrb_miss_merge`
-     - a miss FIFO entry, read data valid, a return credit in its three
-       stages, a miss port valid
-     - the partitions' `ret_valid`
+     - east
+     - the miss FIFOs and pointers, return credits, round robin, miss ports
+     - 1,968
+     - a miss in a return stage or FIFO, a return credit in its three
+       stages, a miss port valid or owner
    * - `u_sampler_gate`
-     - `hrb_miss_sampler`
-     - a registered miss handshake
-     - `miss_valid`
+     - east
+     - the sampler's handshake register, keys and counts
+     - 937
+     - a registered miss handshake, `miss_valid`
+   * - `u_fill_gate`
+     - east
+     - the fill request payload, the four fill buffers, the payload of both
+       rows' maintenance launch registers
+     - 1,696
+     - `fill_wake` alone, no reset term
    * - `u_swap_gate`
-     - `hrb_swap_engine`
-     - a list running, the fill drain, a pace counter running, a fill request
-       or fill outstanding, a swap operation pending, a maintenance read
-       waiting or outstanding, a registered `maint_done`, an issue stage or
-       `maint_valid`
-     - the list write, count write, start and maintenance read commands of
-       `hrb_csr`
+     - north
+     - the swap list and the rest of the swap engine
+     - 2,265
+     - a list running, the fill drain, a pace counter running, a fill
+       request or fill outstanding, a swap operation pending, a maintenance
+       read waiting or outstanding, a registered `maint_done`, an issue
+       stage or `maint_valid`, and the list write, count write, start and
+       maintenance read commands of `hrb_csr`
    * - `u_csr_gate`
-     - `hrb_csr`
-     - the acknowledge, a command pulse
-     - the synchronized register request
+     - north
+     - the register block
+     - 162
+     - the acknowledge, a command pulse, a maintenance read awaited, the
+       synchronized register request
+
+`u_launch_gate` and `u_fill_gate` hold payload only, which has no reset.
+Each is opened by one register that is high in the cycle before every edge
+at which the payload loads, so the enable has no logic after its register
+and a copy of the gate anywhere along the strips has the cycle less about
+320 ps to receive it. `lane_wake` is the registered lane activity, which
+also wakes the partitions. A row launch needs a skid entry, which was
+present or pushed in the cycle before. `fill_wake` is the swap engine's
+busy flag, its start command and its second issue stage, registered at the
+top. A walk step needs busy, and so does a fill return, since a list waits
+for every row that it requests. A maintenance launch follows the second
+issue stage.
 
 Three inputs need no term of their own. A partition sends a lane credit only
 for a request that it holds, and the pair's count stays below `QUEUE_DEPTH`
@@ -346,72 +385,64 @@ from that request's launch until the edge after the credit is taken. A
 partition raises `maint_done` only for an operation that the swap engine still
 marks pending or outstanding. A fill return is taken only into a buffer
 marked outstanding. This keeps the fill port's 550 ps of input delay and the
-long credit wires out of the enables. The response stations' port stages
-share one gate, since they sit in one strip and every bank answers under the
-workload. The station stage takes `rsp_valid` on the ungated clock, and the
-port stage's valid flop runs on the shared gate's clock, which is open while
-any station valid is high, so a lone hit still gives exactly one cycle of
-`rsp_valid`. The payload of each stage keeps its own gates, enabled by the
-stage's incoming valid.
+long credit wires out of the enables. The register block takes a maintenance
+read's result only while its read busy flag, a term of its own gate, is
+high. The response stations' port stages share one gate, since they sit in
+one strip and every bank answers under the workload. The port stage's valid
+runs on that gate's clock, which is open while any station valid is high, so
+a lone hit still gives exactly one cycle of `rsp_valid`.
 
-Some registers of a strip unit are placed in another strip, next to the
-ports or partition pins that they serve, or are moved by an input from
-another strip. These run on the ungated clock under their own enables. Each
-enable can be high only while the unit's root gate is open, so the registers
-load on exactly the same edges as behind the gate.
+Registers that take a late input run on the ungated clock. Their payload
+sits behind leaf gates beside it, which see the clock with their registers
+and so leave the late input most of the cycle.
 
 .. list-table::
    :header-rows: 1
 
    * - Unit
-     - Registers
-     - Enable
-     - Reason
+     - On the ungated clock
+     - Behind leaf gates
+     - Late input
    * - `hrb_lane_ingress`
-     - the payload of both rows' launch registers (`req_key`, `req_tag`,
-       `req_bank`, `req_bucket`)
-     - the row's launch
-     - placed along the row buses, in the east, south and north strips
-   * - `hrb_swap_engine`
-     - the fill request payload, the four fill buffers, the payload of both
-       rows' maintenance launch registers
-     - a walk step, a fill return taken, the row's launch
-     - placed at the east edge, beside the fill port and the partitions'
-       east pins
+     - each lane's skid entry valids and registered `ready` (24 flops)
+     - the skid payload (832 flops), enabled by a push or a launch
+     - `lane_valid` (400 ps of input delay)
    * - `hrb_miss_merge`
-     - the maintenance read data
-     - a read return
-     - placed partly in the north strip, beside the register block
-   * - `hrb_csr`
-     - the maintenance read busy flag and result
-     - command accepted, `read_valid`
-     - `read_valid` comes from the east strip
-   * - `hrb_miss_sampler`
-     - the sample countdown, the replacement pointer, the entries' valid
-       bits
-     - `SAMPLER_CLEAR` or a registered handshake
-     - `SAMPLER_CLEAR` comes from the north strip
+     - each bank's return stage valid (8 flops)
+     - the stage's kind and data (520 flops), enabled by `ret_valid`
+     - `ret_valid`, across the array
    * - `hrb_rsp_station`
-     - the station stage's valid and payload
-     - the partition's `rsp_valid`
-     - `rsp_valid` arrives late from across the array
+     - each station stage valid (8 flops)
+     - the stage's payload (2,168 flops), enabled by `rsp_valid`
+     - `rsp_valid`, across the array
+   * - `hrb_miss_sampler`
+     - (none)
+     - the sample countdown, the replacement pointer and the entries' valid
+       bits (28 flops), behind `u_clear_gate`, enabled by the core reset,
+       `SAMPLER_CLEAR` or a registered handshake
+     - `SAMPLER_CLEAR`, from the north strip
 
-These are 5,005 flops. All but the 37 flops of the busy flag, the station
-valids and the sampler's countdown, pointer and valid bits sit behind leaf
-gates, which stay closed in idle. Their clock pins and the branches of the
-tree that reach them still run in idle. In run top-23 the estimate of the
-top's idle clock power at SS rose from 2.86 mW to 5.94 mW with them, most of
-it in the 500 buffers that the ungated tree gained. This is not small
-against the idle limit, and the row launch payload of the lane ingress,
-spread along the row buses, takes a third of the leaf gates.
+The return stage stands as the newest entry of its bank's miss FIFO. A miss
+in the stage can leave at the next edge when the FIFO is empty, and moves
+into the FIFO otherwise, so misses leave on the same cycles as they did when
+the FIFO took the bus, and the return credit loop keeps its length. Together
+the stage and the FIFO hold at most `RET_CREDITS` misses of a bank. A read
+result is handed from the stage to the register block in the cycle after
+its return, as before.
 
 The reset synchronizers, the synchronizers of both resets' status and of the
-register request, the reset holds, the `wake` registers and the registered
-`bank_ready` stay on the ungated clock. The AHB slave runs on `hclk` and has
-no root gate. `make gate-equivalence` runs the top against its RTL from
-before the root gates, cycle for cycle with the same stimulus, and compares
-every output at every edge. The idle power with the root gates has not been
-measured yet. It needs a routed top.
+register request, the reset holds, the `wake` registers, `fill_wake` and
+the registered `bank_ready` stay on the ungated clock. With the stage valids
+and the skid's flops these are about 80 single flops that still see every
+edge in idle, beside the clock pins of the leaf gates named above. The AHB
+slave runs on `hclk` and has no root gate. `make gate-equivalence` runs the
+top against its RTL from before the root gates, cycle for cycle with the
+same stimulus, and compares every output at every edge, except that
+`fill_ready` may stay low for two more cycles after each core reset.
+`make check-gate-enables` traces each root gate's enable back through its
+logic and fails if it reaches a top input or a partition output. The idle
+power with the root gates has not been measured yet. It needs a routed
+top.
 
 At the top, `clk` enters at the middle of the north edge. A buffered trunk
 carries it both ways along the strips to a local tree in each region of a
@@ -427,7 +458,9 @@ loads, on a driver of the region that serves only the copies, so that the
 balance step pads the copies' branch and the ungated branch of the region
 apart. In run top-23, after the tree, the enables of four gates met setup at
 SS on placement parasitics. The miss merge's gate missed by up to 29 ps on
-`ret_valid`, and the lane ingress's by up to 13 ps on `lane_valid`.
+`ret_valid`, and the lane ingress's by up to 13 ps on `lane_valid`. Both
+terms have since left the enables, and the enables of `u_launch_gate` and
+`u_fill_gate` have not been timed after a tree yet.
 
 Resets
 ------

@@ -34,10 +34,15 @@ Running it
        eight and six banks, and compares every output at every edge (see
        Lock-step check of the root gates)
    * - `make gate-equivalence-bad`
-     - the same check on a top whose miss merge gate lacks `ret_valid` and
-       on one whose sampler keeps the registers that a clear moves behind its
-       gate, both of which must stop on a mismatch, and on one whose lane gate
-       never closes
+     - the same check on nine broken tops, each of which must stop (see
+       Lock-step check of the root gates)
+   * - `make check-gate-enables`
+     - traces the combinational input cone of every root gate's enable in
+       the RTL, with the partition as a black box, and fails if it reaches
+       a top input or a partition output
+   * - `make check-gate-enables-bad`
+     - the same trace with `ret_valid` and `lane_valid` put back into the
+       miss merge's and the lane ingress's enables, which must fail
    * - `python3 tests/cases/hash_vectors.py`
      - rewrites `tests/cases/hash_vectors.txt`, the keys with the bank and
        bucket that an independent Python copy of the hash gives them
@@ -75,7 +80,8 @@ What every run checks
    * - `lane_ready` and `fill_ready` are low at every edge in core reset and
        fall within 10 ps of its assertion. `rsp_valid`, `miss_valid` and
        `fill_req_valid` are low from the second edge in reset. `lane_ready`
-       rises within 80 cycles of release.
+       rises within 80 cycles of release. `fill_ready` stays low until the
+       fourth edge after release has passed and is high from then on (R18).
      - Resets
    * - `ahb_hreadyout` is high and `ahb_hresp` OKAY while `hresetn` is
        asserted. Every ERROR takes its two cycles.
@@ -155,10 +161,14 @@ Runs
        different bank, so that every lane meets every bank alone behind held
        ports; at the start and at the end of the run, all lanes sending
        misses to one bank at a time with both ports held until every lane
-       has stalled for 40 cycles
+       has stalled for 40 cycles; for every bank, six lone misses and a count
+       read, each 20 cycles after the last traffic, so that each return
+       meets an idle miss merge
      - the read finishes within the bound and the list finishes while the
        misses are held; every miss delivered once; the new rows hit; lane
        credits that all return while the lanes wait are never overspent;
+       each lone miss leaves and the count read completes, more misses per
+       bank than its return credits, so a lost return would stall it (R16);
        each bank takes in as many lookups behind held ports at the end of
        the run as at its start, so no lane or return credit has been lost
        or gained
@@ -169,7 +179,9 @@ Runs
        release and at 999 cycles after their requests; a new list on the same
        ways and slots started inside `FILL_DRAIN`; six rounds of misses to
        one bank whose credits return while it is idle
-     - no lane handshake in reset (R7); the write ends OKAY or ERROR and
+     - no lane handshake in reset (R7); `fill_ready` low until the fourth
+       edge after each release of a reset at its minimum length (R18); the
+       write ends OKAY or ERROR and
        `SAMPLE_INTERVAL` reads its reset value twice after release; old keys
        miss; every new key hits its own row (R2, Murphi stale return case);
        misses to the idle bank never stall (R1)
@@ -227,7 +239,10 @@ from commit 044accb, the last RTL before those gates, with every module
 renamed. It never lands as a copy. Both tops get the same inputs. The
 outputs on `clk` are compared at every falling edge of `clk`, and the AHB
 outputs at every falling edge of `hclk`. The first difference stops the run
-with the cycle, the signal and both values.
+with the cycle, the signal and both values. The one allowed difference is
+`fill_ready`, which the gated top holds low for two more cycles after each
+core reset (R18). The check lets the first two cycles of the base's
+`fill_ready` after a low stretch differ and counts them.
 
 The stimulus starts from both resets at power-up. It then runs lone lookups,
 a swap list started inside the fill drain, and lone hits, and then random
@@ -250,11 +265,57 @@ and every root gate must then close within 3,000 cycles and stay closed for
 200. A run also fails if any gate never closed or the stimulus gave no hits,
 misses, fills or transfers. `make gate-equivalence`
 runs seeds 1 to 4 for 200,000 cycles at each bank count, in under two
-minutes with the builds. All eight runs pass, with 30 to 60 resets of each
-domain in each run. The gates were closed at 14 to 19% of the edges for the
-lane ingress, 63 to 75% for the stations, 19 to 25% for the miss merge, 29
-to 36% for the sampler, 54 to 65% for the swap engine and 64 to 68% for the
-registers.
+minutes with the builds. All eight runs pass, with 40 to 57 core and 43
+to 65 fabric resets in each run. The gates were closed at 19 to 23% of the
+edges for the lane ingress, 25 to 29% for the row launch payload, 66 to 78%
+for the stations, 22 to 26% for the miss merge, 30 to 34% for the sampler,
+53 to 61% for the swap engine, 77 to 85% for the fill payload and 65 to 70%
+for the registers.
+
+`make gate-equivalence-bad` runs seed 1 at eight banks on nine tops, each
+with one file edited, and passes only if every one stops with the expected
+message:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Edit
+     - Stops on
+   * - `merge_stage_gated`
+     - the return stage behind the miss merge's root gate
+     - `miss_valid`
+   * - `lane_skid_gated`
+     - the lane skid behind the lane ingress's root gate
+     - `miss_valid`
+   * - `sampler_clear_gated`
+     - `SAMPLER_CLEAR` left out of the enable of `u_clear_gate`
+     - `ahb_hrdata`
+   * - `launch_without_wake`
+     - `u_launch_gate` opened by the launch valids instead of `lane_wake`
+     - `miss_key`
+   * - `fill_without_busy`
+     - the busy flag left out of `fill_wake`
+     - `fill_req_key`
+   * - `fill_without_launch`
+     - the second issue stage left out of `fill_wake`
+     - `ahb_hrdata`
+   * - `csr_without_read`
+     - the read busy flag left out of the register block's busy term
+     - `ahb_hrdata`
+   * - `fill_ready_through_drain`
+     - `fill_ready` held low through `FILL_DRAIN`
+     - `fill_ready`
+   * - `lane_always_open`
+     - the lane ingress's gate never closes
+     - a gate still open when quiet
+
+The lock-step check cannot show an enable that arrives late, since the
+simulation has no delays. `make check-gate-enables` covers that rule in the
+structure instead. `scan_mode` is left out of the trace, because it is held
+low in functional mode, and so is the raw `rst_n`, which reaches an enable
+only through the reset synchronizers' test-mode bypass. Every gate passes
+with registers alone in its cone.
 
 Not covered
 -----------
