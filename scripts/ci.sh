@@ -66,6 +66,9 @@ step model-test make model-test
 # Top against its RTL before the root clock gates, cycle for cycle
 step gate-equivalence make gate-equivalence SIM_THREADS="$jobs"
 
+# Root gate enables traced back to registers alone
+step gate-enables make check-gate-enables
+
 # Function at both levels: lock, design, bench, coverage and mutants
 step function-top signoff_step signoff/hrb_top.toml lock,design,bench,coverage,mutants build/signoff/ci-top
 step function-bank signoff_step signoff/hrb_bank.toml lock,design,bench,coverage,mutants build/signoff/ci-bank
