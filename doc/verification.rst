@@ -373,6 +373,11 @@ With that step the same run gave 28 of 30 and 18 of 20. With each root
 gate's enable kept in its own strip (run top-23's RTL), the command draws
 other mutants and gives 99.9% of lines, 99.4% of branches, 28 of 30 general
 and 18 of 20 control mutants. Its survivors are the first four listed below.
+With the fixes of review R16 to R18 the same command gives 99.9% of lines,
+99.2% of branches, 28 of 30 general and 18 of 20 control mutants, with the
+same four survivors. The branch that it adds to the uncovered ones, the
+sample countdown holding its value, is never clocked, because
+`u_clear_gate` opens only for a reset, a clear or a registered handshake.
 
 .. list-table::
    :header-rows: 1
