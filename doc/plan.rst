@@ -367,6 +367,11 @@ The flop counts below are those of the RTL at eight banks.
      - the acknowledge, a command pulse, a maintenance read awaited, the
        synchronized register request
 
+With the skid on the ungated clock, `u_lane_gate` drives registers alone and
+no leaf gates, so the flow clones it into leaf gates beside its registers
+like any other gate of that kind, and it gets no copies at the root. Its
+enable then has most of the cycle.
+
 `u_launch_gate` and `u_fill_gate` hold payload only, which has no reset.
 Each is opened by one register that is high in the cycle before every edge
 at which the payload loads, so the enable has no logic after its register
