@@ -237,7 +237,8 @@ was fixed where it held. The last column names the bench run
        FIFO, so a miss still leaves in the cycle after its return and the
        return credit loop keeps its length. The read result is taken from
        the stage. The lane skid runs on the ungated clock, with its payload
-       behind leaf gates enabled by `push`. No port changes timing.
+       behind leaf gates enabled by a push or a launch. No port changes
+       timing.
      - `make check-gate-enables` (registers alone in every enable's cone;
        its bad input with the two late terms fails); `make
        gate-equivalence` (no difference at any output); its bad inputs
@@ -280,7 +281,7 @@ was fixed where it held. The last column names the bench run
        copy releases, at the fourth edge after `rst_n` is released. The
        lock-step check allows `fill_ready` to stay low for two more cycles
        after each core reset.
-     - every bench run (`fill_ready` low until the fourth edge after each
-       release, high from the fifth; `+test=core_reset` at the minimum
+     - every bench run (`fill_ready` low up to the fourth edge after each
+       release and high after it; `+test=core_reset` at the minimum
        length); `make gate-equivalence-bad` input
        `fill_ready_through_drain` stops on `fill_ready`
