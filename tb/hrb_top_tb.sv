@@ -503,12 +503,16 @@ module hrb_top_tb;
   always @(posedge clk) begin : core_monitor
     bit in_reset;
     bit first_edge;
+    int fill_ready_edge;
     int id;
     int order;
     lookup_t lookup;
     entry_t entry;
     in_reset = !rst_n;
     first_edge = in_reset && core_reset_edges == 0;
+
+    // In test mode the core leaves reset at the release itself, two edges sooner.
+    fill_ready_edge = scan_mode ? 2 : 4;
     cycle <= cycle + 1;
     if (!in_reset && core_reset_edges != 0) begin
       release_cycle = cycle;
@@ -525,9 +529,9 @@ module hrb_top_tb;
       if (in_reset && fill_ready) fail("fill_ready high while rst_n is asserted");
       if (in_reset && !first_edge && (rsp_valid != '0 || miss_valid != '0 || fill_req_valid))
         fail("rsp_valid, miss_valid or fill_req_valid high after the first edge in reset");
-      if (!in_reset && cycle > release_cycle + 3 && !fill_ready) fail("fill_ready low out of reset");
-      if (!in_reset && cycle <= release_cycle + 3 && fill_ready)
-        fail($sformatf("fill_ready high %0d edges after rst_n was released, before the fourth", cycle - release_cycle));
+      if (!in_reset && cycle >= release_cycle + fill_ready_edge && !fill_ready) fail("fill_ready low out of reset");
+      if (!in_reset && cycle < release_cycle + fill_ready_edge && fill_ready)
+        fail($sformatf("fill_ready high %0d edges after rst_n was released, before edge %0d", cycle - release_cycle, fill_ready_edge));
     end
 
     if (judge_core && (!in_reset || first_edge)) begin
@@ -2030,6 +2034,7 @@ module hrb_top_tb;
     bit [31:0] status;
     int credit_bank;
     longint reset_release;
+    longint prior_misses;
     power_on_reset();
     install_rows(2);
     old_keys = resident_keys;
@@ -2110,6 +2115,24 @@ module hrb_top_tb;
     for (int entry = 0; entry < 2; entry++) void'(plan_install(entry % NUM_BANKS, -1, -1));
     list_run();
     wait_quiet(500);
+
+    // Test mode passes rst_n straight through the synchronizers, and the reset must still clear every bank.
+    $display("[%0.1f ns] core_reset: rst_n with scan_mode high, then the old keys of every bank miss", $realtime);
+    install_rows(1);
+    old_keys = resident_keys;
+    scan_mode = 1'b1;
+    wait_cycles(4);
+    pulse_core_reset();
+    wait_lanes_ready();
+    read_status(status);
+    if (!status[DRAIN_BIT] || !status[BANKS_READY]) fail($sformatf("STATUS %08h after rst_n in test mode, expected FILL_DRAIN and BANKS_READY", status));
+    scan_mode = 1'b0;
+    prior_misses = misses_total;
+    foreach (old_keys[i]) lane_queue[i % LANES].push_back(old_keys[i]);
+    wait_cycles(40);
+    wait_quiet(500);
+    if (misses_total - prior_misses != old_keys.size())
+      fail($sformatf("%0d of %0d old keys missed after rst_n in test mode", misses_total - prior_misses, old_keys.size()));
     finish_run();
   endtask
 

@@ -602,7 +602,11 @@ module hrb_bank_tb;
     release_cycle = cycle;
   endtask
 
+  // The synchronizer releases at the second edge, or at once in scan_mode, and
+  // the sweep then takes one edge for each of the 64 buckets.
   task automatic wait_ready();
+    int expected;
+    expected = scan_mode ? 64 : 66;
     while (!bank_ready) begin
       @(posedge clk);
       if (cycle - release_cycle > 200) begin
@@ -610,8 +614,8 @@ module hrb_bank_tb;
         return;
       end
     end
-    if (cycle - release_cycle < 64 || cycle - release_cycle > 80) begin
-      fail($sformatf("bank_ready rose %0d cycles after release", cycle - release_cycle));
+    if (cycle - release_cycle != expected) begin
+      fail($sformatf("bank_ready rose %0d cycles after release, expected %0d", cycle - release_cycle, expected));
     end
     $display("  bank_ready %0d cycles after release", cycle - release_cycle);
     drive_enable = 1'b1;
@@ -972,6 +976,23 @@ module hrb_bank_tb;
     resident_slot.delete();
   endtask
 
+  task automatic test_scan_reset();
+    $display("test scan reset: rst_n straight through in scan_mode, then lookups miss");
+    scan_mode = 1'b1;
+    wait_cycles(4);
+    apply_reset(16);
+    wait_ready();
+    wait_cycles(4);
+    scan_mode = 1'b0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      lookup(lane, resident_key[random_below(resident_key.size())], 1'b0);
+    end
+    drain("after scan reset");
+    read_remap(6'd40, 2'd2);
+    resident_key.delete();
+    resident_slot.delete();
+  endtask
+
   task automatic test_saturation();
     $display("test saturation: 65,600 hits on one slot");
     install(6'd62, 2'd0, 8'd17);
@@ -1033,6 +1054,7 @@ module hrb_bank_tb;
     test_reset();
     test_install();
     test_traffic(500);
+    test_scan_reset();
 
     $display("hits %0d, misses %0d, reads %0d, latency checks %0d", hits_seen, misses_seen, reads_seen, latency_checked);
     if (errors == 0) begin

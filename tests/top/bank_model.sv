@@ -121,6 +121,14 @@ module hrb_bank (
         end
       end
 
+      // Each row bus carries the requests of its own row of partitions
+      for (int lane = 0; lane < 8; lane++) begin
+        if (req_valid[lane] && int'(req_bank[3*lane +: 3]) / (top_test_pkg::NUM_BANKS / 2) != int'(bank_id) / (top_test_pkg::NUM_BANKS / 2)) begin
+          $display("BANK %0d: lane %0d request for bank %0d on this row's bus", bank_id, lane, req_bank[3*lane +: 3]);
+          errors++;
+        end
+      end
+
       // Requests of this bank
       for (int lane = 0; lane < 8; lane++) begin
         if (req_valid[lane] && req_bank[3*lane +: 3] == bank_id) begin
