@@ -82,6 +82,8 @@ What every run checks
        `fill_req_valid` are low from the second edge in reset. `lane_ready`
        rises within 80 cycles of release. `fill_ready` stays low until the
        fourth edge after release has passed and is high from then on (R18).
+       With `scan_mode` high the core leaves reset at the release, so
+       `fill_ready` rises two edges sooner.
      - Resets
    * - `ahb_hreadyout` is high and `ahb_hresp` OKAY while `hresetn` is
        asserted. Every ERROR takes its two cycles.
@@ -178,13 +180,18 @@ Runs
        the old keys across the reset; the stale rows returned 200 cycles after
        release and at 999 cycles after their requests; a new list on the same
        ways and slots started inside `FILL_DRAIN`; six rounds of misses to
-       one bank whose credits return while it is idle
+       one bank whose credits return while it is idle; one row installed in
+       every bank, then `rst_n` with `scan_mode` high and `scan_en` low,
+       and lookups of those rows once `scan_mode` is low again
      - no lane handshake in reset (R7); `fill_ready` low until the fourth
        edge after each release of a reset at its minimum length (R18); the
        write ends OKAY or ERROR and
        `SAMPLE_INTERVAL` reads its reset value twice after release; old keys
        miss; every new key hits its own row (R2, Murphi stale return case);
-       misses to the idle bank never stall (R1)
+       misses to the idle bank never stall (R1); after the reset in test
+       mode `STATUS` shows `FILL_DRAIN` and `BANKS_READY`, `fill_ready`
+       rises at the second edge and every old key misses, so each
+       partition's synchronizer passed the reset straight through
    * - `+test=fabric_reset`
      - `hresetn` for 8 `hclk` cycles with a write pending, lookups and a list
        running, then a read in the first `hclk` cycle after release
@@ -317,6 +324,38 @@ low in functional mode, and so is the raw `rst_n`, which reaches an enable
 only through the reset synchronizers' test-mode bypass. Every gate passes
 with registers alone in its cone.
 
+Unit benches
+------------
+
+Two smaller benches reach signals that the ports of `hrb_top` do not show.
+Unlike the top-level bench, they may look inside the design.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Command
+     - Bench
+     - Checks
+   * - `make bank-test`
+     - `tests/bank/hrb_bank_tb.sv` drives one partition (bank 5) at its
+       pins as the top's launch registers do, with requests for other
+       banks on the row bus, seeds 1 to 3
+     - every hit, miss, read and `maint_done` against its own reference;
+       the partition's gated clock gives no edge in 50 idle cycles and none
+       between return credits; codes 0, 6 and 7 with `maint_valid` are
+       ignored; `bank_ready` rises exactly 66 edges after a release between
+       edges (two for the synchronizer, one for each of the 64 buckets) and
+       64 edges after one with `scan_mode` high, and old keys miss after
+       both
+   * - `make top-test`
+     - `tests/top/top_unit_tb.sv` drives the top with a partition model
+       (`tests/top/bank_model.sv`) in place of `hrb_bank`, at eight and six
+       banks, seeds 1 to 3
+     - registers, lookups, misses, sampler, swap lists and both resets; each
+       partition model checks the `wake` lead of every request, operation
+       and credit, the order and pace of swap operations, and that its row
+       bus carries only requests for partitions of its own row
+
 Not covered
 -----------
 
@@ -351,49 +390,47 @@ On the RTL every run passes, from zero, all-ones and random start states.
      - 100
      - at least 90
    * - simulation time of all twelve runs
-     - 2.5 s, of which the sampler run takes 1.1 to 1.5 s
+     - 3.0 s, of which the sampler run takes 1.1 to 1.5 s
      - 40 s
 
-The sign-off coverage check passes. The mutant check was last run as
-`signoff run signoff/hrb_top.toml -j 4 --only lock,design,bench,mutants` and
-the same command on `signoff/hrb_bank.toml`, on the RTL of commit 078b77e, in
-which the top raises one `maint_valid` per partition. Each partition mutant
-is made in the `hrb_bank` module, so all eight partitions carry it, and this
-bench judges it through the top. The figures below are for the bench as it
-stands. Before the restart check of `+test=swap_bulk` and the last sampler
-entry of `+test=sampler` were added, the top caught 16 of 20 control mutants
-on the same RTL. With the top's root clock gates in, the top's run of
-`signoff run signoff/hrb_top.toml -j 3 --only lock,design,bench,coverage,mutants`
-gave 99.9% of lines and 99.4% of branches, 27 of 30 general mutants and 18 of
-20 control mutants. The one general mutant that it added to the survivors,
-the root gates' reset term stuck at 0, is caught by the last step of
-`+test=core_reset`: `rst_n` while the swap engine is idle, then a list
-started inside `FILL_DRAIN`, whose fill requests must wait for the drain.
-With that step the same run gave 28 of 30 and 18 of 20. With each root
-gate's enable kept in its own strip (run top-23's RTL), the command draws
-other mutants and gives 99.9% of lines, 99.4% of branches, 28 of 30 general
-and 18 of 20 control mutants. Its survivors are the first four listed below.
-With the fixes of review R16 to R18 the same command gives 99.9% of lines,
-99.2% of branches, 28 of 30 general and 18 of 20 control mutants, with the
-same four survivors. The branch that it adds to the uncovered ones, the
-sample countdown holding its value, is never clocked, because
-`u_clear_gate` opens only for a reset, a clear or a registered handshake.
+Coverage and mutants
+--------------------
+
+The figures below come from
+`signoff run signoff/hrb_top.toml --only lock,design,bench,coverage,mutants -j 3`
+and the same command on `signoff/hrb_bank.toml`, on commit 5f2890c, whose RTL
+is that of the review fixes R16 to R18. Each partition mutant is made in the
+`hrb_bank` module, so all eight partitions carry it, and this bench judges it
+through the top. Both runs draw the same mutants as they did before the
+test-mode reset step was added to the bench.
 
 .. list-table::
    :header-rows: 1
 
    * - Level
+     - Lines
+     - Branches
      - General mutants caught
      - Control mutants caught
-     - Bar
    * - `hrb_top`
+     - 99.9% (777 of 778)
+     - 99.5% (362 of 364)
      - 28 of 30
      - 18 of 20
-     - 26 and 14
    * - `hrb_bank`, through this bench
-     - 26 of 30
+     - 100% (263 of 263)
+     - 100% (112 of 112)
+     - 27 of 30
      - 16 of 20
-     - 26 and 14
+
+The bars are 90% of lines and of branches, and 26 of 30 and 14 of 20
+mutants. The one verdict that changed is the partition's synchronizer with
+its `scan_mode` bypass stuck off, which survived at 26 of 30 and is now
+caught by the test-mode reset of `+test=core_reset`. The uncovered line and branch of the top are a read of an
+unlisted offset that the register block never sees, since the AHB slave
+answers it with ERROR, and the sample countdown holding its value, which is
+never clocked, because `u_clear_gate` opens only for a reset, a clear or a
+registered handshake.
 
 The full buckets of `+test=swap_race` catch a stuck key bit in one bank's
 tag compare and an arbiter that marks every slot as the read of INVALIDATE.
@@ -411,43 +448,80 @@ counts and one hit count have stood at 65,535 for 300 cycles. This catches
 the compare against 65,535 lost in entry 15, which the earlier run, with
 only entry 0 saturated, missed. It costs about 17,000 cycles.
 
-The survivors below stay. Apart from the last of the partition's list,
-none changes anything that the interface makes visible at the ports. At the
-top they are:
+Survivors
+^^^^^^^^^
 
-- the registered `wake` of partition 0 stuck high, and a busy term of
-  partition 2's arbiter inverted. Both only keep a partition's clock
-  running, and a partition whose clock runs while it is idle answers every
-  pin as it would with the clock stopped. Only idle power shows them.
-- the first stage of partition 6's reset synchronizer without its reset.
-  That partition can leave reset one edge ahead of the other seven, but
-  `lane_ready` waits for every `bank_ready`, and a swap or maintenance read
-  issued one cycle sooner cannot be told apart through `STATUS`, because
-  register accesses reach the core many cycles apart.
-- lane 4's launch register of row 0 loaded on its launches to row 1 as well.
-  The partitions of row 0 see a request whose bank is none of theirs, and
-  drop it.
+Sign-off runs only this bench, and a bench that sign-off runs may not
+reach inside `dut`. A mutant that only keeps a partition's clock running
+therefore survives there, because a partition whose clock runs while it is
+idle answers every pin as it would with the clock stopped. The unit benches
+look inside, so each survivor was also applied by hand to a scratch copy of
+the RTL and run through them. The table gives what catches each one, or why
+no test written from the specification can.
 
-In the partition they are:
+.. list-table::
+   :header-rows: 1
+   :widths: 10 30 60
 
-- busy terms of the maintenance unit, the arbiter, the ingress and the
-  return path, and the two-cycle hold of the clock enable after reset. They
-  only keep the clock running. The ingress term is also covered by `wake`,
-  which the top holds high in the cycle in which a request is at the pins,
-  so the registered `wake` enables the next edge. The hold is also covered by
-  the sweep, which keeps the clock running for 64 cycles after release.
-- the response register loaded on every probe. It changes `rsp_lane`,
-  `rsp_tag` and `rsp_data` only while `rsp_valid` is low, where the
-  interface gives them no value, and the top's station takes them only with
-  a valid.
-- the partition's reset held off in `scan_mode`, where the synchronizer
-  should pass the pin straight through. It shows only with `scan_mode` high,
-  which functional mode never drives. Shift mode defines no function at the
-  ports that a reset could change, and the chains exist only after scan
-  insertion.
-- operation codes 6 and 7 taken as known operations. The top never sends
-  them, so no top-level run can reach them. The partition bench
-  (`make bank-test`) sends codes 0, 6 and 7 with `maint_valid`, each beside a
-  timed lookup on every lane right after a grant of lane 7, and fails on this
-  mutant with a hit latency of 4 edges instead of 3. The sign-off check of
-  the partition runs only the top-level bench, so the mutant survives there.
+   * - Level, number
+     - Mutant
+     - Caught by, or the reason it cannot be
+   * - `hrb_top` 8
+     - the registered `wake` of partition 0 stuck high
+     - `make bank-test`, with the partition's `wake` register stuck high:
+       the gated clock runs 50 edges in 50 idle cycles
+   * - `hrb_top` 16
+     - the first stage of partition 6's reset synchronizer without reset
+     - `make bank-test`: `bank_ready` rises 65 edges after release instead
+       of 66. At the top ports it cannot be seen, because `lane_ready` waits
+       for every `bank_ready`, and a swap or maintenance read issued one
+       cycle sooner cannot be told apart through `STATUS`
+   * - `hrb_top` 101
+     - the read-count term of partition 2's arbiter busy inverted
+     - `make bank-test`: the gated clock runs while idle
+   * - `hrb_top` 105
+     - lane 4's launch register of row 0 loaded on launches to row 1 too
+     - `make top-test`: the partition models of row 0 report lane 4's
+       requests for banks of row 1 on their bus (552 errors at seed 1).
+       At the ports it cannot be seen, because the partitions of row 0 drop
+       a request whose bank is none of theirs
+   * - `hrb_bank` 0
+     - the pending and done terms of the maintenance unit's busy stuck high
+     - `make bank-test`: the gated clock runs while idle
+   * - `hrb_bank` 15
+     - operation codes 6 and 7 taken as known operations
+     - `make bank-test`, which sends codes 0, 6 and 7 with `maint_valid`,
+       each beside a timed lookup right after a grant of lane 7: the hit
+       latency is 4 edges instead of 3. The top never sends those codes
+   * - `hrb_bank` 16
+     - the arbiter's busy term inverted for probes, INVALIDATE reads,
+       WRITE_ROW and VALIDATE
+     - `make bank-test`: the gated clock runs while idle
+   * - `hrb_bank` 92
+     - the response register loaded on every probe, hit or not
+     - nothing. It changes `rsp_lane`, `rsp_tag` and `rsp_data` only while
+       `rsp_valid` is low, where the interface gives them no value, and
+       the top's station takes them only with a valid. `make bank-test` and
+       this bench pass with it
+   * - `hrb_bank` 98
+     - the ingress's request match left out of its busy term
+     - nothing. The top holds `wake` high in the cycle in which a request
+       is at the pins, so the registered `wake` enables every edge at which
+       a request register holds a match. Only a request without `wake`,
+       which the partition boundary rules out, could show it. The partition
+       bench gives `wake` exactly that lead and passes with it
+   * - `hrb_bank` 101
+     - `ret_valid` stuck high in the return path's busy term
+     - `make bank-test`: the gated clock runs while idle
+   * - `hrb_bank` 104
+     - the reset hold of the clock enable loaded with 2'b10, one cycle
+       instead of two
+     - nothing. The sweep starts with the release and keeps the clock
+       running for 64 cycles, so the second hold cycle never decides an
+       edge. `make bank-test` and this bench pass with it
+
+The partition bench catches the changed synchronizers in both modes because
+it times `bank_ready` exactly: 66 edges after a release between edges, and
+64 with `scan_mode` high. Its idle test counts the edges of the partition's
+gated clock in 50 cycles with no work and between return credits, and the
+gate must pass none.
