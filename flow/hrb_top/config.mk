@@ -105,11 +105,12 @@ export POST_GLOBAL_ROUTE_TCL = $(HRB_TOP)/global_route_post.tcl
 # The drivers of nets over 100 um take the strongest inverter or buffer
 export PRE_DETAIL_ROUTE_TCL = $(HRB_TOP)/size_drivers.tcl
 export HRB_LONG_NET = 100
-# The detailed router stops after three iterations, so that the top reaches
-# its GDS and sign-off with whatever violations are left: at five threads
-# its first iteration took about 50 minutes and left 40,101 violations, and
-# the second about as long (run top-21)
-export DETAILED_ROUTE_END_ITERATION = 3
+# The detailed router stops after ten iterations, so that the top reaches
+# its GDS and sign-off with whatever violations are left. With the global
+# route at an overflow of 164, its first iteration took about 50 minutes at
+# five threads and left 40,101 violations (run top-21); at no overflow it is
+# given room to finish.
+export DETAILED_ROUTE_END_ITERATION = 10
 export SKIP_INCREMENTAL_REPAIR = 1
 
 # Finishing
