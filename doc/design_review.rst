@@ -235,11 +235,8 @@ was fixed where it held. The last column names the bench run
        partition output. The miss merge takes the return bus into a stage
        on the ungated clock, which stands as the newest entry of its bank's
        FIFO, so a miss still leaves in the cycle after its return and the
-       return credit loop keeps its length. The read result goes into a
-       register of its own on the ungated clock, loaded from the bus under
-       its own leaf gate, since taken from the stage it crossed the die to
-       the register block in one cycle (run top-28: -463 ps at placement).
-       The lane skid runs on the ungated clock, with its payload
+       return credit loop keeps its length. The read result is taken from
+       the stage. The lane skid runs on the ungated clock, with its payload
        behind leaf gates enabled by a push or a launch. No port changes
        timing.
      - `make check-gate-enables` (registers alone in every enable's cone;

@@ -432,14 +432,12 @@ in the stage can leave at the next edge when the FIFO is empty, and moves
 into the FIFO otherwise, so misses leave on the same cycles as they did when
 the FIFO took the bus, and the return credit loop keeps its length. Together
 the stage and the FIFO hold at most `RET_CREDITS` misses of a bank. A read
-result is loaded straight from the bus into the read data register, on the
-ungated clock under its own leaf gate, and reaches the register block in the
-cycle after its return, as before. Taken from the stage, it had to cross the
-die to the register block within the same cycle.
+result is handed from the stage to the register block in the cycle after
+its return, as before.
 
 The reset synchronizers, the synchronizers of both resets' status and of the
 register request, the reset holds, the `wake` registers, `fill_wake` and
-the registered `bank_ready` and `read_valid` stay on the ungated clock. With the stage valids
+the registered `bank_ready` stay on the ungated clock. With the stage valids
 and the skid's flops these are about 80 single flops that still see every
 edge in idle, beside the clock pins of the leaf gates named above. The AHB
 slave runs on `hclk` and has no root gate. `make gate-equivalence` runs the

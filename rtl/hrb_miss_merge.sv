@@ -116,10 +116,12 @@ module hrb_miss_merge #(
     logic stage_miss;
     logic stored;
     logic push;
+    logic read_return;
 
     assign stage_miss = stage_valid[bank] & ~stage_kind[bank];
     assign stored = (write_pointer != read_pointer);
     assign push = stage_miss & (stored | ~pop[bank]);
+    assign read_return = stage_valid[bank] & stage_kind[bank];
 
     // Miss FIFO, sized to the partition's return credits
     always_ff @(posedge clk) begin
@@ -141,12 +143,12 @@ module hrb_miss_merge #(
     assign waiting[bank] = stored | stage_miss;
     assign head[bank] = stored ? entry[read_pointer[POINTER_BITS-1:0]] : stage_data[bank][54:0];
 
-    assign read_select[bank] = ret_valid[bank] & ret_kind[bank];
-    assign read_word[bank] = ret_data[64*bank +: 64] & {64{read_select[bank]}};
+    assign read_select[bank] = read_return;
+    assign read_word[bank] = stage_data[bank] & {64{read_return}};
   end
 
-  // Maintenance read data, one place for all banks since one read is
-  // outstanding at a time
+  // Maintenance read data straight from the stage, one place for all banks
+  // since one read is outstanding at a time
   always_comb begin
     read_merged = '0;
     for (int bank = 0; bank < NUM_BANKS; bank++) begin
@@ -154,23 +156,8 @@ module hrb_miss_merge #(
     end
   end
 
-  // Take the read data from the bus into a register of its own on the
-  // ungated clock, beside the stage. Read from the stage, it crossed the die
-  // to the register block in the same cycle as the read select and missed
-  // setup by 463 ps at placement (run top-28).
-  always_ff @(posedge free_clk) begin
-    if (rst) begin
-      read_valid <= 1'b0;
-    end else begin
-      read_valid <= |read_select;
-    end
-  end
-
-  always_ff @(posedge free_clk) begin
-    if (|read_select) begin
-      read_data <= read_merged;
-    end
-  end
+  assign read_valid = |read_select;
+  assign read_data = read_merged;
 
   // Return credits trail the pop by three edges so that wake leads them by two
   always_ff @(posedge clk) begin
