@@ -58,3 +58,7 @@ top-25-trial,2026-12-27,hrb_top,trial global route of run 21's clock tree with t
 top-26-trial,2026-12-27,hrb_top,trial global route of run 21's clock tree with resistance-aware layer assignment (30% critical nets); rejected,-2.702,-1715.277,-0.004,236,-,-,-
 top-22-root-gates,2026-12-27,hrb_top,root clock gates (copies per region); clock tree and global route (20 iterations); detailed route stopped after its first iteration (37960 violations),-2.864,-,-0.037,364,-,-,-
 top-23-enables,2026-12-27,hrb_top,clock tree (synthesis to the tree stage; timed at SS on placement parasitics; four root gates' enables met and two missed by up to 29 ps),-0.127,-7.022,-,-,-,-,-
+top-27-grt,2026-12-27,hrb_top,global route with one row a row bus (20 iterations); M6 capacity over the partitions still halved in the router's two-dimensional view,-1.789,-,-,1318,-,-,-
+top-27b-trial,2026-12-27,hrb_top,trial global route of run 27's clock tree with M6 doubled for the die and halved in the strips and channels,-0.650,-,-,356,-,-,-
+top-27c-trial,2026-12-27,hrb_top,trial global route as 27b with the strip and channel regions 1.2 um clear of the partitions,-0.710,-,-,0,-,-,-
+top-28-grt,2026-12-27,hrb_top,review fixes R16 to R18; clock tree and global route as 27c (20 iterations); detailed route started,-0.608,-,-0.010,0,-,-,-
