@@ -82,11 +82,18 @@ set_input_delay {*}$fabric -min 0 $ahb_inputs
 set_output_delay {*}$fabric -max 750 $ahb_outputs
 set_output_delay {*}$fabric -min 0 $ahb_outputs
 
-# Register handshake between the clocks. The address, write data and read
-# data are held while the synchronized request or acknowledge is up, so
-# every path between the domains must settle within one core cycle.
+# Register handshake between the clocks. The request, the acknowledge and
+# each reset status cross through a two-flop synchronizer, and every path
+# between the domains is bounded to one core cycle.
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks hclk]
+# The address, write flag and write data leave on the hclk edge that raises
+# the request, and every clk register takes them only at the second edge
+# after the first one at which u_req_sync can see the request. They get two
+# core cycles less 300 ps for the uncertainty and the clock skew that the
+# bound ignores (see Timing budgets, Resets and crossings).
+set handshake_payload [get_cells {u_ahb_slave/xfer_addr* u_ahb_slave/xfer_write* u_ahb_slave/xfer_wdata*}]
+set_max_delay 1700 -ignore_clock_latency -from $handshake_payload -to [get_clocks clk]
 # The two clocks are asynchronous, so a hold check between them means nothing.
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]
