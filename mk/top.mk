@@ -34,7 +34,31 @@ top-test: top-lint $(TOP_BUILD)/obj8/Vtop_unit_tb $(TOP_BUILD)/obj6/Vtop_unit_tb
 		for seed in $(TOP_SEEDS); do \
 			echo "top-test: $$banks banks, seed $$seed"; \
 			$(TOP_BUILD)/obj$$banks/Vtop_unit_tb +verilator+seed+$$seed > $(TOP_BUILD)/run$$banks.$$seed.log 2>&1; \
-			grep -E "^(FAIL|TOP TEST|lookups|operations|wake)" $(TOP_BUILD)/run$$banks.$$seed.log; \
+			grep -E "^(FAIL|TOP TEST|lookups|operations|wake|handshake)" $(TOP_BUILD)/run$$banks.$$seed.log; \
 			grep -q "^TOP TEST PASS" $(TOP_BUILD)/run$$banks.$$seed.log || exit 1; \
 		done; \
 	done
+
+# The payload check must fail on a top whose request synchronizer is a single
+# flop, since the register block then takes the payload one edge sooner
+TOP_HOLD_BAD := $(TOP_BUILD)/hold_bad
+
+.PHONY: ahb-hold-bad
+
+ahb-hold-bad:
+	@mkdir -p $(TOP_HOLD_BAD)
+	@sed '/hrb_sync u_req_sync (/,/);/c\  always_ff @(posedge clk) xfer_req_seen <= ~rst & xfer_req;' \
+	  rtl/hrb_top.sv > $(TOP_HOLD_BAD)/hrb_top.sv
+	@! cmp -s rtl/hrb_top.sv $(TOP_HOLD_BAD)/hrb_top.sv || { echo "ahb-hold-bad: FAIL, the edit did not apply"; exit 1; }
+	@echo "ahb-hold-bad: building the top with a one-flop u_req_sync, 8 banks"
+	@verilator --binary --timing -j $(SIM_THREADS) -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
+	  -DTEST_EIGHT -DTEST_BANKS=8 -Itests/top --Mdir $(TOP_HOLD_BAD)/obj8 --top-module top_unit_tb \
+	  $(TOP_TEST_MODELS) $(filter-out rtl/hrb_top.sv,$(TOP_RTL)) $(TOP_HOLD_BAD)/hrb_top.sv tests/top/top_unit_tb.sv \
+	  > $(TOP_HOLD_BAD)/build.log 2>&1 \
+	  || { grep -m5 '%Error' $(TOP_HOLD_BAD)/build.log; echo "ahb-hold-bad: FAIL, the build failed"; exit 1; }
+	@echo "ahb-hold-bad: 8 banks, seed 1"
+	@$(TOP_HOLD_BAD)/obj8/Vtop_unit_tb +verilator+seed+1 > $(TOP_HOLD_BAD)/run8.1.log 2>&1; \
+	  grep -m2 "^FAIL: payload" $(TOP_HOLD_BAD)/run8.1.log; grep -E "^(handshake|TOP TEST)" $(TOP_HOLD_BAD)/run8.1.log
+	@! grep -q "^TOP TEST PASS" $(TOP_HOLD_BAD)/run8.1.log || { echo "ahb-hold-bad: FAIL, the one-flop synchronizer was accepted"; exit 1; }
+	@grep -q "^FAIL: payload" $(TOP_HOLD_BAD)/run8.1.log || { echo "ahb-hold-bad: FAIL, the run failed without a payload miss"; exit 1; }
+	@echo "ahb-hold-bad: PASS, the one-flop synchronizer was rejected"

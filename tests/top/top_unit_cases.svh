@@ -316,6 +316,12 @@
              fill_requests, fill_outstanding_max);
     $display("wake: %0d lane requests without a one-cycle lead, %0d with less than two cycles",
              lane_wake, lane_short);
+    $display("handshake: %0d payload captures checked, %0d without the same payload at the %0d edges before",
+             payload_captures, payload_misses, PAYLOAD_HOLD_EDGES);
+    if (payload_captures == 0) begin
+      $display("FAIL: the register block never took a payload");
+      errors++;
+    end
     if (bank_errors != 0 || lane_wake != 0 || maint_wake != 0 || credit_wake != 0
         || fill_outstanding_max > 4) begin
       $display("FAIL: partition model errors %0d, wake misses maintenance %0d credit %0d", bank_errors,

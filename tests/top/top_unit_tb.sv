@@ -240,6 +240,34 @@ module top_unit_tb;
     if (fills.size() > fill_outstanding_max) fill_outstanding_max = fills.size();
   end
 
+  // Register handshake payload. Every edge at which the register block takes
+  // it must follow two edges that saw the same value, because the
+  // constraints give its paths two core cycles.
+  localparam int PAYLOAD_HOLD_EDGES = 2;
+  logic [42:0] payload_history [PAYLOAD_HOLD_EDGES];
+  int payload_captures;
+  int payload_misses;
+
+  always @(posedge clk) begin
+    automatic logic [42:0] payload = {dut.xfer_addr, dut.xfer_write, dut.xfer_wdata};
+    if (dut.u_csr.access) begin
+      payload_captures++;
+      for (int back = 0; back < PAYLOAD_HOLD_EDGES; back++) begin
+        if (payload_history[back] !== payload) begin
+          payload_misses++;
+          if (payload_misses <= 5) begin
+            $display("FAIL: payload %h taken at cycle %0d had %h %0d edges before", payload, cycle,
+                     payload_history[back], back + 1);
+          end
+          errors++;
+          break;
+        end
+      end
+    end
+    for (int back = PAYLOAD_HOLD_EDGES - 1; back > 0; back--) payload_history[back] = payload_history[back - 1];
+    payload_history[0] = payload;
+  end
+
   // AHB-Lite master, one transfer at a time
   task automatic ahb_transfer(input logic write, input logic [31:0] address, input logic [31:0] data,
                               input logic [2:0] size, output logic [31:0] rdata, output logic response);
