@@ -142,9 +142,59 @@ shift on the first routed partition (run bank-14), where the reset fans out
 to all 3,854 registers.
 
 Every path between `clk` and `hclk` is bounded to 1,000 ps, the shorter
-period, with clock latency ignored and no hold check. The register handshake
-holds its address, write data and read data while the synchronized request
-or acknowledge is up, so the data always settles before it is taken.
+period, with clock latency ignored and no hold check. The request, the
+acknowledge and each domain's reset status cross through `hrb_sync`, and the
+register handshake holds its address, write data and read data while the
+synchronized request or acknowledge is up.
+
+The handshake payload (`xfer_addr`, `xfer_write` and `xfer_wdata` of
+`u_ahb_slave`) is bounded to 1,700 ps instead. The slave loads it on the
+`hclk` edge that raises the request. Every `clk` register that it reaches
+(395 endpoints in run 28's synthesized top, clock gate enables included)
+sees it only through the register block's `access` term
+(`req_seen & ~ack & fabric_up`), directly or through the swap list's read
+port, whose select is `list_read`.
+At every other edge `req_seen` is low or `ack` is high, and both are `clk`
+registers, so the payload cannot reach a register there. `access` is high at
+exactly one edge per transfer, the second edge after the first one at which
+`u_req_sync`'s first flop can take the request. That flop takes the request
+no sooner than its hold time before the request arrives, and the request
+flop's clock-to-output is longer than that hold time, so this first edge
+never comes before the payload leaves. The payload then holds until the
+slave has seen the acknowledge. It therefore has two core cycles, 2,000 ps,
+less what a bound without clock latency does not see:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Term
+     - Margin
+   * - `clk` setup uncertainty
+     - 30 ps
+   * - `u_req_sync`'s first flop clocked late against the earliest capturing
+       clock pin (a leaf gate of `u_csr`), 5% derates each way
+     - 178 ps
+   * - the payload flops clocked late against the request flop on `hclk`,
+       5% derates each way
+     - 52 ps
+   * - total, rounded up to 300 ps
+     - 260 ps
+
+The two skews were measured on the top of run 28 after global routing, and
+no check times them, so you must measure them again whenever the top's
+clock tree changes and lower the bound if the total passes 300 ps. On that
+top the worst payload path runs from `xfer_addr[2]` through the miss
+sampler's read select in the east strip into `u_csr/rdata[2]` and arrives at
+1,242 ps, 257 ps over the old 1,000 ps and 443 ps inside the new bound.
+`make top-test` checks the rule in simulation (see Verification, Unit
+benches).
+
+The read data follows the same rule in the other direction. `u_csr/rdata` is
+loaded on the `clk` edge that raises the acknowledge, and the slave takes it
+into `hrdata` at the second `hclk` edge after the first one at which
+`u_ack_sync` can see the acknowledge, so a bound of two `hclk` cycles less a
+margin would hold. It keeps 1,000 ps, since its worst path meets that with
+583 ps to spare on the same top.
 
 Scan shift
 ----------
@@ -156,8 +206,11 @@ The tester budget of 2,500 ps applies to every top pin. The top's last chain
 numbers. The partition scan pins get 4,000 ps each way, which leaves the top
 1,500 ps to route between its own scan pins and the partition. Functional
 partition pins keep their 650 ps, since their wires and top registers are the
-same in shift. Paths between `clk` and `hclk` keep their functional bound,
-because the two tester clocks have no fixed phase.
+same in shift. Paths between `clk` and `hclk` keep their functional bounds,
+because the two tester clocks have no fixed phase. Every register that takes
+the handshake payload or the read data is a scan flop held on its scan input
+in shift, so only the synchronizers' first flops have timed paths between
+the clocks there.
 
 In functional mode the scan pins carry nothing. Every chain that is
 connected, to a partition or by the flow's stitching, is bounded to

@@ -354,7 +354,22 @@ Unlike the top-level bench, they may look inside the design.
      - registers, lookups, misses, sampler, swap lists and both resets; each
        partition model checks the `wake` lead of every request, operation
        and credit, the order and pace of swap operations, and that its row
-       bus carries only requests for partitions of its own row
+       bus carries only requests for partitions of its own row; at every
+       `clk` edge at which the register block takes the AHB payload
+       (`u_csr.access` high), the payload has held the same value at the two
+       edges before
+   * - `make ahb-hold-bad`
+     - the bench of `make top-test` at eight banks, seed 1, on a copy of
+       the top whose `u_req_sync` is a single flop
+     - must fail the payload check, since the register block then takes
+       the payload one edge sooner
+
+The payload check stands behind the 1,700 ps bound of the payload paths
+(see Timing budgets, Resets and crossings). Each run of `make top-test`
+checks 330 to 348 captures and finds none whose payload changed within the
+two edges before. `make ahb-hold-bad` builds the bench in 13 s and fails 163
+of 414 captures. The others repeat the payload of the transfer before, as
+the status polls do. CI runs it.
 
 Not covered
 -----------
