@@ -20,7 +20,42 @@ foreach inst [$block getInsts] {
   set array_y1 [expr { max($array_y1, [$box yMax]) }]
 }
 
+# Keep the units that capture the partitions' side pins in their own strip.
+# A capture register's only input is a pin on a partition's side edge, so
+# placement pulls it to the strip nearest that pin: the miss merge's return
+# stage for the banks of column 0 went to the south and west strips, 300 um
+# from the rest of its unit, and its read select crossed the die (run
+# top-29: -251 ps at placement with ideal clocks).
+set home_strips [dict create u_miss_merge/ east u_lane_ingress/ west]
 set clearance [expr { 2 * $dbu }]
+set core [$block getCoreArea]
+set homed 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if { [$master isBlock] || [$inst isFixed] || ![$inst isPlaced] } {
+    continue
+  }
+  set home {}
+  dict for {prefix strip} $home_strips {
+    if { [string first $prefix [$inst getName]] == 0 } {
+      set home $strip
+    }
+  }
+  lassign [$inst getLocation] x y
+  if { $home eq "east" && $x < $array_x1 } {
+    set x [expr { $array_x1 + $clearance }]
+  } elseif { $home eq "west" && $x + [$master getWidth] > $array_x0 } {
+    set x [expr { $array_x0 - $clearance - [$master getWidth] }]
+  } else {
+    continue
+  }
+  set y [expr { min(max($y, [$core yMin]), [$core yMax] - [$master getHeight]) }]
+  $inst setLocation $x $y
+  incr homed
+}
+puts "Moved $homed cells into their unit's strip"
+
+# Move the rest of the cells inside the array to the nearest strip
 set moved 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
