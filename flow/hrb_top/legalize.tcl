@@ -1,5 +1,7 @@
 # hrb_top cells left inside the partition array
 
+source $::env(HRB_ROOT)/flow/hrb_top/reset_tree.tcl
+
 # Move every cell that placement or repair left over a partition or in a channel
 # to the nearest strip, because the legalizer searches only 100 by 60 um and the
 # array holds no rows.
