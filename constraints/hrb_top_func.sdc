@@ -92,7 +92,7 @@ set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks 
 # after the first one at which u_req_sync can see the request. They get two
 # core cycles less 300 ps for the uncertainty and the clock skew that the
 # bound ignores (see Timing budgets, Resets and crossings).
-set handshake_payload [get_cells {u_ahb_slave/xfer_addr* u_ahb_slave/xfer_write* u_ahb_slave/xfer_wdata*}]
+set handshake_payload [get_pins {u_ahb_slave/xfer_addr*/CLK u_ahb_slave/xfer_write*/CLK u_ahb_slave/xfer_wdata*/CLK}]
 set_max_delay 1700 -ignore_clock_latency -from $handshake_payload -to [get_clocks clk]
 # The two clocks are asynchronous, so a hold check between them means nothing.
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]

@@ -76,7 +76,7 @@ set_max_delay 1000 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks hclk]
 # The register handshake's held payload keeps its functional bound of two
 # core cycles less 300 ps.
-set handshake_payload [get_cells {u_ahb_slave/xfer_addr* u_ahb_slave/xfer_write* u_ahb_slave/xfer_wdata*}]
+set handshake_payload [get_pins {u_ahb_slave/xfer_addr*/CLK u_ahb_slave/xfer_write*/CLK u_ahb_slave/xfer_wdata*/CLK}]
 set_max_delay 1700 -ignore_clock_latency -from $handshake_payload -to [get_clocks clk]
 # A hold check between unrelated clocks means nothing.
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]
