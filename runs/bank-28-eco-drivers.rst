@@ -84,3 +84,10 @@ sign-off verdict                    not run                PASS, 27 checks
 
 Not checked here: flat timing across both levels and the top's own checks
 on this partition, since no top has been built on its views.
+
+The whole sign-off was run again on the same database after the bench
+gained its test-mode reset step (commit 1eeba1e), with the current RTL and
+bench at commit 4c8a1aa (`signoff run signoff/hrb_bank.toml -j 3
+--record`, 17 minutes): `SIGNOFF PASS hrb_bank: 27 passed`, the same
+figures, and mutants 27 of 30 and 16 of 20, since the test-mode reset step
+catches mutant 9. Tops 28 and 30 are built on this partition's views.
