@@ -11,6 +11,8 @@ comes from the idle power check of runs top-21 and bank-26, not from a
 review, and R16 to R18 from a review of R15's root clock gates, from the
 requirements, the specification and the interface. The RTL fixes of R16 to
 R18 are in, and R17 still waits for its idle power figure on a routed top.
+R19 comes from an estimate of idle power on run top-28's clock tree, not
+from a review, and is open.
 Each finding below was worked through a concrete case, and the specification
 was fixed where it held. The last column names the bench run
 (`+test=NAME` of the top-level testbench) or flow run that covers it.
@@ -285,3 +287,23 @@ was fixed where it held. The last column names the bench run
        release and high after it; `+test=core_reset` at the minimum
        length); `make gate-equivalence-bad` input
        `fill_ready_through_drain` stops on `fill_ready`
+   * - R19
+     - The registers that take a late input (the lane skid, the return
+       stage and the response stations' first stage, about 3,500 flops)
+       hang on the ungated clock behind leaf gates. Their leaf gates' clock
+       pins and the tree that reaches them run in every idle cycle: the
+       estimate of the top's idle clock power at SS on placement
+       parasitics is 5.22 mW on run top-28's clock tree (5.94 mW before
+       R17's fix), against about 3.9 mW that the 15% limit leaves the top
+       beside the partitions' 2.1 mW. The estimate is at another corner
+       than the check and only shows the direction.
+     - high
+     - Not fixed yet. The top knows a cycle ahead when a response or a
+       return can arrive: a bank answers only requests that the lane
+       ingress launched and whose credits are still out, a few cycles
+       after the credit returns, and a return comes only from such a
+       request or from a maintenance read that the swap engine issued. A
+       register in each strip, set from those counts a cycle early, can
+       open a root gate over the return stage and the station stage. The
+       skid takes `lane_valid` from outside and keeps its leaf gates.
+     - open (`make check-idle-power` on a routed top gives the figure)
