@@ -85,15 +85,17 @@ set_output_delay {*}$fabric -min 0 $ahb_outputs
 # Register handshake between the clocks. The request, the acknowledge and
 # each reset status cross through a two-flop synchronizer, and every path
 # between the domains is bounded to one core cycle.
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks hclk]
-# The address, write flag and write data leave on the hclk edge that raises
-# the request, and every clk register takes them only at the second edge
-# after the first one at which u_req_sync can see the request. They get two
-# core cycles less 300 ps for the uncertainty and the clock skew that the
-# bound ignores (see Timing budgets, Resets and crossings).
-set handshake_payload [get_pins {u_ahb_slave/xfer_addr*/CLK u_ahb_slave/xfer_write*/CLK u_ahb_slave/xfer_wdata*/CLK}]
-set_max_delay 1700 -ignore_clock_latency -from $handshake_payload -to [get_clocks clk]
+# Every other path from hclk into clk carries the address, write flag and
+# write data, which leave on the hclk edge that raises the request. Every
+# clk register takes them only at the second edge after the first one at
+# which u_req_sync can see the request, so they get two core cycles less
+# 300 ps for the uncertainty and the clock skew that the bound ignores (see
+# Timing budgets, Resets and crossings). The bound names the synchronizers,
+# not the payload flops, because the flow's scan swap replaces every
+# payload flop and an exception on its pins would be lost.
+set_max_delay 1700 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks hclk] -to [get_pins {u_req_sync/*/D u_fabric_up_sync/*/D}]
 # The two clocks are asynchronous, so a hold check between them means nothing.
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]

@@ -72,12 +72,11 @@ set_output_delay {*}$fabric -min 0 $ahb_outputs
 # The chains stay within one clock, and the tester's two clocks have no
 # fixed phase, so the functional paths between them are bounded as in
 # functional mode.
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks hclk]
 # The register handshake's held payload keeps its functional bound of two
-# core cycles less 300 ps.
-set handshake_payload [get_pins {u_ahb_slave/xfer_addr*/CLK u_ahb_slave/xfer_write*/CLK u_ahb_slave/xfer_wdata*/CLK}]
-set_max_delay 1700 -ignore_clock_latency -from $handshake_payload -to [get_clocks clk]
+# core cycles less 300 ps, and the synchronizers one core cycle.
+set_max_delay 1700 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks hclk] -to [get_pins {u_req_sync/*/D u_fabric_up_sync/*/D}]
 # A hold check between unrelated clocks means nothing.
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]

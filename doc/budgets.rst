@@ -142,13 +142,20 @@ shift on the first routed partition (run bank-14), where the reset fans out
 to all 3,854 registers.
 
 Every path between `clk` and `hclk` is bounded to 1,000 ps, the shorter
-period, with clock latency ignored and no hold check. The request, the
-acknowledge and each domain's reset status cross through `hrb_sync`, and the
-register handshake holds its address, write data and read data while the
-synchronized request or acknowledge is up.
+period, with clock latency ignored and no hold check, except the handshake
+payload below. The request, the acknowledge and each domain's reset status
+cross through `hrb_sync`, and the register handshake holds its address,
+write data and read data while the synchronized request or acknowledge is
+up.
 
 The handshake payload (`xfer_addr`, `xfer_write` and `xfer_wdata` of
-`u_ahb_slave`) is bounded to 1,700 ps instead. The slave loads it on the
+`u_ahb_slave`) is bounded to 1,700 ps instead. Every path from `hclk` into
+`clk` other than the two synchronizers' inputs (`u_req_sync` and
+`u_fabric_up_sync`) starts at the payload, so the constraint gives `hclk` to
+`clk` 1,700 ps and those inputs 1,000 ps. It names the synchronizers rather
+than the payload flops, because the flow's scan swap replaces every payload
+flop, and an exception on their pins was lost at the floorplan stage (run
+top-30). The slave loads it on the
 `hclk` edge that raises the request. Every `clk` register that it reaches
 (395 endpoints in run 28's synthesized top, clock gate enables included)
 sees it only through the register block's `access` term
