@@ -106,12 +106,12 @@ export POST_GLOBAL_ROUTE_TCL = $(HRB_TOP)/global_route_post.tcl
 # The drivers of nets over 100 um take the strongest inverter or buffer
 export PRE_DETAIL_ROUTE_TCL = $(HRB_TOP)/size_drivers.tcl
 export HRB_LONG_NET = 100
-# The detailed router stops after ten iterations, so that the top reaches
-# its GDS and sign-off with whatever violations are left. With the global
-# route at an overflow of 164, its first iteration took about 50 minutes at
-# five threads and left 40,101 violations (run top-21); at no overflow it is
-# given room to finish.
-export DETAILED_ROUTE_END_ITERATION = 10
+# The detailed router stops after 40 iterations, so that the top reaches
+# its GDS and sign-off with whatever violations are left. With no overflow
+# its violations went 35,807, 7,716, 6,935, 1,485 and then down by about a
+# fifth an iteration at two minutes each, to 369 after nine (run top-28 at
+# eight threads, about 80 minutes).
+export DETAILED_ROUTE_END_ITERATION = 40
 export SKIP_INCREMENTAL_REPAIR = 1
 
 # Finishing
