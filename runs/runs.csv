@@ -62,3 +62,6 @@ top-27-grt,2026-12-27,hrb_top,global route with one row a row bus (20 iterations
 top-27b-trial,2026-12-27,hrb_top,trial global route of run 27's clock tree with M6 doubled for the die and halved in the strips and channels,-0.650,-,-,356,-,-,-
 top-27c-trial,2026-12-27,hrb_top,trial global route as 27b with the strip and channel regions 1.2 um clear of the partitions,-0.710,-,-,0,-,-,-
 top-28-grt,2026-12-27,hrb_top,review fixes R16 to R18; clock tree and global route as 27c (20 iterations); detailed route started,-0.608,-,-0.010,0,-,-,-
+top-28-route,2026-12-27,hrb_top,detailed route of run 28's global route (eleven iterations; 94 minutes at eight threads); not taken to a GDS,-,-,-,0,297,-,-
+top-29-place,2026-12-27,hrb_top,placement with the read result from the return stage; stage registers and reset buffers pulled out of their strips; stopped at the tree,-0.251,-,-,-,-,-,-
+top-30-grt,2026-12-27,hrb_top,units kept in their strips and a core reset chain; clock tree and global route (20 iterations); detailed route started,-0.559,-76.257,-0.034,0,-,-,-

@@ -1,0 +1,132 @@
+Top runs 28 to 30: detailed route, strips and the core reset
+============================================================
+
+Run 28's detailed route (commit 56ca311, up to ten iterations, eight
+threads) started from its second global route, which had no overflow. Runs
+29 and 30 were built in a second worktree from synthesis: run 29 on commit
+a2f57c3 (the read result from the return stage again) and run 30 on commit
+b7440ca (the strip and reset fixes below and the AHB payload's bound), both
+at four threads to the global route. Slack is at SS: at placement with ideal
+clocks and placement parasitics, after the tree with propagated clocks, and
+on the global routes' parasitics before the long nets' drivers are sized.
+
+Detailed route of run 28
+------------------------
+
+.. code-block:: text
+
+   iteration   0      1      2      3     4    5    6    7    8    9   10
+   violations  35807  7716   6935   1485  892  788  654  555  369  352  297
+
+The eleven iterations took 94 minutes. The first iteration's violations lay
+mostly on M2 and M3 (6,655 end-of-line keep-outs and 2,855 shorts on M2),
+and the last 297 on M2 to M4. Run 21, with an overflow of 164 in its global
+route, had 40,101 after its first iteration and 2,015 after three, and each
+took about 50 minutes. The later iterations took about two minutes each and
+were still falling by about a fifth, so the route now has up to 40
+iterations (commit 55c52d8). The route left no
+antenna violation. Run 28's RTL is not the current one, so it was not taken
+on to a GDS.
+
+Cells pulled out of their strips
+--------------------------------
+
+Run 29 missed setup at placement by 251 ps with ideal clocks, on the path
+from the miss merge's return stage through its read select into the
+register block:
+
+.. code-block:: text
+
+   u_miss_merge/place11295/A   (115.1  22.4)    41.7
+   u_miss_merge/wire12731/A    (266.1  21.1)   112.0
+   u_miss_merge/wire12447/A    (203.0 358.6)   444.3
+   u_miss_merge/_13028_/A2     (  4.6 206.0)   733.7
+   u_csr/_1247_/A1             (395.8 268.1)  1166.0
+
+The stage registers of bank 0 take only bank 0's return pins, on its east
+edge at x = 106 um, so placement pulled them toward those pins, and the
+legalizer moved them to the nearest strip, the south and west strips, 300 um
+from the rest of the miss merge. The legalizer now sends the miss merge's
+cells to the east strip and the lane ingress's to the west strip before it
+moves the array's other cells to the nearest strip (commit 235cc91).
+
+The same run missed the core reset's 400 ps to the west strip's
+synchronizer by 171 ps. The repair's buffer tree for `rst_n` ran from the
+port on the north edge through the east and south strips:
+
+.. code-block:: text
+
+   input796      (210.0 358.6)
+   place12400    (388.1 212.8)
+   wire13187     (205.3  21.1)
+   place12398    ( 23.0 213.0)
+   u_lane_reset  ( 22.1 238.1)   571.6 against 400
+
+A new step (`flow/hrb_top/reset_tree.tcl`, commit 4c8a1aa) replaces those
+buffers by a chain of buffers every 100 um along the strips from a root
+beside the port, each sink on its nearest chain buffer. On run 29's
+placement it met every synchronizer with 112 ps or more.
+
+Run 30
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Run 28
+     - Run 30
+   * - placement, worst setup (ideal clocks)
+     - -3.3 ps
+     - -0.5 ps
+   * - after the tree, worst setup
+     - -72.9 ps
+     - -109.1 ps
+   * - after the tree, worst root gate enable
+     - +130.3 ps
+     - +116.8 ps
+   * - after the tree, idle clock power estimate
+     - 5.22 mW
+     - 4.92 mW
+   * - global route, overflow
+     - 0
+     - 0
+   * - global route, worst setup
+     - -608.3 ps
+     - -559.4 ps
+   * - global route, worst hold (SS)
+     - -9.9 ps
+     - -34.2 ps
+
+The idle estimate is `report_power` at SS on placement parasitics with
+every clock gate of the top held closed and the inputs quiet, as in run 23,
+and only compares runs. Run 30's global route had 76.3 ns of negative
+slack. The worst endpoints, by group:
+
+.. code-block:: text
+
+   u_bank0/wake                       1   -559.4
+   u_bank5/wake                       1   -466.0
+   u_miss_merge/stage_data            1   -333.2
+   u_miss_merge/miss_key             80   -318.7
+   u_csr/mread_data                   2   -303.5
+   u_lane_ingress/credit_q           64   -284.2
+   lane_ready                         8   -237.0
+   u_csr/rdata                       32   -193.7
+
+Three causes stand out. Each partition's `wake` pin is driven by the OR of
+the lane and east wake registers, a NAND2x1 that drove 69 fF with 876 ps of
+slew, against the specification's rule that a register launches every
+partition pin. The return stage's and the lane credits' registers take the
+partitions' return and credit pins across up to 300 um, driven inside the
+partition by a BUFx6f, which the top cannot size. And the miss merge's leaf
+gate enables take `ret_valid` across the same wire (-109 ps after the tree).
+The return stage's gate is the subject of design review R19. Run 30's
+detailed route was started with these misses in it, to see the route.
+
+Not checked
+-----------
+
+No GDS, sign-off, flat timing or own checks of runs 28 to 30. Hold at FF
+was not timed. The drivers of the long nets were sized only in the route
+stage, so the global-route slack above is before that sizing.

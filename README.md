@@ -12,30 +12,37 @@ top (`hrb_top`), controlled over AHB-Lite.
 ![The routed partition of run bank-28, signal metals M2 to M5 only: the two row SRAMs 4 um in from the side edges, the remap SRAM and the counter register file above the spine, with the channel between them widened in run bank-27](runs/hrb_bank_routed.png)
 
 **Status: not signed off.** The partition `hrb_bank` passes sign-off (run
-bank-28, `SIGNOFF PASS hrb_bank: 27 passed`): setup +6.2 ps at SS, hold
-+5.1 ps at FF, clock pin slew 39.1 ps, IR drop 0.48%, DRC and LVS clean, the
-bench on its final netlist, equivalence, coverage and mutants. It got there
-by room at the remap SRAM's lower pin corner, so that the ECO stage's
-detailed route settles (run bank-27), and by putting the ECO's delay cells
-for SRAM inputs ahead of their drivers (run bank-28). The top `hrb_top` has
-not passed. Its last routed run (top-21, on an older partition) is open on
-routing, DRC, LVS, IR drop, clocks and timing: the long buses were routed
-mostly below M6, so the request bus misses setup by 1.55 ns at SS, and flat
-timing across both levels reads -2.9 ns. Since then the top has a root clock
-gate for each strip unit (idle standard-cell power was 37.3% of the
-workload's, most of it the top's clock tree), a mesh and partition
-abstract that bring the drop check from 8.2% to 1.28% on a placed top,
-and spread strips; its run 22 reached the global route with the gates'
-enables missing setup by up to 548 ps (runs/top-22-root-gates.rst). Run 23
-kept each gate's enable within its own strip and reached -29.1 ps on the
-enables and -126.6 ps overall after the clock tree, on placement
-parasitics, but roughly doubled the estimate of the top's idle clock power
-(runs/top-23-enables.rst). A review of the root gates found three open
-faults (design review R16 to R18): two enables still take late inputs, the
-registers moved to the ungated clock put idle power near 20% by estimate,
-and `fill_ready` may rise an edge early after a core reset. No routed top
-has been built on this RTL. The RTL is not frozen. Every open item stands in `signoff/pending` with its
-figure.
+bank-28, `SIGNOFF PASS hrb_bank: 27 passed`, run again with the current
+bench): setup +6.2 ps at SS, hold +5.1 ps at FF, clock pin slew 39.1 ps, IR
+drop 0.48%, DRC and LVS clean, the bench on its final netlist, equivalence,
+coverage and mutants. The top `hrb_top` has not passed, and no top has been
+signed off since run top-21, whose long buses ran mostly below M6 (the
+request bus missed setup by 1.55 ns at SS).
+
+Three causes of that were found and fixed (runs/top-28-bus-layers.rst,
+runs/top-30-placement.rst). The floorplan put banks 2c and 2c+1 in column
+c while the RTL groups banks 0 to 3 on one row bus, so every row bus net
+reached both rows; the first half of the banks now forms row 0. The global
+router halved M6 over the partitions in its two-dimensional view, and the
+flow's region adjustment cut the cells at each partition's edge to one
+track; M6 now keeps its capacity there. Registers whose only input is a
+partition pin, and the core reset's repair buffers, were pulled to the
+nearest strip; the miss merge and lane ingress now stay in their strips and
+the core reset runs on a chain of buffers along the strips. The top's
+global route now has no overflow (from 1,318), the row buses run 88 to 96%
+of their length on M6 and M7, and run top-28's detailed route came down to
+297 violations in eleven iterations (run 21: 2,015 after three).
+
+The root clock gates' review faults R16 to R18 are fixed in the RTL: no root
+gate enable takes a top input or partition output (every copy's enable
+meets setup by 117 ps or more after the tree in run top-30), the registers
+outside their strips have gates of their own, and `fill_ready` waits out the
+east strip's reset hold. The AHB handshake's held payload has a proven
+1,700 ps bound into `clk`. Idle power is still over its limit by estimate
+(design review R19, open). Run top-30, on the current RTL and flow, missed
+setup by up to 559 ps after its global route, on the partitions' `wake`
+pins and the return stage's leaf gate enables, and is being routed. The RTL
+is not frozen. Every open item stands in `signoff/pending` with its figure.
 
 ![The routed top of run top-21, M6 (orange) and M7 (blue) only: the response bus runs down M7 over the columns, the row buses cross on M6](runs/hrb_top_routed.png)
 
@@ -44,7 +51,7 @@ figure.
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Hit latency, every bank | at most 14 cycles, equal | 7 min, 7 max, spread 0 | bench `+test=latency`; sign-off of runs bank-28 and top-21 |
-| Bench quality | 90% lines and branches, mutant bars | partition 100% lines, 99.1% branches, mutants 26 of 30 and 16 of 20; top 99.9% lines, 99.4% branches, mutants 28 of 30 and 18 of 20 (on the RTL with the root clock gates kept within their strips, commit 38991d4) | sign-off of runs bank-28 and top-21; `signoff run ... --only lock,design,bench,coverage,mutants` on the RTL |
+| Bench quality | 90% lines and branches, mutant bars | partition 100% lines, 100% branches, mutants 27 of 30 and 16 of 20; top 99.9% lines, 99.5% branches, mutants 28 of 30 and 18 of 20 | partition sign-off of run bank-28 with the bench of commit 4c8a1aa; `signoff run signoff/hrb_top.toml --only lock,design,bench,coverage,mutants` on commit 87c0240 |
 | Sustained lookup rate | at least 80% of peak | 92% (8 banks), 94% (6 banks) | bench `+test=workload`; `make bench-six` |
 | Rate during a bulk swap | at least 90% of the rate without | 100% | bench `+test=swap_bulk` |
 | Starting utilization, partition | 53% | 53.08% | `make check-utilization` on the floorplan of run bank-19 |
@@ -60,10 +67,10 @@ figure.
 | Setup and hold at placement, top (ideal clocks) | no negative slack | +1 ps setup, +12 ps hold; every bus segment within its budget | runs/top-11-final-views.rst |
 | Setup and hold, top, extracted | no negative slack | setup -1,551.6 ps at SS on the request bus (2,616 endpoints); hold -22.0 ps at FF (764 endpoints) | sign-off of run top-21 with partition run bank-26 |
 | Clock insertion at the top's registers | balanced | 476 to 550 ps at SS (mean 529 ps), 284 to 350 ps at FF (run 14); branch drivers within 17 ps of 543 ps at SS (run 17); partitions 120 ps later by design | runs/top-13-route.rst, runs/top-17-side-pins.rst |
-| Global route, top | no overflow | 164 after 20 iterations (run 21), all at the partitions' side pins; 2,945 in run 17 | runs/top-21-strips.rst |
-| Detailed route, top | no violation | 2,015 after three iterations (run 21) | runs/top-21-strips.rst |
+| Global route, top | no overflow | 0 after 20 iterations (runs 28 and 30); 1,318 in run 27 and 164 in run 21 | runs/top-28-bus-layers.rst |
+| Detailed route, top | no violation | 297 after eleven iterations (run 28, 94 minutes at eight threads); 2,015 after three in run 21 | runs/top-30-placement.rst |
 | Cells | 210,000 planned | 163,816 in the final netlists: 14,473 a partition (eight copies) and 48,032 at the top | `make check-slvt` on runs bank-26 and top-21 |
-| Idle standard-cell power | at most 15% of the workload's | 37.3%: 14.9 mW idle against 39.9 mW, 13.4 mW of it in the clock network, before the top's root clock gates | `make check-idle-power` on runs top-21 and bank-26 |
+| Idle standard-cell power | at most 15% of the workload's | 37.3%: 14.9 mW idle against 39.9 mW, 13.4 mW of it in the clock network, before the top's root clock gates; since then only estimated: the top's idle clock power at SS on placement parasitics is 4.92 mW (run 30), against about 3.9 mW that the limit leaves the top (design review R19) | `make check-idle-power` on runs top-21 and bank-26; runs/top-30-placement.rst |
 | Flat timing across both levels | no negative slack | setup -2,892.9 ps at SS, hold -27.5 ps at FF (func) | `make check-flat` on runs top-21 and bank-26 |
 
 The constraints (period, uncertainty, port budgets, OCV, corners) are held to
