@@ -77,9 +77,9 @@ Scripts
    * - `flow/lib/scan_stitch.tcl`
      - after global placement
      - chains by clock domain and location
-   * - `flow/hrb_top/legalize.tcl`
+   * - `flow/hrb_top/legalize.tcl`, `flow/hrb_top/reset_tree.tcl`
      - before detailed placement (top)
-     - cells left inside the partition array moved to the nearest strip
+     - the core reset's chain of buffers, the miss merge and lane ingress moved to their own strips, and the other cells left inside the partition array to the nearest strip
    * - `flow/lib/supplies.tcl`, `flow/hrb_top/place.tcl`
      - after placement repair
      - supplies of new cells, and the top's own repair
@@ -201,9 +201,17 @@ sit over a partition or in a channel. Repair sizes the drivers of these nets
 instead. The top estimates signal wires on M6 and M7, where the buses run,
 and repairs setup after detailed placement by sizing and Vt swaps only,
 because any buffering move on a held net stops `repair_timing` (ODB-0373).
-The stock placement repair step is not run at the top. Cells that global
-placement or repair leave over a partition or in a channel are moved to the
-nearest strip before legalization, whose search reaches only 100 by 60 um.
+The stock placement repair step is not run at the top. Before
+legalization, whose search reaches only 100 by 60 um, the miss merge's cells
+go to the east strip and the lane ingress's to the west strip, since a
+register whose only input is a partition's side pin is pulled toward the
+strip nearest that pin, and every other cell that global placement or repair
+leaves over a partition or in a channel goes to the nearest strip. The
+repair's buffers on `rst_n` are replaced first by a chain of buffers every
+100 um along the strips, from a root beside the port both ways round, with
+each sink on its nearest chain buffer, because the repair's Steiner points
+inside the array sent the branch to the west strip round the east and south
+strips (runs/top-30-placement.rst).
 
 The grid has M1 and M2 rails and M5 straps every 2.7 um in the strips, and a
 mesh of 2 um straps on M8 (every 12 um) and M9 (every 6 um), with via stacks
@@ -332,18 +340,27 @@ and stopped there on the overflow that the first route had been allowed to
 leave. The session reserves a quarter of M2 to M5 and nothing on M6 and M7
 (the router takes a reserve from each routing cell and rounds down, which
 took a quarter to a half of the cells that the via stacks narrow), gives M6
-its whole capacity back over the partitions (the router halves a layer above
-a macro's top obstruction, for fat vias down into it, which the top never
-makes there), multiplies the capacity of the routing cells along the
-partitions' side edges on M4 and M6 (a side pin is reached along its own M4
-track from outside, but the cell that holds it lies inside the partition's
-obstruction; runs/top-21-strips.rst), and takes the tree builder's non-default rules off,
+its whole capacity back over the partitions, raises the capacity of the
+routing cells along the partitions' side edges on M4 (a side pin is reached
+along its own M4 track from outside, but the cell that holds it lies inside
+the partition's obstruction; runs/top-21-strips.rst), and takes the tree
+builder's non-default rules off,
 since the router otherwise spends another round of iterations for each one it
 gives up. The wide rule of the partition clock branches goes back on after
 it (`global_route_post.tcl`), and the drivers that the global routes leave
 short of setup are sized up in at most 200 passes, since the buses are held
 unrepeated. The database is written before that repair as well. The ORFS detailed route follows, stopped after
-twenty iterations in this pass, and the top's GDS takes the partition's GDS.
+40 iterations, and the top's GDS takes the partition's GDS.
+
+The router treats M6 as a transition layer (its default via is 0.054 um wide
+on a 0.064 um pitch) and halves it wherever M5 below is obstructed, which is
+over every partition. A region adjustment cannot give that back: an
+increase reaches only the router's per-layer view, not its two-dimensional
+routing, and the router cuts the cells along a region's edge by the
+adjustment's multiple, which left one track of M6 in the cells at each
+partition's edge. The session therefore doubles M6 with a layer adjustment,
+which reaches both views, and halves it again in the strips and channels,
+1.2 um clear of the partitions (runs/top-28-bus-layers.rst).
 Before its final report, M8 and M9 get the extraction rules' resistance,
 which the platform leaves out.
 
