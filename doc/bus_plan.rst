@@ -216,6 +216,18 @@ iterations. On those global routes, a request wire to the partitions of
 columns 2 and 3 in both rows ran about 1,100 um, 530 um of it on M2 and M3,
 and its INVx1 driver missed setup by 2.4 ns: the unrepeated buses need the
 strongest drivers, and the top now sizes them before its detailed route.
+Two faults of the floorplan and the global route's model caused much of
+that. Banks 2c and 2c+1 stood in column c, while the RTL gives banks 0 to 3
+one row bus and banks 4 to 7 the other, so every row bus net reached both
+rows and ran up the column channels on M3 and M5. And the router halved M6
+over the partitions in its two-dimensional view, which the flow's region
+adjustment did not undo. With the first half of the banks in row 0 and M6's
+capacity given back in both views, the global route of run 28 has no
+overflow, and the request and maintenance row buses run 88 to 96% of their
+guides on M6 and M7, the return buses 56% and the responses 52%
+(runs/top-28-bus-layers.rst). No routed top on that floorplan has been
+measured bus by bus yet.
+
 Routed top
 ----------
 
