@@ -124,6 +124,28 @@ gate enables take `ret_valid` across the same wire (-109 ps after the tree).
 The return stage's gate is the subject of design review R19. Run 30's
 detailed route was started with these misses in it, to see the route.
 
+Two of the partition-to-top paths, on the same global route:
+
+.. code-block:: text
+
+   u_bank4/clk            388.7
+   u_bank4/ret_data[33]   835.8   63.7 fF
+   u_miss_merge/stage_data[289]$_DFF_P_/D   1208.4   slew 1116.2
+       required 1383.3 (setup 116.9 at that slew)
+
+   u_bank3/clk            527.1
+   u_bank3/credit[0]     1045.8   77.0 fF
+   u_lane_ingress/_5581_/Y (AND2x2)   1771.2
+       required 1488.7
+
+The return wire of bank 4 (column 0) crosses the whole row to the east
+strip, 44% of the return buses' guides lie on M2 to M5, and the partition's
+BUFx6f port driver gives it 1.1 ns of slew. Column 3's credit wire runs
+285 um back to the west strip into an AND gate. The partition's side
+outputs need stronger port drivers for the top's wires, and the top's
+clock reaches the partitions' clock pins 389 to 527 ps after the port, a
+spread of 139 ps between bank 4 and bank 3.
+
 Not checked
 -----------
 
