@@ -22,13 +22,15 @@ foreach inst [$block getInsts] {
   set array_y1 [expr { max($array_y1, [$box yMax]) }]
 }
 
-# Keep the units that capture the partitions' side pins in their own strip.
-# A capture register's only input is a pin on a partition's side edge, so
+# Keep the units that capture the partitions' pins in their own strip.
+# A capture register's only input is a pin on a partition's edge, so
 # placement pulls it to the strip nearest that pin: the miss merge's return
 # stage for the banks of column 0 went to the south and west strips, 300 um
 # from the rest of its unit, and its read select crossed the die (run
-# top-29: -251 ps at placement with ideal clocks).
-set home_strips [dict create u_miss_merge/ east u_lane_ingress/ west]
+# top-29: -251 ps at placement with ideal clocks). The response stations of
+# row 1 went to the west and north strips in the same way, which gave the
+# stations' root gate copies in 13 clock regions (run top-31).
+set home_strips [dict create u_miss_merge/* east u_lane_ingress/* west gen_bank*.u_rsp_station/* south]
 set clearance [expr { 2 * $dbu }]
 set core [$block getCoreArea]
 set homed 0
@@ -38,8 +40,8 @@ foreach inst [$block getInsts] {
     continue
   }
   set home {}
-  dict for {prefix strip} $home_strips {
-    if { [string first $prefix [$inst getName]] == 0 } {
+  dict for {pattern strip} $home_strips {
+    if { [string match $pattern [$inst getName]] } {
       set home $strip
     }
   }
@@ -48,9 +50,12 @@ foreach inst [$block getInsts] {
     set x [expr { $array_x1 + $clearance }]
   } elseif { $home eq "west" && $x + [$master getWidth] > $array_x0 } {
     set x [expr { $array_x0 - $clearance - [$master getWidth] }]
+  } elseif { $home eq "south" && $y + [$master getHeight] > $array_y0 } {
+    set y [expr { $array_y0 - $clearance - [$master getHeight] }]
   } else {
     continue
   }
+  set x [expr { min(max($x, [$core xMin]), [$core xMax] - [$master getWidth]) }]
   set y [expr { min(max($y, [$core yMin]), [$core yMax] - [$master getHeight]) }]
   $inst setLocation $x $y
   incr homed
