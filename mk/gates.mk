@@ -71,20 +71,25 @@ define gate_reject
 endef
 
 # The check must stop on an output that differs when a register that takes
-# a late input sits behind a root gate (the return stage, the lane skid, the
-# sampler's table without the clear in its gate's enable), when a gate's
-# enable misses the register that opens it a cycle ahead (row launch
-# payload, fill buffers, maintenance launch payload, read result), and when
-# fill_ready stays low past its two cycles after a core reset, and on a lane
-# gate that never closes
+# a late input sits behind a root gate that does not open for it (the return
+# stage behind the miss merge's gate, the lane skid, the sampler's table
+# without the clear in its gate's enable), when a gate's enable misses the
+# register that opens it a cycle ahead (row launch payload, fill buffers,
+# maintenance launch payload, read result, the response and return stages
+# without the lane credits, the return stage's hold two cycles short of a
+# held miss), and when fill_ready stays low past its two cycles after a core
+# reset, and on a lane gate that never closes
 gate-equivalence-bad: GATE_BANK_COUNTS = 8
 gate-equivalence-bad: $(GATE_BUILD)/base_$(GATE_BASE).sv
-	$(call gate_reject,merge_stage_gated,s/posedge free_clk/posedge clk/,differs,rtl/hrb_miss_merge.sv)
+	$(call gate_reject,merge_stage_gated,s/posedge stage_clk/posedge clk/,differs,rtl/hrb_miss_merge.sv)
 	$(call gate_reject,lane_skid_gated,s/always_ff @(posedge free_clk)/always_ff @(posedge clk)/,differs,rtl/hrb_lane_ingress.sv)
 	$(call gate_reject,sampler_clear_gated,s/(rst | clear | seen)/(rst | seen)/,differs,rtl/hrb_miss_sampler.sv)
 	$(call gate_reject,launch_without_wake,s/launch_gate_enable = lane_wake/launch_gate_enable = |row_req_valid/,differs,rtl/hrb_top.sv)
 	$(call gate_reject,fill_without_busy,s/fill_active = busy | start | /fill_active = start | /,differs,rtl/hrb_swap_engine.sv)
 	$(call gate_reject,fill_without_launch,s/fill_active = busy | start | stage_a_valid/fill_active = busy | start/,differs,rtl/hrb_swap_engine.sv)
+	$(call gate_reject,response_without_credits,s/<= lookup_pending ? /<= 1'b0 ? /;s/response_wake <= lookup_pending | /response_wake <= /,differs,rtl/hrb_top.sv)
+	$(call gate_reject,return_without_credits,s/return_trigger = lookup_pending_relay | /return_trigger = /,differs,rtl/hrb_top.sv)
+	$(call gate_reject,return_hold_short,s/RETURN_HOLD = 6;/RETURN_HOLD = 2;/,differs,rtl/hrb_top.sv)
 	$(call gate_reject,csr_without_read,s/ | mread_start | mread_busy;/ | mread_start;/,differs,rtl/hrb_csr.sv)
 	$(call gate_reject,fill_ready_through_drain,s/(fill_rst | east_hold\[1\])/(fill_rst | east_hold[1] | fill_drain)/,fill_ready differs,rtl/hrb_top.sv)
 	$(call gate_reject,lane_always_open,s/lane_gate_enable = west_reset_open | /lane_gate_enable = 1'b1 | /,still open,rtl/hrb_top.sv)
@@ -95,7 +100,7 @@ gate-equivalence-bad: $(GATE_BUILD)/base_$(GATE_BASE).sv
 # of their registers. $(1) output folder, $(2) RTL
 GATE_ENABLE_MODELS := rtl/models/fakeram_256x128.sv rtl/models/fakeram7_64x256.sv rtl/models/fakeregfile_64x64.sv \
 	tests/bank/ICGx1_ASAP7_75t_L.sv
-GATE_ENABLE_GATES := lane launch station merge sampler swap fill csr
+GATE_ENABLE_GATES := lane launch station merge sampler swap fill csr response return
 
 define gate_enable_run
 	@rm -rf $(1)
@@ -118,11 +123,14 @@ check-gate-enables:
 	@echo "check-gate-enables: PASS"
 
 # The check must fail on the enables of run top-23, with ret_valid and
-# lane_valid as terms
+# lane_valid as terms, and on the response and return stages' gates opened
+# by the valids that they take
 check-gate-enables-bad:
 	@mkdir -p $(GATE_BUILD)/enables_bad
 	@sed -e 's/merge_gate_enable = east_reset_open | /merge_gate_enable = east_reset_open | (|ret_valid) | /' \
 	  -e 's/lane_gate_enable = west_reset_open | /lane_gate_enable = west_reset_open | (|lane_valid) | /' \
+	  -e 's/response_gate_enable = south_reset_open | /response_gate_enable = south_reset_open | (|bank_rsp_valid) | /' \
+	  -e 's/return_gate_enable = east_reset_open | /return_gate_enable = east_reset_open | (|ret_valid) | /' \
 	  rtl/hrb_top.sv > $(GATE_BUILD)/enables_bad/hrb_top.sv
 	@if $(MAKE) --no-print-directory check-gate-enables-run GATE_ENABLE_DIR=$(GATE_BUILD)/enables_bad/run \
 	  GATE_ENABLE_RTL="$(filter-out rtl/hrb_top.sv,$(GATE_RTL)) $(GATE_BUILD)/enables_bad/hrb_top.sv"; then \

@@ -21,6 +21,7 @@ module hrb_lane_ingress #(
   output logic [1:0][23:0]       req_bank,
   output logic [1:0][47:0]       req_bucket,
   output logic                   active,
+  output logic                   outstanding,
   output logic                   busy
 );
 
@@ -163,6 +164,9 @@ module hrb_lane_ingress #(
 
   // Lane activity for the partitions' wake
   assign active = |lane_valid | |head_valid | |req_valid;
+
+  // Lookups that a partition can still answer
+  assign outstanding = |credit_q | |credit_outstanding;
 
   // Any register away from its idle value. The skid terms hold the gate open
   // for the launch that follows a push. A partition sends a credit only

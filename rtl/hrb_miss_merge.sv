@@ -5,13 +5,14 @@ module hrb_miss_merge #(
   parameter int RET_CREDITS = 4
 ) (
   input  logic                    clk,
-  input  logic                    free_clk,
+  input  logic                    stage_clk,
   input  logic                    rst,
   input  logic [NUM_BANKS-1:0]    ret_valid,
   input  logic [NUM_BANKS-1:0]    ret_kind,
   input  logic [64*NUM_BANKS-1:0] ret_data,
   output logic [NUM_BANKS-1:0]    ret_credit,
   output logic [NUM_BANKS-1:0]    wake_request,
+  output logic                    credit_returning,
   output logic                    read_valid,
   output logic [63:0]             read_data,
   output logic [1:0]              miss_valid,
@@ -86,10 +87,11 @@ module hrb_miss_merge #(
     return (upper != '0) ? lowest(upper) : lowest(vector);
   endfunction
 
-  // Return stage on the ungated clock. The return bus arrives across the
-  // array, too late for the root gate's enable, so the stage takes every
-  // return and the gate opens on the stage's valid bits.
-  always_ff @(posedge free_clk) begin
+  // Return stage on a clock of its own, open whenever a return can arrive.
+  // The kind and data load at every edge of that clock, because ret_valid
+  // arrives too late across the array to enable a gate beside them, and
+  // nothing reads them while the valid bit is low.
+  always_ff @(posedge stage_clk) begin
     if (rst) begin
       stage_valid <= '0;
     end else begin
@@ -97,13 +99,9 @@ module hrb_miss_merge #(
     end
   end
 
-  for (genvar bank = 0; bank < NUM_BANKS; bank++) begin : gen_stage
-    always_ff @(posedge free_clk) begin
-      if (ret_valid[bank]) begin
-        stage_kind[bank] <= ret_kind[bank];
-        stage_data[bank] <= ret_data[64*bank +: 64];
-      end
-    end
+  always_ff @(posedge stage_clk) begin
+    stage_kind <= ret_kind;
+    stage_data <= ret_data;
   end
 
   // The stage stands as the newest entry of its bank's FIFO, so a miss can
@@ -173,6 +171,10 @@ module hrb_miss_merge #(
   end
 
   assign wake_request = pop | credit_stage1 | credit_stage2;
+
+  // A bank that holds a miss for want of a credit sends it on the third
+  // edge after ret_credit, so the return stage's clock must outlast these
+  assign credit_returning = |credit_stage1 | |credit_stage2 | |ret_credit;
 
   // Keep a bank out of one port while the other holds its miss, so that misses
   // of one bank leave in FIFO order

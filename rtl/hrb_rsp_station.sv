@@ -2,7 +2,7 @@
 
 module hrb_rsp_station (
   input  logic         clk,
-  input  logic         free_clk,
+  input  logic         stage_clk,
   input  logic         rst,
   input  logic         scan_en,
   input  logic         in_valid,
@@ -16,19 +16,19 @@ module hrb_rsp_station (
   output logic         busy
 );
 
-  logic stage_clk;
+  logic payload_clk;
   logic out_clk;
   logic stage_valid;
   logic [2:0] stage_lane;
   logic [11:0] stage_tag;
   logic [255:0] stage_data;
 
-  // The station stage takes the partition's response on the ungated clock,
-  // so that rsp_valid, which arrives late from across the array, stays out
-  // of the root gate's enable. The port stage's valid sees every edge of the
-  // stations' clock, which runs while any station valid is high, so a lone
-  // response leaves exactly once.
-  always_ff @(posedge free_clk) begin
+  // The station stage runs on a clock that is open whenever a response can
+  // arrive, so that rsp_valid, which arrives late from across the array,
+  // stays out of every root gate's enable. The port stage's valid sees every
+  // edge of the stations' clock, which runs while any station valid is high,
+  // so a lone response leaves exactly once.
+  always_ff @(posedge stage_clk) begin
     if (rst) begin
       stage_valid <= 1'b0;
     end else begin
@@ -48,13 +48,13 @@ module hrb_rsp_station (
 
   // Station stage (E6)
   hrb_clock_gate u_stage_gate (
-    .clk        (free_clk),
+    .clk        (stage_clk),
     .enable     (in_valid),
     .test_enable(scan_en),
-    .gclk       (stage_clk)
+    .gclk       (payload_clk)
   );
 
-  always_ff @(posedge stage_clk) begin
+  always_ff @(posedge payload_clk) begin
     stage_lane <= in_lane;
     stage_tag <= in_tag;
     stage_data <= in_data;

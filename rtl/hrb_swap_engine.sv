@@ -49,6 +49,7 @@ module hrb_swap_engine #(
   output logic [1:0][255:0]    maint_data,
   output logic [NUM_BANKS-1:0] wake_request,
   output logic                 fill_active,
+  output logic                 read_outstanding,
   output logic                 active
 );
 
@@ -416,6 +417,9 @@ module hrb_swap_engine #(
   // so does a fill return, since the list waits for every row it requested.
   // A launch needs the second issue stage.
   assign fill_active = busy | start | stage_a_valid;
+
+  // Maintenance read on its way, whose data returns on the return bus
+  assign read_outstanding = mread_out;
 
   // Any register away from its idle value. A partition raises maint_done only
   // for an operation that swap_pending or mread_out still marks, and a fill

@@ -64,6 +64,8 @@ module hrb_top #(
   localparam int SWAP_PACE = 64;
   localparam int FILL_DRAIN = 1024;
   localparam int HALF = NUM_BANKS / 2;
+  localparam int RESPONSE_HOLD = 2;
+  localparam int RETURN_HOLD = 6;
 
   // Resets and their status across the clocks
   logic rst;
@@ -125,6 +127,9 @@ module hrb_top #(
   logic south_rst;
   logic read_valid;
   logic [63:0] read_data;
+  logic lookups_outstanding;
+  logic credit_returning;
+  logic read_outstanding;
 
   // Root clock gates
   logic [1:0] west_hold;
@@ -143,6 +148,14 @@ module hrb_top #(
   logic csr_busy;
   logic fill_active;
   logic fill_wake;
+  logic lookup_pending;
+  logic lookup_pending_relay;
+  logic read_pending;
+  logic [1:0] response_hold;
+  logic [2:0] return_hold;
+  logic response_wake;
+  logic return_wake;
+  logic return_trigger;
   logic lane_gate_enable;
   logic launch_gate_enable;
   logic station_gate_enable;
@@ -151,6 +164,8 @@ module hrb_top #(
   logic swap_gate_enable;
   logic fill_gate_enable;
   logic csr_gate_enable;
+  logic response_gate_enable;
+  logic return_gate_enable;
   logic lane_clk;
   logic launch_clk;
   logic station_clk;
@@ -159,6 +174,8 @@ module hrb_top #(
   logic swap_clk;
   logic fill_clk;
   logic csr_clk;
+  logic response_clk;
+  logic return_clk;
 
   // Register handshake
   logic xfer_req;
@@ -306,6 +323,53 @@ module hrb_top #(
     end
   end
 
+  // Open the response stations' first stage from the lane credits. A
+  // partition answers only a lookup whose credit is out, and its response
+  // reaches the station on the third edge after the lane ingress has taken
+  // the credit back. The relay carries the credit state on to the east
+  // strip, since the two strips are the die's width apart.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      lookup_pending <= 1'b0;
+      lookup_pending_relay <= 1'b0;
+    end else begin
+      lookup_pending <= lookups_outstanding;
+      lookup_pending_relay <= lookup_pending;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      response_hold <= '0;
+      response_wake <= 1'b0;
+    end else begin
+      response_hold <= lookup_pending ? 2'(RESPONSE_HOLD) : response_hold - 2'(response_hold != '0);
+      response_wake <= lookup_pending | (response_hold != '0);
+    end
+  end
+
+  // Open the return stage from the same credits, from a return credit that
+  // lets a bank send a miss it holds, and from a maintenance read
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      read_pending <= 1'b0;
+    end else begin
+      read_pending <= read_outstanding;
+    end
+  end
+
+  assign return_trigger = lookup_pending_relay | credit_returning | read_pending;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      return_hold <= '0;
+      return_wake <= 1'b0;
+    end else begin
+      return_hold <= return_trigger ? 3'(RETURN_HOLD) : return_hold - 3'(return_hold != '0);
+      return_wake <= return_trigger | (return_hold != '0);
+    end
+  end
+
   // Hold each strip's root gates open in reset and for two edges after it.
   // Each strip takes its own reset copy, since the core reset reached the
   // gates in the far strips only after a whole cycle of wire (run top-22).
@@ -356,7 +420,7 @@ module hrb_top #(
   // change. These gates see the clock about 240 ps ahead of the registers,
   // so every enable is a plain OR of registers in the gate's own strip, and
   // no top input or partition output reaches one. The registers that take
-  // lane_valid, rsp_valid and ret_valid run on the ungated clock.
+  // lane_valid run on the ungated clock.
   assign lane_gate_enable = west_reset_open | lane_busy;
   assign merge_gate_enable = east_reset_open | merge_busy;
   assign sampler_gate_enable = east_reset_open | (|miss_valid) | sampler_busy;
@@ -372,6 +436,11 @@ module hrb_top #(
   // south strip, the workload keeps every bank answering, and each port
   // stage's payload has its own gates below this one.
   assign station_gate_enable = south_reset_open | (|station_busy);
+
+  // The registers that take rsp_valid and ret_valid, opened ahead of every
+  // edge at which a response or a return can arrive
+  assign response_gate_enable = south_reset_open | response_wake;
+  assign return_gate_enable = east_reset_open | return_wake;
 
   hrb_clock_gate u_lane_gate (
     .clk        (clk),
@@ -392,6 +461,20 @@ module hrb_top #(
     .enable     (station_gate_enable),
     .test_enable(scan_en),
     .gclk       (station_clk)
+  );
+
+  hrb_clock_gate u_response_gate (
+    .clk        (clk),
+    .enable     (response_gate_enable),
+    .test_enable(scan_en),
+    .gclk       (response_clk)
+  );
+
+  hrb_clock_gate u_return_gate (
+    .clk        (clk),
+    .enable     (return_gate_enable),
+    .test_enable(scan_en),
+    .gclk       (return_clk)
   );
 
   hrb_clock_gate u_merge_gate (
@@ -451,6 +534,7 @@ module hrb_top #(
     .req_bank   (row_req_bank),
     .req_bucket (row_req_bucket),
     .active     (lane_active),
+    .outstanding(lookups_outstanding),
     .busy       (lane_busy)
   );
 
@@ -473,7 +557,7 @@ module hrb_top #(
     // Response station, south
     hrb_rsp_station u_rsp_station (
       .clk      (station_clk),
-      .free_clk (clk),
+      .stage_clk(response_clk),
       .rst      (rst),
       .scan_en  (scan_en),
       .in_valid (bank_rsp_valid[bank]),
@@ -772,22 +856,23 @@ module hrb_top #(
     .NUM_BANKS  (NUM_BANKS),
     .RET_CREDITS(RET_CREDITS)
   ) u_miss_merge (
-    .clk         (merge_clk),
-    .free_clk    (clk),
-    .rst         (rst),
-    .ret_valid   (ret_valid),
-    .ret_kind    (ret_kind),
-    .ret_data    (ret_data),
-    .ret_credit  (ret_credit),
-    .wake_request(credit_wake),
-    .read_valid  (read_valid),
-    .read_data   (read_data),
-    .miss_valid  (miss_valid),
-    .miss_ready  (miss_ready),
-    .miss_key    (miss_key),
-    .miss_lane   (miss_lane),
-    .miss_tag    (miss_tag),
-    .busy        (merge_busy)
+    .clk             (merge_clk),
+    .stage_clk       (return_clk),
+    .rst             (rst),
+    .ret_valid       (ret_valid),
+    .ret_kind        (ret_kind),
+    .ret_data        (ret_data),
+    .ret_credit      (ret_credit),
+    .wake_request    (credit_wake),
+    .credit_returning(credit_returning),
+    .read_valid      (read_valid),
+    .read_data       (read_data),
+    .miss_valid      (miss_valid),
+    .miss_ready      (miss_ready),
+    .miss_key        (miss_key),
+    .miss_lane       (miss_lane),
+    .miss_tag        (miss_tag),
+    .busy            (merge_busy)
   );
 
   hrb_miss_sampler #(
@@ -861,6 +946,7 @@ module hrb_top #(
     .maint_data      (row_maint_data),
     .wake_request    (maint_wake),
     .fill_active     (fill_active),
+    .read_outstanding(read_outstanding),
     .active          (swap_active)
   );
 

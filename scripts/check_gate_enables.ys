@@ -57,3 +57,15 @@ select -assert-count 1 w:u_csr_gate.enable
 select -set cone w:u_csr_gate.enable %cie* %a
 tee -q -o csr.inputs select -list @cone i:* %i i:scan_mode i:rst_n %u %d
 tee -q -o csr.partitions select -list @cone @partition_outputs %i
+
+# response
+select -assert-count 1 w:u_response_gate.enable
+select -set cone w:u_response_gate.enable %cie* %a
+tee -q -o response.inputs select -list @cone i:* %i i:scan_mode i:rst_n %u %d
+tee -q -o response.partitions select -list @cone @partition_outputs %i
+
+# return
+select -assert-count 1 w:u_return_gate.enable
+select -set cone w:u_return_gate.enable %cie* %a
+tee -q -o return.inputs select -list @cone i:* %i i:scan_mode i:rst_n %u %d
+tee -q -o return.partitions select -list @cone @partition_outputs %i

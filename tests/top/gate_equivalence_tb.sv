@@ -214,6 +214,8 @@ module gate_equivalence_tb;
   longint closed_swap = 0;
   longint closed_fill = 0;
   longint closed_csr = 0;
+  longint closed_response = 0;
+  longint closed_return = 0;
   longint fill_ready_lags = 0;
 
   // Stop at the first output that differs
@@ -373,6 +375,8 @@ module gate_equivalence_tb;
       closed_swap += longint'(!gated.swap_gate_enable);
       closed_fill += longint'(!gated.fill_gate_enable);
       closed_csr += longint'(!gated.csr_gate_enable);
+      closed_response += longint'(!gated.response_gate_enable);
+      closed_return += longint'(!gated.return_gate_enable);
       if (fill_request_taken) begin
         fill_requests++;
         fill_queue.push_back('{gated_fill_req_id, {8{$urandom}}, cycle + 2 + longint'($urandom % fill_delay_max)});
@@ -531,9 +535,10 @@ module gate_equivalence_tb;
   task automatic report();
     $display("gate-equivalence: cycle %0d: %0d lookups, %0d hits, %0d misses, %0d fill requests, %0d fill returns taken, %0d transfers (%0d ERROR), resets %0d core %0d fabric",
              cycle, accepted, hits, misses, fill_requests, fill_returns, transfers, transfer_errors, core_resets, fabric_resets);
-    $display("gate-equivalence:   gates closed: lane %s, launch %s, stations %s, merge %s, sampler %s, swap %s, fill %s, registers %s",
+    $display("gate-equivalence:   gates closed: lane %s, launch %s, stations %s, merge %s, sampler %s, swap %s, fill %s, registers %s, responses %s, returns %s",
              share(closed_lane), share(closed_launch), share(closed_station), share(closed_merge),
-             share(closed_sampler), share(closed_swap), share(closed_fill), share(closed_csr));
+             share(closed_sampler), share(closed_swap), share(closed_fill), share(closed_csr),
+             share(closed_response), share(closed_return));
     $display("gate-equivalence:   fill_ready cycles held low after a core reset: %0d", fill_ready_lags);
   endtask
 
@@ -590,7 +595,8 @@ module gate_equivalence_tb;
       @(negedge clk);
       if (gated.lane_gate_enable || gated.launch_gate_enable || gated.station_gate_enable
           || gated.merge_gate_enable || gated.sampler_gate_enable || gated.swap_gate_enable
-          || gated.fill_gate_enable || gated.csr_gate_enable) begin
+          || gated.fill_gate_enable || gated.csr_gate_enable || gated.response_gate_enable
+          || gated.return_gate_enable) begin
         closed_run = 0;
       end else begin
         closed_run++;
@@ -833,7 +839,7 @@ module gate_equivalence_tb;
     report();
     if (hits == 0 || misses == 0 || fill_requests == 0 || transfers == 0 || closed_lane == 0 || closed_launch == 0
         || closed_station == 0 || closed_merge == 0 || closed_sampler == 0 || closed_swap == 0 || closed_fill == 0
-        || closed_csr == 0) begin
+        || closed_csr == 0 || closed_response == 0 || closed_return == 0) begin
       $display("gate-equivalence: FAIL, the stimulus left a path or a closed gate unexercised");
       $display("GATE EQUIVALENCE FAIL");
       $fatal(1);
