@@ -68,6 +68,9 @@ export HRB_GATE_FANOUT    = 24
 export HRB_GATE_SPAN      = 20
 export HRB_GATE_MASTER    = ICGx4_ASAP7_75t_L
 export HRB_ROOT_GATE_MASTER = ICGx5_ASAP7_75t_L
+# The return stage's gate drives registers only, but it must stop the tree
+# at the root in idle like the gates above leaf gates
+export HRB_ROOT_GATES     = *u_return_gate*u_icg
 export HRB_TRUNK_CLOCK    = clk
 export HRB_TRUNK_STEP     = 100
 export HRB_TRUNK_BUFFER   = BUFx16f_ASAP7_75t_L

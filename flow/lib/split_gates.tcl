@@ -8,9 +8,19 @@
 # with no buffer between. The groups are made by halving the registers across
 # their longer side.
 # A gate that drives other gates, such as a partition's root gate, stays
-# whole and gets a tree.
+# whole and gets a tree, and so does a gate named in HRB_ROOT_GATES.
 set block [ord::get_db_block]
 set limit $::env(HRB_GATE_FANOUT)
+set ::hrb_named_roots [expr { [info exists ::env(HRB_ROOT_GATES)] ? $::env(HRB_ROOT_GATES) : {} }]
+
+proc hrb_named_root { inst } {
+  foreach pattern $::hrb_named_roots {
+    if { [string match $pattern [$inst getName]] } {
+      return 1
+    }
+  }
+  return 0
+}
 
 proc hrb_drives_gates { inst } {
   foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
@@ -27,7 +37,7 @@ foreach inst [$block getInsts] {
   if { ![string match ICG* [[$inst getMaster] getName]] } {
     continue
   }
-  if { [hrb_drives_gates $inst] } {
+  if { [hrb_drives_gates $inst] || [hrb_named_root $inst] } {
     lappend root_gates $inst
   } else {
     lappend gates $inst
