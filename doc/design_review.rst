@@ -12,7 +12,8 @@ review, and R16 to R18 from a review of R15's root clock gates, from the
 requirements, the specification and the interface. The RTL fixes of R16 to
 R18 are in, and R17 still waits for its idle power figure on a routed top.
 R19 comes from an estimate of idle power on run top-28's clock tree, not
-from a review, and is open.
+from a review. Its RTL fix is in, and like R17 it waits for its idle power
+figure on a routed top.
 Each finding below was worked through a concrete case, and the specification
 was fixed where it held. The last column names the bench run
 (`+test=NAME` of the top-level testbench) or flow run that covers it.
@@ -298,12 +299,24 @@ was fixed where it held. The last column names the bench run
        beside the partitions' 2.1 mW. The estimate is at another corner
        than the check and only shows the direction.
      - high
-     - Not fixed yet. The top knows a cycle ahead when a response or a
-       return can arrive: a bank answers only requests that the lane
-       ingress launched and whose credits are still out, a few cycles
-       after the credit returns, and a return comes only from such a
-       request or from a maintenance read that the swap engine issued. A
-       register in each strip, set from those counts a cycle early, can
-       open a root gate over the return stage and the station stage. The
-       skid takes `lane_valid` from outside and keeps its leaf gates.
-     - open (`make check-idle-power` on a routed top gives the figure)
+     - The station stage and the return stage each sit behind a root gate
+       of their own (`u_response_gate` in the south strip,
+       `u_return_gate` in the east strip), opened by one wake register in
+       that strip. The response gate's register is set from the lane
+       ingress's credit counts, which stay below `QUEUE_DEPTH` from a
+       launch until two edges after the partition's grant, and holds for 2
+       more edges. The return gate's register takes the same counts one
+       edge later, the miss merge's return credits (a bank that holds a
+       miss sends it three edges after `ret_credit`) and the swap engine's
+       outstanding maintenance read, and holds for 6 edges where 4 are
+       needed. Each enable also has its strip's reset term. The stations'
+       payload keeps its leaf gates on `rsp_valid`. The return stage's
+       kind and data lose theirs and load at every edge that the gate
+       passes, which takes `ret_valid` out of every gate enable (run
+       top-30: -109 ps). The skid keeps its leaf gates.
+     - `make gate-equivalence` (both gates closed at 12 to 22% of the
+       edges, no output difference); its bad inputs
+       `response_without_credits`, `return_without_credits` and
+       `return_hold_short` stop on a difference; `make check-gate-enables`
+       and its bad input with `rsp_valid` and `ret_valid` in the new
+       enables; `make check-idle-power` on a routed top (not run yet)

@@ -233,7 +233,10 @@ every gate that drives only registers into leaf gates of at most 24 registers
 registers across the longer side of their spread, places each at the middle
 of its group and sizes them to ICGx4. A leaf gate drives its registers
 without a buffer, so a wider group broke the 60 ps clock slew limit. Gates that drive other gates, such
-as the partition's root gate, stay whole and are sized to ICGx5. Trees are
+as the partition's root gate, stay whole and are sized to ICGx5, and so do
+the gates that `HRB_ROOT_GATES` names. At the top that is `u_return_gate`,
+which drives the return stage's registers alone but is opened ahead by a
+register, so that in idle its copies stop the tree at the root. Trees are
 built only from the clock ports and the root gates' outputs, so no buffer
 stands below a leaf gate and the builder balances each leaf gate against the
 registers on the same tree.

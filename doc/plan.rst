@@ -77,9 +77,10 @@ serve.
        partitions driving that row's request bus
    * - `hrb_rsp_station`
      - south
-     - two register stages per bank between the partition and the port;
-       valid flops behind the stations' root gate, payload flops behind a
-       clock gate enabled by the incoming valid
+     - two register stages per bank between the partition and the port,
+       the first behind the response gate and the second behind the
+       stations' root gate, each stage's payload behind a clock gate enabled
+       by the valid that it takes
    * - `hrb_miss_merge`
      - east
      - a return stage per bank, a miss FIFO per bank with credits back to
@@ -264,7 +265,8 @@ held for two cycles after release. A root gate's copies see the clock about
 at the slow corner, so an enable must settle about 320 ps before the
 registers' edge. Every term is therefore a register in the gate's own strip,
 and no top input or partition output reaches an enable. The registers that
-take such an input run on the ungated clock instead (see below). Every gate
+take such an input run on the ungated clock, or behind a gate that a
+register opens ahead of the input (see below). Every gate
 takes `scan_en` on its test enable.
 
 Each root gate and every term of its enable stay in one strip, because the
@@ -366,6 +368,17 @@ The flop counts below are those of the RTL at eight banks.
      - 162
      - the acknowledge, a command pulse, a maintenance read awaited, the
        synchronized register request
+   * - `u_response_gate`
+     - south
+     - every station's first stage, its payload behind a gate enabled by
+       `rsp_valid`
+     - 2,176
+     - `response_wake` alone
+   * - `u_return_gate`
+     - east
+     - the miss merge's return stage (valid, kind and data of each bank)
+     - 528
+     - `return_wake` alone
 
 With the skid on the ungated clock, `u_lane_gate` drives registers alone and
 no leaf gates, so the flow clones it into leaf gates beside its registers
@@ -397,9 +410,11 @@ one strip and every bank answers under the workload. The port stage's valid
 runs on that gate's clock, which is open while any station valid is high, so
 a lone hit still gives exactly one cycle of `rsp_valid`.
 
-Registers that take a late input run on the ungated clock. Their payload
-sits behind leaf gates beside it, which see the clock with their registers
-and so leave the late input most of the cycle.
+The lane skid takes `lane_valid`, which comes from outside with no warning,
+so it runs on the ungated clock. Its payload sits behind leaf gates beside
+it, which see the clock with their registers and so leave the late input
+most of the cycle. The sampler's clear-driven registers are gated the same
+way, since `SAMPLER_CLEAR` comes from the north strip.
 
 .. list-table::
    :header-rows: 1
@@ -412,20 +427,84 @@ and so leave the late input most of the cycle.
      - each lane's skid entry valids and registered `ready` (24 flops)
      - the skid payload (832 flops), enabled by a push or a launch
      - `lane_valid` (400 ps of input delay)
-   * - `hrb_miss_merge`
-     - each bank's return stage valid (8 flops)
-     - the stage's kind and data (520 flops), enabled by `ret_valid`
-     - `ret_valid`, across the array
-   * - `hrb_rsp_station`
-     - each station stage valid (8 flops)
-     - the stage's payload (2,168 flops), enabled by `rsp_valid`
-     - `rsp_valid`, across the array
    * - `hrb_miss_sampler`
      - (none)
      - the sample countdown, the replacement pointer and the entries' valid
        bits (28 flops), behind `u_clear_gate`, enabled by the core reset,
        `SAMPLER_CLEAR` or a registered handshake
      - `SAMPLER_CLEAR`, from the north strip
+
+A partition answers only what the top has sent it, so the top knows ahead
+when `rsp_valid` or `ret_valid` can rise. The response stations' first stage
+and the miss merge's return stage therefore sit behind root gates of their
+own, `u_response_gate` and `u_return_gate`, each opened by one register in
+its strip that is high in every cycle before an edge at which a response or
+a return can arrive. The stations' payload keeps its leaf gates, enabled by
+`rsp_valid`, because under the workload they hold each bank's 264 flops
+still while that bank is silent. The return stage's kind and data have no
+leaf gates and load at every edge that `u_return_gate` passes, because
+`ret_valid` reached their gates across 300 um of wire and missed setup by
+109 ps after the tree (run top-30), and nothing reads them while the
+stage's valid bit is low. `u_return_gate` therefore drives registers only,
+and the flow names it in `HRB_ROOT_GATES` so that it gets copies at the
+root like the gates above leaf gates.
+
+The enables come from counts that the top keeps. Below, G is the edge at
+which a partition registers a probe (E3), and edges are counted at the top.
+
+- A lane credit is out from the launch (E1) until the lane ingress counts
+  it back at G+2, the edge after it takes the partition's credit pulse, so
+  `lookups_outstanding` (any count below `QUEUE_DEPTH`, or a registered
+  credit pulse) is high after every edge from E1 to G+1.
+- A hit is registered at the partition's south edge at G+2 (E5). The
+  station stage takes it at G+3 (E6) and clears its valid at G+4.
+- A miss goes out on the return bus at G+2 if its bank holds a return
+  credit, one edge later if a maintenance read's data goes first. The
+  return stage takes it at G+3 or G+4 and clears it one edge later.
+- A bank that holds a miss for want of a return credit sends it at c+3,
+  where c is the edge that registers `ret_credit` at the top (the bank
+  registers the credit at c+1 and counts it at c+2), or at c+4 behind a
+  maintenance read. The return stage clears it at c+5 or c+6. The miss
+  merge's `credit_returning` (its two credit stages and `ret_credit`) is
+  high after c-2 to c.
+- A maintenance read (READ_REMAP, READ_COUNT) returns its data on the
+  return bus at least six edges after the swap engine sets `mread_out`,
+  which falls two edges after the data, when the engine has taken
+  `maint_done`. INVALIDATE, WRITE_ROW and VALIDATE answer on `maint_done`
+  only.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Strip
+     - Set from
+   * - `lookup_pending`
+     - west
+     - `lookups_outstanding`
+   * - `lookup_pending_relay`
+     - between the west and east strips
+     - `lookup_pending`
+   * - `read_pending`
+     - east
+     - `mread_out`
+   * - `response_hold`, `response_wake`
+     - south
+     - `lookup_pending`
+   * - `return_hold`, `return_wake`
+     - east
+     - `lookup_pending_relay`, `credit_returning`, `read_pending`
+
+A wake register is set at the edge after its trigger is high and stays set
+for K more edges through its hold counter, so a trigger that is high after
+edge t opens the gate for edges t+2 to t+2+K. The response gate passes every
+edge from E4, two edges before the earliest response at E6, to G+4+K. It
+needs K of 0, and `RESPONSE_HOLD` is 2. The relay puts the return gate one
+edge later, from E5 to G+5+K for a lookup, and up to c+2+K for a held miss,
+which needs K of 4. `RETURN_HOLD` is 6. A maintenance read opens the return
+gate at least four edges before its data and holds it past the clear. The
+extra edges keep each gate open a little longer after traffic, which costs
+nothing in idle.
 
 The return stage stands as the newest entry of its bank's miss FIFO. A miss
 in the stage can leave at the next edge when the FIFO is empty, and moves
@@ -436,18 +515,18 @@ result is handed from the stage to the register block in the cycle after
 its return, as before.
 
 The reset synchronizers, the synchronizers of both resets' status and of the
-register request, the reset holds, the `wake` registers, `fill_wake` and
-the registered `bank_ready` stay on the ungated clock. With the stage valids
-and the skid's flops these are about 80 single flops that still see every
-edge in idle, beside the clock pins of the leaf gates named above. The AHB
-slave runs on `hclk` and has no root gate. `make gate-equivalence` runs the
-top against its RTL from before the root gates, cycle for cycle with the
-same stimulus, and compares every output at every edge, except that
-`fill_ready` may stay low for two more cycles after each core reset.
-`make check-gate-enables` traces each root gate's enable back through its
-logic and fails if it reaches a top input or a partition output. The idle
-power with the root gates has not been measured yet. It needs a routed
-top.
+register request, the reset holds, the `wake` registers, `fill_wake`, the
+registers that open the response and return gates and the registered
+`bank_ready` stay on the ungated clock. With the skid's flops these are about
+75 single flops that still see every edge in idle, beside the clock pins of
+the skid's leaf gates and `u_clear_gate`. The AHB slave runs on `hclk` and
+has no root gate. `make gate-equivalence` runs the top against its RTL from
+before the root gates, cycle for cycle with the same stimulus, and compares
+every output at every edge, except that `fill_ready` may stay low for two
+more cycles after each core reset. `make check-gate-enables` traces each root
+gate's enable back through its logic and fails if it reaches a top input or a
+partition output. The idle power with the root gates has not been measured
+yet. It needs a routed top.
 
 At the top, `clk` enters at the middle of the north edge. A buffered trunk
 carries it both ways along the strips to a local tree in each region of a
@@ -464,8 +543,9 @@ balance step pads the copies' branch and the ungated branch of the region
 apart. In run top-23, after the tree, the enables of four gates met setup at
 SS on placement parasitics. The miss merge's gate missed by up to 29 ps on
 `ret_valid`, and the lane ingress's by up to 13 ps on `lane_valid`. Both
-terms have since left the enables, and the enables of `u_launch_gate` and
-`u_fill_gate` have not been timed after a tree yet.
+terms have since left the enables, and the enables of `u_launch_gate`,
+`u_fill_gate`, `u_response_gate` and `u_return_gate` have not been timed
+after a tree yet.
 
 Resets
 ------

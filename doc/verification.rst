@@ -34,7 +34,7 @@ Running it
        eight and six banks, and compares every output at every edge (see
        Lock-step check of the root gates)
    * - `make gate-equivalence-bad`
-     - the same check on nine broken tops, each of which must stop (see
+     - the same check on twelve broken tops, each of which must stop (see
        Lock-step check of the root gates)
    * - `make check-gate-enables`
      - traces the combinational input cone of every root gate's enable in
@@ -42,7 +42,9 @@ Running it
        a top input or a partition output
    * - `make check-gate-enables-bad`
      - the same trace with `ret_valid` and `lane_valid` put back into the
-       miss merge's and the lane ingress's enables, which must fail
+       miss merge's and the lane ingress's enables, and `rsp_valid` and
+       `ret_valid` put into the response and return gates' enables, which
+       must fail
    * - `python3 tests/cases/hash_vectors.py`
      - rewrites `tests/cases/hash_vectors.txt`, the keys with the bank and
        bucket that an independent Python copy of the hash gives them
@@ -276,10 +278,11 @@ minutes with the builds. All eight runs pass, with 40 to 57 core and 43
 to 65 fabric resets in each run. The gates were closed at 19 to 23% of the
 edges for the lane ingress, 25 to 29% for the row launch payload, 66 to 78%
 for the stations, 22 to 26% for the miss merge, 30 to 34% for the sampler,
-53 to 61% for the swap engine, 77 to 85% for the fill payload and 65 to 70%
-for the registers.
+53 to 61% for the swap engine, 77 to 85% for the fill payload, 65 to 70%
+for the registers, 18 to 22% for the response stage and 12 to 16% for the
+return stage.
 
-`make gate-equivalence-bad` runs seed 1 at eight banks on nine tops, each
+`make gate-equivalence-bad` runs seed 1 at eight banks on twelve tops, each
 with one file edited, and passes only if every one stops with the expected
 message:
 
@@ -292,6 +295,16 @@ message:
    * - `merge_stage_gated`
      - the return stage behind the miss merge's root gate
      - `miss_valid`
+   * - `response_without_credits`
+     - the lane credits left out of `response_wake` and its hold
+     - `rsp_valid`
+   * - `return_without_credits`
+     - the lane credits left out of the return gate's trigger
+     - `miss_valid`
+   * - `return_hold_short`
+     - `RETURN_HOLD` at 2, two edges short of a miss that waited for a
+       return credit
+     - `miss_key`
    * - `lane_skid_gated`
      - the lane skid behind the lane ingress's root gate
      - `miss_valid`
