@@ -64,6 +64,8 @@ module hrb_top #(
   localparam int SWAP_PACE = 64;
   localparam int FILL_DRAIN = 1024;
   localparam int HALF = NUM_BANKS / 2;
+
+  // Edges that the response and return gates stay open past their triggers
   localparam int RESPONSE_HOLD = 2;
   localparam int RETURN_HOLD = 6;
 
@@ -325,9 +327,9 @@ module hrb_top #(
 
   // Open the response stations' first stage from the lane credits. A
   // partition answers only a lookup whose credit is out, and its response
-  // reaches the station on the third edge after the lane ingress has taken
-  // the credit back. The relay carries the credit state on to the east
-  // strip, since the two strips are the die's width apart.
+  // reaches the station two edges after the lane ingress registers the
+  // credit pulse. The relay carries the credit state on to the east strip,
+  // since the two strips are the die's width apart.
   always_ff @(posedge clk) begin
     if (rst) begin
       lookup_pending <= 1'b0;
