@@ -38,8 +38,12 @@ gate enable takes a top input or partition output (every copy's enable
 meets setup by 117 ps or more after the tree in run top-30), the registers
 outside their strips have gates of their own, and `fill_ready` waits out the
 east strip's reset hold. The AHB handshake's held payload has a proven
-1,700 ps bound into `clk`. Idle power is still over its limit by estimate
-(design review R19, open). Run top-30, on the current RTL and flow, missed
+1,700 ps bound into `clk`. Idle power was still over its limit by
+estimate (design review R19), because the registers that take late inputs
+hung on the ungated clock; the RTL now puts the response stations' first
+stage and the return stage behind root gates opened from the lane and
+return credits, which no routed top has measured yet. Run top-30, on the RTL
+before that change, missed
 setup by up to 559 ps after its global route, on the partitions' `wake`
 pins and the return stage's leaf gate enables, and is being routed. The RTL
 is not frozen. Every open item stands in `signoff/pending` with its figure.
@@ -51,7 +55,7 @@ is not frozen. Every open item stands in `signoff/pending` with its figure.
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Hit latency, every bank | at most 14 cycles, equal | 7 min, 7 max, spread 0 | bench `+test=latency`; sign-off of runs bank-28 and top-21 |
-| Bench quality | 90% lines and branches, mutant bars | partition 100% lines, 100% branches, mutants 27 of 30 and 16 of 20; top 99.9% lines, 99.5% branches, mutants 28 of 30 and 18 of 20 | partition sign-off of run bank-28 with the bench of commit 4c8a1aa; `signoff run signoff/hrb_top.toml --only lock,design,bench,coverage,mutants` on commit 87c0240 |
+| Bench quality | 90% lines and branches, mutant bars | partition 100% lines, 100% branches, mutants 27 of 30 and 16 of 20; top 99.9% lines, 99.5% branches, mutants 27 of 30 and 18 of 20 | partition sign-off of run bank-28 with the bench of commit 4c8a1aa; `signoff run signoff/hrb_top.toml --only lock,design,bench,coverage,mutants` on commit 284e74b (design review R19's RTL) |
 | Sustained lookup rate | at least 80% of peak | 92% (8 banks), 94% (6 banks) | bench `+test=workload`; `make bench-six` |
 | Rate during a bulk swap | at least 90% of the rate without | 100% | bench `+test=swap_bulk` |
 | Starting utilization, partition | 53% | 53.08% | `make check-utilization` on the floorplan of run bank-19 |
