@@ -1,4 +1,4 @@
-Top runs 28 to 30: detailed route, strips and the core reset
+Top runs 28 to 31: detailed route, strips and the core reset
 ============================================================
 
 Run 28's detailed route (commit 56ca311, up to ten iterations, eight
@@ -146,9 +146,58 @@ outputs need stronger port drivers for the top's wires, and the top's
 clock reaches the partitions' clock pins 389 to 527 ps after the port, a
 spread of 139 ps between bank 4 and bank 3.
 
+Detailed route of run 30
+------------------------
+
+Run 30's detailed route (commit b7440ca with up to 40 iterations, ten
+threads) left no violation, the first clean route of the top:
+
+.. code-block:: text
+
+   iteration   0      1     2     3    4    5    6    7   8   9   10  ...  21
+   violations  37644  6907  5467  515  133  105  100  95  81  81  52  ...  0
+
+It took 79 minutes, 83 with pin access and fill. The route stage sized 3,652
+drivers of nets over 100 um first. Its database was taken on to the
+finishing stage; no sign-off was run on it, since its RTL is older than
+design review R19's change below.
+
+Run 31: R19's root gates
+------------------------
+
+Run 31 was built from synthesis to its clock tree on commit 8757353, which
+adds design review R19's root gates over the response stations' first stage
+and the return stage. Its first placement spread the stations' root gate
+over 13 clock regions, because row 1's stations were pulled to the west and
+north strips; the legalizer now sends the stations to the south strip as
+well (commit 51de60c), and the rebuilt run has them in 8.
+
+.. list-table::
+   :header-rows: 1
+
+   * - After the tree
+     - Run 30
+     - Run 31
+   * - worst setup
+     - -109.1 ps
+     - -82.3 ps
+   * - total negative setup slack
+     - (not read)
+     - -16.2 ns
+   * - worst root gate enable
+     - +116.8 ps
+     - +105.6 ps
+   * - idle clock power estimate
+     - 4.92 mW
+     - 3.51 mW
+
+Run 31's worst endpoints are the miss merge's leaf gate enables from the
+miss port's `miss_ready[0]` (550 ps input delay), at -76 to -82 ps.
+
 Not checked
 -----------
 
-No GDS, sign-off, flat timing or own checks of runs 28 to 30. Hold at FF
+No GDS sign-off, flat timing or own checks of runs 28 to 31. Hold at FF
 was not timed. The drivers of the long nets were sized only in the route
-stage, so the global-route slack above is before that sizing.
+stage, so the global-route slack above is before that sizing. Run 31 was
+not routed.

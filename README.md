@@ -30,8 +30,9 @@ partition pin, and the core reset's repair buffers, were pulled to the
 nearest strip; the miss merge and lane ingress now stay in their strips and
 the core reset runs on a chain of buffers along the strips. The top's
 global route now has no overflow (from 1,318), the row buses run 88 to 96%
-of their length on M6 and M7, and run top-28's detailed route came down to
-297 violations in eleven iterations (run 21: 2,015 after three).
+of their length on M6 and M7, and run top-30's detailed route ended with no
+violation after 22 iterations (run 21: 2,015 after three), the top's first
+clean route. It has not been signed off.
 
 The root clock gates' review faults R16 to R18 are fixed in the RTL: no root
 gate enable takes a top input or partition output (every copy's enable
@@ -42,10 +43,11 @@ east strip's reset hold. The AHB handshake's held payload has a proven
 estimate (design review R19), because the registers that take late inputs
 hung on the ungated clock; the RTL now puts the response stations' first
 stage and the return stage behind root gates opened from the lane and
-return credits, which no routed top has measured yet. Run top-30, on the RTL
-before that change, missed
+return credits, which no routed top has measured yet; the estimate of the
+top's idle clock power after the tree went from 4.92 to 3.51 mW (run
+top-31). Run top-30, on the RTL before that change, missed
 setup by up to 559 ps after its global route, on the partitions' `wake`
-pins and the return stage's leaf gate enables, and is being routed. The RTL
+pins and the return stage's leaf gate enables. The RTL
 is not frozen. Every open item stands in `signoff/pending` with its figure.
 
 ![The routed top of run top-21, M6 (orange) and M7 (blue) only: the response bus runs down M7 over the columns, the row buses cross on M6](runs/hrb_top_routed.png)
@@ -72,9 +74,9 @@ is not frozen. Every open item stands in `signoff/pending` with its figure.
 | Setup and hold, top, extracted | no negative slack | setup -1,551.6 ps at SS on the request bus (2,616 endpoints); hold -22.0 ps at FF (764 endpoints) | sign-off of run top-21 with partition run bank-26 |
 | Clock insertion at the top's registers | balanced | 476 to 550 ps at SS (mean 529 ps), 284 to 350 ps at FF (run 14); branch drivers within 17 ps of 543 ps at SS (run 17); partitions 120 ps later by design | runs/top-13-route.rst, runs/top-17-side-pins.rst |
 | Global route, top | no overflow | 0 after 20 iterations (runs 28 and 30); 1,318 in run 27 and 164 in run 21 | runs/top-28-bus-layers.rst |
-| Detailed route, top | no violation | 297 after eleven iterations (run 28, 94 minutes at eight threads); 2,015 after three in run 21 | runs/top-30-placement.rst |
+| Detailed route, top | no violation | 0 after 22 iterations (run 30, 79 minutes at ten threads); 297 after eleven in run 28 and 2,015 after three in run 21 | runs/top-30-placement.rst |
 | Cells | 210,000 planned | 163,816 in the final netlists: 14,473 a partition (eight copies) and 48,032 at the top | `make check-slvt` on runs bank-26 and top-21 |
-| Idle standard-cell power | at most 15% of the workload's | 37.3%: 14.9 mW idle against 39.9 mW, 13.4 mW of it in the clock network, before the top's root clock gates; since then only estimated: the top's idle clock power at SS on placement parasitics is 4.92 mW (run 30), against about 3.9 mW that the limit leaves the top (design review R19) | `make check-idle-power` on runs top-21 and bank-26; runs/top-30-placement.rst |
+| Idle standard-cell power | at most 15% of the workload's | 37.3%: 14.9 mW idle against 39.9 mW, 13.4 mW of it in the clock network, before the top's root clock gates; since then only estimated: the top's idle clock power at SS on placement parasitics is 4.92 mW (run 30) and 3.51 mW with design review R19's root gates (run 31), against about 3.9 mW that the limit leaves the top | `make check-idle-power` on runs top-21 and bank-26; runs/top-30-placement.rst |
 | Flat timing across both levels | no negative slack | setup -2,892.9 ps at SS, hold -27.5 ps at FF (func) | `make check-flat` on runs top-21 and bank-26 |
 
 The constraints (period, uncertainty, port budgets, OCV, corners) are held to
