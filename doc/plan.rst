@@ -713,8 +713,11 @@ estimates of 5 mW per 256x128 macro, 4 mW per 64x256 macro and 1.5 mW per
 64x64 register file, 15.5 mW a partition. At the top, each partition is
 counted with its own measured power (its cells at the sustained workload plus
 those estimates), drawn at its M5 pins. The partition's abstract gives those
-pins as pieces 2.4 um long every 3 um along each strap, because the top's
+pins as pieces 4.4 um long every 5 um along each strap, because the top's
 drop check draws a block's current at the middle of each of its pin shapes.
+The pitch does not divide the 12 um of the top's M8 straps, so that about
+half of those straps meet a piece wholly and drop a via stack in either row
+of partitions; at 3 um the four partitions of row 0 got none (run top-30).
 With whole straps as pins, each partition's 37.5 mW reached the top's grid
 through the two rows of via stacks nearest its middle, which put the top's
 drop at 8.2% (run top-21). The straps stay whole in the layout. SLVT is held

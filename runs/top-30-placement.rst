@@ -158,9 +158,28 @@ threads) left no violation, the first clean route of the top:
    violations  37644  6907  5467  515  133  105  100  95  81  81  52  ...  0
 
 It took 79 minutes, 83 with pin access and fill. The route stage sized 3,652
-drivers of nets over 100 um first. Its database was taken on to the
-finishing stage; no sign-off was run on it, since its RTL is older than
-design review R19's change below.
+drivers of nets over 100 um first. The finishing stage stopped in its
+report, before the GDS:
+
+.. code-block:: text
+
+   [WARNING PSM-0039] Unconnected instance u_bank0/VDD at location (65.376um, 103.359um).
+   [WARNING PSM-0039] Unconnected instance u_bank1/VDD at location (158.832um, 103.359um).
+   [WARNING PSM-0039] Unconnected instance u_bank2/VDD at location (252.288um, 103.359um).
+   [WARNING PSM-0039] Unconnected instance u_bank3/VDD at location (345.744um, 103.359um).
+   [ERROR PSM-0069] Check connectivity failed on VDD.
+
+The four partitions of row 0 had no via stack on their supply pins, VDD or
+VSS. The abstract cuts each supply pin into pieces every 3 um, which
+divides M8's 12 um, so every M8 strap met the pieces at the same offset; in
+row 1 each strap lay wholly on a piece, and 172.79 um lower, in row 0, each
+one straddled a gap. Run 28 was not finished and run 21 predates the
+pieces, so this had not shown. The pieces are now 4.4 um every 5 um
+(`flow/lib/abstract.tcl`), whose offset steps by 2 um from strap to strap. A top floorplan of
+run 31's RTL with a slow view written that way reported no partition
+unconnected on either net, where run 30's floorplan reports the four
+partitions of row 0 on both. The partition's views must be written again
+with the new abstract before the next top.
 
 Run 31: R19's root gates
 ------------------------

@@ -34,9 +34,14 @@ write_timing_model -library_name hrb_bank_$::env(HRB_CORNER) -cell_name hrb_bank
 if { [info exists ::env(HRB_LEF_OUT)] } {
   write_abstract_lef -bloat_occupied_layers $::env(HRB_LEF_OUT)
 
-  # Cut the supply pins into pieces every 3 um along each strap, so that
-  # each via stack of the top's 2 um mesh straps lands on a piece of its own
+  # Cut the supply pins into pieces 4.4 um long every 5 um along each strap,
+  # so that each via stack of the top's 2 um mesh straps lands on a piece of
+  # its own. The pitch must not divide M8's 12 um: at 3 um every strap over a
+  # partition met the pieces at the same offset, which left no room for a
+  # stack over the four partitions of row 0 (run top-30, PSM-0069). At 5 um
+  # the offset steps by 2 um from strap to strap, and about half the straps
+  # land wholly on a piece in either row.
   source [file join [file dirname [info script]] supply_pins.tcl]
-  puts "Supply pins cut into [hrb_cut_supply_pins $::env(HRB_LEF_OUT) 2.4 3.0] pieces"
+  puts "Supply pins cut into [hrb_cut_supply_pins $::env(HRB_LEF_OUT) 4.4 5.0] pieces"
 }
 puts "Wrote the $::env(HRB_CORNER) view"
