@@ -32,7 +32,10 @@ the core reset runs on a chain of buffers along the strips. The top's
 global route now has no overflow (from 1,318), the row buses run 88 to 96%
 of their length on M6 and M7, and run top-30's detailed route ended with no
 violation after 22 iterations (run 21: 2,015 after three), the top's first
-clean route. It has not been signed off.
+clean route. Its finishing report then found the four partitions of row 0
+without a via stack on their supply pins, because the abstract's supply pin
+pieces repeated at a pitch that divides the M8 straps'; the pieces now step
+against the straps, and the top has not been signed off.
 
 The root clock gates' review faults R16 to R18 are fixed in the RTL: no root
 gate enable takes a top input or partition output (every copy's enable
