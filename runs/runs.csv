@@ -65,5 +65,5 @@ top-28-grt,2026-12-27,hrb_top,review fixes R16 to R18; clock tree and global rou
 top-28-route,2026-12-27,hrb_top,detailed route of run 28's global route (eleven iterations; 94 minutes at eight threads); not taken to a GDS,-,-,-,0,297,-,-
 top-29-place,2026-12-27,hrb_top,placement with the read result from the return stage; stage registers and reset buffers pulled out of their strips; stopped at the tree,-0.251,-,-,-,-,-,-
 top-30-grt,2026-12-27,hrb_top,units kept in their strips and a core reset chain; clock tree and global route (20 iterations); detailed route started,-0.559,-76.257,-0.034,0,-,-,-
-top-30-route,2026-12-27,hrb_top,detailed route of run 30 (22 iterations; 79 minutes at ten threads); no violation; finished to a GDS; no sign-off,-,-,-,0,0,-,-
+top-30-route,2026-12-27,hrb_top,detailed route of run 30 (22 iterations; 79 minutes at ten threads); no violation; the finishing report stopped on row 0's supply connectivity (PSM-0069) before the GDS; no sign-off,-,-,-,0,0,-,-
 top-31-cts,2026-12-27,hrb_top,design review R19's root gates; stations kept in the south strip; clock tree (idle clock estimate 3.51 mW at SS),-0.082,-16.191,0.006,-,-,-,-
