@@ -216,7 +216,7 @@ miss port's `miss_ready[0]` (550 ps input delay), at -76 to -82 ps.
 Not checked
 -----------
 
-No GDS sign-off, flat timing or own checks of runs 28 to 31. Hold at FF
+No GDS, sign-off, flat timing or own checks of runs 28 to 31. Hold at FF
 was not timed. The drivers of the long nets were sized only in the route
 stage, so the global-route slack above is before that sizing. Run 31 was
 not routed.
