@@ -58,6 +58,8 @@ module hrb_csr #(
   logic access;
   logic write_access;
   logic read_access;
+  logic list_access;
+  logic list_read_entry;
   logic is_ctrl;
   logic is_count;
   logic is_interval;
@@ -71,15 +73,17 @@ module hrb_csr #(
   logic [31:0] list_value;
   logic [31:0] sample_value;
 
-  // Take each request once, then hold the acknowledge until the request falls
-  assign access = req_seen & ~ack & fabric_up;
+  // Take each request once, then hold the acknowledge until the request falls.
+  // A list read is acknowledged one edge later, at the edge that loads its data.
+  assign access = req_seen & ~ack & ~list_read & fabric_up;
   assign write_access = access & write;
   assign read_access = access & ~write;
+  assign list_access = read_access & is_list;
 
   always_ff @(posedge clk) begin
     if (rst | ~fabric_up) begin
       ack <= 1'b0;
-    end else if (access) begin
+    end else if ((access & ~list_access) | list_read) begin
       ack <= 1'b1;
     end else if (~req_seen) begin
       ack <= 1'b0;
@@ -162,21 +166,34 @@ module hrb_csr #(
     end
   end
 
+  // Register the list read. The list's read port is a 32-to-1 mux in the
+  // swap engine, so its select and index must not come from the request.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      list_read <= 1'b0;
+    end else begin
+      list_read <= list_access;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (list_access) begin
+      list_read_index <= addr[5:1];
+      list_read_entry <= addr[0];
+    end
+  end
+
   // Read ports of the list and the sampler
-  assign list_read = read_access & is_list;
-  assign list_read_index = addr[5:1];
-  assign list_value = addr[0] ? {1'b0, list_rdata[58:56], 2'b00, list_rdata[55:54], 2'b00, list_rdata[53:48],
-                                 list_rdata[47:40], list_rdata[39:32]}
-                              : list_rdata[31:0];
+  assign list_value = list_read_entry ? {1'b0, list_rdata[58:56], 2'b00, list_rdata[55:54], 2'b00,
+                                          list_rdata[53:48], list_rdata[47:40], list_rdata[39:32]}
+                                       : list_rdata[31:0];
   assign sample_index = addr[4:1];
   assign sample_value = addr[0] ? {sample_count, 7'd0, sample_valid, sample_key[39:32]} : sample_key[31:0];
 
   // Read data
   always_comb begin
     read_value = '0;
-    if (is_list) begin
-      read_value = list_value;
-    end else if (is_sample) begin
+    if (is_sample) begin
       read_value = sample_value;
     end else begin
       case (addr)
@@ -195,12 +212,14 @@ module hrb_csr #(
   end
 
   always_ff @(posedge clk) begin
-    if (read_access) begin
+    if (list_read) begin
+      rdata <= list_value;
+    end else if (read_access & ~is_list) begin
       rdata <= read_value;
     end
   end
 
-  // Acknowledge, command pulses still to clear, or a read result awaited
-  assign busy = ack | list_write | count_write | swap_start | sampler_clear | mread_start | mread_busy;
+  // Acknowledge, list read, command pulses still to clear, or a read result awaited
+  assign busy = ack | list_read | list_write | count_write | swap_start | sampler_clear | mread_start | mread_busy;
 
 endmodule
