@@ -39,26 +39,37 @@ top-test: top-lint $(TOP_BUILD)/obj8/Vtop_unit_tb $(TOP_BUILD)/obj6/Vtop_unit_tb
 		done; \
 	done
 
-# The payload check must fail on a top whose request synchronizer is a single
-# flop, since the register block then takes the payload one edge sooner
+# Build the bench of top-test at eight banks on a copy of the top with one
+# file edited, run seed 1 and expect a given failure. $(1) case, $(2) file,
+# $(3) sed script, $(4) failure that the run must print
 TOP_HOLD_BAD := $(TOP_BUILD)/hold_bad
+comma := ,
+
+define hold_reject
+	@mkdir -p $(TOP_HOLD_BAD)/$(1)
+	@sed $(3) $(2) > $(TOP_HOLD_BAD)/$(1)/$(notdir $(2))
+	@! cmp -s $(2) $(TOP_HOLD_BAD)/$(1)/$(notdir $(2)) || { echo "ahb-hold-bad: FAIL, the $(1) edit did not apply"; exit 1; }
+	@echo "ahb-hold-bad: building the top with $(1), 8 banks"
+	@verilator --binary --timing -j $(SIM_THREADS) -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
+	  -DTEST_EIGHT -DTEST_BANKS=8 -Itests/top --Mdir $(TOP_HOLD_BAD)/$(1)/obj8 --top-module top_unit_tb \
+	  $(TOP_TEST_MODELS) $(filter-out $(2),$(TOP_RTL)) $(TOP_HOLD_BAD)/$(1)/$(notdir $(2)) tests/top/top_unit_tb.sv \
+	  > $(TOP_HOLD_BAD)/$(1)/build.log 2>&1 \
+	  || { grep -m5 '%Error' $(TOP_HOLD_BAD)/$(1)/build.log; echo "ahb-hold-bad: FAIL, the build failed"; exit 1; }
+	@echo "ahb-hold-bad: $(1), 8 banks, seed 1"
+	@$(TOP_HOLD_BAD)/$(1)/obj8/Vtop_unit_tb +verilator+seed+1 > $(TOP_HOLD_BAD)/$(1)/run8.1.log 2>&1; \
+	  grep -m2 "^$(4)" $(TOP_HOLD_BAD)/$(1)/run8.1.log; grep -E "^(handshake|TOP TEST)" $(TOP_HOLD_BAD)/$(1)/run8.1.log
+	@! grep -q "^TOP TEST PASS" $(TOP_HOLD_BAD)/$(1)/run8.1.log || { echo "ahb-hold-bad: FAIL, $(1) was accepted"; exit 1; }
+	@grep -q "^$(4)" $(TOP_HOLD_BAD)/$(1)/run8.1.log || { echo "ahb-hold-bad: FAIL, $(1) failed without \"$(4)\""; exit 1; }
+	@echo "ahb-hold-bad: $(1) rejected"
+endef
 
 .PHONY: ahb-hold-bad
 
+# The payload check must fail on a top whose request synchronizer is a single
+# flop, since the register block then takes the payload one edge sooner. The
+# read data check must fail on a register block that acknowledges a list read
+# at the edge that takes the request, one edge before its data is loaded.
 ahb-hold-bad:
-	@mkdir -p $(TOP_HOLD_BAD)
-	@sed '/hrb_sync u_req_sync (/,/);/c\  always_ff @(posedge clk) xfer_req_seen <= ~rst & xfer_req;' \
-	  rtl/hrb_top.sv > $(TOP_HOLD_BAD)/hrb_top.sv
-	@! cmp -s rtl/hrb_top.sv $(TOP_HOLD_BAD)/hrb_top.sv || { echo "ahb-hold-bad: FAIL, the edit did not apply"; exit 1; }
-	@echo "ahb-hold-bad: building the top with a one-flop u_req_sync, 8 banks"
-	@verilator --binary --timing -j $(SIM_THREADS) -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
-	  -DTEST_EIGHT -DTEST_BANKS=8 -Itests/top --Mdir $(TOP_HOLD_BAD)/obj8 --top-module top_unit_tb \
-	  $(TOP_TEST_MODELS) $(filter-out rtl/hrb_top.sv,$(TOP_RTL)) $(TOP_HOLD_BAD)/hrb_top.sv tests/top/top_unit_tb.sv \
-	  > $(TOP_HOLD_BAD)/build.log 2>&1 \
-	  || { grep -m5 '%Error' $(TOP_HOLD_BAD)/build.log; echo "ahb-hold-bad: FAIL, the build failed"; exit 1; }
-	@echo "ahb-hold-bad: 8 banks, seed 1"
-	@$(TOP_HOLD_BAD)/obj8/Vtop_unit_tb +verilator+seed+1 > $(TOP_HOLD_BAD)/run8.1.log 2>&1; \
-	  grep -m2 "^FAIL: payload" $(TOP_HOLD_BAD)/run8.1.log; grep -E "^(handshake|TOP TEST)" $(TOP_HOLD_BAD)/run8.1.log
-	@! grep -q "^TOP TEST PASS" $(TOP_HOLD_BAD)/run8.1.log || { echo "ahb-hold-bad: FAIL, the one-flop synchronizer was accepted"; exit 1; }
-	@grep -q "^FAIL: payload" $(TOP_HOLD_BAD)/run8.1.log || { echo "ahb-hold-bad: FAIL, the run failed without a payload miss"; exit 1; }
-	@echo "ahb-hold-bad: PASS, the one-flop synchronizer was rejected"
+	$(call hold_reject,one_flop_sync,rtl/hrb_top.sv,'/hrb_sync u_req_sync (/$(comma)/);/c\  always_ff @(posedge clk) xfer_req_seen <= ~rst & xfer_req;',FAIL: payload)
+	$(call hold_reject,early_list_ack,rtl/hrb_csr.sv,'s/if ((access & ~list_access) | list_read)/if (access | list_read)/',FAIL: rdata)
+	@echo "ahb-hold-bad: PASS, both broken handshakes were rejected"

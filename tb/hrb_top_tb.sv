@@ -1086,12 +1086,16 @@ module hrb_top_tb;
     list_running = 1'b0;
   endfunction
 
+  function automatic bit [31:0] entry_word(entry_t entry);
+    return {1'b0, 3'(entry.bank), 2'b0, 2'(entry.way), 2'b0, 6'(entry.bucket), 8'(entry.slot), entry.key[39:32]};
+  endfunction
+
   task automatic list_launch();
     entry_t entry;
     foreach (list_q[i]) begin
       entry = list_q[i];
       ahb_write(SWAP_KEY_ADDR + 12'(8 * i), entry.key[31:0]);
-      ahb_write(SWAP_KEY_ADDR + 12'(8 * i + 4), {1'b0, 3'(entry.bank), 2'b0, 2'(entry.way), 2'b0, 6'(entry.bucket), 8'(entry.slot), entry.key[39:32]});
+      ahb_write(SWAP_KEY_ADDR + 12'(8 * i + 4), entry_word(entry));
     end
     ahb_write(SWAP_COUNT_ADDR, 32'(list_q.size()));
     mark_flux();
@@ -1331,6 +1335,13 @@ module hrb_top_tb;
     ahb_expect(SWAP_KEY_ADDR + 12'h18, 32'hDEAD_BEEF, "SWAP_KEY[3]");
     ahb_expect(SWAP_KEY_ADDR + 12'h1C, SWAP_ENTRY_MASK, "SWAP_ENTRY[3]");
     ahb_expect(SWAP_KEY_ADDR + 12'hF8, 32'h0123_4567, "SWAP_KEY[31]");
+    ahb_write(SWAP_KEY_ADDR + 12'h20, 32'h5A5A_0F0F);
+    ahb_expect(SWAP_KEY_ADDR + 12'h20, 32'h5A5A_0F0F, "SWAP_KEY[4] read right after its write");
+    ahb_write(SWAP_KEY_ADDR + 12'h24, 32'hA5A5_F0F0);
+    ahb_expect(SWAP_KEY_ADDR + 12'h24, 32'hA5A5_F0F0 & SWAP_ENTRY_MASK, "SWAP_ENTRY[4] read right after its write");
+    ahb_expect(SWAP_KEY_ADDR + 12'hF8, 32'h0123_4567, "SWAP_KEY[31] read after SWAP_ENTRY[4]");
+    ahb_expect(SWAP_KEY_ADDR + 12'h18, 32'hDEAD_BEEF, "SWAP_KEY[3] read after SWAP_KEY[31]");
+    ahb_expect(SWAP_KEY_ADDR + 12'h1C, SWAP_ENTRY_MASK, "SWAP_ENTRY[3] read after SWAP_KEY[3]");
     ahb_write(MREAD_CMD_ADDR, 32'hFFFF_FFE8 | 32'(NUM_BANKS - 1));
     ahb_expect(MREAD_CMD_ADDR, MREAD_CMD_MASK & (32'hFFFF_FFE8 | 32'(NUM_BANKS - 1)), "MREAD_CMD");
     ahb_write(ID_ADDR, 32'h0);
@@ -1488,6 +1499,8 @@ module hrb_top_tb;
     ahb_write(SWAP_COUNT_ADDR, 32'd3);
     write_ctrl(ctrl_shadow | 32'h1);
     ahb_expect(SWAP_KEY_ADDR + 12'h08, list_q[1].key[31:0], "SWAP_KEY[1] written while SWAP_BUSY");
+    ahb_expect(SWAP_KEY_ADDR + 12'h0C, entry_word(list_q[1]), "SWAP_ENTRY[1] written while SWAP_BUSY");
+    ahb_expect(SWAP_KEY_ADDR + 12'h10, list_q[2].key[31:0], "SWAP_KEY[2] while SWAP_BUSY");
     ahb_expect(SWAP_COUNT_ADDR, 32'(LIST_LENGTH), "SWAP_COUNT written while SWAP_BUSY");
     restart_mid_list(8);
     list_finish(6000, 1'b1);

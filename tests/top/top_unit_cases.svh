@@ -33,6 +33,12 @@
     write_register(32'h11C, 32'hFFFF_FFFF);
     expect_register(32'h118, 32'h1234_5678);
     expect_register(32'h11C, 32'h733F_FFFF);
+    write_register(32'h1F0, 32'h5A5A_0F0F);
+    expect_register(32'h1F0, 32'h5A5A_0F0F);
+    write_register(32'h1F4, 32'hA5A5_F0F0);
+    expect_register(32'h1F4, 32'h2125_F0F0);
+    expect_register(32'h118, 32'h1234_5678);
+    expect_register(32'h1F0, 32'h5A5A_0F0F);
     write_register(32'h000, 32'h0);
     expect_register(32'h000, 32'h4852_4201);
     expect_register(32'h008, 32'h0);
@@ -144,6 +150,8 @@
     if (count > 0) begin
       write_register(32'h010, 32'd3);
       expect_register(32'h010, count);
+      expect_register(32'h100, swap_keys[0][31:0]);
+      expect_register(32'h104, swap_entries[0]);
     end
     if (with_mread) begin
       write_register(32'h018, 32'h0002_2D01 | 32'h10);
@@ -318,8 +326,14 @@
              lane_wake, lane_short);
     $display("handshake: %0d payload captures checked, %0d without the same payload at the %0d edges before",
              payload_captures, payload_misses, PAYLOAD_HOLD_EDGES);
+    $display("handshake: %0d reads acknowledged, %0d of them list reads, %0d with rdata changed under the acknowledge",
+             read_acks, list_reads, rdata_misses);
     if (payload_captures == 0) begin
       $display("FAIL: the register block never took a payload");
+      errors++;
+    end
+    if (list_reads == 0) begin
+      $display("FAIL: the register block never read the swap list");
       errors++;
     end
     if (bank_errors != 0 || lane_wake != 0 || maint_wake != 0 || credit_wake != 0

@@ -268,6 +268,29 @@ module top_unit_tb;
     payload_history[0] = payload;
   end
 
+  // Register read data. The slave may take rdata at any edge while the
+  // acknowledge is up, so rdata must hold from the edge that raises it.
+  logic ack_before;
+  logic [31:0] rdata_before;
+  int read_acks;
+  int list_reads;
+  int rdata_misses;
+
+  always @(negedge clk) begin
+    if (dut.xfer_ack && !ack_before && !dut.xfer_write) read_acks++;
+    if (dut.u_csr.list_read) list_reads++;
+    if (dut.xfer_ack && ack_before && dut.xfer_rdata !== rdata_before) begin
+      rdata_misses++;
+      if (rdata_misses <= 5) begin
+        $display("FAIL: rdata changed from %h to %h at cycle %0d while the acknowledge was up", rdata_before,
+                 dut.xfer_rdata, cycle);
+      end
+      errors++;
+    end
+    ack_before = dut.xfer_ack;
+    rdata_before = dut.xfer_rdata;
+  end
+
   // AHB-Lite master, one transfer at a time
   task automatic ahb_transfer(input logic write, input logic [31:0] address, input logic [31:0] data,
                               input logic [2:0] size, output logic [31:0] rdata, output logic response);
