@@ -235,6 +235,19 @@ asynchronous. Single signals cross through `hrb_sync`. The register handshake
 is a four-phase request and acknowledge, with the address, write data and
 read data held stable while the request or acknowledge is up.
 
+The register block takes a request at the edge that ends the first cycle of
+the synchronized request. For a write, and for a read of any register outside
+the swap list, it raises the acknowledge and loads the read data at that
+edge. A read of `SWAP_KEY` or `SWAP_ENTRY` loads its index and a read flag
+(`list_read`) there instead, and the acknowledge rises one edge later, at the
+edge that loads the read data. The list's read port is a 32-to-1 mux over 59
+bits in the swap engine that also feeds the walk's slot fields and fill
+request, so a select taken straight from the synchronized request would put
+that mux and its loads in the same cycle as the crossing from the north
+strip. The walk does not step while `list_read` is high. In both cases the
+read data is loaded at the edge that raises the acknowledge and holds until
+the acknowledge falls.
+
 Each partition gates its own tree with one clock gate right after its clock
 pin. The reset synchronizer and the enable logic sit on the ungated clock,
 ahead of the gate. The enable is the OR of the registered `wake`, the
@@ -366,8 +379,8 @@ The flop counts below are those of the RTL at eight banks.
      - north
      - the register block
      - 162
-     - the acknowledge, a command pulse, a maintenance read awaited, the
-       synchronized register request
+     - the acknowledge, a list read, a command pulse, a maintenance read
+       awaited, the synchronized register request
    * - `u_response_gate`
      - south
      - every station's first stage, its payload behind a gate enabled by

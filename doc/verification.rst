@@ -105,8 +105,9 @@ Runs
      - Drives
      - Checks and covers
    * - `+test=basic`
-     - register reads and writes, two ERROR cases of size and five of
-       address, a list of four rows per bank on slots 40 to 43 (one count
+     - register reads and writes, each word of swap list entry 4 read right
+       after its write and list reads of three entries back to back, two
+       ERROR cases of size and five of address, a list of four rows per bank on slots 40 to 43 (one count
        word), a hit and a miss on every lane for every bank, 300 cycles of
        all lanes on those rows, maintenance reads of remap ways and count
        words, one lone hit per bank
@@ -129,7 +130,8 @@ Runs
    * - `+test=swap_bulk`
      - the workload for 1,500 cycles, then again while a 32-entry list runs
        over every bank; writes to the list, `SWAP_COUNT` and `SWAP_START`
-       while it runs, `SWAP_START` again once eight entries are done
+       while it runs, and reads of list entries 1 and 2 while the walk runs,
+       `SWAP_START` again once eight entries are done
      - `swap_rate_ratio_pct` of at least 90; the writes are ignored,
        `SWAP_DONE` never falls and the list runs to its end
    * - `+test=swap_race`
@@ -245,7 +247,10 @@ The root clock gates of the top must change nothing at the ports. The
 testbench `tests/top/gate_equivalence_tb.sv` holds two tops, each with the
 RTL partitions inside: `hrb_top` and `base_hrb_top`, which make rebuilds
 from commit 044accb, the last RTL before those gates, with every module
-renamed. It never lands as a copy. Both tops get the same inputs. The
+renamed. It never lands as a copy. Make applies
+`tests/cases/gate_base_list_read.patch` to that base first, which gives its
+register block the registered list read, since that moves the acknowledge
+of a list read by one edge and would otherwise show at `ahb_hreadyout`. Both tops get the same inputs. The
 outputs on `clk` are compared at every falling edge of `clk`, and the AHB
 outputs at every falling edge of `hclk`. The first difference stops the run
 with the cycle, the signal and both values. The one allowed difference is
@@ -274,12 +279,12 @@ and every root gate must then close within 3,000 cycles and stay closed for
 200. A run also fails if any gate never closed or the stimulus gave no hits,
 misses, fills or transfers. `make gate-equivalence`
 runs seeds 1 to 4 for 200,000 cycles at each bank count, in under two
-minutes with the builds. All eight runs pass, with 40 to 57 core and 43
-to 65 fabric resets in each run. The gates were closed at 19 to 23% of the
-edges for the lane ingress, 25 to 29% for the row launch payload, 66 to 78%
-for the stations, 22 to 26% for the miss merge, 30 to 34% for the sampler,
-53 to 61% for the swap engine, 77 to 85% for the fill payload, 65 to 70%
-for the registers, 18 to 22% for the response stage and 12 to 16% for the
+minutes with the builds. All eight runs pass, with 40 to 58 core and 34
+to 64 fabric resets in each run. The gates were closed at 19 to 22% of the
+edges for the lane ingress, 24 to 28% for the row launch payload, 68 to 80%
+for the stations, 21 to 28% for the miss merge, 28 to 36% for the sampler,
+53 to 62% for the swap engine, 77 to 82% for the fill payload, 64 to 67%
+for the registers, 18 to 21% for the response stage and 12 to 15% for the
 return stage.
 
 `make gate-equivalence-bad` runs seed 1 at eight banks on twelve tops, each
@@ -370,19 +375,26 @@ Unlike the top-level bench, they may look inside the design.
        bus carries only requests for partitions of its own row; at every
        `clk` edge at which the register block takes the AHB payload
        (`u_csr.access` high), the payload has held the same value at the two
-       edges before
+       edges before; `rdata` never changes while the acknowledge is up;
+       swap list words read right after their writes, back to back and
+       while a list runs
    * - `make ahb-hold-bad`
      - the bench of `make top-test` at eight banks, seed 1, on a copy of
-       the top whose `u_req_sync` is a single flop
+       the top whose `u_req_sync` is a single flop, and on a copy of the
+       register block that acknowledges a list read at the edge that takes
+       the request
      - must fail the payload check, since the register block then takes
-       the payload one edge sooner
+       the payload one edge sooner, and the read data check, since `rdata`
+       then changes one edge after the acknowledge rises
 
 The payload check stands behind the 1,700 ps bound of the payload paths
 (see Timing budgets, Resets and crossings). Each run of `make top-test`
-checks 330 to 348 captures and finds none whose payload changed within the
-two edges before. `make ahb-hold-bad` builds the bench in 13 s and fails 163
-of 414 captures. The others repeat the payload of the transfer before, as
-the status polls do. CI runs it.
+checks 331 to 359 captures and finds none whose payload changed within the
+two edges before. It also sees 229 to 257 read acknowledges, 12 of them
+list reads, and no `rdata` that changed while the acknowledge was up. With
+the one-flop synchronizer, `make ahb-hold-bad` fails 175 of 417 captures.
+The others repeat the payload of the transfer before, as the status polls
+do. With the early acknowledge it fails all 12 list reads. CI runs it.
 
 Not covered
 -----------
@@ -425,8 +437,8 @@ Coverage and mutants
 --------------------
 
 The figures below come from
-`signoff run signoff/hrb_top.toml --only lock,design,bench,coverage,mutants -j 3`
-on commit 284e74b, whose RTL is that of review R19's fix, and the same
+`signoff run signoff/hrb_top.toml --only lock,design,bench,coverage,mutants -j 4`
+on commit fc68327, whose RTL has the registered list read, and the same
 command on `signoff/hrb_bank.toml` on commit 5f2890c, whose RTL is that of
 the review fixes R16 to R18. Each partition mutant is made in the
 `hrb_bank` module, so all eight partitions carry it, and this bench judges it
@@ -442,8 +454,8 @@ test-mode reset step was added to the bench.
      - General mutants caught
      - Control mutants caught
    * - `hrb_top`
-     - 99.9% (801 of 802)
-     - 99.5% (372 of 374)
+     - 100% (811 of 811)
+     - 99.7% (377 of 378)
      - 27 of 30
      - 18 of 20
    * - `hrb_bank`, through this bench
@@ -457,11 +469,14 @@ mutants. The one verdict that changed is the partition's synchronizer with
 its `scan_mode` bypass stuck off, which survived at 26 of 30 and is now
 caught by the test-mode reset of `+test=core_reset`. Review R19's RTL
 changed the top's draw, which gained survivor 3 (see below), and the
-partition's `wake` survivor is now number 10. The uncovered line and branch of the top are a read of an
-unlisted offset that the register block never sees, since the AHB slave
-answers it with ERROR, and the sample countdown holding its value, which is
-never clocked, because `u_clear_gate` opens only for a reset, a clear or a
-registered handshake.
+partition's `wake` survivor is now number 10. With the registered list read the counts
+and the five survivors are the same. The uncovered branch of the
+top is the sample countdown holding its value, which is never clocked,
+because `u_clear_gate` opens only for a reset, a clear or a registered
+handshake. The default of the register block's read decode now counts as
+covered only because a list address passes through it. The value it gives
+is never loaded, and no read of an unlisted offset reaches the register
+block, since the AHB slave answers it with ERROR.
 
 The full buckets of `+test=swap_race` catch a stuck key bit in one bank's
 tag compare and an arbiter that marks every slot as the read of INVALIDATE.
