@@ -43,6 +43,8 @@ export MACRO_PLACEMENT_TCL = $(HRB_TOP)/floorplan.tcl
 export MACRO_ROWS_HALO_X = 1.0
 export MACRO_ROWS_HALO_Y = 1.0
 export PDN_TCL           = $(HRB_TOP)/pdn.tcl
+# Driver of a partition input that a logic gate drives
+export HRB_PIN_BUFFER    = BUFx16f_ASAP7_75t_L
 
 # Placement
 export PLACE_DENSITY      = 0.60

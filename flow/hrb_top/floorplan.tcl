@@ -106,6 +106,31 @@ spread_box $array_right [expr { $mouth_y - $mouth_reach }] $core_x1 [expr { $mou
 set east_columns_x [expr { $x0 + ($columns - 2) * ($bank_w + $channel) }]
 spread_box $east_columns_x $array_top $array_right $core_y1 $spread_density
 
+# Put a strong buffer behind each logic gate that drives a partition input.
+# The OR of the lane and east wake registers drove each wake pin from a
+# NAND2x1 with 1.1 ns of slew at the far partitions (-240 ps, run top-30),
+# and the held net below leaves repair no other way to drive it.
+set pin_buffers 0
+foreach entry $banks {
+  set inst [lindex $entry 1]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { ![$iterm isInputSignal] || $net == "NULL" || [$net getSigType] != "SIGNAL" } {
+      continue
+    }
+    foreach driver [$net getITerms] {
+      if { [$driver isOutputSignal]
+           && [regexp {^(AND|NAND|OR|NOR|XOR|XNOR|AO|OA|MAJ)} [[[$driver getInst] getMaster] getName]] } {
+        set pin "[$inst getName]/[[$iterm getMTerm] getName]"
+        insert_buffer -buffer_cell $::env(HRB_PIN_BUFFER) -net [get_nets -of_objects [get_pins $pin]] \
+          -buffer_name pin_driver
+        incr pin_buffers
+      }
+    }
+  }
+}
+puts "Buffered $pin_buffers partition inputs driven by logic gates"
+
 # Keep the buses to and from the partitions unrepeated, since no cell may sit over a
 # partition or in a channel. Repair then sizes their drivers instead. Wide nets such
 # as scan_en are left free, and so is the core reset, which must reach a
