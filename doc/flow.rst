@@ -122,7 +122,11 @@ Yosys gates the clock of every register of 16 or more flops that shares an
 enable, with `ICGx1_ASAP7_75t_L`. This removes the enable muxes (10,965
 cells against 17,657 without gating on the first partition netlist) and is
 what the plan counts on for idle power. The pass ties the gate's test enable
-low, and the scan step moves it to `scan_en`.
+low, and the scan step moves it to `scan_en`. Just before it, `dffunmap
+-ce-only` turns the enable flops that drive a wire with the attribute
+`no_clock_gate` back into plain flops with an enable mux, so `clockgate`
+leaves them alone. A selection given to `clockgate` itself converts
+nothing. The plan names the registers that carry the attribute.
 
 Scan
 ----

@@ -434,6 +434,39 @@ way, since `SAMPLER_CLEAR` comes from the north strip.
        `SAMPLER_CLEAR` or a registered handshake
      - `SAMPLER_CLEAR`, from the north strip
 
+A leaf gate sees the clock about 100 ps before its registers and needs about
+60 ps of enable setup, so an enable costs about 160 ps more at a leaf gate
+than the same logic costs at a flop's D pin. Registers whose enable arrives
+late in the cycle, and whose root gate already stops them in idle, are
+therefore kept off leaf gates. They carry the attribute `no_clock_gate`,
+and synthesis leaves their enable muxes in place. In run top-30 their leaf
+gates missed setup at SS by the amounts below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Registers
+     - Flops
+     - Enable
+     - Root gate
+     - Leaf gate slack (run top-30)
+   * - the lane ingress's launch payload (`req_key`, `req_tag`, `req_bank`,
+       `req_bucket`)
+     - 976
+     - the row launch, through the hash of the head key and the credit check
+     - `u_launch_gate`
+     - -217 ps
+   * - the swap engine's fill buffers
+     - 1,024
+     - `fill_valid` and `fill_id` (550 ps of input delay)
+     - `u_fill_gate`
+     - -169 ps
+   * - the miss merge's held misses (`miss_key`, `miss_lane`, `miss_tag`)
+     - 110
+     - a grant, through `miss_ready` (550 ps of input delay)
+     - `u_merge_gate`
+     - -135 ps
+
 A partition answers only what the top has sent it, so the top knows ahead
 when `rsp_valid` or `ret_valid` can rise. The response stations' first stage
 and the miss merge's return stage therefore sit behind root gates of their

@@ -16,9 +16,13 @@ module hrb_lane_ingress #(
   input  logic [95:0]            lane_tag,
   input  logic [8*NUM_BANKS-1:0] bank_credit,
   output logic [1:0][7:0]        req_valid,
+  (* no_clock_gate *)
   output logic [1:0][319:0]      req_key,
+  (* no_clock_gate *)
   output logic [1:0][95:0]       req_tag,
+  (* no_clock_gate *)
   output logic [1:0][23:0]       req_bank,
+  (* no_clock_gate *)
   output logic [1:0][47:0]       req_bucket,
   output logic                   active,
   output logic                   outstanding,
@@ -135,7 +139,9 @@ module hrb_lane_ingress #(
     // Launch registers, one per row of partitions. The rows are kept apart in
     // synthesis because each drives its own long bus. The payload has a root
     // gate of its own, opened by the registered lane activity, because
-    // placement spreads it along the bus into other strips.
+    // placement spreads it along the bus into other strips. The payload's
+    // enable comes through the hash and the credit check, too late for a leaf
+    // gate, so its flops keep the enable mux (no_clock_gate on the ports).
     for (genvar target_row = 0; target_row < 2; target_row++) begin : gen_row
       logic row_launch;
 

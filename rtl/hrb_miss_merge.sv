@@ -17,8 +17,11 @@ module hrb_miss_merge #(
   output logic [63:0]             read_data,
   output logic [1:0]              miss_valid,
   input  logic [1:0]              miss_ready,
+  (* no_clock_gate *)
   output logic [79:0]             miss_key,
+  (* no_clock_gate *)
   output logic [5:0]              miss_lane,
+  (* no_clock_gate *)
   output logic [23:0]             miss_tag,
   output logic                    busy
 );
@@ -238,6 +241,8 @@ module hrb_miss_merge #(
     end
   end
 
+  // The held miss loads on taken, which waits for miss_ready, so it keeps its
+  // enable mux instead of a leaf gate (no_clock_gate on the ports it drives)
   for (genvar port = 0; port < 2; port++) begin : gen_port
     logic [54:0] held;
 

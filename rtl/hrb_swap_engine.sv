@@ -77,6 +77,7 @@ module hrb_swap_engine #(
   logic [3:0] slot_filled;
   logic [3:0] fill_outstanding;
   logic [3:0][58:0] slot_fields;
+  (* no_clock_gate *)
   logic [3:0][255:0] fill_buffer;
   logic fill_accept;
 
@@ -195,7 +196,9 @@ module hrb_swap_engine #(
     end
   end
 
-  // Fill returns, dropped unless their buffer waits for one
+  // Fill returns, dropped unless their buffer waits for one. The buffers keep
+  // their enable muxes instead of leaf gates, since fill_valid and fill_id
+  // arrive 550 ps into the cycle and u_fill_gate stops them in idle.
   assign fill_accept = fill_valid & fill_outstanding[fill_id];
 
   always_ff @(posedge fill_clk) begin

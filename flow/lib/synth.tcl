@@ -23,6 +23,10 @@ chformal -remove
 delete t:\$print
 opt -purge
 
+# Keep registers marked no_clock_gate on their enable muxes, since their
+# enables arrive too late for a leaf gate's early clock
+dffunmap -ce-only t:\$_DFFE_PP_ a:no_clock_gate %ci1 %i
+
 # Gate the clock of wide enable registers. The test enable is tied low here
 # and moved to scan_en when the scan flops go in.
 clockgate -pos $::env(HRB_CLOCK_GATE) ENA:CLK:GCLK -tie_lo SE -min_net_size $::env(HRB_CLOCK_GATE_MIN_FLOPS)
