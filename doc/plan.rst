@@ -543,9 +543,13 @@ The return stage stands as the newest entry of its bank's miss FIFO. A miss
 in the stage can leave at the next edge when the FIFO is empty, and moves
 into the FIFO otherwise, so misses leave on the same cycles as they did when
 the FIFO took the bus, and the return credit loop keeps its length. Together
-the stage and the FIFO hold at most `RET_CREDITS` misses of a bank. A read
-result is handed from the stage to the register block in the cycle after
-its return, as before.
+the stage and the FIFO hold at most `RET_CREDITS` misses of a bank, because
+a partition sends a miss only on a return credit and gets the credit back
+only after the miss has left. A miss in the stage is therefore written into
+the slot at the write pointer in every case, which is free, and only the
+pointer waits for the grant. This keeps `miss_ready` out of the enables of
+the FIFO entries' leaf gates. A read result is handed from the stage to the
+register block in the cycle after its return, as before.
 
 The reset synchronizers, the synchronizers of both resets' status and of the
 register request, the reset holds, the `wake` registers, `fill_wake`, the

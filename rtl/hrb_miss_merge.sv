@@ -135,8 +135,13 @@ module hrb_miss_merge #(
       end
     end
 
+    // Write the slot at the write pointer for every miss in the stage, and
+    // let push, which waits for miss_ready, move only the pointer. The slot
+    // is always free then: a partition sends a miss only on one of its
+    // RET_CREDITS return credits, and a credit goes back only after its miss
+    // has left, so the stage and the FIFO hold at most RET_CREDITS misses.
     always_ff @(posedge clk) begin
-      if (push) begin
+      if (stage_miss) begin
         entry[write_pointer[POINTER_BITS-1:0]] <= stage_data[bank][54:0];
       end
     end
