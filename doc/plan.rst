@@ -272,11 +272,9 @@ takes `scan_en` on its test enable.
 Each root gate and every term of its enable stay in one strip, because the
 flow gives a gate a copy in every region that holds its loads, and a copy in
 another strip waits for its enable across the die. In run top-22 such
-enables missed setup by up to 548 ps. Each strip therefore takes the reset
-term of its gates from a reset synchronizer of its own. `rst_n` enters at
-the middle of the north edge and reaches no synchronizer in the south strip
-within its 400 ps bound, so the south strip takes the west copy through one
-register, one edge late:
+enables missed setup by up to 548 ps. Each strip therefore has a reset
+synchronizer of its own, whose copy resets the strip's units and registers
+(see Resets) and gives its gates their reset term:
 
 .. list-table::
    :header-rows: 1
@@ -288,25 +286,18 @@ register, one edge late:
      - `u_lane_reset`
      - `u_lane_gate`
    * - south
-     - `u_lane_reset`, one edge late
-     - `u_station_gate`
+     - `u_south_reset`, cleared by the west copy
+     - `u_station_gate`, `u_response_gate`
    * - east
      - `u_fill_reset`
-     - `u_merge_gate`, `u_sampler_gate`
+     - `u_merge_gate`, `u_sampler_gate`, `u_return_gate`
    * - north
      - `u_north_reset`
      - `u_swap_gate`, `u_csr_gate`
 
-The copies sample the same `rst_n` on the same edges as `u_core_reset`. If
-the release of `rst_n` falls close to an edge, a copy can release one edge
-before or after the core reset, and the south strip's term opens and closes
-one edge later. A gate that opens late or closes early skips an edge at
-which its registers would only load their reset values again, because the
-reset lasts at least 16 cycles and every register whose reset value is not
-its idle value is in the unit's busy term. The difference is never seen at
-a port. `fill_ready` must not rise before the swap engine leaves reset, so
-it stays low until the second stage of the east strip's hold has fallen,
-two edges after `u_fill_reset` releases.
+Since a gate's reset term is the copy that resets its registers, the gate
+passes every edge in reset and the two edges after it, whichever edge its
+strip's copy releases on.
 
 The flop counts below are those of the RTL at eight banks.
 
@@ -430,7 +421,7 @@ way, since `SAMPLER_CLEAR` comes from the north strip.
    * - `hrb_miss_sampler`
      - (none)
      - the sample countdown, the replacement pointer and the entries' valid
-       bits (28 flops), behind `u_clear_gate`, enabled by the core reset,
+       bits (28 flops), behind `u_clear_gate`, enabled by the east copy of the reset,
        `SAMPLER_CLEAR` or a registered handshake
      - `SAMPLER_CLEAR`, from the north strip
 
@@ -466,6 +457,12 @@ gates missed setup at SS by the amounts below.
      - a grant, through `miss_ready` (550 ps of input delay)
      - `u_merge_gate`
      - -135 ps
+
+This takes the top's netlist from 164 leaf gates to 142 and adds about 4,800
+cells at synthesis (41,396 against 46,198), the enable muxes of the 2,110
+flops and the buffers of their 22 enables. The miss FIFO entries keep their
+leaf gates, because their enable no longer waits for `miss_ready` (see
+below).
 
 A partition answers only what the top has sent it, so the top knows ahead
 when `rsp_valid` or `ret_valid` can rise. The response stations' first stage
@@ -589,10 +586,91 @@ Resets
 
 Flip-flops have synchronous resets, since the ASAP7 scan flops have none. The
 raw `rst_n` and `hresetn` each pass through their own `hrb_reset_sync` in
-every place that uses them: one for `rst_n` in each partition, one for each
-domain at the top. The synchronizer asserts its output asynchronously and
+every place that uses them: one for `rst_n` in each partition, and at the
+top four for `rst_n`, one for `hresetn` and a fifth core copy cleared by the
+west copy. The synchronizer asserts its output asynchronously and
 releases it on the second edge. In `scan_mode` it passes the raw reset
 straight through.
+
+At the top, `rst_n` has a synchronizer for each strip, and every unit and
+register on `clk` takes the copy of the strip that it stands in or serves,
+so that no reset has to cross the die within a cycle. In run top-30 the
+single core reset, placed in the east strip and shared by every unit, missed
+setup at SS by up to 333 ps at the wake registers and by up to 215 ps at the
+lane ingress.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Copy
+     - Strip
+     - Resets
+   * - `u_lane_reset` (`lane_rst`)
+     - west
+     - the lane ingress with `lane_ready`, `banks_ready_q`, `lane_wake`,
+       `lookup_pending`, the west gate hold
+   * - `u_south_reset` (`south_rst`)
+     - south
+     - the response stations, `response_hold`, `response_wake`, the south
+       gate hold
+   * - `u_fill_reset` (`fill_rst`)
+     - east
+     - the miss merge, the miss sampler, `east_wake`, `fill_wake`,
+       `read_pending`, `return_hold`, `return_wake`, the east gate hold,
+       `fill_ready`
+   * - `u_north_reset` (`north_rst`)
+     - north
+     - the swap engine, the register block, `u_req_sync`,
+       `u_fabric_up_sync`, `bank_ready_q`, the north gate hold
+   * - `u_core_reset` (`rst`)
+     - (none)
+     - only the core status that the fabric domain sees, through
+       `u_core_up_sync` on `hclk`
+
+`rst_n` reaches no synchronizer in the south strip within its 400 ps bound,
+so `u_south_reset` is cleared by the west copy instead. It asserts with the
+west copy and releases two edges after it. A south copy that only took the
+west copy through a register would assert one edge late, and a station
+holding a response would then drive `rsp_valid` after the first edge in
+reset, against the interface (with such a copy, `+test=core_reset` and
+`+test=both_resets` of the top-level testbench fail on it).
+`lookup_pending_relay` has no reset, because it stands between the west and
+east strips. It copies `lookup_pending`, so it is low from the second edge
+in reset, and the east strip's gate hold keeps the return gate open until
+then.
+
+Each copy asserts as soon as `rst_n` falls. The copies sample the same
+`rst_n` on the same edges, so in simulation they release together, but a
+release of `rst_n` close to an edge can reach one copy's first stage before
+the edge and another's after it. Any two copies can therefore release one
+edge apart, in either order. This is harmless, because every unit leaves
+reset idle and, for the first cycles after release, nothing that reaches it
+from another strip or a partition can move it:
+
+- Every signal between the strips and to the partitions starts at a
+  register that its own strip's copy clears, so a unit released one edge
+  early sees idle values for that edge. This covers the launch valids,
+  `lane_wake`, `east_wake`, `ret_credit` and `maint_valid` to the
+  partitions, `lookup_pending` to the response and return gates, the swap
+  engine's wake, fill and read terms to the east strip, and the register
+  block's commands and sampler settings.
+- No lookup is taken before every partition has swept its tables and
+  `banks_ready_q` has risen, at least 66 edges after release, so no
+  response, miss, lane credit or return reaches a strip in those cycles.
+- A swap list, maintenance read or sampler command needs a register write.
+  A transfer reaches the register block only through `u_req_sync` on the
+  north copy, after the fabric domain has seen `core_up`. If `core_up` rises
+  an edge before the north copy releases, the request waits in its
+  four-phase handshake.
+- `fill_ready` rises two edges after the east copy releases, so at least
+  one edge after the north copy has let the swap engine out of reset, and
+  the drain drops every fill return for `FILL_DRAIN` cycles in any case.
+- `miss_ready` is used only with `miss_valid`, which the east copy holds low.
+
+The unit bench of the top releases each copy in turn one edge after the
+others, with lookups waiting on every lane and a fill return offered at
+every edge, and then runs lookups and a swap list (see Verification, Unit
+benches).
 
 Each domain also sees the other's reset through an `hrb_sync`, because both
 ends of the register handshake are cleared on either reset. The minimum reset

@@ -8,7 +8,6 @@ module hrb_lane_ingress #(
   input  logic                   free_clk,
   input  logic                   launch_clk,
   input  logic                   rst,
-  input  logic                   port_rst,
   input  logic                   banks_ready,
   input  logic [7:0]             lane_valid,
   output logic [7:0]             lane_ready,
@@ -64,7 +63,7 @@ module hrb_lane_ingress #(
     logic row;
 
     // Accept a key
-    assign lane_ready[lane] = ready_q & ~port_rst & banks_ready;
+    assign lane_ready[lane] = ready_q & ~rst & banks_ready;
     assign push = lane_valid[lane] & lane_ready[lane];
 
     // Skid state, where a push never meets a full buffer. The skid takes

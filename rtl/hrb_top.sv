@@ -215,7 +215,9 @@ module hrb_top #(
   logic sample_valid;
   logic [15:0] sample_count;
 
-  // Synchronize each reset in its own domain
+  // Synchronize each reset in its own domain. The core copy only tells the
+  // fabric domain that the core is up, and every unit on clk takes the copy
+  // of its own strip, so that no reset crosses the die within a cycle.
   hrb_reset_sync u_core_reset (
     .clk      (clk),
     .rst_n_raw(rst_n),
@@ -223,10 +225,7 @@ module hrb_top #(
     .rst      (rst)
   );
 
-  // Copies for the lane port in the west strip and the fill port in the east
-  // strip, so that lane_ready and fill_ready do not hang on the core reset's
-  // fanout tree. These two and the copy in the north strip also hold their
-  // strips' root gates open.
+  // Copies for the west, east and north strips
   hrb_reset_sync u_lane_reset (
     .clk      (clk),
     .rst_n_raw(rst_n),
@@ -248,6 +247,17 @@ module hrb_top #(
     .rst      (north_rst)
   );
 
+  // rst_n reaches no synchronizer in the south strip within its 400 ps bound,
+  // so the south copy is cleared by the west copy. It asserts with the west
+  // copy, which clears the response ports at the first edge in reset, and
+  // releases two edges after it.
+  hrb_reset_sync u_south_reset (
+    .clk      (clk),
+    .rst_n_raw(~lane_rst),
+    .scan_mode(scan_mode),
+    .rst      (south_rst)
+  );
+
   hrb_reset_sync u_fabric_reset (
     .clk      (hclk),
     .rst_n_raw(hresetn),
@@ -267,7 +277,7 @@ module hrb_top #(
 
   hrb_sync u_fabric_up_sync (
     .clk(clk),
-    .rst(rst),
+    .rst(north_rst),
     .d  (~hrst),
     .q  (fabric_up)
   );
@@ -276,18 +286,25 @@ module hrb_top #(
   // clock gate
   hrb_sync u_req_sync (
     .clk(clk),
-    .rst(rst),
+    .rst(north_rst),
     .d  (xfer_req),
     .q  (xfer_req_seen)
   );
 
-  // Partition status
+  // Partition status, for the swap engine in the north strip and for the lane
+  // ports in the west strip
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (north_rst) begin
       bank_ready_q <= '0;
-      banks_ready_q <= 1'b0;
     end else begin
       bank_ready_q <= bank_ready;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (lane_rst) begin
+      banks_ready_q <= 1'b0;
+    end else begin
       banks_ready_q <= &bank_ready;
     end
   end
@@ -298,7 +315,7 @@ module hrb_top #(
   // cycle, so it gets no second stage. The east requests lead their
   // operations and credits by three edges.
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (lane_rst) begin
       lane_wake <= 1'b0;
     end else begin
       lane_wake <= lane_active;
@@ -306,7 +323,7 @@ module hrb_top #(
   end
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (fill_rst) begin
       east_wake <= '0;
     end else begin
       east_wake <= maint_wake | credit_wake;
@@ -318,7 +335,7 @@ module hrb_top #(
   // Register the swap engine's coming work at the east edge for the gate of
   // its registers there
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (fill_rst) begin
       fill_wake <= 1'b0;
     end else begin
       fill_wake <= fill_active;
@@ -329,19 +346,23 @@ module hrb_top #(
   // partition answers only a lookup whose credit is out, and its response
   // reaches the station two edges after the lane ingress registers the
   // credit pulse. The relay carries the credit state on to the east strip,
-  // since the two strips are the die's width apart.
+  // since the two strips are the die's width apart. It has no reset, which
+  // would have to reach it across half the die, and it is low from the
+  // second edge in reset, one edge after lookup_pending.
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (lane_rst) begin
       lookup_pending <= 1'b0;
-      lookup_pending_relay <= 1'b0;
     end else begin
       lookup_pending <= lookups_outstanding;
-      lookup_pending_relay <= lookup_pending;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    lookup_pending_relay <= lookup_pending;
+  end
+
+  always_ff @(posedge clk) begin
+    if (south_rst) begin
       response_hold <= '0;
       response_wake <= 1'b0;
     end else begin
@@ -353,7 +374,7 @@ module hrb_top #(
   // Open the return stage from the same credits, from a return credit that
   // lets a bank send a miss it holds, and from a maintenance read
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (fill_rst) begin
       read_pending <= 1'b0;
     end else begin
       read_pending <= read_outstanding;
@@ -363,7 +384,7 @@ module hrb_top #(
   assign return_trigger = lookup_pending_relay | credit_returning | read_pending;
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (fill_rst) begin
       return_hold <= '0;
       return_wake <= 1'b0;
     end else begin
@@ -375,12 +396,6 @@ module hrb_top #(
   // Hold each strip's root gates open in reset and for two edges after it.
   // Each strip takes its own reset copy, since the core reset reached the
   // gates in the far strips only after a whole cycle of wire (run top-22).
-  // The south strip takes the west copy one edge late, because rst_n
-  // reaches no synchronizer there within its 400 ps bound.
-  always_ff @(posedge clk) begin
-    south_rst <= lane_rst;
-  end
-
   always_ff @(posedge clk) begin
     if (lane_rst) begin
       west_hold <= 2'b11;
@@ -522,8 +537,7 @@ module hrb_top #(
     .clk        (lane_clk),
     .free_clk   (clk),
     .launch_clk (launch_clk),
-    .rst        (rst),
-    .port_rst   (lane_rst),
+    .rst        (lane_rst),
     .banks_ready(banks_ready_q),
     .lane_valid (lane_valid),
     .lane_ready (lane_ready),
@@ -560,7 +574,7 @@ module hrb_top #(
     hrb_rsp_station u_rsp_station (
       .clk      (station_clk),
       .stage_clk(response_clk),
-      .rst      (rst),
+      .rst      (south_rst),
       .scan_en  (scan_en),
       .in_valid (bank_rsp_valid[bank]),
       .in_lane  (bank_rsp_lane[bank]),
@@ -860,7 +874,7 @@ module hrb_top #(
   ) u_miss_merge (
     .clk             (merge_clk),
     .stage_clk       (return_clk),
-    .rst             (rst),
+    .rst             (fill_rst),
     .ret_valid       (ret_valid),
     .ret_kind        (ret_kind),
     .ret_data        (ret_data),
@@ -883,7 +897,7 @@ module hrb_top #(
   ) u_miss_sampler (
     .clk             (sampler_clk),
     .free_clk        (clk),
-    .rst             (rst),
+    .rst             (fill_rst),
     .scan_en         (scan_en),
     .enable          (sampler_enable),
     .interval        (sample_interval),
@@ -899,8 +913,8 @@ module hrb_top #(
   );
 
   // Swap engine and fill port, east. Hold fill_ready low until the east
-  // strip's reset hold has passed its second edge, since the core reset can
-  // release one edge after this strip's copy.
+  // strip's reset hold has passed its second edge, since the swap engine's
+  // north copy can release one edge after this strip's copy.
   assign fill_ready = ~(fill_rst | east_hold[1]);
 
   hrb_swap_engine #(
@@ -911,7 +925,7 @@ module hrb_top #(
   ) u_swap_engine (
     .clk             (swap_clk),
     .fill_clk        (fill_clk),
-    .rst             (rst),
+    .rst             (north_rst),
     .list_write      (list_write),
     .list_write_entry(list_write_entry),
     .list_write_index(list_write_index),
@@ -984,7 +998,7 @@ module hrb_top #(
     .RESET_INTERVAL (16)
   ) u_csr (
     .clk             (csr_clk),
-    .rst             (rst),
+    .rst             (north_rst),
     .fabric_up       (fabric_up),
     .req_seen        (xfer_req_seen),
     .addr            (xfer_addr),
