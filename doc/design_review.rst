@@ -287,7 +287,11 @@ was fixed where it held. The last column names the bench run
      - every bench run (`fill_ready` low up to the fourth edge after each
        release and high after it; `+test=core_reset` at the minimum
        length); `make gate-equivalence-bad` input
-       `fill_ready_through_drain` stops on `fill_ready`
+       `fill_ready_through_drain` stops on `fill_ready`; the late-copy runs
+       of `make top-test`, with the swap engine on the north copy released
+       one edge after the east copy and a fill return offered at every
+       edge, take none while the swap engine is in reset, and `make
+       fill-reset-bad` (`fill_ready` on the east copy alone) fails them
    * - R19
      - The registers that take a late input (the lane skid, the return
        stage and the response stations' first stage, about 3,500 flops)

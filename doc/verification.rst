@@ -370,19 +370,37 @@ Unlike the top-level bench, they may look inside the design.
        bus carries only requests for partitions of its own row; at every
        `clk` edge at which the register block takes the AHB payload
        (`u_csr.access` high), the payload has held the same value at the two
-       edges before
+       edges before; five late-copy runs, each a core reset in which one of
+       the top's reset copies (west, south, east, north, core) is forced
+       high for one more edge after its release, with lookups waiting on
+       every lane and a fill return at every edge around the release, then
+       lookups and a four-entry swap list; at no edge does a lane or fill
+       handshake happen while the lane ingress or the swap engine is in
+       reset
    * - `make ahb-hold-bad`
      - the bench of `make top-test` at eight banks, seed 1, on a copy of
        the top whose `u_req_sync` is a single flop
      - must fail the payload check, since the register block then takes
        the payload one edge sooner
+   * - `make fill-reset-bad`
+     - the bench of `make top-test` at eight banks, seed 1, on a copy of
+       the top whose `fill_ready` follows the east strip's reset copy alone
+     - must fail the reset handshake check in the run with the north copy
+       late, since a fill return is then taken while the swap engine is
+       still in reset
 
 The payload check stands behind the 1,700 ps bound of the payload paths
 (see Timing budgets, Resets and crossings). Each run of `make top-test`
-checks 330 to 348 captures and finds none whose payload changed within the
-two edges before. `make ahb-hold-bad` builds the bench in 13 s and fails 163
-of 414 captures. The others repeat the payload of the transfer before, as
-the status polls do. CI runs it.
+checks 737 to 773 captures and finds none whose payload changed within the
+two edges before. `make ahb-hold-bad` fails 234 of 960 captures. The others
+repeat the payload of the transfer before, as the status polls do. CI runs
+it, and `make fill-reset-bad` as well.
+
+The late-copy runs force the copy's net inside `dut`, which Verilator
+supports, so they stay in the unit bench. In every run `fill_ready` rises
+four edges after the release of `rst_n`, five with the east copy late, and
+`lane_ready` after 74 edges. The forced edge is a logical edge only, since
+the simulation has no delays.
 
 Not covered
 -----------

@@ -265,6 +265,67 @@
     expect_register(32'h014, 32'd33);
   endtask
 
+  // Release one reset copy an edge after the others, with lookups waiting on
+  // every lane and a fill return at every edge around the release, then run
+  // lookups and a swap list. A copy releases at the second edge after rst_n,
+  // and the south copy two edges after the west copy.
+  task automatic check_late_copy(input int copy);
+    string names [5] = '{"west", "south", "east", "north", "core"};
+    int natural_edge;
+    longint released;
+    longint fill_edge;
+    longint lane_edge;
+    $display("late copy: %s reset copy released one edge after the others", names[copy]);
+    natural_edge = (copy == 1) ? 4 : 2;
+    @(posedge clk);
+    #0.2;
+    rst_n = 1'b0;
+    repeat (4) @(posedge clk);
+    reset_lane_checks();
+    for (int lane = 0; lane < 8; lane++) begin
+      for (int index = 0; index < 10; index++) push_lookup(lane, key_for_bank($urandom % NB, $urandom % 2));
+    end
+    repeat (10) @(posedge clk);
+    fill_flood = 1'b1;
+    repeat (2) @(posedge clk);
+    #0.2;
+    rst_n = 1'b1;
+    released = cycle;
+    fork
+      begin
+        while (!fill_ready) @(negedge clk);
+        fill_edge = cycle - released;
+      end
+      begin
+        while (lane_ready == 8'd0) @(negedge clk);
+        lane_edge = cycle - released;
+      end
+    join_none
+    case (copy)
+      0: force dut.lane_rst = 1'b1;
+      1: force dut.south_rst = 1'b1;
+      2: force dut.fill_rst = 1'b1;
+      3: force dut.north_rst = 1'b1;
+      default: force dut.rst = 1'b1;
+    endcase
+    repeat (natural_edge + 1) @(posedge clk);
+    #0.2;
+    case (copy)
+      0: release dut.lane_rst;
+      1: release dut.south_rst;
+      2: release dut.fill_rst;
+      3: release dut.north_rst;
+      default: release dut.rst;
+    endcase
+    repeat (8) @(posedge clk);
+    fill_flood = 1'b0;
+    drain_lookups(4000);
+    $display("late copy: fill_ready after %0d edges, lane_ready after %0d edges", fill_edge, lane_edge);
+    wait_banks_ready();
+    run_traffic(10, 30, 70);
+    run_swap_list(4, 1'b0);
+  endtask
+
   initial begin
     ahb_hsel = 1'b0;
     ahb_htrans = 2'b00;
@@ -283,6 +344,7 @@
     miss_ready_percent = 100;
     fill_ready_percent = 70;
     fill_stale_check = 1'b0;
+    fill_flood = 1'b0;
     errors = 0;
     cycle = 0;
     reset_lane_checks();
@@ -308,6 +370,7 @@
     wait_banks_ready();
     check_fabric_reset();
     run_traffic(20, 20, 80);
+    for (int copy = 0; copy < 5; copy++) check_late_copy(copy);
 
     collect_bank_counts();
     $display("lookups: %0d responses, %0d misses, %0d requests at the partitions", responses, misses,
@@ -318,6 +381,7 @@
              lane_wake, lane_short);
     $display("handshake: %0d payload captures checked, %0d without the same payload at the %0d edges before",
              payload_captures, payload_misses, PAYLOAD_HOLD_EDGES);
+    $display("reset: %0d port transfers taken with the unit behind the port in reset", reset_handshakes);
     if (payload_captures == 0) begin
       $display("FAIL: the register block never took a payload");
       errors++;

@@ -53,6 +53,7 @@ module top_unit_tb;
   int miss_ready_percent;
   int fill_ready_percent;
   bit fill_stale_check;
+  bit fill_flood;
 
   // Clocks
   always #0.5 clk = ~clk;
@@ -237,7 +238,28 @@ module top_unit_tb;
         fills.delete(pick);
       end
     end
+    if (fill_flood) begin
+      fill_valid <= 1'b1;
+      fill_id <= 2'($urandom);
+      fill_data <= '1;
+    end
     if (fills.size() > fill_outstanding_max) fill_outstanding_max = fills.size();
+  end
+
+  // No port takes a transfer while the unit behind it is in reset
+  int reset_handshakes;
+
+  always @(posedge clk) begin
+    if ((lane_valid & lane_ready) != 8'd0 && dut.u_lane_ingress.rst) begin
+      $display("FAIL: lane handshake at cycle %0d with the lane ingress in reset", cycle);
+      reset_handshakes++;
+      errors++;
+    end
+    if (fill_valid && fill_ready && dut.u_swap_engine.rst) begin
+      $display("FAIL: fill return taken at cycle %0d with the swap engine in reset", cycle);
+      reset_handshakes++;
+      errors++;
+    end
   end
 
   // Register handshake payload. Every edge at which the register block takes
