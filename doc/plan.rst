@@ -587,8 +587,8 @@ Resets
 Flip-flops have synchronous resets, since the ASAP7 scan flops have none. The
 raw `rst_n` and `hresetn` each pass through their own `hrb_reset_sync` in
 every place that uses them: one for `rst_n` in each partition, and at the
-top four for `rst_n`, one for `hresetn` and a fifth core copy cleared by the
-west copy. The synchronizer asserts its output asynchronously and
+top four for `rst_n`, one for the south strip cleared by the west copy, and
+one for `hresetn`. The synchronizer asserts its output asynchronously and
 releases it on the second edge. In `scan_mode` it passes the raw reset
 straight through.
 
@@ -642,8 +642,9 @@ then.
 Each copy asserts as soon as `rst_n` falls. The copies sample the same
 `rst_n` on the same edges, so in simulation they release together, but a
 release of `rst_n` close to an edge can reach one copy's first stage before
-the edge and another's after it. Any two copies can therefore release one
-edge apart, in either order. This is harmless, because every unit leaves
+the edge and another's after it. Any two copies on `rst_n` can therefore
+release one edge apart, in either order, and the south copy follows the west
+copy by two edges. This is harmless, because every unit leaves
 reset idle and, for the first cycles after release, nothing that reaches it
 from another strip or a partition can move it:
 
