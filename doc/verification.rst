@@ -376,7 +376,9 @@ Unlike the top-level bench, they may look inside the design.
        every lane and a fill return at every edge around the release, then
        lookups and a four-entry swap list; at no edge does a lane or fill
        handshake happen while the lane ingress or the swap engine is in
-       reset
+       reset; no miss reaches the miss merge's return stage while its
+       bank's FIFO is full, since the entry at the write pointer is written
+       for every miss in the stage
    * - `make ahb-hold-bad`
      - the bench of `make top-test` at eight banks, seed 1, on a copy of
        the top whose `u_req_sync` is a single flop
@@ -388,13 +390,20 @@ Unlike the top-level bench, they may look inside the design.
      - must fail the reset handshake check in the run with the north copy
        late, since a fill return is then taken while the swap engine is
        still in reset
+   * - `make miss-fifo-bad`
+     - the bench of `make top-test` at eight banks, seed 1, on a copy of
+       the top whose miss FIFOs hold two entries (`RET_CREDITS` of 2)
+       behind partition models with four return credits
+     - must fail the miss FIFO check
 
 The payload check stands behind the 1,700 ps bound of the payload paths
 (see Timing budgets, Resets and crossings). Each run of `make top-test`
 checks 737 to 773 captures and finds none whose payload changed within the
 two edges before. `make ahb-hold-bad` fails 234 of 960 captures. The others
 repeat the payload of the transfer before, as the status polls do. CI runs
-it, and `make fill-reset-bad` as well.
+it, and `make fill-reset-bad` and `make miss-fifo-bad` as well. In every
+run of `make top-test` a bank holds up to four misses, one in the return
+stage and three in its FIFO, and none arrives while the FIFO is full.
 
 The late-copy runs force the copy's net inside `dut`, which Verilator
 supports, so they stay in the unit bench. In every run `fill_ready` rises

@@ -34,7 +34,7 @@ top-test: top-lint $(TOP_BUILD)/obj8/Vtop_unit_tb $(TOP_BUILD)/obj6/Vtop_unit_tb
 		for seed in $(TOP_SEEDS); do \
 			echo "top-test: $$banks banks, seed $$seed"; \
 			$(TOP_BUILD)/obj$$banks/Vtop_unit_tb +verilator+seed+$$seed > $(TOP_BUILD)/run$$banks.$$seed.log 2>&1; \
-			grep -E "^(FAIL|TOP TEST|lookups|operations|wake|handshake|reset|late copy)" $(TOP_BUILD)/run$$banks.$$seed.log; \
+			grep -E "^(FAIL|TOP TEST|lookups|operations|wake|handshake|reset|fifo|late copy)" $(TOP_BUILD)/run$$banks.$$seed.log; \
 			grep -q "^TOP TEST PASS" $(TOP_BUILD)/run$$banks.$$seed.log || exit 1; \
 		done; \
 	done
@@ -63,27 +63,34 @@ ahb-hold-bad:
 	@grep -q "^FAIL: payload" $(TOP_HOLD_BAD)/run8.1.log || { echo "ahb-hold-bad: FAIL, the run failed without a payload miss"; exit 1; }
 	@echo "ahb-hold-bad: PASS, the one-flop synchronizer was rejected"
 
-# The reset check of the late-copy runs must fail on a top whose fill_ready
-# follows the east strip's copy alone, since the swap engine's north copy can
-# then hold it in reset while a fill return is taken
-TOP_FILL_BAD := $(TOP_BUILD)/fill_reset_bad
-
-.PHONY: fill-reset-bad
-
-fill-reset-bad:
-	@mkdir -p $(TOP_FILL_BAD)
-	@sed 's/assign fill_ready = ~(fill_rst | east_hold\[1\]);/assign fill_ready = ~fill_rst;/' \
-	  rtl/hrb_top.sv > $(TOP_FILL_BAD)/hrb_top.sv
-	@! cmp -s rtl/hrb_top.sv $(TOP_FILL_BAD)/hrb_top.sv || { echo "fill-reset-bad: FAIL, the edit did not apply"; exit 1; }
-	@echo "fill-reset-bad: building the top with fill_ready on the east copy alone, 8 banks"
+# Run the bench of top-test on a broken copy of the top and expect one of
+# its checks to fail. $(1) case, $(2) sed expression, $(3) FAIL line
+define top_reject
+	@mkdir -p $(TOP_BUILD)/$(1)
+	@sed '$(2)' rtl/hrb_top.sv > $(TOP_BUILD)/$(1)/hrb_top.sv
+	@! cmp -s rtl/hrb_top.sv $(TOP_BUILD)/$(1)/hrb_top.sv || { echo "$(1): FAIL, the edit did not apply"; exit 1; }
+	@echo "$(1): building the broken top, 8 banks"
 	@verilator --binary --timing -j $(SIM_THREADS) -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
-	  -DTEST_EIGHT -DTEST_BANKS=8 -Itests/top --Mdir $(TOP_FILL_BAD)/obj8 --top-module top_unit_tb \
-	  $(TOP_TEST_MODELS) $(filter-out rtl/hrb_top.sv,$(TOP_RTL)) $(TOP_FILL_BAD)/hrb_top.sv tests/top/top_unit_tb.sv \
-	  > $(TOP_FILL_BAD)/build.log 2>&1 \
-	  || { grep -m5 '%Error' $(TOP_FILL_BAD)/build.log; echo "fill-reset-bad: FAIL, the build failed"; exit 1; }
-	@echo "fill-reset-bad: 8 banks, seed 1"
-	@$(TOP_FILL_BAD)/obj8/Vtop_unit_tb +verilator+seed+1 > $(TOP_FILL_BAD)/run8.1.log 2>&1; \
-	  grep -m2 "^FAIL: fill return taken" $(TOP_FILL_BAD)/run8.1.log; grep -E "^(reset|TOP TEST)" $(TOP_FILL_BAD)/run8.1.log
-	@! grep -q "^TOP TEST PASS" $(TOP_FILL_BAD)/run8.1.log || { echo "fill-reset-bad: FAIL, the early fill_ready was accepted"; exit 1; }
-	@grep -q "^FAIL: fill return taken" $(TOP_FILL_BAD)/run8.1.log || { echo "fill-reset-bad: FAIL, the run failed without a fill return in reset"; exit 1; }
-	@echo "fill-reset-bad: PASS, the early fill_ready was rejected"
+	  -DTEST_EIGHT -DTEST_BANKS=8 -Itests/top --Mdir $(TOP_BUILD)/$(1)/obj8 --top-module top_unit_tb \
+	  $(TOP_TEST_MODELS) $(filter-out rtl/hrb_top.sv,$(TOP_RTL)) $(TOP_BUILD)/$(1)/hrb_top.sv tests/top/top_unit_tb.sv \
+	  > $(TOP_BUILD)/$(1)/build.log 2>&1 \
+	  || { grep -m5 '%Error' $(TOP_BUILD)/$(1)/build.log; echo "$(1): FAIL, the build failed"; exit 1; }
+	@echo "$(1): 8 banks, seed 1"
+	@$(TOP_BUILD)/$(1)/obj8/Vtop_unit_tb +verilator+seed+1 > $(TOP_BUILD)/$(1)/run8.1.log 2>&1; \
+	  grep -m2 "^$(3)" $(TOP_BUILD)/$(1)/run8.1.log; grep -E "^(reset|fifo|TOP TEST)" $(TOP_BUILD)/$(1)/run8.1.log
+	@! grep -q "^TOP TEST PASS" $(TOP_BUILD)/$(1)/run8.1.log || { echo "$(1): FAIL, the broken top passed"; exit 1; }
+	@grep -q "^$(3)" $(TOP_BUILD)/$(1)/run8.1.log || { echo "$(1): FAIL, the run failed without \"$(3)\""; exit 1; }
+	@echo "$(1): PASS, the broken top was rejected"
+endef
+
+.PHONY: fill-reset-bad miss-fifo-bad
+
+# fill_ready on the east strip's copy alone lets a fill return in while the
+# swap engine's north copy, released one edge late, still holds it in reset
+fill-reset-bad:
+	$(call top_reject,fill-reset-bad,s/assign fill_ready = ~(fill_rst | east_hold\[1\]);/assign fill_ready = ~fill_rst;/,FAIL: fill return taken)
+
+# A miss FIFO of two entries behind partitions with four return credits
+# receives misses while full
+miss-fifo-bad:
+	$(call top_reject,miss-fifo-bad,s/localparam int RET_CREDITS = 4;/localparam int RET_CREDITS = 2;/,FAIL: miss in bank)

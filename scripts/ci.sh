@@ -75,6 +75,9 @@ step ahb-hold-bad make ahb-hold-bad SIM_THREADS="$jobs"
 # Reset check of the late-copy runs, on a top whose fill_ready follows the east copy alone
 step fill-reset-bad make fill-reset-bad SIM_THREADS="$jobs"
 
+# Miss FIFO check, on a top whose FIFOs have two entries for four return credits
+step miss-fifo-bad make miss-fifo-bad SIM_THREADS="$jobs"
+
 # Function at both levels: lock, design, bench, coverage and mutants
 step function-top signoff_step signoff/hrb_top.toml lock,design,bench,coverage,mutants build/signoff/ci-top
 step function-bank signoff_step signoff/hrb_bank.toml lock,design,bench,coverage,mutants build/signoff/ci-bank

@@ -382,6 +382,8 @@
     $display("handshake: %0d payload captures checked, %0d without the same payload at the %0d edges before",
              payload_captures, payload_misses, PAYLOAD_HOLD_EDGES);
     $display("reset: %0d port transfers taken with the unit behind the port in reset", reset_handshakes);
+    $display("fifo: %0d misses in a return stage with a full miss FIFO, at most %0d misses of a bank held",
+             fifo_overruns, fifo_most);
     if (payload_captures == 0) begin
       $display("FAIL: the register block never took a payload");
       errors++;

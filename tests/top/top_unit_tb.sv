@@ -246,6 +246,24 @@ module top_unit_tb;
     if (fills.size() > fill_outstanding_max) fill_outstanding_max = fills.size();
   end
 
+  // The miss merge writes a FIFO entry for every miss in its return stage, so
+  // a miss may reach the stage only while its bank's FIFO has a free slot
+  int fifo_overruns;
+  int fifo_most;
+
+  for (genvar bank = 0; bank < NB; bank++) begin : gen_fifo_check
+    always @(posedge clk) begin
+      automatic int held = int'(3'(dut.u_miss_merge.gen_bank[bank].write_pointer
+                                   - dut.u_miss_merge.gen_bank[bank].read_pointer));
+      if (dut.u_miss_merge.gen_bank[bank].stage_miss && held + 1 > fifo_most) fifo_most = held + 1;
+      if (dut.u_miss_merge.gen_bank[bank].stage_miss && held == dut.u_miss_merge.RET_CREDITS) begin
+        $display("FAIL: miss in bank %0d's return stage with its FIFO full at cycle %0d", bank, cycle);
+        fifo_overruns++;
+        errors++;
+      end
+    end
+  end
+
   // No port takes a transfer while the unit behind it is in reset
   int reset_handshakes;
 
