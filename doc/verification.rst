@@ -452,8 +452,9 @@ Coverage and mutants
 --------------------
 
 The figures below come from
-`signoff run signoff/hrb_top.toml --only lock,design,bench,coverage,mutants -j 3`
-on commit 284e74b, whose RTL is that of review R19's fix, and the same
+`signoff run signoff/hrb_top.toml --only lock,design,bench,coverage,mutants -j 4`
+on commit e27a021, whose RTL has the strip reset copies, the miss FIFO write
+on the stage alone and the registers kept off leaf gates, and the same
 command on `signoff/hrb_bank.toml` on commit 5f2890c, whose RTL is that of
 the review fixes R16 to R18. Each partition mutant is made in the
 `hrb_bank` module, so all eight partitions carry it, and this bench judges it
@@ -469,10 +470,10 @@ test-mode reset step was added to the bench.
      - General mutants caught
      - Control mutants caught
    * - `hrb_top`
-     - 99.9% (801 of 802)
-     - 99.5% (372 of 374)
-     - 27 of 30
-     - 18 of 20
+     - 99.9% (802 of 803)
+     - 99.5% (374 of 376)
+     - 29 of 30, one more proved equivalent
+     - 18 of 20, one more proved equivalent
    * - `hrb_bank`, through this bench
      - 100% (263 of 263)
      - 100% (112 of 112)
@@ -482,9 +483,11 @@ test-mode reset step was added to the bench.
 The bars are 90% of lines and of branches, and 26 of 30 and 14 of 20
 mutants. The one verdict that changed is the partition's synchronizer with
 its `scan_mode` bypass stuck off, which survived at 26 of 30 and is now
-caught by the test-mode reset of `+test=core_reset`. Review R19's RTL
-changed the top's draw, which gained survivor 3 (see below), and the
-partition's `wake` survivor is now number 10. The uncovered line and branch of the top are a read of an
+caught by the test-mode reset of `+test=core_reset`. The RTL of the strip
+reset copies changed the top's draw again. It no longer holds the
+`return_wake` and synchronizer survivors of the draw before, and the
+arbiter and launch register survivors are now numbers 100 and 104. The
+uncovered line and branch of the top are a read of an
 unlisted offset that the register block never sees, since the AHB slave
 answers it with ERROR, and the sample countdown holding its value, which is
 never clocked, because `u_clear_gate` opens only for a reset, a clear or a
@@ -524,29 +527,14 @@ no test written from the specification can.
    * - Level, number
      - Mutant
      - Caught by, or the reason it cannot be
-   * - `hrb_top` 3
-     - `return_wake` loaded with 1 instead of 0 in reset
-     - nothing. The return gate's enable also takes the east strip's reset
-       term, which is high from the assertion of the core reset until two
-       edges after its release, because that strip's reset synchronizer
-       samples the same `rst_n` on the same edges. From the first edge
-       after release `return_wake` takes its value from its inputs again,
-       so the enable is the same at every edge. `make gate-equivalence`
-       passes with it at seed 1, with the same closed shares
    * - `hrb_top` 10
      - the registered `wake` of partition 0 stuck high
      - `make bank-test`, with the partition's `wake` register stuck high:
        the gated clock runs 50 edges in 50 idle cycles
-   * - `hrb_top` 16
-     - the first stage of partition 6's reset synchronizer without reset
-     - `make bank-test`: `bank_ready` rises 65 edges after release instead
-       of 66. At the top ports it cannot be seen, because `lane_ready` waits
-       for every `bank_ready`, and a swap or maintenance read issued one
-       cycle sooner cannot be told apart through `STATUS`
-   * - `hrb_top` 101
+   * - `hrb_top` 100
      - the read-count term of partition 2's arbiter busy inverted
      - `make bank-test`: the gated clock runs while idle
-   * - `hrb_top` 105
+   * - `hrb_top` 104
      - lane 4's launch register of row 0 loaded on launches to row 1 too
      - `make top-test`: the partition models of row 0 report lane 4's
        requests for banks of row 1 on their bus (552 errors at seed 1).
