@@ -247,8 +247,10 @@ module hrb_miss_merge #(
   end
 
   // The held miss loads on taken, which waits for miss_ready, so it keeps its
-  // enable mux instead of a leaf gate (no_clock_gate on the ports it drives)
+  // enable mux instead of a leaf gate. The attribute stands on the ports as
+  // well, since synthesis may name the flops after either.
   for (genvar port = 0; port < 2; port++) begin : gen_port
+    (* no_clock_gate *)
     logic [54:0] held;
 
     always_ff @(posedge clk) begin
