@@ -377,7 +377,16 @@ Unlike the top-level bench, they may look inside the design.
        (`u_csr.access` high), the payload has held the same value at the two
        edges before; `rdata` never changes while the acknowledge is up;
        swap list words read right after their writes, back to back and
-       while a list runs
+       while a list runs;
+       five late-copy runs, each a core reset in which one of
+       the top's reset copies (west, south, east, north, core) is forced
+       high for one more edge after its release, with lookups waiting on
+       every lane and a fill return at every edge around the release, then
+       lookups and a four-entry swap list; at no edge does a lane or fill
+       handshake happen while the lane ingress or the swap engine is in
+       reset; no miss reaches the miss merge's return stage while its
+       bank's FIFO is full, since the entry at the write pointer is written
+       for every miss in the stage
    * - `make ahb-hold-bad`
      - the bench of `make top-test` at eight banks, seed 1, on a copy of
        the top whose `u_req_sync` is a single flop, and on a copy of the
@@ -386,6 +395,17 @@ Unlike the top-level bench, they may look inside the design.
      - must fail the payload check, since the register block then takes
        the payload one edge sooner, and the read data check, since `rdata`
        then changes one edge after the acknowledge rises
+   * - `make fill-reset-bad`
+     - the bench of `make top-test` at eight banks, seed 1, on a copy of
+       the top whose `fill_ready` follows the east strip's reset copy alone
+     - must fail the reset handshake check in the run with the north copy
+       late, since a fill return is then taken while the swap engine is
+       still in reset
+   * - `make miss-fifo-bad`
+     - the bench of `make top-test` at eight banks, seed 1, on a copy of
+       the top whose miss FIFOs hold two entries (`RET_CREDITS` of 2)
+       behind partition models with four return credits
+     - must fail the miss FIFO check
 
 The payload check stands behind the 1,700 ps bound of the payload paths
 (see Timing budgets, Resets and crossings). Each run of `make top-test`
@@ -394,7 +414,16 @@ two edges before. It also sees 229 to 257 read acknowledges, 12 of them
 list reads, and no `rdata` that changed while the acknowledge was up. With
 the one-flop synchronizer, `make ahb-hold-bad` fails 175 of 417 captures.
 The others repeat the payload of the transfer before, as the status polls
-do. With the early acknowledge it fails all 12 list reads. CI runs it.
+do. With the early acknowledge it fails all 12 list reads. CI runs it,
+and `make fill-reset-bad` and `make miss-fifo-bad` as well. In every run
+of `make top-test` a bank holds up to four misses, one in the return stage
+and three in its FIFO, and none arrives while the FIFO is full.
+
+The late-copy runs force the copy's net inside `dut`, which Verilator
+supports, so they stay in the unit bench. In every run `fill_ready` rises
+four edges after the release of `rst_n`, five with the east copy late, and
+`lane_ready` after 74 edges. The forced edge is a logical edge only, since
+the simulation has no delays.
 
 Not covered
 -----------
@@ -438,7 +467,8 @@ Coverage and mutants
 
 The figures below come from
 `signoff run signoff/hrb_top.toml --only lock,design,bench,coverage,mutants -j 4`
-on commit fc68327, whose RTL has the registered list read, and the same
+on commit e27a021, whose RTL has the strip reset copies, the miss FIFO write
+on the stage alone and the registers kept off leaf gates, and the same
 command on `signoff/hrb_bank.toml` on commit 5f2890c, whose RTL is that of
 the review fixes R16 to R18. Each partition mutant is made in the
 `hrb_bank` module, so all eight partitions carry it, and this bench judges it
@@ -454,10 +484,10 @@ test-mode reset step was added to the bench.
      - General mutants caught
      - Control mutants caught
    * - `hrb_top`
-     - 100% (811 of 811)
-     - 99.7% (377 of 378)
-     - 27 of 30
-     - 18 of 20
+     - 99.9% (802 of 803)
+     - 99.5% (374 of 376)
+     - 29 of 30, one more proved equivalent
+     - 18 of 20, one more proved equivalent
    * - `hrb_bank`, through this bench
      - 100% (263 of 263)
      - 100% (112 of 112)
@@ -467,16 +497,15 @@ test-mode reset step was added to the bench.
 The bars are 90% of lines and of branches, and 26 of 30 and 14 of 20
 mutants. The one verdict that changed is the partition's synchronizer with
 its `scan_mode` bypass stuck off, which survived at 26 of 30 and is now
-caught by the test-mode reset of `+test=core_reset`. Review R19's RTL
-changed the top's draw, which gained survivor 3 (see below), and the
-partition's `wake` survivor is now number 10. With the registered list read the counts
-and the five survivors are the same. The uncovered branch of the
-top is the sample countdown holding its value, which is never clocked,
-because `u_clear_gate` opens only for a reset, a clear or a registered
-handshake. The default of the register block's read decode now counts as
-covered only because a list address passes through it. The value it gives
-is never loaded, and no read of an unlisted offset reaches the register
-block, since the AHB slave answers it with ERROR.
+caught by the test-mode reset of `+test=core_reset`. The RTL of the strip
+reset copies changed the top's draw again. It no longer holds the
+`return_wake` and synchronizer survivors of the draw before, and the
+arbiter and launch register survivors are now numbers 100 and 104. The
+uncovered line and branch of the top are a read of an
+unlisted offset that the register block never sees, since the AHB slave
+answers it with ERROR, and the sample countdown holding its value, which is
+never clocked, because `u_clear_gate` opens only for a reset, a clear or a
+registered handshake.
 
 The full buckets of `+test=swap_race` catch a stuck key bit in one bank's
 tag compare and an arbiter that marks every slot as the read of INVALIDATE.
@@ -512,29 +541,14 @@ no test written from the specification can.
    * - Level, number
      - Mutant
      - Caught by, or the reason it cannot be
-   * - `hrb_top` 3
-     - `return_wake` loaded with 1 instead of 0 in reset
-     - nothing. The return gate's enable also takes the east strip's reset
-       term, which is high from the assertion of the core reset until two
-       edges after its release, because that strip's reset synchronizer
-       samples the same `rst_n` on the same edges. From the first edge
-       after release `return_wake` takes its value from its inputs again,
-       so the enable is the same at every edge. `make gate-equivalence`
-       passes with it at seed 1, with the same closed shares
    * - `hrb_top` 10
      - the registered `wake` of partition 0 stuck high
      - `make bank-test`, with the partition's `wake` register stuck high:
        the gated clock runs 50 edges in 50 idle cycles
-   * - `hrb_top` 16
-     - the first stage of partition 6's reset synchronizer without reset
-     - `make bank-test`: `bank_ready` rises 65 edges after release instead
-       of 66. At the top ports it cannot be seen, because `lane_ready` waits
-       for every `bank_ready`, and a swap or maintenance read issued one
-       cycle sooner cannot be told apart through `STATUS`
-   * - `hrb_top` 101
+   * - `hrb_top` 100
      - the read-count term of partition 2's arbiter busy inverted
      - `make bank-test`: the gated clock runs while idle
-   * - `hrb_top` 105
+   * - `hrb_top` 104
      - lane 4's launch register of row 0 loaded on launches to row 1 too
      - `make top-test`: the partition models of row 0 report lane 4's
        requests for banks of row 1 on their bus (552 errors at seed 1).

@@ -34,7 +34,7 @@ top-test: top-lint $(TOP_BUILD)/obj8/Vtop_unit_tb $(TOP_BUILD)/obj6/Vtop_unit_tb
 		for seed in $(TOP_SEEDS); do \
 			echo "top-test: $$banks banks, seed $$seed"; \
 			$(TOP_BUILD)/obj$$banks/Vtop_unit_tb +verilator+seed+$$seed > $(TOP_BUILD)/run$$banks.$$seed.log 2>&1; \
-			grep -E "^(FAIL|TOP TEST|lookups|operations|wake|handshake)" $(TOP_BUILD)/run$$banks.$$seed.log; \
+			grep -E "^(FAIL|TOP TEST|lookups|operations|wake|handshake|reset|fifo|late copy)" $(TOP_BUILD)/run$$banks.$$seed.log; \
 			grep -q "^TOP TEST PASS" $(TOP_BUILD)/run$$banks.$$seed.log || exit 1; \
 		done; \
 	done
@@ -70,6 +70,38 @@ endef
 # read data check must fail on a register block that acknowledges a list read
 # at the edge that takes the request, one edge before its data is loaded.
 ahb-hold-bad:
-	$(call hold_reject,one_flop_sync,rtl/hrb_top.sv,'/hrb_sync u_req_sync (/$(comma)/);/c\  always_ff @(posedge clk) xfer_req_seen <= ~rst & xfer_req;',FAIL: payload)
+	$(call hold_reject,one_flop_sync,rtl/hrb_top.sv,'/hrb_sync u_req_sync (/$(comma)/);/c\  always_ff @(posedge clk) xfer_req_seen <= ~north_rst & xfer_req;',FAIL: payload)
 	$(call hold_reject,early_list_ack,rtl/hrb_csr.sv,'s/if ((access & ~list_access) | list_read)/if (access | list_read)/',FAIL: rdata)
 	@echo "ahb-hold-bad: PASS, both broken handshakes were rejected"
+
+# Run the bench of top-test on a broken copy of the top and expect one of
+# its checks to fail. $(1) case, $(2) sed expression, $(3) FAIL line
+define top_reject
+	@mkdir -p $(TOP_BUILD)/$(1)
+	@sed '$(2)' rtl/hrb_top.sv > $(TOP_BUILD)/$(1)/hrb_top.sv
+	@! cmp -s rtl/hrb_top.sv $(TOP_BUILD)/$(1)/hrb_top.sv || { echo "$(1): FAIL, the edit did not apply"; exit 1; }
+	@echo "$(1): building the broken top, 8 banks"
+	@verilator --binary --timing -j $(SIM_THREADS) -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
+	  -DTEST_EIGHT -DTEST_BANKS=8 -Itests/top --Mdir $(TOP_BUILD)/$(1)/obj8 --top-module top_unit_tb \
+	  $(TOP_TEST_MODELS) $(filter-out rtl/hrb_top.sv,$(TOP_RTL)) $(TOP_BUILD)/$(1)/hrb_top.sv tests/top/top_unit_tb.sv \
+	  > $(TOP_BUILD)/$(1)/build.log 2>&1 \
+	  || { grep -m5 '%Error' $(TOP_BUILD)/$(1)/build.log; echo "$(1): FAIL, the build failed"; exit 1; }
+	@echo "$(1): 8 banks, seed 1"
+	@$(TOP_BUILD)/$(1)/obj8/Vtop_unit_tb +verilator+seed+1 > $(TOP_BUILD)/$(1)/run8.1.log 2>&1; \
+	  grep -m2 "^$(3)" $(TOP_BUILD)/$(1)/run8.1.log; grep -E "^(reset|fifo|TOP TEST)" $(TOP_BUILD)/$(1)/run8.1.log
+	@! grep -q "^TOP TEST PASS" $(TOP_BUILD)/$(1)/run8.1.log || { echo "$(1): FAIL, the broken top passed"; exit 1; }
+	@grep -q "^$(3)" $(TOP_BUILD)/$(1)/run8.1.log || { echo "$(1): FAIL, the run failed without \"$(3)\""; exit 1; }
+	@echo "$(1): PASS, the broken top was rejected"
+endef
+
+.PHONY: fill-reset-bad miss-fifo-bad
+
+# fill_ready on the east strip's copy alone lets a fill return in while the
+# swap engine's north copy, released one edge late, still holds it in reset
+fill-reset-bad:
+	$(call top_reject,fill-reset-bad,s/assign fill_ready = ~(fill_rst | east_hold\[1\]);/assign fill_ready = ~fill_rst;/,FAIL: fill return taken)
+
+# A miss FIFO of two entries behind partitions with four return credits
+# receives misses while full
+miss-fifo-bad:
+	$(call top_reject,miss-fifo-bad,s/localparam int RET_CREDITS = 4;/localparam int RET_CREDITS = 2;/,FAIL: miss in bank)

@@ -17,8 +17,11 @@ module hrb_miss_merge #(
   output logic [63:0]             read_data,
   output logic [1:0]              miss_valid,
   input  logic [1:0]              miss_ready,
+  (* no_clock_gate *)
   output logic [79:0]             miss_key,
+  (* no_clock_gate *)
   output logic [5:0]              miss_lane,
+  (* no_clock_gate *)
   output logic [23:0]             miss_tag,
   output logic                    busy
 );
@@ -132,8 +135,13 @@ module hrb_miss_merge #(
       end
     end
 
+    // Write the slot at the write pointer for every miss in the stage, and
+    // let push, which waits for miss_ready, move only the pointer. The slot
+    // is always free then: a partition sends a miss only on one of its
+    // RET_CREDITS return credits, and a credit goes back only after its miss
+    // has left, so the stage and the FIFO hold at most RET_CREDITS misses.
     always_ff @(posedge clk) begin
-      if (push) begin
+      if (stage_miss) begin
         entry[write_pointer[POINTER_BITS-1:0]] <= stage_data[bank][54:0];
       end
     end
@@ -238,7 +246,11 @@ module hrb_miss_merge #(
     end
   end
 
+  // The held miss loads on taken, which waits for miss_ready, so it keeps its
+  // enable mux instead of a leaf gate. The attribute stands on the ports as
+  // well, since synthesis may name the flops after either.
   for (genvar port = 0; port < 2; port++) begin : gen_port
+    (* no_clock_gate *)
     logic [54:0] held;
 
     always_ff @(posedge clk) begin

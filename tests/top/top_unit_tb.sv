@@ -53,6 +53,7 @@ module top_unit_tb;
   int miss_ready_percent;
   int fill_ready_percent;
   bit fill_stale_check;
+  bit fill_flood;
 
   // Clocks
   always #0.5 clk = ~clk;
@@ -237,7 +238,46 @@ module top_unit_tb;
         fills.delete(pick);
       end
     end
+    if (fill_flood) begin
+      fill_valid <= 1'b1;
+      fill_id <= 2'($urandom);
+      fill_data <= '1;
+    end
     if (fills.size() > fill_outstanding_max) fill_outstanding_max = fills.size();
+  end
+
+  // The miss merge writes a FIFO entry for every miss in its return stage, so
+  // a miss may reach the stage only while its bank's FIFO has a free slot
+  int fifo_overruns;
+  int fifo_most;
+
+  for (genvar bank = 0; bank < NB; bank++) begin : gen_fifo_check
+    always @(posedge clk) begin
+      automatic int held = int'(3'(dut.u_miss_merge.gen_bank[bank].write_pointer
+                                   - dut.u_miss_merge.gen_bank[bank].read_pointer));
+      if (dut.u_miss_merge.gen_bank[bank].stage_miss && held + 1 > fifo_most) fifo_most = held + 1;
+      if (dut.u_miss_merge.gen_bank[bank].stage_miss && held == dut.u_miss_merge.RET_CREDITS) begin
+        $display("FAIL: miss in bank %0d's return stage with its FIFO full at cycle %0d", bank, cycle);
+        fifo_overruns++;
+        errors++;
+      end
+    end
+  end
+
+  // No port takes a transfer while the unit behind it is in reset
+  int reset_handshakes;
+
+  always @(posedge clk) begin
+    if ((lane_valid & lane_ready) != 8'd0 && dut.u_lane_ingress.rst) begin
+      $display("FAIL: lane handshake at cycle %0d with the lane ingress in reset", cycle);
+      reset_handshakes++;
+      errors++;
+    end
+    if (fill_valid && fill_ready && dut.u_swap_engine.rst) begin
+      $display("FAIL: fill return taken at cycle %0d with the swap engine in reset", cycle);
+      reset_handshakes++;
+      errors++;
+    end
   end
 
   // Register handshake payload. Every edge at which the register block takes
