@@ -29,8 +29,11 @@ foreach inst [$block getInsts] {
 # from the rest of its unit, and its read select crossed the die (run
 # top-29: -251 ps at placement with ideal clocks). The response stations of
 # row 1 went to the west and north strips in the same way, which gave the
-# stations' root gate copies in 13 clock regions (run top-31).
-set home_strips [dict create u_miss_merge/* east u_lane_ingress/* west gen_bank*.u_rsp_station/* south]
+# stations' root gate copies in 13 clock regions (run top-31). The south
+# strip's reset synchronizer is cleared from the west strip's copy, so it
+# is sent to the stations that it resets.
+set home_strips [dict create u_miss_merge/* east u_lane_ingress/* west gen_bank*.u_rsp_station/* south \
+  u_south_reset/* south]
 set clearance [expr { 2 * $dbu }]
 set core [$block getCoreArea]
 set homed 0
