@@ -13,7 +13,8 @@ requirements, the specification and the interface. The RTL fixes of R16 to
 R18 are in, and R17 still waits for its idle power figure on a routed top.
 R19 comes from an estimate of idle power on run top-28's clock tree, not
 from a review. Its RTL fix is in, and like R17 it waits for its idle power
-figure on a routed top.
+figure on a routed top. R20 comes from the timing of run top-30's routed
+top, not from a review.
 Each finding below was worked through a concrete case, and the specification
 was fixed where it held. The last column names the bench run
 (`+test=NAME` of the top-level testbench) or flow run that covers it.
@@ -324,3 +325,23 @@ was fixed where it held. The last column names the bench run
        `return_hold_short` stop on a difference; `make check-gate-enables`
        and its bad input with `rsp_valid` and `ret_valid` in the new
        enables; `make check-idle-power` on a routed top (not run yet)
+   * - R20
+     - One core reset synchronizer in the east strip reset every unit of
+       the top through one net that crossed the die within a cycle. On
+       the routed top of run top-30 its paths missed setup at SS on 265
+       endpoints, by up to 333 ps (`u_core_reset` to `east_wake`, the net
+       running from the east strip to the west and back), 36 ns in all.
+       The top's other synchronizers of `rst_n` (one in the west, east and
+       north strips) release at the same edge only when `rst_n` rises
+       clear of the clock, and can release one edge apart.
+     - medium
+     - Every unit and top register takes the reset copy of its own strip,
+       and the south strip gets a synchronizer of its own, cleared by the
+       west copy. The specification's reset section works through every
+       signal between strips and shows that a one-edge difference in
+       either direction moves no transfer, credit or wake.
+     - the late-copy runs of `make top-test` (each copy released one edge
+       after the others with lookups waiting and a fill return at every
+       edge, then lookups and a swap list); `make fill-reset-bad`;
+       `+test=core_reset`, `+test=both_resets`, `make check-xreset-rtl`;
+       timing of the routed top (run top-33)

@@ -409,12 +409,12 @@ Unlike the top-level bench, they may look inside the design.
 
 The payload check stands behind the 1,700 ps bound of the payload paths
 (see Timing budgets, Resets and crossings). Each run of `make top-test`
-checks 331 to 359 captures and finds none whose payload changed within the
-two edges before. It also sees 229 to 257 read acknowledges, 12 of them
+checks 732 to 783 captures and finds none whose payload changed within the
+two edges before. It also sees 575 to 626 read acknowledges, 22 of them
 list reads, and no `rdata` that changed while the acknowledge was up. With
-the one-flop synchronizer, `make ahb-hold-bad` fails 175 of 417 captures.
+the one-flop synchronizer, `make ahb-hold-bad` fails 256 of 966 captures.
 The others repeat the payload of the transfer before, as the status polls
-do. With the early acknowledge it fails all 12 list reads. CI runs it,
+do. With the early acknowledge it fails all 22 list reads. CI runs it,
 and `make fill-reset-bad` and `make miss-fifo-bad` as well. In every run
 of `make top-test` a bank holds up to four misses, one in the return stage
 and three in its FIFO, and none arrives while the FIFO is full.
