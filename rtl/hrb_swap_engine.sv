@@ -77,7 +77,6 @@ module hrb_swap_engine #(
   logic [3:0] slot_filled;
   logic [3:0] fill_outstanding;
   logic [3:0][58:0] slot_fields;
-  (* no_clock_gate *)
   logic [3:0][255:0] fill_buffer;
   logic fill_accept;
 
