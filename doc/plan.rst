@@ -460,22 +460,18 @@ gates missed setup at SS by the amounts below.
      - the row launch, through the hash of the head key and the credit check
      - `u_launch_gate`
      - -217 ps
-   * - the swap engine's fill buffers
-     - 1,024
-     - `fill_valid` and `fill_id` (550 ps of input delay)
-     - `u_fill_gate`
-     - -169 ps
    * - the miss merge's held misses (`miss_key`, `miss_lane`, `miss_tag`)
      - 110
      - a grant, through `miss_ready` (550 ps of input delay)
      - `u_merge_gate`
      - -135 ps
 
-This takes the top's netlist from 164 leaf gates to 142 and adds about 4,800
-cells at synthesis (41,396 against 46,198), the enable muxes of the 2,110
-flops and the buffers of their 22 enables. The miss FIFO entries keep their
-leaf gates, because their enable no longer waits for `miss_ready` (see
-below).
+The miss FIFO entries keep their leaf gates, because their enable no longer
+waits for `miss_ready` (see below). The swap engine's fill buffers keep
+theirs as well. Without them, the enable muxes of all 1,024 flops hung on
+`fill_valid` and `fill_id`, and 976 of those flops missed setup by up to
+64 ps on run top-33's global route, 38.9 ns in all, where the gates'
+enables had missed by 0.6 ns in all on run top-32's.
 
 A partition answers only what the top has sent it, so the top knows ahead
 when `rsp_valid` or `ret_valid` can rise. The response stations' first stage
