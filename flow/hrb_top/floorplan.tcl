@@ -125,6 +125,15 @@ foreach entry $banks {
         insert_buffer -buffer_cell $::env(HRB_PIN_BUFFER) -net [get_nets -of_objects [get_pins $pin]] \
           -buffer_name pin_driver
         incr pin_buffers
+
+        # Hold the gate's own net as well, since the buffer is moved beside
+        # the gate after global placement, and the placement's repair had
+        # strung buffers along it toward the pin (run top-34)
+        foreach buffer [[$iterm getNet] getITerms] {
+          if { [$buffer isOutputSignal] } {
+            [[[$buffer getInst] findITerm A] getNet] setDoNotTouch 1
+          }
+        }
       }
     }
   }
