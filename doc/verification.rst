@@ -467,8 +467,9 @@ Coverage and mutants
 
 The figures below come from
 `signoff run signoff/hrb_top.toml --only lock,design,bench,coverage,mutants -j 4`
-on commit e27a021, whose RTL has the strip reset copies, the miss FIFO write
-on the stage alone and the registers kept off leaf gates, and the same
+on commit 918e43d, whose RTL has the registered list read, the strip reset
+copies, the miss FIFO write on the stage alone and the registers kept off
+leaf gates, and the same
 command on `signoff/hrb_bank.toml` on commit 5f2890c, whose RTL is that of
 the review fixes R16 to R18. Each partition mutant is made in the
 `hrb_bank` module, so all eight partitions carry it, and this bench judges it
@@ -484,8 +485,8 @@ test-mode reset step was added to the bench.
      - General mutants caught
      - Control mutants caught
    * - `hrb_top`
-     - 99.9% (802 of 803)
-     - 99.5% (374 of 376)
+     - 100% (812 of 812)
+     - 99.7% (379 of 380)
      - 29 of 30, one more proved equivalent
      - 18 of 20, one more proved equivalent
    * - `hrb_bank`, through this bench
@@ -500,12 +501,14 @@ its `scan_mode` bypass stuck off, which survived at 26 of 30 and is now
 caught by the test-mode reset of `+test=core_reset`. The RTL of the strip
 reset copies changed the top's draw again. It no longer holds the
 `return_wake` and synchronizer survivors of the draw before, and the
-arbiter and launch register survivors are now numbers 100 and 104. The
-uncovered line and branch of the top are a read of an
-unlisted offset that the register block never sees, since the AHB slave
-answers it with ERROR, and the sample countdown holding its value, which is
-never clocked, because `u_clear_gate` opens only for a reset, a clear or a
-registered handshake.
+arbiter and launch register survivors are now numbers 100 and 104, and the
+registered list read left the draw and its verdicts as they were. The
+uncovered branch of the top is the sample countdown holding its value,
+which is never clocked, because `u_clear_gate` opens only for a reset, a
+clear or a registered handshake. The default of the register block's read
+decode counts as covered only because a list address passes through it.
+The value that it gives is never loaded, and no read of an unlisted offset
+reaches the register block, since the AHB slave answers it with ERROR.
 
 The full buckets of `+test=swap_race` catch a stuck key bit in one bank's
 tag compare and an arbiter that marks every slot as the read of INVALIDATE.

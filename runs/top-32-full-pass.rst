@@ -1,0 +1,212 @@
+Top runs 32 to 35: GDS and sign-off on the current RTL, and the routed paths
+============================================================================
+
+Run 32 took the top of commit d3bbca4 (design review R19's root gates)
+from synthesis to its GDS, on partition views written again from run
+bank-28's finished database with the supply pin pieces of 4.4 um every
+5 um (`make -o finish-bank abstract-bank FLOW_BANK_ABSTRACT=final`), in a
+worktree of its own with eight threads (`make -o abstract-bank finish-top
+FLOW_BANK_ABSTRACT=final NUM_CORES=8`, 124 minutes). Runs 33 to 35 rebuilt
+the top on the RTL and flow changes that the routed paths of run 30 called
+for (below). Slack is at SS: with ideal clocks after placement, with
+propagated clocks after the tree, and on the global routes' parasitics
+before the route stage sizes the long nets' drivers.
+
+Run 32
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Figure
+   * - placement, worst setup (ideal clocks)
+     - -2.0 ps, -2.1 ps in all
+   * - after the tree, worst setup and hold
+     - -107.5 ps, +0.9 ps
+   * - after the tree, idle clock power estimate
+     - 3.52 mW (run 31: 3.51 mW)
+   * - global route, overflow
+     - 0
+   * - global route, worst setup and hold
+     - -293.0 ps, -31.4 ps
+   * - detailed route
+     - 0 violations after 13 iterations, 93 minutes
+   * - finishing report
+     - `All shapes on net VDD are connected`, and VSS
+
+The detailed route's violations went 37,756, 7,264, 5,703, 597, 259, 212,
+125, 97, 37, 23, 7, 7 and 0. The route stage first sized 3,915 drivers of
+nets over 100 um. With the partition views' new supply pieces every
+partition has its via stacks, and the finishing stage wrote the GDS.
+
+`make bus-report-top` on the routed database:
+
+.. code-block:: text
+
+   bus: request nets 992 mean_um 301.1 longest_um 441.8 layers M2 2%, M3 1%, M4 3%, M5 2%, M6 90%, M7 2%
+   bus: credits nets 64 mean_um 216.8 longest_um 424.0 layers M2 16%, M3 12%, M4 6%, M5 11%, M6 49%, M7 7%
+   bus: responses nets 2176 mean_um 114.9 longest_um 567.0 layers M2 1%, M3 6%, M4 6%, M5 8%, M6 9%, M7 71%
+   bus: maintenance nets 638 mean_um 294.8 longest_um 442.4 layers M2 1%, M3 1%, M4 3%, M5 1%, M6 92%, M7 2%
+   bus: return nets 544 mean_um 174.1 longest_um 489.5 layers M2 4%, M3 6%, M4 13%, M5 7%, M6 67%, M7 3%
+
+The row buses now run 92 to 94% of their length on M6 and M7 (run 21: 39
+and 40%), and their longest net is 442 um (run 21: 1,294 um).
+
+The routed paths of run 30
+--------------------------
+
+Run 30's routed database (commit b7440ca, the RTL before R19) was timed at
+SS in OpenSTA with the parasitics that its finishing report had extracted:
+-440.7 ps and 113.8 ns of negative slack. The failing endpoints, grouped
+by the units of their start and end points:
+
+.. list-table::
+   :header-rows: 1
+
+   * - From
+     - To
+     - Endpoints
+     - In all
+     - Worst
+   * - `u_core_reset`
+     - lane ingress, top registers, response stations
+     - 265
+     - -36.2 ns
+     - -333.1 ps
+   * - `miss_ready`
+     - miss merge (leaf gate enables of the miss FIFO)
+     - 395
+     - -29.1 ns
+     - -135.4 ps
+   * - `u_req_sync`
+     - swap engine, register block
+     - 272
+     - -22.8 ns
+     - -242.4 ps
+   * - lane ingress
+     - lane ingress (leaf gate enables of the launch payload)
+     - 148
+     - -7.5 ns
+     - -217.0 ps
+   * - `fill_id`
+     - swap engine (leaf gate enables of the fill buffers)
+     - 81
+     - -7.4 ns
+     - -169.2 ps
+   * - miss merge return stage
+     - miss merge, register block
+     - 25
+     - -4.8 ns
+     - -440.7 ps
+   * - top registers (worst `banks_ready_q`)
+     - `lane_ready`, lane ingress
+     - 48
+     - -3.0 ns
+     - -260.8 ps
+   * - `lane_wake`
+     - partitions' `wake` pins
+     - 2
+     - -0.3 ns
+     - -239.7 ps
+   * - others (the lane skid's gates, scan inputs)
+     -
+     - 53
+     - -2.7 ns
+     - -178.5 ps
+
+Most of them cross the die. The core reset's synchronizer stood in the east
+strip, and its net ran to the west strip through the north strip and back
+to the east strip's `east_wake`:
+
+.. code-block:: text
+
+   u_core_reset/stage2_n   (392.1 289.2)    628.4
+   wire12417              (250.7 358.6)   1012.5
+   place10833             ( 12.5 235.2)   1247.4
+   wire12401              (193.8 358.6)   1460.2
+   place9960              (402.2 241.7)   1725.5
+   east_wake[2]/D                         1847.5   required 1514.4
+
+The register block's synchronized request selected the swap list's one
+read port (`list_read ? list_read_index : walk`), a 32-to-1 mux over 59
+bits whose output also loads the swap engine's own slots and fill request,
+in the cycle after the crossing. Leaf gates whose enables come from a port
+with 550 ps of input delay, or through the lane hash and credit check, see
+the clock about 100 ps before their registers and need about 60 ps of
+setup. And the wake pins' OR gate, a NAND2x1 on a held net, drove 86 fF
+with 1.1 ns of slew.
+
+These RTL changes followed, each checked by the unit bench, the top-level
+bench through `signoff` (design, bench, coverage, mutants), the lock-step
+check of the root gates, the enable trace and the four-state reset check:
+
+- The register block registers a list read and acknowledges it one edge
+  later with its data (commit a114b2f).
+- Every unit and top register takes the reset copy of its own strip, and
+  the south strip gets a synchronizer of its own (design review R20,
+  commit 7932f04).
+- The miss FIFO's entries are written for every miss in the return stage,
+  and only the write pointer waits for the grant, so `miss_ready` leaves
+  their gate enables (commit 8a94d35).
+- The launch payload and the held misses carry `no_clock_gate` and keep
+  their enable muxes (commit fe48bed).
+
+Runs 33 to 35
+-------------
+
+Run 33 (commit 0b2227a) took those changes to its global route, with one
+flow change beside them: a BUFx16f behind each logic gate that drives a
+partition input, which put a strong driver on each `wake` pin's held wire.
+The placer put those drivers in the strips nearest the pins, across the
+die from their OR gates, and the net between them ran 370 um below M6:
+`u_bank1/wake` missed by 333 ps. With placement parasitics on its global
+route the fill buffers' enable muxes, which `no_clock_gate` had put on
+`fill_valid` and `fill_id`, missed on 976 endpoints, 38.9 ns in all, so
+the fill buffers got their leaf gates back. Its detailed route was stopped.
+
+Run 34 (commit 70716b0) moved each driver beside its gate after global
+placement, but the placement's own repair had already strung buffers
+along the gate's net toward the pin, so the driver was moved beside the
+last of them, and `u_bank4/wake` missed by 445 ps. Its detailed route was
+stopped in its first iteration. Run 35 (commit 1b24efe) holds that net as
+well, so the driver stands beside its gate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Global route
+     - Run 32
+     - Run 33
+     - Run 34
+     - Run 35
+   * - overflow
+     - 0
+     - 0
+     - 0
+     - 0
+   * - worst setup at SS
+     - -293.0 ps
+     - -333.1 ps
+     - -445.5 ps
+     - -198.2 ps
+   * - worst hold at SS
+     - -31.4 ps
+     - -22.7 ps
+     - -35.2 ps
+     - -25.6 ps
+   * - worst setup after the tree
+     - -107.5 ps
+     - -63.0 ps
+     - -71.4 ps
+     - -69.3 ps
+
+On run 35's global route, timed again with its parasitics, the top misses
+by 206.7 ps and 26.2 ns in all. What is left: `miss_ready` into the miss
+merge's held misses and read pointers (171 endpoints, 12.7 ns), `fill_id`
+into the fill buffers' leaf gates (99, 5.9 ns), `banks_ready_q` into
+`lane_ready` and the lane ingress's gates (32, 2.2 ns, -206.7 ps), the
+south reset copy into the station and response gates (15, 1.3 ns,
+-148.2 ps), the swap list's walk into the register block's read data (21,
+1.2 ns), the request row bus into the partitions of column 3 (32, 1.4 ns,
+-122.9 ps) and the `wake` pins of banks 0 and 6 (-121.3 and -75.0 ps).
