@@ -67,3 +67,6 @@ top-29-place,2026-12-27,hrb_top,placement with the read result from the return s
 top-30-grt,2026-12-27,hrb_top,units kept in their strips and a core reset chain; clock tree and global route (20 iterations); detailed route started,-0.559,-76.257,-0.034,0,-,-,-
 top-30-route,2026-12-27,hrb_top,detailed route of run 30 (22 iterations; 79 minutes at ten threads); no violation; the finishing report stopped on row 0's supply connectivity (PSM-0069) before the GDS; no sign-off,-,-,-,0,0,-,-
 top-31-cts,2026-12-27,hrb_top,design review R19's root gates; stations kept in the south strip; clock tree (idle clock estimate 3.51 mW at SS),-0.082,-16.191,0.006,-,-,-,-
+top-32-signoff,2026-12-27,hrb_top,GDS and whole sign-off on commit d3bbca4 (R19's root gates): SIGNOFF FAIL with routing DRC and LVS clean; open slack IR clocks electrical levels and the register check,-0.309,-86.390,-0.119,0,0,10525.9,57334
+top-33-grt,2026-12-27,hrb_top,strip reset copies and the other RTL changes from run 30's routed paths; strong drivers on the wake pins placed by the placer; global route; detailed route stopped,-0.333,-,-0.023,0,-,-,-
+top-34-grt,2026-12-27,hrb_top,wake pin drivers moved beside their gates after placement's repair had buffered the gate nets; global route; detailed route stopped,-0.445,-,-0.035,0,-,-,-

@@ -53,6 +53,86 @@ partition has its via stacks, and the finishing stage wrote the GDS.
 The row buses now run 92 to 94% of their length on M6 and M7 (run 21: 39
 and 40%), and their longest net is 442 um (run 21: 1,294 um).
 
+Sign-off of run 32
+------------------
+
+`make signoff-top SIGNOFF_THREADS=7` in the same worktree, on the
+partition's run of bank-28, took 45 minutes:
+
+.. code-block:: text
+
+   SIGNOFF FAIL hrb_top (not signed off): 19 passed; failed: rtl, routing, drc, lvs;
+   open: ir, slack, clocks, electrical, levels
+
+Routing, DRC and LVS failed only on their pending rows from run 21
+("nothing fails under the pending row"): the route is clean, the deck
+found no marker in its judged rules on the 328 of the die's 1,638 windows
+that it ran (186,552 markers lie in 17 rules that stock blocks break too,
+which the check does not judge), and the GDS's metal traces to the
+netlist's pins (the kit has no LVS deck).
+Those rows are gone. The bench on the final netlist, equivalence, the
+crossings and the power grid pass. What is open:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Figure
+   * - slack
+     - func at SS: setup -227.7 ps on 1,140 endpoints, 86.4 ns in all;
+       output setup -309.0 ps at `lane_ready[5]` from `banks_ready_q`;
+       hold -103.5 ps at FF on 995 endpoints of the request row bus
+       (`u_lane_ingress/req_tag[24]` to `u_bank2`); shift: hold -119.3 ps
+       at FF from `scan_in` to the partitions' scan inputs
+   * - IR drop
+     - VSS 1.74% against 1.7% (12.2 mV in the west strip); VDD passes
+   * - clocks
+     - port skew 130.3 ps against 50 ps at SS, 273 of 4,353 port
+       registers, worst `u_miss_sampler/busy`, 130 ps early
+   * - electrical
+     - 4,373 pins over 320 ps of slew at SS, 1,801 of them `scan_en`
+       pins, worst 1.45 ns at the return stage from `u_bank0/ret_data[59]`;
+       8 pins over capacitance (56.0 fF against 46.1 fF)
+   * - rtl
+     - 65 registers' next states reported different from the RTL,
+       `u_lane_ingress.credit_q[0]` to `[63]` and `west_hold`
+   * - levels
+     - the partition's report predates the top's RTL changes since run
+       bank-28
+
+Grouped by unit, the setup misses at SS in func are those of run 30 less
+the core reset's: `miss_ready` into the miss merge's leaf gates (249
+endpoints, 24.0 ns) and into its read pointers and entries (188, 12.6 ns),
+the register handshake into the swap engine (215, 18.4 ns) and the register
+block (32, 5.3 ns), `banks_ready_q` into the lane ingress's leaf gates
+(106, 10.1 ns) and `fill_id` into the fill buffers' leaf gates (81,
+7.2 ns). The wake pins missed by 11.3 ps at most. Only six of the misses
+end on a scan input. The hold misses at FF lie on the request row bus,
+whose drivers the route stage sized up after the repair after the tree had
+left +0.9 ps. `west_hold[0]` loads `lane_rst` exactly as the registered
+south copy `south_rst` does, and synthesis merges equal registers; the
+credit registers' report is not explained yet. The run's RTL has since
+changed in all of these places except the fill buffers.
+
+The project's checks on the final netlists of run 32 and partition run
+bank-28:
+
+.. code-block:: text
+
+   check-slvt: PASS, slvt_share_pct 11.54 (at most 28)
+   check-scan hrb_top: PASS, 56 chains flush, longest 939 flops (scan_chain_max_flops)
+   check-xreset: PASS, xreset_unknown_samples 0 in 512 clk and 306 hclk cycles
+   check-skew hrb_top: FAIL, port_skew_spread_ps 141.6 (at most 50), 4 failures
+   check-flat: FAIL, flat_setup_wns_ps -338.2, flat_hold_wns_ps -113.6
+
+Flat timing in func reads -259.5 ps of setup at SS and -113.6 ps of hold
+at FF, and by bus at SS: request +112.9 ps, credits -99.0 ps, maintenance
+-129.7 ps, return -34.6 ps, responses +99.5 ps. In shift it reads
+-338.2 ps at SS from `rst_n` through each partition's scan-mode reset
+bypass into the remap SRAM's address: the shift constraints bound `rst_n`
+by 1,000 ps to every endpoint, which at the top ends at the partition pin
+(400 ps there), while flat timing carries it into the partition.
+
 The routed paths of run 30
 --------------------------
 

@@ -12,75 +12,61 @@ top (`hrb_top`), controlled over AHB-Lite.
 ![The routed partition of run bank-28, signal metals M2 to M5 only: the two row SRAMs 4 um in from the side edges, the remap SRAM and the counter register file above the spine, with the channel between them widened in run bank-27](runs/hrb_bank_routed.png)
 
 **Status: not signed off.** The partition `hrb_bank` passes sign-off (run
-bank-28, `SIGNOFF PASS hrb_bank: 27 passed`, run again with the current
-bench): setup +6.2 ps at SS, hold +5.1 ps at FF, clock pin slew 39.1 ps, IR
-drop 0.48%, DRC and LVS clean, the bench on its final netlist, equivalence,
-coverage and mutants. The top `hrb_top` has not passed, and no top has been
-signed off since run top-21, whose long buses ran mostly below M6 (the
-request bus missed setup by 1.55 ns at SS).
+bank-28, `SIGNOFF PASS hrb_bank: 27 passed`): setup +6.2 ps at SS, hold
++5.1 ps at FF, clock pin slew 39.1 ps, IR drop 0.48%, DRC and LVS clean,
+the bench on its final netlist, equivalence, coverage and mutants.
 
-Three causes of that were found and fixed (runs/top-28-bus-layers.rst,
-runs/top-30-placement.rst). The floorplan put banks 2c and 2c+1 in column
-c while the RTL groups banks 0 to 3 on one row bus, so every row bus net
-reached both rows; the first half of the banks now forms row 0. The global
-router halved M6 over the partitions in its two-dimensional view, and the
-flow's region adjustment cut the cells at each partition's edge to one
-track; M6 now keeps its capacity there. Registers whose only input is a
-partition pin, and the core reset's repair buffers, were pulled to the
-nearest strip; the miss merge and lane ingress now stay in their strips and
-the core reset runs on a chain of buffers along the strips. The top's
-global route now has no overflow (from 1,318), the row buses run 88 to 96%
-of their length on M6 and M7, and run top-30's detailed route ended with no
-violation after 22 iterations (run 21: 2,015 after three), the top's first
-clean route. Its finishing report then found the four partitions of row 0
-without a via stack on their supply pins, because the abstract's supply pin
-pieces repeated at a pitch that divides the M8 straps'; the pieces now step
-against the straps, and the top has not been signed off.
+The top `hrb_top` reached its GDS and a whole sign-off run again in run
+top-32 (RTL of commit d3bbca4), for the first time since run top-21. Its
+detailed route ended with no violation, every partition's supply pins have
+their via stacks, and routing, DRC, LVS, the bench on the final netlist,
+equivalence, crossings and power pass. The row buses run 92 to 94% of
+their length on M6 and M7 (run 21: 39 and 40%). It misses setup at SS by
+up to 309 ps (227.7 ps inside, 86.4 ns in all), hold at FF by 103.5 ps on
+the request row bus, the VSS drop by 0.04 points (1.74% against 1.7%),
+port skew (130 ps against 50 ps) and the slew limit on 4,373 pins, and the
+register check reports 65 registers (runs/top-32-full-pass.rst).
 
-The root clock gates' review faults R16 to R18 are fixed in the RTL: no root
-gate enable takes a top input or partition output (every copy's enable
-meets setup by 117 ps or more after the tree in run top-30), the registers
-outside their strips have gates of their own, and `fill_ready` waits out the
-east strip's reset hold. The AHB handshake's held payload has a proven
-1,700 ps bound into `clk`. Idle power was still over its limit by
-estimate (design review R19), because the registers that take late inputs
-hung on the ungated clock; the RTL now puts the response stations' first
-stage and the return stage behind root gates opened from the lane and
-return credits, which no routed top has measured yet; the estimate of the
-top's idle clock power after the tree went from 4.92 to 3.51 mW (run
-top-31). Run top-30, on the RTL before that change, missed
-setup by up to 559 ps after its global route, on the partitions' `wake`
-pins and the return stage's leaf gate enables. The RTL
-is not frozen. Every open item stands in `signoff/pending` with its figure.
+Most of those setup misses cross the die in one cycle. The RTL has since
+been changed where run 30's routed paths called for it: every strip unit
+resets from its own strip's reset copy (design review R20), the register
+block's reads of the swap list start from registers, the miss FIFO's
+writes no longer wait for `miss_ready`, and registers with late enables
+keep their enable muxes instead of leaf gates. With them, and a strong
+driver beside each `wake` pin's OR gate, run top-35's global route misses
+by 198.2 ps (run 32's: 293.0 ps); it is being routed and has no sign-off
+yet. The top's idle power is not yet within its limit on a routed top, the
+RTL is not frozen, and `make signoff` has not been run from a clean
+checkout. Every open item stands in `signoff/pending` with its figure.
 
-![The routed top of run top-21, M6 (orange) and M7 (blue) only: the response bus runs down M7 over the columns, the row buses cross on M6](runs/hrb_top_routed.png)
+![The routed top of run top-32, M6 (orange) and M7 (blue) only: the response bus runs down M7 over the columns, the row buses cross on M6](runs/hrb_top_routed.png)
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Hit latency, every bank | at most 14 cycles, equal | 7 min, 7 max, spread 0 | bench `+test=latency`; sign-off of runs bank-28 and top-21 |
-| Bench quality | 90% lines and branches, mutant bars | partition 100% lines, 100% branches, mutants 27 of 30 and 16 of 20; top 99.9% lines, 99.5% branches, mutants 27 of 30 and 18 of 20 | partition sign-off of run bank-28 with the bench of commit 4c8a1aa; `signoff run signoff/hrb_top.toml --only lock,design,bench,coverage,mutants` on commit 284e74b (design review R19's RTL) |
+| Hit latency, every bank | at most 14 cycles, equal | 7 min, 7 max, spread 0 | bench `+test=latency`; sign-off of runs bank-28 and top-32 |
+| Bench quality | 90% lines and branches, mutant bars | partition 100% lines, 100% branches, mutants 27 of 30 and 16 of 20; top 100% lines, 99.7% branches, mutants 29 of 30 and 18 of 20 | partition sign-off of run bank-28 with the bench of commit 4c8a1aa; `signoff run signoff/hrb_top.toml --only lock,design,bench,coverage,mutants` on commit 918e43d |
 | Sustained lookup rate | at least 80% of peak | 92% (8 banks), 94% (6 banks) | bench `+test=workload`; `make bench-six` |
 | Rate during a bulk swap | at least 90% of the rate without | 100% | bench `+test=swap_bulk` |
 | Starting utilization, partition | 53% | 53.08% | `make check-utilization` on the floorplan of run bank-19 |
-| SLVT share, all levels | at most 28% | 9.7% of 163,816 cells (final netlists) | `make check-slvt` on runs bank-26 and top-21 |
+| SLVT share, all levels | at most 28% | 11.5% of 171,614 cells (final netlists) | `make check-slvt` on runs bank-28 and top-32 |
 | Setup and hold, partition, SS and FF, both modes, extracted | no negative slack | setup +6.2 ps at SS, hold +5.1 ps at FF | partition sign-off of run bank-28 (PASS) |
 | Clock pin slew at TT, partition | at most 60 ps | 39.1 ps | partition sign-off of run bank-28 |
 | Data slew, partition | at most 320 ps | met (292.4 ps worst at SS by the ECO stage's own extraction) | partition sign-off of run bank-28 |
-| Skew at the port registers | within 50 ps of the mean | partition 21.6 ps, insertion 388 ps at SS and 236 ps at FF (sign-off: 21.4 ps); top 62.0 ps at SS and 51.3 ps at FF, insertion 596 ps at SS (sign-off: 58.2 ps) | `make check-skew-bank` on run bank-28, `make check-skew-top` on run top-21; sign-off of runs bank-28 and top-21 |
-| Static IR drop | 0.8% partition, 1.7% top | partition 0.48%; top 8.20% VDD and 7.36% VSS at the partitions (run 21), 1.28% VDD on run 21's placed top with the new mesh and the partition's supply pins in pieces (the drop check's own script, run by the project; VSS not run) | sign-off of runs bank-28 and top-21; runs/top-22-root-gates.rst |
-| DRC, LVS, routing | clean | partition clean; top 2,015 router violations, 16 DRC rules and 111 LVS shorts open | sign-off of runs bank-28 and top-21 |
-| Scan flush | every chain flushes | 56 chains flush on the final netlists: 40 in the partitions (at most 771 flops), 16 at the top (at most 907) | `make check-scan-bank` on run bank-28, `make check-scan-top` on runs bank-26 and top-21 |
-| Four-state reset | no control output unknown after reset | 0 unknown samples on the RTL and on the final netlists | `make check-xreset-rtl`, `make check-xreset-netlist` on runs bank-26 and top-21 |
+| Skew at the port registers | within 50 ps of the mean | partition 21.6 ps, insertion 388 ps at SS and 236 ps at FF (sign-off: 21.4 ps); top 141.6 ps at SS and 101.5 ps at FF, insertion 669 ps at SS (sign-off: 130.3 ps) | `make check-skew-bank` on run bank-28, `make check-skew-top` on run top-32; sign-off of runs bank-28 and top-32 |
+| Static IR drop | 0.8% partition, 1.7% top | partition 0.48%; top VDD within its limit, VSS 1.74% | sign-off of runs bank-28 and top-32 |
+| DRC, LVS, routing | clean | partition clean; top clean: no router violation, no marker in the judged rules on the 328 windows the deck ran, the GDS traced to the netlist | sign-off of runs bank-28 and top-32 |
+| Scan flush | every chain flushes | 56 chains flush on the final netlists: 40 in the partitions (at most 771 flops), 16 at the top (at most 939) | `make check-scan-bank` on run bank-28, `make check-scan-top` on runs bank-28 and top-32 |
+| Four-state reset | no control output unknown after reset | 0 unknown samples on the RTL and on the final netlists | `make check-xreset-rtl` on commit 918e43d, `make check-xreset-netlist` on runs bank-28 and top-32 |
 | Setup and hold at placement, top (ideal clocks) | no negative slack | +1 ps setup, +12 ps hold; every bus segment within its budget | runs/top-11-final-views.rst |
-| Setup and hold, top, extracted | no negative slack | setup -1,551.6 ps at SS on the request bus (2,616 endpoints); hold -22.0 ps at FF (764 endpoints) | sign-off of run top-21 with partition run bank-26 |
+| Setup and hold, top, extracted | no negative slack | func: setup -227.7 ps at SS (1,140 endpoints), output setup -309.0 ps at `lane_ready`, hold -103.5 ps at FF (995 endpoints, request row bus); shift: hold -119.3 ps at FF | sign-off of run top-32 with partition run bank-28 |
 | Clock insertion at the top's registers | balanced | 476 to 550 ps at SS (mean 529 ps), 284 to 350 ps at FF (run 14); branch drivers within 17 ps of 543 ps at SS (run 17); partitions 120 ps later by design | runs/top-13-route.rst, runs/top-17-side-pins.rst |
-| Global route, top | no overflow | 0 after 20 iterations (runs 28 and 30); 1,318 in run 27 and 164 in run 21 | runs/top-28-bus-layers.rst |
-| Detailed route, top | no violation | 0 after 22 iterations (run 30, 79 minutes at ten threads); 297 after eleven in run 28 and 2,015 after three in run 21 | runs/top-30-placement.rst |
-| Cells | 210,000 planned | 163,816 in the final netlists: 14,473 a partition (eight copies) and 48,032 at the top | `make check-slvt` on runs bank-26 and top-21 |
+| Global route, top | no overflow | 0 after 20 iterations (runs 28 and 30 to 35); 1,318 in run 27 and 164 in run 21 | runs/top-32-full-pass.rst |
+| Detailed route, top | no violation | 0 after 13 iterations (run 32, 93 minutes at eight threads) and after 22 (run 30); 2,015 after three in run 21 | runs/top-32-full-pass.rst |
+| Cells | 210,000 planned | 171,614 in the final netlists: 14,285 a partition (eight copies) and 57,334 at the top | `make check-slvt` on runs bank-28 and top-32 |
 | Idle standard-cell power | at most 15% of the workload's | 37.3%: 14.9 mW idle against 39.9 mW, 13.4 mW of it in the clock network, before the top's root clock gates; since then only estimated: the top's idle clock power at SS on placement parasitics is 4.92 mW (run 30) and 3.51 mW with design review R19's root gates (run 31), against about 3.9 mW that the limit leaves the top | `make check-idle-power` on runs top-21 and bank-26; runs/top-30-placement.rst |
-| Flat timing across both levels | no negative slack | setup -2,892.9 ps at SS, hold -27.5 ps at FF (func) | `make check-flat` on runs top-21 and bank-26 |
+| Flat timing across both levels | no negative slack | func: setup -259.5 ps at SS, hold -113.6 ps at FF; shift: setup -338.2 ps at SS through the partitions' scan-mode reset bypass | `make check-flat` on runs top-32 and bank-28 |
 
 The constraints (period, uncertainty, port budgets, OCV, corners) are held to
 the specification's limits by `signoff`; the early check passes on the placed
