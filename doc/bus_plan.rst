@@ -231,12 +231,13 @@ measured bus by bus yet.
 Routed top
 ----------
 
-Top run 21 is the first routed top (runs/top-21-signoff.rst), with 2,015
-detailed-route violations left in. `make bus-report-top` reads each bus's
-routed length by layer from its database, and `make check-flat` times both
-levels flat with their final netlists and extracted parasitics (top run 21
-with partition run bank-26). The slack is the worst through each bus's
-partition pins, setup at SS and hold at FF, in func.
+Top run 32 is the first routed top on the current floorplan and global
+route (runs/top-32-full-pass.rst), with no detailed-route violation left.
+`make bus-report-top` reads each bus's routed length by layer from its
+database, and `make check-flat` times both levels flat with their final
+netlists and extracted parasitics (top run 32 with partition run bank-28).
+The slack is the worst through each bus's partition pins, setup at SS and
+hold at FF, in func.
 
 .. list-table::
    :header-rows: 1
@@ -249,39 +250,42 @@ partition pins, setup at SS and hold at FF, in func.
      - Hold slack at FF
    * - request row bus
      - 992
-     - 687 um, 1,294 um
-     - 39%
-     - -2,892.9 ps
-     - -27.5 ps
+     - 301 um, 442 um
+     - 92%
+     - +112.9 ps
+     - -113.6 ps
    * - lane credits
      - 64
-     - 247 um, 675 um
-     - 36%
-     - -285.3 ps
-     - +95.5 ps
+     - 217 um, 424 um
+     - 56%
+     - -99.0 ps
+     - +82.7 ps
    * - responses
      - 2,176
-     - 93 um, 675 um
+     - 115 um, 567 um
      - 80%
-     - +329.5 ps
-     - +3.9 ps
+     - +99.5 ps
+     - -15.1 ps
    * - maintenance
      - 638
-     - 691 um, 1,179 um
-     - 40%
-     - -1,977.5 ps
-     - -17.4 ps
+     - 295 um, 442 um
+     - 94%
+     - -129.7 ps
+     - -109.5 ps
    * - return bus
      - 544
-     - 315 um, 968 um
-     - 24%
-     - -1,325.8 ps
-     - +47.8 ps
+     - 174 um, 490 um
+     - 70%
+     - -34.6 ps
+     - -20.6 ps
 
-The buses over the partitions miss the plan. The global router has one
-layer range for signal nets and one for clock nets, and it laid most of
-the row buses on M2 to M5, where the wire has three to four times M6's
-resistance, and on longer paths than the half-perimeters above. Every request
-driver and 630 of the 638 maintenance drivers are INVx13 already. The next top run must
-hold the bus nets to M6 and M7 in its global route. The bus wires on M6 and M7, wherever they lie, come to at most 16% of
-M6's and 24% of M7's track length over the partitions.
+Every request driver and 636 of the 638 maintenance drivers are INVx13.
+The row buses now run on M6 and M7 as planned. The request
+and maintenance buses miss hold at FF into the partitions by up to
+114 ps, since the route stage sized their drivers up after the hold repair
+(see the run record); the maintenance bus also misses setup at SS by
+130 ps into the far partition of row 0. The lane credits and the return
+bus still leave 44% and 30% of their length below M6, behind the
+partition's BUFx6f port drivers, and miss setup by 99 and 35 ps. The bus
+wires on M6 and M7, wherever they lie, come to at most 32.5% of M6's and
+11.6% of M7's track length over the partitions.

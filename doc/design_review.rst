@@ -344,4 +344,4 @@ was fixed where it held. The last column names the bench run
        after the others with lookups waiting and a fill return at every
        edge, then lookups and a swap list); `make fill-reset-bad`;
        `+test=core_reset`, `+test=both_resets`, `make check-xreset-rtl`;
-       timing of the routed top (run top-33)
+       timing of the routed top (run top-35, not yet signed off)
