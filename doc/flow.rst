@@ -74,9 +74,9 @@ Scripts
    * - `flow/LEVEL/pdn.tcl`
      - floorplan
      - power grid
-   * - `flow/lib/scan_stitch.tcl`
+   * - `flow/lib/scan_stitch.tcl`, `flow/hrb_top/global_place_post.tcl`
      - after global placement
-     - chains by clock domain and location
+     - chains by clock domain and location, the top's partition pin drivers moved beside their gates
    * - `flow/hrb_top/legalize.tcl`, `flow/hrb_top/reset_tree.tcl`
      - before detailed placement (top)
      - the core reset's chain of buffers, the miss merge and lane ingress moved to their own strips, and the other cells left inside the partition array to the nearest strip
@@ -202,7 +202,13 @@ bank the western half.
 Every net between a partition pin and at most nine other pins is one of the
 long buses, and is held unrepeated (`dont_touch`), since a buffer could only
 sit over a partition or in a channel. Repair sizes the drivers of these nets
-instead. The top estimates signal wires on M6 and M7, where the buses run,
+instead. A partition input that a logic gate drives (each partition's
+`wake`, the OR of the lane and east wake registers) gets a BUFx16f behind
+the gate at the floorplan, and the net between gate and buffer is held as
+well. After global placement `global_place_post.tcl` moves the buffer
+beside its gate, so that the buffer drives the held wire to the pin. Left
+to the placer, the buffers went to the strips nearest their pins, across
+the die from their gates (runs top-33 and top-34). The top estimates signal wires on M6 and M7, where the buses run,
 and repairs setup after detailed placement by sizing and Vt swaps only,
 because any buffering move on a held net stops `repair_timing` (ODB-0373).
 The stock placement repair step is not run at the top. Before
