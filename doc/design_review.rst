@@ -10,10 +10,11 @@ strips and the partitions, from the requirements and the specification. R15
 comes from the idle power check of runs top-21 and bank-26, not from a
 review, and R16 to R18 from a review of R15's root clock gates, from the
 requirements, the specification and the interface. The RTL fixes of R16 to
-R18 are in, and R17 still waits for its idle power figure on a routed top.
+R18 are in.
 R19 comes from an estimate of idle power on run top-28's clock tree, not
-from a review. Its RTL fix is in, and like R17 it waits for its idle power
-figure on a routed top. R20 comes from the timing of run top-30's routed
+from a review. Its RTL fix is in. The idle power check on routed top run
+32, with the root gates of R15 to R19, reads 19.3% against 15% (37.3% on
+run 21 before them). R20 comes from the timing of run top-30's routed
 top, not from a review.
 Each finding below was worked through a concrete case, and the specification
 was fixed where it held. The last column names the bench run
@@ -151,7 +152,8 @@ was fixed where it held. The last column names the bench run
      - The partition counts at the top with its own run's measured power,
        SRAM estimates included, drawn at its M5 pins (the sign-off command's
        default for a hardened block).
-     - the top's IR run (not run yet)
+     - the top's IR check in sign-off (run top-32: VDD within the limit,
+       VSS 1.74% against 1.7%)
    * - R10
      - After the change to one `maint_valid` per partition, that pin enables
        the clock gates of about 315 capture registers instead of feeding a
@@ -184,7 +186,8 @@ was fixed where it held. The last column names the bench run
        so its hold repair after the tree pads those inputs, and flat timing
        across both levels checks them.
      - top run 14 (hold +0.03 ps after the tree's repair, placement
-       parasitics); flat timing not run yet
+       parasitics); flat timing of run top-32 (request bus hold -113.6 ps
+       at FF, after the route stage sized its drivers up)
    * - R13
      - The offset was stated against "the partition's insertion delay",
        which spans 265 to 361 ps at SS, so it could mean anything from 72 to
@@ -200,7 +203,8 @@ was fixed where it held. The last column names the bench run
        derate, which takes about 57 ps from each at SS.
      - medium
      - The budgets give 665 ps and 520 ps at the mean offset.
-     - flat timing (not run yet)
+     - flat timing of run top-32 (request +112.9 ps at SS, maintenance
+       -129.7 ps, credits -99.0 ps, return -34.6 ps)
    * - R15
      - Idle standard-cell power, with lanes quiet and no swap, was 37.3% of
        the sustained workload's against 15% (`make check-idle-power` on runs
@@ -222,7 +226,7 @@ was fixed where it held. The last column names the bench run
        gates, every output compared at every edge); the enables' timing
        after the tree (run top-23: four gates met, the miss merge's and the
        lane ingress's missed by up to 29 ps on their late input terms); the
-       idle power check on the next routed top (not run yet)
+       idle power check on routed top run 32 (19.3% against 15%)
    * - R16
      - The root gates' copies see the clock about 240 ps ahead of the
        registers, and two enables take late input terms: the miss merge's
@@ -272,7 +276,7 @@ was fixed where it held. The last column names the bench run
      - `make gate-equivalence`; its bad inputs `launch_without_wake`,
        `fill_without_busy`, `fill_without_launch`, `csr_without_read` and
        `sampler_clear_gated` stop on a difference; `make check-idle-power`
-       on the next routed top (not run yet)
+       on routed top run 32 (19.3% against 15%)
    * - R18
      - `fill_ready` is the inverse of the east strip's reset copy, which may
        release one edge before the core reset. A fill return in that cycle
@@ -324,7 +328,8 @@ was fixed where it held. The last column names the bench run
        `response_without_credits`, `return_without_credits` and
        `return_hold_short` stop on a difference; `make check-gate-enables`
        and its bad input with `rsp_valid` and `ret_valid` in the new
-       enables; `make check-idle-power` on a routed top (not run yet)
+       enables; `make check-idle-power` on routed top run 32 (19.3%
+       against 15%)
    * - R20
      - One core reset synchronizer in the east strip reset every unit of
        the top through one net that crossed the die within a cycle. On

@@ -124,8 +124,14 @@ bank-28:
    check-xreset: PASS, xreset_unknown_samples 0 in 512 clk and 306 hclk cycles
    check-skew hrb_top: FAIL, port_skew_spread_ps 141.6 (at most 50), 4 failures
    check-flat: FAIL, flat_setup_wns_ps -338.2, flat_hold_wns_ps -113.6
+   power: workload standard cells 33.500 mW (total 68.800 mW, macros 35.300 mW)
+   power: idle standard cells 6.480 mW (total 10.600 mW, macros 4.120 mW)
+   check-idle-power: FAIL, idle_power_pct 19.34 (at most 15)
 
-Flat timing in func reads -259.5 ps of setup at SS and -113.6 ps of hold
+Idle standard-cell power went from 37.3% of the workload's (run 21,
+before the root gates) to 19.3%, the first figure on a routed top with the
+root gates of design reviews R15 to R19; 5.89 mW of the 6.48 mW idle is
+clock network. Flat timing in func reads -259.5 ps of setup at SS and -113.6 ps of hold
 at FF, and by bus at SS: request +112.9 ps, credits -99.0 ps, maintenance
 -129.7 ps, return -34.6 ps, responses +99.5 ps. In shift it reads
 -338.2 ps at SS from `rst_n` through each partition's scan-mode reset

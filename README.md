@@ -35,8 +35,8 @@ writes no longer wait for `miss_ready`, and registers with late enables
 keep their enable muxes instead of leaf gates. With them, and a strong
 driver beside each `wake` pin's OR gate, run top-35's global route misses
 by 198.2 ps (run 32's: 293.0 ps); it is being routed and has no sign-off
-yet. The top's idle power is not yet within its limit on a routed top, the
-RTL is not frozen, and `make signoff` has not been run from a clean
+yet. The top's idle power is 19.3% of the workload's against 15% (run 32, from
+37.3% before the root gates), the RTL is not frozen, and `make signoff` has not been run from a clean
 checkout. Every open item stands in `signoff/pending` with its figure.
 
 ![The routed top of run top-32, M6 (orange) and M7 (blue) only: the response bus runs down M7 over the columns, the row buses cross on M6](runs/hrb_top_routed.png)
@@ -65,7 +65,7 @@ checkout. Every open item stands in `signoff/pending` with its figure.
 | Global route, top | no overflow | 0 after 20 iterations (runs 28 and 30 to 35); 1,318 in run 27 and 164 in run 21 | runs/top-32-full-pass.rst |
 | Detailed route, top | no violation | 0 after 13 iterations (run 32, 93 minutes at eight threads) and after 22 (run 30); 2,015 after three in run 21 | runs/top-32-full-pass.rst |
 | Cells | 210,000 planned | 171,614 in the final netlists: 14,285 a partition (eight copies) and 57,334 at the top | `make check-slvt` on runs bank-28 and top-32 |
-| Idle standard-cell power | at most 15% of the workload's | 37.3%: 14.9 mW idle against 39.9 mW, 13.4 mW of it in the clock network, before the top's root clock gates; since then only estimated: the top's idle clock power at SS on placement parasitics is 4.92 mW (run 30) and 3.51 mW with design review R19's root gates (run 31), against about 3.9 mW that the limit leaves the top | `make check-idle-power` on runs top-21 and bank-26; runs/top-30-placement.rst |
+| Idle standard-cell power | at most 15% of the workload's | 19.3%: 6.48 mW idle against 33.50 mW, 5.89 mW of it in the clock network (run 21, before the top's root clock gates: 37.3%) | `make check-idle-power` on runs top-32 and bank-28 |
 | Flat timing across both levels | no negative slack | func: setup -259.5 ps at SS, hold -113.6 ps at FF; shift: setup -338.2 ps at SS through the partitions' scan-mode reset bypass | `make check-flat` on runs top-32 and bank-28 |
 
 The constraints (period, uncertainty, port budgets, OCV, corners) are held to
