@@ -131,7 +131,15 @@ bank-28:
 Idle standard-cell power went from 37.3% of the workload's (run 21,
 before the root gates) to 19.3%, the first figure on a routed top with the
 root gates of design reviews R15 to R19; 5.89 mW of the 6.48 mW idle is
-clock network. Flat timing in func reads -259.5 ps of setup at SS and -113.6 ps of hold
+clock network. Read by cell from the same idle window (`report_power
+-instances` on the check's netlists and activity), the partitions draw
+2.07 mW of standard-cell power and the top 4.39 mW, of which 1.71 mW are
+the tree builder's buffers that still toggle (561 cells), 1.55 mW the
+590 BUFx4f pad buffers that balance the trunk's branches, 0.33 mW the
+trunk, 0.23 mW the partitions' branch drivers and 0.19 mW the region
+drivers; the top's logic and registers draw 0.30 mW. The limit leaves the
+top about 2.96 mW beside the partitions, so the padding is the first
+place to look. Flat timing in func reads -259.5 ps of setup at SS and -113.6 ps of hold
 at FF, and by bus at SS: request +112.9 ps, credits -99.0 ps, maintenance
 -129.7 ps, return -34.6 ps, responses +99.5 ps. In shift it reads
 -338.2 ps at SS from `rst_n` through each partition's scan-mode reset
