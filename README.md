@@ -12,7 +12,8 @@ top (`hrb_top`), controlled over AHB-Lite.
 ![The routed partition of run bank-28, signal metals M2 to M5 only: the two row SRAMs 4 um in from the side edges, the remap SRAM and the counter register file above the spine, with the channel between them widened in run bank-27](runs/hrb_bank_routed.png)
 
 **Status: not signed off.** The partition `hrb_bank` passes sign-off (run
-bank-28, `SIGNOFF PASS hrb_bank: 27 passed`): setup +6.2 ps at SS, hold
+bank-28, `SIGNOFF PASS hrb_bank: 27 passed`, run again on commit 316e511
+with the current bench and RTL): setup +6.2 ps at SS, hold
 +5.1 ps at FF, clock pin slew 39.1 ps, IR drop 0.48%, DRC and LVS clean,
 the bench on its final netlist, equivalence, coverage and mutants.
 
