@@ -282,8 +282,9 @@ hold at FF, in func.
 Every request driver and 636 of the 638 maintenance drivers are INVx13.
 The row buses now run on M6 and M7 as planned. The request
 and maintenance buses miss hold at FF into the partitions by up to
-114 ps, since the route stage sized their drivers up after the hold repair
-(see the run record); the maintenance bus also misses setup at SS by
+114 ps, because the clock branch to each partition of row 0 is one wire
+from the trunk down the channel between the rows, 203 ps long at FF, and
+its 614 ps of slew raises the partition's hold time (see the run record); the maintenance bus also misses setup at SS by
 130 ps into the far partition of row 0. The lane credits and the return
 bus still leave 44% and 30% of their length below M6, behind the
 partition's BUFx6f port drivers, and miss setup by 99 and 35 ps. The bus

@@ -187,7 +187,7 @@ was fixed where it held. The last column names the bench run
        across both levels checks them.
      - top run 14 (hold +0.03 ps after the tree's repair, placement
        parasitics); flat timing of run top-32 (request bus hold -113.6 ps
-       at FF, after the route stage sized its drivers up)
+       at FF, behind the late, slow clock branch to the row 0 partitions)
    * - R13
      - The offset was stated against "the partition's insertion delay",
        which spans 265 to 361 ps at SS, so it could mean anything from 72 to

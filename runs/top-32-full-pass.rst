@@ -107,9 +107,14 @@ the register handshake into the swap engine (215, 18.4 ns) and the register
 block (32, 5.3 ns), `banks_ready_q` into the lane ingress's leaf gates
 (106, 10.1 ns) and `fill_id` into the fill buffers' leaf gates (81,
 7.2 ns). The wake pins missed by 11.3 ps at most. Only six of the misses
-end on a scan input. The hold misses at FF lie on the request row bus,
-whose drivers the route stage sized up after the repair after the tree had
-left +0.9 ps. `west_hold[0]` loads `lane_rst` exactly as the registered
+end on a scan input. The hold misses at FF lie on the request row bus
+and the maintenance bus. The worst (`u_lane_ingress/req_tag[24]` into
+`u_bank2`) arrives at 444.6 ps against 548.0 ps: the partition's clock
+pin, on its north edge in the channel between the rows, hangs on one
+51 fF branch wire from the trunk (`clk_bank_u_bank2`), which adds 203 ps
+of wire delay and arrives with 614 ps of slew, and at that slew the
+partition's fast view asks 150.5 ps of hold. The repair after the tree had
+timed that wire on placement estimates. `west_hold[0]` loads `lane_rst` exactly as the registered
 south copy `south_rst` does, and synthesis merges equal registers; the
 credit registers' report is not explained yet. The run's RTL has since
 changed in all of these places except the fill buffers.
