@@ -86,11 +86,13 @@ estimates, so its power and drop are estimates.
 ## Running it
 
 The test command is `make ci`, which `.ci/run` calls. It runs the reference
-model's tests, the lock-step check of the top's root clock gates, the
-function checks of both levels through `signoff` (lock, design, bench and
-mutants), the partition through placement with its
-constraint, macro, supply and floorplan checks, and the early constraint
-checks of both levels.
+model's tests, the lock-step check of the top's root clock gates and the
+trace of their enables, the unit bench's broken tops (AHB handshake, strip
+reset copies, miss FIFO), the function checks of both levels through
+`signoff` (lock, design, bench, coverage and mutants), the partition
+through placement with its constraint, macro, supply and floorplan checks,
+the top's synthesis, and the early constraint checks of both levels. On
+commit 036429f it passed 12 steps of 12 in 22 minutes at three jobs.
 
 | Command | What it does |
 |---|---|
