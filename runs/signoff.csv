@@ -28,17 +28,17 @@ hrb_top,bench_lookup_rate_pct,92
 hrb_top,bench_swap_rate_ratio_pct,100
 hrb_top,bench_workload_end_ns,10350
 hrb_top,bench_workload_start_ns,7350
-hrb_top,cell_area_um2,10525.9
+hrb_top,cell_area_um2,10295.4
 hrb_top,core_area_um2,158632
 hrb_top,die_area_um2,160428
-hrb_top,excepted_endpoints,3804
+hrb_top,excepted_endpoints,2630
 hrb_top,exceptions,24
 hrb_top,hit_latency_spread_cycles,0
-hrb_top,hold_slack_ns,-0.119296
+hrb_top,hold_slack_ns,-0.081129
 hrb_top,max_delays_ns,7.75
 hrb_top,period_ns,1
-hrb_top,power_mw,341.065
-hrb_top,setup_slack_ns,-0.309003
-hrb_top,synth_cells,41396
-hrb_top,timed_endpoints,77295
-hrb_top,wire_length_um,1.97778e+06
+hrb_top,power_mw,341.054
+hrb_top,setup_slack_ns,-0.427729
+hrb_top,synth_cells,43909
+hrb_top,timed_endpoints,77037
+hrb_top,wire_length_um,1.83827e+06

@@ -309,3 +309,102 @@ south reset copy into the station and response gates (15, 1.3 ns,
 -148.2 ps), the swap list's walk into the register block's read data (21,
 1.2 ns), the request row bus into the partitions of column 3 (32, 1.4 ns,
 -122.9 ps) and the `wake` pins of banks 0 and 6 (-121.3 and -75.0 ps).
+
+Run 35's detailed route and sign-off
+------------------------------------
+
+Run 35's detailed route ended with no violation after eight iterations
+(34,615, 5,738, 4,245, 226, 21, 7, 7 and 0; 82 minutes at eight threads),
+after the route stage had sized 3,582 drivers of nets over 100 um. Every
+supply shape is connected, and the row buses run 90 to 94% of their length
+on M6 and M7 (`make bus-report-top`). `make signoff-top
+SIGNOFF_THREADS=10` in its worktree (commit 1b24efe, whose pending rows
+still held run 21's routing, DRC and LVS entries), on the partition's
+sign-off run again on commit 316e511:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Run 32
+     - Run 35
+   * - setup, func SS (inside)
+     - -227.7 ps, 1,140 endpoints, 86.4 ns
+     - -282.8 ps, 535 endpoints, 37.7 ns
+   * - output setup, func SS
+     - -309.0 ps (`lane_ready`)
+     - -246.4 ps (`lane_ready`)
+   * - hold, func FF
+     - -103.5 ps, 995 endpoints
+     - -49.0 ps, 373 endpoints
+   * - setup, shift SS
+     - met
+     - -427.7 ps, 37 endpoints (`rst_n` to the station gate's enable)
+   * - IR drop, VSS
+     - 1.74%
+     - 1.72%
+   * - port skew at SS
+     - 130.3 ps, 273 registers
+     - 110.5 ps, 49 registers
+   * - register check
+     - 65 registers reported
+     - passes
+
+.. code-block:: text
+
+   SIGNOFF FAIL hrb_top (not signed off): 20 passed; failed: routing, drc, lvs, levels;
+   open: ir, slack, clocks, electrical
+
+Routing, DRC, LVS and levels failed only on the worktree's stale pending
+rows, so the register check and the levels check now pass as well. The
+run took 29 minutes at ten threads. Its setup misses in func at SS, by
+unit: `miss_ready` into the miss merge's held misses, which now load
+through their enable muxes (174 endpoints, 16.9 ns), `fill_id` into the
+fill buffers' leaf gates (104, 10.2 ns), the lane hash into the launch
+payload's muxes (131, 3.4 ns), `banks_ready_q` into the lane ingress's
+leaf gates (46, 2.3 ns) and `lane_ready` (-246.4 ps), the swap list's walk
+into the register block's read data (23, 1.5 ns), the south reset copy
+into the station and response gates (15, 1.3 ns), three scan inputs
+(-282.8 ps, a chain link from the south strip to the west strip) and the
+`wake` pins of banks 0 and 6 (-260.1 and -138.4 ps). Bank 0's wake OR gate
+stood in the east strip with its driver, so lane_wake crossed the die into
+it and the driver's held wire crossed back, 80 fF with 832 ps of slew at
+the pin; in run 32, without the driver, the worst wake pin missed by
+11.3 ps. In shift mode `rst_n` now reaches the station gate's enable
+through the scan-mode bypass of both the west and the south reset copies,
+against the shift constraints' 1,000 ps bound (-427.7 ps).
+
+The project's checks on run 35's final netlists:
+
+.. code-block:: text
+
+   check-slvt: PASS, slvt_share_pct 11.89 (at most 28)
+   check-scan hrb_top: PASS, 56 chains flush, longest 939 flops (scan_chain_max_flops)
+   check-xreset: PASS, xreset_unknown_samples 0 in 512 clk and 306 hclk cycles
+   check-skew hrb_top: FAIL, port_skew_spread_ps 119.7 (at most 50), 4 failures
+   check-flat: FAIL, flat_setup_wns_ps -427.7, flat_hold_wns_ps -54.2
+   power: workload standard cells 33.600 mW (total 68.900 mW, macros 35.300 mW)
+   power: idle standard cells 6.680 mW (total 10.800 mW, macros 4.120 mW)
+   check-idle-power: FAIL, idle_power_pct 19.88 (at most 15)
+
+Flat timing in func reads -392.5 ps of setup at SS (67.1 ns in all) and
+-54.2 ps of hold at FF, and by bus at SS: request -103.9 ps (into bank 3),
+credits -77.3 ps, maintenance +122.6 ps, return +26.8 ps, responses
++326.0 ps. Hold at FF is -52.2 ps on the request bus and -54.2 ps on the
+maintenance bus.
+
+Not checked
+-----------
+
+No top has passed sign-off, and no run here was built by `make signoff`
+from a clean checkout: each top was built in a worktree of its own on the
+partition's finished database of run bank-28, copied in, with
+`make -o abstract-bank`. The partition's views were written from that
+database in this session. The unit totals of runs 32 and 35 come from the
+sign-off's own path tables. Those of runs 30 and 33 to 35 before sign-off
+come from STA sessions of the project's own on the flow's parasitics: run
+30's finishing extraction, placement estimates on runs 33 and 34's global
+routes, and a fresh global route of run 35's database. Runs 33 and 34 were
+not routed. The shift-mode bound from `rst_n` and the wake pins' structure
+still need a decision, and the top's hold at FF needs the ECO stage that
+the partition already has.

@@ -17,57 +17,58 @@ with the current bench and RTL): setup +6.2 ps at SS, hold
 +5.1 ps at FF, clock pin slew 39.1 ps, IR drop 0.48%, DRC and LVS clean,
 the bench on its final netlist, equivalence, coverage and mutants.
 
-The top `hrb_top` reached its GDS and a whole sign-off run again in run
-top-32 (RTL of commit d3bbca4), for the first time since run top-21. Its
-detailed route ended with no violation, every partition's supply pins have
-their via stacks, and routing, DRC, LVS, the bench on the final netlist,
-equivalence, crossings and power pass. The row buses run 92 to 94% of
-their length on M6 and M7 (run 21: 39 and 40%). It misses setup at SS by
-up to 309 ps (227.7 ps inside, 86.4 ns in all), hold at FF by 103.5 ps on
-the request row bus, the VSS drop by 0.04 points (1.74% against 1.7%),
-port skew (130 ps against 50 ps) and the slew limit on 4,373 pins, and the
-register check reports 65 registers (runs/top-32-full-pass.rst).
+The top `hrb_top` reached its GDS and a whole sign-off run in runs top-32
+(RTL of commit d3bbca4) and top-35 (commit 1b24efe), for the first time
+since run top-21. Both detailed routes ended with no violation, every
+partition's supply pins have their via stacks, and routing, DRC, LVS, the
+bench on the final netlist, equivalence, crossings and power pass; in run
+35 the register check and the levels check pass too. The row buses run 90
+to 94% of their length on M6 and M7 (run 21: 39 and 40%).
 
-Most of those setup misses cross the die in one cycle. The RTL has since
-been changed where run 30's routed paths called for it: every strip unit
-resets from its own strip's reset copy (design review R20), the register
-block's reads of the swap list start from registers, the miss FIFO's
-writes no longer wait for `miss_ready`, and registers with late enables
-keep their enable muxes instead of leaf gates. With them, and a strong
-driver beside each `wake` pin's OR gate, run top-35's global route misses
-by 198.2 ps (run 32's: 293.0 ps); it is being routed and has no sign-off
-yet. The top's idle power is 19.3% of the workload's against 15% (run 32, from
-37.3% before the root gates), the RTL is not frozen, and `make signoff` has not been run from a clean
-checkout. Every open item stands in `signoff/pending` with its figure.
+Between the two runs the RTL was changed where run 30's routed paths
+called for it: every strip unit resets from its own strip's reset copy
+(design review R20), the register block's reads of the swap list start
+from registers, the miss FIFO's writes no longer wait for `miss_ready`, and
+registers with late enables keep their enable muxes instead of leaf gates.
+Setup misses at SS in func fell from 1,140 endpoints and 86.4 ns to 535
+and 37.7 ns, hold at FF from -103.5 to -49.0 ps, and port skew from 130 to
+110 ps. Run 35 still misses setup by up to 282.8 ps (246.4 ps at
+`lane_ready`), mostly on `miss_ready` and `fill_id` into the miss merge
+and the swap engine, the VSS drop by 0.02 points (1.72% against 1.7%),
+port skew and the slew limit on 3,322 pins (runs/top-32-full-pass.rst).
+The top's idle power is 19.9% of the workload's against 15% (37.3% before
+the root gates), 1.55 mW of it in the trunk's pad buffers. The RTL is not
+frozen, and `make signoff` has not been run from a clean checkout. Every
+open item stands in `signoff/pending` with its figure.
 
-![The routed top of run top-32, M6 (orange) and M7 (blue) only: the response bus runs down M7 over the columns, the row buses cross on M6](runs/hrb_top_routed.png)
+![The routed top of run top-35, M6 (orange) and M7 (blue) only: the response bus runs down M7 over the columns, the row buses cross on M6](runs/hrb_top_routed.png)
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Hit latency, every bank | at most 14 cycles, equal | 7 min, 7 max, spread 0 | bench `+test=latency`; sign-off of runs bank-28 and top-32 |
+| Hit latency, every bank | at most 14 cycles, equal | 7 min, 7 max, spread 0 | bench `+test=latency`; sign-off of runs bank-28 and top-35 |
 | Bench quality | 90% lines and branches, mutant bars | partition 100% lines, 100% branches, mutants 27 of 30 and 16 of 20; top 100% lines, 99.7% branches, mutants 29 of 30 and 18 of 20 | partition sign-off of run bank-28 with the bench of commit 4c8a1aa; `signoff run signoff/hrb_top.toml --only lock,design,bench,coverage,mutants` on commit 918e43d |
 | Sustained lookup rate | at least 80% of peak | 92% (8 banks), 94% (6 banks) | bench `+test=workload`; `make bench-six` |
 | Rate during a bulk swap | at least 90% of the rate without | 100% | bench `+test=swap_bulk` |
 | Starting utilization, partition | 53% | 53.08% | `make check-utilization` on the floorplan of run bank-19 |
-| SLVT share, all levels | at most 28% | 11.5% of 171,614 cells (final netlists) | `make check-slvt` on runs bank-28 and top-32 |
+| SLVT share, all levels | at most 28% | 11.9% of 171,261 cells (final netlists) | `make check-slvt` on runs bank-28 and top-35 |
 | Setup and hold, partition, SS and FF, both modes, extracted | no negative slack | setup +6.2 ps at SS, hold +5.1 ps at FF | partition sign-off of run bank-28 (PASS) |
 | Clock pin slew at TT, partition | at most 60 ps | 39.1 ps | partition sign-off of run bank-28 |
 | Data slew, partition | at most 320 ps | met (292.4 ps worst at SS by the ECO stage's own extraction) | partition sign-off of run bank-28 |
-| Skew at the port registers | within 50 ps of the mean | partition 21.6 ps, insertion 388 ps at SS and 236 ps at FF (sign-off: 21.4 ps); top 141.6 ps at SS and 101.5 ps at FF, insertion 669 ps at SS (sign-off: 130.3 ps) | `make check-skew-bank` on run bank-28, `make check-skew-top` on run top-32; sign-off of runs bank-28 and top-32 |
-| Static IR drop | 0.8% partition, 1.7% top | partition 0.48%; top VDD within its limit, VSS 1.74% | sign-off of runs bank-28 and top-32 |
-| DRC, LVS, routing | clean | partition clean; top clean: no router violation, no marker in the judged rules on the 328 windows the deck ran, the GDS traced to the netlist | sign-off of runs bank-28 and top-32 |
-| Scan flush | every chain flushes | 56 chains flush on the final netlists: 40 in the partitions (at most 771 flops), 16 at the top (at most 939) | `make check-scan-bank` on run bank-28, `make check-scan-top` on runs bank-28 and top-32 |
-| Four-state reset | no control output unknown after reset | 0 unknown samples on the RTL and on the final netlists | `make check-xreset-rtl` on commit 918e43d, `make check-xreset-netlist` on runs bank-28 and top-32 |
+| Skew at the port registers | within 50 ps of the mean | partition 21.6 ps, insertion 388 ps at SS and 236 ps at FF (sign-off: 21.4 ps); top 119.7 ps at SS and 85.0 ps at FF, insertion 661 ps at SS (sign-off: 110.5 ps; run 32: 141.6 ps) | `make check-skew-bank` on run bank-28, `make check-skew-top` on runs top-32 and top-35; sign-off of runs bank-28 and top-35 |
+| Static IR drop | 0.8% partition, 1.7% top | partition 0.48%; top VDD within its limit, VSS 1.72% (run 32: 1.74%) | sign-off of runs bank-28, top-32 and top-35 |
+| DRC, LVS, routing | clean | partition clean; top clean in runs 32 and 35: no router violation, no marker in the judged rules on the 328 windows the deck ran, the GDS traced to the netlist | sign-off of runs bank-28, top-32 and top-35 |
+| Scan flush | every chain flushes | 56 chains flush on the final netlists: 40 in the partitions (at most 771 flops), 16 at the top (at most 939) | `make check-scan-bank` on run bank-28, `make check-scan-top` on runs top-32 and top-35 |
+| Four-state reset | no control output unknown after reset | 0 unknown samples on the RTL and on the final netlists | `make check-xreset-rtl` on commit 918e43d, `make check-xreset-netlist` on runs top-32 and top-35 |
 | Setup and hold at placement, top (ideal clocks) | no negative slack | +1 ps setup, +12 ps hold; every bus segment within its budget | runs/top-11-final-views.rst |
-| Setup and hold, top, extracted | no negative slack | func: setup -227.7 ps at SS (1,140 endpoints), output setup -309.0 ps at `lane_ready`, hold -103.5 ps at FF (995 endpoints, request row bus); shift: hold -119.3 ps at FF | sign-off of run top-32 with partition run bank-28 |
+| Setup and hold, top, extracted | no negative slack | func: setup -282.8 ps at SS (535 endpoints, 37.7 ns), output setup -246.4 ps at `lane_ready`, hold -49.0 ps at FF (373 endpoints); shift: setup -427.7 ps from `rst_n` through the reset copies' scan-mode bypass, hold -81.1 ps; run 32: -227.7 ps (1,140 endpoints, 86.4 ns), hold -103.5 ps | sign-off of runs top-32 and top-35 with partition run bank-28 |
 | Clock insertion at the top's registers | balanced | 476 to 550 ps at SS (mean 529 ps), 284 to 350 ps at FF (run 14); branch drivers within 17 ps of 543 ps at SS (run 17); partitions 120 ps later by design | runs/top-13-route.rst, runs/top-17-side-pins.rst |
 | Global route, top | no overflow | 0 after 20 iterations (runs 28 and 30 to 35); 1,318 in run 27 and 164 in run 21 | runs/top-32-full-pass.rst |
-| Detailed route, top | no violation | 0 after 13 iterations (run 32, 93 minutes at eight threads) and after 22 (run 30); 2,015 after three in run 21 | runs/top-32-full-pass.rst |
-| Cells | 210,000 planned | 171,614 in the final netlists: 14,285 a partition (eight copies) and 57,334 at the top | `make check-slvt` on runs bank-28 and top-32 |
-| Idle standard-cell power | at most 15% of the workload's | 19.3%: 6.48 mW idle against 33.50 mW, 5.89 mW of it in the clock network (run 21, before the top's root clock gates: 37.3%) | `make check-idle-power` on runs top-32 and bank-28 |
-| Flat timing across both levels | no negative slack | func: setup -259.5 ps at SS, hold -113.6 ps at FF; shift: setup -338.2 ps at SS through the partitions' scan-mode reset bypass | `make check-flat` on runs top-32 and bank-28 |
+| Detailed route, top | no violation | 0 after 8 iterations (run 35, 82 minutes at eight threads) and after 13 (run 32); 2,015 after three in run 21 | runs/top-32-full-pass.rst |
+| Cells | 210,000 planned | 171,261 in the final netlists: 14,285 a partition (eight copies) and 56,981 at the top | `make check-slvt` on runs bank-28 and top-35 |
+| Idle standard-cell power | at most 15% of the workload's | 19.9%: 6.68 mW idle against 33.60 mW (run 32: 19.3%), 1.55 mW of the top's idle in the trunk's pad buffers; 37.3% on run 21 before the root clock gates | `make check-idle-power` on runs top-32 and top-35 with bank-28 |
+| Flat timing across both levels | no negative slack | func: setup -392.5 ps at SS, hold -54.2 ps at FF; shift: setup -427.7 ps at SS from `rst_n` through the scan-mode reset bypasses (run 32: -259.5, -113.6 and -338.2 ps) | `make check-flat` on runs top-32 and top-35 with bank-28 |
 
 The constraints (period, uncertainty, port budgets, OCV, corners) are held to
 the specification's limits by `signoff`; the early check passes on the placed
