@@ -290,3 +290,9 @@ bus still leave 44% and 30% of their length below M6, behind the
 partition's BUFx6f port drivers, and miss setup by 99 and 35 ps. The bus
 wires on M6 and M7, wherever they lie, come to at most 32.5% of M6's and
 11.6% of M7's track length over the partitions.
+
+On run top-35, with the RTL changes that followed run 30's routed paths,
+flat timing reads by bus at SS: request -103.9 ps (into bank 3), credits
+-77.3 ps, responses +326.0 ps, maintenance +122.6 ps and return +26.8 ps,
+and hold at FF -52.2 ps on the request bus and -54.2 ps on the maintenance
+bus. The row buses run 90 and 94% of their length on M6 and M7 there.

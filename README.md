@@ -37,7 +37,8 @@ and 37.7 ns, hold at FF from -103.5 to -49.0 ps, and port skew from 130 to
 and the swap engine, the VSS drop by 0.02 points (1.72% against 1.7%),
 port skew and the slew limit on 3,322 pins (runs/top-32-full-pass.rst).
 The top's idle power is 19.9% of the workload's against 15% (37.3% before
-the root gates), 1.55 mW of it in the trunk's pad buffers. The RTL is not
+the root gates); on run 32, 1.55 mW of the top's 4.39 mW idle was in the
+pad buffers that balance its clock trunk. The RTL is not
 frozen, and `make signoff` has not been run from a clean checkout. Every
 open item stands in `signoff/pending` with its figure.
 
