@@ -94,7 +94,7 @@ reset copies, miss FIFO), the function checks of both levels through
 `signoff` (lock, design, bench, coverage and mutants), the partition
 through placement with its constraint, macro, supply and floorplan checks,
 the top's synthesis, and the early constraint checks of both levels. On
-commit 036429f it passed 12 steps of 12 in 22 minutes at three jobs.
+commit 4fb60e0 it passed 12 steps of 12 in 16 minutes at six jobs.
 
 | Command | What it does |
 |---|---|
