@@ -76,7 +76,7 @@ Scripts
      - power grid
    * - `flow/lib/scan_stitch.tcl`, `flow/hrb_top/global_place_post.tcl`
      - after global placement
-     - chains by clock domain and location, the top's partition pin drivers moved beside their gates
+     - chains by clock domain and location, the top's partition pin drivers and their gates moved to the strip nearest each pin
    * - `flow/hrb_top/legalize.tcl`, `flow/hrb_top/reset_tree.tcl`
      - before detailed placement (top)
      - the core reset's chain of buffers, the miss merge and lane ingress moved to their own strips, and the other cells left inside the partition array to the nearest strip
@@ -137,9 +137,14 @@ which keeps the 53% starting utilization true with scan in. After global
 placement `scan_stitch.tcl` groups the scan flops by the clock port that
 drives them, shares the level's free chains between the domains by flop
 count, orders each domain and cuts the order into chains. The partition
-orders along a serpentine of 10 um bands. The top, whose flops lie only in the
-strips, orders by angle around the die centre, so that no link crosses a
-partition. SDFH has only an inverting output, so the chain inverts at every
+orders along a serpentine of 10 um bands. The top orders by angle around the
+die centre, so that no link crosses a partition. Its cells are sent to their
+strips first (`home_cells.tcl`, the rule that legalization applies), because
+flops ordered where global placement left them, over the array, became
+neighbours of flops in the opposite strip: run top-35 had 197 links longer
+than 200 um, the worst up the middle channel from the south strip to a
+launch register, and its setup missed by 282.8 ps. The trial placement of
+run top-36 has one. SDFH has only an inverting output, so the chain inverts at every
 flop. Flops of the two-flop synchronizers (`*_sync/*`, set by
 `HRB_SCAN_EXCLUDE`) are not scanned, so no chain can end on a first stage.
 
@@ -205,10 +210,14 @@ sit over a partition or in a channel. Repair sizes the drivers of these nets
 instead. A partition input that a logic gate drives (each partition's
 `wake`, the OR of the lane and east wake registers) gets a BUFx16f behind
 the gate at the floorplan, and the net between gate and buffer is held as
-well. After global placement `global_place_post.tcl` moves the buffer
-beside its gate, so that the buffer drives the held wire to the pin. Left
-to the placer, the buffers went to the strips nearest their pins, across
-the die from their gates (runs top-33 and top-34). The top estimates signal wires on M6 and M7, where the buses run,
+well. After global placement `global_place_post.tcl` moves the buffer and
+its gate to the strip point nearest the pin, along a channel or across a
+partition on M6 and M7, so that the held wire stays short and the gate's own
+inputs, which repair may buffer, take the distance. Left to the placer, the
+buffers went near their pins and the held wires from the gates ran 370 um
+(runs top-33 and top-34). Moved beside the gate alone, the driver of
+`u_bank0/wake` stood at the east mouth of the channel between the rows, 380
+um from its pin (run top-35: 832 ps of slew and -260 ps). The top estimates signal wires on M6 and M7, where the buses run,
 and repairs setup after detailed placement by sizing and Vt swaps only,
 because any buffering move on a held net stops `repair_timing` (ODB-0373).
 The stock placement repair step is not run at the top. Before

@@ -1,25 +1,83 @@
 # hrb_top after global placement
 
+# Home the cells to their strips before the chains are ordered. Ordered where
+# global placement left them, over the partition array, flops that the
+# legalizer later sent to opposite strips became neighbours in a chain: a link
+# from a response station in the south strip to a launch register ran 336 um up
+# the middle channel (run top-35: -282.8 ps at u_lane_ingress/req_bucket[57]/SI).
+source $::env(HRB_ROOT)/flow/hrb_top/home_cells.tcl
+
 source $::env(HRB_ROOT)/flow/lib/scan_stitch.tcl
 
-# Move each partition pin's driver beside the gate that drives it, ahead of
-# the repair. The buffer then drives the held wire to the pin, and the gate's
-# own net stays short. Left to the placer, the wake pins' drivers went to the
-# strip nearest their pins, across the die from their OR gates, and the
-# net between them ran 370 um on the lower layers behind repair buffers
-# (run top-33: -333 ps at u_bank1/wake on the global routes).
+# Move each partition pin's driver, and the gate that drives it, to the strip
+# point nearest the pin, ahead of the repair. The held wire from the driver to
+# the pin then stays short, and the gate's inputs, which repair may buffer,
+# take the distance instead. Beside its gate, wherever the placer put that,
+# the driver of u_bank0/wake stood at the east mouth of the channel between
+# the rows and drove 380 um of held wire to a pin at the west end (run top-35:
+# 80 fF, 832 ps of slew and -260 ps); left to the placer, the drivers went
+# near their pins and the held net from the gate ran 370 um instead (run
+# top-33).
 set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set clearance [expr { 2 * $dbu }]
+set array_x0 1e12
+set array_y0 1e12
+set array_x1 -1e12
+set array_y1 -1e12
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] getName] != "hrb_bank" } {
+    continue
+  }
+  set box [$inst getBBox]
+  set array_x0 [expr { min($array_x0, [$box xMin]) }]
+  set array_y0 [expr { min($array_y0, [$box yMin]) }]
+  set array_x1 [expr { max($array_x1, [$box xMax]) }]
+  set array_y1 [expr { max($array_y1, [$box yMax]) }]
+}
+
 set moved 0
 foreach inst [$block getInsts] {
   if { ![string match pin_driver* [$inst getName]] } {
     continue
   }
-  foreach iterm [[[$inst findITerm A] getNet] getITerms] {
-    if { [$iterm isOutputSignal] } {
-      lassign [[$iterm getInst] getLocation] x y
-      $inst setLocation $x $y
-      incr moved
+  set pin ""
+  foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+    if { [$iterm isInputSignal] } {
+      set pin $iterm
+    }
+  }
+  if { $pin == "" } {
+    continue
+  }
+
+  # Find the nearest strip edge, over the partitions or along a channel
+  set box [$pin getBBox]
+  set pin_x [expr { ([$box xMin] + [$box xMax]) / 2 }]
+  set pin_y [expr { ([$box yMin] + [$box yMax]) / 2 }]
+  set master [$inst getMaster]
+  set distances [list [list W [expr { $pin_x - $array_x0 }]] [list E [expr { $array_x1 - $pin_x }]] \
+    [list S [expr { $pin_y - $array_y0 }]] [list N [expr { $array_y1 - $pin_y }]]]
+  switch [lindex [lsort -real -index 1 $distances] 0 0] {
+    W { lassign [list [expr { $array_x0 - $clearance - [$master getWidth] }] $pin_y] x y }
+    E { lassign [list [expr { $array_x1 + $clearance }] $pin_y] x y }
+    S { lassign [list $pin_x [expr { $array_y0 - $clearance - [$master getHeight] }]] x y }
+    N { lassign [list $pin_x [expr { $array_y1 + $clearance }]] x y }
+  }
+  set x [expr { int(min(max($x, [$core xMin]), [$core xMax] - [$master getWidth])) }]
+  set y [expr { int(min(max($y, [$core yMin]), [$core yMax] - [$master getHeight])) }]
+  $inst setLocation $x $y
+  incr moved
+
+  # Take the gate along when the driver is its only load
+  set gate_net [[$inst findITerm A] getNet]
+  if { [llength [$gate_net getITerms]] == 2 } {
+    foreach iterm [$gate_net getITerms] {
+      if { [$iterm isOutputSignal] } {
+        [$iterm getInst] setLocation $x $y
+      }
     }
   }
 }
-puts "Moved $moved partition pin drivers beside their gates"
+puts "Moved $moved partition pin drivers and their gates to the strip nearest each pin"
