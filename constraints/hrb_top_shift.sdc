@@ -81,10 +81,13 @@ set_max_delay 1000 -ignore_clock_latency -from [get_clocks hclk] -to [get_pins {
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]
 
-# The tester holds both resets during shift. Test mode passes them to every
-# register, so they get one core cycle, and the core reset keeps its 400 ps
-# to the partition pins.
-set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_n hresetn}]
+# The tester holds both resets during shift and changes them only between
+# shift sequences. Test mode passes them to every register and clock gate
+# enable, within 4 ns of the 10 ns shift cycle as in the partition, and the
+# core reset keeps its 400 ps to the partition pins. One core cycle was too
+# tight for the strips' reset copies, whose test bypass takes rst_n round the
+# die to the root gates' enables (run top-35: 1,428 ps to u_station_gate).
+set_max_delay 4000 -ignore_clock_latency -from [get_ports {rst_n hresetn}]
 set_max_delay 400 -ignore_clock_latency -from [get_ports rst_n] -to [get_pins *u_bank*/rst_n]
 # ahb_hreadyout follows the raw hresetn through one gate, and in test mode
 # lane_ready and fill_ready follow the raw rst_n through each strip's reset

@@ -129,17 +129,20 @@ everywhere. `lane_ready`, `fill_ready` and `ahb_hreadyout` then follow
 through the synchronizer's clear. The rest of that path is the registered
 path from the synchronizer to the pin, which meets the port budget.
 
-In shift, `scan_mode` passes each reset pin straight to every register of
-its domain. The bound is then 1,000 ps at the top, still with 400 ps to the
-partition pins, and 4,000 ps inside a partition, the scan pins' share of the
-10 ns shift cycle. The tester changes the resets only between shift
-sequences. Through the bypass, `lane_ready` and `fill_ready` follow `rst_n`
-and `ahb_hreadyout` follows `hresetn` within one gate path, so those paths
-get the reset's 1,000 ps plus the tester's 2,500 ps strobe, 3,500 ps in all.
-Under the plain 1,000 ps bound the strobe left them 1,500 ps short (run
-top-21: -2,164.5 ps to `lane_ready[5]`). The functional 600 ps inside a partition was missed by 168 ps in
-shift on the first routed partition (run bank-14), where the reset fans out
-to all 3,854 registers.
+In shift, `scan_mode` passes each reset pin straight to every register and
+root clock gate enable of its domain. The tester changes the resets only
+between shift sequences, so the bound is 4,000 ps at the top and inside a
+partition, the scan pins' share of the 10 ns shift cycle, still with 400 ps
+from `rst_n` to the partition pins. The top first had 1,000 ps, one core
+cycle, which the strips' reset copies cannot meet: their bypass carries
+`rst_n` round the die to the root gates (run top-35: 1,428 ps to
+`u_station_gate`). Through the bypass, `lane_ready` and `fill_ready` follow
+`rst_n` and `ahb_hreadyout` follows `hresetn` within one gate path, and
+those ports keep 3,500 ps, the tester's 2,500 ps strobe plus 1,000 ps (run
+top-21 missed a plain 1,000 ps by 2,164.5 ps at `lane_ready[5]`). The
+functional 600 ps inside a partition was missed by 168 ps in shift on the
+first routed partition (run bank-14), where the reset fans out to all 3,854
+registers.
 
 Every path between `clk` and `hclk` is bounded to 1,000 ps, the shorter
 period, with clock latency ignored and no hold check, except the handshake
