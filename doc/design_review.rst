@@ -50,7 +50,8 @@ was fixed where it held. The last column names the bench run
      - high
      - `fill_ready` is low in reset. For `FILL_DRAIN` (1,024) cycles after
        release the engine requests nothing and drops every return. The
-       interface bounds the fill latency at 1,000 cycles.
+       interface bounds the fill latency at 1,000 cycles, and the fill port
+       register adds one edge to it inside the drain.
      - `core_reset` (four fills outstanding, returned 200 cycles after
        release, then a new list: every hit returns its own row)
    * - R3

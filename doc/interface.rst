@@ -464,8 +464,10 @@ After `rst_n` is released:
   of each a cycle. Its `bank_ready` rises when the sweep is done. `lane_ready`
   stays low until every bank is ready: 80 cycles after release at most.
 - For 1,024 cycles (`FILL_DRAIN`) the swap engine raises no fill request and
-  accepts and drops every fill return. This exceeds the 1,000-cycle fill
-  bound, so a row requested before the reset never lands in a new buffer.
+  accepts and drops every fill return. The engine registers each return at
+  the port and acts on it one edge later. `FILL_DRAIN` still exceeds the
+  1,000-cycle fill bound plus that edge, so a row requested before the reset
+  never lands in a new buffer.
   A list started in that window waits for it to end.
 - `fill_ready` rises at the fourth edge of `clk` after the release, two
   edges after the core domain leaves reset (one edge later if the release

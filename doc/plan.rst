@@ -215,6 +215,18 @@ before it has read the old row. A swap costs its bank four slots, and a bank
 gets at most one swap every 64 cycles, so lookups lose at most about 6% of a
 bank's slots while a list runs.
 
+The fill port has one register stage at the east edge. `fill_valid`,
+`fill_id` and `fill_data` are registered on the fill gate's clock, and the
+engine takes a return from that copy one edge later. The buffer write,
+`slot_filled`, `fill_outstanding` and the drain all act on the staged valid
+and ID, so the 550 ps of input delay reaches one register each instead of
+the enables of the 1,024 buffer flops. The staged valid is cleared by the
+swap engine's reset and the staged payload loads at every edge, since it is
+read only with the staged valid. A return whose buffer is not outstanding is
+dropped one edge after it arrives. A return staged in the cycle in which
+the reset asserts is dropped too, because the buffer states are cleared at
+that edge and the buffer is not marked filled.
+
 The engine runs the list in order, one entry at a time, while fill requests
 run up to four entries ahead. Running in list order keeps the rule that an
 entry's slot must be free, the way's own, or freed by an earlier entry. The
@@ -353,10 +365,10 @@ The flop counts below are those of the RTL at eight banks.
      - a registered miss handshake, `miss_valid`
    * - `u_fill_gate`
      - east
-     - the fill request payload, the four fill buffers, the payload of both
-       rows' maintenance launch registers
-     - 1,696
-     - `fill_wake` alone, no reset term
+     - the fill port register, the fill request payload, the four fill
+       buffers, the payload of both rows' maintenance launch registers
+     - 1,955
+     - the east reset hold, `fill_wake`
    * - `u_swap_gate`
      - north
      - the swap list and the rest of the swap engine
@@ -389,24 +401,31 @@ no leaf gates, so the flow clones it into leaf gates beside its registers
 like any other gate of that kind, and it gets no copies at the root. Its
 enable then has most of the cycle.
 
-`u_launch_gate` and `u_fill_gate` hold payload only, which has no reset.
-Each is opened by one register that is high in the cycle before every edge
-at which the payload loads, so the enable has no logic after its register
-and a copy of the gate anywhere along the strips has the cycle less about
-320 ps to receive it. `lane_wake` is the registered lane activity, which
-also wakes the partitions. A row launch needs a skid entry, which was
-present or pushed in the cycle before. `fill_wake` is the swap engine's
-busy flag, its start command and its second issue stage, registered at the
-top. A walk step needs busy, and so does a fill return, since a list waits
-for every row that it requests. A maintenance launch follows the second
-issue stage.
+`u_launch_gate` and `u_fill_gate` hold payload, which has no reset, apart
+from the fill port's staged valid. Each is opened by one register that is
+high in the cycle before every edge at which the payload loads, so the
+enable has no logic after its register and a copy of the gate anywhere
+along the strips has the cycle less about 320 ps to receive it. `lane_wake`
+is the registered lane activity, which also wakes the partitions. A row
+launch needs a skid entry, which was present or pushed in the cycle before.
+`fill_wake` is the swap engine's busy flag, its start command and its second
+issue stage, registered at the top. A walk step needs busy, and so do a fill
+return and its buffer write one edge later, since a list waits for every row
+that it requests. A maintenance launch follows the second issue stage. The
+fill gate also opens with the east strip's reset and its two-edge hold, so
+that the staged valid is cleared in every core reset.
+
+A return that arrives outside a list can be staged at the fill gate's last
+open edge and stay in the stage while the gate is shut. It is dropped,
+because no buffer is outstanding while the engine is idle, and busy opens the
+gate again by the edge at which the next fill request is taken.
 
 Three inputs need no term of their own. A partition sends a lane credit only
 for a request that it holds, and the pair's count stays below `QUEUE_DEPTH`
 from that request's launch until the edge after the credit is taken. A
 partition raises `maint_done` only for an operation that the swap engine still
-marks pending or outstanding. A fill return is taken only into a buffer
-marked outstanding. This keeps the fill port's 550 ps of input delay and the
+marks pending or outstanding. A staged fill return is taken only into a
+buffer marked outstanding. This keeps the fill port's 550 ps of input delay and the
 long credit wires out of the enables. The register block takes a maintenance
 read's result only while its read busy flag, a term of its own gate, is
 high. The response stations' port stages share one gate, since they sit in
@@ -471,7 +490,11 @@ waits for `miss_ready` (see below). The swap engine's fill buffers keep
 theirs as well. Without them, the enable muxes of all 1,024 flops hung on
 `fill_valid` and `fill_id`, and 976 of those flops missed setup by up to
 64 ps on run top-33's global route, 38.9 ns in all, where the gates'
-enables had missed by 0.6 ns in all on run top-32's.
+enables had missed by 0.6 ns in all on run top-32's. On run top-35 the
+gates' enables, which still took `fill_valid` and `fill_id` from the ports,
+missed setup at SS at 104 endpoints, 10.2 ns in all. The fill port
+therefore has a register stage of its own (see Swap protocol), and the
+gates' enables now start there.
 
 A partition answers only what the top has sent it, so the top knows ahead
 when `rsp_valid` or `ret_valid` can rise. The response stations' first stage

@@ -247,10 +247,13 @@ The root clock gates of the top must change nothing at the ports. The
 testbench `tests/top/gate_equivalence_tb.sv` holds two tops, each with the
 RTL partitions inside: `hrb_top` and `base_hrb_top`, which make rebuilds
 from commit 044accb, the last RTL before those gates, with every module
-renamed. It never lands as a copy. Make applies
-`tests/cases/gate_base_list_read.patch` to that base first, which gives its
-register block the registered list read, since that moves the acknowledge
-of a list read by one edge and would otherwise show at `ahb_hreadyout`. Both tops get the same inputs. The
+renamed. It never lands as a copy. Make applies two patches to that base
+first. `tests/cases/gate_base_list_read.patch` gives its register block the
+registered list read, since that moves the acknowledge of a list read by one
+edge and would otherwise show at `ahb_hreadyout`.
+`tests/cases/gate_base_fill_stage.patch` gives its swap engine the fill port
+register, since that moves every fill buffer write by one edge and would
+otherwise show in the timing of the maintenance operations. Both tops get the same inputs. The
 outputs on `clk` are compared at every falling edge of `clk`, and the AHB
 outputs at every falling edge of `hclk`. The first difference stops the run
 with the cycle, the signal and both values. The one allowed difference is

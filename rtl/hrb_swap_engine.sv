@@ -78,6 +78,9 @@ module hrb_swap_engine #(
   logic [3:0] fill_outstanding;
   logic [3:0][58:0] slot_fields;
   logic [3:0][255:0] fill_buffer;
+  logic fill_staged_valid;
+  logic [1:0] fill_staged_id;
+  logic [255:0] fill_staged_data;
   logic fill_accept;
 
   logic [2:0] entry_bank;
@@ -195,14 +198,28 @@ module hrb_swap_engine #(
     end
   end
 
-  // Fill returns, dropped unless their buffer waits for one. The buffers keep
-  // their enable muxes instead of leaf gates, since fill_valid and fill_id
-  // arrive 550 ps into the cycle and u_fill_gate stops them in idle.
-  assign fill_accept = fill_valid & fill_outstanding[fill_id];
+  // Register the fill port
+  always_ff @(posedge fill_clk) begin
+    if (rst) begin
+      fill_staged_valid <= 1'b0;
+    end else begin
+      fill_staged_valid <= fill_valid;
+    end
+  end
+
+  // The payload loads at every open edge without an enable, since nothing
+  // reads it while fill_staged_valid is low.
+  always_ff @(posedge fill_clk) begin
+    fill_staged_id <= fill_id;
+    fill_staged_data <= fill_data;
+  end
+
+  // Take a staged return only into a buffer that waits for one
+  assign fill_accept = fill_staged_valid & fill_outstanding[fill_staged_id];
 
   always_ff @(posedge fill_clk) begin
     if (fill_accept) begin
-      fill_buffer[fill_id] <= fill_data;
+      fill_buffer[fill_staged_id] <= fill_staged_data;
     end
   end
 
@@ -224,13 +241,13 @@ module hrb_swap_engine #(
         end else if (finish & (current_slot == 2'(slot))) begin
           slot_live[slot] <= 1'b0;
           slot_filled[slot] <= 1'b0;
-        end else if (fill_accept & (fill_id == 2'(slot))) begin
+        end else if (fill_accept & (fill_staged_id == 2'(slot))) begin
           slot_filled[slot] <= 1'b1;
         end
 
         if (fill_req_valid & fill_req_ready & (fill_req_id == 2'(slot))) begin
           fill_outstanding[slot] <= 1'b1;
-        end else if (fill_accept & (fill_id == 2'(slot))) begin
+        end else if (fill_accept & (fill_staged_id == 2'(slot))) begin
           fill_outstanding[slot] <= 1'b0;
         end
       end
@@ -416,16 +433,19 @@ module hrb_swap_engine #(
   end
 
   // Any load at the east edge in the next cycle. A walk step needs busy, and
-  // so does a fill return, since the list waits for every row it requested.
-  // A launch needs the second issue stage.
+  // so does a fill return and its buffer write an edge later, since the list
+  // waits for every row it requested. A launch needs the second issue stage.
+  // A stray return staged at the gate's last open edge stays in the stage
+  // while the gate is shut. It is dropped, because no buffer is outstanding
+  // then, and busy reopens the gate by the edge that takes the next request.
   assign fill_active = busy | start | stage_a_valid;
 
   // Maintenance read on its way, whose data returns on the return bus
   assign read_outstanding = mread_out;
 
   // Any register away from its idle value. A partition raises maint_done only
-  // for an operation that swap_pending or mread_out still marks, and a fill
-  // return is taken only into a buffer marked outstanding, so neither input
+  // for an operation that swap_pending or mread_out still marks, and a staged
+  // fill return is taken only into a buffer marked outstanding, so neither
   // needs a term of its own.
   assign active = busy | drain | |pace_running | fill_req_valid | |fill_outstanding | swap_pending
                 | mread_wait | mread_out | |done_q | stage_a_valid | stage_b_valid | |maint_valid;

@@ -445,9 +445,11 @@ module hrb_top #(
   assign csr_gate_enable = north_reset_open | xfer_req_seen | csr_busy;
 
   // Payload gates, each opened by one register that is high in the cycle
-  // before every load. The payload has no reset, so no reset term is needed.
+  // before every load. The fill gate also opens around reset, because the
+  // fill port's staged valid behind it is the only register there with a
+  // reset.
   assign launch_gate_enable = lane_wake;
-  assign fill_gate_enable = fill_wake;
+  assign fill_gate_enable = east_reset_open | fill_wake;
 
   // One gate serves every response station's port stage. They share the
   // south strip, the workload keeps every bank answering, and each port
