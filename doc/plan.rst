@@ -639,7 +639,8 @@ lane ingress.
      - Resets
    * - `u_lane_reset` (`lane_rst`)
      - west
-     - the lane ingress with `lane_ready`, `banks_ready_q`, `lane_wake`,
+     - the lane ingress with `lane_ready` and its `banks_ready_q`, the
+       register block's copy of `banks_ready_q`, `lane_wake`,
        `lookup_pending`, the west gate hold
    * - `u_south_reset` (`south_rst`)
      - south
@@ -727,7 +728,12 @@ zero, since the macros keep their contents, and only then raises `bank_ready`.
 `lane_ready` is the AND of each lane's registered skid state, the
 asynchronously asserted reset status and the registered AND of every
 `bank_ready`, so no lane handshake happens while any part of the path is in
-reset or sweeping.
+reset or sweeping. That AND is registered inside the lane ingress, on the
+ungated clock, so that `lane_ready` starts in the west strip. On run top-35
+the top's own copy, placed in the east strip beside the partitions' ready
+pins, missed the output budget of `lane_ready[4]` at SS by 246 ps. The
+register block keeps that copy for `BANKS_READY`, and the swap engine takes
+the registered per-bank `bank_ready_q`.
 
 Test
 ----

@@ -8,7 +8,7 @@ module hrb_lane_ingress #(
   input  logic                   free_clk,
   input  logic                   launch_clk,
   input  logic                   rst,
-  input  logic                   banks_ready,
+  input  logic [NUM_BANKS-1:0]   bank_ready,
   input  logic [7:0]             lane_valid,
   output logic [7:0]             lane_ready,
   input  logic [319:0]           lane_key,
@@ -31,12 +31,23 @@ module hrb_lane_ingress #(
   localparam int HALF = NUM_BANKS / 2;
   localparam int COUNT_BITS = $clog2(QUEUE_DEPTH + 1);
 
+  logic banks_ready_q;
   logic [7:0] head_valid;
   logic [7:0] second_held;
   logic [7:0] ready_held;
   logic [7:0] launch;
   logic [8*NUM_BANKS-1:0] credit_q;
   logic [8*NUM_BANKS-1:0] credit_outstanding;
+
+  // Register the partitions' ready flags here, beside lane_ready, since
+  // lane_ready has only its output budget left after this register.
+  always_ff @(posedge free_clk) begin
+    if (rst) begin
+      banks_ready_q <= 1'b0;
+    end else begin
+      banks_ready_q <= &bank_ready;
+    end
+  end
 
   // Credit pulses from the partitions
   always_ff @(posedge clk) begin
@@ -63,7 +74,7 @@ module hrb_lane_ingress #(
     logic row;
 
     // Accept a key
-    assign lane_ready[lane] = ready_q & ~rst & banks_ready;
+    assign lane_ready[lane] = ready_q & ~rst & banks_ready_q;
     assign push = lane_valid[lane] & lane_ready[lane];
 
     // Skid state, where a push never meets a full buffer. The skid takes
