@@ -447,7 +447,8 @@ way, since `SAMPLER_CLEAR` comes from the north strip.
      - Behind leaf gates
      - Late input
    * - `hrb_lane_ingress`
-     - each lane's skid entry valids and registered `ready` (24 flops)
+     - each lane's skid entry valids and registered `ready`, and
+       `banks_ready_q` (25 flops)
      - the skid payload (832 flops), enabled by a push or a launch
      - `lane_valid` (400 ps of input delay)
    * - `hrb_miss_sampler`

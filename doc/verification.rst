@@ -387,7 +387,9 @@ Unlike the top-level bench, they may look inside the design.
        every lane and a fill return at every edge around the release, then
        lookups and a four-entry swap list; at no edge does a lane or fill
        handshake happen while the lane ingress or the swap engine is in
-       reset; no miss reaches the miss merge's return stage while its
+       reset; the partition models finish their sweeps one cycle apart, bank 0
+       last, and no lane handshake happens at an edge unless every
+       `bank_ready` was high at the edge before; no miss reaches the miss merge's return stage while its
        bank's FIFO is full, since the entry at the write pointer is written
        for every miss in the stage
    * - `make ahb-hold-bad`
@@ -409,6 +411,12 @@ Unlike the top-level bench, they may look inside the design.
        the top whose miss FIFOs hold two entries (`RET_CREDITS` of 2)
        behind partition models with four return credits
      - must fail the miss FIFO check
+   * - `make banks-ready-bad`
+     - the bench of `make top-test` at eight banks, seed 1, on a copy of
+       the lane ingress that registers the OR of the `bank_ready` flags
+       instead of their AND
+     - must fail the lane ready check, since lanes are then taken while the
+       last partition model still sweeps
 
 The payload check stands behind the 1,700 ps bound of the payload paths
 (see Timing budgets, Resets and crossings). Each run of `make top-test`
@@ -418,7 +426,8 @@ list reads, and no `rdata` that changed while the acknowledge was up. With
 the one-flop synchronizer, `make ahb-hold-bad` fails 256 of 966 captures.
 The others repeat the payload of the transfer before, as the status polls
 do. With the early acknowledge it fails all 22 list reads. CI runs it,
-and `make fill-reset-bad` and `make miss-fifo-bad` as well. In every run
+and `make fill-reset-bad`, `make miss-fifo-bad` and `make banks-ready-bad`
+as well. In every run
 of `make top-test` a bank holds up to four misses, one in the return stage
 and three in its FIFO, and none arrives while the FIFO is full.
 

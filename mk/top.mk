@@ -74,16 +74,19 @@ ahb-hold-bad:
 	$(call hold_reject,early_list_ack,rtl/hrb_csr.sv,'s/if ((access & ~list_access) | list_read)/if (access | list_read)/',FAIL: rdata)
 	@echo "ahb-hold-bad: PASS, both broken handshakes were rejected"
 
-# Run the bench of top-test on a broken copy of the top and expect one of
-# its checks to fail. $(1) case, $(2) sed expression, $(3) FAIL line
+# Run the bench of top-test on a broken copy of one top file and expect one
+# of its checks to fail. $(1) case, $(2) sed expression, $(3) FAIL line,
+# $(4) file, rtl/hrb_top.sv when empty
+top_reject_file = $(or $(4),rtl/hrb_top.sv)
+
 define top_reject
 	@mkdir -p $(TOP_BUILD)/$(1)
-	@sed '$(2)' rtl/hrb_top.sv > $(TOP_BUILD)/$(1)/hrb_top.sv
-	@! cmp -s rtl/hrb_top.sv $(TOP_BUILD)/$(1)/hrb_top.sv || { echo "$(1): FAIL, the edit did not apply"; exit 1; }
+	@sed '$(2)' $(top_reject_file) > $(TOP_BUILD)/$(1)/$(notdir $(top_reject_file))
+	@! cmp -s $(top_reject_file) $(TOP_BUILD)/$(1)/$(notdir $(top_reject_file)) || { echo "$(1): FAIL, the edit did not apply"; exit 1; }
 	@echo "$(1): building the broken top, 8 banks"
 	@verilator --binary --timing -j $(SIM_THREADS) -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
 	  -DTEST_EIGHT -DTEST_BANKS=8 -Itests/top --Mdir $(TOP_BUILD)/$(1)/obj8 --top-module top_unit_tb \
-	  $(TOP_TEST_MODELS) $(filter-out rtl/hrb_top.sv,$(TOP_RTL)) $(TOP_BUILD)/$(1)/hrb_top.sv tests/top/top_unit_tb.sv \
+	  $(TOP_TEST_MODELS) $(filter-out $(top_reject_file),$(TOP_RTL)) $(TOP_BUILD)/$(1)/$(notdir $(top_reject_file)) tests/top/top_unit_tb.sv \
 	  > $(TOP_BUILD)/$(1)/build.log 2>&1 \
 	  || { grep -m5 '%Error' $(TOP_BUILD)/$(1)/build.log; echo "$(1): FAIL, the build failed"; exit 1; }
 	@echo "$(1): 8 banks, seed 1"
@@ -94,7 +97,7 @@ define top_reject
 	@echo "$(1): PASS, the broken top was rejected"
 endef
 
-.PHONY: fill-reset-bad miss-fifo-bad
+.PHONY: fill-reset-bad miss-fifo-bad banks-ready-bad
 
 # fill_ready on the east strip's copy alone lets a fill return in while the
 # swap engine's north copy, released one edge late, still holds it in reset
@@ -105,3 +108,8 @@ fill-reset-bad:
 # receives misses while full
 miss-fifo-bad:
 	$(call top_reject,miss-fifo-bad,s/localparam int RET_CREDITS = 4;/localparam int RET_CREDITS = 2;/,FAIL: miss in bank)
+
+# A lane ingress that registers the OR of the bank_ready flags lets lanes in
+# while the last bank still sweeps
+banks-ready-bad:
+	$(call top_reject,banks-ready-bad,s/banks_ready_q <= &bank_ready;/banks_ready_q <= |bank_ready;/,FAIL: lane handshake,rtl/hrb_lane_ingress.sv)

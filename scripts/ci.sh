@@ -78,6 +78,9 @@ step fill-reset-bad make fill-reset-bad SIM_THREADS="$jobs"
 # Miss FIFO check, on a top whose FIFOs have two entries for four return credits
 step miss-fifo-bad make miss-fifo-bad SIM_THREADS="$jobs"
 
+# Lane ready check, on a lane ingress that waits for any bank instead of every bank
+step banks-ready-bad make banks-ready-bad SIM_THREADS="$jobs"
+
 # Function at both levels: lock, design, bench, coverage and mutants
 step function-top signoff_step signoff/hrb_top.toml lock,design,bench,coverage,mutants build/signoff/ci-top
 step function-bank signoff_step signoff/hrb_bank.toml lock,design,bench,coverage,mutants build/signoff/ci-bank

@@ -100,8 +100,9 @@ module hrb_bank (
       for (int lane = 0; lane < 8; lane++) queue[lane].delete();
       miss_fifo.delete();
     end else begin
-      // Sweep, then report ready
-      if (ready_count < 70) begin
+      // Sweep, then report ready. Each bank takes one cycle less than the
+      // one before, so that lane_ready must wait for bank 0.
+      if (ready_count < 70 - int'(bank_id)) begin
         ready_count <= ready_count + 1;
       end else begin
         bank_ready <= 1'b1;

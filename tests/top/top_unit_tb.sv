@@ -280,6 +280,19 @@ module top_unit_tb;
     end
   end
 
+  // No lane handshake until every bank_ready was high at the edge before
+  logic banks_were_ready = 1'b0;
+  int sweep_handshakes;
+
+  always @(posedge clk) begin
+    if ((lane_valid & lane_ready) != 8'd0 && !banks_were_ready) begin
+      $display("FAIL: lane handshake at cycle %0d before every bank was ready", cycle);
+      sweep_handshakes++;
+      errors++;
+    end
+    banks_were_ready = &dut.bank_ready;
+  end
+
   // Register handshake payload. Every edge at which the register block takes
   // it must follow two edges that saw the same value, because the
   // constraints give its paths two core cycles.
