@@ -389,7 +389,11 @@ Unlike the top-level bench, they may look inside the design.
        handshake happen while the lane ingress or the swap engine is in
        reset; the partition models finish their sweeps one cycle apart, bank 0
        last, and no lane handshake happens at an edge unless every
-       `bank_ready` was high at the edge before; no miss reaches the miss merge's return stage while its
+       `bank_ready` was high at the edge before; in about 3% of the cycles
+       without a due fill return the bench offers a return with a wrong row
+       for an ID with no request outstanding, which must be dropped (about
+       300 a run), since the partition models check every WRITE_ROW's data;
+       no miss reaches the miss merge's return stage while its
        bank's FIFO is full, since the entry at the write pointer is written
        for every miss in the stage
    * - `make ahb-hold-bad`
@@ -417,6 +421,11 @@ Unlike the top-level bench, they may look inside the design.
        instead of their AND
      - must fail the lane ready check, since lanes are then taken while the
        last partition model still sweeps
+   * - `make fill-stray-bad`
+     - the bench of `make top-test` at eight banks, seed 1, on a copy of
+       the swap engine that takes every staged fill return, whether its
+       buffer is outstanding or not
+     - must fail the partition models' WRITE_ROW data check
 
 The payload check stands behind the 1,700 ps bound of the payload paths
 (see Timing budgets, Resets and crossings). Each run of `make top-test`
@@ -426,8 +435,8 @@ list reads, and no `rdata` that changed while the acknowledge was up. With
 the one-flop synchronizer, `make ahb-hold-bad` fails 256 of 966 captures.
 The others repeat the payload of the transfer before, as the status polls
 do. With the early acknowledge it fails all 22 list reads. CI runs it,
-and `make fill-reset-bad`, `make miss-fifo-bad` and `make banks-ready-bad`
-as well. In every run
+and `make fill-reset-bad`, `make miss-fifo-bad`, `make banks-ready-bad`
+and `make fill-stray-bad` as well. In every run
 of `make top-test` a bank holds up to four misses, one in the return stage
 and three in its FIFO, and none arrives while the FIFO is full.
 

@@ -34,7 +34,7 @@ top-test: top-lint $(TOP_BUILD)/obj8/Vtop_unit_tb $(TOP_BUILD)/obj6/Vtop_unit_tb
 		for seed in $(TOP_SEEDS); do \
 			echo "top-test: $$banks banks, seed $$seed"; \
 			$(TOP_BUILD)/obj$$banks/Vtop_unit_tb +verilator+seed+$$seed > $(TOP_BUILD)/run$$banks.$$seed.log 2>&1; \
-			grep -E "^(FAIL|TOP TEST|lookups|operations|wake|handshake|reset|fifo|late copy)" $(TOP_BUILD)/run$$banks.$$seed.log; \
+			grep -E "^(FAIL|TOP TEST|lookups|operations|wake|handshake|reset|fill|fifo|late copy)" $(TOP_BUILD)/run$$banks.$$seed.log; \
 			grep -q "^TOP TEST PASS" $(TOP_BUILD)/run$$banks.$$seed.log || exit 1; \
 		done; \
 	done
@@ -91,13 +91,13 @@ define top_reject
 	  || { grep -m5 '%Error' $(TOP_BUILD)/$(1)/build.log; echo "$(1): FAIL, the build failed"; exit 1; }
 	@echo "$(1): 8 banks, seed 1"
 	@$(TOP_BUILD)/$(1)/obj8/Vtop_unit_tb +verilator+seed+1 > $(TOP_BUILD)/$(1)/run8.1.log 2>&1; \
-	  grep -m2 "^$(3)" $(TOP_BUILD)/$(1)/run8.1.log; grep -E "^(reset|fifo|TOP TEST)" $(TOP_BUILD)/$(1)/run8.1.log
+	  grep -m2 "^$(3)" $(TOP_BUILD)/$(1)/run8.1.log; grep -E "^(reset|fill|fifo|TOP TEST)" $(TOP_BUILD)/$(1)/run8.1.log
 	@! grep -q "^TOP TEST PASS" $(TOP_BUILD)/$(1)/run8.1.log || { echo "$(1): FAIL, the broken top passed"; exit 1; }
 	@grep -q "^$(3)" $(TOP_BUILD)/$(1)/run8.1.log || { echo "$(1): FAIL, the run failed without \"$(3)\""; exit 1; }
 	@echo "$(1): PASS, the broken top was rejected"
 endef
 
-.PHONY: fill-reset-bad miss-fifo-bad banks-ready-bad
+.PHONY: fill-reset-bad miss-fifo-bad banks-ready-bad fill-stray-bad
 
 # fill_ready on the east strip's copy alone lets a fill return in while the
 # swap engine's north copy, released one edge late, still holds it in reset
@@ -113,3 +113,8 @@ miss-fifo-bad:
 # while the last bank still sweeps
 banks-ready-bad:
 	$(call top_reject,banks-ready-bad,s/banks_ready_q <= &bank_ready;/banks_ready_q <= |bank_ready;/,FAIL: lane handshake,rtl/hrb_lane_ingress.sv)
+
+# A swap engine that takes every staged return, outstanding or not, installs
+# the wrong rows that the bench offers for IDs with no request outstanding
+fill-stray-bad:
+	$(call top_reject,fill-stray-bad,s/assign fill_accept = fill_staged_valid & fill_outstanding\[fill_staged_id\];/assign fill_accept = fill_staged_valid;/,FAIL: partition model errors,rtl/hrb_swap_engine.sv)

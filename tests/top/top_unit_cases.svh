@@ -393,6 +393,7 @@
              read_acks, list_reads, rdata_misses);
     $display("reset: %0d port transfers taken with the unit behind the port in reset", reset_handshakes);
     $display("reset: %0d lane transfers taken before every bank was ready", sweep_handshakes);
+    $display("fill: %0d returns offered for an ID with no request outstanding", fill_strays);
     $display("fifo: %0d misses in a return stage with a full miss FIFO, at most %0d misses of a bank held",
              fifo_overruns, fifo_most);
     if (payload_captures == 0) begin

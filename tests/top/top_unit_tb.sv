@@ -213,6 +213,8 @@ module top_unit_tb;
   } fill_t;
 
   fill_t fills[$];
+  bit fill_offered;
+  int fill_strays;
   int fill_requests;
   int fill_outstanding_max;
   logic [1:0] expected_ids[$];
@@ -229,9 +231,11 @@ module top_unit_tb;
       fills.push_back('{fill_req_id, fill_req_key, cycle + 5 + ($urandom % 60)});
     end
     fill_valid <= 1'b0;
+    fill_offered = 1'b0;
     if (fills.size() > 0) begin
       automatic int pick = $urandom % fills.size();
       if (fills[pick].due <= cycle) begin
+        fill_offered = 1'b1;
         fill_valid <= 1'b1;
         fill_id <= fills[pick].id;
         fill_data <= fill_stale_check ? ~row_of(fills[pick].key) : row_of(fills[pick].key);
@@ -242,6 +246,20 @@ module top_unit_tb;
       fill_valid <= 1'b1;
       fill_id <= 2'($urandom);
       fill_data <= '1;
+    end
+
+    // Offer now and then a return whose ID has no request outstanding, with
+    // a wrong row, which the swap engine must drop
+    if (!fill_offered && !fill_flood && fill_ready && ($urandom % 100) < 3) begin
+      automatic logic [1:0] stray = 2'($urandom);
+      automatic bit taken = 1'b0;
+      foreach (fills[j]) if (fills[j].id == stray) taken = 1'b1;
+      if (!taken) begin
+        fill_valid <= 1'b1;
+        fill_id <= stray;
+        fill_data <= '1;
+        fill_strays++;
+      end
     end
     if (fills.size() > fill_outstanding_max) fill_outstanding_max = fills.size();
   end
