@@ -247,10 +247,13 @@ The root clock gates of the top must change nothing at the ports. The
 testbench `tests/top/gate_equivalence_tb.sv` holds two tops, each with the
 RTL partitions inside: `hrb_top` and `base_hrb_top`, which make rebuilds
 from commit 044accb, the last RTL before those gates, with every module
-renamed. It never lands as a copy. Make applies
-`tests/cases/gate_base_list_read.patch` to that base first, which gives its
-register block the registered list read, since that moves the acknowledge
-of a list read by one edge and would otherwise show at `ahb_hreadyout`. Both tops get the same inputs. The
+renamed. It never lands as a copy. Make applies two patches to that base
+first. `tests/cases/gate_base_list_read.patch` gives its register block the
+registered list read, since that moves the acknowledge of a list read by one
+edge and would otherwise show at `ahb_hreadyout`.
+`tests/cases/gate_base_fill_stage.patch` gives its swap engine the fill port
+register, since that moves every fill buffer write by one edge and would
+otherwise show in the timing of the maintenance operations. Both tops get the same inputs. The
 outputs on `clk` are compared at every falling edge of `clk`, and the AHB
 outputs at every falling edge of `hclk`. The first difference stops the run
 with the cycle, the signal and both values. The one allowed difference is
@@ -384,7 +387,13 @@ Unlike the top-level bench, they may look inside the design.
        every lane and a fill return at every edge around the release, then
        lookups and a four-entry swap list; at no edge does a lane or fill
        handshake happen while the lane ingress or the swap engine is in
-       reset; no miss reaches the miss merge's return stage while its
+       reset; the partition models finish their sweeps one cycle apart, bank 0
+       last, and no lane handshake happens at an edge unless every
+       `bank_ready` was high at the edge before; in about 3% of the cycles
+       without a due fill return the bench offers a return with a wrong row
+       for an ID with no request outstanding, which must be dropped (about
+       300 a run), since the partition models check every WRITE_ROW's data;
+       no miss reaches the miss merge's return stage while its
        bank's FIFO is full, since the entry at the write pointer is written
        for every miss in the stage
    * - `make ahb-hold-bad`
@@ -406,6 +415,17 @@ Unlike the top-level bench, they may look inside the design.
        the top whose miss FIFOs hold two entries (`RET_CREDITS` of 2)
        behind partition models with four return credits
      - must fail the miss FIFO check
+   * - `make banks-ready-bad`
+     - the bench of `make top-test` at eight banks, seed 1, on a copy of
+       the lane ingress that registers the OR of the `bank_ready` flags
+       instead of their AND
+     - must fail the lane ready check, since lanes are then taken while the
+       last partition model still sweeps
+   * - `make fill-stray-bad`
+     - the bench of `make top-test` at eight banks, seed 1, on a copy of
+       the swap engine that takes every staged fill return, whether its
+       buffer is outstanding or not
+     - must fail the partition models' WRITE_ROW data check
 
 The payload check stands behind the 1,700 ps bound of the payload paths
 (see Timing budgets, Resets and crossings). Each run of `make top-test`
@@ -415,7 +435,8 @@ list reads, and no `rdata` that changed while the acknowledge was up. With
 the one-flop synchronizer, `make ahb-hold-bad` fails 256 of 966 captures.
 The others repeat the payload of the transfer before, as the status polls
 do. With the early acknowledge it fails all 22 list reads. CI runs it,
-and `make fill-reset-bad` and `make miss-fifo-bad` as well. In every run
+and `make fill-reset-bad`, `make miss-fifo-bad`, `make banks-ready-bad`
+and `make fill-stray-bad` as well. In every run
 of `make top-test` a bank holds up to four misses, one in the return stage
 and three in its FIFO, and none arrives while the FIFO is full.
 

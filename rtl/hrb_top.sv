@@ -291,8 +291,8 @@ module hrb_top #(
     .q  (xfer_req_seen)
   );
 
-  // Partition status, for the swap engine in the north strip and for the lane
-  // ports in the west strip
+  // Partition status for the swap engine and the register block in the north
+  // strip. The lane ingress keeps its own copy of banks_ready_q in the west.
   always_ff @(posedge clk) begin
     if (north_rst) begin
       bank_ready_q <= '0;
@@ -445,9 +445,11 @@ module hrb_top #(
   assign csr_gate_enable = north_reset_open | xfer_req_seen | csr_busy;
 
   // Payload gates, each opened by one register that is high in the cycle
-  // before every load. The payload has no reset, so no reset term is needed.
+  // before every load. The fill gate also opens around reset, because the
+  // fill port's staged valid behind it is the only register there with a
+  // reset.
   assign launch_gate_enable = lane_wake;
-  assign fill_gate_enable = fill_wake;
+  assign fill_gate_enable = east_reset_open | fill_wake;
 
   // One gate serves every response station's port stage. They share the
   // south strip, the workload keeps every bank answering, and each port
@@ -538,7 +540,7 @@ module hrb_top #(
     .free_clk   (clk),
     .launch_clk (launch_clk),
     .rst        (lane_rst),
-    .banks_ready(banks_ready_q),
+    .bank_ready (bank_ready),
     .lane_valid (lane_valid),
     .lane_ready (lane_ready),
     .lane_key   (lane_key),
