@@ -1,11 +1,12 @@
 # Lock-step check of the root clock gates
 
 # The top before its root clock gates, rebuilt from git with every module
-# renamed, so that both tops can share one simulation. The patch gives the
+# renamed, so that both tops can share one simulation. The patches give the
 # base the registered list read of the register block, which moves a list
-# read's acknowledge by one clk edge.
+# read's acknowledge by one clk edge, and the two-entry miss ports, which
+# take a grant while a port waits for miss_ready.
 GATE_BASE := 044accb
-GATE_BASE_PATCH := tests/cases/gate_base_list_read.patch
+GATE_BASE_PATCH := tests/cases/gate_base_list_read.patch tests/cases/gate_base_miss_ports.patch
 GATE_BUILD := build/gate_equivalence
 GATE_BANK_COUNTS ?= 8 6
 GATE_SEEDS ?= 1 2 3 4
@@ -21,8 +22,9 @@ $(GATE_BUILD)/base_$(GATE_BASE).sv: $(GATE_BASE_PATCH)
 	@mkdir -p $(GATE_BUILD)/base
 	@[ -n "$(GATE_BASE_FILES)" ] || { echo "gate-equivalence: FAIL, no file list at $(GATE_BASE)"; exit 1; }
 	@set -o pipefail; git archive $(GATE_BASE) $(GATE_BASE_FILES) | tar -x -C $(GATE_BUILD)/base
-	@patch -s -p1 -d $(GATE_BUILD)/base < $(GATE_BASE_PATCH) \
-	  || { echo "gate-equivalence: FAIL, $(GATE_BASE_PATCH) did not apply"; exit 1; }
+	@for patch in $(GATE_BASE_PATCH); do \
+	  patch -s -p1 -d $(GATE_BUILD)/base < $$patch || { echo "gate-equivalence: FAIL, $$patch did not apply"; exit 1; }; \
+	done
 	@set -o pipefail; (cd $(GATE_BUILD)/base && cat $(GATE_BASE_FILES)) | sed -E 's/\bhrb_/base_hrb_/g' > $@.tmp
 	@mv $@.tmp $@
 	@echo "gate-equivalence: base RTL of $(GATE_BASE) with $(GATE_BASE_PATCH) in $@"

@@ -17,11 +17,8 @@ module hrb_miss_merge #(
   output logic [63:0]             read_data,
   output logic [1:0]              miss_valid,
   input  logic [1:0]              miss_ready,
-  (* no_clock_gate *)
   output logic [79:0]             miss_key,
-  (* no_clock_gate *)
   output logic [5:0]              miss_lane,
-  (* no_clock_gate *)
   output logic [23:0]             miss_tag,
   output logic                    busy
 );
@@ -46,11 +43,9 @@ module hrb_miss_merge #(
   logic [NUM_BANKS-1:0] first1_alone;
   logic [NUM_BANKS-1:0] grant0;
   logic [NUM_BANKS-1:0] grant1;
-  logic load0;
-  logic load1;
-  logic [NUM_BANKS-1:0] mask_both;
-  logic [NUM_BANKS-1:0] mask_port0;
-  logic [NUM_BANKS-1:0] mask_port1;
+  logic [1:0] space;
+  logic [1:0] full;
+  logic [1:0] handshake;
   logic [NUM_BANKS-1:0] read_select;
   logic [NUM_BANKS-1:0][63:0] read_word;
   logic [63:0] read_merged;
@@ -184,8 +179,8 @@ module hrb_miss_merge #(
   // edge after ret_credit, so the return stage's clock must outlast these
   assign credit_returning = |credit_stage1 | |credit_stage2 | |ret_credit;
 
-  // Keep a bank out of one port while the other holds its miss, so that misses
-  // of one bank leave in FIFO order
+  // Keep a bank out of one port while the other holds one of its misses in
+  // either entry, so that misses of one bank leave in FIFO order
   assign eligible0 = waiting & ~owner[1];
   assign eligible1 = waiting & ~owner[0];
 
@@ -194,47 +189,19 @@ module hrb_miss_merge #(
   assign first1_after0 = first_from(eligible1 & ~first0, priority_mask);
   assign first1_alone = first_from(eligible1, priority_mask);
 
-  assign load0 = ~miss_valid[0] | miss_ready[0];
-  assign load1 = ~miss_valid[1] | miss_ready[1];
-  assign grant0 = load0 ? first0 : '0;
-  assign grant1 = load1 ? (load0 ? first1_after0 : first1_alone) : '0;
+  // Grant a port only while its buffer has a free entry, as registered
+  assign space = ~full;
+  assign grant0 = space[0] ? first0 : '0;
+  assign grant1 = space[1] ? (space[0] ? first1_after0 : first1_alone) : '0;
   assign pop = grant0 | grant1;
   assign taken = {grant1 != '0, grant0 != '0};
 
-  // Move the pointer past the last grant in round-robin order. The next
-  // pointer is worked out for each pair of port loads ahead of miss_ready,
-  // which arrives late in the cycle and then only picks one of them.
-  assign mask_both = next_mask(first0 | first1_after0, priority_mask);
-  assign mask_port0 = next_mask(first0, priority_mask);
-  assign mask_port1 = next_mask(first1_alone, priority_mask);
-
+  // Move the pointer past the last grant in round-robin order
   always_ff @(posedge clk) begin
     if (rst) begin
       priority_mask <= '1;
     end else begin
-      case ({load1, load0})
-        2'b11: priority_mask <= mask_both;
-        2'b01: priority_mask <= mask_port0;
-        2'b10: priority_mask <= mask_port1;
-        default: priority_mask <= priority_mask;
-      endcase
-    end
-  end
-
-  // Miss port registers
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      miss_valid <= '0;
-      owner <= '0;
-    end else begin
-      if (load0) begin
-        miss_valid[0] <= taken[0];
-        owner[0] <= grant0;
-      end
-      if (load1) begin
-        miss_valid[1] <= taken[1];
-        owner[1] <= grant1;
-      end
+      priority_mask <= next_mask(pop, priority_mask);
     end
   end
 
@@ -246,27 +213,61 @@ module hrb_miss_merge #(
     end
   end
 
-  // The held miss loads on taken, which waits for miss_ready, so it keeps its
-  // enable mux instead of a leaf gate. The attribute stands on the ports as
-  // well, since synthesis may name the flops after either.
+  // Two-entry buffer at each miss port. A grant writes the entry at the write
+  // slot, and the port shows the entry at the read slot. miss_ready reaches
+  // only the offered, both and read slot flops, so it stays out of the grant,
+  // the payload and the entry enables.
   for (genvar port = 0; port < 2; port++) begin : gen_port
-    (* no_clock_gate *)
-    logic [54:0] held;
+    logic [1:0][54:0] entry;
+    logic [1:0][NUM_BANKS-1:0] entry_bank;
+    logic offered;
+    logic both;
+    logic write_slot;
+    logic read_slot;
+    logic [54:0] shown;
 
+    assign handshake[port] = offered & miss_ready[port];
+
+    // Count the entries as offered (one or two) and both (two)
     always_ff @(posedge clk) begin
-      if (taken[port]) begin
-        held <= port_miss[port];
+      if (rst) begin
+        offered <= 1'b0;
+        both <= 1'b0;
+        write_slot <= 1'b0;
+        read_slot <= 1'b0;
+      end else begin
+        offered <= both | taken[port] | (offered & ~miss_ready[port]);
+        both <= (both | (offered & taken[port])) & ~miss_ready[port];
+        write_slot <= write_slot ^ taken[port];
+        read_slot <= read_slot ^ handshake[port];
       end
     end
 
-    assign miss_key[40*port +: 40] = held[39:0];
-    assign miss_lane[3*port +: 3] = held[42:40];
-    assign miss_tag[12*port +: 12] = held[54:43];
+    // Load the free entry with the granted miss and its bank
+    for (genvar slot = 0; slot < 2; slot++) begin : gen_slot
+      always_ff @(posedge clk) begin
+        if (taken[port] & (write_slot == 1'(slot))) begin
+          entry[slot] <= port_miss[port];
+          entry_bank[slot] <= port == 0 ? grant0 : grant1;
+        end
+      end
+    end
+
+    // Banks with a miss in either entry
+    assign owner[port] = both ? (entry_bank[0] | entry_bank[1]) : (offered ? entry_bank[read_slot] : '0);
+    assign full[port] = both;
+    assign miss_valid[port] = offered;
+
+    assign shown = entry[read_slot];
+    assign miss_key[40*port +: 40] = shown[39:0];
+    assign miss_lane[3*port +: 3] = shown[42:40];
+    assign miss_tag[12*port +: 12] = shown[54:43];
   end
 
   // Any register away from its idle value. A miss in the stage counts as
   // waiting, and a read return in it moves no gated register. The pointer
-  // mask moves only with a grant, so it needs no term.
-  assign busy = |waiting | |credit_stage1 | |credit_stage2 | |ret_credit | |miss_valid | |owner;
+  // mask moves only with a grant, and the port entries and their bank bits
+  // are read only while offered, so they need no term.
+  assign busy = |waiting | |credit_stage1 | |credit_stage2 | |ret_credit | |miss_valid;
 
 endmodule
