@@ -17,6 +17,7 @@ module hrb_top_tb;
   localparam int FABRIC_RESET_CYCLES = 8;
   localparam int FILL_DRAIN = 1024;
   localparam int READY_LIMIT = 80;
+  localparam int TOP_MISS_ENTRIES = 4;
 
   // register map
   localparam bit [31:0] AHB_BASE = 32'h4001_0000;
@@ -1851,11 +1852,13 @@ module hrb_top_tb;
     finish_run();
   endtask
 
-  // Count the lookups that one bank takes in with both miss ports held, until every lane has stalled for 40 cycles.
+  // Count the lookups that one bank takes in with both miss ports held, until every lane has stalled for 40 cycles,
+  // then release port 0 alone and count its misses back to back.
   task automatic miss_capacity(int bank, output int taken);
     longint start;
     int stalled;
     int waited;
+    int streak;
     miss_ready_pct[0] = 0;
     miss_ready_pct[1] = 0;
     for (int lane = 0; lane < LANES; lane++) lane_bank[lane] = bank;
@@ -1870,6 +1873,24 @@ module hrb_top_tb;
     end
     if (stalled < 40) fail($sformatf("lanes never stalled on bank %0d with both miss ports held", bank));
     taken = int'(accepted_total - start);
+
+    // Release port 0 alone. The two misses in its buffer and the bank's
+    // misses in the return FIFO must then leave on it in consecutive cycles.
+    miss_ready_pct[0] = 100;
+    waited = 0;
+    while (!(miss_valid[0] && miss_ready[0]) && waited < 20) begin
+      @(posedge clk);
+      waited++;
+    end
+    streak = 0;
+    while (miss_valid[0] && miss_ready[0] && streak < 64) begin
+      @(posedge clk);
+      streak++;
+    end
+    $display("[%0.1f ns] miss_stall: bank %0d, %0d misses back to back on port 0 after its release", $realtime, bank, streak);
+    if (streak < TOP_MISS_ENTRIES + 2)
+      fail($sformatf("port 0 moved %0d misses of bank %0d back to back, fewer than the %0d that the top holds",
+                     streak, bank, TOP_MISS_ENTRIES + 2));
     drain();
     for (int lane = 0; lane < LANES; lane++) lane_bank[lane] = -1;
   endtask
