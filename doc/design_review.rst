@@ -15,7 +15,7 @@ R19 comes from an estimate of idle power on run top-28's clock tree, not
 from a review. Its RTL fix is in. The idle power check on routed top run
 32, with the root gates of R15 to R19, reads 19.3% against 15% (37.3% on
 run 21 before them). R20 comes from the timing of run top-30's routed
-top, not from a review.
+top, and R21 from that of run top-35, not from a review.
 Each finding below was worked through a concrete case, and the specification
 was fixed where it held. The last column names the bench run
 (`+test=NAME` of the top-level testbench) or flow run that covers it.
@@ -350,3 +350,19 @@ was fixed where it held. The last column names the bench run
        edge, then lookups and a swap list); `make fill-reset-bad`;
        `+test=core_reset`, `+test=both_resets`, `make check-xreset-rtl`;
        timing of the routed top (run top-35, not yet signed off)
+   * - R21
+     - Each miss port held one miss, and a port loaded a new one only when
+       empty or when `miss_ready` was high. `miss_ready` (550 ps of input
+       delay) therefore decided the grants, the round robin, the FIFO
+       pops and the enables of the 110 held-miss flops. On the routed top
+       of run top-35 those paths missed setup at SS on 174 endpoints, 16.9 ns
+       in all.
+     - medium
+     - Each port has a two-entry buffer, and the merge grants a port while
+       its buffer is not full as registered, so `miss_ready` reaches only
+       the valid, full and read slot flops of the ports. Throughput, latency
+       and the order per bank are unchanged, and the entries are behind
+       leaf gates.
+     - `+test=miss_stall` (six misses back to back after a release);
+       `make gate-equivalence`; `make check-gate-enables`; timing of a
+       routed top not yet run with the change

@@ -84,8 +84,9 @@ serve.
    * - `hrb_miss_merge`
      - east
      - a return stage per bank, a miss FIFO per bank with credits back to
-       the bank, round robin onto the two miss ports, and the read result of
-       maintenance reads, of which one is outstanding at a time
+       the bank, round robin onto the two miss ports, a two-entry buffer at
+       each port, and the read result of maintenance reads, of which one is
+       outstanding at a time
    * - `hrb_miss_sampler`
      - east
      - 16 sampled miss keys with a count each
@@ -342,10 +343,11 @@ The flop counts below are those of the RTL at eight banks.
      - a station or port valid
    * - `u_merge_gate`
      - east
-     - the miss FIFOs and pointers, return credits, round robin, miss ports
-     - 1,968
+     - the miss FIFOs and pointers, return credits, round robin, miss port
+       buffers
+     - 2,100
      - a miss in a return stage or FIFO, a return credit in its three
-       stages, a miss port valid or owner
+       stages, a miss port valid
    * - `u_sampler_gate`
      - east
      - the sampler's handshake register, keys and counts
@@ -460,14 +462,10 @@ gates missed setup at SS by the amounts below.
      - the row launch, through the hash of the head key and the credit check
      - `u_launch_gate`
      - -217 ps
-   * - the miss merge's held misses (`miss_key`, `miss_lane`, `miss_tag`)
-     - 110
-     - a grant, through `miss_ready` (550 ps of input delay)
-     - `u_merge_gate`
-     - -135 ps
 
-The miss FIFO entries keep their leaf gates, because their enable no longer
-waits for `miss_ready` (see below). The swap engine's fill buffers keep
+The miss FIFO entries and the miss port buffers keep their leaf gates,
+because their enables no longer wait for `miss_ready` (see below). The swap
+engine's fill buffers keep
 theirs as well. Without them, the enable muxes of all 1,024 flops hung on
 `fill_valid` and `fill_id`, and 976 of those flops missed setup by up to
 64 ps on run top-33's global route, 38.9 ns in all, where the gates'
@@ -556,6 +554,21 @@ the slot at the write pointer in every case, which is free, and only the
 pointer waits for the grant. This keeps `miss_ready` out of the enables of
 the FIFO entries' leaf gates. A read result is handed from the stage to the
 register block in the cycle after its return, as before.
+
+Each miss port has a buffer of two entries. A grant writes the entry at the
+port's write slot, and the port shows the entry at its read slot, which a
+handshake advances. The merge grants a port while its buffer is not full at
+the start of the cycle, and never looks at `miss_ready`. A port with one
+entry can therefore take a grant in the cycle in which that entry leaves, and
+moves one miss every cycle while `miss_ready` stays high. A miss still shows
+on the port at the edge after it leaves the return stage or the FIFO.
+`miss_ready` reaches only six flops, the valid, full and read slot of each
+port, through two gates. On run top-35 it reached the 110 flops of the
+single held miss of each port through the grants and missed setup at SS on
+174 endpoints, 16.9 ns in all. A bank is kept out of one port while the
+other port holds one of its misses in either entry, so misses of one bank
+leave in FIFO order. With both ports held, the top holds up to six misses of
+one bank, four in its return stage and FIFO and two in one port buffer.
 
 The reset synchronizers, the synchronizers of both resets' status and of the
 register request, the reset holds, the `wake` registers, `fill_wake`, the

@@ -167,7 +167,7 @@ Runs
        different bank, so that every lane meets every bank alone behind held
        ports; at the start and at the end of the run, all lanes sending
        misses to one bank at a time with both ports held until every lane
-       has stalled for 40 cycles; for every bank, six lone misses and a count
+       has stalled for 40 cycles, then port 0 released alone; for every bank, six lone misses and a count
        read, each 20 cycles after the last traffic, so that each return
        meets an idle miss merge
      - the read finishes within the bound and the list finishes while the
@@ -177,7 +177,9 @@ Runs
        bank than its return credits, so a lost return would stall it (R16);
        each bank takes in as many lookups behind held ports at the end of
        the run as at its start, so no lane or return credit has been lost
-       or gained
+       or gained; port 0 moves at least six misses back to back after its
+       release, the two in its buffer and the four in the bank's FIFO, which
+       needs a grant in the cycle of each handshake
    * - `+test=core_reset`
      - `rst_n` for 16 cycles just after an edge, with all lanes valid, an
        AHB write in its data phase and four fills outstanding; lanes held on
@@ -250,7 +252,10 @@ from commit 044accb, the last RTL before those gates, with every module
 renamed. It never lands as a copy. Make applies
 `tests/cases/gate_base_list_read.patch` to that base first, which gives its
 register block the registered list read, since that moves the acknowledge
-of a list read by one edge and would otherwise show at `ahb_hreadyout`. Both tops get the same inputs. The
+of a list read by one edge and would otherwise show at `ahb_hreadyout`.
+It then applies `tests/cases/gate_base_miss_ports.patch`, which gives the
+base's miss merge the two-entry port buffers, since they take a grant while
+a port waits for `miss_ready` and so change which miss leaves when. Both tops get the same inputs. The
 outputs on `clk` are compared at every falling edge of `clk`, and the AHB
 outputs at every falling edge of `hclk`. The first difference stops the run
 with the cycle, the signal and both values. The one allowed difference is
