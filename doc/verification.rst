@@ -162,6 +162,8 @@ Runs
      - both miss ports held until every lane has been blocked for 30 cycles,
        a count read and an eight-entry list while blocked, then port 0 alone
        for 400 cycles, then both; every bank in turn taking half of all keys;
+       misses to every bank at full lane load with both ports ready, counted
+       over 800 cycles;
        for every bank, twice, seven keys from each lane with both ports held,
        then released; in eight rounds, twelve keys from each lane to a
        different bank, so that every lane meets every bank alone behind held
@@ -179,7 +181,9 @@ Runs
        the run as at its start, so no lane or return credit has been lost
        or gained; port 0 moves at least six misses back to back after its
        release, the two in its buffer and the four in the bank's FIFO, which
-       needs a grant in the cycle of each handshake
+       needs a grant in the cycle of each handshake; under misses to every
+       bank both ports move at least 98% of two misses a cycle, and each bank
+       sends at least half of an equal share
    * - `+test=core_reset`
      - `rst_n` for 16 cycles just after an edge, with all lanes valid, an
        AHB write in its data phase and four fills outstanding; lanes held on

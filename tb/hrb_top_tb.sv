@@ -18,6 +18,7 @@ module hrb_top_tb;
   localparam int FILL_DRAIN = 1024;
   localparam int READY_LIMIT = 80;
   localparam int TOP_MISS_ENTRIES = 4;
+  localparam int SHARE_CYCLES = 800;
 
   // register map
   localparam bit [31:0] AHB_BASE = 32'h4001_0000;
@@ -1914,6 +1915,8 @@ module hrb_top_tb;
     int slot;
     entry_t installed [$];
     int capacity [NUM_BANKS];
+    int share [NUM_BANKS];
+    int shared;
     int taken;
     power_on_reset();
     install_rows(2);
@@ -1979,6 +1982,33 @@ module hrb_top_tb;
     end
     hot_bank = -1;
     drain();
+
+    // Send misses to every bank faster than both ports can take them. Every bank then has a miss waiting at each
+    // grant, so both ports must move a miss every cycle and round robin must give the banks equal shares.
+    $display("[%0.1f ns] miss_stall: both ports ready under misses to every bank", $realtime);
+    miss_ready_pct[0] = 100;
+    miss_ready_pct[1] = 100;
+    set_lanes(LANE_MISS, 100);
+    wait_cycles(200);
+    for (int bank = 0; bank < NUM_BANKS; bank++) share[bank] = 0;
+    shared = 0;
+    for (int step = 0; step < SHARE_CYCLES; step++) begin
+      @(posedge clk);
+      for (int port = 0; port < 2; port++)
+        if (miss_valid[port] && miss_ready[port]) begin
+          share[key_bank(miss_key[40*port +: 40])]++;
+          shared++;
+        end
+    end
+    drain();
+    $display("[%0.1f ns] miss_stall: %0d misses in %0d cycles on both ports", $realtime, shared, SHARE_CYCLES);
+    if (shared < 2 * SHARE_CYCLES * 98 / 100)
+      fail($sformatf("both ports moved %0d misses in %0d cycles with every bank backed up, under 98%% of two a cycle", shared, SHARE_CYCLES));
+    for (int bank = 0; bank < NUM_BANKS; bank++) begin
+      $display("[%0.1f ns] miss_stall: bank %0d sent %0d of %0d misses", $realtime, bank, share[bank], shared);
+      if (share[bank] < shared / NUM_BANKS / 2)
+        fail($sformatf("bank %0d sent %0d of %0d misses, under half of an equal share", bank, share[bank], shared));
+    end
 
     // Run every lane's credits for a bank out, let them all return while the lanes wait, then run them out again.
     $display("[%0.1f ns] miss_stall: lane credits of every bank spent, returned to idle lanes and spent again", $realtime);
