@@ -3,10 +3,12 @@
 # The top before its root clock gates, rebuilt from git with every module
 # renamed, so that both tops can share one simulation. The patches give the
 # base the registered list read of the register block, which moves a list
-# read's acknowledge by one clk edge, and the swap engine's fill port
-# register, which moves every fill return's buffer write by one edge.
+# read's acknowledge by one clk edge, the swap engine's fill port register,
+# which moves every fill return's buffer write by one edge, and the two-entry
+# miss ports, which take a grant while a port waits for miss_ready.
 GATE_BASE := 044accb
-GATE_BASE_PATCHES := tests/cases/gate_base_list_read.patch tests/cases/gate_base_fill_stage.patch
+GATE_BASE_PATCHES := tests/cases/gate_base_list_read.patch tests/cases/gate_base_fill_stage.patch \
+	tests/cases/gate_base_miss_ports.patch
 GATE_BUILD := build/gate_equivalence
 GATE_BANK_COUNTS ?= 8 6
 GATE_SEEDS ?= 1 2 3 4
