@@ -71,3 +71,4 @@ top-32-signoff,2026-12-27,hrb_top,GDS and whole sign-off on commit d3bbca4 (R19'
 top-33-grt,2026-12-27,hrb_top,strip reset copies and the other RTL changes from run 30's routed paths; strong drivers on the wake pins placed by the placer; global route; detailed route stopped,-0.333,-,-0.023,0,-,-,-
 top-34-grt,2026-12-27,hrb_top,wake pin drivers moved beside their gates after placement's repair had buffered the gate nets; global route; detailed route stopped,-0.445,-,-0.035,0,-,-,-
 top-35-signoff,2026-12-28,hrb_top,pin drivers beside their gates; detailed route 0 violations after 8 iterations; GDS and whole sign-off: SIGNOFF FAIL with routing DRC LVS levels and the register check clean; open slack IR clocks electrical,-0.428,-37.680,-0.081,0,0,10295.4,56981
+rtl-freeze,2026-12-28,both,RTL frozen at commit 22812cc (miss port buffers; fill port register; banks_ready register beside lane_ready); bench 16 of 16 and coverage 100% lines 99.7% branches; mutants 29 of 30 and 18 of 20,-,-,-,-,-,-,-

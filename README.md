@@ -38,9 +38,14 @@ and the swap engine, the VSS drop by 0.02 points (1.72% against 1.7%),
 port skew and the slew limit on 3,322 pins (runs/top-32-full-pass.rst).
 The top's idle power is 19.9% of the workload's against 15% (37.3% before
 the root gates); on run 32, 1.55 mW of the top's 4.39 mW idle was in the
-pad buffers that balance its clock trunk. The RTL is not
-frozen, and `make signoff` has not been run from a clean checkout. Every
-open item stands in `signoff/pending` with its figure.
+pad buffers that balance its clock trunk. Every open item stands in
+`signoff/pending` with its figure.
+
+**RTL freeze: commit 22812cc.** It adds the changes that run 35's routed
+paths called for: two-entry buffers at the miss ports, so that `miss_ready`
+moves only pointers, a register stage at the fill port, and the partitions'
+ready flags registered in the west strip beside `lane_ready`. Later RTL
+changes go in as ECOs (see the specification's introduction).
 
 ![The routed top of run top-35, M6 (orange) and M7 (blue) only: the response bus runs down M7 over the columns, the row buses cross on M6](runs/hrb_top_routed.png)
 
