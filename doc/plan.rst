@@ -709,7 +709,7 @@ from another strip or a partition can move it:
   engine's wake, fill and read terms to the east strip, and the register
   block's commands and sampler settings.
 - No lookup is taken before every partition has swept its tables and
-  `banks_ready_q` has risen, at least 66 edges after release, so no
+  `banks_ready_q` has risen, at least 67 edges after release, so no
   response, miss, lane credit or return reaches a strip in those cycles.
 - A swap list, maintenance read or sampler command needs a register write.
   A transfer reaches the register block only through `u_req_sync` on the
@@ -748,12 +748,15 @@ zero, since the macros keep their contents, and only then raises `bank_ready`.
 `lane_ready` is the AND of each lane's registered skid state, the
 asynchronously asserted reset status and the registered AND of every
 `bank_ready`, so no lane handshake happens while any part of the path is in
-reset or sweeping. That AND is registered inside the lane ingress, on the
-ungated clock, so that `lane_ready` starts in the west strip. On run top-35
-the top's own copy, placed in the east strip beside the partitions' ready
-pins, missed the output budget of `lane_ready[4]` at SS by 246 ps. The
-register block keeps that copy for `BANKS_READY`, and the swap engine takes
-the registered per-bank `bank_ready_q`.
+reset or sweeping. Each `bank_ready` is registered beside the partition's pin
+(`bank_ready_q`), and their AND is registered again inside the lane ingress,
+on the ungated clock, so that `lane_ready` starts in the west strip. On run
+top-35 the top's own copy of the AND, placed in the east strip beside the
+partitions' ready pins, missed the output budget of `lane_ready[4]` at SS by
+246 ps. Taken straight from the pins into the west strip, the AND missed by
+267 ps at global route (run top-37), since a row 0 pin reaches the strip
+only over a held wire of up to 350 um. The register block keeps the top's
+copy for `BANKS_READY`, and the swap engine takes `bank_ready_q`.
 
 Test
 ----

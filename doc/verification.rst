@@ -253,7 +253,7 @@ The root clock gates of the top must change nothing at the ports. The
 testbench `tests/top/gate_equivalence_tb.sv` holds two tops, each with the
 RTL partitions inside: `hrb_top` and `base_hrb_top`, which make rebuilds
 from commit 044accb, the last RTL before those gates, with every module
-renamed. It never lands as a copy. Make applies three patches to that base
+renamed. It never lands as a copy. Make applies four patches to that base
 first. `tests/cases/gate_base_list_read.patch` gives its register block the
 registered list read, since that moves the acknowledge of a list read by one
 edge and would otherwise show at `ahb_hreadyout`.
@@ -262,7 +262,9 @@ register, since that moves every fill buffer write by one edge and would
 otherwise show in the timing of the maintenance operations.
 `tests/cases/gate_base_miss_ports.patch` gives its miss merge the two-entry
 port buffers, since they take a grant while a port waits for `miss_ready`
-and so change which miss leaves when. Both tops get the same inputs. The
+and so change which miss leaves when. `tests/cases/gate_base_ready_stage.patch`
+feeds its lane ingress from the registered per-bank ready flags, which raises
+`lane_ready` one edge later after reset. Both tops get the same inputs. The
 outputs on `clk` are compared at every falling edge of `clk`, and the AHB
 outputs at every falling edge of `hclk`. The first difference stops the run
 with the cycle, the signal and both values. The one allowed difference is

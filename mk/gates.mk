@@ -4,11 +4,13 @@
 # renamed, so that both tops can share one simulation. The patches give the
 # base the registered list read of the register block, which moves a list
 # read's acknowledge by one clk edge, the swap engine's fill port register,
-# which moves every fill return's buffer write by one edge, and the two-entry
-# miss ports, which take a grant while a port waits for miss_ready.
+# which moves every fill return's buffer write by one edge, the two-entry
+# miss ports, which take a grant while a port waits for miss_ready, and the
+# lane ingress's copy of the ready flags, which raises lane_ready one edge
+# later after reset.
 GATE_BASE := 044accb
 GATE_BASE_PATCHES := tests/cases/gate_base_list_read.patch tests/cases/gate_base_fill_stage.patch \
-	tests/cases/gate_base_miss_ports.patch
+	tests/cases/gate_base_miss_ports.patch tests/cases/gate_base_ready_stage.patch
 GATE_BUILD := build/gate_equivalence
 GATE_BANK_COUNTS ?= 8 6
 GATE_SEEDS ?= 1 2 3 4

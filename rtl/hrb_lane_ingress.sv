@@ -39,8 +39,10 @@ module hrb_lane_ingress #(
   logic [8*NUM_BANKS-1:0] credit_q;
   logic [8*NUM_BANKS-1:0] credit_outstanding;
 
-  // Register the partitions' ready flags here, beside lane_ready, since
-  // lane_ready has only its output budget left after this register.
+  // Register the AND of the partitions' ready flags here, beside lane_ready,
+  // since lane_ready has only its output budget left after this register.
+  // The flags come registered from beside the partitions' pins, because a
+  // row 0 pin reaches the west strip only over a held wire of up to 350 um.
   always_ff @(posedge free_clk) begin
     if (rst) begin
       banks_ready_q <= 1'b0;

@@ -291,8 +291,8 @@ module hrb_top #(
     .q  (xfer_req_seen)
   );
 
-  // Partition status for the swap engine and the register block in the north
-  // strip. The lane ingress keeps its own copy of banks_ready_q in the west.
+  // Partition status beside the partitions' pins, for the swap engine and
+  // the lane ingress, which keeps the AND of these flags in the west strip
   always_ff @(posedge clk) begin
     if (north_rst) begin
       bank_ready_q <= '0;
@@ -540,7 +540,7 @@ module hrb_top #(
     .free_clk   (clk),
     .launch_clk (launch_clk),
     .rst        (lane_rst),
-    .bank_ready (bank_ready),
+    .bank_ready (bank_ready_q),
     .lane_valid (lane_valid),
     .lane_ready (lane_ready),
     .lane_key   (lane_key),
