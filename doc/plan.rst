@@ -15,7 +15,7 @@ The block is built in ASAP7 at 1.0 GHz as eight identical hardened partitions
 registers is given in the Ortalis-HRB interface document. This document gives
 the structure behind it, the clocks and resets, and the floorplans.
 
-The RTL is frozen at commit 22812cc, the first pass of both levels through
+The RTL is frozen at commit 3f73ae2, the first pass of both levels through
 layout and sign-off. From then on a change to the RTL goes in as an ECO: a
 patch in `eco/` that make applies to a copy, with a script on the routed
 database and a sign-off configuration of its own, so that make still rebuilds

@@ -71,4 +71,6 @@ top-32-signoff,2026-12-27,hrb_top,GDS and whole sign-off on commit d3bbca4 (R19'
 top-33-grt,2026-12-27,hrb_top,strip reset copies and the other RTL changes from run 30's routed paths; strong drivers on the wake pins placed by the placer; global route; detailed route stopped,-0.333,-,-0.023,0,-,-,-
 top-34-grt,2026-12-27,hrb_top,wake pin drivers moved beside their gates after placement's repair had buffered the gate nets; global route; detailed route stopped,-0.445,-,-0.035,0,-,-,-
 top-35-signoff,2026-12-28,hrb_top,pin drivers beside their gates; detailed route 0 violations after 8 iterations; GDS and whole sign-off: SIGNOFF FAIL with routing DRC LVS levels and the register check clean; open slack IR clocks electrical,-0.428,-37.680,-0.081,0,0,10295.4,56981
-rtl-freeze,2026-12-28,both,RTL frozen at commit 22812cc (miss port buffers; fill port register; banks_ready register beside lane_ready); bench 16 of 16 and coverage 100% lines 99.7% branches; mutants 29 of 30 and 18 of 20,-,-,-,-,-,-,-
+top-36-trial,2026-12-28,hrb_top,flow trial on the RTL of run 35: cells homed to their strips before the scan chains are ordered (chain links over 200 um from 197 to 1) and wake drivers with their gates at the strip nearest each pin; global route 0 overflow; worst setup -189.9 ps at lane_ready,-0.190,-,0.012,0,-,-,-
+top-37-grt,2026-12-28,hrb_top,release clone on commit 22812cc (RTL changes from run 35); global route 0 overflow; worst setup -267.3 ps at u_lane_ingress/banks_ready_q from u_bank3/bank_ready over a held wire; detailed route stopped,-0.267,-,-0.030,0,-,-,-
+rtl-freeze,2026-12-28,both,RTL frozen at commit 3f73ae2 (miss port buffers; fill port register; banks_ready register beside lane_ready fed from the per-bank registers); bench 16 of 16,-,-,-,-,-,-,-

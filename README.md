@@ -41,10 +41,12 @@ the root gates); on run 32, 1.55 mW of the top's 4.39 mW idle was in the
 pad buffers that balance its clock trunk. Every open item stands in
 `signoff/pending` with its figure.
 
-**RTL freeze: commit 22812cc.** It adds the changes that run 35's routed
+**RTL freeze: commit 3f73ae2.** It adds the changes that run 35's routed
 paths called for: two-entry buffers at the miss ports, so that `miss_ready`
-moves only pointers, a register stage at the fill port, and the partitions'
-ready flags registered in the west strip beside `lane_ready`. Later RTL
+moves only pointers, a register stage at the fill port, and the AND of the
+partitions' ready flags registered in the west strip beside `lane_ready`
+(from the per-bank registers at the pins, after the global route of run 37
+on commit 22812cc missed by 267 ps with the pins themselves). Later RTL
 changes go in as ECOs (see the specification's introduction).
 
 ![The routed top of run top-35, M6 (orange) and M7 (blue) only: the response bus runs down M7 over the columns, the row buses cross on M6](runs/hrb_top_routed.png)
