@@ -14,17 +14,18 @@ bench-six:
 	SIM_THREADS=$(SIM_THREADS) tb/bench_six.sh
 
 # The top-level bench inside a white-box wrapper that watches every
-# partition's root gate and each lane's row launch registers
+# partition's root gate and each lane's row launch registers. Sign-off runs
+# it without HRB_RTL_PROBES, whose checks need the RTL's hierarchy.
 POWER_BUILD := build/power
-POWER_RUNS := basic core_reset miss_stall random
-POWER_FILES := tb/hrb_top_tb.sv tests/top/hrb_top_power_tb.sv
+POWER_RUNS := basic core_reset miss_stall workload
+POWER_FILES := tb/hrb_top_tb.sv tests/top/gate_probe.sv tests/top/hrb_top_power_tb.sv
 BENCH_RTL = $(shell jq -r '.files[]' design.json)
 
 # Build the wrapper in $(1) on the RTL with $(2) replaced by $(3)
 define power_build
 	@mkdir -p $(1)
 	@verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP \
-	  -Wno-TIMESCALEMOD -Wno-ZERODLY --top-module hrb_top_power_tb -j $(SIM_THREADS) -O1 -CFLAGS -O1 \
+	  -Wno-TIMESCALEMOD -Wno-ZERODLY --top-module hrb_top_power_tb -DHRB_RTL_PROBES -j $(SIM_THREADS) -O1 -CFLAGS -O1 \
 	  --Mdir $(1)/obj -o bench tests/bank/ICGx1_ASAP7_75t_L.sv rtl/models/*.sv \
 	  $(filter-out $(2),$(BENCH_RTL)) $(3) $(POWER_FILES) > $(1)/build.log 2>&1 \
 	  || { grep -m5 '%Error' $(1)/build.log; echo "bench-power: FAIL, the build in $(1) failed"; exit 1; }

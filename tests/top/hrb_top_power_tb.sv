@@ -2,146 +2,91 @@
 
 `timescale 1ns/1ps
 
-// One partition's root gate against its pins
-module partition_gate_check #(
-  parameter int BANK = 0,
-  parameter int QUIET_EDGES = 8
-) (
-  input logic       clk,
-  input logic       rst_n,
-  input logic       ports_active,
-  input logic       reset,
-  input logic       clock_enable,
-  input logic       wake,
-  input logic       bank_ready,
-  input logic [7:0] req_valid,
-  input logic       maint_valid,
-  input logic       ret_credit,
-  input logic       rsp_valid,
-  input logic [7:0] credit,
-  input logic       maint_done,
-  input logic       ret_valid
-);
+module hrb_top_power_tb;
 
+  localparam int NUM_BANKS = 8;
+  localparam int LANES = 8;
+  localparam int HALF = NUM_BANKS / 2;
+
+  // A partition may stay busy for a few edges after the last activity at
+  // the ports, at most 7 in every run of the bench, while a maintenance
+  // operation or the last lookup leaves its pipeline. Allow 16.
+  localparam int QUIET_EDGES = 16;
+
+  // After a core reset a partition sweeps its 64 buckets behind its two
+  // synchronizer stages with nothing at the ports, so count those edges as
+  // activity.
+  localparam int SWEEP_EDGES = 66;
+
+  hrb_top_tb bench ();
+
+  // Watch the enable of every clock gate cell. Sign-off flattens the top
+  // for its mutants and keeps only the cells' names, so the cell is the one
+  // place that both builds share.
+  bind ICGx1_ASAP7_75t_L gate_probe u_probe (
+    .clk   (CLK),
+    .enable(ENA)
+  );
+
+  logic [NUM_BANKS-1:0] partition_enable = '1;
+  int partition_probes[NUM_BANKS] = '{default: 0};
+  longint quiet_checks[NUM_BANKS] = '{default: 0};
+  logic [NUM_BANKS-1:0] closed_reported = '0;
   logic started = 1'b0;
-  logic closed_reported = 1'b0;
   int quiet_edges = 0;
-  longint quiet_checks = 0;
-  longint capture_checks = 0;
+  int release_edges = 0;
 
-  wire inputs_present = |req_valid | maint_valid | ret_credit;
-  wire pins_active = wake | ~bank_ready | inputs_present | rsp_valid | |credit | maint_done | ret_valid;
+  // Anything at the ports that can put work into a partition
+  wire ports_active = !bench.rst_n || !bench.hresetn || |bench.lane_valid || |bench.rsp_valid || |bench.miss_valid
+      || bench.fill_req_valid || bench.fill_valid || (bench.ahb_hsel && bench.ahb_htrans[1]) || !bench.ahb_hreadyout;
 
-  always @(negedge clk) begin
-    // Judge nothing before the first reset ends
-    if (!rst_n) begin
-      started <= 1'b1;
+  // A quiet partition must stop its clock
+  always @(negedge bench.clk) begin
+    if (!bench.rst_n) begin
+      started = 1'b1;
     end
 
-    if (!rst_n || reset || ports_active || pins_active) begin
-      quiet_edges <= 0;
+    if (!bench.rst_n) begin
+      release_edges = 0;
+    end else if (release_edges < SWEEP_EDGES) begin
+      release_edges++;
+    end
+
+    if (ports_active || release_edges < SWEEP_EDGES) begin
+      quiet_edges = 0;
     end else begin
-      quiet_edges <= quiet_edges + 1;
+      quiet_edges++;
     end
 
-    // Every edge that captures a request, operation or credit must be passed
-    if (started && rst_n && inputs_present) begin
-      capture_checks <= capture_checks + 1;
-      if (!clock_enable) begin
-        hrb_top_power_tb.bench.fail($sformatf("FAIL: partition %0d gate closed at an edge that captures its inputs", BANK));
-      end
-    end
-
-    // A quiet partition must stop its clock
-    if (started && !reset && quiet_edges >= QUIET_EDGES) begin
-      quiet_checks <= quiet_checks + 1;
-      if (clock_enable) begin
-        hrb_top_power_tb.bench.fail($sformatf("FAIL: partition %0d gate open %0d edges after its last activity", BANK, quiet_edges));
-      end else if (!closed_reported) begin
-        $display("[%0.1f ns] partition %0d gate closed %0d edges after its last activity", $realtime, BANK, quiet_edges);
-        closed_reported <= 1'b1;
+    if (started && quiet_edges >= QUIET_EDGES) begin
+      for (int bank = 0; bank < NUM_BANKS; bank++) begin
+        quiet_checks[bank]++;
+        if (partition_enable[bank]) begin
+          bench.fail($sformatf("FAIL: partition %0d gate open %0d edges after the last activity", bank, quiet_edges));
+        end else if (!closed_reported[bank]) begin
+          $display("[%0.1f ns] partition %0d gate closed %0d edges after the last activity", $realtime, bank, quiet_edges);
+          closed_reported[bank] = 1'b1;
+        end
       end
     end
   end
 
-endmodule
+`ifdef HRB_RTL_PROBES
+  // Partition inputs, named as in the RTL
+  logic [NUM_BANKS-1:0] inputs_present;
 
-module hrb_top_power_tb;
+  assign inputs_present[0] = |bench.dut.u_bank0.req_valid | bench.dut.u_bank0.maint_valid | bench.dut.u_bank0.ret_credit;
+  assign inputs_present[1] = |bench.dut.u_bank1.req_valid | bench.dut.u_bank1.maint_valid | bench.dut.u_bank1.ret_credit;
+  assign inputs_present[2] = |bench.dut.u_bank2.req_valid | bench.dut.u_bank2.maint_valid | bench.dut.u_bank2.ret_credit;
+  assign inputs_present[3] = |bench.dut.u_bank3.req_valid | bench.dut.u_bank3.maint_valid | bench.dut.u_bank3.ret_credit;
+  assign inputs_present[4] = |bench.dut.u_bank4.req_valid | bench.dut.u_bank4.maint_valid | bench.dut.u_bank4.ret_credit;
+  assign inputs_present[5] = |bench.dut.u_bank5.req_valid | bench.dut.u_bank5.maint_valid | bench.dut.u_bank5.ret_credit;
+  assign inputs_present[6] = |bench.dut.gen_upper.u_bank6.req_valid | bench.dut.gen_upper.u_bank6.maint_valid
+      | bench.dut.gen_upper.u_bank6.ret_credit;
+  assign inputs_present[7] = |bench.dut.gen_upper.u_bank7.req_valid | bench.dut.gen_upper.u_bank7.maint_valid
+      | bench.dut.gen_upper.u_bank7.ret_credit;
 
-  localparam int LANES = 8;
-  localparam int HALF = 4;
-
-  // A maintenance read keeps its partition busy for up to four edges after
-  // the last activity at its pins, through the grant, both read stages and
-  // the done and return registers. Allow twice that before a gate must close.
-  localparam int QUIET_EDGES = 8;
-
-  hrb_top_tb bench ();
-
-  wire clk = bench.clk;
-  wire rst_n = bench.rst_n;
-  wire ports_active = |bench.lane_valid | |bench.rsp_valid | |bench.miss_valid;
-
-  // Attach one check to every partition
-  partition_gate_check #(.BANK(0), .QUIET_EDGES(QUIET_EDGES)) u_gate_check0 (
-    .clk(clk), .rst_n(rst_n), .ports_active(ports_active),
-    .reset(bench.dut.u_bank0.rst), .clock_enable(bench.dut.u_bank0.clock_enable), .wake(bench.dut.u_bank0.wake), .bank_ready(bench.dut.u_bank0.bank_ready),
-    .req_valid(bench.dut.u_bank0.req_valid), .maint_valid(bench.dut.u_bank0.maint_valid), .ret_credit(bench.dut.u_bank0.ret_credit),
-    .rsp_valid(bench.dut.u_bank0.rsp_valid), .credit(bench.dut.u_bank0.credit), .maint_done(bench.dut.u_bank0.maint_done),
-    .ret_valid(bench.dut.u_bank0.ret_valid));
-
-  partition_gate_check #(.BANK(1), .QUIET_EDGES(QUIET_EDGES)) u_gate_check1 (
-    .clk(clk), .rst_n(rst_n), .ports_active(ports_active),
-    .reset(bench.dut.u_bank1.rst), .clock_enable(bench.dut.u_bank1.clock_enable), .wake(bench.dut.u_bank1.wake), .bank_ready(bench.dut.u_bank1.bank_ready),
-    .req_valid(bench.dut.u_bank1.req_valid), .maint_valid(bench.dut.u_bank1.maint_valid), .ret_credit(bench.dut.u_bank1.ret_credit),
-    .rsp_valid(bench.dut.u_bank1.rsp_valid), .credit(bench.dut.u_bank1.credit), .maint_done(bench.dut.u_bank1.maint_done),
-    .ret_valid(bench.dut.u_bank1.ret_valid));
-
-  partition_gate_check #(.BANK(2), .QUIET_EDGES(QUIET_EDGES)) u_gate_check2 (
-    .clk(clk), .rst_n(rst_n), .ports_active(ports_active),
-    .reset(bench.dut.u_bank2.rst), .clock_enable(bench.dut.u_bank2.clock_enable), .wake(bench.dut.u_bank2.wake), .bank_ready(bench.dut.u_bank2.bank_ready),
-    .req_valid(bench.dut.u_bank2.req_valid), .maint_valid(bench.dut.u_bank2.maint_valid), .ret_credit(bench.dut.u_bank2.ret_credit),
-    .rsp_valid(bench.dut.u_bank2.rsp_valid), .credit(bench.dut.u_bank2.credit), .maint_done(bench.dut.u_bank2.maint_done),
-    .ret_valid(bench.dut.u_bank2.ret_valid));
-
-  partition_gate_check #(.BANK(3), .QUIET_EDGES(QUIET_EDGES)) u_gate_check3 (
-    .clk(clk), .rst_n(rst_n), .ports_active(ports_active),
-    .reset(bench.dut.u_bank3.rst), .clock_enable(bench.dut.u_bank3.clock_enable), .wake(bench.dut.u_bank3.wake), .bank_ready(bench.dut.u_bank3.bank_ready),
-    .req_valid(bench.dut.u_bank3.req_valid), .maint_valid(bench.dut.u_bank3.maint_valid), .ret_credit(bench.dut.u_bank3.ret_credit),
-    .rsp_valid(bench.dut.u_bank3.rsp_valid), .credit(bench.dut.u_bank3.credit), .maint_done(bench.dut.u_bank3.maint_done),
-    .ret_valid(bench.dut.u_bank3.ret_valid));
-
-  partition_gate_check #(.BANK(4), .QUIET_EDGES(QUIET_EDGES)) u_gate_check4 (
-    .clk(clk), .rst_n(rst_n), .ports_active(ports_active),
-    .reset(bench.dut.u_bank4.rst), .clock_enable(bench.dut.u_bank4.clock_enable), .wake(bench.dut.u_bank4.wake), .bank_ready(bench.dut.u_bank4.bank_ready),
-    .req_valid(bench.dut.u_bank4.req_valid), .maint_valid(bench.dut.u_bank4.maint_valid), .ret_credit(bench.dut.u_bank4.ret_credit),
-    .rsp_valid(bench.dut.u_bank4.rsp_valid), .credit(bench.dut.u_bank4.credit), .maint_done(bench.dut.u_bank4.maint_done),
-    .ret_valid(bench.dut.u_bank4.ret_valid));
-
-  partition_gate_check #(.BANK(5), .QUIET_EDGES(QUIET_EDGES)) u_gate_check5 (
-    .clk(clk), .rst_n(rst_n), .ports_active(ports_active),
-    .reset(bench.dut.u_bank5.rst), .clock_enable(bench.dut.u_bank5.clock_enable), .wake(bench.dut.u_bank5.wake), .bank_ready(bench.dut.u_bank5.bank_ready),
-    .req_valid(bench.dut.u_bank5.req_valid), .maint_valid(bench.dut.u_bank5.maint_valid), .ret_credit(bench.dut.u_bank5.ret_credit),
-    .rsp_valid(bench.dut.u_bank5.rsp_valid), .credit(bench.dut.u_bank5.credit), .maint_done(bench.dut.u_bank5.maint_done),
-    .ret_valid(bench.dut.u_bank5.ret_valid));
-
-  partition_gate_check #(.BANK(6), .QUIET_EDGES(QUIET_EDGES)) u_gate_check6 (
-    .clk(clk), .rst_n(rst_n), .ports_active(ports_active),
-    .reset(bench.dut.gen_upper.u_bank6.rst), .clock_enable(bench.dut.gen_upper.u_bank6.clock_enable), .wake(bench.dut.gen_upper.u_bank6.wake),
-    .bank_ready(bench.dut.gen_upper.u_bank6.bank_ready), .req_valid(bench.dut.gen_upper.u_bank6.req_valid),
-    .maint_valid(bench.dut.gen_upper.u_bank6.maint_valid), .ret_credit(bench.dut.gen_upper.u_bank6.ret_credit),
-    .rsp_valid(bench.dut.gen_upper.u_bank6.rsp_valid), .credit(bench.dut.gen_upper.u_bank6.credit),
-    .maint_done(bench.dut.gen_upper.u_bank6.maint_done), .ret_valid(bench.dut.gen_upper.u_bank6.ret_valid));
-
-  partition_gate_check #(.BANK(7), .QUIET_EDGES(QUIET_EDGES)) u_gate_check7 (
-    .clk(clk), .rst_n(rst_n), .ports_active(ports_active),
-    .reset(bench.dut.gen_upper.u_bank7.rst), .clock_enable(bench.dut.gen_upper.u_bank7.clock_enable), .wake(bench.dut.gen_upper.u_bank7.wake),
-    .bank_ready(bench.dut.gen_upper.u_bank7.bank_ready), .req_valid(bench.dut.gen_upper.u_bank7.req_valid),
-    .maint_valid(bench.dut.gen_upper.u_bank7.maint_valid), .ret_credit(bench.dut.gen_upper.u_bank7.ret_credit),
-    .rsp_valid(bench.dut.gen_upper.u_bank7.rsp_valid), .credit(bench.dut.gen_upper.u_bank7.credit),
-    .maint_done(bench.dut.gen_upper.u_bank7.maint_done), .ret_valid(bench.dut.gen_upper.u_bank7.ret_valid));
-
-  // Launch registers load only for their own row
+  // Lane launches, named as in the RTL
   logic [LANES-1:0] row_load[2];
   logic [LANES-1:0] own_launch[2];
   logic [2:0] lane_bank[LANES];
@@ -157,8 +102,16 @@ module hrb_top_power_tb;
     end
   end
 
-  always @(negedge clk) begin
-    if (rst_n) begin
+  always @(negedge bench.clk) begin
+    if (started && bench.rst_n) begin
+      // Every edge that captures a request, operation or credit must be passed
+      for (int bank = 0; bank < NUM_BANKS; bank++) begin
+        if (inputs_present[bank] && !partition_enable[bank]) begin
+          bench.fail($sformatf("FAIL: partition %0d gate closed at an edge that captures its inputs", bank));
+        end
+      end
+
+      // Launch registers load only for their own row
       for (int row = 0; row < 2; row++) begin
         for (int lane = 0; lane < LANES; lane++) begin
           if (row_load[row][lane] != own_launch[row][lane]) begin
@@ -167,7 +120,6 @@ module hrb_top_power_tb;
           end
         end
 
-        // Report each row once every lane has loaded it
         launch_seen[row] |= row_load[row];
         if (!row_reported[row] && &launch_seen[row]) begin
           $display("[%0.1f ns] row %0d launch registers loaded from all eight lanes, none for the other row", $realtime, row);
@@ -176,26 +128,21 @@ module hrb_top_power_tb;
       end
     end
   end
+`endif
 
-  // A check that never judged a quiet partition or a load of each row must
-  // fail the run. Skip it after a failure, which may have ended the run early.
+  // A check that found no gate or judged nothing must fail the run. Skip it
+  // after a failure, which may have ended the run early.
   final if (bench.errors == 0) begin
-    int quiet_partitions;
-    int lanes_seen[2];
-    quiet_partitions = 0;
-    if (u_gate_check0.quiet_checks != 0) quiet_partitions++;
-    if (u_gate_check1.quiet_checks != 0) quiet_partitions++;
-    if (u_gate_check2.quiet_checks != 0) quiet_partitions++;
-    if (u_gate_check3.quiet_checks != 0) quiet_partitions++;
-    if (u_gate_check4.quiet_checks != 0) quiet_partitions++;
-    if (u_gate_check5.quiet_checks != 0) quiet_partitions++;
-    if (u_gate_check6.quiet_checks != 0) quiet_partitions++;
-    if (u_gate_check7.quiet_checks != 0) quiet_partitions++;
-    lanes_seen = '{$countones(launch_seen[0]), $countones(launch_seen[1])};
-    if (quiet_partitions != 8) $display("BENCH FAIL: only %0d of 8 partitions were judged quiet", quiet_partitions);
-    if (lanes_seen[0] != LANES || lanes_seen[1] != LANES) begin
-      $display("BENCH FAIL: launches to row 0 seen from %0d lanes, to row 1 from %0d", lanes_seen[0], lanes_seen[1]);
+    for (int bank = 0; bank < NUM_BANKS; bank++) begin
+      if (partition_probes[bank] != 1) $display("BENCH FAIL: %0d clock gates found in partition %0d", partition_probes[bank], bank);
+      if (quiet_checks[bank] == 0) $display("BENCH FAIL: partition %0d was never judged quiet", bank);
     end
+`ifdef HRB_RTL_PROBES
+    if (!(&launch_seen[0]) || !(&launch_seen[1])) begin
+      $display("BENCH FAIL: launches to row 0 seen from %0d lanes, to row 1 from %0d", $countones(launch_seen[0]),
+               $countones(launch_seen[1]));
+    end
+`endif
   end
 
 endmodule
