@@ -29,6 +29,14 @@ Running it
    * - `make bench-six`
      - builds the bench directly with `NUM_BANKS` = 6 (`-DHRB_SIX_BANKS`) and
        runs `+test=workload`, failing below 80% of peak
+   * - `make bench-power`
+     - builds the bench inside a wrapper that watches the partitions' root
+       gates and the lanes' row launch registers, and runs `+test=basic`,
+       `+test=core_reset`, `+test=miss_stall` and `+test=workload` (see Gate
+       and launch checks)
+   * - `make bench-power-bad`
+     - the same wrapper on four broken copies of the RTL and on a run
+       without lookups, each of which must fail
    * - `make gate-equivalence`
      - runs the top beside its RTL from before the root clock gates, at
        eight and six banks, and compares every output at every edge (see
@@ -354,6 +362,102 @@ low in functional mode, and so is the raw `rst_n`, which reaches an enable
 only through the reset synchronizers' test-mode bypass. Every gate passes
 with registers alone in its cone.
 
+Gate and launch checks
+----------------------
+
+A partition's root gate and a lane's row launch registers change power and
+nothing at the ports, so the top-level bench cannot judge them. The wrapper
+`tests/top/hrb_top_power_tb.sv` (module `hrb_top_power_tb`) holds that bench
+unchanged as `bench` and adds the checks below. A failure goes into the
+bench's own error count, so the run ends with `BENCH FAIL` like any other.
+Every check samples at the falling edge of `clk`, where the enable that a
+gate latches for the next rising edge has settled. At the rising edge a reset
+asserted at that instant would race the sample.
+
+The wrapper binds `tests/top/gate_probe.sv` into every instance of the clock
+gate cell (`ICGx1_ASAP7_75t_L`). A probe whose instance path holds
+`u_bank<N>` and then `u_clock_gate` passes that partition's enable to the
+wrapper. Sign-off flattens the top before it inserts a mutant and keeps only
+the names of cells and memories, so the cell is the one place at which the
+RTL and the mutated netlist can both be watched. Sign-off runs the wrapper
+as an extra bench in its bench, coverage and mutants checks, with
+`+test=basic`, `+test=core_reset`, `+test=miss_stall` and `+test=workload`.
+The captured inputs and row launch checks need the RTL's hierarchy, so they
+are compiled only with `HRB_RTL_PROBES` defined, as `make bench-power` does.
+
+The ports are active at an edge when `rst_n` or `hresetn` is asserted, any
+`lane_valid`, `rsp_valid` or `miss_valid` is high, `fill_req_valid` or
+`fill_valid` is high, or an AHB transfer is in its address phase or
+`ahb_hreadyout` is low. The 66 edges after every release of `rst_n` count as
+active too, because each partition then sweeps its 64 buckets behind its two
+synchronizer stages with nothing at the ports.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Check
+     - Rule
+   * - Quiet partition
+     - Once the ports have been quiet for 16 edges, the enable of every
+       partition's root gate must be low.
+   * - Captured inputs (RTL)
+     - At every edge at which a partition's `req_valid`, `maint_valid` or
+       `ret_credit` is high, its root gate's enable must be high.
+   * - Row launch (RTL)
+     - A lane's launch register of a row (`row_launch`) loads exactly when
+       the lane launches and the head's bank lies in that row, banks 0 to 3
+       in row 0 and 4 to 7 in row 1.
+   * - Reach
+     - A run fails unless exactly one root gate was found in each
+       partition and each was judged quiet at least once. With the RTL
+       checks, every lane must also have loaded a launch register of each
+       row.
+
+A partition may stay busy for a few edges after the ports go quiet, while
+a maintenance operation or the last lookup leaves its pipeline. Outside the
+sweeps the longest seen in all twelve runs is 7 edges, and the bound of 16
+edges is more than twice that. Each of the four runs has a quiet stretch
+of 16 edges for every partition, and `make bench-power` prints the first.
+Of the other eight runs, `+test=latency`, `+test=swap_bulk` and
+`+test=random` never keep the ports quiet for 16 edges, and
+`+test=reset_sweep` sends no lookups, so those four fail the reach check
+alone. The other four pass every check.
+
+`make bench-power-bad` builds the wrapper on four copies of the RTL, each with
+one file edited in the build folder, and runs `+test=basic` on each. It
+passes only if every run fails with the expected message. It also runs
+`+test=reset_sweep`, which sends no lookups, on the RTL, and that run must
+fail the reach check.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Edit
+     - Fails with
+   * - `wake-held-bad`
+     - the registered `wake` of partition 0 held high
+     - `partition 0 gate open 16 edges after the last activity`
+   * - `arb-busy-bad`
+     - the read count term of the arbiter's busy inverted, in every
+       partition
+     - `partition 2 gate open 16 edges after the last activity`, and the
+       same for every other partition
+   * - `row-launch-bad`
+     - lane 4's launch register of row 0 loaded on launches to row 1 too
+     - `lane 4 launch register of row 0 load 1 with the lane's head for
+       bank 4`
+   * - `wake-dropped-bad`
+     - the registered `wake` left out of the partitions' enable
+     - `partition 0 gate closed at an edge that captures its inputs`
+   * - `no-launch-bad`
+     - none, `+test=reset_sweep` on the RTL
+     - `launches to row 0 seen from 0 lanes, to row 1 from 0`
+
+The first three are the mutants that survived the top-level bench alone
+(see Survivors). On the RTL all four runs of `make bench-power` pass.
+
 Unit benches
 ------------
 
@@ -495,16 +599,15 @@ On the RTL every run passes, from zero, all-ones and random start states.
 Coverage and mutants
 --------------------
 
-The figures below come from
+The top's figures come from
 `signoff run signoff/hrb_top.toml --only lock,design,bench,coverage,mutants -j 4`
-on commit 918e43d, whose RTL has the registered list read, the strip reset
-copies, the miss FIFO write on the stage alone and the registers kept off
-leaf gates, and the same
-command on `signoff/hrb_bank.toml` on commit 5f2890c, whose RTL is that of
-the review fixes R16 to R18. Each partition mutant is made in the
-`hrb_bank` module, so all eight partitions carry it, and this bench judges it
-through the top. Both runs draw the same mutants as they did before the
-test-mode reset step was added to the bench.
+on commit 4253b84, the frozen RTL with the gate probe wrapper run as an
+extra bench. The partition's come from the same command on
+`signoff/hrb_bank.toml`, which gives the same figures on commit 4253b84 as
+on commit 5f2890c, whose RTL is that of the review fixes R16 to R18. Each partition mutant is made in the `hrb_bank` module, so
+all eight partitions carry it, and this bench judges it through the top.
+Sign-off counts an extra bench in coverage and mutants, but at a release
+only the design's own bench counts, so the top has a row for each.
 
 .. list-table::
    :header-rows: 1
@@ -514,11 +617,16 @@ test-mode reset step was added to the bench.
      - Branches
      - General mutants caught
      - Control mutants caught
-   * - `hrb_top`
-     - 100% (812 of 812)
-     - 99.7% (379 of 380)
-     - 29 of 30, one more proved equivalent
-     - 18 of 20, one more proved equivalent
+   * - `hrb_top`, with the wrapper
+     - 100% (824 of 824)
+     - 99.7% (381 of 382)
+     - 30 of 30, one more proved equivalent
+     - 19 of 20, one more proved equivalent
+   * - `hrb_top`, this bench alone
+     - 100%
+     - 99.7%
+     - 29 of 30
+     - 18 of 20
    * - `hrb_bank`, through this bench
      - 100% (263 of 263)
      - 100% (112 of 112)
@@ -559,13 +667,14 @@ only entry 0 saturated, missed. It costs about 17,000 cycles.
 Survivors
 ^^^^^^^^^
 
-Sign-off runs only this bench, and a bench that sign-off runs may not
-reach inside `dut`. A mutant that only keeps a partition's clock running
-therefore survives there, because a partition whose clock runs while it is
-idle answers every pin as it would with the clock stopped. The unit benches
-look inside, so each survivor was also applied by hand to a scratch copy of
-the RTL and run through them. The table gives what catches each one, or why
-no test written from the specification can.
+The design's own bench may not reach inside `dut`, because sign-off also
+runs it on netlists. A mutant that only keeps a partition's clock running
+survives that bench, because a partition whose clock runs while it is idle
+answers every pin as it would with the clock stopped. In sign-off the gate
+probe wrapper catches those (see Gate and launch checks). The unit benches
+look inside as well, so each survivor was also applied by hand to a scratch
+copy of the RTL and run through them. The table gives what catches each
+one, or why no test that sign-off runs can.
 
 .. list-table::
    :header-rows: 1
@@ -574,19 +683,28 @@ no test written from the specification can.
    * - Level, number
      - Mutant
      - Caught by, or the reason it cannot be
-   * - `hrb_top` 10
+   * - `hrb_top` 11
      - the registered `wake` of partition 0 stuck high
-     - `make bank-test`, with the partition's `wake` register stuck high:
-       the gated clock runs 50 edges in 50 idle cycles
+     - sign-off's run of the wrapper, in `+test=core_reset`, where the
+       partition's gate stays open in a quiet stretch. Also
+       `wake-held-bad` of `make bench-power-bad`, and `make bank-test`
+       with the partition's `wake` register stuck high, where the gated
+       clock runs 50 edges in 50 idle cycles
    * - `hrb_top` 100
      - the read-count term of partition 2's arbiter busy inverted
-     - `make bank-test`: the gated clock runs while idle
+     - sign-off's run of the wrapper, in `+test=core_reset`. Also
+       `arb-busy-bad` of `make bench-power-bad`, and `make bank-test`,
+       where the gated clock runs while idle
    * - `hrb_top` 104
      - lane 4's launch register of row 0 loaded on launches to row 1 too
-     - `make top-test`: the partition models of row 0 report lane 4's
-       requests for banks of row 1 on their bus (552 errors at seed 1).
-       At the ports it cannot be seen, because the partitions of row 0 drop
-       a request whose bank is none of theirs
+     - not in sign-off. `row-launch-bad` of `make bench-power-bad` fails
+       the row launch check, and `make top-test` fails because the
+       partition models of row 0 report lane 4's requests for banks of
+       row 1 on their bus (552 errors at seed 1). No port changes, because
+       the partitions of row 0 drop a request whose bank is none of theirs.
+       Sign-off flattens the top for its mutants and keeps the names of
+       cells and memories alone, and no cell or memory lies on that path,
+       so no bench that it runs can see the extra load
    * - `hrb_bank` 0
      - the pending and done terms of the maintenance unit's busy stuck high
      - `make bank-test`: the gated clock runs while idle
