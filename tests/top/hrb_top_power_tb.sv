@@ -44,9 +44,6 @@ module hrb_top_power_tb;
   always @(negedge bench.clk) begin
     if (!bench.rst_n) begin
       started = 1'b1;
-    end
-
-    if (!bench.rst_n) begin
       release_edges = 0;
     end else if (release_edges < SWEEP_EDGES) begin
       release_edges++;
