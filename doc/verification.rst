@@ -601,7 +601,7 @@ Coverage and mutants
 
 The top's figures come from
 `signoff run signoff/hrb_top.toml --only lock,design,bench,coverage,mutants -j 4`
-on commit 4253b84, the frozen RTL with the gate probe wrapper run as an
+on commit 8d631ec, the frozen RTL with the gate probe wrapper run as an
 extra bench. The partition's come from the same command on
 `signoff/hrb_bank.toml`, which gives the same figures on commit 4253b84 as
 on commit 5f2890c, whose RTL is that of the review fixes R16 to R18. Each partition mutant is made in the `hrb_bank` module, so
@@ -685,14 +685,14 @@ one, or why no test that sign-off runs can.
      - Caught by, or the reason it cannot be
    * - `hrb_top` 11
      - the registered `wake` of partition 0 stuck high
-     - sign-off's run of the wrapper, in `+test=core_reset`, where the
-       partition's gate stays open in a quiet stretch. Also
+     - sign-off's runs of the wrapper, where the partition's gate stays
+       open in every quiet stretch. Also
        `wake-held-bad` of `make bench-power-bad`, and `make bank-test`
        with the partition's `wake` register stuck high, where the gated
        clock runs 50 edges in 50 idle cycles
    * - `hrb_top` 100
      - the read-count term of partition 2's arbiter busy inverted
-     - sign-off's run of the wrapper, in `+test=core_reset`. Also
+     - sign-off's runs of the wrapper, in the same way. Also
        `arb-busy-bad` of `make bench-power-bad`, and `make bank-test`,
        where the gated clock runs while idle
    * - `hrb_top` 104
