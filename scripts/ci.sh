@@ -84,6 +84,9 @@ step banks-ready-bad make banks-ready-bad SIM_THREADS="$jobs"
 # Stray fill returns, on a swap engine that takes a return without its buffer outstanding
 step fill-stray-bad make fill-stray-bad SIM_THREADS="$jobs"
 
+# Root gates and row launches seen from inside the top, and their bad inputs
+step bench-power-bad make bench-power-bad SIM_THREADS="$jobs"
+
 # Function at both levels: lock, design, bench, coverage and mutants
 step function-top signoff_step signoff/hrb_top.toml lock,design,bench,coverage,mutants build/signoff/ci-top
 step function-bank signoff_step signoff/hrb_bank.toml lock,design,bench,coverage,mutants build/signoff/ci-bank
