@@ -17,6 +17,7 @@ signoff: signoff-layouts
 # Both levels to GDS, the top on the routed partition's views
 signoff-layouts:
 	$(MAKE) --no-print-directory finish-bank NUM_CORES=$(SIGNOFF_THREADS)
+	$(MAKE) --no-print-directory build/hrb_bank/placed.odb NUM_CORES=$(SIGNOFF_THREADS)
 	$(MAKE) --no-print-directory finish-top FLOW_BANK_ABSTRACT=final NUM_CORES=$(SIGNOFF_THREADS)
 
 # The partition's whole run comes first, since the top's levels check reads it
