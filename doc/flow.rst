@@ -27,7 +27,7 @@ Running it
      - clock tree and timing repair, global and detailed routing, fill cells, metal fill, final report and GDS
    * - `make abstract-bank`
      - writes the partition's LEF abstract and its slow, fast and typical timing views, from the placed partition or, with `FLOW_BANK_ABSTRACT=final`, from the routed one
-   * - `make synth-top`, `make floorplan-top`, `make place-top`, `make cts-top`, `make grt-top`, `make route-top`, `make finish-top`
+   * - `make synth-top`, `make floorplan-top`, `make place-top`, `make cts-top`, `make grt-top`, `make route-top`, `make eco-top`, `make finish-top`
      - the same stages for the top, with the partition as a hard macro
    * - `make signoff`
      - both levels to GDS, the top on the routed partition's views, then `signoff run` on each level and the project's own checks (hours)
@@ -95,6 +95,9 @@ Scripts
    * - `flow/hrb_bank/eco.tcl`, `flow/lib/extract.tcl`
      - after the fill cells (partition)
      - extraction, setup sizing, hold delay cells, incremental routing of the changed nets
+   * - `flow/hrb_top/eco.tcl`
+     - after the fill cells (top)
+     - extraction, hold delay cells ahead of the held buses' drivers, incremental routing of the changed nets
    * - `flow/hrb_top/final.tcl`
      - before the final report (top)
      - resistance of the mesh layers; trunk buffers renamed where a net has their name
@@ -385,6 +388,63 @@ which reaches both views, and halves it again in the strips and channels,
 1.2 um clear of the partitions (runs/top-28-bus-layers.rst).
 Before its final report, M8 and M9 get the extraction rules' resistance,
 which the platform leaves out.
+
+The top's ECO stage (`make eco-top`, `flow/hrb_top/eco.tcl`) repairs hold
+on the filled top before the finishing stage, which then takes its
+`5_4_eco.odb` as `5_route.odb`. The repair after the tree timed the row
+buses on estimated wires and saw no hold miss there (+1.27 ps after the
+tree and +12.41 ps at global route in run top-35), but on extracted wires
+at FF the partition inputs of the request and maintenance row buses miss,
+because a partition's clock pin hangs on a long branch and arrives late
+with a slow edge. At `u_bank2/clk` that edge is 480 ps, and the
+partition's fast view then asks 154 ps of hold. The held nets cannot take a
+cell, so the stage delays the launch side in the strip instead. For each
+endpoint under 5 ps of hold at FF it walks back along the path to the last
+cell input whose net is not held, which on a row bus is the input of the
+held net's driver, and puts up to three HB cells ahead of that input, each
+the smallest that covers what is left at FF. A cell is made smaller or left
+out where the pin's setup slack at SS would fall below 10 ps. Only the
+delay cells move in the legalization, and the stage stops if one of them
+lands inside the partition array or a held net would change.
+
+The stage renames the trunk buffers that bear their output net's name
+before it extracts, as the finishing stage does. The SPEF reader otherwise
+takes the nodes of those nets for pins of the buffers, and the partition
+clock branches were timed without their wires. With the rename, the stage
+reads the same worst slacks as sign-off did on run top-35.
+
+Note that the first detailed route in a fresh session routes every net of
+the top again, not only the changed ones, so the stage takes about as long
+as `make route-top`.
+
+The figures below were measured on run top-35's database by the stage's
+own extraction and STA at SS and FF, not by sign-off. The stage counts
+input pins over 320 ps at SS in the functional mode, so its slew count
+differs from sign-off's. Slew is reported but not repaired.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Before the ECO
+     - After the edits, before routing
+   * - worst setup at SS
+     - -282.8 ps, 541 endpoints
+     - -282.8 ps, since no edited pin falls below 14.4 ps
+   * - worst hold at FF
+     - -49.0 ps, 334 endpoints
+     - -15.0 ps, only on the 19 lane 0 queue registers left out
+   * - input pins over 320 ps of slew at SS
+     - 6,094, worst 1,794 ps
+     - not repaired
+   * - delay cells
+     - none
+     - 561 (343 HB1, 79 HB2, 55 HB3, 84 HB4) on 508 pins, 995 nets to route
+
+The column after the edits times the new nets without wires. The 19
+registers left out (`u_lane_ingress/gen_lane[0].head_key` and `head_tag`)
+miss hold at FF by up to 15.0 ps and have at most 29.7 ps of setup at SS,
+some of them negative, so a delay cell cannot help them.
 
 The routed partition's views are written from `build/hrb_bank/final.odb`,
 extracted with the platform's rules, one corner a session and from the SDC
