@@ -415,7 +415,9 @@ reads the same worst slacks as sign-off did on run top-35.
 
 Note that the first detailed route in a fresh session routes every net of
 the top again, not only the changed ones, so the stage takes about as long
-as `make route-top`.
+as `make route-top`. On run top-35's database at four threads, its first
+pass had covered half of the die after 24 minutes with 15,641 violations
+when it was stopped, so no routed result of the stage exists yet.
 
 The figures below were measured on run top-35's database by the stage's
 own extraction and STA at SS and FF, not by sign-off. The stage counts
@@ -441,7 +443,9 @@ differs from sign-off's. Slew is reported but not repaired.
      - none
      - 561 (343 HB1, 79 HB2, 55 HB3, 84 HB4) on 508 pins, 995 nets to route
 
-The column after the edits times the new nets without wires. The 19
+The column after the edits times the new nets without wires. The figures
+after routing, on the stage's own extraction of its output, have not been
+measured, since the route did not finish. The 19
 registers left out (`u_lane_ingress/gen_lane[0].head_key` and `head_tag`)
 miss hold at FF by up to 15.0 ps and have at most 29.7 ps of setup at SS,
 some of them negative, so a delay cell cannot help them.
@@ -484,3 +488,8 @@ do. `make check-floorplan-bad` runs the floorplan check on
 another, turns a third and takes one flop off its ground net
 (`tests/cases/ci_fault_layout.tcl`), then reads constraints that name missing
 ports (`tests/cases/ci_fault_constraints.sdc`). Both run in `make ci-flow`.
+
+`make eco-top-bad` runs the top's ECO stage with one of its delay cells
+moved to the middle of the partition array (`tests/cases/eco_top_fault.tcl`)
+and passes only when the stage stops with FLW-0921. It needs the routed top
+and takes about ten minutes, so it is not part of CI.

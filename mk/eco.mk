@@ -53,6 +53,15 @@ ECO_TOP_SETTING = $(shell sed -n 's/^export $(1) *= *//p' flow/hrb_top/config.mk
 ECO_TOP_LIBS = $(filter-out %fakeram_256x128.lib %fakeram7_64x256.lib %fakeregfile_64x64.lib,$(FLOW_CORNER_LIBS_$(1))) \
 	$(FLOW_BANK_VIEWS)/hrb_bank_$(1).lib
 
+# Settings of the top's ECO session. $(1) folder, $(2) database written
+eco_top_env = env -u HRB_SCAN_FREE HRB_ROOT=$(HRB_ROOT) PLATFORM_DIR=$(FLOW_PLATFORM) HRB_ECO_DIR=$(1) \
+	HRB_ECO_IN=$(FLOW_TOP_RESULTS)/5_3_fillcell.odb HRB_ECO_OUT=$(2) HRB_SDC=$(FLOW_TOP_SDC) \
+	HRB_LIBS_SLOW='$(call ECO_TOP_LIBS,slow)' HRB_LIBS_FAST='$(call ECO_TOP_LIBS,fast)' \
+	HRB_DONT_USE='$(FLOW_DONT_USE)' HRB_HOLD_CELLS='$(call ECO_TOP_SETTING,HRB_HOLD_CELLS)' \
+	MIN_ROUTING_LAYER=$(call ECO_TOP_SETTING,MIN_ROUTING_LAYER) \
+	MAX_ROUTING_LAYER=$(call ECO_TOP_SETTING,MAX_ROUTING_LAYER) \
+	MIN_CLK_ROUTING_LAYER=$(call ECO_TOP_SETTING,MIN_CLK_ROUTING_LAYER)
+
 # Delay the launch side of the held buses' hold misses on the filled top, and
 # hand it to the finishing stage as 5_route.odb, as eco-bank does
 eco-top: route-top
@@ -66,13 +75,7 @@ eco-top: route-top
 	  echo "[hrb_top] eco starts ($$hash)"; \
 	  rm -f $$stamp $(FLOW_TOP_RESULTS)/5_4_eco.odb; \
 	  set -o pipefail; \
-	  env -u HRB_SCAN_FREE HRB_ROOT=$(HRB_ROOT) PLATFORM_DIR=$(FLOW_PLATFORM) HRB_ECO_DIR=$(ECO_TOP_DIR) \
-	    HRB_ECO_IN=$(FLOW_TOP_RESULTS)/5_3_fillcell.odb HRB_ECO_OUT=$(FLOW_TOP_RESULTS)/5_4_eco.odb HRB_SDC=$(FLOW_TOP_SDC) \
-	    HRB_LIBS_SLOW='$(call ECO_TOP_LIBS,slow)' HRB_LIBS_FAST='$(call ECO_TOP_LIBS,fast)' \
-	    HRB_DONT_USE='$(FLOW_DONT_USE)' HRB_HOLD_CELLS='$(call ECO_TOP_SETTING,HRB_HOLD_CELLS)' \
-	    MIN_ROUTING_LAYER=$(call ECO_TOP_SETTING,MIN_ROUTING_LAYER) \
-	    MAX_ROUTING_LAYER=$(call ECO_TOP_SETTING,MAX_ROUTING_LAYER) \
-	    MIN_CLK_ROUTING_LAYER=$(call ECO_TOP_SETTING,MIN_CLK_ROUTING_LAYER) \
+	  $(call eco_top_env,$(ECO_TOP_DIR),$(FLOW_TOP_RESULTS)/5_4_eco.odb) \
 	    $(OPENROAD) -exit -no_splash -threads $(NUM_CORES) flow/hrb_top/eco.tcl 2>&1 \
 	    | grep --line-buffered -v 'ORD-2056\|_ASAP7_75t_R$$\|STA-1140' | tee $(ECO_TOP_DIR)/eco.log \
 	    | grep --line-buffered '^ECO\|ERROR\|Error' \
@@ -80,3 +83,14 @@ eco-top: route-top
 	fi
 	@cp $(FLOW_TOP_RESULTS)/5_4_eco.odb $(FLOW_TOP_RESULTS)/5_route.odb
 	@cp $(FLOW_TOP_RESULTS)/5_1_grt.sdc $(FLOW_TOP_RESULTS)/5_route.sdc
+
+# The stage must stop on a delay cell moved into the channel between the
+# partition rows (about ten minutes on the routed top)
+.PHONY: eco-top-bad
+eco-top-bad:
+	@mkdir -p build/hrb_top/eco_bad
+	@echo "[check] a delay cell inside the partition array must stop the top's ECO"
+	@! $(call eco_top_env,build/hrb_top/eco_bad,build/hrb_top/eco_bad/eco.odb) HRB_FAULT=tests/cases/eco_top_fault.tcl \
+	  $(OPENROAD) -exit -no_splash -threads $(NUM_CORES) flow/hrb_top/eco.tcl > build/hrb_top/eco_bad/eco.log 2>&1
+	@grep 'FLW-0921' build/hrb_top/eco_bad/eco.log
+	@echo "[check] rejected as expected"

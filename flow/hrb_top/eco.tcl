@@ -210,6 +210,12 @@ foreach inst [$block getInsts] {
 }
 check_placement -verbose
 
+# Apply a known fault, to show that the checks below stop the stage
+if { [info exists ::env(HRB_FAULT)] } {
+  puts "ECO: applying $::env(HRB_FAULT)"
+  source $::env(HRB_FAULT)
+}
+
 # Stop if a new cell stands inside the partition array, which holds the
 # partitions and the channels between them
 set xs {}
