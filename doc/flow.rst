@@ -413,11 +413,19 @@ takes the nodes of those nets for pins of the buffers, and the partition
 clock branches were timed without their wires. With the rename, the stage
 reads the same worst slacks as sign-off did on run top-35.
 
-Note that the first detailed route in a fresh session routes every net of
-the top again, not only the changed ones, so the stage takes about as long
-as `make route-top`. On run top-35's database at four threads, its first
-pass had covered half of the die after 24 minutes with 15,641 violations
-when it was stopped, so no routed result of the stage exists yet.
+The detailed router routes every net of the top again when it first runs
+in a session, not only the changed ones. On run top-35's database at four
+threads, half of its first pass took 24 minutes and left 15,641
+violations. The stage therefore holds every other net as special wiring, a
+copy of its own shapes, while the changed nets are routed, and gives them
+their regular wiring back afterwards. Their global routes are dropped,
+because the router stops on the guides of a special net (DRT-0218), so a
+later ECO must route them globally again. With the nets held, the passes left
+1,185, 314, 219, 68, 54, 53 and 53 violations (the first in 6.7 minutes,
+the others in under a minute each). The 53 that stay are shorts and
+spacing faults between changed nets and held ones, mostly in the lane
+ingress's cells in the west strip, which the router cannot move, so the
+route was stopped there and no routed result of the stage exists yet.
 
 The figures below were measured on run top-35's database by the stage's
 own extraction and STA at SS and FF, not by sign-off. The stage counts

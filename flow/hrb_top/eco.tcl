@@ -274,16 +274,67 @@ dict for {name net} $rerouted {
 }
 puts "ECO: [dict size $rerouted] nets to route again"
 
-# Route those nets, with the wide rule back on the partition clock branches.
-# Every pin's access points are found again first: without that, the
-# partition's ECO stopped with DRT-1231 on a pin that it had not touched.
-pin_access
+# Route those nets globally, with the wide rule back on the partition
+# clock branches
 global_route -end_incremental -congestion_report_file $out/congestion.rpt
 foreach name $wide_nets {
   assign_ndr -ndr hrb_clock_wide -net $name
 }
+
+# Hold every other net as special wiring, a copy of its own shapes, while
+# the changed nets are routed. In a fresh session the detailed router
+# otherwise routes the whole top again, and half of its first pass took 24
+# minutes at four threads with 15,641 violations. Their global routes are
+# dropped, since the router stops on the guides of a special net (DRT-0218).
+proc freeze_nets { skip } {
+  set frozen {}
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  foreach net [$::block getNets] {
+    if { [dict exists $skip [$net getName]] || [$net isSpecial] || [$net getWire] eq "NULL" } {
+      continue
+    }
+    set swire [odb::dbSWire_create $net ROUTED]
+    set walker [odb::dbWirePathItr]
+    $walker begin [$net getWire]
+    while { [$walker getNextPath $path] } {
+      while { [$walker getNextShape $path_shape] } {
+        set shape [odb::dbWirePathShape_shape_get $path_shape]
+        if { [$shape isVia] } {
+          set point [odb::dbWirePathShape_point_get $path_shape]
+          set via [$shape getTechVia]
+          if { $via eq "NULL" } {
+            set via [$shape getVia]
+          }
+          odb::dbSBox_create $swire $via [$point getX] [$point getY] NONE
+        } else {
+          odb::dbSBox_create $swire [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
+        }
+      }
+    }
+    $net setSpecial
+    $net clearGuides
+    lappend frozen $net
+  }
+  return $frozen
+}
+set frozen [freeze_nets $rerouted]
+puts "ECO: [llength $frozen] other nets held as special wiring"
 detailed_route -output_drc $out/drc.rpt -drc_report_iter_step 5 -droute_end_iter 40 -verbose 1
 set violations [drt::detailed_route_num_drvs]
+
+# Release the held nets, and stop if one of them lost its wires
+set lost 0
+foreach net $frozen {
+  $net destroySWires
+  $net clearSpecial
+  if { [$net getWire] eq "NULL" } {
+    incr lost
+  }
+}
+if { $lost > 0 } {
+  utl::error FLW 923 "$lost held nets lost their wires in the detailed route."
+}
 set antennas [check_antennas -report_file $out/antennas.log]
 puts "ECO: detailed route left $violations violations and $antennas antenna violations"
 if { $violations > 0 || $antennas > 0 || ![design_is_routed] } {
