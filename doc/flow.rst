@@ -443,7 +443,7 @@ differs from sign-off's. Slew is reported but not repaired.
      - -282.8 ps, since no edited pin falls below 14.4 ps
    * - worst hold at FF
      - -49.0 ps, 334 endpoints
-     - -15.0 ps, only on the 19 lane 0 queue registers left out
+     - -15.0 ps, only on 16 of the 20 lane 0 queue registers left out
    * - input pins over 320 ps of slew at SS
      - 6,094, worst 1,794 ps
      - not repaired
@@ -453,9 +453,9 @@ differs from sign-off's. Slew is reported but not repaired.
 
 The column after the edits times the new nets without wires. The figures
 after routing, on the stage's own extraction of its output, have not been
-measured, since the route did not finish. The 19
+measured, since the route did not finish. The 20
 registers left out (`u_lane_ingress/gen_lane[0].head_key` and `head_tag`)
-miss hold at FF by up to 15.0 ps and have at most 29.7 ps of setup at SS,
+are under the margin by up to 20.0 ps at FF and have at most 29.7 ps of setup at SS,
 some of them negative, so a delay cell cannot help them.
 
 The routed partition's views are written from `build/hrb_bank/final.odb`,
