@@ -96,7 +96,7 @@ Scripts
      - after the fill cells (partition)
      - extraction, setup sizing, hold delay cells, incremental routing of the changed nets
    * - `flow/hrb_top/eco.tcl`
-     - after the fill cells (top)
+     - after the fill cells (top), run by hand
      - extraction, hold delay cells ahead of the held buses' drivers, incremental routing of the changed nets
    * - `flow/hrb_top/final.tcl`
      - before the final report (top)
@@ -390,10 +390,12 @@ Before its final report, M8 and M9 get the extraction rules' resistance,
 which the platform leaves out.
 
 The top's ECO stage (`make eco-top`, `flow/hrb_top/eco.tcl`) repairs hold
-on the filled top before the finishing stage, which then takes its
-`5_4_eco.odb` as `5_route.odb`. The repair after the tree timed the row
-buses on estimated wires and saw no hold miss there (+1.27 ps after the
-tree and +12.41 ps at global route in run top-35), but on extracted wires
+on the filled top and writes `5_4_eco.odb`. It is not yet part of the chain:
+`make finish-top` and `make signoff` still take the route stage's database,
+because the stage's own route leaves violations (below). The repair after
+the tree times the row buses on estimated wires and sees no hold miss there
+(+1.27 ps after the tree and +12.41 ps at global route in the trial run
+top-36), but on extracted wires
 at FF the partition inputs of the request and maintenance row buses miss,
 because a partition's clock pin hangs on a long branch and arrives late
 with a slow edge. At `u_bank2/clk` that edge is 480 ps, and the

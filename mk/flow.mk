@@ -246,8 +246,8 @@ grt-top: cts-top
 route-top: grt-top
 	$(call flow_stage,hrb_top,route,build/hrb_top/stamps/grt flow/hrb_top/size_drivers.tcl,Finishing,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,$(FLOW_TOP_RESULTS)/5_route.odb,$(FLOW_TOP_RTL),$(FLOW_TOP_SDC))
 
-finish-top: eco-top
-	$(call flow_stage,hrb_top,finish,build/hrb_top/stamps/eco flow/hrb_top/final.tcl build/hrb_bank/final.gds,End,do-finish do-gds,$(FLOW_TOP_RESULTS)/6_final.gds,$(FLOW_TOP_RTL),$(FLOW_TOP_SDC))
+finish-top: route-top
+	$(call flow_stage,hrb_top,finish,build/hrb_top/stamps/route flow/hrb_top/final.tcl build/hrb_bank/final.gds,End,do-finish do-gds,$(FLOW_TOP_RESULTS)/6_final.gds,$(FLOW_TOP_RTL),$(FLOW_TOP_SDC))
 	@cp $(FLOW_TOP_RESULTS)/6_final.odb build/hrb_top/final.odb
 	@cp $(FLOW_TOP_RESULTS)/6_final.gds build/hrb_top/final.gds
 	@cp $(FLOW_TOP_RESULTS)/6_final.v build/hrb_top/final.v
