@@ -390,9 +390,10 @@ Before its final report, M8 and M9 get the extraction rules' resistance,
 which the platform leaves out.
 
 The top's ECO stage (`make eco-top`, `flow/hrb_top/eco.tcl`) repairs hold
-on the filled top and writes `5_4_eco.odb`. It is not yet part of the chain:
-`make finish-top` and `make signoff` still take the route stage's database,
-because the stage's own route leaves violations (below). The repair after
+on the filled top and writes `5_4_eco.odb`, which it hands to the finishing
+stage as `5_route.odb`, as the partition's stage does. It is not yet part of
+the chain, so `make finish-top` and `make signoff` do not run it, because its
+own route still leaves violations (below). The repair after
 the tree times the row buses on estimated wires and sees no hold miss there
 (+1.27 ps after the tree and +12.41 ps at global route in the trial run
 top-36), but on extracted wires
