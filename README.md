@@ -97,11 +97,14 @@ estimates, so its power and drop are estimates.
 The test command is `make ci`, which `.ci/run` calls. It runs the reference
 model's tests, the lock-step check of the top's root clock gates and the
 trace of their enables, the unit bench's broken tops (AHB handshake, strip
-reset copies, miss FIFO), the function checks of both levels through
-`signoff` (lock, design, bench, coverage and mutants), the partition
-through placement with its constraint, macro, supply and floorplan checks,
-the top's synthesis, and the early constraint checks of both levels. On
-commit 4fb60e0 it passed 12 steps of 12 in 16 minutes at six jobs.
+reset copies, miss FIFO, lane ready order, stray fill returns), the root
+gate and row launch checks from inside the top with their bad inputs, the
+function checks of both levels through `signoff` (lock, design, bench,
+coverage and mutants), the partition through placement with its
+constraint, macro, supply and floorplan checks, the top's synthesis, and
+the early constraint checks of both levels. On commit 16be5c6 it passed 15
+steps of 15 in 22 minutes at five jobs, from a clean clone with an empty
+HOME.
 
 | Command | What it does |
 |---|---|
