@@ -296,3 +296,54 @@ flat timing reads by bus at SS: request -103.9 ps (into bank 3), credits
 -77.3 ps, responses +326.0 ps, maintenance +122.6 ps and return +26.8 ps,
 and hold at FF -52.2 ps on the request bus and -54.2 ps on the maintenance
 bus. The row buses run 90 and 94% of their length on M6 and M7 there.
+
+On run top-38, the frozen RTL built from a clean checkout
+(runs/release-38.rst), flat timing reads by bus in func:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bus
+     - Routed length, mean and longest
+     - Share on M6 and M7
+     - Setup slack at SS
+     - Hold slack at SS
+     - Hold slack at FF
+   * - request row bus
+     - 307 um, 456 um
+     - 91%
+     - +132.0 ps
+     - -81.3 ps
+     - -120.7 ps
+   * - lane credits
+     - 204 um, 416 um
+     - 38%
+     - -144.3 ps
+     - +125.0 ps
+     - +82.5 ps
+   * - responses
+     - 113 um, 500 um
+     - 78%
+     - +224.1 ps
+     - +76.6 ps
+     - +20.8 ps
+   * - maintenance
+     - 295 um, 496 um
+     - 93%
+     - +61.5 ps
+     - -127.7 ps
+     - -132.3 ps
+   * - return bus
+     - 174 um, 480 um
+     - 66%
+     - +170.5 ps
+     - +27.1 ps
+     - -66.9 ps
+
+Setup now holds on every bus but the lane credits, whose drivers are the
+partition's own port buffers and still leave 62% of the length below M6.
+Hold misses on the request and maintenance buses into partitions 1 to 3 of
+row 0 at both corners, because their clock branches reach the pins late
+and slow (at FF, 402 ps with 613 ps of slew at `u_bank2/clk`). The bus
+wires on M6 and M7 come to at most 32.1% of M6's and 11.5% of M7's track
+length over the partitions.

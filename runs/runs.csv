@@ -74,3 +74,5 @@ top-35-signoff,2026-12-28,hrb_top,pin drivers beside their gates; detailed route
 top-36-trial,2026-12-28,hrb_top,flow trial on the RTL of run 35: cells homed to their strips before the scan chains are ordered (chain links over 200 um from 197 to 1) and wake drivers with their gates at the strip nearest each pin; global route 0 overflow; worst setup -189.9 ps at lane_ready,-0.190,-,0.012,0,-,-,-
 top-37-grt,2026-12-28,hrb_top,release clone on commit 22812cc (RTL changes from run 35); global route 0 overflow; worst setup -267.3 ps at u_lane_ingress/banks_ready_q from u_bank3/bank_ready over a held wire; detailed route stopped,-0.267,-,-0.030,0,-,-,-
 rtl-freeze,2026-12-28,both,RTL frozen at commit 3f73ae2 (miss port buffers; fill port register; banks_ready register beside lane_ready fed from the per-bank registers); bench 16 of 16,-,-,-,-,-,-,-
+bank-29-release,2026-12-28,hrb_bank,make signoff's targets from a clean checkout (partition inputs as at the freeze); GDS with the ECO stage in 43 minutes; whole sign-off: SIGNOFF PASS (26 checks),0.006,0.000,0.005,0,0,2523.4,14285
+top-38-signoff,2026-12-28,hrb_top,make signoff's targets from a clean checkout on the frozen RTL (3f73ae2); detailed route 0 violations after 9 iterations; GDS and whole sign-off: SIGNOFF FAIL (ir only on a stale pending row: the drop passes); open slack clocks electrical,-0.553,-25.210,-0.136,0,0,10248.6,56346

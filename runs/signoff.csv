@@ -16,10 +16,10 @@ hrb_bank,hold_slack_ns,0.005053
 hrb_bank,max_delays_ns,4.6
 hrb_bank,period_ns,1
 hrb_bank,power_mw,37.2694
-hrb_bank,setup_slack_ns,0.00618
+hrb_bank,setup_slack_ns,0.006179
 hrb_bank,synth_cells,10721
 hrb_bank,timed_endpoints,17957
-hrb_bank,wire_length_um,194615
+hrb_bank,wire_length_um,194631
 hrb_top,bench_hit_latency_max_cycles,7
 hrb_top,bench_hit_latency_min_cycles,7
 hrb_top,bench_idle_end_ns,12477
@@ -28,17 +28,17 @@ hrb_top,bench_lookup_rate_pct,92
 hrb_top,bench_swap_rate_ratio_pct,100
 hrb_top,bench_workload_end_ns,10350
 hrb_top,bench_workload_start_ns,7350
-hrb_top,cell_area_um2,10295.4
+hrb_top,cell_area_um2,10248.6
 hrb_top,core_area_um2,158632
 hrb_top,die_area_um2,160428
-hrb_top,excepted_endpoints,2630
+hrb_top,excepted_endpoints,2616
 hrb_top,exceptions,24
 hrb_top,hit_latency_spread_cycles,0
-hrb_top,hold_slack_ns,-0.081129
-hrb_top,max_delays_ns,7.75
+hrb_top,hold_slack_ns,-0.136279
+hrb_top,max_delays_ns,11.75
 hrb_top,period_ns,1
-hrb_top,power_mw,341.054
-hrb_top,setup_slack_ns,-0.427729
-hrb_top,synth_cells,43909
-hrb_top,timed_endpoints,77037
-hrb_top,wire_length_um,1.83827e+06
+hrb_top,power_mw,338.078
+hrb_top,setup_slack_ns,-0.553052
+hrb_top,synth_cells,44351
+hrb_top,timed_endpoints,78709
+hrb_top,wire_length_um,1.72524e+06
