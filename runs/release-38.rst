@@ -196,8 +196,11 @@ and 3 of row 0. Their clock branches run down the channel between the rows
 to pins on the partitions' north edges, and the branch to `u_bank2` now
 carries 51 fF (run 35: 42 fF), so its clock arrives at 402 ps with 613 ps of
 slew (run 35: 357 ps and 480 ps) and the partition's view asks 147 ps of
-hold. In shift the same branches make the hold misses from `scan_in` into
-the partitions' scan inputs. The top's ECO stage (`make eco-top`), which
+hold. In both runs the drivers of these branches stand in the north strip,
+185 um above the pins, and the branch crosses a row 1 partition on M6 and
+M7, so its load and slew follow the detailed route. In shift the same
+branches make the hold misses from `scan_in` into the partitions' scan
+inputs. The top's ECO stage (`make eco-top`), which
 delays the launch side of these buses, is not yet in the chain, because its
 incremental route left 53 violations against held nets on run 35's
 database.
