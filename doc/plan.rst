@@ -748,15 +748,17 @@ zero, since the macros keep their contents, and only then raises `bank_ready`.
 `lane_ready` is the AND of each lane's registered skid state, the
 asynchronously asserted reset status and the registered AND of every
 `bank_ready`, so no lane handshake happens while any part of the path is in
-reset or sweeping. Each `bank_ready` is registered beside the partition's pin
+reset or sweeping. Each `bank_ready` is registered at the top
 (`bank_ready_q`), and their AND is registered again inside the lane ingress,
 on the ungated clock, so that `lane_ready` starts in the west strip. On run
 top-35 the top's own copy of the AND, placed in the east strip beside the
 partitions' ready pins, missed the output budget of `lane_ready[4]` at SS by
 246 ps. Taken straight from the pins into the west strip, the AND missed by
 267 ps at global route (run top-37), since a row 0 pin reaches the strip
-only over a held wire of up to 350 um. The register block keeps the top's
-copy for `BANKS_READY`, and the swap engine takes `bank_ready_q`.
+only over a held wire of up to 350 um. From `bank_ready_q` it still misses by
+553 ps (run top-38), because placement put those registers in the east strip
+beside the swap engine, which reads them too. The register block keeps the
+top's copy for `BANKS_READY`.
 
 Test
 ----
