@@ -30,3 +30,9 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.030]
+
+# outline at RTL freeze: the partition at the specification's 53% starting
+# utilization (81.6 by 161.1 um, 13,108.5 um2 measured), which closure keeps
+[[goal]]
+figure = "die_area_um2"
+max = 13200

@@ -106,3 +106,10 @@ max = 14
 figure = "hit_latency_spread_cycles"
 value = "bench_hit_latency_max_cycles - bench_hit_latency_min_cycles"
 max = 0
+
+# outline at RTL freeze: eight partitions at 53% starting utilization, 12 um
+# channels and the strips (418.0 by 383.8 um, 160,428 um2 measured), which
+# closure keeps
+[[goal]]
+figure = "die_area_um2"
+max = 161000
