@@ -34,7 +34,7 @@ flow_orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 # the stage's settings, $(5) ORFS targets, $(6) result, $(7) RTL, $(8) SDC
 define flow_stage
 	@mkdir -p build/$(1)/stamps
-	@hash=$$( { for file in $(3); do echo "== $$file"; cat $$file; done; \
+	@hash=$$( { for file in $(3); do echo "== $${file#$(HRB_ROOT)/}"; cat $$file; done; \
 	    awk '/^# $(4)$$/ { exit } { print }' flow/$(1)/config.mk; \
 	    echo '$(FLOW_DONT_USE) $(FLOW_NUM_BANKS)'; } | sha256sum | cut -c1-16 ); \
 	stamp=build/$(1)/stamps/$(2); \

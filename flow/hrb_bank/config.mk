@@ -69,6 +69,8 @@ export HRB_ROOT_GATE_MASTER = ICGx5_ASAP7_75t_L
 export HRB_HOLD_CELLS     = HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL       = $(HRB_FLOW)/lib/post_cts.tcl
+export HRB_CLOCK_PIN      = clk
+export HRB_CLOCK_PIN_BUFFER = BUFx12f_ASAP7_75t_L
 export HRB_SDC_FILE       = $(SDC_FILE)
 # Hold margin for the routed wires, in the SDC's unit, ps. It stood at 0.04,
 # read as 40 ps but taken as 0.04 ps, and after routing 547 endpoints were

@@ -37,6 +37,32 @@ if { [info exists ::hrb_sram_clock_pins] } {
   source $::env(HRB_ROOT)/flow/lib/sram_clocks.tcl
 }
 
+# Put a buffer right at the clock pin. The tree's root stood 114 um from the
+# pin, so the top saw 23.5 fF there, and a branch that crosses a partition to
+# a row 0 pin reached it with 613 ps of slew (run top-38). The buffer leaves
+# the top about 3 fF.
+if { [info exists ::env(HRB_CLOCK_PIN_BUFFER)] } {
+  set port [$block findBTerm $::env(HRB_CLOCK_PIN)]
+  set port_net [$port getNet]
+  set pin_box [[lindex [$port getBPins] 0] getBBox]
+  set pin_buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(HRB_CLOCK_PIN_BUFFER)] clk_pin_buffer]
+  set pin_net [odb::dbNet_create $block clk_pin_net]
+  $pin_net setSigType CLOCK
+  foreach iterm [$port_net getITerms] {
+    $iterm disconnect
+    $iterm connect $pin_net
+  }
+  [$pin_buffer findITerm A] connect $port_net
+  [$pin_buffer findITerm Y] connect $pin_net
+  set core [$block getCoreArea]
+  set x [expr { min(max([$pin_box xMin], [$core xMin]), [$core xMax] - [[$pin_buffer getMaster] getWidth]) }]
+  set y [expr { min(max([$pin_box yMin], [$core yMin]), [$core yMax] - [[$pin_buffer getMaster] getHeight]) }]
+  $pin_buffer setLocation $x $y
+  $pin_buffer setPlacementStatus PLACED
+  global_connect
+  puts "Clock pin buffer [$pin_buffer getName] at ([expr { $x / 1000.0 }] [expr { $y / 1000.0 }])"
+}
+
 # Read the constraints again, so that the port budgets follow the tree
 set ::clock_tree_built 1
 source $::env(HRB_SDC_FILE)
