@@ -211,14 +211,14 @@ picture-top:
 
 # Clock tree, routing and GDS of the top
 FLOW_TOP_PLACE = build/hrb_top/stamps/place flow/lib/post_cts.tcl flow/lib/split_gates.tcl flow/hrb_top/clock.tcl \
-	flow/hrb_top/trunk.tcl flow/hrb_top/balance.tcl flow/hrb_top/post_cts.tcl
+	flow/hrb_top/trunk.tcl flow/hrb_top/balance.tcl flow/hrb_top/post_cts.tcl flow/hrb_top/launch_hold.tcl
 
 cts-top: place-top
 	$(call flow_stage,hrb_top,cts,$(FLOW_TOP_PLACE),Routing,do-cts,$(FLOW_TOP_RESULTS)/4_cts.odb,$(FLOW_TOP_RTL),$(FLOW_TOP_SDC))
 
 # Global routing of the top runs in a session of its own (global_route.tcl)
 FLOW_TOP_GRT = build/hrb_top/stamps/cts flow/hrb_top/global_route.tcl flow/hrb_top/fastroute.tcl \
-	flow/hrb_top/global_route_post.tcl flow/hrb_top/setup.tcl
+	flow/hrb_top/global_route_post.tcl flow/hrb_top/bank_clock_guides.tcl flow/hrb_top/setup.tcl
 FLOW_TOP_GRT_ITERATIONS ?= 20
 
 grt-top: cts-top

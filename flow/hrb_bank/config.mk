@@ -71,6 +71,8 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL       = $(HRB_FLOW)/lib/post_cts.tcl
 export HRB_CLOCK_PIN      = clk
 export HRB_CLOCK_PIN_BUFFER = BUFx12f_ASAP7_75t_L
+export HRB_OUTPUT_DRIVER  = BUFx16f_ASAP7_75t_L
+export HRB_RESPONSE_DRIVER = BUFx12f_ASAP7_75t_L
 export HRB_SDC_FILE       = $(SDC_FILE)
 # Hold margin for the routed wires, in the SDC's unit, ps. It stood at 0.04,
 # read as 40 ps but taken as 0.04 ps, and after routing 547 endpoints were

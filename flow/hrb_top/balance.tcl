@@ -27,6 +27,46 @@ if { $bank_latency == "" } {
 }
 puts "Partition insertion delay from its slow view: $bank_latency ps"
 
+# Find the registers on the ports' paths, which sign-off holds within 50 ps
+# of their mean arrival. A region that holds some counts by them alone, since
+# the regions' other registers sit behind leaf gates in other proportions:
+# balanced on all registers, the lane ingress's port registers came 26 ps
+# early and the miss merge's 36 ps late (run top-38).
+set ::hrb_port_pins [dict create]
+set skipped_ports [list scan_en scan_mode rst_n hresetn scan_in* scan_out*]
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend skipped_ports [get_full_name $source]
+  }
+}
+proc hrb_skipped_port { port } {
+  foreach pattern $::skipped_ports {
+    if { [string match $pattern [get_full_name $port]] } {
+      return 1
+    }
+  }
+  return 0
+}
+set ::skipped_ports $skipped_ports
+set port_cells {}
+foreach port [all_inputs] {
+  if { ![hrb_skipped_port $port] } {
+    set port_cells [concat $port_cells [get_fanout -from $port -endpoints_only -flat -only_cells]]
+  }
+}
+foreach port [all_outputs] {
+  if { ![hrb_skipped_port $port] } {
+    set port_cells [concat $port_cells [get_fanin -to $port -startpoints_only -flat -only_cells]]
+  }
+}
+foreach cell $port_cells {
+  if { [regexp {^(DFF|SDF)} [get_property $cell ref_name]] } {
+    set clock_pin [[sta::sta_to_db_inst $cell] findITerm CLK]
+    dict set ::hrb_port_pins [$clock_pin getName] $clock_pin
+  }
+}
+puts "Port registers: [dict size $::hrb_port_pins]"
+
 proc hrb_register_clock_pins { net } {
   set found {}
   set queue [list $net]
@@ -72,6 +112,15 @@ proc hrb_driver_input { driver } {
 # Late arrival of a branch, in ps
 proc hrb_branch_arrival { kind driver bank_latency } {
   set pins [hrb_register_clock_pins [hrb_driver_output $driver]]
+  set port_pins {}
+  foreach name $pins {
+    if { [dict exists $::hrb_port_pins $name] } {
+      lappend port_pins $name
+    }
+  }
+  if { [llength $port_pins] > 0 } {
+    set pins $port_pins
+  }
   set sum 0.0
   set count 0
   foreach name $pins {
@@ -199,4 +248,56 @@ for { set round 1 } { $round <= 8 } { incr round } {
 dict for {name count} $padded {
   puts "Clock branch $name: $count pad buffers"
 }
+
+# Pad the port registers that stand well ahead of the others, each at its
+# own clock pin. They hang straight on a tree buffer or a root gate beside
+# leaf gates, and so miss the gate's delay: u_miss_sampler/busy on its root
+# gate came 106 ps early, and the response stations' valid registers 57 to
+# 62 ps (run top-38).
+estimate_parasitics -placement
+set port_arrivals [dict create]
+dict for {name clock_pin} $::hrb_port_pins {
+  set pin [get_pins -quiet $name]
+  if { [llength $pin] == 0 || [get_full_name [get_property $pin clocks]] ne $::env(HRB_TRUNK_CLOCK) } {
+    continue
+  }
+  set arrival [get_property $pin arrival_max_rise]
+  if { [string is double -strict $arrival] && abs($arrival) < 1e6 } {
+    dict set port_arrivals $name $arrival
+  }
+}
+set port_mean [expr { [tcl::mathop::+ {*}[dict values $port_arrivals]] / [dict size $port_arrivals] }]
+set pin_pad_master [[ord::get_db] findMaster $::env(HRB_PIN_PAD_BUFFER)]
+set pin_pads 0
+set pin_padded 0
+dict for {name arrival} $port_arrivals {
+  set deficit [expr { $port_mean - $arrival - $::env(HRB_PORT_SKEW_TARGET) }]
+  if { $deficit <= 0 } {
+    continue
+  }
+  set count [expr { int(ceil($deficit / $::env(HRB_PIN_PAD_DELAY))) }]
+  set iterm [dict get $::hrb_port_pins $name]
+  set net [$iterm getNet]
+  set location [[$iterm getInst] getLocation]
+  $iterm disconnect
+  for { set index 0 } { $index < $count } { incr index } {
+    set pad [odb::dbInst_create $block $pin_pad_master "clkpad_${pin_padded}_$index"]
+    set output [odb::dbNet_create $block "clkpad_${pin_padded}_${index}_net"]
+    $output setSigType CLOCK
+    [hrb_driver_input $pad] connect $net
+    foreach pad_iterm [$pad getITerms] {
+      if { [$pad_iterm isOutputSignal] } {
+        $pad_iterm connect $output
+      }
+    }
+    $pad setLocation {*}$location
+    $pad setPlacementStatus PLACED
+    set net $output
+  }
+  $iterm connect $net
+  incr pin_pads $count
+  incr pin_padded
+}
+puts [format "Port registers: mean %.1f ps, %d padded at their clock pins with %d buffers" \
+  $port_mean $pin_padded $pin_pads]
 global_connect

@@ -64,7 +64,10 @@ export POST_DETAIL_PLACE_TCL = $(HRB_TOP)/place.tcl
 # the tree builder under each region, padded to the latest branch after it
 # (trunk.tcl, balance.tcl). Timing is repaired after the SDC is read again.
 export PRE_CTS_TCL        = $(HRB_TOP)/clock.tcl
-export HRB_GATE_FANOUT    = 24
+# Sixteen registers a leaf gate: at 24, the swap list's gates gave 66.1 ps of
+# clock pin slew at TT against 60 ps, and the fill request registers behind
+# one came 54 ps after the port registers' mean (run top-38)
+export HRB_GATE_FANOUT    = 16
 # A leaf gate drives its registers without a buffer: at 41 by 34 um, 16
 # registers saw 104 ps of clock slew at TT against 60 ps (run bank-17)
 export HRB_GATE_SPAN      = 20
@@ -83,6 +86,11 @@ export HRB_BANK_WIDE_REACH = 40
 export HRB_PAD_BUFFER     = BUFx4f_ASAP7_75t_L
 export HRB_PAD_DELAY      = 25
 export HRB_BALANCE_TOLERANCE = 6
+# Port registers more than this far ahead of their mean get pad buffers at
+# their own clock pins, in ps; sign-off allows 50 (5% of the period, ASAP7)
+export HRB_PORT_SKEW_TARGET = 15
+export HRB_PIN_PAD_BUFFER = BUFx2_ASAP7_75t_L
+export HRB_PIN_PAD_DELAY  = 12
 # Clock the partitions this much later than the strips' registers, in ps,
 # which the request row bus needs (see balance.tcl)
 export HRB_BANK_CLOCK_OFFSET = 120
@@ -90,9 +98,12 @@ export HRB_HOLD_CELLS     = HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL       = $(HRB_TOP)/post_cts.tcl
 export HRB_SDC_FILE       = $(SDC_FILE)
-# Hold margin in the SDC's unit, ps. It stood at 0.02, meant in ns and taken
-# as 0.02 ps (runs/bank-23-eco-hold.rst); the partition keeps 6 ps as well.
-export HOLD_SLACK_MARGIN  = 6
+# Hold margin in the SDC's unit, ps, for the wires that routing adds. On run
+# top-38, routing took up to 37.7 ps of hold from the top's own registers at
+# FF against the placed estimate; with 12 ps, 4 of 23,636 endpoints would
+# have missed, by at most 13.6 ps, against 41 with the 6 ps it had
+# (run top-40).
+export HOLD_SLACK_MARGIN  = 12
 # The held bus nets are dont_touch, and the repair after the tree stopped on
 # one (ODB-0372, disconnecting u_miss_merge/_10791_/A from ret_valid[1], run
 # top-21) when it cloned a gate or swapped its pins there

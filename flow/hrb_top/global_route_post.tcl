@@ -6,3 +6,6 @@ foreach name $::hrb_wide_nets {
   assign_ndr -ndr hrb_clock_wide -net $name
 }
 puts "Wide rule back on [llength $::hrb_wide_nets] partition clock branches"
+
+# Lay the long branches on M7
+source $::env(HRB_ROOT)/flow/hrb_top/bank_clock_guides.tcl

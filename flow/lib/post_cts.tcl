@@ -63,6 +63,32 @@ if { [info exists ::env(HRB_CLOCK_PIN_BUFFER)] } {
   puts "Clock pin buffer [$pin_buffer getName] at ([expr { $x / 1000.0 }] [expr { $y / 1000.0 }])"
 }
 
+# Drive every output with a strong buffer. The top's wires from these pins
+# run up to 480 um without a repeater, and with the BUFx2 to BUFx6f that the
+# 60 fF and 30 fF port loads gave, the registers at their far ends saw up to
+# 0.95 ns of slew and the lane credits missed setup by 144 ps (run top-38).
+# The response pins take a smaller one, since most of theirs are short.
+if { [info exists ::env(HRB_OUTPUT_DRIVER)] } {
+  set swapped 0
+  foreach port [$block getBTerms] {
+    if { [$port getIoType] ne "OUTPUT" || [string match scan_out* [$port getName]] } {
+      continue
+    }
+    set master [[ord::get_db] findMaster $::env(HRB_OUTPUT_DRIVER)]
+    if { [string match rsp_* [$port getName]] } {
+      set master [[ord::get_db] findMaster $::env(HRB_RESPONSE_DRIVER)]
+    }
+    foreach iterm [[$port getNet] getITerms] {
+      set inst [$iterm getInst]
+      if { [$iterm isOutputSignal] && [string match BUF* [[$inst getMaster] getName]] } {
+        $inst swapMaster $master
+        incr swapped
+      }
+    }
+  }
+  puts "Output drivers swapped to $::env(HRB_OUTPUT_DRIVER) and $::env(HRB_RESPONSE_DRIVER): $swapped"
+}
+
 # Read the constraints again, so that the port budgets follow the tree
 set ::clock_tree_built 1
 source $::env(HRB_SDC_FILE)
