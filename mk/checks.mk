@@ -23,9 +23,9 @@ CHECK_CELLS := $(CHECK_BUILD)/cells/asap7_cells.v
 
 .PHONY: checks checks-bad check-xreset check-xreset-rtl check-xreset-netlist check-slvt check-utilization
 .PHONY: check-scan check-scan-bank check-scan-top check-skew check-skew-bank check-skew-top check-flat
-.PHONY: check-idle-power
+.PHONY: check-idle-power check-bank-clock
 
-checks: check-xreset check-slvt check-utilization check-scan check-skew check-flat check-idle-power
+checks: check-xreset check-slvt check-utilization check-scan check-skew check-bank-clock check-flat check-idle-power
 
 # Stop with a FAIL line when an input file is missing. $(1) check, $(2) files
 define check_inputs
@@ -99,6 +99,13 @@ check-skew-top:
 	@python3 scripts/check_skew.py hrb_top $(CHECK_BUILD)/skew/hrb_top $(CHECK_TOP_ODB) \
 	  $(CHECK_TOP_PARASITICS) constraints/hrb_top_func.sdc constraints/hrb_top_shift.sdc
 
+# Slew and arrival window at the partitions' clock pins on the routed top
+CHECK_BANK_VIEWS ?= build/hrb_bank/views
+
+check-bank-clock:
+	@python3 scripts/check_bank_clock.py $(CHECK_BUILD)/bank_clock $(CHECK_TOP_ODB) $(CHECK_TOP_PARASITICS) \
+	  constraints/hrb_top_func.sdc $(CHECK_BANK_VIEWS)
+
 # Flat timing across both levels
 check-flat:
 	@python3 scripts/check_flat.py $(CHECK_BUILD)/flat $(CHECK_TOP_NETLIST) $(CHECK_BANK_NETLIST) \
@@ -152,4 +159,13 @@ checks-bad: $(CHECK_BAD_PLACED)
 	$(call check_rejects,idle_power_unrouted,python3 scripts/check_idle_power.py $(CHECK_BUILD)/bad/power $(CHECK_CELLS) \
 	  build/hrb_top/synth.v build/hrb_bank/synth.v $(CHECK_BUILD)/bad/no_parasitics $(CHECK_BUILD)/bad/no_parasitics \
 	  constraints/hrb_top_func.sdc)
+
+	@# a partition clock branch with forty times its routed resistance, as on a thin layer
+	@mkdir -p $(CHECK_BUILD)/bad/bank_clock_spef
+	@for corner in SS TT FF; do \
+	  python3 tests/cases/spef_scale_net.py $(CHECK_TOP_PARASITICS)/$$corner.spef \
+	    $(CHECK_BUILD)/bad/bank_clock_spef/$$corner.spef clk_bank_u_bank2 40 || exit 1; \
+	done
+	$(call check_rejects,bank_clock_thin_branch,python3 scripts/check_bank_clock.py $(CHECK_BUILD)/bad/bank_clock \
+	  $(CHECK_TOP_ODB) $(CHECK_BUILD)/bad/bank_clock_spef constraints/hrb_top_func.sdc $(CHECK_BANK_VIEWS))
 	@echo "checks-bad: PASS, every bad input was rejected"
