@@ -623,6 +623,44 @@ partitions' registers see each edge 120 ps after the strips' registers. The
 request row bus, whose budget is the tightest, gains that time (see Timing
 budgets).
 
+The branches to the partitions' clock pins are planned wires. Each pin's
+driver, a BUFx24, stands in the north strip straight above the pin. A row 1
+pin lies beside that strip. A row 0 pin lies on the channel between the
+rows, 186 um below it, and its branch is one M7 column over the row 1
+partition, drawn wide and double spaced (0.288 um wide, 0.072 um apart) and
+held there by route guides that the flow writes after global routing. The
+global router keeps only clock nets without a register pin to the clock
+layers, and in run top-38 it took three of the four row 0 branches down a
+channel on M3, whose 6 kohm gave `u_bank2/clk` 613 ps of slew. The partition
+buffers its own clock pin with a BUFx12f beside the pin, so a branch sees
+about 3 fF instead of the 23.5 fF of the partition's wire to its tree.
+
+Every partition clock pin must meet this window on the routed top, at SS, TT
+and FF, in func mode:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure at each partition clock pin
+     - Limit
+   * - rising slew
+     - at most 100 ps
+   * - rising arrival
+     - within 15 ps of the mean of the eight pins
+
+The partition is built and signed off with its clock pin driven by a small
+buffer, about 20 ps of slew. Between 20 and 100 ps of input slew, the pin
+buffer's delay at SS grows by about 10 ps (the library's BUFx12f table at
+23 fF), so at 100 ps the partition's registers see the clock at most 10 ps
+later than its views give, which the top's balance cannot see. The balance
+step pads all eight branches to one latency on placement estimates, and a
+pin that the routed wires make late by d takes d from the hold slack of
+every bus into that partition. The launch-side hold repair keeps 12 ps, and
+the partition's own inputs keep 6 ps, so a pin may stand 15 ps from the
+mean. `make check-bank-clock` reads the slew and arrival at every partition
+clock pin from the routed top with its extracted wires, at each corner, and
+fails outside the window.
+
 Each root gate gets a copy in every region of its strip that holds its
 loads, on a driver of the region that serves only the copies, so that the
 balance step pads the copies' branch and the ungated branch of the region
