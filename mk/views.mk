@@ -101,3 +101,37 @@ views-bank:
 # The top's models take the partition's
 views-top: views-bank
 	$(call views_level,TOP,hrb_top)
+
+# Run a read-back check on a broken copy of one view, which it must reject.
+# $(1) case, $(2) command
+define views_reject
+	@echo "views-bad: $(1)"
+	@if $(2) > $(VIEWS_DIR)/bad/$(1).log 2>&1; then \
+	  grep '^views:' $(VIEWS_DIR)/bad/$(1).log; echo "views-bad: FAIL, $(1) was accepted"; exit 1; \
+	fi; grep '^views: FAIL' $(VIEWS_DIR)/bad/$(1).log | sed 's/^/  /' \
+	  || { tail -5 $(VIEWS_DIR)/bad/$(1).log; echo "views-bad: FAIL, $(1) stopped without a FAIL line"; exit 1; }
+endef
+
+VIEWS_BAD_BANK = $(VIEWS_DIR)/hrb_bank
+
+# The read-back checks must reject a partition abstract that has lost a
+# pin, a model whose credit bus is renamed and constraints that name a
+# missing port
+views-bad:
+	$(call check_inputs,views-bad,$(VIEWS_BAD_BANK)/hrb_bank.lef $(VIEWS_BAD_BANK)/hrb_bank.v \
+	  $(VIEWS_BAD_BANK)/hrb_bank_SS.lib $(VIEWS_BAD_BANK)/hrb_bank_func.sdc $(VIEWS_BAD_BANK)/hrb_bank_SS.spef)
+	@rm -rf $(VIEWS_DIR)/bad
+	@mkdir -p $(VIEWS_DIR)/bad
+	@sed -E 's/^(  PIN|  END) req_valid\[0\]$$/\1 req_valid_spare/' $(VIEWS_BAD_BANK)/hrb_bank.lef > $(VIEWS_DIR)/bad/hrb_bank.lef
+	@sed 's/bus("credit")/bus("credits")/' $(VIEWS_BAD_BANK)/hrb_bank_SS.lib > $(VIEWS_DIR)/bad/hrb_bank_SS.lib
+	@sed 's/get_ports {req_valid\[0\]}/get_ports {req_vld[0]}/' $(VIEWS_BAD_BANK)/hrb_bank_func.sdc > $(VIEWS_DIR)/bad/hrb_bank_func.sdc
+	$(call views_reject,lef_pin_lost,env HRB_LEVEL=hrb_bank HRB_TECH_LEF=$(FLOW_PLATFORM)/lef/asap7_tech_1x_201209.lef \
+	  HRB_LEF=$(VIEWS_DIR)/bad/hrb_bank.lef HRB_NETLIST=$(VIEWS_BAD_BANK)/hrb_bank.v $(OPENROAD) -exit -no_splash scripts/check_view_lef.tcl)
+	$(call views_reject,model_bus_renamed,env HRB_CHECK=liberty HRB_LEVEL=hrb_bank HRB_LABEL=SS \
+	  HRB_NETLIST=$(VIEWS_BAD_BANK)/hrb_bank.v HRB_LIB=$(VIEWS_DIR)/bad/hrb_bank_SS.lib HRB_WORK=$(VIEWS_DIR)/bad \
+	  HRB_CLOCKS='$(VIEWS_BANK_CLOCKS)' sta -no_splash -exit scripts/check_views.tcl)
+	$(call views_reject,sdc_port_missing,env HRB_CHECK=sdc HRB_LEVEL=hrb_bank HRB_LABEL=func \
+	  HRB_NETLIST=$(VIEWS_BAD_BANK)/hrb_bank.v HRB_LIBS='$(call VIEWS_BANK_LIBS,SS)' \
+	  HRB_SDC=$(VIEWS_DIR)/bad/hrb_bank_func.sdc HRB_SPEF=$(VIEWS_BAD_BANK)/hrb_bank_SS.spef \
+	  sta -no_splash -exit scripts/check_views.tcl)
+	@echo "views-bad: PASS, every broken view was rejected"

@@ -43,7 +43,7 @@ foreach signal $signals {
   }
 }
 if { [llength $missing] || [llength $extra] } {
-  puts "views: FAIL, $level abstract lacks [llength $missing] ports of the netlist ([lrange $missing 0 4]) and has [llength $extra] others ([lrange $extra 0 4])"
+  puts "views: FAIL, $level abstract lacks [llength $missing] of the netlist's ports ([join [lrange $missing 0 4] {, }]) and has [llength $extra] others ([join [lrange $extra 0 4] {, }])"
   exit 1
 }
 if { [llength $supplies] < 2 } {

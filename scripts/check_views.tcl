@@ -11,8 +11,12 @@ proc hrb_read_clean { what command } {
   set failed [catch { uplevel 1 $command } error]
   set messages [sta::redirect_string_end]
   puts -nonewline $messages
-  if { $failed || [regexp {Warning|Error} $messages] } {
-    puts "views: FAIL, $::level $::label $what did not read cleanly $error"
+  if { $failed } {
+    puts "views: FAIL, $::level $::label $what did not read: $error"
+    exit 1
+  }
+  if { [regexp {Warning|Error} $messages] } {
+    puts "views: FAIL, $::level $::label $what gave warnings"
     exit 1
   }
 }
@@ -67,7 +71,7 @@ if { $::env(HRB_CHECK) eq "liberty" } {
     }
   }
   if { [llength $missing] || [llength $extra] } {
-    puts "views: FAIL, $level $label model lacks [llength $missing] ports of the netlist ([lrange $missing 0 4]) and has [llength $extra] others ([lrange $extra 0 4])"
+    puts "views: FAIL, $level $label model lacks [llength $missing] of the netlist's ports ([join [lrange $missing 0 4] {, }]) and has [llength $extra] others ([join [lrange $extra 0 4] {, }])"
     exit 1
   }
   set found [llength $bits]
