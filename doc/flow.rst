@@ -30,7 +30,9 @@ Running it
    * - `make synth-top`, `make floorplan-top`, `make place-top`, `make cts-top`, `make grt-top`, `make route-top`, `make eco-top`, `make finish-top`
      - the same stages for the top, with the partition as a hard macro
    * - `make signoff`
-     - both levels to GDS, the top on the routed partition's views, then `signoff run` on each level and the project's own checks (hours)
+     - both levels to GDS, the top on the routed partition's views, then `signoff run` on each level, the hand-off views and the project's own checks (hours)
+   * - `make views`
+     - the hand-off views of both levels in `build/views`, read back (see the Integration notes)
    * - `make ci-flow`
      - the partition through placement, then the constraint, macro, supply and floorplan checks
    * - `make check-floorplan-bad`, `make ci-checks-bad`
@@ -472,8 +474,10 @@ Sign-off
 
 `make signoff` builds both levels to GDS, runs `signoff run` on the partition
 and then on the top (the top's levels check reads the partition's run), each
-with its own `--out` under `build/signoff`, and then the project's own checks
-and their bad inputs (`make checks checks-bad`). It fails unless every level
+with its own `--out` under `build/signoff`, then writes the hand-off views
+from the parasitics that those runs extracted (`make views views-bad`), and
+then runs the project's own checks and their bad inputs (`make checks
+checks-bad`). It fails unless every level
 gives SIGNOFF PASS and every check passes.
 
 Checks

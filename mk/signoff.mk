@@ -1,5 +1,6 @@
 # Sign-off of both levels from a clean checkout, GDS included. It takes hours
-# and runs outside CI.
+# and runs outside CI. The hand-off views follow the two sign-off runs, since
+# their timing models and SPEF come from the parasitics that sign-off extracts.
 
 SIGNOFF_THREADS ?= 8
 
@@ -9,6 +10,7 @@ signoff: signoff-layouts
 	@status=0; \
 	$(MAKE) --no-print-directory signoff-bank || status=1; \
 	$(MAKE) --no-print-directory signoff-top || status=1; \
+	$(MAKE) --no-print-directory views views-bad || status=1; \
 	$(MAKE) --no-print-directory -k signoff-checks || status=1; \
 	grep -h "^SIGNOFF" build/signoff/hrb_bank.log build/signoff/hrb_top.log; \
 	if [ $$status -ne 0 ]; then echo "signoff: FAIL, see the lines above"; exit 1; fi; \

@@ -116,7 +116,8 @@ HOME (16be5c6: 22 minutes at five jobs).
 | `make model-test`, `make study` | the reference model's tests and the lookup rate study |
 | `make place-bank`, `make place-top` | synthesis, floorplan and placement of each level |
 | `make finish-bank`, `make finish-top` | each level through the clock tree and routing to its GDS; the partition's ECO stage (`make eco-bank`) and the top's global route (`make grt-top`) are steps of these |
-| `make signoff` | both levels to GDS, `signoff run` on each, and the project's own checks (hours, outside CI) |
+| `make signoff` | both levels to GDS, `signoff run` on each, the hand-off views, and the project's own checks (hours, outside CI) |
+| `make views` | the hand-off views of both levels in `build/views` (GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF, SDC by mode), each read back in OpenROAD or OpenSTA |
 | `make checks` | the project's own checks (four-state reset, SLVT, utilization, scan flush, skew, flat timing, idle power) |
 | `make bus-slack-top`, `make bus-report-top` | the long buses' slack on the placed top, and their routed lengths and layers |
 
@@ -131,6 +132,8 @@ inputs changes.
 - `doc/interface.rst`: ports, registers and ordering rules, enough to verify
   from.
 - `doc/design_review.rst`: findings of the design reviews and their tests.
+- `doc/integration.rst`: instancing, ports and budgets, clocks, resets,
+  scan, power and the hand-off views, for the chip team.
 - `doc/budgets.rst`, `doc/bus_plan.rst`, `doc/throughput.rst`,
   `doc/protocol_models.rst`, `doc/verification.rst`, `doc/flow.rst`,
   `doc/checks.rst`.
