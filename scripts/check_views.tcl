@@ -3,7 +3,6 @@
 source [file join [file dirname [info script]] view_ports.tcl]
 set level $::env(HRB_LEVEL)
 set label $::env(HRB_LABEL)
-set ports [hrb_view_ports $::env(HRB_NETLIST)]
 
 # Run a reader and stop on any warning that it gives
 proc hrb_read_clean { what command } {
@@ -20,6 +19,9 @@ proc hrb_read_clean { what command } {
     exit 1
   }
 }
+
+# Take the ports from the netlist's header
+set ports [hrb_view_ports $::env(HRB_NETLIST)]
 if { ![llength $ports] } {
   puts "views: FAIL, no ports in the header of $::env(HRB_NETLIST)"
   exit 1
@@ -112,8 +114,10 @@ if { $::env(HRB_CHECK) eq "liberty" } {
   foreach lib $::env(HRB_LIBS) {
     read_liberty $lib
   }
-  read_verilog $::env(HRB_NETLIST)
-  link_design $level
+  hrb_read_clean netlist {
+    read_verilog $::env(HRB_NETLIST)
+    link_design $level
+  }
   hrb_read_clean constraints {
     read_sdc $::env(HRB_SDC)
   }
@@ -121,7 +125,7 @@ if { $::env(HRB_CHECK) eq "liberty" } {
     read_spef $::env(HRB_SPEF)
   }
 
-  # Count the drivers without parasitics; the tree's dummy loads drive nothing
+  # Count the drivers without parasitics (the tree's dummy loads drive no net)
   report_parasitic_annotation
 }
 
