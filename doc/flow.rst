@@ -106,6 +106,9 @@ Scripts
    * - `flow/lib/abstract.tcl`
      - views
      - LEF abstract, its supply pins cut into pieces (`flow/lib/supply_pins.tcl`), and one timing view a session
+   * - `flow/lib/view_physical.tcl`, `flow/lib/view_sdc.tcl`, `flow/lib/view_liberty.tcl`
+     - hand-off views (`make views`)
+     - abstract and netlists, each mode's SDC as the final database resolves it, and one timing model a session from sign-off's parasitics
 
 Synthesis
 ---------
