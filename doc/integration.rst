@@ -325,6 +325,8 @@ sign-off does, while the timing models leave the input drivers out, since a
 model would count a driver into every arc. The reference pin of the port
 delays was chosen on the SS parasitics. Sign-off chooses it again at each
 corner, so at TT and FF its register can differ from the one in the file.
+On run top-38 the functional SDC read at FF, with the FF libraries and
+parasitics, still gave sign-off's worst hold of -109.6 ps.
 
 .. list-table::
    :header-rows: 1

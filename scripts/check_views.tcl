@@ -125,7 +125,8 @@ if { $::env(HRB_CHECK) eq "liberty" } {
     read_spef $::env(HRB_SPEF)
   }
 
-  # Count the drivers without parasitics (the tree's dummy loads drive no net)
+  # Count the drivers without parasitics (the tree's dummy loads and unread
+  # inputs drive no net)
   report_parasitic_annotation
 }
 
