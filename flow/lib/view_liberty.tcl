@@ -1,7 +1,7 @@
 # Timing view of a level at one corner
 
-# Load only this corner's libraries, since with several corners in one
-# session the fast view took the slow clock-to-output.
+# Load only this corner's libraries, since with several corners loaded the
+# fast view would carry the slow clock-to-output
 puts "views: $::env(HRB_LEVEL) $::env(HRB_CORNER), reading the libraries"
 foreach lib $::env(HRB_LIBS) {
   read_liberty $lib
