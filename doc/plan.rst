@@ -455,8 +455,8 @@ way, since `SAMPLER_CLEAR` comes from the north strip.
      - Behind leaf gates
      - Late input
    * - `hrb_lane_ingress`
-     - each lane's skid entry valids and registered `ready`, and
-       `banks_ready_q` (25 flops)
+     - each lane's skid entry valids and registered `ready`, the copies of
+       the partitions' ready flags and `banks_ready_q` (33 flops)
      - the skid payload (832 flops), enabled by a push or a launch
      - `lane_valid` (400 ps of input delay)
    * - `hrb_miss_sampler`
@@ -659,7 +659,8 @@ lane ingress.
      - Resets
    * - `u_lane_reset` (`lane_rst`)
      - west
-     - the lane ingress with `lane_ready` and its `banks_ready_q`, the
+     - the lane ingress with `lane_ready`, its copies of `bank_ready_q` and
+       its `banks_ready_q`, the
        register block's copy of `banks_ready_q`, `lane_wake`,
        `lookup_pending`, the west gate hold
    * - `u_south_reset` (`south_rst`)
@@ -709,7 +710,7 @@ from another strip or a partition can move it:
   engine's wake, fill and read terms to the east strip, and the register
   block's commands and sampler settings.
 - No lookup is taken before every partition has swept its tables and
-  `banks_ready_q` has risen, at least 67 edges after release, so no
+  `banks_ready_q` has risen, at least 68 edges after release, so no
   response, miss, lane credit or return reaches a strip in those cycles.
 - A swap list, maintenance read or sampler command needs a register write.
   A transfer reaches the register block only through `u_req_sync` on the
@@ -749,16 +750,20 @@ zero, since the macros keep their contents, and only then raises `bank_ready`.
 asynchronously asserted reset status and the registered AND of every
 `bank_ready`, so no lane handshake happens while any part of the path is in
 reset or sweeping. Each `bank_ready` is registered at the top
-(`bank_ready_q`), and their AND is registered again inside the lane ingress,
-on the ungated clock, so that `lane_ready` starts in the west strip. On run
-top-35 the top's own copy of the AND, placed in the east strip beside the
-partitions' ready pins, missed the output budget of `lane_ready[4]` at SS by
-246 ps. Taken straight from the pins into the west strip, the AND missed by
-267 ps at global route (run top-37), since a row 0 pin reaches the strip
-only over a held wire of up to 350 um. From `bank_ready_q` it still misses by
-553 ps (run top-38), because placement put those registers in the east strip
-beside the swap engine, which reads them too. The register block keeps the
-top's copy for `BANKS_READY`.
+(`bank_ready_q`), copied again inside the lane ingress on the ungated clock,
+and the AND of those copies is registered there, so that `lane_ready` starts
+in the west strip. On run top-35 the top's own copy of the AND, placed in the
+east strip beside the partitions' ready pins, missed the output budget of
+`lane_ready[4]` at SS by 246 ps. Taken straight from the pins into the west
+strip, the AND missed by 267 ps at global route (run top-37), since a row 0
+pin reaches the strip only over a held wire of up to 350 um. Taken from
+`bank_ready_q` it missed by 553 ps (run top-38), because placement put those
+registers in the east strip beside the swap engine, which reads them too,
+and the AND's inputs then crossed the die in the same cycle as the AND. The
+lane ingress's own copies give that wire a cycle to itself, and the flow
+keeps every cell of the lane ingress in the west strip. Because of the
+copies, `lane_ready` rises one edge later after reset. The register block
+keeps the top's copy for `BANKS_READY`.
 
 Test
 ----

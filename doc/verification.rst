@@ -271,8 +271,9 @@ otherwise show in the timing of the maintenance operations.
 `tests/cases/gate_base_miss_ports.patch` gives its miss merge the two-entry
 port buffers, since they take a grant while a port waits for `miss_ready`
 and so change which miss leaves when. `tests/cases/gate_base_ready_stage.patch`
-feeds its lane ingress from the registered per-bank ready flags, which raises
-`lane_ready` one edge later after reset. Both tops get the same inputs. The
+feeds its lane ingress from the registered per-bank ready flags through a
+second copy of them, as the lane ingress now does, which raises `lane_ready`
+two edges later after reset. Both tops get the same inputs. The
 outputs on `clk` are compared at every falling edge of `clk`, and the AHB
 outputs at every falling edge of `hclk`. The first difference stops the run
 with the cycle, the signal and both values. The one allowed difference is
@@ -558,7 +559,7 @@ and three in its FIFO, and none arrives while the FIFO is full.
 The late-copy runs force the copy's net inside `dut`, which Verilator
 supports, so they stay in the unit bench. In every run `fill_ready` rises
 four edges after the release of `rst_n`, five with the east copy late, and
-`lane_ready` after 74 edges. The forced edge is a logical edge only, since
+`lane_ready` after 76 edges. The forced edge is a logical edge only, since
 the simulation has no delays.
 
 Not covered

@@ -6,8 +6,8 @@
 # read's acknowledge by one clk edge, the swap engine's fill port register,
 # which moves every fill return's buffer write by one edge, the two-entry
 # miss ports, which take a grant while a port waits for miss_ready, and the
-# lane ingress's copy of the ready flags, which raises lane_ready one edge
-# later after reset.
+# registered ready flags with the lane ingress's copies of them, which raise
+# lane_ready two edges later after reset.
 GATE_BASE := 044accb
 GATE_BASE_PATCHES := tests/cases/gate_base_list_read.patch tests/cases/gate_base_fill_stage.patch \
 	tests/cases/gate_base_miss_ports.patch tests/cases/gate_base_ready_stage.patch

@@ -112,7 +112,7 @@ miss-fifo-bad:
 # A lane ingress that registers the OR of the bank_ready flags lets lanes in
 # while the last bank still sweeps
 banks-ready-bad:
-	$(call top_reject,banks-ready-bad,s/banks_ready_q <= &bank_ready;/banks_ready_q <= |bank_ready;/,FAIL: lane handshake,rtl/hrb_lane_ingress.sv)
+	$(call top_reject,banks-ready-bad,s/banks_ready_q <= &bank_ready_copy;/banks_ready_q <= |bank_ready_copy;/,FAIL: lane handshake,rtl/hrb_lane_ingress.sv)
 
 # A swap engine that takes every staged return, outstanding or not, installs
 # the wrong rows that the bench offers for IDs with no request outstanding

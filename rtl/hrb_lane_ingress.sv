@@ -31,6 +31,7 @@ module hrb_lane_ingress #(
   localparam int HALF = NUM_BANKS / 2;
   localparam int COUNT_BITS = $clog2(QUEUE_DEPTH + 1);
 
+  logic [NUM_BANKS-1:0] bank_ready_copy;
   logic banks_ready_q;
   logic [7:0] head_valid;
   logic [7:0] second_held;
@@ -39,15 +40,17 @@ module hrb_lane_ingress #(
   logic [8*NUM_BANKS-1:0] credit_q;
   logic [8*NUM_BANKS-1:0] credit_outstanding;
 
-  // Register the AND of the partitions' ready flags here, beside lane_ready,
-  // since lane_ready has only its output budget left after this register.
-  // The flags come registered from beside the partitions' pins, because a
-  // row 0 pin reaches the west strip only over a held wire of up to 350 um.
+  // Copy each partition's ready flag here, then register their AND beside
+  // lane_ready, since lane_ready has only its output budget left after that
+  // register. The top's flags stand beside the partitions' pins and the swap
+  // engine, most of the die's width away, so the wire gets a cycle of its own.
   always_ff @(posedge free_clk) begin
     if (rst) begin
+      bank_ready_copy <= '0;
       banks_ready_q <= 1'b0;
     end else begin
-      banks_ready_q <= &bank_ready;
+      bank_ready_copy <= bank_ready;
+      banks_ready_q <= &bank_ready_copy;
     end
   end
 

@@ -292,7 +292,7 @@ module hrb_top #(
   );
 
   // Partition status beside the partitions' pins, for the swap engine and
-  // the lane ingress, which keeps the AND of these flags in the west strip
+  // the lane ingress, which copies these flags into the west strip
   always_ff @(posedge clk) begin
     if (north_rst) begin
       bank_ready_q <= '0;
