@@ -160,10 +160,10 @@ bank.
      - What is registered
    * - E0
      - west strip
-     - skid buffer entry
+     - skid buffer entry, with the bank and bucket hashed from the key
    * - E1
      - west strip
-     - launch register, after the hash and the credit check
+     - launch register, after the credit check
    * - E2
      - partition, west edge
      - request register, all lanes, in every partition of the row
@@ -184,6 +184,14 @@ bank.
    * - E7
      - south strip
      - output register at the port
+
+The key is hashed on its way into the skid buffer, and each entry keeps the
+bank and bucket beside the key and tag. Between E0 and E1 only the credit
+check then stands before the launch registers' enable. On run top-38, with
+the hash of the head key in the same cycle, the payload missed setup at SS
+by up to 196 ps on 223 endpoints, most of it in cells: three levels of XNOR
+in the hash, the credit check, and the buffering of an enable that loads 61
+flops a row.
 
 Tag compare and slot select have the one cycle between E3 and E4. The path is
 the remap macro's clock-to-output (218 ps in its typical view, 10% derated),
@@ -457,7 +465,8 @@ way, since `SAMPLER_CLEAR` comes from the north strip.
    * - `hrb_lane_ingress`
      - each lane's skid entry valids and registered `ready`, the copies of
        the partitions' ready flags and `banks_ready_q` (33 flops)
-     - the skid payload (832 flops), enabled by a push or a launch
+     - the skid payload with its hashed bank and bucket (976 flops),
+       enabled by a push or a launch
      - `lane_valid` (400 ps of input delay)
    * - `hrb_miss_sampler`
      - (none)
@@ -485,7 +494,8 @@ gates missed setup at SS by the amounts below.
    * - the lane ingress's launch payload (`req_key`, `req_tag`, `req_bank`,
        `req_bucket`)
      - 976
-     - the row launch, through the hash of the head key and the credit check
+     - the row launch, through the credit check (on run top-30 also
+       through the hash of the head key)
      - `u_launch_gate`
      - -217 ps
 

@@ -71,8 +71,12 @@ module hrb_lane_ingress #(
     logic [11:0] head_tag;
     logic [39:0] second_key;
     logic [11:0] second_tag;
-    logic [2:0] bank;
-    logic [5:0] bucket;
+    logic [2:0] lane_bank;
+    logic [5:0] lane_bucket;
+    logic [2:0] head_bank;
+    logic [5:0] head_bucket;
+    logic [2:0] second_bank;
+    logic [5:0] second_bucket;
     logic [NUM_BANKS-1:0] bank_select;
     logic [NUM_BANKS-1:0] credit_available;
     logic remain_second;
@@ -102,14 +106,28 @@ module hrb_lane_ingress #(
     assign second_held[lane] = second_valid;
     assign ready_held[lane] = ready_q;
 
+    // Hash the key as it arrives. The skid keeps the bank and bucket beside
+    // the key, so that only the credit check stands before the launch.
+    hrb_hash #(
+      .NUM_BANKS(NUM_BANKS)
+    ) u_hash (
+      .key   (lane_key[40*lane +: 40]),
+      .bank  (lane_bank),
+      .bucket(lane_bucket)
+    );
+
     // Skid payload
     always_ff @(posedge free_clk) begin
       if (launch[lane] & second_valid) begin
         head_key <= second_key;
         head_tag <= second_tag;
+        head_bank <= second_bank;
+        head_bucket <= second_bucket;
       end else if (push & (~head_valid[lane] | launch[lane])) begin
         head_key <= lane_key[40*lane +: 40];
         head_tag <= lane_tag[12*lane +: 12];
+        head_bank <= lane_bank;
+        head_bucket <= lane_bucket;
       end
     end
 
@@ -117,23 +135,16 @@ module hrb_lane_ingress #(
       if (push & head_valid[lane] & ~launch[lane]) begin
         second_key <= lane_key[40*lane +: 40];
         second_tag <= lane_tag[12*lane +: 12];
+        second_bank <= lane_bank;
+        second_bucket <= lane_bucket;
       end
     end
-
-    // Hash the head key
-    hrb_hash #(
-      .NUM_BANKS(NUM_BANKS)
-    ) u_hash (
-      .key   (head_key),
-      .bank  (bank),
-      .bucket(bucket)
-    );
 
     // Launch when the head's bank holds a credit for this lane
     for (genvar target = 0; target < NUM_BANKS; target++) begin : gen_credit
       logic [COUNT_BITS-1:0] count;
 
-      assign bank_select[target] = (bank == 3'(target));
+      assign bank_select[target] = (head_bank == 3'(target));
       assign credit_available[target] = (count != '0);
       assign credit_outstanding[8*target + lane] = (count != COUNT_BITS'(QUEUE_DEPTH));
 
@@ -149,13 +160,13 @@ module hrb_lane_ingress #(
     end
 
     assign launch[lane] = head_valid[lane] & |(credit_available & bank_select);
-    assign row = (bank >= 3'(HALF));
+    assign row = (head_bank >= 3'(HALF));
 
     // Launch registers, one per row of partitions. The rows are kept apart in
     // synthesis because each drives its own long bus. The payload has a root
     // gate of its own, opened by the registered lane activity, because
     // placement spreads it along the bus into other strips. The payload's
-    // enable comes through the hash and the credit check, too late for a leaf
+    // enable comes through the credit check, too late for a leaf
     // gate, so its flops keep the enable mux (no_clock_gate on the ports).
     for (genvar target_row = 0; target_row < 2; target_row++) begin : gen_row
       logic row_launch;
@@ -176,8 +187,8 @@ module hrb_lane_ingress #(
         if (row_launch) begin
           req_key[target_row][40*lane +: 40] <= head_key;
           req_tag[target_row][12*lane +: 12] <= head_tag;
-          req_bank[target_row][3*lane +: 3] <= bank;
-          req_bucket[target_row][6*lane +: 6] <= bucket;
+          req_bank[target_row][3*lane +: 3] <= head_bank;
+          req_bucket[target_row][6*lane +: 6] <= head_bucket;
         end
       end
     end
