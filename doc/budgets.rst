@@ -162,12 +162,13 @@ top-30). The slave loads it on the
 `hclk` edge that raises the request. Every `clk` register that it reaches
 (395 endpoints in run 28's synthesized top, clock gate enables included)
 sees it only through the register block's `access` term
-(`req_seen & ~ack & ~list_read & fabric_up`). Run 28's top still drove the
-swap list's read port from that term. The port's select and index are now
-registers (`list_read` and `list_read_index`), loaded at the edge of
-`access`, and a list read is acknowledged one edge later.
-At every other edge `req_seen` is low, or `ack` or `list_read` is high, and
-all three are `clk` registers, so the payload cannot reach a register there. `access` is high at
+(`req_seen & ~ack & ~list_read & ~list_read_done & fabric_up`). Run 28's
+top still drove the swap list's read port from that term. The port's index
+is now a register of the swap engine (`read_index`), loaded from the payload
+at the edge of `access`, and a list read is acknowledged two edges later.
+At every other edge `req_seen` is low, or `ack`, `list_read` or
+`list_read_done` is high, and all four are `clk` registers, so the payload
+cannot reach a register there. `access` is high at
 exactly one edge per transfer, the second edge after the first one at which
 `u_req_sync`'s first flop can take the request. That flop takes the request
 no sooner than its hold time before the request arrives, and the request

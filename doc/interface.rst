@@ -262,9 +262,9 @@ The slave decodes `ahb_haddr[11:0]` when `ahb_hsel` is high. It accepts only
 32-bit transfers (`ahb_hsize` = 2) aligned to a word (`ahb_haddr[1:0]` = 0). `ahb_hburst` and `ahb_hprot` are
 ignored, and bursts are taken as single transfers. Every transfer waits while
 it crosses to `clk` and back, so `ahb_hreadyout` is low for several `hclk`
-cycles in its data phase. A read of `SWAP_KEY` or `SWAP_ENTRY` spends one
-`clk` cycle more in the core domain than other transfers, so its data phase
-can be one `hclk` cycle longer. A transfer of another size, to an unmapped address,
+cycles in its data phase. A read of `SWAP_KEY` or `SWAP_ENTRY` spends two
+`clk` cycles more in the core domain than other transfers, so its data phase
+can be up to two `hclk` cycles longer. A transfer of another size, to an unmapped address,
 or while the core domain is in reset, gets the two-cycle ERROR response and
 has no effect. A write to a read-only register, or a write that the register's
 rules ignore, completes with OKAY and no effect. No read has a side effect.

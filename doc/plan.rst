@@ -265,15 +265,21 @@ read data held stable while the request or acknowledge is up.
 The register block takes a request at the edge that ends the first cycle of
 the synchronized request. For a write, and for a read of any register outside
 the swap list, it raises the acknowledge and loads the read data at that
-edge. A read of `SWAP_KEY` or `SWAP_ENTRY` loads its index and a read flag
-(`list_read`) there instead, and the acknowledge rises one edge later, at the
-edge that loads the read data. The list's read port is a 32-to-1 mux over 59
-bits in the swap engine that also feeds the walk's slot fields and fill
-request, so a select taken straight from the synchronized request would put
-that mux and its loads in the same cycle as the crossing from the north
-strip. The walk does not step while `list_read` is high. In both cases the
-read data is loaded at the edge that raises the acknowledge and holds until
-the acknowledge falls.
+edge. A read of `SWAP_KEY` or `SWAP_ENTRY` instead loads a read flag
+(`list_read`) there, and the swap engine loads the entry's index into the
+read port's index register at the same edge. The list's read port is a
+32-to-1 mux over 59 bits in the swap engine that also feeds the walk's slot
+fields and fill request, and its output register (`list_rdata`) loads the
+entry at the next edge. The register block loads the read data and raises
+the acknowledge one edge after that, two edges after it took the request.
+Both ends of the mux are registers, because on run top-38 the mux ran from
+the register block's `list_read` through the index select into the read data
+and the slot fields, and missed setup at SS by up to 184 ps on 32 read data
+endpoints and by up to 93 ps on 69 slot field endpoints. Otherwise the
+index register follows the walk, and the walk steps only on data read with
+its current index, so it waits at least one edge after each step, start or
+register read. In both cases the read data is loaded at the edge that raises
+the acknowledge and holds until the acknowledge falls.
 
 Each partition gates its own tree with one clock gate right after its clock
 pin. The reset synchronizer and the enable logic sit on the ungated clock,
@@ -392,8 +398,9 @@ The flop counts below are those of the RTL at eight banks.
      - a list running, the fill drain, a pace counter running, a fill
        request or fill outstanding, a swap operation pending, a maintenance
        read waiting or outstanding, a registered `maint_done`, an issue
-       stage or `maint_valid`, and the list write, count write, start and
-       maintenance read commands of `hrb_csr`
+       stage or `maint_valid`, the list write, count write, start and
+       maintenance read commands of `hrb_csr`, and the synchronized register
+       request, which covers the two edges of a list read
    * - `u_csr_gate`
      - north
      - the register block

@@ -273,7 +273,11 @@ port buffers, since they take a grant while a port waits for `miss_ready`
 and so change which miss leaves when. `tests/cases/gate_base_ready_stage.patch`
 feeds its lane ingress from the registered per-bank ready flags through a
 second copy of them, as the lane ingress now does, which raises `lane_ready`
-two edges later after reset. Both tops get the same inputs. The
+two edges later after reset. `tests/cases/gate_base_read_port.patch` gives
+its swap engine the registered read port of the swap list and its register
+block the list read that is acknowledged two edges after the request, since
+the port moves that acknowledge by one more edge and makes the walk wait an
+edge after each step. Both tops get the same inputs. The
 outputs on `clk` are compared at every falling edge of `clk`, and the AHB
 outputs at every falling edge of `hclk`. The first difference stops the run
 with the cycle, the signal and both values. The one allowed difference is
@@ -515,8 +519,8 @@ Unlike the top-level bench, they may look inside the design.
    * - `make ahb-hold-bad`
      - the bench of `make top-test` at eight banks, seed 1, on a copy of
        the top whose `u_req_sync` is a single flop, and on a copy of the
-       register block that acknowledges a list read at the edge that takes
-       the request
+       register block that acknowledges a list read at the edge at which the
+       swap engine loads the entry, one edge before the read data
      - must fail the payload check, since the register block then takes
        the payload one edge sooner, and the read data check, since `rdata`
        then changes one edge after the acknowledge rises

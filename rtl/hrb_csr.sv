@@ -22,7 +22,7 @@ module hrb_csr #(
   output logic                    list_write_entry,
   output logic [4:0]              list_write_index,
   output logic [31:0]             write_data,
-  output logic                    list_read,
+  output logic                    list_read_start,
   output logic [4:0]              list_read_index,
   input  logic [58:0]             list_rdata,
   output logic                    count_write,
@@ -59,6 +59,8 @@ module hrb_csr #(
   logic write_access;
   logic read_access;
   logic list_access;
+  logic list_read;
+  logic list_read_done;
   logic list_read_entry;
   logic is_ctrl;
   logic is_count;
@@ -74,8 +76,8 @@ module hrb_csr #(
   logic [31:0] sample_value;
 
   // Take each request once, then hold the acknowledge until the request falls.
-  // A list read is acknowledged one edge later, at the edge that loads its data.
-  assign access = req_seen & ~ack & ~list_read & fabric_up;
+  // A list read is acknowledged two edges later, at the edge that loads its data.
+  assign access = req_seen & ~ack & ~list_read & ~list_read_done & fabric_up;
   assign write_access = access & write;
   assign read_access = access & ~write;
   assign list_access = read_access & is_list;
@@ -83,7 +85,7 @@ module hrb_csr #(
   always_ff @(posedge clk) begin
     if (rst | ~fabric_up) begin
       ack <= 1'b0;
-    end else if ((access & ~list_access) | list_read) begin
+    end else if ((access & ~list_access) | list_read_done) begin
       ack <= 1'b1;
     end else if (~req_seen) begin
       ack <= 1'b0;
@@ -166,19 +168,24 @@ module hrb_csr #(
     end
   end
 
-  // Register the list read. The list's read port is a 32-to-1 mux in the
-  // swap engine, so its select and index must not come from the request.
+  // List read. The swap engine registers the index at the edge that takes
+  // the request and the entry at the next edge, so that the list's 32-to-1
+  // mux runs from flop to flop. The data is loaded one edge after that.
+  assign list_read_start = list_access;
+  assign list_read_index = addr[5:1];
+
   always_ff @(posedge clk) begin
     if (rst) begin
       list_read <= 1'b0;
+      list_read_done <= 1'b0;
     end else begin
       list_read <= list_access;
+      list_read_done <= list_read;
     end
   end
 
   always_ff @(posedge clk) begin
     if (list_access) begin
-      list_read_index <= addr[5:1];
       list_read_entry <= addr[0];
     end
   end
@@ -212,7 +219,7 @@ module hrb_csr #(
   end
 
   always_ff @(posedge clk) begin
-    if (list_read) begin
+    if (list_read_done) begin
       rdata <= list_value;
     end else if (read_access & ~is_list) begin
       rdata <= read_value;
@@ -220,6 +227,6 @@ module hrb_csr #(
   end
 
   // Acknowledge, list read, command pulses still to clear, or a read result awaited
-  assign busy = ack | list_read | list_write | count_write | swap_start | sampler_clear | mread_start | mread_busy;
+  assign busy = ack | list_read | list_read_done | list_write | count_write | swap_start | sampler_clear | mread_start | mread_busy;
 
 endmodule

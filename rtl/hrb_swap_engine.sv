@@ -14,7 +14,7 @@ module hrb_swap_engine #(
   input  logic                 list_write_entry,
   input  logic [4:0]           list_write_index,
   input  logic [31:0]          write_data,
-  input  logic                 list_read,
+  input  logic                 list_read_start,
   input  logic [4:0]           list_read_index,
   output logic [58:0]          list_rdata,
   input  logic                 count_write,
@@ -64,9 +64,11 @@ module hrb_swap_engine #(
   logic [LIST_ENTRIES-1:0][31:0] list_key;
   logic [LIST_ENTRIES-1:0][26:0] list_entry;
   logic [4:0] read_index;
-  logic [2:0] read_bank;
+  logic index_walk;
+  logic rdata_walk;
 
   logic [5:0] walk;
+  logic [5:0] walk_next;
   logic [5:0] current;
   logic [1:0] current_slot;
   logic walk_step;
@@ -132,10 +134,25 @@ module hrb_swap_engine #(
     end
   end
 
-  // One read port, taken by the registers in the cycle that they read
-  assign read_index = list_read ? list_read_index : walk[4:0];
-  assign list_rdata = {list_entry[read_index], list_key[read_index]};
-  assign read_bank = list_rdata[58:56];
+  // One read port with its index and data registered. The register block
+  // loads the index at the edge that takes its request, and otherwise the
+  // index follows the walk. The walk may step only on data that was read
+  // with its current index, so it waits an edge after each step, start or
+  // register read.
+  always_ff @(posedge clk) begin
+    read_index <= list_read_start ? list_read_index : walk_next[4:0];
+    list_rdata <= {list_entry[read_index], list_key[read_index]};
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      index_walk <= 1'b0;
+      rdata_walk <= 1'b0;
+    end else begin
+      index_walk <= ~list_read_start;
+      rdata_walk <= index_walk & ~walk_step & ~start;
+    end
+  end
 
   // Entry count, larger values stored as the list length
   always_ff @(posedge clk) begin
@@ -158,16 +175,24 @@ module hrb_swap_engine #(
   end
 
   // Walk the list ahead of the current entry, one fill buffer per entry
-  assign walk_step = busy & ~drain & (walk < count) & ((walk - current) < 6'd4) & ~list_read & ~fill_req_valid;
-  assign walk_skip = ({1'b0, read_bank} >= 4'(NUM_BANKS));
+  assign walk_step = busy & ~drain & (walk < count) & ((walk - current) < 6'd4) & rdata_walk & ~fill_req_valid;
+  assign walk_skip = ({1'b0, list_rdata[58:56]} >= 4'(NUM_BANKS));
+
+  always_comb begin
+    if (start & ~busy) begin
+      walk_next = '0;
+    end else if (walk_step) begin
+      walk_next = walk + 1'b1;
+    end else begin
+      walk_next = walk;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
       walk <= '0;
-    end else if (start & ~busy) begin
-      walk <= '0;
-    end else if (walk_step) begin
-      walk <= walk + 1'b1;
+    end else begin
+      walk <= walk_next;
     end
   end
 

@@ -193,7 +193,7 @@ module hrb_top #(
   logic list_write_entry;
   logic [4:0] list_write_index;
   logic [31:0] write_data;
-  logic list_read;
+  logic list_read_start;
   logic [4:0] list_read_index;
   logic [58:0] list_rdata;
   logic count_write;
@@ -441,7 +441,8 @@ module hrb_top #(
   assign lane_gate_enable = west_reset_open | lane_busy;
   assign merge_gate_enable = east_reset_open | merge_busy;
   assign sampler_gate_enable = east_reset_open | (|miss_valid) | sampler_busy;
-  assign swap_gate_enable = north_reset_open | list_write | count_write | swap_start | mread_start | swap_active;
+  assign swap_gate_enable = north_reset_open | xfer_req_seen | list_write | count_write | swap_start | mread_start
+                          | swap_active;
   assign csr_gate_enable = north_reset_open | xfer_req_seen | csr_busy;
 
   // Payload gates, each opened by one register that is high in the cycle
@@ -932,7 +933,7 @@ module hrb_top #(
     .list_write_entry(list_write_entry),
     .list_write_index(list_write_index),
     .write_data      (write_data),
-    .list_read       (list_read),
+    .list_read_start (list_read_start),
     .list_read_index (list_read_index),
     .list_rdata      (list_rdata),
     .count_write     (count_write),
@@ -1012,7 +1013,7 @@ module hrb_top #(
     .list_write_entry(list_write_entry),
     .list_write_index(list_write_index),
     .write_data      (write_data),
-    .list_read       (list_read),
+    .list_read_start (list_read_start),
     .list_read_index (list_read_index),
     .list_rdata      (list_rdata),
     .count_write     (count_write),
