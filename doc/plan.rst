@@ -289,7 +289,13 @@ credit pulse or miss entry) and its reset, held for two cycles after release.
 The top raises a bank's `wake` from any lane activity, from a maintenance
 operation for that bank, and from a return credit for that bank, in each case
 at least two edges before the edge that captures the signal in the
-partition.
+partition. The east strip's `wake` registers take only registers: the miss
+merge's two return credit stages and the swap engine's two issue stages,
+which stand between the decision and the launch. On run top-38 they also
+took the miss ports' grant and the swap engine's issue decision, which
+raised `wake` one edge earlier than needed, and missed setup at SS by up to
+167 ps, because placement puts those registers near the partitions' pins,
+far from the units.
 
 The top gates each of its strip units on `clk` in the same way, with one
 `hrb_clock_gate` at the root of the unit's part of the tree. Synthesis gates

@@ -160,7 +160,10 @@ module hrb_miss_merge #(
   assign read_valid = |read_select;
   assign read_data = read_merged;
 
-  // Return credits trail the pop by three edges so that wake leads them by two
+  // Return credits trail the pop by three edges. The wake request comes from
+  // the two stages between, so that no grant reaches the top's wake
+  // registers, and wake is still at the pins in the credit's cycle and the
+  // cycle before.
   always_ff @(posedge clk) begin
     if (rst) begin
       credit_stage1 <= '0;
@@ -173,7 +176,7 @@ module hrb_miss_merge #(
     end
   end
 
-  assign wake_request = pop | credit_stage1 | credit_stage2;
+  assign wake_request = credit_stage1 | credit_stage2;
 
   // A bank that holds a miss for want of a credit sends it on the third
   // edge after ret_credit, so the return stage's clock must outlast these

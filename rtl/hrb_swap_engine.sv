@@ -385,7 +385,10 @@ module hrb_swap_engine #(
     end
   end
 
-  // Issue pipeline, two stages ahead of the launch so that wake leads by two cycles
+  // Issue pipeline, two stages ahead of the launch. The wake request comes
+  // from the stages alone, so that the issue decision stays out of the top's
+  // wake registers, and wake is still at the pins in the launch's cycle and
+  // the cycle before.
   assign issue = mread_issue | swap_issue;
   assign issue_bank = mread_issue ? mread_bank : entry_bank;
   assign issue_op = mread_issue ? (mread_kind ? OP_READ_COUNT : OP_READ_REMAP) : {1'b0, phase} + 3'd1;
@@ -417,8 +420,7 @@ module hrb_swap_engine #(
   end
 
   for (genvar bank = 0; bank < NUM_BANKS; bank++) begin : gen_wake
-    assign wake_request[bank] = (issue & (issue_bank == 3'(bank)))
-                              | (stage_a_valid & (stage_a_bank == 3'(bank)))
+    assign wake_request[bank] = (stage_a_valid & (stage_a_bank == 3'(bank)))
                               | (stage_b_valid & (stage_b_bank == 3'(bank)));
   end
 

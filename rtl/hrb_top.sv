@@ -312,8 +312,9 @@ module hrb_top #(
   // Register each strip's wake requests where they arise, and let only an
   // OR gate stand between those registers and the partition pins. Lane
   // activity is registered at E0 and must reach the partitions in the next
-  // cycle, so it gets no second stage. The east requests lead their
-  // operations and credits by three edges.
+  // cycle, so it gets no second stage. The east requests come from the
+  // pipeline stages of the operations and credits, and lead them by two
+  // edges at the partitions' capture registers.
   always_ff @(posedge clk) begin
     if (lane_rst) begin
       lane_wake <= 1'b0;
