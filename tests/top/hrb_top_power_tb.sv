@@ -91,7 +91,7 @@ module hrb_top_power_tb;
   logic [1:0] row_reported = '0;
 
   for (genvar lane = 0; lane < LANES; lane++) begin : gen_lane
-    assign lane_bank[lane] = bench.dut.u_lane_ingress.gen_lane[lane].bank;
+    assign lane_bank[lane] = bench.dut.u_lane_ingress.gen_lane[lane].head_bank;
 
     for (genvar row = 0; row < 2; row++) begin : gen_row
       assign row_load[row][lane] = bench.dut.u_lane_ingress.gen_lane[lane].gen_row[row].row_launch;
