@@ -15,11 +15,12 @@ The block is built in ASAP7 at 1.0 GHz as eight identical hardened partitions
 registers is given in the Ortalis-HRB interface document. This document gives
 the structure behind it, the clocks and resets, and the floorplans.
 
-The RTL is frozen at commit 3f73ae2, the first pass of both levels through
-layout and sign-off. From then on a change to the RTL goes in as an ECO: a
-patch in `eco/` that make applies to a copy, with a script on the routed
-database and a sign-off configuration of its own, so that make still rebuilds
-the frozen design.
+The RTL was frozen at commit 3f73ae2, the first pass of both levels through
+layout and sign-off. During timing closure the RTL changes in place where a
+sign-off timing report calls for it, and each such commit names the report
+line. Any other change to the RTL goes in as an ECO: a patch in `eco/` that
+make applies to a copy, with a script on the routed database and a sign-off
+configuration of its own, so that make still rebuilds the frozen design.
 
 Levels and names
 ----------------
@@ -400,7 +401,7 @@ The flop counts below are those of the RTL at eight banks.
    * - `u_swap_gate`
      - north
      - the swap list and the rest of the swap engine
-     - 2,265
+     - 2,331
      - a list running, the fill drain, a pace counter running, a fill
        request or fill outstanding, a swap operation pending, a maintenance
        read waiting or outstanding, a registered `maint_done`, an issue
@@ -410,7 +411,7 @@ The flop counts below are those of the RTL at eight banks.
    * - `u_csr_gate`
      - north
      - the register block
-     - 162
+     - 158
      - the acknowledge, a list read, a command pulse, a maintenance read
        awaited, the synchronized register request
    * - `u_response_gate`
@@ -625,9 +626,9 @@ one bank, four in its return stage and FIFO and two in one port buffer.
 
 The reset synchronizers, the synchronizers of both resets' status and of the
 register request, the reset holds, the `wake` registers, `fill_wake`, the
-registers that open the response and return gates and the registered
-`bank_ready` stay on the ungated clock. With the skid's flops these are about
-75 single flops that still see every edge in idle, beside the clock pins of
+registers that open the response and return gates, the registered
+`bank_ready` and the lane ingress's copies of it stay on the ungated clock.
+With the skid's flops these are about 83 single flops that still see every edge in idle, beside the clock pins of
 the skid's leaf gates and `u_clear_gate`. The AHB slave runs on `hclk` and
 has no root gate. `make gate-equivalence` runs the top against its RTL from
 before the root gates, cycle for cycle with the same stimulus, and compares

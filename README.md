@@ -47,8 +47,12 @@ paths called for: two-entry buffers at the miss ports, so that `miss_ready`
 moves only pointers, a register stage at the fill port, and the AND of the
 partitions' ready flags registered in the west strip beside `lane_ready`
 (fed from the top's per-bank ready registers, after the global route of
-run 37 on commit 22812cc missed by 267 ps with the pins themselves). Later RTL
-changes go in as ECOs (see the specification's introduction).
+run 37 on commit 22812cc missed by 267 ps with the pins themselves). During
+closure the RTL changes in place where a sign-off timing report calls for
+it, and other RTL changes go in as ECOs (see the specification's
+introduction). The changes after run top-38 (lane ingress ready copies and
+hash ahead of the skid, registered swap list read port, east wake from
+registers alone) have not yet been through layout.
 
 ![The routed top of run top-38, M6 (orange) and M7 (blue) only: the response bus runs down M7 over the columns, the row buses cross on M6](runs/hrb_top_routed.png)
 
