@@ -314,7 +314,7 @@ for the stations, 21 to 28% for the miss merge, 28 to 36% for the sampler,
 for the registers, 18 to 21% for the response stage and 12 to 15% for the
 return stage.
 
-`make gate-equivalence-bad` runs seed 1 at eight banks on twelve tops, each
+`make gate-equivalence-bad` runs seed 1 at eight banks on thirteen tops, each
 with one file edited, and passes only if every one stops with the expected
 message:
 
@@ -354,6 +354,11 @@ message:
      - `ahb_hrdata`
    * - `csr_without_read`
      - the read busy flag left out of the register block's busy term
+     - `ahb_hrdata`
+   * - `swap_without_request`
+     - the synchronized register request left out of `u_swap_gate`'s
+       enable, so that an idle swap engine misses the two edges of a list
+       read
      - `ahb_hrdata`
    * - `fill_ready_through_drain`
      - `fill_ready` held low through `FILL_DRAIN`

@@ -91,9 +91,10 @@ endef
 # stage behind the miss merge's gate, the lane skid, the sampler's table
 # without the clear in its gate's enable), when a gate's enable misses the
 # register that opens it a cycle ahead (row launch payload, fill buffers,
-# maintenance launch payload, read result, the response and return stages
-# without the lane credits, the return stage's hold two cycles short of a
-# held miss), and when fill_ready stays low past its two cycles after a core
+# maintenance launch payload, read result, the swap list's read port without
+# the register request, the response and return stages without the lane
+# credits, the return stage's hold two cycles short of a held miss), and
+# when fill_ready stays low past its two cycles after a core
 # reset, and on a lane gate that never closes
 gate-equivalence-bad: GATE_BANK_COUNTS = 8
 gate-equivalence-bad: $(GATE_BUILD)/base_$(GATE_BASE).sv
@@ -107,6 +108,7 @@ gate-equivalence-bad: $(GATE_BUILD)/base_$(GATE_BASE).sv
 	$(call gate_reject,return_without_credits,s/return_trigger = lookup_pending_relay | /return_trigger = /,differs,rtl/hrb_top.sv)
 	$(call gate_reject,return_hold_short,s/RETURN_HOLD = 6;/RETURN_HOLD = 2;/,differs,rtl/hrb_top.sv)
 	$(call gate_reject,csr_without_read,s/ | mread_start | mread_busy;/ | mread_start;/,differs,rtl/hrb_csr.sv)
+	$(call gate_reject,swap_without_request,s/swap_gate_enable = north_reset_open | xfer_req_seen | /swap_gate_enable = north_reset_open | /,differs,rtl/hrb_top.sv)
 	$(call gate_reject,fill_ready_through_drain,s/(fill_rst | east_hold\[1\])/(fill_rst | east_hold[1] | fill_drain)/,fill_ready differs,rtl/hrb_top.sv)
 	$(call gate_reject,lane_always_open,s/lane_gate_enable = west_reset_open | /lane_gate_enable = 1'b1 | /,still open,rtl/hrb_top.sv)
 	@echo "gate-equivalence-bad: PASS, every broken enable was rejected"
