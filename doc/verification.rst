@@ -602,7 +602,9 @@ On the RTL every run passes, from zero, all-ones and random start states.
      - 94
      - at least 80
    * - `swap_rate_ratio_pct`
-     - 100
+     - 98: 90% of peak over a list of 1,111 cycles against 91% without
+       (100 before the swap list's read port was registered, when the same
+       list took 1,150 cycles)
      - at least 90
    * - simulation time of all twelve runs
      - 3.0 s, of which the sampler run takes 1.1 to 1.5 s
@@ -612,9 +614,12 @@ Coverage and mutants
 --------------------
 
 The top's figures come from
-`signoff run signoff/hrb_top.toml --only lock,design,bench,coverage,mutants -j 4`
-on commit 8d631ec, the frozen RTL with the gate probe wrapper run as an
-extra bench. The partition's come from the same command on
+`signoff run signoff/hrb_top.toml --only design,bench,coverage,mutants -j 4`
+on commit e64fee5, the RTL with the closure changes after run top-38, with
+the gate probe wrapper run as an extra bench. The lock item was left out of
+that run, because it compares against a folder outside the checkout. The
+frozen RTL (commit 8d631ec) gave the same mutant verdicts, with 824 of 824
+lines and 381 of 382 branches. The partition's come from the same command on
 `signoff/hrb_bank.toml`, which gives the same figures on commit 4253b84 as
 on commit 5f2890c, whose RTL is that of the review fixes R16 to R18. Each partition mutant is made in the `hrb_bank` module, so
 all eight partitions carry it, and this bench judges it through the top.
@@ -630,8 +635,8 @@ only the design's own bench counts, so the top has a row for each.
      - General mutants caught
      - Control mutants caught
    * - `hrb_top`, with the wrapper
-     - 100% (824 of 824)
-     - 99.7% (381 of 382)
+     - 100% (847 of 847)
+     - 99.7% (384 of 385)
      - 30 of 30, one more proved equivalent
      - 19 of 20, one more proved equivalent
    * - `hrb_top`, this bench alone

@@ -63,7 +63,7 @@ registers alone) have not yet been through layout.
 | Hit latency, every bank | at most 14 cycles, equal | 7 min, 7 max, spread 0 | bench `+test=latency`; sign-off of runs bank-29 and top-38 |
 | Bench quality | 90% lines and branches, mutant bars | partition 100% lines, 100% branches, mutants 27 of 30 and 16 of 20; top 100% lines, 99.7% branches, mutants 30 of 30 and 19 of 20 with the root gate wrapper (29 of 30 and 18 of 20 by the bench alone, commit 22812cc) | sign-off of runs bank-29 and top-38 |
 | Sustained lookup rate | at least 80% of peak | 92% (8 banks), 94% (6 banks) | bench `+test=workload`; `make bench-six` |
-| Rate during a bulk swap | at least 90% of the rate without | 100% | bench `+test=swap_bulk` |
+| Rate during a bulk swap | at least 90% of the rate without | 98% (100% on the frozen RTL) | bench `+test=swap_bulk` |
 | Starting utilization, partition | 53% | 53.08% | `make check-utilization` on run bank-29 |
 | SLVT share, all levels | at most 28% | 11.6% of 170,626 cells (final netlists) | `make check-slvt` on runs bank-29 and top-38 |
 | Setup and hold, partition, SS and FF, both modes, extracted | no negative slack | setup +6.2 ps at SS, hold +5.1 ps at FF | partition sign-off of run bank-29 (PASS) |
