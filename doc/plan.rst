@@ -290,9 +290,9 @@ credit pulse or miss entry) and its reset, held for two cycles after release.
 The top raises a bank's `wake` from any lane activity, from a maintenance
 operation for that bank, and from a return credit for that bank, in each case
 at least two edges before the edge that captures the signal in the
-partition. The east strip's `wake` registers take only registers: the miss
-merge's two return credit stages and the swap engine's two issue stages,
-which stand between the decision and the launch. On run top-38 they also
+partition. The east strip's `wake` registers are loaded from registers
+alone: the miss merge's two return credit stages and the swap engine's two
+issue stages, which stand between the decision and the launch. On run top-38 they also
 took the miss ports' grant and the swap engine's issue decision, which
 raised `wake` one edge earlier than needed, and missed setup at SS by up to
 167 ps, because placement puts those registers near the partitions' pins,
@@ -628,7 +628,8 @@ The reset synchronizers, the synchronizers of both resets' status and of the
 register request, the reset holds, the `wake` registers, `fill_wake`, the
 registers that open the response and return gates, the registered
 `bank_ready` and the lane ingress's copies of it stay on the ungated clock.
-With the skid's flops these are about 83 single flops that still see every edge in idle, beside the clock pins of
+With the skid's flops these are about 83 single flops that still see every
+edge in idle, beside the clock pins of
 the skid's leaf gates and `u_clear_gate`. The AHB slave runs on `hclk` and
 has no root gate. `make gate-equivalence` runs the top against its RTL from
 before the root gates, cycle for cycle with the same stimulus, and compares
