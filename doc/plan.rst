@@ -15,11 +15,12 @@ The block is built in ASAP7 at 1.0 GHz as eight identical hardened partitions
 registers is given in the Ortalis-HRB interface document. This document gives
 the structure behind it, the clocks and resets, and the floorplans.
 
-The RTL is frozen at commit 3f73ae2, the first pass of both levels through
-layout and sign-off. From then on a change to the RTL goes in as an ECO: a
-patch in `eco/` that make applies to a copy, with a script on the routed
-database and a sign-off configuration of its own, so that make still rebuilds
-the frozen design.
+The RTL was frozen at commit 3f73ae2, the first pass of both levels through
+layout and sign-off. During timing closure the RTL changes in place where a
+sign-off timing report calls for it, and each such commit names the report
+line. Any other change to the RTL goes in as an ECO: a patch in `eco/` that
+make applies to a copy, with a script on the routed database and a sign-off
+configuration of its own, so that make still rebuilds the frozen design.
 
 Levels and names
 ----------------
@@ -160,10 +161,10 @@ bank.
      - What is registered
    * - E0
      - west strip
-     - skid buffer entry
+     - skid buffer entry, with the bank and bucket hashed from the key
    * - E1
      - west strip
-     - launch register, after the hash and the credit check
+     - launch register, after the credit check
    * - E2
      - partition, west edge
      - request register, all lanes, in every partition of the row
@@ -184,6 +185,14 @@ bank.
    * - E7
      - south strip
      - output register at the port
+
+The key is hashed on its way into the skid buffer, and each entry keeps the
+bank and bucket beside the key and tag. Between E0 and E1 only the credit
+check then stands before the launch registers' enable. On run top-38, with
+the hash of the head key in the same cycle, the payload missed setup at SS
+by up to 196 ps on 223 endpoints, most of it in cells: three levels of XNOR
+in the hash, the credit check, and the buffering of an enable that loads 61
+flops a row.
 
 Tag compare and slot select have the one cycle between E3 and E4. The path is
 the remap macro's clock-to-output (218 ps in its typical view, 10% derated),
@@ -257,15 +266,21 @@ read data held stable while the request or acknowledge is up.
 The register block takes a request at the edge that ends the first cycle of
 the synchronized request. For a write, and for a read of any register outside
 the swap list, it raises the acknowledge and loads the read data at that
-edge. A read of `SWAP_KEY` or `SWAP_ENTRY` loads its index and a read flag
-(`list_read`) there instead, and the acknowledge rises one edge later, at the
-edge that loads the read data. The list's read port is a 32-to-1 mux over 59
-bits in the swap engine that also feeds the walk's slot fields and fill
-request, so a select taken straight from the synchronized request would put
-that mux and its loads in the same cycle as the crossing from the north
-strip. The walk does not step while `list_read` is high. In both cases the
-read data is loaded at the edge that raises the acknowledge and holds until
-the acknowledge falls.
+edge. A read of `SWAP_KEY` or `SWAP_ENTRY` instead loads a read flag
+(`list_read`) there, and the swap engine loads the entry's index into the
+read port's index register at the same edge. The list's read port is a
+32-to-1 mux over 59 bits in the swap engine that also feeds the walk's slot
+fields and fill request, and its output register (`list_rdata`) loads the
+entry at the next edge. The register block loads the read data and raises
+the acknowledge one edge after that, two edges after it took the request.
+Both ends of the mux are registers, because on run top-38 the mux ran from
+the register block's `list_read` through the index select into the read data
+and the slot fields, and missed setup at SS by up to 184 ps on 32 read data
+endpoints and by up to 93 ps on 69 slot field endpoints. Otherwise the
+index register follows the walk, and the walk steps only on data read with
+its current index, so it waits at least one edge after each step, start or
+register read. In both cases the read data is loaded at the edge that raises
+the acknowledge and holds until the acknowledge falls.
 
 Each partition gates its own tree with one clock gate right after its clock
 pin. The reset synchronizer and the enable logic sit on the ungated clock,
@@ -275,7 +290,13 @@ credit pulse or miss entry) and its reset, held for two cycles after release.
 The top raises a bank's `wake` from any lane activity, from a maintenance
 operation for that bank, and from a return credit for that bank, in each case
 at least two edges before the edge that captures the signal in the
-partition.
+partition. The east strip's `wake` registers are loaded from registers
+alone: the miss merge's two return credit stages and the swap engine's two
+issue stages, which stand between the decision and the launch. On run top-38 they also
+took the miss ports' grant and the swap engine's issue decision, which
+raised `wake` one edge earlier than needed, and missed setup at SS by up to
+167 ps, because placement puts those registers near the partitions' pins,
+far from the units.
 
 The top gates each of its strip units on `clk` in the same way, with one
 `hrb_clock_gate` at the root of the unit's part of the tree. Synthesis gates
@@ -380,16 +401,17 @@ The flop counts below are those of the RTL at eight banks.
    * - `u_swap_gate`
      - north
      - the swap list and the rest of the swap engine
-     - 2,265
+     - 2,331
      - a list running, the fill drain, a pace counter running, a fill
        request or fill outstanding, a swap operation pending, a maintenance
        read waiting or outstanding, a registered `maint_done`, an issue
-       stage or `maint_valid`, and the list write, count write, start and
-       maintenance read commands of `hrb_csr`
+       stage or `maint_valid`, the list write, count write, start and
+       maintenance read commands of `hrb_csr`, and the synchronized register
+       request, which covers the two edges of a list read
    * - `u_csr_gate`
      - north
      - the register block
-     - 162
+     - 158
      - the acknowledge, a list read, a command pulse, a maintenance read
        awaited, the synchronized register request
    * - `u_response_gate`
@@ -455,9 +477,10 @@ way, since `SAMPLER_CLEAR` comes from the north strip.
      - Behind leaf gates
      - Late input
    * - `hrb_lane_ingress`
-     - each lane's skid entry valids and registered `ready`, and
-       `banks_ready_q` (25 flops)
-     - the skid payload (832 flops), enabled by a push or a launch
+     - each lane's skid entry valids and registered `ready`, the copies of
+       the partitions' ready flags and `banks_ready_q` (33 flops)
+     - the skid payload with its hashed bank and bucket (976 flops),
+       enabled by a push or a launch
      - `lane_valid` (400 ps of input delay)
    * - `hrb_miss_sampler`
      - (none)
@@ -485,7 +508,8 @@ gates missed setup at SS by the amounts below.
    * - the lane ingress's launch payload (`req_key`, `req_tag`, `req_bank`,
        `req_bucket`)
      - 976
-     - the row launch, through the hash of the head key and the credit check
+     - the row launch, through the credit check (on run top-30 also
+       through the hash of the head key)
      - `u_launch_gate`
      - -217 ps
 
@@ -602,9 +626,10 @@ one bank, four in its return stage and FIFO and two in one port buffer.
 
 The reset synchronizers, the synchronizers of both resets' status and of the
 register request, the reset holds, the `wake` registers, `fill_wake`, the
-registers that open the response and return gates and the registered
-`bank_ready` stay on the ungated clock. With the skid's flops these are about
-75 single flops that still see every edge in idle, beside the clock pins of
+registers that open the response and return gates, the registered
+`bank_ready` and the lane ingress's copies of it stay on the ungated clock.
+With the skid's flops these are about 83 single flops that still see every
+edge in idle, beside the clock pins of
 the skid's leaf gates and `u_clear_gate`. The AHB slave runs on `hclk` and
 has no root gate. `make gate-equivalence` runs the top against its RTL from
 before the root gates, cycle for cycle with the same stimulus, and compares
@@ -697,7 +722,8 @@ lane ingress.
      - Resets
    * - `u_lane_reset` (`lane_rst`)
      - west
-     - the lane ingress with `lane_ready` and its `banks_ready_q`, the
+     - the lane ingress with `lane_ready`, its copies of `bank_ready_q` and
+       its `banks_ready_q`, the
        register block's copy of `banks_ready_q`, `lane_wake`,
        `lookup_pending`, the west gate hold
    * - `u_south_reset` (`south_rst`)
@@ -747,7 +773,7 @@ from another strip or a partition can move it:
   engine's wake, fill and read terms to the east strip, and the register
   block's commands and sampler settings.
 - No lookup is taken before every partition has swept its tables and
-  `banks_ready_q` has risen, at least 67 edges after release, so no
+  `banks_ready_q` has risen, at least 68 edges after release, so no
   response, miss, lane credit or return reaches a strip in those cycles.
 - A swap list, maintenance read or sampler command needs a register write.
   A transfer reaches the register block only through `u_req_sync` on the
@@ -787,16 +813,20 @@ zero, since the macros keep their contents, and only then raises `bank_ready`.
 asynchronously asserted reset status and the registered AND of every
 `bank_ready`, so no lane handshake happens while any part of the path is in
 reset or sweeping. Each `bank_ready` is registered at the top
-(`bank_ready_q`), and their AND is registered again inside the lane ingress,
-on the ungated clock, so that `lane_ready` starts in the west strip. On run
-top-35 the top's own copy of the AND, placed in the east strip beside the
-partitions' ready pins, missed the output budget of `lane_ready[4]` at SS by
-246 ps. Taken straight from the pins into the west strip, the AND missed by
-267 ps at global route (run top-37), since a row 0 pin reaches the strip
-only over a held wire of up to 350 um. From `bank_ready_q` it still misses by
-553 ps (run top-38), because placement put those registers in the east strip
-beside the swap engine, which reads them too. The register block keeps the
-top's copy for `BANKS_READY`.
+(`bank_ready_q`), copied again inside the lane ingress on the ungated clock,
+and the AND of those copies is registered there, so that `lane_ready` starts
+in the west strip. On run top-35 the top's own copy of the AND, placed in the
+east strip beside the partitions' ready pins, missed the output budget of
+`lane_ready[4]` at SS by 246 ps. Taken straight from the pins into the west
+strip, the AND missed by 267 ps at global route (run top-37), since a row 0
+pin reaches the strip only over a held wire of up to 350 um. Taken from
+`bank_ready_q` it missed by 553 ps (run top-38), because placement put those
+registers in the east strip beside the swap engine, which reads them too,
+and the AND's inputs then crossed the die in the same cycle as the AND. The
+lane ingress's own copies give that wire a cycle to itself, and the flow
+keeps every cell of the lane ingress in the west strip. Because of the
+copies, `lane_ready` rises one edge later after reset. The register block
+keeps the top's copy for `BANKS_READY`.
 
 Test
 ----

@@ -271,8 +271,13 @@ otherwise show in the timing of the maintenance operations.
 `tests/cases/gate_base_miss_ports.patch` gives its miss merge the two-entry
 port buffers, since they take a grant while a port waits for `miss_ready`
 and so change which miss leaves when. `tests/cases/gate_base_ready_stage.patch`
-feeds its lane ingress from the registered per-bank ready flags, which raises
-`lane_ready` one edge later after reset. Both tops get the same inputs. The
+feeds its lane ingress from the registered per-bank ready flags through a
+second copy of them, as the lane ingress now does, which raises `lane_ready`
+two edges later after reset. `tests/cases/gate_base_read_port.patch` gives
+its swap engine the registered read port of the swap list and its register
+block the list read that is acknowledged two edges after the request, since
+the port moves that acknowledge by one more edge and makes the walk wait an
+edge after each step. Both tops get the same inputs. The
 outputs on `clk` are compared at every falling edge of `clk`, and the AHB
 outputs at every falling edge of `hclk`. The first difference stops the run
 with the cycle, the signal and both values. The one allowed difference is
@@ -309,7 +314,7 @@ for the stations, 21 to 28% for the miss merge, 28 to 36% for the sampler,
 for the registers, 18 to 21% for the response stage and 12 to 15% for the
 return stage.
 
-`make gate-equivalence-bad` runs seed 1 at eight banks on twelve tops, each
+`make gate-equivalence-bad` runs seed 1 at eight banks on thirteen tops, each
 with one file edited, and passes only if every one stops with the expected
 message:
 
@@ -349,6 +354,11 @@ message:
      - `ahb_hrdata`
    * - `csr_without_read`
      - the read busy flag left out of the register block's busy term
+     - `ahb_hrdata`
+   * - `swap_without_request`
+     - the synchronized register request left out of `u_swap_gate`'s
+       enable, so that an idle swap engine misses the two edges of a list
+       read
      - `ahb_hrdata`
    * - `fill_ready_through_drain`
      - `fill_ready` held low through `FILL_DRAIN`
@@ -514,8 +524,8 @@ Unlike the top-level bench, they may look inside the design.
    * - `make ahb-hold-bad`
      - the bench of `make top-test` at eight banks, seed 1, on a copy of
        the top whose `u_req_sync` is a single flop, and on a copy of the
-       register block that acknowledges a list read at the edge that takes
-       the request
+       register block that acknowledges a list read at the edge at which the
+       swap engine loads the entry, one edge before the read data
      - must fail the payload check, since the register block then takes
        the payload one edge sooner, and the read data check, since `rdata`
        then changes one edge after the acknowledge rises
@@ -558,7 +568,7 @@ and three in its FIFO, and none arrives while the FIFO is full.
 The late-copy runs force the copy's net inside `dut`, which Verilator
 supports, so they stay in the unit bench. In every run `fill_ready` rises
 four edges after the release of `rst_n`, five with the east copy late, and
-`lane_ready` after 74 edges. The forced edge is a logical edge only, since
+`lane_ready` after 76 edges. The forced edge is a logical edge only, since
 the simulation has no delays.
 
 Not covered
@@ -592,7 +602,9 @@ On the RTL every run passes, from zero, all-ones and random start states.
      - 94
      - at least 80
    * - `swap_rate_ratio_pct`
-     - 100
+     - 98: 90% of peak over a list of 1,111 cycles against 91% without
+       (100 before the swap list's read port was registered, when the same
+       list took 1,150 cycles)
      - at least 90
    * - simulation time of all twelve runs
      - 3.0 s, of which the sampler run takes 1.1 to 1.5 s
@@ -602,9 +614,12 @@ Coverage and mutants
 --------------------
 
 The top's figures come from
-`signoff run signoff/hrb_top.toml --only lock,design,bench,coverage,mutants -j 4`
-on commit 8d631ec, the frozen RTL with the gate probe wrapper run as an
-extra bench. The partition's come from the same command on
+`signoff run signoff/hrb_top.toml --only design,bench,coverage,mutants -j 4`
+on commit e64fee5, the RTL with the closure changes after run top-38, with
+the gate probe wrapper run as an extra bench. The lock item was left out of
+that run, because it compares against a folder outside the checkout. The
+frozen RTL (commit 8d631ec) gave the same mutant verdicts, with 824 of 824
+lines and 381 of 382 branches. The partition's come from the same command on
 `signoff/hrb_bank.toml`, which gives the same figures on commit 4253b84 as
 on commit 5f2890c, whose RTL is that of the review fixes R16 to R18. Each partition mutant is made in the `hrb_bank` module, so
 all eight partitions carry it, and this bench judges it through the top.
@@ -620,8 +635,8 @@ only the design's own bench counts, so the top has a row for each.
      - General mutants caught
      - Control mutants caught
    * - `hrb_top`, with the wrapper
-     - 100% (824 of 824)
-     - 99.7% (381 of 382)
+     - 100% (847 of 847)
+     - 99.7% (384 of 385)
      - 30 of 30, one more proved equivalent
      - 19 of 20, one more proved equivalent
    * - `hrb_top`, this bench alone

@@ -68,10 +68,11 @@ endef
 # The payload check must fail on a top whose request synchronizer is a single
 # flop, since the register block then takes the payload one edge sooner. The
 # read data check must fail on a register block that acknowledges a list read
-# at the edge that takes the request, one edge before its data is loaded.
+# at the edge at which the swap engine loads the entry, one edge before the
+# read data is loaded.
 ahb-hold-bad:
 	$(call hold_reject,one_flop_sync,rtl/hrb_top.sv,'/hrb_sync u_req_sync (/$(comma)/);/c\  always_ff @(posedge clk) xfer_req_seen <= ~north_rst & xfer_req;',FAIL: payload)
-	$(call hold_reject,early_list_ack,rtl/hrb_csr.sv,'s/if ((access & ~list_access) | list_read)/if (access | list_read)/',FAIL: rdata)
+	$(call hold_reject,early_list_ack,rtl/hrb_csr.sv,'s/if ((access & ~list_access) | list_read_done)/if ((access \& ~list_access) | list_read)/',FAIL: rdata)
 	@echo "ahb-hold-bad: PASS, both broken handshakes were rejected"
 
 # Run the bench of top-test on a broken copy of one top file and expect one
@@ -112,7 +113,7 @@ miss-fifo-bad:
 # A lane ingress that registers the OR of the bank_ready flags lets lanes in
 # while the last bank still sweeps
 banks-ready-bad:
-	$(call top_reject,banks-ready-bad,s/banks_ready_q <= &bank_ready;/banks_ready_q <= |bank_ready;/,FAIL: lane handshake,rtl/hrb_lane_ingress.sv)
+	$(call top_reject,banks-ready-bad,s/banks_ready_q <= &bank_ready_copy;/banks_ready_q <= |bank_ready_copy;/,FAIL: lane handshake,rtl/hrb_lane_ingress.sv)
 
 # A swap engine that takes every staged return, outstanding or not, installs
 # the wrong rows that the bench offers for IDs with no request outstanding

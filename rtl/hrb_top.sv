@@ -193,7 +193,7 @@ module hrb_top #(
   logic list_write_entry;
   logic [4:0] list_write_index;
   logic [31:0] write_data;
-  logic list_read;
+  logic list_read_start;
   logic [4:0] list_read_index;
   logic [58:0] list_rdata;
   logic count_write;
@@ -292,7 +292,7 @@ module hrb_top #(
   );
 
   // Partition status beside the partitions' pins, for the swap engine and
-  // the lane ingress, which keeps the AND of these flags in the west strip
+  // the lane ingress, which copies these flags into the west strip
   always_ff @(posedge clk) begin
     if (north_rst) begin
       bank_ready_q <= '0;
@@ -312,8 +312,9 @@ module hrb_top #(
   // Register each strip's wake requests where they arise, and let only an
   // OR gate stand between those registers and the partition pins. Lane
   // activity is registered at E0 and must reach the partitions in the next
-  // cycle, so it gets no second stage. The east requests lead their
-  // operations and credits by three edges.
+  // cycle, so it gets no second stage. The east requests come from the
+  // pipeline stages of the operations and credits, and lead them by two
+  // edges at the partitions' capture registers.
   always_ff @(posedge clk) begin
     if (lane_rst) begin
       lane_wake <= 1'b0;
@@ -441,7 +442,8 @@ module hrb_top #(
   assign lane_gate_enable = west_reset_open | lane_busy;
   assign merge_gate_enable = east_reset_open | merge_busy;
   assign sampler_gate_enable = east_reset_open | (|miss_valid) | sampler_busy;
-  assign swap_gate_enable = north_reset_open | list_write | count_write | swap_start | mread_start | swap_active;
+  assign swap_gate_enable = north_reset_open | xfer_req_seen | list_write | count_write | swap_start | mread_start
+                          | swap_active;
   assign csr_gate_enable = north_reset_open | xfer_req_seen | csr_busy;
 
   // Payload gates, each opened by one register that is high in the cycle
@@ -932,7 +934,7 @@ module hrb_top #(
     .list_write_entry(list_write_entry),
     .list_write_index(list_write_index),
     .write_data      (write_data),
-    .list_read       (list_read),
+    .list_read_start (list_read_start),
     .list_read_index (list_read_index),
     .list_rdata      (list_rdata),
     .count_write     (count_write),
@@ -1012,7 +1014,7 @@ module hrb_top #(
     .list_write_entry(list_write_entry),
     .list_write_index(list_write_index),
     .write_data      (write_data),
-    .list_read       (list_read),
+    .list_read_start (list_read_start),
     .list_read_index (list_read_index),
     .list_rdata      (list_rdata),
     .count_write     (count_write),

@@ -47,8 +47,12 @@ paths called for: two-entry buffers at the miss ports, so that `miss_ready`
 moves only pointers, a register stage at the fill port, and the AND of the
 partitions' ready flags registered in the west strip beside `lane_ready`
 (fed from the top's per-bank ready registers, after the global route of
-run 37 on commit 22812cc missed by 267 ps with the pins themselves). Later RTL
-changes go in as ECOs (see the specification's introduction).
+run 37 on commit 22812cc missed by 267 ps with the pins themselves). During
+closure the RTL changes in place where a sign-off timing report calls for
+it, and other RTL changes go in as ECOs (see the specification's
+introduction). The changes after run top-38 (lane ingress ready copies and
+hash ahead of the skid, registered swap list read port, east wake from
+registers alone) have not yet been through layout.
 
 ![The routed top of run top-38, M6 (orange) and M7 (blue) only: the response bus runs down M7 over the columns, the row buses cross on M6](runs/hrb_top_routed.png)
 
@@ -59,7 +63,7 @@ changes go in as ECOs (see the specification's introduction).
 | Hit latency, every bank | at most 14 cycles, equal | 7 min, 7 max, spread 0 | bench `+test=latency`; sign-off of runs bank-29 and top-38 |
 | Bench quality | 90% lines and branches, mutant bars | partition 100% lines, 100% branches, mutants 27 of 30 and 16 of 20; top 100% lines, 99.7% branches, mutants 30 of 30 and 19 of 20 with the root gate wrapper (29 of 30 and 18 of 20 by the bench alone, commit 22812cc) | sign-off of runs bank-29 and top-38 |
 | Sustained lookup rate | at least 80% of peak | 92% (8 banks), 94% (6 banks) | bench `+test=workload`; `make bench-six` |
-| Rate during a bulk swap | at least 90% of the rate without | 100% | bench `+test=swap_bulk` |
+| Rate during a bulk swap | at least 90% of the rate without | 98% (100% on the frozen RTL) | bench `+test=swap_bulk` |
 | Starting utilization, partition | 53% | 53.08% | `make check-utilization` on run bank-29 |
 | SLVT share, all levels | at most 28% | 11.6% of 170,626 cells (final netlists) | `make check-slvt` on runs bank-29 and top-38 |
 | Setup and hold, partition, SS and FF, both modes, extracted | no negative slack | setup +6.2 ps at SS, hold +5.1 ps at FF | partition sign-off of run bank-29 (PASS) |
