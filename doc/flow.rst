@@ -27,7 +27,7 @@ Running it
      - clock tree and timing repair, global and detailed routing, fill cells, metal fill, final report and GDS
    * - `make abstract-bank`
      - writes the partition's LEF abstract and its slow, fast and typical timing views, from the placed partition or, with `FLOW_BANK_ABSTRACT=final`, from the routed one
-   * - `make synth-top`, `make floorplan-top`, `make place-top`, `make cts-top`, `make grt-top`, `make route-top`, `make eco-top`, `make finish-top`
+   * - `make synth-top`, `make floorplan-top`, `make place-top`, `make cts-top`, `make grt-top`, `make route-top`, `make finish-top`
      - the same stages for the top, with the partition as a hard macro
    * - `make signoff`
      - both levels to GDS, the top on the routed partition's views, then `signoff run` on each level, the hand-off views and the project's own checks (hours)
@@ -97,9 +97,9 @@ Scripts
    * - `flow/hrb_bank/eco.tcl`, `flow/lib/extract.tcl`
      - after the fill cells (partition)
      - extraction, setup sizing, hold delay cells, incremental routing of the changed nets
-   * - `flow/hrb_top/eco.tcl`
-     - after the fill cells (top), run by hand
-     - extraction, hold delay cells ahead of the held buses' drivers, incremental routing of the changed nets
+   * - `flow/hrb_top/launch_hold.tcl`
+     - after the tree (top)
+     - hold delay cells ahead of the held buses' drivers
    * - `flow/hrb_top/final.tcl`
      - before the final report (top)
      - resistance of the mesh layers; trunk buffers renamed where a net has their name
@@ -394,77 +394,18 @@ which reaches both views, and halves it again in the strips and channels,
 Before its final report, M8 and M9 get the extraction rules' resistance,
 which the platform leaves out.
 
-The top's ECO stage (`make eco-top`, `flow/hrb_top/eco.tcl`) repairs hold
-on the filled top and writes `5_4_eco.odb`, which it hands to the finishing
-stage as `5_route.odb`, as the partition's stage does. It is not yet part of
-the chain, so `make finish-top` and `make signoff` do not run it, because its
-own route still leaves violations (below). The repair after
-the tree times the row buses on estimated wires and sees no hold miss there
-(+1.27 ps after the tree and +12.41 ps at global route in the trial run
-top-36), but on extracted wires
-at FF the partition inputs of the request and maintenance row buses miss,
-because a partition's clock pin hangs on a long branch and arrives late
-with a slow edge. At `u_bank2/clk` that edge is 480 ps, and the
-partition's fast view then asks 154 ps of hold. The held nets cannot take a
-cell, so the stage delays the launch side in the strip instead. For each
-endpoint under 5 ps of hold at FF it walks back along the path to the last
-cell input whose net is not held, which on a row bus is the input of the
-held net's driver, and puts up to three HB cells ahead of that input, each
-the smallest that covers what is left at FF. A cell is made smaller or left
-out where the pin's setup slack at SS would fall below 10 ps. Only the
-delay cells move in the legalization, and the stage stops if one of them
-lands inside the partition array or a held net would change.
-
-The stage renames the trunk buffers that bear their output net's name
-before it extracts, as the finishing stage does. The SPEF reader otherwise
-takes the nodes of those nets for pins of the buffers, and the partition
-clock branches were timed without their wires. With the rename, the stage
-reads the same worst slacks as sign-off did on run top-35.
-
-The detailed router routes every net of the top again when it first runs
-in a session, not only the changed ones. On run top-35's database at four
-threads, half of its first pass took 24 minutes and left 15,641
-violations. The stage therefore holds every other net as special wiring, a
-copy of its own shapes, while the changed nets are routed, and gives them
-their regular wiring back afterwards. Their global routes are dropped,
-because the router stops on the guides of a special net (DRT-0218), so a
-later ECO must route them globally again. With the nets held, the passes left
-1,185, 314, 219, 68, 54, 53 and 53 violations (the first in 6.7 minutes,
-the others in under a minute each). The 53 that stay are shorts and
-spacing faults between changed nets and held ones, mostly in the lane
-ingress's cells in the west strip, which the router cannot move, so the
-route was stopped there and no routed result of the stage exists yet.
-
-The figures below were measured on run top-35's database by the stage's
-own extraction and STA at SS and FF, not by sign-off. The stage counts
-input pins over 320 ps at SS in the functional mode, so its slew count
-differs from sign-off's. Slew is reported but not repaired.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Figure
-     - Before the ECO
-     - After the edits, before routing
-   * - worst setup at SS
-     - -282.8 ps, 541 endpoints
-     - -282.8 ps, since no edited pin falls below 14.4 ps
-   * - worst hold at FF
-     - -49.0 ps, 334 endpoints
-     - -15.0 ps, only on 16 of the 20 lane 0 queue registers left out
-   * - input pins over 320 ps of slew at SS
-     - 6,094, worst 1,794 ps
-     - not repaired
-   * - delay cells
-     - none
-     - 561 (343 HB1, 79 HB2, 55 HB3, 84 HB4) on 508 pins, 995 nets to route
-
-The column after the edits times the new nets without wires. The figures
-after routing, on the stage's own extraction of its output, have not been
-measured, since the route did not finish. The 20
-registers left out (`u_lane_ingress/gen_lane[0].head_key` and `head_tag`)
-are under the margin by up to 20.0 ps at FF and have at most 29.7 ps of setup at SS,
-some of them negative, so a delay cell cannot help them.
+The held bus nets cannot take a cell, so the flow's hold repair after the
+tree cannot mend a hold miss at a partition input. The top's post-tree
+step (`flow/hrb_top/launch_hold.tcl`) therefore delays the launch side in
+the strip. For each partition-input endpoint under the hold margin at FF it
+walks back along the path to the last cell input whose net is not held,
+which on a row bus is the input of the held net's driver, and puts up to
+three HB cells ahead of that input, each the smallest that covers what is
+left. A cell is made smaller or left out where the pin's setup slack at SS
+would fall below 10 ps. This replaced the by-hand ECO stage of the routed
+top (run top-38's `make eco-top`), whose incremental route left 53
+violations against the held nets. With the partition clock branches on
+M7, the trial of run top-40 found one such pin after the tree.
 
 The routed partition's views are written from `build/hrb_bank/final.odb`,
 extracted with the platform's rules, one corner a session and from the SDC
@@ -507,7 +448,3 @@ another, turns a third and takes one flop off its ground net
 (`tests/cases/ci_fault_layout.tcl`), then reads constraints that name missing
 ports (`tests/cases/ci_fault_constraints.sdc`). Both run in `make ci-flow`.
 
-`make eco-top-bad` runs the top's ECO stage with one of its delay cells
-moved to the middle of the partition array (`tests/cases/eco_top_fault.tcl`)
-and passes only when the stage stops with FLW-0921. It needs the routed top
-and takes about ten minutes, so it is not part of CI.
