@@ -21,6 +21,30 @@ SCRIPT = os.path.join(os.path.dirname(os.path.abspath(__file__)), "check_idle_po
 FIGURES = ["workload_start_ns", "workload_end_ns", "idle_start_ns", "idle_end_ns"]
 
 
+INSTANCE = re.compile(r"^\s*([0-9.eE+-]+)\s+([0-9.eE+-]+)\s+([0-9.eE+-]+)\s+([0-9.eE+-]+)\s+(\S+)$")
+CLOCK_NAME = re.compile(r"(^|/)(clk_|clkbuf|clkload|clkpad_|delaybuf|clk_pin_buffer)|_pad\d+$|u_icg|_leaf\d+$")
+REGISTER_NAME = re.compile(r"\$_S?DFF|_reg\b|stage\d_n")
+
+
+def breakdown(lines):
+    """Sum the cells' power by unit and by kind: clock network, registers, logic."""
+    table = {}
+    for line in lines:
+        match = INSTANCE.match(line)
+        if not match:
+            continue
+        name = match.group(5)
+        if re.search(r"/u_(row_lo|row_hi|remap|count)$", name):
+            continue
+        unit = name.split("/")[0] if "/" in name else "top"
+        if re.match(r"^(gen_upper\.)?u_bank\d", unit):
+            unit = "partitions"
+        unit = re.sub(r"\[\d+\]", "[]", unit)
+        kind = "clock" if CLOCK_NAME.search(name) else "registers" if REGISTER_NAME.search(name) else "logic"
+        table[(unit, kind)] = table.get((unit, kind), 0.0) + float(match.group(4))
+    return table
+
+
 def simulate(binary, log, arguments):
     with open(log, "w") as handle:
         result = subprocess.run([binary, "+test=workload", "+verilator+rand+reset+2"] + arguments,
@@ -118,6 +142,7 @@ def main():
 
     # Dump each window, then time its power
     power = {}
+    tables = {}
     for window in ("workload", "idle"):
         start, end = figures[f"{window}_start_ns"], figures[f"{window}_end_ns"]
         saif = os.path.join(outdir, f"{window}.saif")
@@ -135,8 +160,15 @@ def main():
         if not ok or "Total" not in groups:
             raise SystemExit(f"check-idle-power: FAIL, no power report for the {window} window")
         power[window] = groups["Total"] - groups.get("Macro", 0.0) - groups.get("Pad", 0.0)
+        tables[window] = breakdown(lines)
         print(f"power: {window} standard cells {power[window] * 1e3:.3f} mW "
               f"(total {groups['Total'] * 1e3:.3f} mW, macros {groups.get('Macro', 0.0) * 1e3:.3f} mW)")
+
+    # Standard-cell power by unit and kind in both windows, macros left out
+    idle, workload = tables["idle"], tables["workload"]
+    print(f"{'unit':<24} {'kind':<10} {'idle mW':>8} {'workload mW':>11}")
+    for key in sorted(set(idle) | set(workload), key=lambda key: -idle.get(key, 0.0)):
+        print(f"{key[0]:<24} {key[1]:<10} {idle.get(key, 0.0) * 1e3:>8.3f} {workload.get(key, 0.0) * 1e3:>11.3f}")
 
     percent = 100.0 * power["idle"] / power["workload"]
     print(f"FIGURE idle_power_pct {percent:.2f}")

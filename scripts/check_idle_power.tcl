@@ -31,3 +31,6 @@ set_propagated_clock [all_clocks]
 read_saif -scope $::env(HRB_SCOPE) $::env(HRB_SAIF)
 report_activity_annotation
 report_power
+
+# Power of every leaf cell, for the breakdown by unit and kind
+report_power -instances [get_cells -hierarchical * -filter "is_hierarchical == false"] -digits 9

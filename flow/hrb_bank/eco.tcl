@@ -49,6 +49,9 @@ proc report_figures { label } {
 }
 report_figures "ECO before"
 
+# Buffer that drives an SRAM pin's wire after a delay cell
+set ::eco_sram_driver [lindex [get_lib_cells */BUFx4f_ASAP7_75t_L] 0]
+
 # Keep the flow's cell choices, and free the delay cells for hold
 set_dont_use $::env(HRB_DONT_USE)
 foreach cell $::env(HRB_HOLD_CELLS) {
@@ -301,6 +304,16 @@ proc finish_round { label } {
     insert_buffer -buffer_cell $cell -load_pins $load_pins \
       -location [list [expr { double($x) / $dbu }] [expr { double($y) / $dbu }]] \
       -buffer_name eco_hold_$::delay_cells -net_name eco_hold_net_$::delay_cells
+
+    # Drive the wire to an SRAM pin with a buffer after the delay cell where
+    # the delay cell took the driver's place. Three HB cells ahead of remap
+    # SRAM pins drove their wires to 326 to 394 ps of slew against 320 ps
+    # (run bank-30).
+    if { [[[$iterm getInst] getMaster] isBlock] && $load_pins eq [list $pin] } {
+      insert_buffer -buffer_cell $::eco_sram_driver -load_pins [list $pin] \
+        -location [list [expr { double($x) / $dbu }] [expr { double($y) / $dbu }]] \
+        -buffer_name eco_drive_$::delay_cells -net_name eco_drive_net_$::delay_cells
+    }
   }
 
   # Legalize only the new and resized cells
