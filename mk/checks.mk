@@ -23,9 +23,10 @@ CHECK_CELLS := $(CHECK_BUILD)/cells/asap7_cells.v
 
 .PHONY: checks checks-bad check-xreset check-xreset-rtl check-xreset-netlist check-slvt check-utilization
 .PHONY: check-scan check-scan-bank check-scan-top check-skew check-skew-bank check-skew-top check-flat
-.PHONY: check-idle-power
+.PHONY: check-idle-power check-latency-netlist checks-bad-latency
 
-checks: check-xreset check-slvt check-utilization check-scan check-skew check-flat check-idle-power
+checks: check-xreset check-slvt check-utilization check-scan check-skew check-flat check-idle-power \
+  check-latency-netlist
 
 # Stop with a FAIL line when an input file is missing. $(1) check, $(2) files
 define check_inputs
@@ -111,6 +112,12 @@ check-idle-power: $(filter $(CHECK_BUILD)/%,$(CHECK_TOP_NETLIST) $(CHECK_BANK_NE
 	@python3 scripts/check_idle_power.py $(CHECK_BUILD)/power $(CHECK_CELLS) $(CHECK_TOP_NETLIST) $(CHECK_BANK_NETLIST) \
 	  $(CHECK_TOP_PARASITICS) $(CHECK_BANK_PARASITICS) constraints/hrb_top_func.sdc
 
+# Hit latency of every bank from every lane on the final netlists, after the same bench on the RTL
+check-latency-netlist: $(filter $(CHECK_BUILD)/%,$(CHECK_TOP_NETLIST) $(CHECK_BANK_NETLIST))
+	$(call check_inputs,check-latency-netlist,$(CHECK_TOP_NETLIST) $(CHECK_BANK_NETLIST))
+	@python3 scripts/cell_models.py $(CHECK_CELLS) $(CHECK_TOP_NETLIST) $(CHECK_BANK_NETLIST)
+	@python3 scripts/check_latency.py $(CHECK_BUILD)/latency $(CHECK_CELLS) $(CHECK_TOP_NETLIST) $(CHECK_BANK_NETLIST)
+
 # Bad inputs that each check must reject. $(1) name, $(2) command
 define check_rejects
 	@echo "checks-bad: $(1)"
@@ -152,4 +159,24 @@ checks-bad: $(CHECK_BAD_PLACED)
 	$(call check_rejects,idle_power_unrouted,python3 scripts/check_idle_power.py $(CHECK_BUILD)/bad/power $(CHECK_CELLS) \
 	  build/hrb_top/synth.v build/hrb_bank/synth.v $(CHECK_BUILD)/bad/no_parasitics $(CHECK_BUILD)/bad/no_parasitics \
 	  constraints/hrb_top_func.sdc)
+	@$(MAKE) --no-print-directory checks-bad-latency
 	@echo "checks-bad: PASS, every bad input was rejected"
+
+# Latency cases on the final top netlist
+checks-bad-latency: $(filter $(CHECK_BUILD)/%,$(CHECK_TOP_NETLIST) $(CHECK_BANK_NETLIST))
+	$(call check_inputs,checks-bad latency,$(CHECK_TOP_NETLIST) $(CHECK_BANK_NETLIST))
+	@mkdir -p $(CHECK_BUILD)/bad
+
+	@# bank 3's response valid delayed by one more register, and passed around its port register
+	@sed -E '/gen_bank\[3\]\.u_rsp_station\/stage_valid\$$_SDFF_PP0_ /{:a;/;/!{N;ba};s/^(.*\.CLK\(([^)]*)\).*)\.D\(([^)]*)\)(.*)$$/\1.D(latency_extra_d)\4\n SDFHx1_ASAP7_75t_L latency_extra_reg (.CLK(\2), .D(\3), .QN(latency_extra_n), .SE(1'"'"'b0), .SI(1'"'"'b0));\n INVx1_ASAP7_75t_L latency_extra_inv (.A(latency_extra_n), .Y(latency_extra_d));/}' \
+	  $(CHECK_TOP_NETLIST) > $(CHECK_BUILD)/bad/latency_extra_stage.v
+	@sed -E '/gen_bank\[3\]\.u_rsp_station\/out_valid\$$_SDFF_PP0_ /{:a;/;/!{N;ba};s/^ *SDFHx1_ASAP7_75t_L (\S+ ) .*\.QN\(([^)]*)\).*\.D\(([^)]*)\).*$$/ INVx1_ASAP7_75t_L \1 (.A(\3), .Y(\2));/}' \
+	  $(CHECK_TOP_NETLIST) > $(CHECK_BUILD)/bad/latency_bypass.v
+	@[ "$$(grep -c 'latency_extra_reg' $(CHECK_BUILD)/bad/latency_extra_stage.v)" = 1 ] && \
+	  [ "$$(grep -c 'INVx1_ASAP7_75t_L .gen_bank.3..u_rsp_station/out_valid' $(CHECK_BUILD)/bad/latency_bypass.v)" = 1 ] || \
+	  { echo "checks-bad: FAIL, an edit of the top netlist for the latency cases did not apply"; exit 1; }
+	@python3 scripts/cell_models.py $(CHECK_CELLS) $(CHECK_TOP_NETLIST) $(CHECK_BANK_NETLIST) > /dev/null
+	$(call check_rejects,latency_extra_stage,python3 scripts/check_latency.py $(CHECK_BUILD)/bad/latency_extra_stage \
+	  $(CHECK_CELLS) $(CHECK_BUILD)/bad/latency_extra_stage.v $(CHECK_BANK_NETLIST))
+	$(call check_rejects,latency_bypass,python3 scripts/check_latency.py $(CHECK_BUILD)/bad/latency_bypass \
+	  $(CHECK_CELLS) $(CHECK_BUILD)/bad/latency_bypass.v $(CHECK_BANK_NETLIST))
