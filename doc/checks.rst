@@ -4,8 +4,8 @@ Project checks
 The `signoff` command judges most targets of the specification. The checks
 here cover the rest: a four-state reset run of the top, the SLVT share over
 both levels, the partition's starting utilization, a scan shift through every
-chain, skew at the port registers, flat timing across both levels and the idle
-power. Each is a make target in `mk/checks.mk`. `make checks` runs them all.
+chain, skew at the port registers, flat timing across both levels, the idle
+power and the hit latency of every bank on the final netlists. Each is a make target in `mk/checks.mk`. `make checks` runs them all.
 They are meant to follow the sign-off runs of both levels, whose views they
 read.
 
@@ -94,6 +94,10 @@ the project's own models in `rtl/models/`.
      - both final netlists and parasitics, the bench
      - at most 15%
      - `idle_power_pct`
+   * - `check-latency-netlist`
+     - the RTL, then both final netlists
+     - 7 cycles for every bank and lane, as on the RTL
+     - `hit_latency_netlist_min_cycles`, `hit_latency_netlist_max_cycles`
 
 Four-state reset
 ----------------
@@ -238,12 +242,99 @@ takes no `/` in a name, and the final netlists name most cells unit/cell.
 This check does not use the `signoff` power check, which measures one window
 of the workload at a time.
 
+Hit latency on the netlists
+---------------------------
+
+`check-latency-netlist` shows that the built design keeps the hit latency of
+the RTL in every bank. It runs one bench, `tests/cases/checks_latency_tb.sv`,
+twice in Icarus: first on the RTL, then on the top's final netlist linked
+with the partition's, with cells from Liberty and the macros' models from
+`rtl/models/`. Neither run uses the top bench's partition model.
+
+The bench holds `rst_n` and `hresetn` low for 20 `clk` cycles, longer than
+either minimum, and waits for `lane_ready`. It then installs one row in each
+bank the way software does: it writes an eight-entry swap list over AHB (one
+entry per bank, each with its own bucket, way and slot), starts it, answers
+each fill request on the fill port with a row made from the key, and polls
+`STATUS` until the list is done and `SWAP_DONE` reads 8. A maintenance read
+of each installed way must return the key, the slot and the valid bit.
+
+It then sends 64 lookups one at a time, the key of each bank from each lane,
+each after 10 idle cycles so that every queue is empty and the partition's
+clock has stopped. Lane inputs change 0.4 ns after an edge and the fill
+inputs 0.55 ns after, their input delays. Outputs are sampled 0.99 ns after
+an edge, where the receiver's next edge takes them. The latency of a lookup
+is the number of the edge that samples `rsp_valid` high on the bank's port,
+less the number of the edge at which `lane_valid` and `lane_ready` were both
+high, less one. The response must carry the lane, the tag and the row of
+the key. Any other `rsp_valid`, any miss, an AHB ERROR or a lookup without a
+response within 40 cycles counts as an error.
+
+The check fails unless both runs end with no error and all 64 lookups
+measured, the RTL gives 7 cycles, the specification's hit latency, for every
+bank and lane, and the netlists give the same figure as the RTL for every
+bank and lane. It prints a table of bank by lane for each run.
+
+The netlist run has no delays, and the check prints that line. OpenSTA's
+`write_sdf` writes an SDF file of both levels at SS (170,590 cells, 440,053
+wire delays), but Icarus 13 cannot take it as written. The table gives what
+it does with each part of the file and the rewrite that a timed run needs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item in the SDF file
+     - Icarus 13
+     - Rewrite
+   * - flattened names with escaped dots, brackets and slashes
+       (``gen_bank\[3\]\.u_rsp_station\/...``)
+     - splits the path at the escaped dot and finds no instance
+     - plain names in copies of both netlists and SPEF files
+   * - `(TIMESCALE 1ps)`
+     - ignored, values are taken in the cell module's time unit
+     - cell models compiled at `timescale 1ps/1ps`
+   * - triples without a typical value (`(49.4::50.7)`)
+     - "Chosen value not defined" for the default choice
+     - compile with `-Tmax`
+   * - conditional arcs (`(COND (~A1 & A2) (IOPATH B Y ...))`), 297,259
+     - "Invalid/malformed COND", and after a few errors the whole file is
+       dropped with no delay annotated
+     - drop them, keeping the unconditional arc, or the largest conditional
+       one where a pin pair has no other (5,922 pairs)
+   * - macro outputs by bit (`(IOPATH clk rd_out[0] ...)`)
+     - syntax error, the rest of the file is dropped
+     - one path per output bus
+   * - `INTERCONNECT` between a partition and the top
+     - "Could not insert intermodpath", even with `-ginterconnect`
+     - none in Icarus
+   * - `INTERCONNECT` within a level
+     - about 64,000 of 440,053 entries loaded in the first 3 minutes
+     - none in Icarus
+   * - `TIMINGCHECK`
+     - not supported, warning only
+     - drop them
+   * - cell models without `specify` paths
+     - nothing to annotate
+     - one `specify` path per arc in the file
+
+With every rewrite, and each wire delay added to the arcs that start at the
+wire's load pin, Icarus annotated the design in 10.5 minutes. That run was
+tried outside the make target on the final netlists of runs bank-29 and
+top-38. It completed reset, the sweep, the swap list and the maintenance
+reads, and its first three lookups (bank 0 from lanes 0 to 2) gave 7 cycles.
+At edge 1,787 every `rsp_valid` and `miss_valid` became unknown, and the
+cause was not found. Wire delays into pins that start no arc (flop data and
+scan pins, clock gate enables, macro inputs) were lost in that run. The
+top of run top-38 also misses setup at SS by up to 553 ps, so a timed run at
+1.0 GHz is not expected to pass yet. The check therefore runs without delays.
+
 Bad inputs
 ----------
 
 `make checks-bad` gives each check an input that it must reject, and fails if
 any is accepted. The scan cases are made from the netlist of the placed
-partition.
+partition, and the latency cases by a `sed` edit of the top's final
+netlist (`make checks-bad-latency` runs these two alone).
 
 .. list-table::
    :header-rows: 1
@@ -272,6 +363,15 @@ partition.
    * - `skew_unrouted`, `flat_unrouted`, `idle_power_unrouted`
      - a database or netlists without parasitics
      - FAIL, inputs missing
+   * - `latency_extra_stage`
+     - the top's final netlist with one more register on the station valid
+       of bank 3 (`gen_bank[3].u_rsp_station/stage_valid`)
+     - FAIL, bank 3 gives 8 cycles on all 8 lanes
+   * - `latency_bypass`
+     - the top's final netlist with the port register of bank 3's
+       `rsp_valid` replaced by an inverter (`out_valid`)
+     - FAIL, bank 3 gives 6 cycles, with the lane and tag of the lookup
+       before (unknown on the first)
 
 Results
 -------
@@ -308,6 +408,10 @@ views that exist now.
    * - `check-skew`, `check-flat`, `check-idle-power`
      - defaults
      - FAIL, no final database, netlist or parasitics
+   * - `check-latency-netlist`
+     - final netlists of runs bank-29 and top-38
+     - PASS, 7 cycles for each of 8 banks from each of 8 lanes, as on the
+       RTL, in 37 s
 
 Some parts were tried by hand on the views that exist, outside the make
 targets. The skew script, with its parasitics read left out, read the placed

@@ -23,7 +23,7 @@ CHECK_CELLS := $(CHECK_BUILD)/cells/asap7_cells.v
 
 .PHONY: checks checks-bad check-xreset check-xreset-rtl check-xreset-netlist check-slvt check-utilization
 .PHONY: check-scan check-scan-bank check-scan-top check-skew check-skew-bank check-skew-top check-flat
-.PHONY: check-idle-power check-latency-netlist checks-bad-latency
+.PHONY: check-idle-power check-latency-netlist check-latency-sdf checks-bad-latency
 
 checks: check-xreset check-slvt check-utilization check-scan check-skew check-flat check-idle-power \
   check-latency-netlist
@@ -117,6 +117,13 @@ check-latency-netlist: $(filter $(CHECK_BUILD)/%,$(CHECK_TOP_NETLIST) $(CHECK_BA
 	$(call check_inputs,check-latency-netlist,$(CHECK_TOP_NETLIST) $(CHECK_BANK_NETLIST))
 	@python3 scripts/cell_models.py $(CHECK_CELLS) $(CHECK_TOP_NETLIST) $(CHECK_BANK_NETLIST)
 	@python3 scripts/check_latency.py $(CHECK_BUILD)/latency $(CHECK_CELLS) $(CHECK_TOP_NETLIST) $(CHECK_BANK_NETLIST)
+
+# The same with delays at SS from the parasitics, outside make checks since Icarus needs 10 minutes to annotate them
+check-latency-sdf: $(filter $(CHECK_BUILD)/%,$(CHECK_TOP_NETLIST) $(CHECK_BANK_NETLIST))
+	$(call check_inputs,check-latency-sdf,$(CHECK_TOP_NETLIST) $(CHECK_BANK_NETLIST))
+	@python3 scripts/cell_models.py $(CHECK_CELLS) $(CHECK_TOP_NETLIST) $(CHECK_BANK_NETLIST)
+	@python3 scripts/check_latency.py $(CHECK_BUILD)/latency_sdf $(CHECK_CELLS) $(CHECK_TOP_NETLIST) $(CHECK_BANK_NETLIST) \
+	  $(CHECK_TOP_PARASITICS) $(CHECK_BANK_PARASITICS) constraints/hrb_top_func.sdc
 
 # Bad inputs that each check must reject. $(1) name, $(2) command
 define check_rejects

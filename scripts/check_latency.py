@@ -1,7 +1,9 @@
 #!/usr/bin/env python3
 """Hit latency of every bank on the final netlists against the RTL.
 
-    check_latency.py OUTDIR CELLS.v TOP_NETLIST PARTITION_NETLIST
+    check_latency.py OUTDIR CELLS.v TOP_NETLIST PARTITION_NETLIST [TOP_PARASITICS PARTITION_PARASITICS FUNC.sdc]
+
+With the parasitics and constraints, the netlist run has delays at SS.
 """
 
 import glob
@@ -10,6 +12,8 @@ import os
 import re
 import subprocess
 import sys
+
+import latency_sdf
 
 SPEC_LATENCY = 7
 BANKS = 8
@@ -22,12 +26,12 @@ MEASURE = re.compile(r"^latency: bank (\d+) lane (\d+) accepted at edge (-?\d+),
 RESULT = re.compile(r"^latency: RESULT measured (\d+) of (\d+) min (-?\d+) max (-?\d+) errors (\d+)$")
 
 
-def simulate(name, outdir, sources):
+def simulate(name, outdir, sources, options=()):
     """Build the bench in Icarus, run it, and return the latency of each bank and lane with the error count."""
     image = os.path.join(outdir, f"{name}.vvp")
     log = os.path.join(outdir, f"{name}.log")
     print(f"latency: building the {name} run in Icarus")
-    result = subprocess.run(["iverilog", "-g2012", "-o", image, "-s", "checks_latency_tb"] + sources + [BENCH],
+    result = subprocess.run(["iverilog", "-g2012", *options, "-o", image, "-s", "checks_latency_tb"] + sources + [BENCH],
                             capture_output=True, text=True, timeout=1800)
     messages = [line for line in (result.stdout + result.stderr).splitlines() if "sorry: constant selects" not in line]
     if result.returncode != 0:
@@ -37,18 +41,20 @@ def simulate(name, outdir, sources):
     print(f"latency: running the {name} run")
     with open(log, "w") as handle:
         try:
-            subprocess.run(["vvp", "-n", image], stdout=handle, stderr=subprocess.STDOUT, timeout=1800)
+            subprocess.run(["vvp", "-n", image], stdout=handle, stderr=subprocess.STDOUT, timeout=5400)
         except subprocess.TimeoutExpired:
             return None, f"the {name} run timed out"
 
     # Collect the measurements and the bench's own verdict
     table = {}
     summary = None
+    sdf_errors = 0
     with open(log) as handle:
         for line in handle:
             line = line.rstrip()
-            if line.startswith("latency: ERROR"):
-                print(f"  {name}: {line[9:]}")
+            if line.startswith("latency: ERROR") or line.startswith("SDF ERROR"):
+                print(f"  {name}: {line}")
+                sdf_errors += line.startswith("SDF ERROR")
             match = MEASURE.match(line)
             if match:
                 bank, lane, latency = int(match.group(1)), int(match.group(2)), int(match.group(5))
@@ -58,6 +64,8 @@ def simulate(name, outdir, sources):
                 summary = [int(value) for value in match.groups()]
     if summary is None:
         return table, f"the {name} run ended without its result line, see {log}"
+    if sdf_errors:
+        return table, f"Icarus rejected {sdf_errors} parts of the SDF, see {log}"
     measured, expected, _, _, errors = summary
     if errors:
         return table, f"the {name} run reported {errors} errors, see {log}"
@@ -79,32 +87,42 @@ def print_table(name, table):
 
 
 def main():
-    if len(sys.argv) != 5:
+    if len(sys.argv) not in (5, 8):
         raise SystemExit(__doc__)
-    outdir, cells, top_netlist, partition_netlist = sys.argv[1:]
+    outdir, cells, top_netlist, partition_netlist = sys.argv[1:5]
+    timed = len(sys.argv) == 8
+    check = "check-latency-sdf" if timed else "check-latency-netlist"
     os.makedirs(outdir, exist_ok=True)
     with open("design.json") as handle:
         rtl = json.load(handle)["files"]
     missing = [path for path in [cells, top_netlist, partition_netlist, BENCH] + rtl + MACRO_MODELS + RTL_EXTRA
                if not os.path.exists(path)]
     if missing:
-        print(f"check-latency-netlist: FAIL, {missing[0]} does not exist ({len(missing)} inputs missing)")
+        print(f"{check}: FAIL, {missing[0]} does not exist ({len(missing)} inputs missing)")
         sys.exit(1)
 
     # Take the figure to compare against from the RTL in the same bench
     rtl_table, problem = simulate("rtl", outdir, rtl + MACRO_MODELS + RTL_EXTRA)
     if problem:
-        print(f"check-latency-netlist: FAIL, {problem}")
+        print(f"{check}: FAIL, {problem}")
         sys.exit(1)
     print_table("RTL", rtl_table)
     rtl_figures = sorted(set(rtl_table.values()))
     if rtl_figures != [SPEC_LATENCY]:
-        print(f"check-latency-netlist: FAIL, the RTL gives {rtl_figures} cycles, the specification {SPEC_LATENCY}")
+        print(f"{check}: FAIL, the RTL gives {rtl_figures} cycles, the specification {SPEC_LATENCY}")
         sys.exit(1)
 
-    # Run the same bench on both final netlists, without delays
-    print("latency: the netlist run has no delays annotated (zero-delay cell models)")
-    netlist_table, problem = simulate("netlist", outdir, [cells] + MACRO_MODELS + [partition_netlist, top_netlist])
+    # Run the same bench on both final netlists
+    if timed:
+        sources, sdf, counts = latency_sdf.prepare(os.path.join(outdir, "sdf"), cells, MACRO_MODELS, top_netlist,
+                                                   partition_netlist, *sys.argv[5:8], "SS")
+        print(f"latency: the netlist run has delays at SS, except {counts['wires'] - counts['wires_used']} "
+              f"wire delays into pins that start no arc")
+        netlist_table, problem = simulate("netlist", outdir, sources,
+                                          ["-gspecify", "-Tmax", f"-DHRB_SDF=\"{sdf}\""])
+    else:
+        print("latency: the netlist run has no delays annotated (zero-delay cell models)")
+        netlist_table, problem = simulate("netlist", outdir, [cells] + MACRO_MODELS + [partition_netlist, top_netlist])
     netlist_table = netlist_table or {}
     if netlist_table:
         print_table("final netlists", netlist_table)
@@ -118,9 +136,9 @@ def main():
         problems.append(f"{len(wrong)} of {BANKS * LANES} lookups differ from the RTL's {SPEC_LATENCY} cycles, "
                         f"in banks {' '.join(str(bank) for bank in banks)}")
     if problems:
-        print(f"check-latency-netlist: FAIL, {'; '.join(problems)}")
+        print(f"{check}: FAIL, {'; '.join(problems)}")
         sys.exit(1)
-    print(f"check-latency-netlist: PASS, every bank answers every lane in {SPEC_LATENCY} cycles, as the RTL does "
+    print(f"{check}: PASS, every bank answers every lane in {SPEC_LATENCY} cycles, as the RTL does "
           f"(hit_latency_netlist_max_cycles {SPEC_LATENCY})")
 
 

@@ -79,6 +79,10 @@ module checks_latency_tb;
 
   hrb_top dut (.*);
 
+`ifdef HRB_SDF
+  initial $sdf_annotate(`HRB_SDF, dut);
+`endif
+
   always #0.5 clk = ~clk;
   always #0.833 hclk = ~hclk;
 
