@@ -119,7 +119,8 @@ def main():
         print(f"latency: the netlist run has delays at SS, except {counts['wires'] - counts['wires_used']} "
               f"wire delays into pins that start no arc")
         netlist_table, problem = simulate("netlist", outdir, sources,
-                                          ["-gspecify", "-Tmax", f"-DHRB_SDF=\"{sdf}\""])
+                                          ["-gspecify", "-Tmax", f"-DHRB_SDF=\"{sdf}\"",
+                                           f"-DHRB_CLOCK_SHIFT={counts['arrival_ps'] / 1000:.3f}"])
     else:
         print("latency: the netlist run has no delays annotated (zero-delay cell models)")
         netlist_table, problem = simulate("netlist", outdir, [cells] + MACRO_MODELS + [partition_netlist, top_netlist])

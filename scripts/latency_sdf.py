@@ -165,9 +165,13 @@ def prepare(outdir, cells, macro_models, top_netlist, partition_netlist, top_par
                    "HRB_PARTITION_SPEF": plain_files["partition.spef"], "HRB_SDC": sdc, "HRB_SDF": full_sdf}
     ok, lines = run_session(["sta", "-no_splash", "-exit", SCRIPT], environment,
                             os.path.join(outdir, "sdf.log"), 3600)
-    if not ok or not os.path.exists(full_sdf):
+    arrival = [re.match(r"sdf: port registers (\d+) clock arrival mean_ps (\S+)", line) for line in lines]
+    arrival = [match for match in arrival if match]
+    if not ok or not os.path.exists(full_sdf) or not arrival:
         errors = [line for line in lines if "ERROR" in line or line.startswith("Error")]
         raise SystemExit(f"check-latency-sdf: FAIL, no SDF written: {errors[0] if errors else 'see sdf.log'}")
+    print(f"latency: mean clock arrival {float(arrival[0].group(2)):.1f} ps at {arrival[0].group(1)} "
+          f"lane and response port registers")
 
     # Rewrite it for Icarus and give the models their paths
     print("latency: rewriting the SDF for Icarus")
@@ -180,4 +184,5 @@ def prepare(outdir, cells, macro_models, top_netlist, partition_netlist, top_par
     print(f"latency: {counts['cells']} cells with arcs, {counts['wires']} wire delays of which "
           f"{counts['wires_used']} start an arc, {counts['conditional']} conditional arcs merged "
           f"({counts['conditional_only']} pin pairs had no other)")
+    counts["arrival_ps"] = float(arrival[0].group(2))
     return [models, plain_files["partition.v"], plain_files["top.v"]], sdf, counts

@@ -14,6 +14,11 @@ module checks_latency_tb;
   localparam real LANE_INPUT_DELAY = 0.4;
   localparam real FILL_INPUT_DELAY = 0.55;
   localparam real SAMPLE_POINT = 0.99;
+`ifdef HRB_CLOCK_SHIFT
+  localparam real CLOCK_SHIFT = `HRB_CLOCK_SHIFT;
+`else
+  localparam real CLOCK_SHIFT = 0.0;
+`endif
 
   // register map
   localparam logic [11:0] CTRL_ADDR = 12'h008;
@@ -86,7 +91,14 @@ module checks_latency_tb;
   always #0.5 clk = ~clk;
   always #0.833 hclk = ~hclk;
 
-  always @(posedge clk) edges = edges + 1;
+  // Time the lanes, the fill port and the sampling from the clock as the
+  // port registers see it. The port budgets count from the mean clock
+  // arrival, which a timed run gives here as CLOCK_SHIFT.
+  logic port_clk = 1'b0;
+
+  always @(clk) port_clk <= #(CLOCK_SHIFT) clk;
+
+  always @(posedge port_clk) edges = edges + 1;
 
   // Report an error, the first few by text
   task automatic fail(input string message);
@@ -170,7 +182,7 @@ module checks_latency_tb;
     for (int id = 0; id < 4; id++) fill_due[id] = -1;
   end
 
-  always @(posedge clk) begin
+  always @(posedge port_clk) begin
     #SAMPLE_POINT;
     if (fill_req_valid === 1'b1 && fill_req_ready) begin
       fill_key[fill_req_id] = fill_req_key;
@@ -179,7 +191,7 @@ module checks_latency_tb;
     end
   end
 
-  always @(posedge clk) begin
+  always @(posedge port_clk) begin
     #FILL_INPUT_DELAY;
     fill_valid = 1'b0;
     for (int id = 0; id < 4; id++) begin
@@ -221,7 +233,7 @@ module checks_latency_tb;
     if (miss_valid !== 2'b00) fail($sformatf("miss_valid is %b, key %020h", miss_valid, miss_key));
   endtask
 
-  always @(posedge clk) begin
+  always @(posedge port_clk) begin
     #SAMPLE_POINT;
     if (rst_n) judge_cycle();
   end
@@ -236,14 +248,14 @@ module checks_latency_tb;
     probe_answered = -1;
 
     // Offer the key until the lane takes it
-    @(posedge clk);
+    @(posedge port_clk);
     #LANE_INPUT_DELAY;
     lane_key[40*lane +: 40] = bank_key[bank];
     lane_tag[12*lane +: 12] = probe_tag;
     lane_valid[lane] = 1'b1;
     waited = 0;
     while (probe_accepted < 0 && waited < READY_LIMIT) begin
-      @(posedge clk);
+      @(posedge port_clk);
       waited = waited + 1;
     end
     #LANE_INPUT_DELAY;
@@ -257,7 +269,7 @@ module checks_latency_tb;
     // Wait for its response
     waited = 0;
     while (probe_answered < 0 && waited < RESPONSE_LIMIT) begin
-      @(posedge clk);
+      @(posedge port_clk);
       waited = waited + 1;
     end
     if (probe_answered < 0) begin
@@ -273,7 +285,7 @@ module checks_latency_tb;
              bank, lane, probe_accepted, probe_answered, latency[bank][lane]);
 
     // Leave the bank idle so that its clock stops again
-    repeat (IDLE_GAP) @(posedge clk);
+    repeat (IDLE_GAP) @(posedge port_clk);
     probe_bank = -1;
     probe_lane = -1;
   endtask
