@@ -26,7 +26,7 @@ CHECK_CELLS := $(CHECK_BUILD)/cells/asap7_cells.v
 .PHONY: check-idle-power check-latency-netlist check-latency-sdf checks-bad-latency
 
 checks: check-xreset check-slvt check-utilization check-scan check-skew check-flat check-idle-power \
-  check-latency-netlist
+  check-latency-netlist check-latency-sdf
 
 # Stop with a FAIL line when an input file is missing. $(1) check, $(2) files
 define check_inputs
@@ -118,7 +118,7 @@ check-latency-netlist: $(filter $(CHECK_BUILD)/%,$(CHECK_TOP_NETLIST) $(CHECK_BA
 	@python3 scripts/cell_models.py $(CHECK_CELLS) $(CHECK_TOP_NETLIST) $(CHECK_BANK_NETLIST)
 	@python3 scripts/check_latency.py $(CHECK_BUILD)/latency $(CHECK_CELLS) $(CHECK_TOP_NETLIST) $(CHECK_BANK_NETLIST)
 
-# The same with delays at SS from the parasitics, outside make checks since Icarus needs 10 minutes to annotate them
+# The same with delays at SS from both levels' parasitics (about 14 minutes, 10 of them in Icarus's SDF annotation)
 check-latency-sdf: $(filter $(CHECK_BUILD)/%,$(CHECK_TOP_NETLIST) $(CHECK_BANK_NETLIST))
 	$(call check_inputs,check-latency-sdf,$(CHECK_TOP_NETLIST) $(CHECK_BANK_NETLIST))
 	@python3 scripts/cell_models.py $(CHECK_CELLS) $(CHECK_TOP_NETLIST) $(CHECK_BANK_NETLIST)
@@ -187,3 +187,6 @@ checks-bad-latency: $(filter $(CHECK_BUILD)/%,$(CHECK_TOP_NETLIST) $(CHECK_BANK_
 	  $(CHECK_CELLS) $(CHECK_BUILD)/bad/latency_extra_stage.v $(CHECK_BANK_NETLIST))
 	$(call check_rejects,latency_bypass,python3 scripts/check_latency.py $(CHECK_BUILD)/bad/latency_bypass \
 	  $(CHECK_CELLS) $(CHECK_BUILD)/bad/latency_bypass.v $(CHECK_BANK_NETLIST))
+	$(call check_rejects,latency_extra_stage_sdf,python3 scripts/check_latency.py \
+	  $(CHECK_BUILD)/bad/latency_extra_stage_sdf $(CHECK_CELLS) $(CHECK_BUILD)/bad/latency_extra_stage.v \
+	  $(CHECK_BANK_NETLIST) $(CHECK_TOP_PARASITICS) $(CHECK_BANK_PARASITICS) constraints/hrb_top_func.sdc)

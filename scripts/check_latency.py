@@ -21,12 +21,14 @@ LANES = 8
 BENCH = "tests/cases/checks_latency_tb.sv"
 MACRO_MODELS = sorted(glob.glob("rtl/models/*.sv"))
 RTL_EXTRA = ["tests/bank/ICGx1_ASAP7_75t_L.sv"]
+MIN_TIMED_RISE_NS = 0.01
 MEASURE = re.compile(r"^latency: bank (\d+) lane (\d+) accepted at edge (-?\d+), rsp_valid sampled at edge (-?\d+), "
                      r"(-?\d+) cycles$")
+RISE = re.compile(r"^latency: RISE rsp_valid rises (\S+) to (\S+) ns after the clock port's edge$")
 RESULT = re.compile(r"^latency: RESULT measured (\d+) of (\d+) min (-?\d+) max (-?\d+) errors (\d+)$")
 
 
-def simulate(name, outdir, sources, options=()):
+def simulate(name, outdir, sources, options=(), timed=False):
     """Build the bench in Icarus, run it, and return the latency of each bank and lane with the error count."""
     image = os.path.join(outdir, f"{name}.vvp")
     log = os.path.join(outdir, f"{name}.log")
@@ -49,16 +51,22 @@ def simulate(name, outdir, sources, options=()):
     table = {}
     summary = None
     sdf_errors = 0
+    rise = None
     with open(log) as handle:
         for line in handle:
             line = line.rstrip()
             if line.startswith("latency: ERROR") or line.startswith("SDF ERROR"):
-                print(f"  {name}: {line}")
                 sdf_errors += line.startswith("SDF ERROR")
+                if sdf_errors <= 10:
+                    print(f"  {name}: {line}")
             match = MEASURE.match(line)
             if match:
                 bank, lane, latency = int(match.group(1)), int(match.group(2)), int(match.group(5))
                 table[(bank, lane)] = latency
+            match = RISE.match(line)
+            if match:
+                rise = (float(match.group(1)), float(match.group(2)))
+                print(f"  {name}: rsp_valid rises {rise[0]:.3f} to {rise[1]:.3f} ns after the clock port's edge")
             match = RESULT.match(line)
             if match:
                 summary = [int(value) for value in match.groups()]
@@ -66,6 +74,8 @@ def simulate(name, outdir, sources, options=()):
         return table, f"the {name} run ended without its result line, see {log}"
     if sdf_errors:
         return table, f"Icarus rejected {sdf_errors} parts of the SDF, see {log}"
+    if timed and (rise is None or rise[0] < MIN_TIMED_RISE_NS):
+        return table, f"the {name} run shows no delay at rsp_valid, so the SDF did not take effect"
     measured, expected, _, _, errors = summary
     if errors:
         return table, f"the {name} run reported {errors} errors, see {log}"
@@ -120,7 +130,7 @@ def main():
               f"wire delays into pins that start no arc")
         netlist_table, problem = simulate("netlist", outdir, sources,
                                           ["-gspecify", "-Tmax", f"-DHRB_SDF=\"{sdf}\"",
-                                           f"-DHRB_CLOCK_SHIFT={counts['arrival_ps'] / 1000:.3f}"])
+                                           f"-DHRB_CLOCK_SHIFT={counts['arrival_ps'] / 1000:.3f}"], timed=True)
     else:
         print("latency: the netlist run has no delays annotated (zero-delay cell models)")
         netlist_table, problem = simulate("netlist", outdir, [cells] + MACRO_MODELS + [partition_netlist, top_netlist])

@@ -100,6 +100,22 @@ module checks_latency_tb;
 
   always @(posedge port_clk) edges = edges + 1;
 
+  // Time each rise of rsp_valid from the clock port's edge
+  realtime clock_edge_time = 0;
+  realtime rise_earliest = 1000;
+  realtime rise_latest = -1;
+  logic [7:0] rsp_valid_before = '0;
+
+  always @(posedge clk) clock_edge_time = $realtime;
+
+  always @(rsp_valid) begin
+    if (rst_n && (rsp_valid & ~rsp_valid_before) != 0) begin
+      if ($realtime - clock_edge_time < rise_earliest) rise_earliest = $realtime - clock_edge_time;
+      if ($realtime - clock_edge_time > rise_latest) rise_latest = $realtime - clock_edge_time;
+    end
+    rsp_valid_before = rsp_valid;
+  end
+
   // Report an error, the first few by text
   task automatic fail(input string message);
     errors = errors + 1;
@@ -379,6 +395,7 @@ module checks_latency_tb;
       for (int lane = 0; lane < LANES; lane++) line = {line, $sformatf(" %5d", latency[bank][lane])};
       $display("%s", line);
     end
+    $display("latency: RISE rsp_valid rises %0.3f to %0.3f ns after the clock port's edge", rise_earliest, rise_latest);
     $display("FIGURE hit_latency_min_cycles %0d", latency_min);
     $display("FIGURE hit_latency_max_cycles %0d", latency_max);
     $display("latency: RESULT measured %0d of %0d min %0d max %0d errors %0d", measured, NUM_BANKS * LANES,
