@@ -5,7 +5,8 @@ The `signoff` command judges most targets of the specification. The checks
 here cover the rest: a four-state reset run of the top, the SLVT share over
 both levels, the partition's starting utilization, a scan shift through every
 chain, skew at the port registers, flat timing across both levels, the idle
-power and the hit latency of every bank on the final netlists. Each is a make target in `mk/checks.mk`. `make checks` runs them all.
+power and the hit latency of every bank on the final netlists, without delays
+and with delays at SS. Each is a make target in `mk/checks.mk`. `make checks` runs them all.
 They are meant to follow the sign-off runs of both levels, whose views they
 read.
 
@@ -95,7 +96,11 @@ the project's own models in `rtl/models/`.
      - at most 15%
      - `idle_power_pct`
    * - `check-latency-netlist`
-     - the RTL, then both final netlists
+     - the RTL, then both final netlists without delays
+     - 7 cycles for every bank and lane, as on the RTL
+     - `hit_latency_netlist_min_cycles`, `hit_latency_netlist_max_cycles`
+   * - `check-latency-sdf`
+     - the RTL, then both final netlists with their SS parasitics
      - 7 cycles for every bank and lane, as on the RTL
      - `hit_latency_netlist_min_cycles`, `hit_latency_netlist_max_cycles`
 
@@ -245,11 +250,13 @@ of the workload at a time.
 Hit latency on the netlists
 ---------------------------
 
-`check-latency-netlist` shows that the built design keeps the hit latency of
-the RTL in every bank. It runs one bench, `tests/cases/checks_latency_tb.sv`,
-twice in Icarus: first on the RTL, then on the top's final netlist linked
-with the partition's, with cells from Liberty and the macros' models from
-`rtl/models/`. Neither run uses the top bench's partition model.
+`check-latency-netlist` and `check-latency-sdf` show that the built design
+keeps the hit latency of the RTL in every bank. Each runs one bench,
+`tests/cases/checks_latency_tb.sv`, twice in Icarus: first on the RTL, then
+on the top's final netlist linked with the partition's, with cells from
+Liberty and the macros' models from `rtl/models/`. Neither run uses the top
+bench's partition model. `check-latency-netlist` simulates the netlists
+without delays, and `check-latency-sdf` with the delays of both levels at SS.
 
 The bench holds `rst_n` and `hresetn` low for 20 `clk` cycles, longer than
 either minimum, and waits for `lane_ready`. It then installs one row in each
@@ -261,24 +268,30 @@ of each installed way must return the key, the slot and the valid bit.
 
 It then sends 64 lookups one at a time, the key of each bank from each lane,
 each after 10 idle cycles so that every queue is empty and the partition's
-clock has stopped. Lane inputs change 0.4 ns after an edge and the fill
-inputs 0.55 ns after, their input delays. Outputs are sampled 0.99 ns after
-an edge, where the receiver's next edge takes them. The latency of a lookup
-is the number of the edge that samples `rsp_valid` high on the bank's port,
-less the number of the edge at which `lane_valid` and `lane_ready` were both
-high, less one. The response must carry the lane, the tag and the row of
-the key. Any other `rsp_valid`, any miss, an AHB ERROR or a lookup without a
-response within 40 cycles counts as an error.
+clock has stopped. The bench times the lanes, the fill port and its sampling
+from the clock as the port registers see it, because the port budgets count
+from the mean clock arrival at those registers. Lane inputs change 0.4 ns
+after that edge and the fill inputs 0.55 ns after, their input delays.
+Outputs are sampled 0.99 ns after it, where the receiver's next edge takes
+them. The latency of a lookup is the number of the edge that samples
+`rsp_valid` high on the bank's port, less the number of the edge at which
+`lane_valid` and `lane_ready` were both high, less one. The response must
+carry the lane, the tag and the row of the key. Any other `rsp_valid`, any
+miss, an AHB ERROR or a lookup without a response within 40 cycles counts as
+an error.
 
-The check fails unless both runs end with no error and all 64 lookups
+Each check fails unless both runs end with no error and all 64 lookups
 measured, the RTL gives 7 cycles, the specification's hit latency, for every
 bank and lane, and the netlists give the same figure as the RTL for every
 bank and lane. It prints a table of bank by lane for each run.
 
-The netlist run has no delays, and the check prints that line. OpenSTA's
-`write_sdf` writes an SDF file of both levels at SS (170,590 cells, 440,053
-wire delays), but Icarus 13 cannot take it as written. The table gives what
-it does with each part of the file and the rewrite that a timed run needs.
+Delays at SS
+^^^^^^^^^^^^
+
+OpenSTA's `write_sdf` writes an SDF file of both levels at SS (170,590 cells,
+440,053 wire delays), but Icarus 13 cannot take it as written. The table
+gives what Icarus does with each part of the file and how
+`scripts/latency_sdf.py` rewrites it.
 
 .. list-table::
    :header-rows: 1
@@ -289,13 +302,14 @@ it does with each part of the file and the rewrite that a timed run needs.
    * - flattened names with escaped dots, brackets and slashes
        (``gen_bank\[3\]\.u_rsp_station\/...``)
      - splits the path at the escaped dot and finds no instance
-     - plain names in copies of both netlists and SPEF files
+     - plain names in copies of both netlists and SPEF files, from which
+       OpenSTA writes the SDF
    * - `(TIMESCALE 1ps)`
      - ignored, values are taken in the cell module's time unit
-     - cell models compiled at `timescale 1ps/1ps`
+     - cell and macro models compiled at `timescale 1ps/1ps`
    * - triples without a typical value (`(49.4::50.7)`)
      - "Chosen value not defined" for the default choice
-     - compile with `-Tmax`
+     - compile with `-Tmax`, the late delay
    * - conditional arcs (`(COND (~A1 & A2) (IOPATH B Y ...))`), 297,259
      - "Invalid/malformed COND", and after a few errors the whole file is
        dropped with no delay annotated
@@ -303,30 +317,45 @@ it does with each part of the file and the rewrite that a timed run needs.
        one where a pin pair has no other (5,922 pairs)
    * - macro outputs by bit (`(IOPATH clk rd_out[0] ...)`)
      - syntax error, the rest of the file is dropped
-     - one path per output bus
+     - one path per output bus with the largest delay
    * - `INTERCONNECT` between a partition and the top
      - "Could not insert intermodpath", even with `-ginterconnect`
-     - none in Icarus
+     - added to the arcs of the load pin, see below
    * - `INTERCONNECT` within a level
      - about 64,000 of 440,053 entries loaded in the first 3 minutes
-     - none in Icarus
+     - added to the arcs of the load pin, see below
    * - `TIMINGCHECK`
      - not supported, warning only
-     - drop them
+     - dropped
    * - cell models without `specify` paths
      - nothing to annotate
      - one `specify` path per arc in the file
 
-With every rewrite, and each wire delay added to the arcs that start at the
-wire's load pin, Icarus annotated the design in 10.5 minutes. That run was
-tried outside the make target on the final netlists of runs bank-29 and
-top-38. It completed reset, the sweep, the swap list and the maintenance
-reads, and its first three lookups (bank 0 from lanes 0 to 2) gave 7 cycles.
-At edge 1,787 every `rsp_valid` and `miss_valid` became unknown, and the
-cause was not found. Wire delays into pins that start no arc (flop data and
-scan pins, clock gate enables, macro inputs) were lost in that run. The
-top of run top-38 also misses setup at SS by up to 553 ps, so a timed run at
-1.0 GHz is not expected to pass yet. The check therefore runs without delays.
+Each wire delay is added to every arc that starts at the wire's load pin, so
+a signal reaches the output of the next gate, and a clock the output of the
+register it clocks, as late as with the wire. The 150,262 wires that end at
+a pin that starts no arc are left out: register data and scan pins, clock
+gate enables, macro inputs and the top's output ports. Without them data
+reaches those pins early, so the simulation can miss a setup failure there,
+which the flat timing check covers, and can show a hold race that the
+routed design does not have. The check also reports the mean late clock
+arrival at the lane and response port registers (617.4 ps at SS on run
+top-38), and the bench shifts its lane, fill and sampling times by it. It
+fails if Icarus reports any SDF error, or if `rsp_valid` rises exactly at a
+clock edge, which shows that no delay took effect. Setup and hold are not
+checked in the simulation, since Icarus does not support timing checks, and
+the flat timing check judges them.
+
+A first timed run drove the lanes 0.4 ns after the edge at the clock port.
+The lane ingress registers are clocked about 600 ps after that edge, so the
+valid of lane 2 was taken one edge ahead of its key, the hash of an unknown
+key reached the row bus, and from edge 1,787 every `rsp_valid` and
+`miss_valid` was unknown. Timing the bench from the mean arrival removed it.
+
+Icarus needs about 10 minutes to annotate the 170,590 cells, and the whole
+`check-latency-sdf` takes 12 to 14 minutes. Both latency checks are in
+`make checks`, and their three bad cases add about 14 minutes to
+`make checks-bad`.
 
 Bad inputs
 ----------
@@ -334,7 +363,8 @@ Bad inputs
 `make checks-bad` gives each check an input that it must reject, and fails if
 any is accepted. The scan cases are made from the netlist of the placed
 partition, and the latency cases by a `sed` edit of the top's final
-netlist (`make checks-bad-latency` runs these two alone).
+netlist (`make checks-bad-latency` runs these alone). The first latency case
+runs without delays and again with delays at SS.
 
 .. list-table::
    :header-rows: 1
@@ -366,6 +396,9 @@ netlist (`make checks-bad-latency` runs these two alone).
    * - `latency_extra_stage`
      - the top's final netlist with one more register on the station valid
        of bank 3 (`gen_bank[3].u_rsp_station/stage_valid`)
+     - FAIL, bank 3 gives 8 cycles on all 8 lanes
+   * - `latency_extra_stage_sdf`
+     - the same netlist, with delays at SS
      - FAIL, bank 3 gives 8 cycles on all 8 lanes
    * - `latency_bypass`
      - the top's final netlist with the port register of bank 3's
@@ -412,6 +445,11 @@ views that exist now.
      - final netlists of runs bank-29 and top-38
      - PASS, 7 cycles for each of 8 banks from each of 8 lanes, as on the
        RTL, in 37 s
+   * - `check-latency-sdf`
+     - final netlists and SS parasitics of runs bank-29 and top-38
+     - PASS, 7 cycles for each of 8 banks from each of 8 lanes, as on the
+       RTL, with `rsp_valid` rising 0.687 to 0.757 ns after the clock
+       port's edge, in 12 minutes
 
 Some parts were tried by hand on the views that exist, outside the make
 targets. The skew script, with its parasitics read left out, read the placed

@@ -127,7 +127,8 @@ Runs
      - one hit per bank from every lane in turn, queues empty
      - 7 cycles from handshake edge to the edge that samples `rsp_valid`,
        the same for all; prints `hit_latency_min_cycles` and
-       `hit_latency_max_cycles`
+       `hit_latency_max_cycles`; the final netlists are held to the same
+       figure by `make check-latency-netlist` (see Project checks)
    * - `+test=workload`
      - 16 rows per bank installed by swap lists, then all lanes valid every
        cycle on keys uniform over the resident rows for 3,000 cycles, then

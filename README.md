@@ -56,7 +56,7 @@ changes go in as ECOs (see the specification's introduction).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Hit latency, every bank | at most 14 cycles, equal | 7 min, 7 max, spread 0; 7 cycles for each of 8 banks from each of 8 lanes on the final netlists, as on the RTL, simulated without delays | bench `+test=latency`; sign-off of runs bank-29 and top-38; `make check-latency-netlist` on runs bank-29 and top-38 |
+| Hit latency, every bank | at most 14 cycles, equal | 7 min, 7 max, spread 0; on the final netlists 7 cycles for each of 8 banks from each of 8 lanes, as on the RTL, without delays and with SS delays (wires into register data pins left out) | bench `+test=latency`; sign-off of runs bank-29 and top-38; `make check-latency-netlist` and `make check-latency-sdf` on runs bank-29 and top-38 |
 | Bench quality | 90% lines and branches, mutant bars | partition 100% lines, 100% branches, mutants 27 of 30 and 16 of 20; top 100% lines, 99.7% branches, mutants 30 of 30 and 19 of 20 with the root gate wrapper (29 of 30 and 18 of 20 by the bench alone, commit 22812cc) | sign-off of runs bank-29 and top-38 |
 | Sustained lookup rate | at least 80% of peak | 92% (8 banks), 94% (6 banks) | bench `+test=workload`; `make bench-six` |
 | Rate during a bulk swap | at least 90% of the rate without | 100% | bench `+test=swap_bulk` |
