@@ -310,21 +310,47 @@ gates and registers. On one driver the tree builder put both kinds of gate
 on one tree, so the leaf gates' registers were clocked with the copies,
 about 200 ps before the registers behind the copies (run top-23). Each partition's clock pin
 has a BUFx24 driver in the north strip above its column. A row-0 partition's
-pin lies 173 um away across the partition above it, so that branch gets a
-wide non-default rule (0.288 um on M6 and M7); at the minimum width it reached
-the pin's 29 fF with 250 ps of slew.
+pin lies 186 um away across the partition above it, so that branch gets a
+wide, double-spaced non-default rule (0.288 um wide and 0.072 um apart on M6
+and M7), and after global routing `bank_clock_guides.tcl` replaces the
+router's guides of each such branch with one M7 column from the driver to
+the channel above the pin. The global router keeps only clock nets without a
+register pin to the clock layers, and in run top-38 it routed three of the
+four branches down the channels on M3 (6 kohm, 613 ps of slew at
+`u_bank2/clk`). The partition buffers its own clock pin (a BUFx12f beside
+it, `HRB_CLOCK_PIN_BUFFER`), so the branch drives about 3 fF instead of the
+23.5 fF of the partition's wire to its tree root, and its output ports are
+driven by BUFx16f buffers (BUFx12f on the response pins,
+`HRB_OUTPUT_DRIVER`), since the top's wires from them run up to 480 um with
+no repeater. `make check-bank-clock` measures each pin against the
+specification's window.
 
 After the tree, `balance.tcl` pads each branch with BUFx4f buffers until it
 arrives within one pad (about 17 ps) of the latest branch. A region counts by
-the mean late arrival at its registers, behind the leaf gates too, and a
-partition by its pin's arrival plus its own insertion delay, read from the
-slow view's `max_clock_tree_path` arc. The partitions are then clocked
+the mean late arrival at its port registers where it holds any (registers on
+a path from or to a top port), and otherwise at all its registers, behind
+the leaf gates too. A partition counts by its pin's arrival plus its own
+insertion delay, read from the slow view's `max_clock_tree_path` arc. Then
+each port register that still stands more than 15 ps ahead of the port
+registers' mean gets BUFx2 pads at its own clock pin. On run top-38 the
+regions were balanced on all their registers, and the port registers spread
+108 ps (against 50 ps), `u_miss_sampler/busy`, clocked straight from a root
+gate, 106 ps early, and the response stations' valid registers, clocked
+every cycle beside the payload's leaf gates, about 60 ps early. Leaf gates
+take at most 16 registers (`HRB_GATE_FANOUT`), since at 24 a swap list gate
+gave its registers 66.1 ps of clock slew at TT against 60 ps. The partitions are then clocked
 `HRB_BANK_CLOCK_OFFSET` (120 ps) later still, so that the request row bus,
 whose budget has the least slack, gains it, while the buses out of the
 partitions keep hundreds of ps (see the Bus plan). The leaf gates' enables,
 which now reach copies in more than one strip, are buffered by
-`repair_design`, and setup and hold are repaired after the constraints are
-read again, without gate cloning or pin swaps, since either one touched a
+`repair_design`. A second `repair_design` then estimates the signal wires on
+M2 to M5, where the strips' nets run, with 20% margin on slew and load: the
+M6 and M7 estimate that the buses need made the strips' nets look light, and
+run top-38 had 3,342 pins over the slew limit after routing against 285
+found at placement. Setup and hold are repaired after the constraints are
+read again, hold with 12 ps of margin (run top-38's routed hold on the top's
+own registers at FF fell by up to 37.7 ps from the placed estimate, and
+with 12 ps only 4 of 23,636 endpoints would have missed), without gate cloning or pin swaps, since either one touched a
 held bus net (dont_touch) and stopped the stage with ODB-0372 (run top-21).
 
 Routing and finishing
