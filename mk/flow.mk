@@ -208,6 +208,7 @@ picture-bank:
 
 picture-top:
 	$(PYTHON_EXE) scripts/layout_picture.py build/hrb_top/final.gds $(FLOW_LAYERS) runs/hrb_top_routed.png 640 "M6 M7"
+	$(PYTHON_EXE) scripts/clock_picture.py $(FLOW_TOP_RESULTS)/6_final.def runs/hrb_top_clock.png 480
 
 # Clock tree, routing and GDS of the top
 FLOW_TOP_PLACE = build/hrb_top/stamps/place flow/lib/post_cts.tcl flow/lib/split_gates.tcl flow/hrb_top/clock.tcl \

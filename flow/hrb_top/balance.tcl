@@ -230,7 +230,10 @@ for { set round 1 } { $round <= 8 } { incr round } {
     if { $deficit <= $tolerance } {
       continue
     }
-    set count [expr { int($deficit / $pad_delay) }]
+    # Round to the nearest pad: rounded down, a branch could stay a whole
+    # pad (17 ps) early, and u_bank7's pin stood 19.4 ps from the eight
+    # pins' mean at SS against the specification's 15 ps (run top-40)
+    set count [expr { int(round($deficit / $pad_delay)) }]
     if { $count == 0 } {
       continue
     }

@@ -1,8 +1,12 @@
-# hrb_top hold into the partitions, at the launch side
+# hrb_top hold on the held buses
 
 # The flow's hold repair cannot buffer a held bus net, so the endpoints on
 # partition inputs get delay cells here, ahead of the held net's driver in
-# the strip. For each endpoint under the margin at FF, the last input pin on
+# the strip. A strip register at the end of a held net from a partition
+# takes its delay cell at its own pin instead, since the launch side is
+# inside the partition: at FF the partitions' cell-heavy trees shrink more
+# than the top's wire-heavy trunk, and run top-40 missed hold at FF by up
+# to 36 ps on 256 response station registers behind u_bank2. For each endpoint under the margin at FF, the last input pin on
 # its path whose net is free takes the smallest delay cell that covers the
 # shortfall (about 10, 15, 21 and 29 ps for HB1 to HB4 at light load), up to
 # three in a row, and a cell is shrunk or left out where the pin's setup
@@ -14,11 +18,28 @@ set setup_margin 10.0
 set fast_scene [lindex $::env(CORNERS) end]
 
 set targets [dict create]
+set ::hrb_capture_pins [dict create]
 set unplaced 0
 foreach path [find_timing_paths -path_delay min -scenes $fast_scene -slack_max $margin -group_path_count 20000 \
                 -endpoint_path_count 1] {
   set endpoint [sta::sta_to_db_pin [get_property $path endpoint]]
-  if { $endpoint eq "NULL" || ![[$endpoint getInst] isBlock] } {
+  if { $endpoint eq "NULL" } {
+    continue
+  }
+
+  # A strip register on a held net from a partition takes the cell at its
+  # own pin, the net's far end
+  if { ![[$endpoint getInst] isBlock] } {
+    set net [$endpoint getNet]
+    if { $net ne "NULL" && [$net isDoNotTouch] } {
+      foreach iterm [$net getITerms] {
+        if { [$iterm isOutputSignal] && [[$iterm getInst] isBlock] } {
+          dict lappend targets [get_full_name [get_property $path endpoint]] [get_property $path slack]
+          dict set ::hrb_capture_pins [get_full_name [get_property $path endpoint]] 1
+          break
+        }
+      }
+    }
     continue
   }
   set points [get_property $path points]
@@ -39,7 +60,7 @@ foreach path [find_timing_paths -path_delay min -scenes $fast_scene -slack_max $
   }
   dict lappend targets $found [get_property $path slack]
 }
-puts "Launch-side hold: [dict size $targets] pins ahead of partition inputs under $margin ps at FF, $unplaced without a free net"
+puts "Launch-side hold: [dict size $targets] pins under $margin ps at FF, [dict size $::hrb_capture_pins] of them strip registers at the end of a held net, $unplaced without a free net"
 
 set cells {}
 foreach name $::env(HRB_HOLD_CELLS) covers {9.0 14.0 20.0 28.0} {
@@ -69,9 +90,17 @@ foreach target [dict keys $targets] {
       incr short
       break
     }
+    set held [$iterm getNet]
+    set capture [expr { [dict exists $::hrb_capture_pins $target] && [$held isDoNotTouch] }]
+    if { $capture } {
+      $held setDoNotTouch 0
+    }
     insert_buffer -buffer_cell [lindex $cells $choice 0] -load_pins $pin \
       -location [list [expr { double($x) / $dbu }] [expr { double($y) / $dbu }]] \
       -buffer_name launch_hold -net_name launch_hold_net
+    if { $capture } {
+      $held setDoNotTouch 1
+    }
     incr delay_cells
   }
 }

@@ -3,6 +3,63 @@
 # Pad the trunk's branches to the latest one
 source $::env(HRB_ROOT)/flow/hrb_top/balance.tcl
 
+# Put a buffer between each port and the partition pin or gate that it
+# meets. On run top-40, 82 ports (the partitions' scan inputs and outputs
+# among them) met a partition pin or logic with no buffer, which sign-off's
+# electrical check fails.
+set block [ord::get_db_block]
+set port_buffer [[ord::get_db] findMaster $::env(HRB_PORT_BUFFER)]
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_ports [get_full_name $source]
+  }
+}
+set buffered 0
+foreach port [$block getBTerms] {
+  set net [$port getNet]
+  if { $net eq "NULL" || [$port getSigType] ne "SIGNAL" || [lsearch -exact $clock_ports [$port getName]] >= 0 } {
+    continue
+  }
+  set bare 0
+  foreach iterm [$net getITerms] {
+    if { ![regexp {^(BUF|INV|HB)} [[[$iterm getInst] getMaster] getName]] } {
+      set bare 1
+    }
+  }
+  if { !$bare } {
+    continue
+  }
+  set held [$net isDoNotTouch]
+  $net setDoNotTouch 0
+  set name "port_buffer_$buffered"
+  set inst [odb::dbInst_create $block $port_buffer $name]
+  set inner [odb::dbNet_create $block "${name}_net"]
+  if { [$port getIoType] eq "INPUT" } {
+    foreach iterm [$net getITerms] {
+      $iterm disconnect
+      $iterm connect $inner
+    }
+    [$inst findITerm A] connect $net
+    [$inst findITerm Y] connect $inner
+  } else {
+    $port disconnect
+    $port connect $inner
+    [$inst findITerm A] connect $net
+    [$inst findITerm Y] connect $inner
+  }
+  $net setDoNotTouch $held
+  $inner setDoNotTouch $held
+  lassign [$port getFirstPinLocation] found x y
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  $inst setDoNotTouch 1
+  incr buffered
+}
+global_connect
+puts "Port buffers added: $buffered"
+
+
 # Buffer the enables of the leaf clock gates. A synthesized gate whose
 # registers lie in more than one strip now has copies in each, and its
 # enable net reaches them all.
