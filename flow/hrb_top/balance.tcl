@@ -230,10 +230,7 @@ for { set round 1 } { $round <= 8 } { incr round } {
     if { $deficit <= $tolerance } {
       continue
     }
-    # Round to the nearest pad: rounded down, a branch could stay a whole
-    # pad (17 ps) early, and u_bank7's pin stood 19.4 ps from the eight
-    # pins' mean at SS against the specification's 15 ps (run top-40)
-    set count [expr { int(round($deficit / $pad_delay)) }]
+    set count [expr { int($deficit / $pad_delay) }]
     if { $count == 0 } {
       continue
     }
@@ -250,6 +247,29 @@ for { set round 1 } { $round <= 8 } { incr round } {
 }
 dict for {name count} $padded {
   puts "Clock branch $name: $count pad buffers"
+}
+
+# Trim the partition branches to their own latest with the smaller pad. A
+# branch can stay up to one BUFx4f pad (17 ps) early, and u_bank7's pin
+# stood 19.4 ps from the eight pins' mean at SS against the specification's
+# 15 ps (run top-40).
+estimate_parasitics -placement
+set bank_arrivals [dict create]
+foreach branch $branches {
+  lassign $branch kind name
+  if { $kind == "bank" } {
+    dict set bank_arrivals $name [hrb_branch_arrival $kind [$block findInst $name] $bank_latency]
+  }
+}
+set bank_latest [tcl::mathfunc::max {*}[dict values $bank_arrivals]]
+set trim_master [[ord::get_db] findMaster $::env(HRB_PIN_PAD_BUFFER)]
+dict for {name arrival} $bank_arrivals {
+  set count [expr { int(($bank_latest - $arrival) / $::env(HRB_PIN_PAD_DELAY)) }]
+  if { $count > 0 } {
+    hrb_pad [$block findInst $name] $count $trim_master
+  }
+  puts [format "Clock branch %s: %.1f ps, %.1f ps before the latest partition branch, %d trim pads" \
+    $name $arrival [expr { $bank_latest - $arrival }] $count]
 }
 
 # Pad the port registers that stand well ahead of the others, each at its
