@@ -104,6 +104,12 @@ export HRB_SDC_FILE       = $(SDC_FILE)
 # have missed, by at most 13.6 ps, against 41 with the 6 ps it had
 # (run top-40).
 export HOLD_SLACK_MARGIN  = 12
+# Hold margin in ps for strip registers at the end of a held net from a
+# partition. The top's trunk is mostly wire and the partitions' trees are
+# mostly cells, so at FF the partitions' registers gain on the strips'. The
+# response station registers behind u_bank2 went from 12 ps or more after
+# the tree to -36.7 ps in flat timing at FF (run top-40).
+export HRB_CAPTURE_HOLD_MARGIN = 50
 # The held bus nets are dont_touch, and the repair after the tree stopped on
 # one (ODB-0372, disconnecting u_miss_merge/_10791_/A from ret_valid[1], run
 # top-21) when it cloned a gate or swapped its pins there

@@ -14,13 +14,14 @@
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set margin $::env(HOLD_SLACK_MARGIN)
+set capture_margin $::env(HRB_CAPTURE_HOLD_MARGIN)
 set setup_margin 10.0
 set fast_scene [lindex $::env(CORNERS) end]
 
 set targets [dict create]
 set ::hrb_capture_pins [dict create]
 set unplaced 0
-foreach path [find_timing_paths -path_delay min -scenes $fast_scene -slack_max $margin -group_path_count 20000 \
+foreach path [find_timing_paths -path_delay min -scenes $fast_scene -slack_max $capture_margin -group_path_count 20000 \
                 -endpoint_path_count 1] {
   set endpoint [sta::sta_to_db_pin [get_property $path endpoint]]
   if { $endpoint eq "NULL" } {
@@ -28,7 +29,10 @@ foreach path [find_timing_paths -path_delay min -scenes $fast_scene -slack_max $
   }
 
   # A strip register on a held net from a partition takes the cell at its
-  # own pin, the net's far end
+  # own pin, the net's far end, and is held to the larger margin
+  if { [get_property $path slack] >= $margin && [[$endpoint getInst] isBlock] } {
+    continue
+  }
   if { ![[$endpoint getInst] isBlock] } {
     set net [$endpoint getNet]
     if { $net ne "NULL" && [$net isDoNotTouch] } {
@@ -60,7 +64,7 @@ foreach path [find_timing_paths -path_delay min -scenes $fast_scene -slack_max $
   }
   dict lappend targets $found [get_property $path slack]
 }
-puts "Launch-side hold: [dict size $targets] pins under $margin ps at FF, [dict size $::hrb_capture_pins] of them strip registers at the end of a held net, $unplaced without a free net"
+puts "Launch-side hold: [dict size $targets] pins under the margin at FF, [dict size $::hrb_capture_pins] of them strip registers at the end of a held net (under $capture_margin ps), $unplaced without a free net"
 
 set cells {}
 foreach name $::env(HRB_HOLD_CELLS) covers {9.0 14.0 20.0 28.0} {
@@ -72,13 +76,14 @@ foreach target [dict keys $targets] {
   set pin [get_pins $target]
   set iterm [sta::sta_to_db_pin $pin]
   lassign [$iterm getAvgXY] found x y
+  set target_margin [expr { [dict exists $::hrb_capture_pins $target] ? $capture_margin : $margin }]
   for { set step 0 } { $step < 3 } { incr step } {
     set hold [get_property $pin slack_min]
     set setup [get_property $pin slack_max]
-    if { $hold >= $margin } {
+    if { $hold >= $target_margin } {
       break
     }
-    set need [expr { $margin - $hold }]
+    set need [expr { $target_margin - $hold }]
     set choice 0
     while { $choice < 3 && [lindex $cells $choice 1] < $need } {
       incr choice
