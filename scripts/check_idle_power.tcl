@@ -33,4 +33,10 @@ report_activity_annotation
 report_power
 
 # Power of every leaf cell, for the breakdown by unit and kind
-report_power -instances [get_cells -hierarchical * -filter "is_hierarchical == false"] -digits 9
+set leaves {}
+foreach cell [get_cells -hierarchical *] {
+  if {![get_property $cell is_hierarchical]} {
+    lappend leaves $cell
+  }
+}
+report_power -instances $leaves -digits 9
