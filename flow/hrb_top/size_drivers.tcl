@@ -60,7 +60,13 @@ foreach net [$block getNets] {
   if { $new eq "NULL" } {
     continue
   }
+  # The port buffers of the tree stage are held against removal; a swap
+  # keeps them, so lift the hold around it (run top-41 stopped on ODB-0368
+  # at port_buffer_0)
+  set touch [$inst isDoNotTouch]
+  $inst setDoNotTouch 0
   $inst swapMaster $new
+  $inst setDoNotTouch $touch
   incr sized
 }
 puts "size_drivers: $sized drivers of nets over $::env(HRB_LONG_NET) um sized up"
