@@ -15,7 +15,9 @@ R19 comes from an estimate of idle power on run top-28's clock tree, not
 from a review. Its RTL fix is in. The idle power check on routed top run
 32, with the root gates of R15 to R19, reads 19.3% against 15% (37.3% on
 run 21 before them). R20 comes from the timing of run top-30's routed
-top, and R21 from that of run top-35, not from a review.
+top, and R21 from that of run top-35, not from a review. R22 to R27 come
+from reading the sign-off reports of runs bank-29 and top-38, not from a
+review.
 Each finding below was worked through a concrete case, and the specification
 was fixed where it held. The last column names the bench run
 (`+test=NAME` of the top-level testbench) or flow run that covers it.
@@ -367,3 +369,76 @@ was fixed where it held. The last column names the bench run
      - `+test=miss_stall` (six misses back to back after a release);
        `make gate-equivalence`; `make check-gate-enables`; timing of a
        routed top not yet run with the change
+   * - R22
+     - Every partition clock pin had its driver in the north strip, so row
+       0's branches ran 186 um down over a row 1 partition. The global
+       router keeps only clock nets without a register pin to the clock
+       layers, and took three of them down the channels on M3. At
+       `u_bank2/clk` the branch carried 51 fF and arrived with 613 ps of
+       slew, and hold at FF missed on 1,449 endpoints of the buses into row
+       0 (run top-38).
+     - high
+     - Each long branch is one M7 column, wide and double spaced, held by
+       route guides after global routing. The partition buffers its clock
+       pin, so a branch sees about 3 fF. The specification's clocking
+       section gives the pins' slew and arrival window, and `make
+       check-bank-clock` measures it on the routed top.
+     - `make check-bank-clock` and its bad input; run top-40 (slew 88.3
+       ps, arrival 19.4 ps from the mean against 15 ps: open)
+   * - R23
+     - Regions were balanced on all their registers, while sign-off holds
+       the port registers to 50 ps of their mean. `u_miss_sampler/busy`,
+       on a root gate's output, came 106 ps early, the response stations'
+       valid registers about 60 ps early, and the port registers spread
+       108 ps at SS. Leaf gates of 24 registers gave 66.1 ps of clock pin
+       slew at TT against 60 ps (run top-38).
+     - medium
+     - Regions are balanced on their port registers, early port registers
+       get pads at their own clock pins, and leaf gates take 16 registers.
+     - `make check-skew-top`, sign-off's clocks check; run top-40 (53.6
+       ps on 5 registers: open; clock pin slew 49.0 ps: passes)
+   * - R24
+     - The held bus nets cannot take a hold cell, and the top's hold
+       margin of 6 ps left 41 of its own registers under zero once routed.
+       The ECO stage on the routed top could not route its cells among the
+       held nets (53 violations left).
+     - medium
+     - The hold margin after the tree is 12 ps, derived from run 38's
+       routed change. Hold into the partitions gets delay cells at the
+       launch side after the tree, strip registers at the end of a held
+       net from a partition get them at their own pin with 50 ps, and the
+       by-hand ECO stage is removed.
+     - sign-off's slack check; run top-40 (hold -49.0 ps at FF on 509
+       endpoints: open)
+   * - R25
+     - The lane ingress's ready register took the AND of per-bank flags
+       that placement put in the east strip (-553.1 ps). The lane hash,
+       the swap list's read port and `east_wake` were logic depth (-196.2,
+       -184.3 and -167.4 ps, run top-38).
+     - high
+     - A copy of each flag in the west strip before the AND, the hash
+       ahead of the skid, a registered list read port (one more core cycle
+       per list read) and `east_wake` from registers alone, each with its
+       report line in the commit.
+     - `make top-test`, `make banks-ready-bad`, `make ahb-hold-bad`, `make
+       gate-equivalence`; run top-40 (setup -205.2 ps on 212 endpoints:
+       open)
+   * - R26
+     - The strips' resets and `scan_en` had no planned tree, and the
+       repair after placement saw the strips' nets through the buses' M6
+       and M7 estimate: 285 slew misses at placement, 3,342 after routing
+       (run top-38).
+     - medium
+     - A second slew repair after the tree estimates the strips' nets on
+       M2 to M5 with 20% margin. The reset and `scan_en` trees along the
+       strips are not yet built.
+     - sign-off's electrical check; run top-40 (2,022 pins: open)
+   * - R27
+     - Idle power was 20.9% against 15%. The trunk's balance pads, the
+       ungated trees of the west strip and the partitions' trees ahead of
+       their clock gates toggle in idle (run top-38).
+     - medium
+     - Not fixed. The breakdown of run top-40's record shows what each
+       part costs, and `make check-idle-power` now prints the power by unit
+       and kind.
+     - `make check-idle-power`; run top-40 (21.1%: open)

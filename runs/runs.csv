@@ -76,3 +76,6 @@ top-37-grt,2026-12-28,hrb_top,release clone on commit 22812cc (RTL changes from 
 rtl-freeze,2026-12-28,both,RTL frozen at commit 3f73ae2 (miss port buffers; fill port register; banks_ready register beside lane_ready fed from the per-bank registers); bench 16 of 16,-,-,-,-,-,-,-
 bank-29-release,2026-12-28,hrb_bank,make signoff's targets from a clean checkout (partition inputs as at the freeze); GDS with the ECO stage in 43 minutes; whole sign-off: SIGNOFF PASS (26 checks),0.006,0.000,0.005,0,0,2523.4,14285
 top-38-signoff,2026-12-28,hrb_top,make signoff's targets from a clean checkout on the frozen RTL (3f73ae2); detailed route 0 violations after 9 iterations; GDS and whole sign-off: SIGNOFF FAIL (ir only on a stale pending row: the drop passes); open slack clocks electrical,-0.553,-25.210,-0.136,0,0,10248.6,56346
+bank-30-signoff,2026-12-28,hrb_bank,clock pin buffer and strong output drivers; GDS with the ECO stage; sign-off FAIL on electrical only (3 ECO delay cells over 320 ps of slew ahead of remap SRAM pins),0.006,0.000,0.004,0,0,2589.9,-
+bank-31-signoff,2026-12-28,hrb_bank,ECO puts a buffer after a delay cell that drives an SRAM pin's wire; SIGNOFF PASS (27 checks; lock not applicable in the worktree),0.006,0.000,0.005,0,0,2590.1,14427
+top-40-signoff,2026-12-28,hrb_top,closure pass 1: partition clock branches on M7; port registers balanced as a group; hold margin 12 ps and launch-side delay cells; strip slew repair; RTL changes of the closure; detailed route 0 violations after 8 iterations; SIGNOFF OPEN on slack clocks electrical,-0.205,-11.042,-0.095,0,0,11081.1,62408
