@@ -123,6 +123,7 @@ module hrb_top #(
   logic [NUM_BANKS-1:0] credit_wake;
   logic [NUM_BANKS-1:0] east_wake;
   logic lane_wake;
+  logic [NUM_BANKS-1:0] lane_wake_bank;
   logic fill_rst;
   logic lane_rst;
   logic north_rst;
@@ -323,6 +324,23 @@ module hrb_top #(
     end
   end
 
+  // One copy of the lane activity register for each partition's wake pin, so
+  // that each copy drives a single gate at the strip point nearest its pin.
+  // Shared, the register drove all eight gates and the launch gate over one
+  // net, and its buffered tree ran about 1,100 um to u_bank2's gate in the
+  // south strip (run top-40: -205.2 ps at SS at u_bank2/wake from lane_wake).
+  // The copies hold the same value as lane_wake at every edge.
+  for (genvar bank = 0; bank < NUM_BANKS; bank++) begin : gen_lane_wake
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (lane_rst) begin
+        lane_wake_bank[bank] <= 1'b0;
+      end else begin
+        lane_wake_bank[bank] <= lane_active;
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (fill_rst) begin
       east_wake <= '0;
@@ -331,7 +349,7 @@ module hrb_top #(
     end
   end
 
-  assign wake = {NUM_BANKS{lane_wake}} | east_wake;
+  assign wake = lane_wake_bank | east_wake;
 
   // Register the swap engine's coming work at the east edge for the gate of
   // its registers there
