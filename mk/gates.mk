@@ -7,13 +7,13 @@
 # which moves every fill return's buffer write by one edge, the two-entry
 # miss ports, which take a grant while a port waits for miss_ready, and the
 # registered ready flags with the lane ingress's copies of them, which raise
-# lane_ready two edges later after reset, and the swap list's registered read
+# lane_ready two edges later after reset, the swap list's registered read
 # port, which moves a list read's acknowledge by one more edge and paces the
-# walk.
+# walk, and the register block's sampler read, acknowledged one edge later.
 GATE_BASE := 044accb
 GATE_BASE_PATCHES := tests/cases/gate_base_list_read.patch tests/cases/gate_base_fill_stage.patch \
 	tests/cases/gate_base_miss_ports.patch tests/cases/gate_base_ready_stage.patch \
-	tests/cases/gate_base_read_port.patch
+	tests/cases/gate_base_read_port.patch tests/cases/gate_base_sample_read.patch
 GATE_BUILD := build/gate_equivalence
 GATE_BANK_COUNTS ?= 8 6
 GATE_SEEDS ?= 1 2 3 4

@@ -69,11 +69,13 @@ endef
 # flop, since the register block then takes the payload one edge sooner. The
 # read data check must fail on a register block that acknowledges a list read
 # at the edge at which the swap engine loads the entry, one edge before the
-# read data is loaded.
+# read data is loaded, and on one that acknowledges a sampler read at the
+# edge that takes it, one edge before its data is loaded.
 ahb-hold-bad:
 	$(call hold_reject,one_flop_sync,rtl/hrb_top.sv,'/hrb_sync u_req_sync (/$(comma)/);/c\  always_ff @(posedge clk) xfer_req_seen <= ~north_rst & xfer_req;',FAIL: payload)
-	$(call hold_reject,early_list_ack,rtl/hrb_csr.sv,'s/if ((access & ~list_access) | list_read_done)/if ((access \& ~list_access) | list_read)/',FAIL: rdata)
-	@echo "ahb-hold-bad: PASS, both broken handshakes were rejected"
+	$(call hold_reject,early_list_ack,rtl/hrb_csr.sv,'s/if ((access & ~list_access & ~sample_access) | list_read_done | sample_read)/if ((access \& ~list_access \& ~sample_access) | list_read | sample_read)/',FAIL: rdata)
+	$(call hold_reject,early_sample_ack,rtl/hrb_csr.sv,'s/if ((access & ~list_access & ~sample_access) | list_read_done | sample_read)/if ((access \& ~list_access) | list_read_done)/',FAIL: rdata)
+	@echo "ahb-hold-bad: PASS, the three broken handshakes were rejected"
 
 # Run the bench of top-test on a broken copy of one top file and expect one
 # of its checks to fail. $(1) case, $(2) sed expression, $(3) FAIL line,

@@ -62,6 +62,9 @@ module hrb_csr #(
   logic list_read;
   logic list_read_done;
   logic list_read_entry;
+  logic sample_access;
+  logic sample_read;
+  logic [31:0] sample_value_q;
   logic is_ctrl;
   logic is_count;
   logic is_interval;
@@ -76,16 +79,18 @@ module hrb_csr #(
   logic [31:0] sample_value;
 
   // Take each request once, then hold the acknowledge until the request falls.
-  // A list read is acknowledged two edges later, at the edge that loads its data.
-  assign access = req_seen & ~ack & ~list_read & ~list_read_done & fabric_up;
+  // A list read is acknowledged two edges later, at the edge that loads its
+  // data, and a sampler read one edge later.
+  assign access = req_seen & ~ack & ~list_read & ~list_read_done & ~sample_read & fabric_up;
   assign write_access = access & write;
   assign read_access = access & ~write;
   assign list_access = read_access & is_list;
+  assign sample_access = read_access & is_sample;
 
   always_ff @(posedge clk) begin
     if (rst | ~fabric_up) begin
       ack <= 1'b0;
-    end else if ((access & ~list_access) | list_read_done) begin
+    end else if ((access & ~list_access & ~sample_access) | list_read_done | sample_read) begin
       ack <= 1'b1;
     end else if (~req_seen) begin
       ack <= 1'b0;
@@ -197,36 +202,54 @@ module hrb_csr #(
   assign sample_index = addr[4:1];
   assign sample_value = addr[0] ? {sample_count, 7'd0, sample_valid, sample_key[39:32]} : sample_key[31:0];
 
+  // Sampler read. The entry is taken at the edge that takes the request, as
+  // before, into a register of its own, and loaded into the read data one
+  // edge later with the acknowledge. The sampler's entry mux runs in the east
+  // strip and the read data register in the north strip: in one cycle the
+  // path missed setup at SS by up to 142.9 ps on 24 read data endpoints (run
+  // top-40, u_miss_sampler/valid[1] into u_csr/rdata[1]).
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      sample_read <= 1'b0;
+    end else begin
+      sample_read <= sample_access;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (sample_access) begin
+      sample_value_q <= sample_value;
+    end
+  end
+
   // Read data
   always_comb begin
     read_value = '0;
-    if (is_sample) begin
-      read_value = sample_value;
-    end else begin
-      case (addr)
-        10'h000: read_value = ID_VALUE;
-        10'h001: read_value = CONFIG_VALUE;
-        10'h002: read_value = {23'd0, sampler_enable, 8'd0};
-        10'h003: read_value = {18'd0, swap_done, 4'd0, banks_ready, mread_busy, fill_drain, swap_busy};
-        10'h004: read_value = {26'd0, swap_count};
-        10'h005: read_value = {24'd0, sample_interval};
-        10'h006: read_value = {14'd0, mread_way, 2'd0, mread_index, 3'd0, mread_kind, 1'b0, mread_bank};
-        10'h007: read_value = mread_data[31:0];
-        10'h008: read_value = mread_data[63:32];
-        default: read_value = '0;
-      endcase
-    end
+    case (addr)
+      10'h000: read_value = ID_VALUE;
+      10'h001: read_value = CONFIG_VALUE;
+      10'h002: read_value = {23'd0, sampler_enable, 8'd0};
+      10'h003: read_value = {18'd0, swap_done, 4'd0, banks_ready, mread_busy, fill_drain, swap_busy};
+      10'h004: read_value = {26'd0, swap_count};
+      10'h005: read_value = {24'd0, sample_interval};
+      10'h006: read_value = {14'd0, mread_way, 2'd0, mread_index, 3'd0, mread_kind, 1'b0, mread_bank};
+      10'h007: read_value = mread_data[31:0];
+      10'h008: read_value = mread_data[63:32];
+      default: read_value = '0;
+    endcase
   end
 
   always_ff @(posedge clk) begin
     if (list_read_done) begin
       rdata <= list_value;
-    end else if (read_access & ~is_list) begin
+    end else if (sample_read) begin
+      rdata <= sample_value_q;
+    end else if (read_access & ~is_list & ~is_sample) begin
       rdata <= read_value;
     end
   end
 
-  // Acknowledge, list read, command pulses still to clear, or a read result awaited
-  assign busy = ack | list_read | list_read_done | list_write | count_write | swap_start | sampler_clear | mread_start | mread_busy;
+  // Acknowledge, list or sampler read, command pulses still to clear, or a read result awaited
+  assign busy = ack | list_read | list_read_done | sample_read | list_write | count_write | swap_start | sampler_clear | mread_start | mread_busy;
 
 endmodule
