@@ -265,8 +265,13 @@ read data held stable while the request or acknowledge is up.
 
 The register block takes a request at the edge that ends the first cycle of
 the synchronized request. For a write, and for a read of any register outside
-the swap list, it raises the acknowledge and loads the read data at that
-edge. A read of `SWAP_KEY` or `SWAP_ENTRY` instead loads a read flag
+the swap list and the sampler's entries, it raises the acknowledge and loads
+the read data at that edge. A read of a sampler entry (`SAMPLE_KEY`,
+`SAMPLE_INFO`) takes the entry into a register of the register block at that
+edge, and loads it into the read data and raises the acknowledge one edge
+later, because the sampler's entry mux stands in the east strip and the read
+data register in the north strip, and in one cycle the path missed setup at
+SS by up to 142.9 ps on 24 read data endpoints (run top-40). A read of `SWAP_KEY` or `SWAP_ENTRY` instead loads a read flag
 (`list_read`) there, and the swap engine loads the entry's index into the
 read port's index register at the same edge. The list's read port is a
 32-to-1 mux over 59 bits in the swap engine that also feeds the walk's slot
@@ -296,7 +301,12 @@ issue stages, which stand between the decision and the launch. On run top-38 the
 took the miss ports' grant and the swap engine's issue decision, which
 raised `wake` one edge earlier than needed, and missed setup at SS by up to
 167 ps, because placement puts those registers near the partitions' pins,
-far from the units.
+far from the units. The lane activity register has one copy for each
+partition (`lane_wake_bank`), so that each copy drives only its own
+partition's wake gate. Shared with the launch gate, one register drove all
+eight gates, and its buffered net ran about 1,100 um to the gate of
+`u_bank2` in the south strip (run top-40: -205.2 ps at SS at
+`u_bank2/wake`). `lane_wake` itself stays for the launch gate.
 
 The top gates each of its strip units on `clk` in the same way, with one
 `hrb_clock_gate` at the root of the unit's part of the tree. Synthesis gates
