@@ -7,6 +7,116 @@
 # the middle channel (run top-35: -282.8 ps at u_lane_ingress/req_bucket[57]/SI).
 source $::env(HRB_ROOT)/flow/hrb_top/home_cells.tcl
 
+# Send the register that captures each partition output named in
+# HRB_NEAR_PIN_CAPTURE to the strip point nearest that output's pin, before
+# the chains are ordered. The held net from the pin then stays short, and the
+# register's own output, which repair may buffer, takes the distance. Left
+# with its unit, the swap engine's done_q[0] in the north strip's east end
+# took u_bank0's maint_done over 580 um of held wire from the south-west
+# (run top-40, flat timing: -285.9 ps at SS, -107.5 ps at FF).
+proc hrb_near_strip_point { block inst pin_x pin_y } {
+  set dbu [$block getDbUnitsPerMicron]
+  set core [$block getCoreArea]
+  set clearance [expr { 2 * $dbu }]
+  set x0 1e12
+  set y0 1e12
+  set x1 -1e12
+  set y1 -1e12
+  foreach bank [$block getInsts] {
+    if { [[$bank getMaster] getName] != "hrb_bank" } {
+      continue
+    }
+    set box [$bank getBBox]
+    set x0 [expr { min($x0, [$box xMin]) }]
+    set y0 [expr { min($y0, [$box yMin]) }]
+    set x1 [expr { max($x1, [$box xMax]) }]
+    set y1 [expr { max($y1, [$box yMax]) }]
+  }
+  set master [$inst getMaster]
+  set distances [list [list W [expr { $pin_x - $x0 }]] [list E [expr { $x1 - $pin_x }]] \
+    [list S [expr { $pin_y - $y0 }]] [list N [expr { $y1 - $pin_y }]]]
+  switch [lindex [lsort -real -index 1 $distances] 0 0] {
+    W { lassign [list [expr { $x0 - $clearance - [$master getWidth] }] $pin_y] x y }
+    E { lassign [list [expr { $x1 + $clearance }] $pin_y] x y }
+    S { lassign [list $pin_x [expr { $y0 - $clearance - [$master getHeight] }]] x y }
+    N { lassign [list $pin_x [expr { $y1 + $clearance }]] x y }
+  }
+  set x [expr { int(min(max($x, [$core xMin]), [$core xMax] - [$master getWidth])) }]
+  set y [expr { int(min(max($y, [$core yMin]), [$core yMax] - [$master getHeight])) }]
+  return [list $x $y]
+}
+
+set near_captured 0
+if { [info exists ::env(HRB_NEAR_PIN_CAPTURE)] } {
+  set block [ord::get_db_block]
+  foreach bank [$block getInsts] {
+    if { [[$bank getMaster] getName] != "hrb_bank" } {
+      continue
+    }
+    foreach iterm [$bank getITerms] {
+      set name [[$iterm getMTerm] getName]
+      set net [$iterm getNet]
+      if { ![$iterm isOutputSignal] || $net == "NULL" } {
+        continue
+      }
+      set listed 0
+      foreach pattern $::env(HRB_NEAR_PIN_CAPTURE) {
+        if { [string match $pattern $name] } {
+          set listed 1
+        }
+      }
+      if { !$listed } {
+        continue
+      }
+      set box [$iterm getBBox]
+      set pin_x [expr { ([$box xMin] + [$box xMax]) / 2 }]
+      set pin_y [expr { ([$box yMin] + [$box yMax]) / 2 }]
+      foreach sink [$net getITerms] {
+        set inst [$sink getInst]
+        if { $inst == $bank || ![$sink isInputSignal] } {
+          continue
+        }
+        # The register, or the gate that synthesis put ahead of its D pin
+        # for a synchronous reset (an AND2 in the swap engine) and the
+        # register that it alone drives
+        set moved {}
+        if { [regexp {DFF|SDF} [[$inst getMaster] getName]] && [[$sink getMTerm] getName] == "D" } {
+          set moved [list $inst]
+        } else {
+          foreach output [$inst getITerms] {
+            if { ![$output isOutputSignal] || [$output getNet] == "NULL" } {
+              continue
+            }
+            set loads {}
+            foreach load [[$output getNet] getITerms] {
+              if { [$load isInputSignal] } {
+                lappend loads $load
+              }
+            }
+            if { [llength $loads] == 1 && [[[lindex $loads 0] getMTerm] getName] == "D"
+                 && [regexp {DFF|SDF} [[[[lindex $loads 0] getInst] getMaster] getName]] } {
+              set moved [list $inst [[lindex $loads 0] getInst]]
+            }
+          }
+        }
+        foreach cell $moved {
+          lassign [hrb_near_strip_point $block $cell $pin_x $pin_y] x y
+          $cell setLocation $x $y
+          puts "Capture cell [$cell getName] of [$bank getName]/$name sent to ([expr { $x / 1000.0 }], [expr { $y / 1000.0 }])"
+        }
+        if { [llength $moved] > 0 } {
+          incr near_captured
+        }
+      }
+    }
+  }
+  # Each listed output must have found its register
+  if { $near_captured == 0 } {
+    error "HRB_NEAR_PIN_CAPTURE: no capture register found for $::env(HRB_NEAR_PIN_CAPTURE)"
+  }
+}
+puts "Sent $near_captured partition output capture registers to the strip nearest each pin"
+
 source $::env(HRB_ROOT)/flow/lib/scan_stitch.tcl
 
 # Move each partition pin's driver, and the gate that drives it, to the strip
