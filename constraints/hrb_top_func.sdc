@@ -129,3 +129,22 @@ if {[llength $chain_inputs]} {
   set_max_delay 1000 -from $chain_inputs
   set_max_delay 1000 -ignore_clock_latency -to $chain_outputs
 }
+
+# In the flow only, the chain inputs get shift mode's hold launch, at the
+# mean clock arrival, so that hold repair sees them: with no input delay the
+# flow left scan_in[51] into u_swap_engine/fill_buffer[1011]/SI unrepaired,
+# and shift hold missed by 95.3 ps at SS and 50.2 ps at FF (run top-40).
+# Every chain but the last starts on clk in shift; the last, on hclk. The
+# launch is 50 ps early: on run 40's tree this constraint gave that path
+# -5.4 ps at FF with placement parasitics, 45 ps better than sign-off found
+# on the routed top.
+if {[info exists ::env(HRB_SCAN_FREE)] && [llength $chain_inputs]} {
+  set fabric_chain_input [get_ports "scan_in\[[expr {[llength [get_ports scan_in*]] - 1}]\]"]
+  foreach input $chain_inputs {
+    if {[get_full_name $input] eq [get_full_name $fabric_chain_input]} {
+      set_input_delay {*}$fabric -min -50 $input
+    } else {
+      set_input_delay {*}$core -min -50 $input
+    }
+  }
+}
