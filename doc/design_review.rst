@@ -16,8 +16,8 @@ from a review. Its RTL fix is in. The idle power check on routed top run
 32, with the root gates of R15 to R19, reads 19.3% against 15% (37.3% on
 run 21 before them). R20 comes from the timing of run top-30's routed
 top, and R21 from that of run top-35, not from a review. R22 to R27 come
-from reading the sign-off reports of runs bank-29 and top-38, not from a
-review.
+from reading the sign-off reports of runs bank-29 and top-38, and R28 to
+R30 from those of run top-40, not from a review.
 Each finding below was worked through a concrete case, and the specification
 was fixed where it held. The last column names the bench run
 (`+test=NAME` of the top-level testbench) or flow run that covers it.
@@ -442,3 +442,40 @@ was fixed where it held. The last column names the bench run
        part costs, and `make check-idle-power` now prints the power by unit
        and kind.
      - `make check-idle-power`; run top-40 (21.1%: open)
+   * - R28
+     - One register of lane activity drove the eight partitions' wake gates
+       and the launch gate over one net. Its buffered tree reached the gate
+       of `u_bank2` in the south strip over about 1,100 um, by way of the
+       north and east strips (run top-40: -205.2 ps at SS at
+       `u_bank2/wake`); with SS delays in simulation, bank 2 gave no
+       response (`make check-latency-sdf`).
+     - high
+     - One copy of the register for each partition's wake pin
+       (`lane_wake_bank`), each driving only its own gate; `lane_wake`
+       stays for the launch gate.
+     - `make top-test`, `make gate-equivalence`, bench, coverage and
+       mutants on commit 1291a64; release run 1.0
+   * - R29
+     - The swap engine's `done_q` registers stood with their unit in the
+       north strip's east end, so `maint_done` from `u_bank0` crossed the
+       die as one held wire of about 580 um (run top-40, flat timing:
+       -285.9 ps at SS, 1.61 ns of slew at the reset gate ahead of
+       `done_q[0]`). The sampler's entry mux in the east strip fed the
+       register block's read data in the north strip in one cycle (-142.9
+       ps at SS on 24 endpoints).
+     - medium
+     - The flow sends each `maint_done` capture register to the strip
+       point nearest its pin (`HRB_NEAR_PIN_CAPTURE`). A sampler entry read
+       is loaded into the read data one edge later, from a register of its
+       own, like a list read.
+     - `make check-flat`; `make ahb-hold-bad` (an early sampler
+       acknowledge is rejected); release run 1.0
+   * - R30
+     - The flow's functional SDC bounded the scan inputs by a one-cycle
+       maximum only, so hold repair never saw them, and shift hold missed
+       by 95.3 ps at SS from `scan_in[51]` (run top-40).
+     - medium
+     - In the flow only, the chain inputs get shift mode's hold launch at
+       the mean clock arrival, 50 ps early to cover the 45 ps by which run
+       40's placed estimate was better than sign-off.
+     - sign-off's slack check in shift mode; release run 1.0

@@ -43,8 +43,10 @@ report calls for it (see the specification's introduction). The changes
 since the freeze, each with its report line from run top-38 in its commit,
 are: a copy of each partition's ready flag in the west strip before the
 AND, the lane hash ahead of the skid buffer, a registered swap list read
-port, and `east_wake` from registers alone. They have been through layout
-in run top-40.
+port, and `east_wake` from registers alone (through layout in run top-40),
+then, from run top-40's reports, one lane wake register for each
+partition's wake pin (commit 1291a64) and a sampler entry read loaded one
+edge later (commit 5008168).
 
 ![The routed top of run top-40, M6 (orange) and M7 (blue) only: the response bus runs down M7 over the columns, the row buses cross on M6](runs/hrb_top_routed.png)
 
