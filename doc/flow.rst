@@ -225,13 +225,7 @@ inputs, which repair may buffer, take the distance. Left to the placer, the
 buffers went near their pins and the held wires from the gates ran 370 um
 (runs top-33 and top-34). Moved beside the gate alone, the driver of
 `u_bank0/wake` stood at the east mouth of the channel between the rows, 380
-um from its pin (run top-35: 832 ps of slew and -260 ps). In the same step,
-the register that captures each partition output named in
-`HRB_NEAR_PIN_CAPTURE` (`maint_done`), with the reset gate that synthesis
-put ahead of its D pin, goes to the strip point nearest the pin, before the
-chains are ordered: left with the swap engine in the north strip's east end,
-`done_q[0]` took `u_bank0`'s `maint_done` over 580 um of held wire (run
-top-40, flat timing: -285.9 ps at SS). The top estimates signal wires on M6 and M7, where the buses run,
+um from its pin (run top-35: 832 ps of slew and -260 ps). The top estimates signal wires on M6 and M7, where the buses run,
 and repairs setup after detailed placement by sizing and Vt swaps only,
 because any buffering move on a held net stops `repair_timing` (ODB-0373).
 The stock placement repair step is not run at the top. Before
@@ -295,12 +289,7 @@ tenth of the insertion delay has to be made up on every input. The repair's
 margin (`HOLD_SLACK_MARGIN`) is in the SDC's unit, ps: the partition's 0.04
 and the top's 0.02 were meant as ns and taken as hundredths of a ps
 (runs/bank-23-eco-hold.rst). The partition now repairs to 6 ps; at 15 ps it
-reached the repair's buffer limit. The top repairs to 12 ps (see the
-config's note). The top's scan inputs carry only a one-cycle bound in the
-functional SDC, so in the flow alone (`HRB_SCAN_FREE`) they also get shift
-mode's hold launch, at the mean clock arrival: without it `scan_in[51]`
-reached its first flop unrepaired and shift hold missed by 95.3 ps at SS
-(run top-40).
+reached the repair's buffer limit. The top keeps 0.02 until its next run.
 
 The partition's tree is estimated and routed on M4 and M5. Runs 7 to 10 of
 the partition (runs/bank-07-clock-tree.rst) compare the variants.

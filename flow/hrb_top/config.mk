@@ -52,9 +52,6 @@ export DETAIL_PLACEMENT_ARGS = -max_displacement {100 60}
 export PRE_DETAIL_PLACE_TCL = $(HRB_TOP)/legalize.tcl
 export HRB_RESET_STEP    = 100
 export POST_GLOBAL_PLACE_TCL = $(HRB_TOP)/global_place_post.tcl
-# Partition outputs whose capture register stands at the strip point nearest
-# the pin (global_place_post.tcl)
-export HRB_NEAR_PIN_CAPTURE = maint_done
 export HRB_SCAN_MAX_LENGTH = 1000
 export HRB_PORT_BUFFER    = BUFx2_ASAP7_75t_L
 export HRB_SCAN_EXCLUDE   = *_sync/*
