@@ -464,10 +464,13 @@ was fixed where it held. The last column names the bench run
        register block's read data in the north strip in one cycle (-142.9
        ps at SS on 24 endpoints).
      - medium
-     - The flow sends each `maint_done` capture register to the strip
-       point nearest its pin (`HRB_NEAR_PIN_CAPTURE`). A sampler entry read
-       is loaded into the read data one edge later, from a register of its
-       own, like a list read.
+     - A sampler entry read is loaded into the read data one edge later,
+       from a register of its own, like a list read. For `maint_done`, the
+       flow sent each `done_q` register to the strip point nearest its pin
+       on a first release attempt (commit beda26e), but those registers
+       feed the swap engine's root gate enable, whose south strip copies
+       then missed setup by up to 313.7 ps at global route; the move was
+       reverted and the `maint_done` miss stays open.
      - `make check-flat`; `make ahb-hold-bad` (an early sampler
        acknowledge is rejected); release run 1.0
    * - R30
