@@ -16,6 +16,7 @@ foreach clock [all_clocks] {
   }
 }
 set buffered 0
+set port_buffers {}
 foreach port [$block getBTerms] {
   set net [$port getNet]
   if { $net eq "NULL" || [$port getSigType] ne "SIGNAL" || [lsearch -exact $clock_ports [$port getName]] >= 0 } {
@@ -35,6 +36,11 @@ foreach port [$block getBTerms] {
   set name "port_buffer_$buffered"
   set inst [odb::dbInst_create $block $port_buffer $name]
   set inner [odb::dbNet_create $block "${name}_net"]
+  # The port keeps its own net, whose name the netlist gives the port: on
+  # run top-41 the output ports were moved to the new net instead, so the
+  # netlist wrote the partitions' scan outputs as the ports' names, and
+  # sign-off found 40 loops through scan_out and the gate-level bench did
+  # not build
   if { [$port getIoType] eq "INPUT" } {
     foreach iterm [$net getITerms] {
       $iterm disconnect
@@ -43,20 +49,27 @@ foreach port [$block getBTerms] {
     [$inst findITerm A] connect $net
     [$inst findITerm Y] connect $inner
   } else {
-    $port disconnect
-    $port connect $inner
-    [$inst findITerm A] connect $net
-    [$inst findITerm Y] connect $inner
+    foreach iterm [$net getITerms] {
+      $iterm disconnect
+      $iterm connect $inner
+    }
+    [$inst findITerm A] connect $inner
+    [$inst findITerm Y] connect $net
   }
   $net setDoNotTouch $held
   $inner setDoNotTouch $held
   lassign [$port getFirstPinLocation] found x y
   $inst setLocation $x $y
   $inst setPlacementStatus PLACED
-  $inst setDoNotTouch 1
+  lappend port_buffers $inst
   incr buffered
 }
+# Tie the supplies before the buffers are held: on run top-41 the held
+# buffers kept no supply connection (166 pins on no net at sign-off)
 global_connect
+foreach inst $port_buffers {
+  $inst setDoNotTouch 1
+}
 puts "Port buffers added: $buffered"
 
 
