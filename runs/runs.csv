@@ -79,3 +79,6 @@ top-38-signoff,2026-12-28,hrb_top,make signoff's targets from a clean checkout o
 bank-30-signoff,2026-12-28,hrb_bank,clock pin buffer and strong output drivers; GDS with the ECO stage; sign-off FAIL on electrical only (3 ECO delay cells over 320 ps of slew ahead of remap SRAM pins),0.006,0.000,0.004,0,0,2589.9,-
 bank-31-signoff,2026-12-28,hrb_bank,ECO puts a buffer after a delay cell that drives an SRAM pin's wire; SIGNOFF PASS (27 checks; lock not applicable in the worktree),0.006,0.000,0.005,0,0,2590.1,14427
 top-40-signoff,2026-12-28,hrb_top,closure pass 1: partition clock branches on M7; port registers balanced as a group; hold margin 12 ps and launch-side delay cells; strip slew repair; RTL changes of the closure; detailed route 0 violations after 8 iterations; SIGNOFF OPEN on slack clocks electrical,-0.205,-11.042,-0.095,0,0,11081.1,62408
+top-41-signoff,2026-12-28,hrb_top,run 40's placement with port buffers and capture-side hold cells; detailed route 0 violations after 19 iterations; SIGNOFF FAIL: the port buffers broke the netlist at scan_out (40 loops) and left 166 supply pins unconnected; open slack clocks electrical,-0.198,-12.110,-0.100,0,0,-,-
+release-attempt-1,2026-12-28,hrb_top,clean clone on d573d14 (lane wake copies; sampler read; scan input hold; maint_done capture moved); stopped at detailed route: global route -618.8 ps at lane_wake_bank[2]/D and -313.7 ps at the swap gate's south strip copies,-0.619,-,-0.120,0,-,-,-
+release-attempt-2,2026-12-28,hrb_top,clean clone on d099556 (capture move reverted; wake copies homed west); global route -316.9 ps setup before driver sizing and -84.5 ps hold; stopped in detailed route since it carried run 41's port buffer faults,-0.317,-,-0.084,0,-,-,-
