@@ -347,3 +347,65 @@ row 0 at both corners, because their clock branches reach the pins late
 and slow (at FF, 402 ps with 613 ps of slew at `u_bank2/clk`). The bus
 wires on M6 and M7 come to at most 32.1% of M6's and 11.5% of M7's track
 length over the partitions.
+
+On run top-40, the closure's first pass on partition run bank-31
+(runs/top-40-closure.rst), `make bus-report-top` and `make check-flat` read
+by bus in func:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bus
+     - Routed length, mean and longest
+     - Share on M6 and M7
+     - Setup slack at SS
+     - Hold slack at SS
+     - Hold slack at FF
+   * - request row bus
+     - 303 um, 422 um
+     - 92%
+     - +186.8 ps
+     - +35.5 ps
+     - -7.2 ps
+   * - lane credits
+     - 209 um, 425 um
+     - 40%
+     - -51.9 ps
+     - +129.2 ps
+     - +83.4 ps
+   * - responses
+     - 113 um, 568 um
+     - 79%
+     - +234.7 ps
+     - +11.9 ps
+     - -36.7 ps
+   * - maintenance
+     - 297 um, 529 um
+     - 93%
+     - -125.9 ps
+     - +29.9 ps
+     - +13.6 ps
+   * - return bus
+     - 174 um, 486 um
+     - 69%
+     - -285.9 ps
+     - +87.9 ps
+     - +30.0 ps
+
+The partition clock branches on M7 took the request and maintenance hold
+misses from -120.7 and -132.3 ps at FF to -7.2 and +13.6 ps. Setup now
+misses on three buses. The maintenance bus misses by 125.9 ps at SS from
+`u_swap_engine/maint_valid[0]` in the north strip's east end into the leaf
+clock gates of `u_bank0` in the south-west corner. The return bus misses by
+285.9 ps on `maint_done` of `u_bank0` into the swap engine's `done_q[0]`
+over the same distance back: moving that register to the strip nearest the
+pin fed the swap engine's root gate enable from across the die and was
+reverted (runs/top-41-closure.rst). The lane credits miss by 51.9 ps, 60%
+of their length still below M6 behind the partition's port drivers (on run
+top-41: -198.3 ps at SS into `u_lane_ingress/credit_q[24]` from `u_bank3`).
+The responses miss hold at FF by 36.7 ps at the stations behind `u_bank2`.
+No bus has repeaters: a repeater could stand only over a partition or in a
+channel, which the floorplan keeps free of cells, so each bus is held
+unrepeated and only its driver is sized. The bus wires on M6 and M7 come
+to at most 32.3% of M6's and 11.5% of M7's track length over the
+partitions.
