@@ -105,6 +105,64 @@ for the top's clock-to-output or the wire. Inputs are driven by a
 BUFx2_ASAP7_75t_L. Outputs carry 60 fF, the capacitance of 340 um of M6 and
 the far register, and the responses 30 fF for 190 um of M7.
 
+Measured slack on each side of the boundary
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The table gives, for each pin group, the worst setup and hold slack inside
+the partition against its budget, and outside it across the boundary in
+flat timing of both levels. Inside: `make partition-pin-slack` on run
+bank-31's final database with its sign-off parasitics (the partition's own
+constraints, func). Outside: `make check-flat` on top run 40 with partition
+run bank-31 (the worst path through the group's pins, func), and for the
+wake pins the top's sign-off of run 40, which times the partition by its
+views. Run 40 is the best routed top so far (runs/top-40-closure.rst);
+the closure runs after it have not yet given a better one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Budget inside
+     - Inside, setup SS / hold SS / setup FF / hold FF
+     - Outside, setup SS / hold SS / hold FF
+   * - request row bus (in)
+     - 350 ps
+     - +16.3 / +18.5 / +138.9 / +11.9 ps
+     - +186.8 / +35.5 / -7.2 ps
+   * - lane credits (out)
+     - 350 ps
+     - +83.6 / +112.9 / +177.6 / +53.5 ps
+     - -51.9 / +129.2 / +83.4 ps
+   * - responses (out)
+     - 350 ps
+     - +161.1 / +93.9 / +246.0 / +39.1 ps
+     - +234.7 / +11.9 / -36.7 ps
+   * - maintenance and return credit (in)
+     - 350 ps
+     - +10.5 / +16.2 / +111.3 / +11.2 ps
+     - -125.9 / +29.9 / +13.6 ps
+   * - return bus and done (out)
+     - 350 ps
+     - +26.6 / +114.5 / +124.6 / +52.2 ps
+     - -285.9 / +87.9 / +30.0 ps
+   * - wake (in)
+     - 350 ps
+     - +128.4 / +50.2 / +198.3 / +35.5 ps
+     - -205.2 ps at SS (top sign-off, `u_bank2/wake`)
+   * - ready (out)
+     - 350 ps
+     - +147.0 / +136.4 / +221.3 / +74.3 ps
+     - met (not among the top's or the flat check's misses)
+
+Inside, every group meets its budget at both corners. Outside, the misses
+are the long wires of the top's share: the maintenance bus and the return
+bus's `maint_done` between the swap engine in the north strip's east end and
+`u_bank0` in the south-west corner, the credit wires into the west strip,
+the wake wire to `u_bank2` from the shared lane activity register (one copy
+a partition since commit 1291a64, not yet through a signed-off run), and
+hold at FF at the response stations behind `u_bank2` and on the request
+bus into `u_bank4`. The bus plan gives the causes.
+
 Maintenance valid
 ^^^^^^^^^^^^^^^^^
 

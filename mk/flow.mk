@@ -195,6 +195,15 @@ bus-slack-top:
 	  HRB_SETUP=flow/hrb_top/setup.tcl PLATFORM_DIR=$(FLOW_PLATFORM) \
 	  $(OPENROAD) -exit -no_splash -threads $(NUM_CORES) scripts/bus_slack.tcl 2>&1 | grep '^bus:'
 
+# Inside slack of the partition's pin groups at SS and FF, for the timing
+# budgets document
+partition-pin-slack:
+	@for corner in SS FF; do \
+	  CORNER=$$corner PLATFORM_DIR=$(FLOW_PLATFORM) $(OPENROAD) -exit -no_splash -threads 2 scripts/partition_pin_slack.tcl \
+	    > build/hrb_bank/pin_slack_$$corner.log 2>&1 || { tail -3 build/hrb_bank/pin_slack_$$corner.log; exit 1; }; \
+	  grep '^inside:' build/hrb_bank/pin_slack_$$corner.log; \
+	done
+
 bus-report-top:
 	@HRB_ODB=build/hrb_top/final.odb $(OPENROAD) -exit -no_splash scripts/bus_report.tcl > build/hrb_top/bus_report.log 2>&1
 	@python3 scripts/bus_report.py build/hrb_top/bus_report.log
