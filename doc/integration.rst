@@ -158,8 +158,12 @@ its partitions 120 ps after its strip registers by design. The port budgets
 count from the mean arrival at the block's registers, so balance your
 interface registers against that arrival and not against the pin. The
 timing models carry the insertion delay as the clock pin's
-`min_clock_tree_path` and `max_clock_tree_path` arcs. For `clk` they give
-480 and 508 ps at SS, and 298 and 374 ps at FF, on run top-38. The SDC
+`min_clock_tree_path` and `max_clock_tree_path` arcs. For `clk` they gave
+480 and 508 ps at SS, and 298 and 374 ps at FF, on run top-38. On run
+top-40 the models give 513.6 ps for the minimum and 362.2 ps for the maximum
+at SS (rise), and 309.3 and 223.0 ps at FF: the maximum below the minimum,
+which has not been explained. Until it is, take the insertion from the
+netlist, the SPEF and the SDC rather than from these two arcs. The SDC
 files name the register that stands at the mean arrival as the reference
 pin of every port delay.
 
@@ -232,14 +236,14 @@ sign-off's drop check uses them. The specification shares its static drop
 limit of 2.5% per rail out as 0.8% inside a partition and 1.7% at the top
 (section Power), and the analysis takes each feed point as an ideal source.
 The drop in your bumps, package and grid above M9 is therefore not covered
-by that limit. On run
-bank-29 the partition dropped 0.48%, and on run top-38 the top dropped
-1.16% on `VDD` and 1.56% on `VSS`.
+by that limit. On run bank-31 the partition dropped 0.48%, and on run
+top-40 the top dropped 1.22% on `VDD` and 1.69% on `VSS` (run top-38: 1.16%
+and 1.56%).
 
 The SRAM power in that analysis is the specification's estimate: 5 mW for
 each 256x128 macro, 4 mW for the 64x256 macro and 1.5 mW for the 64x64
 register file, 15.5 mW for each partition and 124 mW for the block. The
-partition's power under the sustained workload (37.5 mW on run bank-29)
+partition's power under the sustained workload (37.6 mW on run bank-31)
 includes them, so it is an estimate too.
 
 Routing and keep-outs
@@ -356,16 +360,20 @@ netlist's ports, links each timing model as a single instance in OpenSTA and
 reports a path through it, and times the netlist with each mode's SDC and
 the SS parasitics. It fails on any warning while a view is read. On run
 top-38 the functional SDC read back gave -553.1 ps of setup and -70.4 ps of
-hold at SS, as sign-off did.
+hold at SS, as sign-off did; on run top-40, -205.2 ps and -25.3 ps, again
+as sign-off did.
 
 Open points
 -----------
 
-The block is not signed off. On run top-38 the top misses setup at SS by up
-to 553.1 ps, hold at FF by up to 109.6 ps, port register skew, data slew and
-clock pin slew, and the flat timing across both levels misses as well
-(`signoff/pending` gives each figure). The views of that run carry these
-misses. They will be written again from the closing run.
+The block is not signed off, and release 1.0 has not been made. On run
+top-40, the best routed top so far, the top misses setup at SS by up to
+205.2 ps, hold at FF by up to 49.0 ps, shift hold by up to 95.3 ps, port
+register skew (53.6 ps against 50 ps) and data slew (2,022 pins), the
+partition clock pins' arrival window (19.4 ps against 15 ps), and the flat
+timing across both levels misses as well (`signoff/pending` gives each
+figure). Views built by `make views` from that run carry these misses. They
+will be written again from the closing run.
 
 - The SRAM macros have typical views only. Every corner's views time them
   with that view and a 10% derate each way, so every figure on a path
@@ -382,5 +390,10 @@ misses. They will be written again from the closing run.
   inputs without arcs. The scan inputs keep their functional hold arcs,
   which are long because the partitions are clocked late, so keep `scan_in`
   steady in functional mode.
-- The idle standard-cell power was 20.9% of the workload's on run top-38,
+- The idle standard-cell power was 21.1% of the workload's on run top-40
+  (20.9% on run top-38),
   against the specification's 15%.
+- On run top-40's final netlists with SS delays annotated (`make
+  check-latency-sdf`), bank 2 gave no response, most likely through the
+  setup miss at its `wake` pin; without delays every bank answers in 7
+  cycles.
