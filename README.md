@@ -35,6 +35,15 @@ clock branches now run on one M7 column each, and their pins see at most
 pins' arrival window and idle power (21.1%) still fail. Every open item
 stands in `signoff/pending` with its figure.
 
+Run top-41 (runs/top-41-closure.rst) added a buffer at every bare port and
+hold cells at the capture side. Its port buffers broke the netlist at the
+scan outputs and left their supplies unconnected, so its sign-off failed
+(fixed in commit d8c2fba); run 40 stays the best signed-off top. Two
+clean-clone attempts at release 1.0 were stopped (a register move that fed
+a root gate enable from across the die, then run 41's port buffer faults),
+and **release 1.0 has not been made**: a clean `make signoff` takes about
+four hours, and the closure is not done.
+
 **RTL: frozen at commit 3f73ae2, with the closure's changes since.** The
 freeze added two-entry buffers at the miss ports, a register stage at the
 fill port, and the AND of the partitions' ready flags registered in the
