@@ -82,3 +82,5 @@ top-40-signoff,2026-12-28,hrb_top,closure pass 1: partition clock branches on M7
 top-41-signoff,2026-12-28,hrb_top,run 40's placement with port buffers and capture-side hold cells; detailed route 0 violations after 19 iterations; SIGNOFF FAIL: the port buffers broke the netlist at scan_out (40 loops) and left 166 supply pins unconnected; open slack clocks electrical,-0.198,-12.110,-0.100,0,0,-,-
 release-attempt-1,2026-12-28,hrb_top,clean clone on d573d14 (lane wake copies; sampler read; scan input hold; maint_done capture moved); stopped at detailed route: global route -618.8 ps at lane_wake_bank[2]/D and -313.7 ps at the swap gate's south strip copies,-0.619,-,-0.120,0,-,-,-
 release-attempt-2,2026-12-28,hrb_top,clean clone on d099556 (capture move reverted; wake copies homed west); global route -316.9 ps setup before driver sizing and -84.5 ps hold; stopped in detailed route since it carried run 41's port buffer faults,-0.317,-,-0.084,0,-,-,-
+bank-32-signoff,2026-12-28,hrb_bank,the partition of the second clean-clone attempt (commit d099556); came out as run bank-31 figure for figure; SIGNOFF PASS (27 checks; lock not applicable in the worktree),0.006,0.000,0.005,0,0,2590.1,-
+top-42-signoff,2026-12-28,hrb_top,closure pass 3: lane wake copies homed west; sampler read one edge later; scan input hold launch in the flow; port buffers fixed; detailed route 0 violations after 9 iterations; SIGNOFF FAIL on ir (VSS 1.74%); open slack clocks electrical; setup -492.7 ps at lane_wake_bank[2] from the lane reset's detour,-0.493,-13.480,-0.038,0,0,-,-
