@@ -44,6 +44,18 @@ a root gate enable from across the die, then run 41's port buffer faults),
 and **release 1.0 has not been made**: a clean `make signoff` takes about
 four hours, and the closure is not done.
 
+Run top-42 (runs/top-42-closure.rst), the second attempt's placement taken
+on with the port buffer fix, gives `SIGNOFF FAIL hrb_top: 24 passed;
+failed: ir; open: slack, clocks, electrical`, and its partition (run
+bank-32, rebuilt in the clean clone) passes as run bank-31 did, figure for
+figure. Hold at FF fell to -37.8 ps on 74 endpoints, no shift hold miss
+starts at a scan input any more, capacitance and the port buffers pass, and
+port skew misses only at FF on one register (52.2 ps). But the lane wake
+copies made setup worse (-492.7 ps, through the lane reset's detour to an
+inverter that placement had put beside them before they were homed), and
+the drop on VSS rose to 1.74% against 1.7%. Run 40 therefore stays the best
+signed-off top, and the tables below are run 40's.
+
 **RTL: frozen at commit 3f73ae2, with the closure's changes since.** The
 freeze added two-entry buffers at the miss ports, a register stage at the
 fill port, and the AND of the partitions' ready flags registered in the
