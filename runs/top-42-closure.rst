@@ -109,3 +109,31 @@ netlist items pass.
 
 Run 42 is not better than run 40 on setup, and worse on IR (VSS 1.74%), so
 run 40 stays the best signed-off top.
+
+The project's own checks on run 42
+----------------------------------
+
+`make -k checks` in the worktree, on run 42's final netlists with partition
+run bank-32:
+
+.. code-block:: text
+
+   check-xreset: PASS, xreset_unknown_samples 0 in 512 clk and 306 hclk cycles
+   check-slvt: PASS, slvt_share_pct 10.94 (at most 28)
+   check-utilization: PASS, utilization_pct 53.08
+   check-scan hrb_bank: PASS, 5 chains flush, longest 771 flops
+   check-scan hrb_top: PASS, 56 chains flush, longest 982 flops
+   check-skew hrb_bank: PASS, port_skew_spread_ps 24.5 (at most 50)
+   check-skew hrb_top: FAIL, port_skew_spread_ps 61.5 (at most 50), 3 failures
+   check-bank-clock: PASS, slew 89.8 ps (at most 100), arrival within 11.0 ps of the mean (at most 15)
+   check-flat: FAIL, flat_setup_wns_ps -492.7, flat_hold_wns_ps -37.8
+     (func: setup -492.7 ps at SS and -236.2 ps at FF, hold -33.1 ps at SS
+     and -37.8 ps at FF; shift: hold -0.5 ps at FF)
+   check-idle-power: FAIL, idle_power_pct 21.10 (at most 15)
+     (7.280 mW idle against 34.500 mW; the power tool reports three
+     significant figures, which is why run 40 gave the same two figures)
+
+The partition clock pins now meet their window (run 40: 19.4 ps from the
+mean): the branch trim that came with run 41 works once the port buffers
+no longer disturb the netlist. Flat hold in shift mode is nearly met
+(-0.5 ps at FF, run 40: met at both corners after its own misses at SS).
