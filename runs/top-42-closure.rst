@@ -135,5 +135,5 @@ run bank-32:
 
 The partition clock pins now meet their window (run 40: 19.4 ps from the
 mean): the branch trim that came with run 41 works once the port buffers
-no longer disturb the netlist. Flat hold in shift mode is nearly met
-(-0.5 ps at FF, run 40: met at both corners after its own misses at SS).
+no longer disturb the netlist. Flat hold in shift mode misses by 0.5 ps
+at FF (run 40: +2.6 ps).
