@@ -88,7 +88,7 @@ edge later (commit 5008168).
 | Setup and hold, top, extracted | no negative slack | func: setup -205.2 ps at SS (212 endpoints, 11.0 ns), hold -49.0 ps at FF (509 endpoints); shift: setup met, hold -95.3 ps at SS and -50.2 ps at FF; run 38: setup -553.1 ps on 468, hold -109.6 ps on 1,449 | sign-off of run top-40 |
 | Flat timing across both levels | no negative slack | func: setup -285.9 ps at SS and -107.5 ps at FF (`maint_done` of `u_bank0`), hold -49.0 ps at FF; shift met (run 38: setup -553.1 ps, hold -132.3 ps) | `make check-flat` on runs top-40 and bank-31 |
 | Clock pin slew at TT | at most 60 ps | partition 39.6 ps; top 49.0 ps (run 38: 66.1 ps) | sign-off of runs bank-31 and top-40 |
-| Partition clock pins, SS, TT and FF | slew at most 100 ps, arrival within 15 ps of the eight pins' mean | slew 88.3 ps, arrival within 19.4 ps (run 38: 612.7 ps and 108.4 ps) | `make check-bank-clock` on run top-40 |
+| Partition clock pins, SS, TT and FF | slew at most 100 ps, arrival within 15 ps of the eight pins' mean | slew 88.3 ps, arrival within 19.4 ps (run 38: 612.7 ps and 108.4 ps); run 42: slew 89.8 ps, within 11.0 ps, passes | `make check-bank-clock` on runs top-40 and top-42 |
 | Skew at the port registers | within 50 ps of the mean | partition 24.5 ps; top 53.5 ps at SS and 58.4 ps at FF (sign-off: 53.6 ps on 5 of 3,754 registers; run 38: 108.1 ps) | `make check-skew` on runs bank-31 and top-40; sign-off of both |
 | Data slew, capacitance, port buffers | at most 320 ps, Liberty's capacitance, a buffer at each port | partition met; top 2,022 pins over the slew limit at SS (run 38: 3,342), 5 over capacitance, 82 ports without a buffer | sign-off of runs bank-31 and top-40 |
 | Static IR drop | 0.8% partition, 1.7% top | partition 0.48%; top 1.69% | sign-off of runs bank-31 and top-40 |
