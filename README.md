@@ -140,6 +140,7 @@ HOME (16be5c6: 22 minutes at five jobs).
 | `make views` | the hand-off views of both levels in `build/views` (GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF, SDC by mode), each read back in OpenROAD or OpenSTA |
 | `make checks` | the project's own checks (four-state reset, SLVT, utilization, scan flush, skew, partition clock pins, flat timing, idle power, hit latency on the netlists) |
 | `make bus-slack-top`, `make bus-report-top` | the long buses' slack on the placed top, and their routed lengths and layers |
+| `make partition-pin-slack` | the partition's worst setup and hold slack per pin group at SS and FF, inside its boundary (for the timing budgets) |
 
 Keep `build/` as a link to a folder outside the checkout if you want results
 to survive a fresh checkout. Every stage is redone when the content of its
