@@ -129,6 +129,8 @@ run bank-32:
    check-flat: FAIL, flat_setup_wns_ps -492.7, flat_hold_wns_ps -37.8
      (func: setup -492.7 ps at SS and -236.2 ps at FF, hold -33.1 ps at SS
      and -37.8 ps at FF; shift: hold -0.5 ps at FF)
+   check-latency-netlist: PASS, every bank answers every lane in 7 cycles
+   check-latency-sdf: PASS, every bank answers every lane in 7 cycles (SS delays)
    check-idle-power: FAIL, idle_power_pct 21.10 (at most 15)
      (7.280 mW idle against 34.500 mW; the power tool reports three
      significant figures, which is why run 40 gave the same two figures)
@@ -137,3 +139,7 @@ The partition clock pins now meet their window (run 40: 19.4 ps from the
 mean): the branch trim that came with run 41 works once the port buffers
 no longer disturb the netlist. Flat hold in shift mode misses by 0.5 ps
 at FF (run 40: +2.6 ps).
+
+With SS delays annotated, every bank now answers every lane in 7 cycles;
+on run 40 bank 2 gave no response, and its wake pin then missed setup by
+205.2 ps. The lane wake copies removed that miss.

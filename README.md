@@ -77,7 +77,7 @@ edge later (commit 5008168).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Hit latency, every bank | at most 14 cycles, equal | 7 min, 7 max, spread 0 on the bench; 7 cycles from every lane to every bank on the final netlists (zero delay); with SS delays annotated 56 of 64 lookups take 7 cycles and bank 2 does not answer (FAIL, likely its `wake` setup miss) | bench `+test=latency`; `make check-latency-netlist` and `make check-latency-sdf` on runs top-40 and bank-31 |
+| Hit latency, every bank | at most 14 cycles, equal | 7 min, 7 max, spread 0 on the bench; 7 cycles from every lane to every bank on the final netlists (zero delay); with SS delays annotated, on run 40 bank 2 does not answer (FAIL, likely its `wake` setup miss), and on run 42, with one wake register a partition, every bank answers every lane in 7 cycles (PASS) | bench `+test=latency`; `make check-latency-netlist` and `make check-latency-sdf` on runs top-40 with bank-31 and top-42 with bank-32 |
 | Bench quality | 90% lines and branches, mutant bars | partition 100% lines and branches, mutants 27 of 30 and 16 of 20; top 847 of 847 lines, 384 of 385 branches, mutants 30 of 30 and 19 of 20 with the root gate wrapper (29 of 30 and 18 of 20 by the bench alone) | sign-off of runs bank-31 and top-40 |
 | Sustained lookup rate | at least 80% of peak | 92% (8 banks), 94% (6 banks) | bench `+test=workload`; `make bench-six` |
 | Rate during a bulk swap | at least 90% of the rate without | 98% | bench `+test=swap_bulk` |
