@@ -41,18 +41,14 @@ foreach port [$block getBTerms] {
   # netlist wrote the partitions' scan outputs as the ports' names, and
   # sign-off found 40 loops through scan_out and the gate-level bench did
   # not build
+  foreach iterm [$net getITerms] {
+    $iterm disconnect
+    $iterm connect $inner
+  }
   if { [$port getIoType] eq "INPUT" } {
-    foreach iterm [$net getITerms] {
-      $iterm disconnect
-      $iterm connect $inner
-    }
     [$inst findITerm A] connect $net
     [$inst findITerm Y] connect $inner
   } else {
-    foreach iterm [$net getITerms] {
-      $iterm disconnect
-      $iterm connect $inner
-    }
     [$inst findITerm A] connect $inner
     [$inst findITerm Y] connect $net
   }
