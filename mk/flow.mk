@@ -199,7 +199,10 @@ bus-slack-top:
 # budgets document
 partition-pin-slack:
 	@for corner in SS FF; do \
-	  CORNER=$$corner PLATFORM_DIR=$(FLOW_PLATFORM) $(OPENROAD) -exit -no_splash -threads 2 scripts/partition_pin_slack.tcl \
+	  case $$corner in SS) libs='$(FLOW_CORNER_LIBS_slow)';; *) libs='$(FLOW_CORNER_LIBS_fast)';; esac; \
+	  HRB_CORNER=$$corner HRB_LIBS="$$libs" HRB_ODB=build/hrb_bank/final.odb HRB_SDC=$(FLOW_BANK_SDC) \
+	    HRB_SPEF=build/signoff/hrb_bank/parasitics/$$corner.spef \
+	    $(OPENROAD) -exit -no_splash -threads 2 scripts/partition_pin_slack.tcl \
 	    > build/hrb_bank/pin_slack_$$corner.log 2>&1 || { tail -3 build/hrb_bank/pin_slack_$$corner.log; exit 1; }; \
 	  grep '^inside:' build/hrb_bank/pin_slack_$$corner.log; \
 	done

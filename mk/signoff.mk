@@ -4,7 +4,7 @@
 
 SIGNOFF_THREADS ?= 8
 
-.PHONY: signoff signoff-layouts signoff-bank signoff-top signoff-checks
+.PHONY: signoff signoff-layouts signoff-bank signoff-top signoff-checks signoff-reports
 
 signoff: signoff-layouts
 	@status=0; \
@@ -12,6 +12,7 @@ signoff: signoff-layouts
 	$(MAKE) --no-print-directory signoff-top || status=1; \
 	$(MAKE) --no-print-directory views views-bad || status=1; \
 	$(MAKE) --no-print-directory -k signoff-checks || status=1; \
+	$(MAKE) --no-print-directory signoff-reports || status=1; \
 	grep -h "^SIGNOFF" build/signoff/hrb_bank.log build/signoff/hrb_top.log; \
 	if [ $$status -ne 0 ]; then echo "signoff: FAIL, see the lines above"; exit 1; fi; \
 	echo "signoff: every level and check passed"
@@ -37,3 +38,8 @@ signoff-top:
 
 # The project's own checks on the final views, and their bad inputs
 signoff-checks: checks checks-bad
+
+# The measurements that the bus plan and the timing budgets quote, from the
+# final databases and the partition's sign-off parasitics
+signoff-reports:
+	$(MAKE) --no-print-directory bus-slack-top bus-report-top partition-pin-slack

@@ -1,18 +1,17 @@
 # Inside slack of the partition pin groups: worst setup (max) and hold (min)
 # slack from each input group or to each output group, on the partition's
-# final database with the sign-off parasitics of one corner (CORNER=SS or FF).
+# final database with the sign-off parasitics of one corner (HRB_CORNER, SS or
+# FF; make passes the corner's libraries, database, SDC and SPEF).
 # Used for the measured table of the timing budgets document (make
 # partition-pin-slack).
-set corner $::env(CORNER)
-set platform $::env(PLATFORM_DIR)
-foreach pat {LVT SLVT} {
-  foreach lib [glob $platform/lib/NLDM/asap7sc7p5t_*_${pat}_${corner}_nldm_*.lib*] { read_liberty $lib }
+set corner $::env(HRB_CORNER)
+foreach lib $::env(HRB_LIBS) {
+  read_liberty $lib
 }
-foreach m {fakeram_256x128 fakeram7_64x256 fakeregfile_64x64} { read_liberty $platform/lib/NLDM/$m.lib }
-read_db build/hrb_bank/final.odb
+read_db $::env(HRB_ODB)
 set ::clock_tree_built 1
-read_sdc constraints/hrb_bank_func.sdc
-read_spef build/signoff/hrb_bank/parasitics/$corner.spef
+read_sdc $::env(HRB_SDC)
+read_spef $::env(HRB_SPEF)
 set_propagated_clock [all_clocks]
 set groups {
   "request row bus" {req_valid* req_key* req_tag* req_bank* req_bucket*} in
