@@ -69,11 +69,17 @@ then, from run top-40's reports, one lane wake register for each
 partition's wake pin (commit 1291a64) and a sampler entry read loaded one
 edge later (commit 5008168).
 
-![The routed top of run top-40, M6 (orange) and M7 (blue) only: the response bus runs down M7 over the columns, the row buses cross on M6](runs/hrb_top_routed.png)
+![The routed top of run top-42, the newest routed run, M6 (orange) and M7 (blue) only: the response bus runs down M7 over the columns, the row buses cross on M6](runs/hrb_top_routed.png)
 
-![The top's clock nets alone, run top-40: the trunk and its trees in the four strips, and the four row 0 partition branches, each one M7 column down to the channel between the rows](runs/hrb_top_clock.png)
+![The top's clock nets alone, run top-42: the trunk and its trees in the four strips, and the four row 0 partition branches, each one M7 column down to the channel between the rows](runs/hrb_top_clock.png)
 
 ## Targets and results
+
+The figures below name their runs. The runs were built on these commits:
+run bank-31 on 9fe58a1 (branch bank41), run top-40 on c11d835, run top-41
+on 0adb636 (branch top41: 8eb9ee2 with the driver sizing fix), run bank-32
+and run top-42's placement on d099556 (the second clean-clone attempt) and
+run top-42's tree stage onward on d8c2fba (branch top42).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
