@@ -17,7 +17,7 @@ from a review. Its RTL fix is in. The idle power check on routed top run
 run 21 before them). R20 comes from the timing of run top-30's routed
 top, and R21 from that of run top-35, not from a review. R22 to R27 come
 from reading the sign-off reports of runs bank-29 and top-38, and R28 to
-R30 from those of run top-40, not from a review.
+R30 from those of run top-40, and R31 from run top-42, not from a review.
 Each finding below was worked through a concrete case, and the specification
 was fixed where it held. The last column names the bench run
 (`+test=NAME` of the top-level testbench) or flow run that covers it.
@@ -482,3 +482,15 @@ was fixed where it held. The last column names the bench run
        the mean clock arrival, 50 ps early to cover the 45 ps by which run
        40's placed estimate was better than sign-off.
      - sign-off's slack check in shift mode; release run 1.0
+   * - R31
+     - The lane wake copies of R28 were registers of the top, reset through
+       the top's shared lane reset inverter. Placement put the copies beside
+       their wake gates at the partitions' pins and that inverter near the
+       north strip; the flow then moved the copies to the west strip, and
+       the lane reset reached them over the die and back (run top-42:
+       -492.7 ps at SS at `lane_wake_bank[2]/D`, 237 endpoints).
+     - high
+     - The copies are registers of the lane ingress (`bank_wake`), with
+       the unit's own reset gate, and the flow's rule for the lane ingress
+       keeps them and their reset in the west strip.
+     - `make top-test`, `make gate-equivalence`, CI; release run 1.0

@@ -302,8 +302,11 @@ took the miss ports' grant and the swap engine's issue decision, which
 raised `wake` one edge earlier than needed, and missed setup at SS by up to
 167 ps, because placement puts those registers near the partitions' pins,
 far from the units. The lane activity register has one copy for each
-partition (`lane_wake_bank`), so that each copy drives only its own
-partition's wake gate. Shared with the launch gate, one register drove all
+partition (`lane_wake_bank`, the lane ingress's `bank_wake` output), so
+that each copy drives only its own partition's wake gate. The copies stand
+in the lane ingress, with its reset, since as registers of the top they
+took the top's shared lane reset gate, which placement put near the north
+strip (run top-42: -492.7 ps at SS at the copy for `u_bank2`). Shared with the launch gate, one register drove all
 eight gates, and its buffered net ran about 1,100 um to the gate of
 `u_bank2` in the south strip (run top-40: -205.2 ps at SS at
 `u_bank2/wake`). `lane_wake` itself stays for the launch gate.

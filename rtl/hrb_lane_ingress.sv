@@ -24,6 +24,7 @@ module hrb_lane_ingress #(
   (* no_clock_gate *)
   output logic [1:0][47:0]       req_bucket,
   output logic                   active,
+  output logic [NUM_BANKS-1:0]   bank_wake,
   output logic                   outstanding,
   output logic                   busy
 );
@@ -196,6 +197,26 @@ module hrb_lane_ingress #(
 
   // Lane activity for the partitions' wake
   assign active = |lane_valid | |head_valid | |req_valid;
+
+  // One register of lane activity for each partition's wake pin, so that
+  // each drives only its own gate at the strip point nearest its pin. They
+  // stand in this unit, with its own reset gate, so that the placer keeps
+  // them and their reset in the west strip beside the activity that loads
+  // them. As registers of the top, their reset came from the top's shared
+  // lane reset inverter, which placement put near the north strip beside
+  // the copies' first places, and the reset then reached the copies over
+  // the die (run top-42: -492.7 ps at SS at the copy for u_bank2). Each
+  // holds the same value as the top's lane_wake at every edge.
+  for (genvar bank = 0; bank < NUM_BANKS; bank++) begin : gen_wake
+    (* keep *)
+    always_ff @(posedge free_clk) begin
+      if (rst) begin
+        bank_wake[bank] <= 1'b0;
+      end else begin
+        bank_wake[bank] <= active;
+      end
+    end
+  end
 
   // Lookups that a partition can still answer
   assign outstanding = |credit_q | |credit_outstanding;

@@ -324,22 +324,13 @@ module hrb_top #(
     end
   end
 
-  // One copy of the lane activity register for each partition's wake pin, so
-  // that each copy drives a single gate at the strip point nearest its pin.
-  // Shared, the register drove all eight gates and the launch gate over one
-  // net, and its buffered tree ran about 1,100 um to u_bank2's gate in the
-  // south strip (run top-40: -205.2 ps at SS at u_bank2/wake from lane_wake).
-  // The copies hold the same value as lane_wake at every edge.
-  for (genvar bank = 0; bank < NUM_BANKS; bank++) begin : gen_lane_wake
-    (* keep *)
-    always_ff @(posedge clk) begin
-      if (lane_rst) begin
-        lane_wake_bank[bank] <= 1'b0;
-      end else begin
-        lane_wake_bank[bank] <= lane_active;
-      end
-    end
-  end
+  // The lane ingress registers lane activity once more for each partition's
+  // wake pin (lane_wake_bank), so that each copy drives a single gate at the
+  // strip point nearest its pin. Shared, lane_wake drove all eight gates and
+  // the launch gate over one net, and its buffered tree ran about 1,100 um to
+  // u_bank2's gate in the south strip (run top-40: -205.2 ps at SS at
+  // u_bank2/wake from lane_wake). The copies hold the same value as
+  // lane_wake at every edge.
 
   always_ff @(posedge clk) begin
     if (fill_rst) begin
@@ -572,6 +563,7 @@ module hrb_top #(
     .req_bank   (row_req_bank),
     .req_bucket (row_req_bucket),
     .active     (lane_active),
+    .bank_wake  (lane_wake_bank),
     .outstanding(lookups_outstanding),
     .busy       (lane_busy)
   );

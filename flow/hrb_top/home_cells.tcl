@@ -63,36 +63,6 @@ foreach inst [$block getInsts] {
 }
 puts "Moved $homed cells into their unit's strip"
 
-# The lane wake copies go to the west strip, beside the lane activity that
-# loads them, with the reset gate ahead of each D pin. Left to the placer,
-# the copies for u_bank2 and u_bank3 stood in the east strip beside their
-# wake gates, and the lane activity net reached them over the die (first
-# release attempt on commit d573d14: -618.8 ps at global route at
-# lane_wake_bank[2]/D, and -255 ps at the lane gate's leaf enables on the
-# same net).
-set wake_copies 0
-foreach inst [$block getInsts] {
-  if { ![string match {lane_wake_bank*} [$inst getName]] || ![$inst isPlaced] || [$inst isFixed] } {
-    continue
-  }
-  set master [$inst getMaster]
-  lassign [$inst getLocation] x y
-  set x [expr { $array_x0 - $clearance - [$master getWidth] }]
-  set x [expr { max($x, [$core xMin]) }]
-  $inst setLocation $x $y
-  incr wake_copies
-  set d [$inst findITerm D]
-  if { $d eq "NULL" || [$d getNet] eq "NULL" } {
-    continue
-  }
-  foreach iterm [[$d getNet] getITerms] {
-    if { [$iterm isOutputSignal] && ![[$iterm getInst] isBlock] && [llength [[$d getNet] getITerms]] == 2 } {
-      [$iterm getInst] setLocation $x $y
-    }
-  }
-}
-puts "Moved $wake_copies lane wake copies to the west strip"
-
 # Move the rest of the cells inside the array to the nearest strip
 set moved 0
 foreach inst [$block getInsts] {
