@@ -17,7 +17,7 @@ from a review. Its RTL fix is in. The idle power check on routed top run
 run 21 before them). R20 comes from the timing of run top-30's routed
 top, and R21 from that of run top-35, not from a review. R22 to R27 come
 from reading the sign-off reports of runs bank-29 and top-38, and R28 to
-R30 from those of run top-40, and R31 from run top-42, not from a review.
+R30 from those of run top-40, R31 from run top-42 and R32 and R33 from trial top-43 and run top-42, not from a review.
 Each finding below was worked through a concrete case, and the specification
 was fixed where it held. The last column names the bench run
 (`+test=NAME` of the top-level testbench) or flow run that covers it.
@@ -494,3 +494,31 @@ was fixed where it held. The last column names the bench run
        the unit's own reset gate, and the flow's rule for the lane ingress
        keeps them and their reset in the west strip.
      - `make top-test`, `make gate-equivalence`, CI; release run 1.0
+   * - R32
+     - The register block's `banks_ready_q` in the north strip took the
+       west strip's reset copy (`lane_rst`), against the plan's rule that
+       each strip's units take their own copy. Placement put the top's lane
+       reset gate beside it at the north strip's east end, and the lane
+       reset reached the lane gate's enables and the south synchronizer
+       from there (trial top-43 at global route: -243.7 ps at
+       `u_lane_gate/u_icg_leaf33/ENA`, -102.9 ps recovery at
+       `u_south_reset`).
+     - high
+     - `banks_ready_q` takes `north_rst`, which releases at the same edge.
+     - `make top-test`, `make gate-equivalence`, `make check-xreset-rtl`;
+       release run 1.0
+   * - R33
+     - The inverter ahead of the OR gate of `u_bank2/wake` stood where
+       placement had put the lane wake copy before the copies were moved
+       to the west strip, in the east strip, so the copy's net went round
+       the north and east strips (trial top-43 at global route: -172.9 ps).
+       Slew was last repaired on placement estimates: on run top-42, 2,320
+       pins missed the slew limit after routing, 1,570 of them under it on
+       the global routes.
+     - high
+     - The flow takes each single-load inverter or buffer ahead of a
+       partition pin's gate to the pin with the gate, and repairs slew and
+       capacitance on the global routes to a 35% margin
+       (`flow/hrb_top/grt_repair.tcl`); on run 42's global routes that left
+       17 of the 1,854 unheld sign-off slew pins over 200 ps.
+     - release run 1.0

@@ -231,12 +231,19 @@ cts-top: place-top
 
 # Global routing of the top runs in a session of its own (global_route.tcl)
 FLOW_TOP_GRT = build/hrb_top/stamps/cts flow/hrb_top/global_route.tcl flow/hrb_top/fastroute.tcl \
-	flow/hrb_top/global_route_post.tcl flow/hrb_top/bank_clock_guides.tcl flow/hrb_top/setup.tcl
+	flow/hrb_top/global_route_post.tcl flow/hrb_top/bank_clock_guides.tcl flow/hrb_top/setup.tcl \
+	flow/hrb_top/grt_repair.tcl
 FLOW_TOP_GRT_ITERATIONS ?= 20
+# Slew and capacitance repair on the global routes (grt_repair.tcl), to a
+# margin that covers sign-off's extraction (a third more slew than the
+# global routes' estimate on run top-42)
+FLOW_TOP_GRT_REPAIR ?= 1
+FLOW_TOP_GRT_MARGINS = HRB_GRT_SLEW_MARGIN=35 HRB_GRT_CAP_MARGIN=20
+FLOW_TOP_LIBS_slow = $(filter-out %fakeram_256x128.lib %fakeram7_64x256.lib %fakeregfile_64x64.lib,$(FLOW_SLOW_LIBS)) $(FLOW_BANK_VIEWS)/hrb_bank_slow.lib
 
 grt-top: cts-top
 	@hash=$$( { for file in $(FLOW_TOP_GRT); do echo "== $$file"; cat $$file; done; \
-	    echo '$(FLOW_TOP_GRT_ITERATIONS)'; } | sha256sum | cut -c1-16 ); \
+	    echo '$(FLOW_TOP_GRT_ITERATIONS) $(FLOW_TOP_GRT_REPAIR) $(FLOW_TOP_GRT_MARGINS) $(FLOW_DONT_USE)'; } | sha256sum | cut -c1-16 ); \
 	stamp=build/hrb_top/stamps/grt; \
 	if [ -f $(FLOW_TOP_RESULTS)/5_1_grt.odb ] && [ "$$(cat $$stamp 2>/dev/null)" = "$$hash" ]; then \
 	  echo "[hrb_top] grt is up to date ($$hash)"; \
@@ -246,7 +253,9 @@ grt-top: cts-top
 	  mkdir -p build/hrb_top/reports_flow; \
 	  HRB_ROOT=$(HRB_ROOT) PLATFORM_DIR=$(FLOW_PLATFORM) HRB_IN=$(FLOW_TOP_RESULTS)/4_cts.odb \
 	    HRB_OUT=$(FLOW_TOP_RESULTS)/5_1_grt.odb HRB_SDC=$(FLOW_TOP_RESULTS)/4_cts.sdc \
-	    HRB_LIBS='$(filter-out %fakeram_256x128.lib %fakeram7_64x256.lib %fakeregfile_64x64.lib,$(FLOW_SLOW_LIBS)) $(FLOW_BANK_VIEWS)/hrb_bank_slow.lib' \
+	    HRB_LIBS='$(FLOW_TOP_LIBS_slow)' \
+	    HRB_GRT_REPAIR=$(FLOW_TOP_GRT_REPAIR) $(FLOW_TOP_GRT_MARGINS) DONT_USE_CELLS='$(FLOW_DONT_USE)' \
+	    HRB_GRT_REPAIR_REPORT=build/hrb_top/reports_flow/grt_repair \
 	    HRB_CONGESTION=build/hrb_top/reports_flow/congestion.rpt HRB_GRT_ITERATIONS=$(FLOW_TOP_GRT_ITERATIONS) \
 	    MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7 MIN_CLK_ROUTING_LAYER=M6 \
 	    $(OPENROAD) -exit -no_splash -threads $(NUM_CORES) flow/hrb_top/global_route.tcl \

@@ -302,8 +302,14 @@ module hrb_top #(
     end
   end
 
+  // The register block's copy of the AND of the ready flags stands in the
+  // north strip and takes that strip's reset copy. With the west strip's
+  // copy, the top's lane reset gate went to the north strip's east end
+  // beside this register, and the lane reset reached the lane gate's
+  // enables from there (trial top-43 at global route: -243.7 ps at
+  // u_lane_gate/u_icg_leaf33/ENA). Both copies release at the same edge.
   always_ff @(posedge clk) begin
-    if (lane_rst) begin
+    if (north_rst) begin
       banks_ready_q <= 1'b0;
     end else begin
       banks_ready_q <= &bank_ready;

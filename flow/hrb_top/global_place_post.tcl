@@ -70,12 +70,32 @@ foreach inst [$block getInsts] {
   $inst setLocation $x $y
   incr moved
 
-  # Take the gate along when the driver is its only load
+  # Take the gate along when the driver is its only load, and with it each
+  # inverter or buffer whose only load is one of the gate's inputs. Left
+  # where the placer put it, the inverter of lane_wake_bank[2] ahead of the
+  # OR gate of u_bank2/wake stood in the east strip, where that copy stood
+  # before the lane ingress went to the west strip, and the copy's net ran
+  # from the west strip round the north and east strips to it (trial top-43
+  # at global route: -172.9 ps at u_bank2/wake).
   set gate_net [[$inst findITerm A] getNet]
   if { [llength [$gate_net getITerms]] == 2 } {
     foreach iterm [$gate_net getITerms] {
       if { [$iterm isOutputSignal] } {
-        [$iterm getInst] setLocation $x $y
+        set gate [$iterm getInst]
+        $gate setLocation $x $y
+        foreach input [$gate getITerms] {
+          set net [$input getNet]
+          if { ![$input isInputSignal] || $net eq "NULL" || [llength [$net getITerms]] != 2 } {
+            continue
+          }
+          foreach source [$net getITerms] {
+            set source_inst [$source getInst]
+            if { [$source isOutputSignal] && ![$source_inst isFixed]
+                 && [regexp {^(INV|BUF)x} [[$source_inst getMaster] getName]] } {
+              $source_inst setLocation $x $y
+            }
+          }
+        }
       }
     }
   }

@@ -18,6 +18,10 @@ source $::env(HRB_ROOT)/flow/hrb_top/fastroute.tcl
 pin_access
 global_route -congestion_iterations $::env(HRB_GRT_ITERATIONS) -allow_congestion -verbose \
   -congestion_report_file $::env(HRB_CONGESTION)
+if { [info exists ::env(HRB_GRT_REPAIR)] && $::env(HRB_GRT_REPAIR) } {
+  set_dont_use $::env(DONT_USE_CELLS)
+  source $::env(HRB_ROOT)/flow/hrb_top/grt_repair.tcl
+}
 source $::env(HRB_ROOT)/flow/hrb_top/global_route_post.tcl
 
 # Write the routed database, then report its timing
