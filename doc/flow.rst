@@ -402,7 +402,14 @@ along its own M4 track from outside, but the cell that holds it lies inside
 the partition's obstruction; runs/top-21-strips.rst), and takes the tree
 builder's non-default rules off,
 since the router otherwise spends another round of iterations for each one it
-gives up. The wide rule of the partition clock branches goes back on after
+gives up. Slew and capacitance are then repaired on the global routes'
+parasitics, to a 35% margin, and the changed nets routed again
+incrementally (`grt_repair.tcl`): sign-off's extraction gave about a third
+more slew than the global routes' estimate on run top-42, whose last slew
+repair stood on placement estimates after the tree. Hold is not repaired
+there, since the global routes' estimate missed the routed tree's hold
+misses (+38.4 ps at the swap list's registers at FF, where sign-off read
+-28.4 ps). The wide rule of the partition clock branches goes back on after
 it (`global_route_post.tcl`), and the drivers that the global routes leave
 short of setup are sized up in at most 200 passes, since the buses are held
 unrepeated. The database is written before that repair as well. The ORFS detailed route follows, stopped after
