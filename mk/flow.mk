@@ -172,7 +172,7 @@ abstract-bank: $(if $(filter final,$(FLOW_BANK_ABSTRACT)),finish-bank,place-bank
 	done
 
 # Top level, with the partition as a hard macro
-FLOW_TOP_INPUTS = $(FLOW_LIB) flow/hrb_top/setup.tcl flow/hrb_top/floorplan.tcl flow/hrb_top/global_place_post.tcl flow/hrb_top/pdn.tcl flow/hrb_top/place.tcl flow/hrb_top/legalize.tcl flow/hrb_top/home_cells.tcl flow/hrb_top/reset_tree.tcl
+FLOW_TOP_INPUTS = $(FLOW_LIB) flow/hrb_top/setup.tcl flow/hrb_top/floorplan.tcl flow/hrb_top/pre_global_place.tcl flow/hrb_top/global_place_post.tcl flow/hrb_top/pdn.tcl flow/hrb_top/place.tcl flow/hrb_top/legalize.tcl flow/hrb_top/home_cells.tcl flow/hrb_top/reset_tree.tcl
 
 synth-top: abstract-bank
 	$(call flow_stage,hrb_top,synth,$(FLOW_TOP_RTL) $(FLOW_TOP_SDC) flow/lib/synth.tcl $(FLOW_BANK_VIEWS)/hrb_bank.lef $(FLOW_BANK_VIEWS)/hrb_bank_slow.lib,Floorplan,do-yosys-canonicalize do-yosys do-1_synth,$(FLOW_TOP_RESULTS)/1_synth.odb,$(FLOW_TOP_RTL),$(FLOW_TOP_SDC))

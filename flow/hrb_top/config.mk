@@ -51,6 +51,7 @@ export PLACE_DENSITY      = 0.60
 export DETAIL_PLACEMENT_ARGS = -max_displacement {100 60}
 export PRE_DETAIL_PLACE_TCL = $(HRB_TOP)/legalize.tcl
 export HRB_RESET_STEP    = 100
+export PRE_GLOBAL_PLACE_TCL = $(HRB_TOP)/pre_global_place.tcl
 export POST_GLOBAL_PLACE_TCL = $(HRB_TOP)/global_place_post.tcl
 export HRB_SCAN_MAX_LENGTH = 1000
 export HRB_PORT_BUFFER    = BUFx2_ASAP7_75t_L

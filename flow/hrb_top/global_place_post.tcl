@@ -5,6 +5,17 @@
 # legalizer later sent to opposite strips became neighbours in a chain: a link
 # from a response station in the south strip to a launch register ran 336 um up
 # the middle channel (run top-35: -282.8 ps at u_lane_ingress/req_bucket[57]/SI).
+# Free the lane wake copies that pre_global_place.tcl held in the west strip
+set block [ord::get_db_block]
+set freed 0
+foreach inst [$block getInsts] {
+  if { [string match {u_lane_ingress/bank_wake*} [$inst getName]] && [$inst getPlacementStatus] eq "FIRM" } {
+    $inst setPlacementStatus PLACED
+    incr freed
+  }
+}
+puts "Freed $freed lane wake copies for legalization"
+
 source $::env(HRB_ROOT)/flow/hrb_top/home_cells.tcl
 
 source $::env(HRB_ROOT)/flow/lib/scan_stitch.tcl

@@ -1,0 +1,47 @@
+# hrb_top before global placement
+
+# Hold the lane wake copies in the west strip, at the mouth of the channel
+# between the partition rows, while the global placer runs, so that it places
+# their gates and buffers from there. The lane ingress is moved to the west
+# strip only after global placement (home_cells.tcl), and each copy's only
+# load is its partition's wake gate at the pin: free, the placer put the
+# copies for the upper row near the north strip's middle, with the buffers
+# that it inserts on their input net, and once the copies were moved west
+# that net ran from the west strip to the north strip's middle and back
+# (trial top-44 at global route: -317.9 ps at
+# u_lane_ingress/bank_wake[7]/D, on seven copies). global_place_post.tcl
+# frees them again for legalization.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set clearance [expr { 2 * $dbu }]
+set array_x0 1e12
+set lower_top -1e12
+set upper_bottom 1e12
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] getName] != "hrb_bank" } {
+    continue
+  }
+  set box [$inst getBBox]
+  set array_x0 [expr { min($array_x0, [$box xMin]) }]
+  set lower_top [expr { max($lower_top, [$box yMin] < [$core yMin] + ([$core yMax] - [$core yMin]) / 2 ? [$box yMax] : -1e12) }]
+  set upper_bottom [expr { min($upper_bottom, [$box yMin] >= [$core yMin] + ([$core yMax] - [$core yMin]) / 2 ? [$box yMin] : 1e12) }]
+}
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set mouth [expr { ($lower_top + $upper_bottom) / 2 }]
+set y [expr { [$core yMin] + int(($mouth - [$core yMin]) / $row_height - 4) * $row_height }]
+set ::hrb_held_copies {}
+foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [$block getInsts]] {
+  if { ![string match {u_lane_ingress/bank_wake*} [$inst getName]] } {
+    continue
+  }
+  set x [expr { $array_x0 - $clearance - [[$inst getMaster] getWidth] }]
+  $inst setLocation $x $y
+  $inst setPlacementStatus FIRM
+  lappend ::hrb_held_copies $inst
+  set y [expr { $y + $row_height }]
+}
+if { [llength $::hrb_held_copies] == 0 } {
+  utl::error FLW 914 "No lane wake copy (u_lane_ingress/bank_wake*) to hold in the west strip."
+}
+puts "Held [llength $::hrb_held_copies] lane wake copies in the west strip at the channel mouth, y [expr { $mouth / double($dbu) }] um"

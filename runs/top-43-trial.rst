@@ -1,0 +1,102 @@
+Trials top-43 and top-44: lane wake copies in the lane ingress, repair on the global routes
+==========================================================================================
+
+Both trials ran the top to global route in a worktree (branch top43), on the
+partition views of run bank-32's build, which make's content stamps kept
+(the partition's ECO stage ran again there, on unchanged inputs). Neither was
+routed in detail: they judge the fixes at global route, as the flow's rule
+asks, ahead of the release run. The figures are the worktree's
+`make grt-top` log and an OpenROAD session on its `5_1_grt.odb` with the
+drivers sized as the detailed-route stage sizes them (size_drivers.tcl) and
+parasitics from the global routes, at SS.
+
+Trial top-43 (commit 1cb14dc, eight threads)
+--------------------------------------------
+
+Commit 1cb14dc made the lane wake copies registers of the lane ingress
+(`bank_wake`), so that the flow's rule for that unit keeps them and their
+reset in the west strip (run top-42: -492.7 ps at SS at
+`lane_wake_bank[2]/D`, through the top's shared lane reset inverter placed
+near the north strip).
+
+.. code-block:: text
+
+   worst slack max -305.23   (global_route.tcl, before driver sizing)
+   u_lane_gate/u_icg_leaf33/ENA   1521.70 1765.36 -243.66 (VIOLATED)
+   u_bank2/wake (hrb_bank)        1485.94 1658.87 -172.93 (VIOLATED)
+   u_south_reset/stage1_n/RESETN  1620.54 1723.41 -102.88 (VIOLATED)
+   tns max -8401.45
+
+Read from the paths and the cells' places:
+
+- The lane gate's enables: the lane reset left its synchronizer in the west
+  strip (22, 250 um), went along the north strip to the top's inverter of
+  `lane_rst` (`_183_`) at (337, 358 um), and came back to the lane gate's
+  enable OR at (20, 231 um). The inverter stood there beside the only other
+  load of its net at that end, the reset gate of the register block's
+  `banks_ready_q` (370, 358 um), a north strip register that took the west
+  strip's reset copy. The same detour gave the recovery miss into the south
+  synchronizer, which is cleared from `~lane_rst`.
+- `u_bank2/wake`: the copy `bank_wake[2]` stood in the west strip at
+  (22, 231 um), and the inverter ahead of the OR gate at the pin
+  (`_131_`) in the east strip at (394, 231 um), where placement had put
+  the copy before the unit was moved west. The net went from the west strip
+  round the north and east strips to it, and on along the south strip to the
+  pin at (218, 21 um).
+
+Repair on the global routes, tried on run top-42's tree
+--------------------------------------------------------
+
+Run 42 missed the slew limit on 2,320 pins at SS in sign-off, and hold at FF
+by up to 37.8 ps on 74 endpoints. Its last sizing repair stood after the
+tree, on placement estimates. A global route of run 42's `4_cts.odb` with a
+repair on the global routes' parasitics (`grt_repair.tcl`, six threads)
+gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Repair on the global routes
+     - Pins over 320 ps (estimate)
+     - Buffers
+     - Run 42 sign-off slew pins, unheld, over 200 ps on the global routes after it
+   * - none
+     - 3,110
+     - -
+     - 750 of them over 320 ps there
+   * - slew margin 20%, hold margin 12 ps at FF
+     - 2,488
+     - 321 for slew, 667 for hold
+     - (461 of the 750 fixed)
+   * - slew margin 35%, no hold repair
+     - 2,489
+     - 1,400 (74 resized)
+     - 51 of 1,854 (466 more pins are on held nets)
+
+Only 750 of the 2,320 sign-off pins missed on the global routes: the rest
+read 240 to 320 ps there, so sign-off's extraction gives these nets about a
+third more slew than the estimate, and the repair's margin is set to 35%.
+The hold repair inserted 667 buffers and moved the total from -1,119.8 to
+-1,097.1 ps; its worst endpoint is a partition scan input on a held net
+(`gen_upper.u_bank7/scan_in[1]`, -90.8 ps), which it cannot buffer. The
+swap list's registers, which missed hold by 28.4 ps at FF in sign-off, read
++38.4 ps on the global routes, so the estimate does not see those misses and
+the hold repair was left out. The held nets' slew (466 of the sign-off pins)
+stays open: those buses carry no repeaters by plan.
+
+The fixes, commit 1327fa3
+-------------------------
+
+- RTL: `banks_ready_q` takes `north_rst`, the copy of its own strip, which
+  releases at the same edge (design review R32). Bench, gate equivalence,
+  gate enables and four-state reset pass.
+- Flow: each single-load inverter or buffer ahead of a partition pin's gate
+  goes to the pin with the gate (`global_place_post.tcl`); slew and
+  capacitance are repaired on the global routes at a 35% margin
+  (`grt_repair.tcl`, design review R33).
+
+Trial top-44 (commit 1327fa3, six threads)
+------------------------------------------
+
+Started beside the release run, on the same commit, to judge the fixes at
+global route while the release's partition builds.
