@@ -100,3 +100,35 @@ Trial top-44 (commit 1327fa3, six threads)
 
 Started beside the release run, on the same commit, to judge the fixes at
 global route while the release's partition builds.
+
+.. code-block:: text
+
+   grt-repair: 3230 pins over slew and 1628 over capacitance before
+   [INFO RSZ-0038] Inserted 1325 buffers in 751 nets.
+   grt-repair: 2490 pins over slew and 1628 over capacitance after
+   worst slack max -319.39   (before driver sizing)
+   u_lane_ingress/bank_wake[7]/D        1512.91 1830.85 -317.94 (VIOLATED)
+   u_lane_ingress/_13771__leaf3/ENA     1441.18 1595.04 -153.86 (VIOLATED)
+   u_bank2/wake (hrb_bank)              1504.14 1242.82  261.32 (MET)
+   u_south_reset/stage1_n/RESETN        1569.64 1321.41  248.23 (MET)
+   tns max -6625.26
+
+The three misses of trial 43 are gone: `u_bank2/wake` +261.3 ps, the lane
+gate's enables met, the south synchronizer's recovery +248.2 ps. Seven of
+the eight copies now miss at their D pins: the path from `lane_valid[0]`
+through the activity OR reaches the copies' reset gate in the west strip at
+(20, 216 um), then runs to (235, 358 um) on the north strip and back to the
+copies at (22, 358 um). The placer had put the copies of the upper row
+near the north strip's middle, beside their wake gates, and inserted the
+buffers of their input net there; the copies were moved west after global
+placement, the buffers were not. Commit 526f375 holds the copies in the
+west strip at the mouth of the channel between the rows while the global
+placer runs (`pre_global_place.tcl`), so that it places their nets from
+there. The lane ingress's own root gate leaves (`_13767_`, `_13771_`)
+miss by up to 153.9 ps at their enables.
+
+The release run was started on commit 1327fa3 before this reading, and
+carries the copies' miss.
+
+Trial top-45 (commit 526f375, six threads)
+------------------------------------------
