@@ -5,16 +5,21 @@
 # legalizer later sent to opposite strips became neighbours in a chain: a link
 # from a response station in the south strip to a launch register ran 336 um up
 # the middle channel (run top-35: -282.8 ps at u_lane_ingress/req_bucket[57]/SI).
-# Free the lane wake copies that pre_global_place.tcl held in the west strip
+# Free the cells that pre_global_place.tcl held in their strips
 set block [ord::get_db_block]
 set freed 0
 foreach inst [$block getInsts] {
-  if { [string match {u_lane_ingress/bank_wake*} [$inst getName]] && [$inst getPlacementStatus] eq "FIRM" } {
-    $inst setPlacementStatus PLACED
-    incr freed
+  if { [$inst getPlacementStatus] ne "FIRM" || [[$inst getMaster] isBlock] } {
+    continue
+  }
+  dict for {pattern strip} $::hrb_hold_patterns {
+    if { [string match $pattern [$inst getName]] } {
+      $inst setPlacementStatus PLACED
+      incr freed
+    }
   }
 }
-puts "Freed $freed lane wake copies for legalization"
+puts "Freed $freed held cells for legalization"
 
 source $::env(HRB_ROOT)/flow/hrb_top/home_cells.tcl
 
