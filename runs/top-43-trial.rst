@@ -132,3 +132,29 @@ carries the copies' miss.
 
 Trial top-45 (commit 526f375, six threads)
 ------------------------------------------
+
+.. code-block:: text
+
+   Held 8 lane wake copies in the west strip at the channel mouth, y 189.908 um
+   grt-repair: 3476 pins over slew and 1626 over capacitance before
+   [INFO RSZ-0038] Inserted 1410 buffers in 778 nets.
+   grt-repair: 2463 pins over slew and 1626 over capacitance after
+   worst slack max -452.42   (before driver sizing)
+   east_wake[1]/D                       1527.88 1976.55 -448.67 (VIOLATED)
+   u_bank3/wake (hrb_bank)              1506.13 1670.84 -164.71 (VIOLATED)
+   east_wake[0]/D                       1524.24 1677.65 -153.42 (VIOLATED)
+   u_miss_merge/stage_data[55]/D        1325.88 1449.51 -123.63 (VIOLATED)
+   u_bank2/wake (hrb_bank)              1504.98 1135.85  369.13 (MET)
+   tns max -1131.07
+
+The copies meet (none among the misses), and the total falls from
+-6,625.3 to -1,131.1 ps on 15 endpoints. The worst miss is new: three of
+the east strip's wake registers (`east_wake[0]`, `[1]`, `[4]`) stood in the
+west strip, at x 15 to 21 um, beside the wake gates of the partitions whose
+pins face west, 400 um from the swap engine and the miss merge that load
+them; one global-route segment of that net reads 626 ps. Commit f09970d
+holds the `east_wake` registers in the east strip during global placement
+in the same way.
+
+Trial top-46 (commit f09970d, six threads)
+------------------------------------------
