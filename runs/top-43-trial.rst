@@ -158,3 +158,27 @@ in the same way.
 
 Trial top-46 (commit f09970d, six threads)
 ------------------------------------------
+
+.. code-block:: text
+
+   Held 8 cells (u_lane_ingress/bank_wake*) in the west strip at the channel mouth, y 189.908 um
+   Held 8 cells (east_wake*) in the east strip at the channel mouth, y 189.908 um
+   grt-repair: 3403 pins over slew and 1628 over capacitance before
+   grt-repair: 2460 pins over slew and 1628 over capacitance after
+   worst slack max -261.19   (before driver sizing)
+   u_bank3/wake (hrb_bank)              1487.98 1662.56 -174.58 (VIOLATED)
+   u_lane_ingress/banks_ready_q/D       1488.29 1661.62 -173.33 (VIOLATED)
+   u_bank1/wake (hrb_bank)              1498.45 1667.28 -168.84 (VIOLATED)
+   u_bank0/wake (hrb_bank)              1493.93 1646.53 -152.60 (VIOLATED)
+   u_lane_ingress/credit_q[24]/D        1517.85 1613.25  -95.40 (VIOLATED)
+   scan_out[2] (output)                 1000.00 1015.02  -15.02 (VIOLATED)
+   u_bank2/wake (hrb_bank)              1502.58 1128.52  374.06 (MET)
+   tns max -792.03
+
+The east wake registers meet. The total at global route, after the
+drivers are sized, went -8,401.5 (trial 43), -6,625.3 (44), -1,131.1 (45)
+and -792.0 ps (46), on 8 endpoints in the last. The wake pins of
+`u_bank0`, `u_bank1` and `u_bank3` (-152.6 to -174.6 ps) and the lane
+ingress's `banks_ready_q` (-173.3 ps) miss; their paths have not been read
+yet. Trial 46 was not routed in detail: it is the starting point of the
+next closure pass, not a signed-off run.
