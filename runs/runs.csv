@@ -84,3 +84,9 @@ release-attempt-1,2026-12-28,hrb_top,clean clone on d573d14 (lane wake copies; s
 release-attempt-2,2026-12-28,hrb_top,clean clone on d099556 (capture move reverted; wake copies homed west); global route -316.9 ps setup before driver sizing and -84.5 ps hold; stopped in detailed route since it carried run 41's port buffer faults,-0.317,-,-0.084,0,-,-,-
 bank-32-signoff,2026-12-28,hrb_bank,the partition of the second clean-clone attempt (commit d099556); came out as run bank-31 figure for figure; SIGNOFF PASS (27 checks; lock not applicable in the worktree),0.006,0.000,0.005,0,0,2590.1,-
 top-42-signoff,2026-12-28,hrb_top,closure pass 3: lane wake copies homed west; sampler read one edge later; scan input hold launch in the flow; port buffers fixed; detailed route 0 violations after 9 iterations; SIGNOFF FAIL on ir (VSS 1.74%); open slack clocks electrical; setup -492.7 ps at lane_wake_bank[2] from the lane reset's detour,-0.493,-13.480,-0.038,0,0,-,-
+top-43-trial,2026-12-28,hrb_top,global route only (worktree; commit 1cb14dc: lane wake copies in the lane ingress); -243.7 ps at the lane gate's enables through the lane reset's detour to a north strip register; u_bank2/wake -172.9 ps; recovery -102.9 ps,-0.244,-8.401,-0.091,0,-,-,-
+top-44-trial,2026-12-29,hrb_top,global route only (commit 1327fa3 as the release; six threads gave the release's eight-thread figures exactly); trial 43's three misses met; lane wake copies' D pins -317.9 ps,-0.318,-6.625,-0.089,0,-,-,-
+top-45-trial,2026-12-29,hrb_top,global route only (commit 526f375: copies held in the west strip during global placement); copies met; east_wake[1] -448.7 ps from the west strip,-0.449,-1.131,-0.090,0,-,-,-
+top-46-trial,2026-12-29,hrb_top,global route only (commit f09970d: east wake registers held in the east strip); 8 endpoints miss; wake pins of banks 0 1 3 and banks_ready_q open,-0.175,-0.792,-0.088,0,-,-,-
+release-1.0-bank,2026-12-29,hrb_bank,release 1.0: clean clone on 1327fa3 next to the checkout; SIGNOFF PASS (28 checks with the lock; --release 29 PASS),0.006,0.000,0.005,0,0,2590.1,10721
+release-1.0-top,2026-12-29,hrb_top,release 1.0: clean clone on 1327fa3; detailed route 0 violations after 8 iterations (68 min); SIGNOFF FAIL: clocks only on its stale pending row; open slack electrical; 496 slew pins; IR passes,-0.307,-4.551,-0.046,0,0,11302.2,45707
