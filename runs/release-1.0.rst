@@ -140,7 +140,16 @@ The project's own checks
    check-bank-clock: FAIL, slew 85.6 ps (at most 100), arrival within 17.0 ps of the mean (at most 15)
      (SS: u_bank0/clk -17.0 ps, gen_upper.u_bank7/clk +16.0 ps)
    check-flat: FAIL, flat_setup_wns_ps -358.2, flat_hold_wns_ps -46.1
-RESULT_CHECKS_REST
+   check-idle-power: FAIL, idle_power_pct 21.16 (at most 15)
+     (idle standard cells 7.280 mW against 34.400 mW; idle: top clock 4.985, partition logic 4.328,
+      partition clock 1.735, top registers 0.159, partition registers 0.136, top logic 0.102 mW)
+   check-latency-netlist: PASS, every bank answers every lane in 7 cycles, as the RTL does
+   check-latency-sdf: FAIL, 2 of 64 lookups differ from the RTL's 7 cycles, in banks 6 7
+     (no response from bank 6 and from bank 7 to lane 2 within 40 cycles; 62 lookups in 7 cycles)
+
+The lookups that fail with SS delays are lane 2's into the upper row, whose
+lane wake copies miss setup from `lane_valid[2]` (-307.2 ps); the waveform
+was not read, so the link is likely, not shown.
 
 Flat timing (make check-flat)
 -----------------------------

@@ -71,7 +71,7 @@ run top-42 on d099556 and d8c2fba.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Hit latency, every bank | at most 14 cycles, equal | 7 min, 7 max, spread 0 on the bench; 7 cycles from every lane to every bank on the final netlists (zero delay); with SS delays annotated, on run 40 bank 2 does not answer (FAIL, likely its `wake` setup miss), and on run 42, with one wake register a partition, every bank answers every lane in 7 cycles (PASS) | bench `+test=latency`; `make check-latency-netlist` and `make check-latency-sdf` on runs top-40 with bank-31 and top-42 with bank-32 |
+| Hit latency, every bank | at most 14 cycles, equal | 7 min, 7 max, spread 0 on the bench; 7 cycles from every lane to every bank on the final netlists without delays (PASS); with SS delays annotated, 62 of 64 lookups take 7 cycles and banks 6 and 7 give lane 2 no response (FAIL, likely the setup miss into the upper row's lane wake copies; run 42 passed) | bench `+test=latency`; `make check-latency-netlist` and `make check-latency-sdf` on release 1.0 |
 | Bench quality | 90% lines and branches, mutant bars | partition 100% lines and branches, mutants 27 of 30 and 16 of 20 (run bank-31; the release's partition passes both items again); top 100% of lines and 99.7% of branches, mutants 96.7% (all) and 90.0% (control) by the bench alone | sign-off of release 1.0 |
 | Sustained lookup rate | at least 80% of peak | 92% (8 banks), 94% (6 banks) | bench `+test=workload`; `make bench-six` |
 | Rate during a bulk swap | at least 90% of the rate without | 98% | bench `+test=swap_bulk` |
@@ -90,8 +90,8 @@ run top-42 on d099556 and d8c2fba.
 | Detailed route, top | no violation | 0 after 8 iterations, 68 minutes at eight threads | release 1.0 |
 | Scan flush | every chain flushes | 56 chains on the final netlists, the longest 982 flops at the top and 771 in a partition | `make check-scan` on release 1.0 |
 | Four-state reset | no control output unknown after reset | 0 unknown samples on the RTL and on the final netlists | `make check-xreset` on release 1.0 |
-| Cells | 210,000 planned | 177,856 leaf cells in the final netlists: 14,427 placed in a partition and 62,408 at the top | sign-off of runs bank-31 and top-40 |
-| Idle standard-cell power | at most 15% of the workload's | 21.1%: 7.28 mW idle against 34.50 mW (run 38: 20.9%) | `make check-idle-power` on runs top-40 and bank-31 |
+| Cells | 210,000 planned | 177,856 leaf cells in the final netlists: 14,427 placed in a partition and 62,408 at the top (run 40; release 1.0 has 45,707 top cells after synthesis) | sign-off of runs bank-31 and top-40 |
+| Idle standard-cell power | at most 15% of the workload's | 21.16%: 7.28 mW idle against 34.40 mW (run 38: 20.9%) | `make check-idle-power` on release 1.0 |
 
 The constraints (period, uncertainty, port budgets, OCV, corners) are held to
 the specification's limits by `signoff`; the early check passes on the placed
