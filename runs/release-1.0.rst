@@ -57,9 +57,11 @@ Verdicts
    SIGNOFF FAIL hrb_top (not signed off): 26 passed; failed: clocks; open: slack, electrical;
      not applicable: frozen, antenna, rebuilt, faults, record
    signoff run --release, hrb_bank: SIGNOFF PASS hrb_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
-   signoff run --release, hrb_top: RESULT_RELEASE_TOP
+   signoff run --release, hrb_top: SIGNOFF FAIL hrb_top (not signed off): 27 passed; failed: slack, clocks, electrical;
+     not applicable: frozen, antenna, rebuilt, faults
 
-The top's `clocks` group fails only on its pending row: every clock item
+With `--release` the open items fail, as the release bars ask. The top's
+`clocks` group fails only on its pending row: every clock item
 passes (port skew, clock pin slew at TT), and the tool's line is
 `fail pending/*: nothing fails under the pending row hrb_top:clocks:
 remove the row`. The row stood for run 40's port skew miss. It is removed

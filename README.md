@@ -21,7 +21,9 @@ The partition `hrb_bank` passes: `SIGNOFF PASS hrb_bank: 28 passed`, and
 goal), figure for figure as runs bank-31 and bank-32.
 
 The top `hrb_top` gives `SIGNOFF FAIL hrb_top (not signed off): 26
-passed; failed: clocks; open: slack, electrical`. The `clocks` group fails
+passed; failed: clocks; open: slack, electrical`, and with `--release`,
+whose bars fail every open item, `SIGNOFF FAIL hrb_top (not signed off):
+27 passed; failed: slack, clocks, electrical`. The `clocks` group fails
 only on its pending row, since every clock item now passes (port skew and
 the clock pin slew at TT); the row, from run 40, was removed after the
 release run. The lock, the outline goal, routing (0 violations after 8
