@@ -409,3 +409,47 @@ channel, which the floorplan keeps free of cells, so each bus is held
 unrepeated and only its driver is sized. The bus wires on M6 and M7 come
 to at most 32.3% of M6's and 11.5% of M7's track length over the
 partitions.
+
+On release 1.0 (commit 1327fa3, runs/release-1.0.rst), `make check-flat`
+read by bus in func (the routed lengths of `make bus-report-top` on that
+run are not yet copied here; the table above gives run 40's):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bus
+     - Setup slack at SS
+     - Hold slack at SS
+     - Setup slack at FF
+     - Hold slack at FF
+   * - request row bus
+     - +147.1 ps
+     - +21.3 ps
+     - +396.6 ps
+     - -17.9 ps
+   * - lane credits
+     - -1.5 ps
+     - +130.9 ps
+     - +187.4 ps
+     - +85.1 ps
+   * - responses
+     - +137.5 ps
+     - +58.9 ps
+     - +305.5 ps
+     - +3.2 ps
+   * - maintenance
+     - +29.8 ps
+     - +32.1 ps
+     - +317.8 ps
+     - +7.0 ps
+   * - return bus
+     - +38.6 ps
+     - +97.2 ps
+     - +195.3 ps
+     - +45.5 ps
+
+Against run 40, the maintenance and return buses now meet setup at SS
+(`maint_done` into `done_q[0]` from -285.9 to +38.6 ps), the lane credits
+miss by 1.5 ps instead of 51.9 ps, and the responses meet hold at FF
+(+3.2 ps instead of -36.7 ps). The request bus misses hold at FF by 17.9 ps
+into `u_bank4` (run 40: -7.2 ps). Still no bus has repeaters.
