@@ -119,9 +119,9 @@ gate and row launch checks from inside the top with their bad inputs, the
 function checks of both levels through `signoff` (lock, design, bench,
 coverage and mutants), the partition through placement with its
 constraint, macro, supply and floorplan checks, the top's synthesis, and
-the early constraint checks of both levels. On commit 9647885 it passed 15
-steps of 15 in 17 minutes at eight jobs, from a clean clone with an empty
-HOME (16be5c6: 22 minutes at five jobs).
+the early constraint checks of both levels. On commit f3652f9 it passed 15
+steps of 15 in 19 minutes at six jobs, from a clean clone with an empty
+HOME (9647885: 17 minutes at eight jobs).
 
 | Command | What it does |
 |---|---|
