@@ -411,8 +411,11 @@ to at most 32.3% of M6's and 11.5% of M7's track length over the
 partitions.
 
 On release 1.0 (commit 1327fa3, runs/release-1.0.rst), `make check-flat`
-read by bus in func (the routed lengths of `make bus-report-top` on that
-run are not yet copied here; the table above gives run 40's):
+read by bus in func. Its routed lengths (`make bus-report-top`), mean and
+longest: request 300 and 406 um (93% on M6 and M7), credits 205 and 407 um
+(31%), responses 114 and 588 um (78%), maintenance 299 and 487 um (94%),
+return 183 and 553 um (65%); bus wires take at most 32.2% of M6's and
+11.7% of M7's track length over the partitions:
 
 .. list-table::
    :header-rows: 1

@@ -46,7 +46,10 @@ Times
    * - hand-off views and their read-back checks
      - 02:48
    * - the project's own checks
-     - RESULT_CHECKS_END
+     - 03:50:40 on 2026-12-29, with their bad inputs (`checks-bad: PASS,
+       every bad input was rejected`) and the reports that the documents
+       quote (bus slack and lengths, partition pin slack); `make signoff`
+       took 4 h 18 min 25 s and ended `signoff: FAIL` (exit status 2)
 
 Verdicts
 --------
@@ -178,6 +181,18 @@ Shift mode now meets in flat timing at both corners, and the return bus
 report names the worst path of each bus segment, not the worst endpoint of
 the whole: the func setup total of -358.2 ps is not placed on a path in
 this record.
+
+Bus lengths (make bus-report-top, in make signoff)
+--------------------------------------------------
+
+.. code-block:: text
+
+   bus: request nets 992 mean_um 300.3 longest_um 405.8 layers M6 91%, M7 2% drivers 992 INVx13
+   bus: credits nets 64 mean_um 205.1 longest_um 407.3 layers M6 30%, M7 1% drivers 64 hrb_bank
+   bus: responses nets 2176 mean_um 114.0 longest_um 588.2 layers M6 7%, M7 71% drivers 2176 hrb_bank
+   bus: maintenance nets 638 mean_um 299.3 longest_um 486.9 layers M6 91%, M7 3%
+   bus: return nets 544 mean_um 182.5 longest_um 552.6 layers M6 61%, M7 4%
+   bus: tracks M6 share_at_most 32.2%, M7 share_at_most 11.7%
 
 What is open, and where it goes next
 ------------------------------------
