@@ -110,13 +110,12 @@ Measured slack on each side of the boundary
 
 The table gives, for each pin group, the worst setup and hold slack inside
 the partition against its budget, and outside it across the boundary in
-flat timing of both levels. Inside: `make partition-pin-slack` on run
-bank-31's final database with its sign-off parasitics (the partition's own
-constraints, func). Outside: `make check-flat` on top run 40 with partition
-run bank-31 (the worst path through the group's pins, func), and for the
-wake pins the top's sign-off of run 40, which times the partition by its
-views. Run 40 is the best routed top so far (runs/top-40-closure.rst);
-the closure runs after it have not yet given a better one.
+flat timing of both levels. Inside: `make partition-pin-slack` on release
+1.0's partition (commit 1327fa3, with its sign-off parasitics, the
+partition's own constraints, func), which gives run bank-31's figures to
+the digit. Outside: `make check-flat` on release 1.0 (the worst path through
+the group's pins, func); both ran inside release 1.0's `make signoff`
+(runs/release-1.0.rst).
 
 .. list-table::
    :header-rows: 1
@@ -128,40 +127,39 @@ the closure runs after it have not yet given a better one.
    * - request row bus (in)
      - 350 ps
      - +16.3 / +18.5 / +138.9 / +11.9 ps
-     - +186.8 / +35.5 / -7.2 ps
+     - +147.1 / +21.3 / -17.9 ps
    * - lane credits (out)
      - 350 ps
      - +83.6 / +112.9 / +177.6 / +53.5 ps
-     - -51.9 / +129.2 / +83.4 ps
+     - -1.5 / +130.9 / +85.1 ps
    * - responses (out)
      - 350 ps
      - +161.1 / +93.9 / +246.0 / +39.1 ps
-     - +234.7 / +11.9 / -36.7 ps
+     - +137.5 / +58.9 / +3.2 ps
    * - maintenance and return credit (in)
      - 350 ps
      - +10.5 / +16.2 / +111.3 / +11.2 ps
-     - -125.9 / +29.9 / +13.6 ps
+     - +29.8 / +32.1 / +7.0 ps
    * - return bus and done (out)
      - 350 ps
      - +26.6 / +114.5 / +124.6 / +52.2 ps
-     - -285.9 / +87.9 / +30.0 ps
+     - +38.6 / +97.2 / +45.5 ps
    * - wake (in)
      - 350 ps
      - +128.4 / +50.2 / +198.3 / +35.5 ps
-     - -205.2 ps at SS (top sign-off, `u_bank2/wake`)
+     - not among the flat check's segments; the top's sign-off misses
+       upstream of it, at the lane wake copies' D pins (-307.2 ps at SS)
    * - ready (out)
      - 350 ps
      - +147.0 / +136.4 / +221.3 / +74.3 ps
      - met (not among the top's or the flat check's misses)
 
-Inside, every group meets its budget at both corners. Outside, the misses
-are the long wires of the top's share: the maintenance bus and the return
-bus's `maint_done` between the swap engine in the north strip's east end and
-`u_bank0` in the south-west corner, the credit wires into the west strip,
-the wake wire to `u_bank2` from the shared lane activity register (one copy
-a partition since commit 1291a64, not yet through a signed-off run), and
-hold at FF at the response stations behind `u_bank2` and on the request
-bus into `u_bank4`. The bus plan gives the causes.
+Inside, every group meets its budget at both corners. Outside, the lane
+credits miss setup at SS by 1.5 ps and the request bus misses hold at FF
+by 17.9 ps into `u_bank4`; the maintenance and return buses, which missed
+by 125.9 and 285.9 ps on run top-40, now meet. The wake wires' worst
+miss on release 1.0 lies before the wire, at the copies' inputs. The bus
+plan gives the causes.
 
 Maintenance valid
 ^^^^^^^^^^^^^^^^^
