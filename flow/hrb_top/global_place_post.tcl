@@ -1,10 +1,5 @@
 # hrb_top after global placement
 
-# Home the cells to their strips before the chains are ordered. Ordered where
-# global placement left them, over the partition array, flops that the
-# legalizer later sent to opposite strips became neighbours in a chain: a link
-# from a response station in the south strip to a launch register ran 336 um up
-# the middle channel (run top-35: -282.8 ps at u_lane_ingress/req_bucket[57]/SI).
 # Free the cells that pre_global_place.tcl held in their strips
 set block [ord::get_db_block]
 set freed 0
@@ -21,6 +16,11 @@ foreach inst [$block getInsts] {
 }
 puts "Freed $freed held cells for legalization"
 
+# Home the cells to their strips before the chains are ordered. Ordered where
+# global placement left them, over the partition array, flops that the
+# legalizer later sent to opposite strips became neighbours in a chain: a link
+# from a response station in the south strip to a launch register ran 336 um up
+# the middle channel (run top-35: -282.8 ps at u_lane_ingress/req_bucket[57]/SI).
 source $::env(HRB_ROOT)/flow/hrb_top/home_cells.tcl
 
 source $::env(HRB_ROOT)/flow/lib/scan_stitch.tcl

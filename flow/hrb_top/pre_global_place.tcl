@@ -23,6 +23,7 @@ set array_x0 1e12
 set array_x1 -1e12
 set lower_top -1e12
 set upper_bottom 1e12
+set core_middle [expr { ([$core yMin] + [$core yMax]) / 2 }]
 foreach inst [$block getInsts] {
   if { [[$inst getMaster] getName] != "hrb_bank" } {
     continue
@@ -30,13 +31,16 @@ foreach inst [$block getInsts] {
   set box [$inst getBBox]
   set array_x0 [expr { min($array_x0, [$box xMin]) }]
   set array_x1 [expr { max($array_x1, [$box xMax]) }]
-  set lower_top [expr { max($lower_top, [$box yMin] < [$core yMin] + ([$core yMax] - [$core yMin]) / 2 ? [$box yMax] : -1e12) }]
-  set upper_bottom [expr { min($upper_bottom, [$box yMin] >= [$core yMin] + ([$core yMax] - [$core yMin]) / 2 ? [$box yMin] : 1e12) }]
+  # Row 0 lies below the core's middle, row 1 above it
+  if { [$box yMin] < $core_middle } {
+    set lower_top [expr { max($lower_top, [$box yMax]) }]
+  } else {
+    set upper_bottom [expr { min($upper_bottom, [$box yMin]) }]
+  }
 }
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set mouth [expr { ($lower_top + $upper_bottom) / 2 }]
 set ::hrb_hold_patterns [dict create {u_lane_ingress/bank_wake*} west {east_wake*} east]
-set held 0
 dict for {pattern strip} $::hrb_hold_patterns {
   set y [expr { [$core yMin] + int(($mouth - [$core yMin]) / $row_height - 4) * $row_height }]
   set count 0
@@ -58,5 +62,4 @@ dict for {pattern strip} $::hrb_hold_patterns {
     utl::error FLW 914 "No cell matches $pattern to hold in the $strip strip."
   }
   puts "Held $count cells ($pattern) in the $strip strip at the channel mouth, y [expr { $mouth / double($dbu) }] um"
-  incr held $count
 }
