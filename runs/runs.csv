@@ -91,4 +91,4 @@ top-46-trial,2026-12-29,hrb_top,global route only (commit f09970d: east wake reg
 release-1.0-bank,2026-12-29,hrb_bank,release 1.0: clean clone on 1327fa3 next to the checkout; SIGNOFF PASS (28 checks with the lock; --release 29 PASS),0.006,0.000,0.005,0,0,2590.1,10721
 release-1.0-top,2026-12-29,hrb_top,release 1.0: clean clone on 1327fa3; detailed route 0 violations after 8 iterations (68 min); SIGNOFF FAIL: clocks only on its stale pending row; open slack electrical; 496 slew pins; IR passes,-0.307,-4.551,-0.046,0,0,11302.2,45707
 top-42-grt-repair-a,2026-12-28,hrb_top,global route of run 42's tree with slew repair at a 20% margin and hold repair at 12 ps at FF (experiment; record runs/top-43-trial.rst); 321 slew and 667 hold buffers; hold total -1119.8 to -1097.1 ps; hold repair left out,-0.382,-,-0.091,0,-,-,-
-top-42-grt-repair-b,2026-12-28,hrb_top,global route of run 42's tree with slew repair at a 35% margin and no hold repair (experiment; record runs/top-43-trial.rst); 1400 buffers; 1803 of 1854 unheld sign-off slew pins under 200 ps; adopted in commit 1327fa3,-0.382,-,-0.091,0,-,-,-
+top-42-grt-repair-b,2026-12-28,hrb_top,global route of run 42's tree with slew repair at a 35% margin and no hold repair (experiment; record runs/top-43-trial.rst); 1400 buffers; 1803 of 1854 unheld sign-off slew pins under 200 ps; adopted in commit 1327fa3,-0.365,-,-0.090,0,-,-,-
