@@ -10,9 +10,9 @@ next to the pooling engine, and talks to the HBM gather path on its east
 edge. The behavior at the ports is given in the Ortalis-HRB interface
 document, and the structure behind it in the Ortalis-HRB specification.
 
-The figures below come from runs bank-29 and top-38, the release build of
-the frozen RTL. The block is not signed off yet (see Open points), so the
-views and figures will change with the closing run.
+The figures below come from release 1.0, built from commit 1327fa3, unless
+a sentence names another run. The block is not signed off yet (see Open
+points), so the views and figures will change with the closing run.
 
 Instancing the block
 --------------------
@@ -38,8 +38,10 @@ hardened block. The block has one supply pair and no analog or pad pins.
    * - layers used inside
      - M1 to M7 for signals, M8 and M9 for the supply mesh
    * - cells
-     - 170,626 in the final netlists of both levels, fill, decap and tap
-       cells aside
+     - 170,626 in the final netlists of both levels on run top-38, fill,
+       decap and tap cells aside. Release 1.0 did not record this count.
+       Its sign-off placed 14,427 cells in each partition and 63,703 at
+       the top.
 
 The views are written for the block placed R0. The pin edges follow the
 data flow of the floorplan (see the specification, section Floorplans), so a
@@ -158,14 +160,13 @@ its partitions 120 ps after its strip registers by design. The port budgets
 count from the mean arrival at the block's registers, so balance your
 interface registers against that arrival and not against the pin. The
 timing models carry the insertion delay as the clock pin's
-`min_clock_tree_path` and `max_clock_tree_path` arcs. For `clk` they gave
-480 and 508 ps at SS, and 298 and 374 ps at FF, on run top-38. On run
-top-40 the models give 513.6 ps for the minimum and 362.2 ps for the maximum
-at SS (rise), and 309.3 and 223.0 ps at FF: the maximum below the minimum,
-which has not been explained. Until it is, take the insertion from the
-netlist, the SPEF and the SDC rather than from these two arcs. The SDC
-files name the register that stands at the mean arrival as the reference
-pin of every port delay.
+`min_clock_tree_path` and `max_clock_tree_path` arcs. On release 1.0 the
+models give `clk` 498.6 ps for the minimum and 356.8 ps for the maximum at
+SS (rise, scalar tables), and 298.7 and 216.4 ps at FF. The maximum is
+still below the minimum, which has not been explained. Until it is, take
+the insertion from the netlist, the SPEF and the SDC rather than from these
+two arcs. The SDC files name the register that stands at the mean arrival
+as the reference pin of every port delay.
 
 Resets
 ------
@@ -204,11 +205,11 @@ The block has 56 scan chains, each on its own `scan_in` and `scan_out` pin.
 Chains 5b to 5b+4 run through partition b, for b from 0 to 7. Chains 40 to
 54 hold the top's `clk` flops and chain 55 its `hclk` flops. The
 specification limits a chain to 1,000 flops in one clock domain (section
-Test). On runs bank-29 and top-38 the longest chain in a partition held 771
-flops and the longest at the top 965, and every chain flushed (`make
-check-scan`). Every ASAP7 scan flop drives the chain from its inverting
-output, so a chain inverts once for each flop. `make check-scan` prints each
-chain's length, and whether the chain as a whole inverts, for your pattern
+Test). On release 1.0 the longest chain in a partition held 771 flops and
+the longest at the top 982, and every chain flushed (`make check-scan`).
+Every ASAP7 scan flop drives the chain from its inverting output, so a
+chain inverts once for each flop. `make check-scan` prints each chain's
+length, and whether the chain as a whole inverts, for your pattern
 generator.
 
 In functional mode hold `scan_en` and `scan_mode` low. In shift hold both
@@ -236,14 +237,13 @@ sign-off's drop check uses them. The specification shares its static drop
 limit of 2.5% per rail out as 0.8% inside a partition and 1.7% at the top
 (section Power), and the analysis takes each feed point as an ideal source.
 The drop in your bumps, package and grid above M9 is therefore not covered
-by that limit. On run bank-31 the partition dropped 0.48%, and on run
-top-40 the top dropped 1.22% on `VDD` and 1.69% on `VSS` (run top-38: 1.16%
-and 1.56%).
+by that limit. On release 1.0 the partition dropped 0.29% on `VDD` and
+0.48% on `VSS`, and the top 1.18% on `VDD` and 1.60% on `VSS`.
 
 The SRAM power in that analysis is the specification's estimate: 5 mW for
 each 256x128 macro, 4 mW for the 64x256 macro and 1.5 mW for the 64x64
 register file, 15.5 mW for each partition and 124 mW for the block. The
-partition's power under the sustained workload (37.6 mW on run bank-31)
+partition's power under the sustained workload (37.6 mW on release 1.0)
 includes them, so it is an estimate too.
 
 Routing and keep-outs
@@ -330,7 +330,8 @@ model would count a driver into every arc. The reference pin of the port
 delays was chosen on the SS parasitics. Sign-off chooses it again at each
 corner, so at TT and FF its register can differ from the one in the file.
 On run top-38 the functional SDC read at FF, with the FF libraries and
-parasitics, still gave sign-off's worst hold of -109.6 ps.
+parasitics, still gave sign-off's worst hold of -109.6 ps. Release 1.0 did
+not measure this, since its read-back times the SDC at SS only.
 
 .. list-table::
    :header-rows: 1
@@ -358,22 +359,69 @@ FAIL line. Each step prints its progress and keeps its log in
 The read-back reads the abstract in OpenROAD and compares its pins with the
 netlist's ports, links each timing model as a single instance in OpenSTA and
 reports a path through it, and times the netlist with each mode's SDC and
-the SS parasitics. It fails on any warning while a view is read. On run
-top-38 the functional SDC read back gave -553.1 ps of setup and -70.4 ps of
-hold at SS, as sign-off did; on run top-40, -205.2 ps and -25.3 ps, again
-as sign-off did.
+the SS parasitics. It fails on any warning while a view is read. On
+release 1.0 the functional SDC read back gave -307.2 ps of setup and
+-46.1 ps of hold at SS, as sign-off did.
 
 Open points
 -----------
 
-The block is not signed off, and release 1.0 has not been made. On run
-top-40, the best routed top so far, the top misses setup at SS by up to
-205.2 ps, hold at FF by up to 49.0 ps, shift hold by up to 95.3 ps, port
-register skew (53.6 ps against 50 ps) and data slew (2,022 pins), the
-partition clock pins' arrival window (19.4 ps against 15 ps), and the flat
-timing across both levels misses as well (`signoff/pending` gives each
-figure). Views built by `make views` from that run carry these misses. They
-will be written again from the closing run.
+The block is not signed off. The partition passes sign-off, but the top
+does not. Release 1.0 was made from the best routed database with the
+misses below listed, and the views that `make views` wrote from it carry
+them. They will be written again from the closing run. `signoff/pending`
+gives each figure with its cause.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check of the top
+     - Release 1.0
+     - Limit
+   * - setup, functional, SS
+     - -307.2 ps at `u_lane_ingress/bank_wake[7]` from `lane_valid[2]`,
+       105 endpoints and 4.55 ns in all, and -82.6 ps at the output
+       `lane_ready[7]`
+     - no negative slack
+   * - hold, functional
+     - -46.1 ps at SS, and -31.1 ps at FF on 115 endpoints, in the miss
+       merge's stage into its entries' scan inputs
+     - no negative slack
+   * - hold, shift
+     - -46.1 ps at SS, and -31.1 ps at FF on 120 endpoints, on the same
+       registers (setup is met)
+     - no negative slack
+   * - data slew at SS
+     - 496 pins over, the worst 1.73 ns
+     - 320 ps
+   * - capacitance
+     - 1 pin, 25.1 fF
+     - 23.0 fF at that pin
+   * - partition clock pin arrival at SS
+     - `u_bank0/clk` 17.0 ps before the eight pins' mean,
+       `gen_upper.u_bank7/clk` 16.0 ps after it (slew 85.6 ps passes)
+     - 15 ps from the mean
+   * - port register skew, by the project's own measure
+     - 59.1 ps in shift mode at SS, 52.6 ps at FF, within the limit in
+       functional mode at SS (sign-off's own port skew item passes)
+     - 50 ps from the mean
+   * - flat timing across both levels
+     - functional setup -358.2 ps at SS and -114.0 ps at FF, hold -46.1 ps
+       at SS and -31.1 ps at FF (shift mode is met)
+     - no negative slack
+   * - idle standard-cell power
+     - 21.16% of the workload's (7.28 mW against 34.40 mW)
+     - 15%
+   * - hit latency on the final netlists with SS delays (`make
+       check-latency-sdf`)
+     - banks 6 and 7 give lane 2 no response within 40 cycles, and the
+       other 62 of 64 lookups take 7 cycles
+     - equal in every bank
+
+Without delays every bank answers every lane in 7 cycles (`make
+check-latency-netlist`). The two missing responses most likely come from
+the setup miss into the upper row's lane wake copies, which has not been
+traced in the waveform.
 
 - The SRAM macros have typical views only. Every corner's views time them
   with that view and a 10% derate each way, so every figure on a path
@@ -390,10 +438,3 @@ will be written again from the closing run.
   inputs without arcs. The scan inputs keep their functional hold arcs,
   which are long because the partitions are clocked late, so keep `scan_in`
   steady in functional mode.
-- The idle standard-cell power was 21.1% of the workload's on run top-40
-  (20.9% on run top-38),
-  against the specification's 15%.
-- On run top-40's final netlists with SS delays annotated (`make
-  check-latency-sdf`), bank 2 gave no response, most likely through the
-  setup miss at its `wake` pin; without delays every bank answers in 7
-  cycles.
