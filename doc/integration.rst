@@ -367,7 +367,7 @@ Open points
 -----------
 
 The block is not signed off. The partition passes sign-off, but the top
-does not. Release 1.0 was made from the best routed database with the
+does not. Release 1.0 was made from the newest routed top with the
 misses below listed, and the views that `make views` wrote from it carry
 them. They will be written again from the closing run. `signoff/pending`
 gives each figure with its cause.
