@@ -98,7 +98,7 @@ run top-42 on d099556 and d8c2fba.
 The constraints (period, uncertainty, port budgets, OCV, corners) are held to
 the specification's limits by `signoff`; the early check passes on the placed
 partition and the synthesized top. The partition's power in the workload
-window is 37.5 mW, of which about 30 mW are the SRAMs by the specification's
+window is 37.6 mW on release 1.0, of which about 30 mW are the SRAMs by the specification's
 estimates, so its power and drop are estimates.
 
 ## What you need
