@@ -37,7 +37,12 @@ module hrb_ahb_slave (
   logic ready_q;
   logic select;
   logic mapped;
+  logic legal;
   logic accept;
+  logic pending;
+  logic phase_legal;
+  logic take;
+  logic take_accept;
   logic ack_seen;
   logic [9:0] phase_addr;
   logic phase_write;
@@ -55,7 +60,25 @@ module hrb_ahb_slave (
   assign select = hsel & hready & htrans[1];
   assign word = haddr[11:2];
   assign mapped = (word <= 10'h008) | (word[9:6] == 4'b0001) | (word[9:5] == 5'b00100);
-  assign accept = (hsize == 3'd2) & (haddr[1:0] == 2'b00) & mapped & core_up;
+  assign legal = (hsize == 3'd2) & (haddr[1:0] == 2'b00) & mapped;
+  assign accept = legal & core_up;
+
+  // Hold an address phase taken while the synchronized reset is still high.
+  // The synchronizer releases two or three edges after hresetn rises, and a
+  // phase sampled in that window is served at the first edge out of reset.
+  // A phase whose data phase ends while hresetn is low is dropped, since the
+  // next edge with hready high replaces or clears it.
+  always_ff @(posedge hclk) begin
+    if (~rst) begin
+      pending <= 1'b0;
+    end else if (hready) begin
+      pending <= select;
+    end
+  end
+
+  // Start either the held phase or the one on the bus
+  assign take = pending | select;
+  assign take_accept = pending ? (phase_legal & core_up) : accept;
 
   // Response and handshake
   always_ff @(posedge hclk) begin
@@ -84,11 +107,11 @@ module hrb_ahb_slave (
           ready_q <= 1'b1;
         end
         default: begin
-          if (select & accept) begin
+          if (take & take_accept) begin
             state <= STATE_WAIT;
             ready_q <= 1'b0;
             hresp <= 1'b0;
-          end else if (select) begin
+          end else if (take) begin
             state <= STATE_ERROR;
             ready_q <= 1'b0;
             hresp <= 1'b1;
@@ -105,11 +128,12 @@ module hrb_ahb_slave (
   // has released, so that a transfer right after the release is served
   assign hreadyout = ready_q | ~hresetn;
 
-  // Address phase
+  // Address phase, also in reset so that a held phase keeps its fields
   always_ff @(posedge hclk) begin
-    if ((state != STATE_WAIT) & select & accept) begin
+    if ((state != STATE_WAIT) & select) begin
       phase_addr <= word;
       phase_write <= hwrite;
+      phase_legal <= legal;
     end
   end
 
