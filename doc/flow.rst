@@ -27,7 +27,7 @@ Running it
      - clock tree and timing repair, global and detailed routing, fill cells, metal fill, final report and GDS
    * - `make abstract-bank`
      - writes the partition's LEF abstract and its slow, fast and typical timing views, from the placed partition or, with `FLOW_BANK_ABSTRACT=final`, from the routed one
-   * - `make synth-top`, `make floorplan-top`, `make place-top`, `make cts-top`, `make grt-top`, `make route-top`, `make finish-top`
+   * - `make synth-top`, `make floorplan-top`, `make place-top`, `make cts-top`, `make grt-top`, `make route-top`, `make trim-top`, `make finish-top`
      - the same stages for the top, with the partition as a hard macro
    * - `make signoff`
      - both levels to GDS, the top on the routed partition's views, then `signoff run` on each level, the hand-off views and the project's own checks (hours)
@@ -78,10 +78,10 @@ Scripts
      - power grid
    * - `flow/lib/scan_stitch.tcl`, `flow/hrb_top/global_place_post.tcl`
      - after global placement
-     - chains by clock domain and location, the top's partition pin drivers and their gates moved to the strip nearest each pin
+     - chains by clock domain and location, the placer's buffers next to homed cells removed, the top's partition pin drivers and their gates moved to the strip nearest each pin
    * - `flow/hrb_top/legalize.tcl`, `flow/hrb_top/reset_tree.tcl`
      - before detailed placement (top)
-     - the core reset's chain of buffers, the miss merge and lane ingress moved to their own strips, and the other cells left inside the partition array to the nearest strip
+     - the chains of buffers of the core reset and `scan_mode`, the miss merge and lane ingress moved to their own strips, and the other cells left inside the partition array to the nearest strip
    * - `flow/lib/supplies.tcl`, `flow/hrb_top/place.tcl`
      - after placement repair
      - supplies of new cells, and the top's own repair
@@ -234,11 +234,18 @@ go to the east strip and the lane ingress's to the west strip, since a
 register whose only input is a partition's side pin is pulled toward the
 strip nearest that pin, and every other cell that global placement or repair
 leaves over a partition or in a channel goes to the nearest strip. The
+timing-driven placer's buffers next to a homed cell are then removed, a chain
+at a time, and the sizing repair buffers those nets again from the cells' new
+places, because a buffer left where the placer put it made the homed
+`banks_ready_q` drive the north strip and back (trial top-46: -173 ps at
+global route). The
 repair's buffers on `rst_n` are replaced first by a chain of buffers every
 100 um along the strips, from a root beside the port both ways round, with
 each sink on its nearest chain buffer, because the repair's Steiner points
 inside the array sent the branch to the west strip round the east and south
-strips (runs/top-30-placement.rst).
+strips (runs/top-30-placement.rst). `scan_mode`, which reaches the same
+synchronizers and partition pins, gets the same chain, since its repair tree
+left pins over the slew limit in release 1.0.
 
 The grid has M1 and M2 rails and M5 straps every 2.7 um in the strips, and a
 mesh of 2 um straps on M8 (every 12 um) and M9 (every 6 um), with via stacks
@@ -406,14 +413,24 @@ gives up. Slew and capacitance are then repaired on the global routes'
 parasitics, to a 35% margin, and the changed nets routed again
 incrementally (`grt_repair.tcl`): sign-off's extraction gave about a third
 more slew than the global routes' estimate on run top-42, whose last slew
-repair stood on placement estimates after the tree. Hold is not repaired
-there, since the global routes' estimate missed the routed tree's hold
-misses (+38.4 ps at the swap list's registers at FF, where sign-off read
--28.4 ps). The wide rule of the partition clock branches goes back on after
+repair stood on placement estimates after the tree. Hold at FF is repaired
+there too, with the delay cells that the rest of the flow keeps out and a
+12 ps margin, on the strip registers whose nets are free. On release 1.0's
+global routes the estimate read the miss merge's entries -36.7 ps at FF,
+where sign-off read -31.1 ps. On run 42's it had read the swap list's
+registers +38.4 ps where sign-off read -28.4 ps, so the routed result, not
+the estimate, decides. The wide rule of the partition clock branches goes back on after
 it (`global_route_post.tcl`), and the drivers that the global routes leave
 short of setup are sized up in at most 200 passes, since the buses are held
 unrepeated. The database is written before that repair as well. The ORFS detailed route follows, stopped after
-40 iterations, and the top's GDS takes the partition's GDS.
+40 iterations. A trim stage (`make trim-top`, `trim.tcl`) then extracts
+the filled route in a session of its own and times the partition clock
+pins at SS. While the latest pin stands more than 6 ps after the eight
+pins' mean, the nearest LVT buffer on its own branch is swapped for its SLVT
+twin, which has the same footprint and pins, so the routes stay valid. The
+tree is balanced on placement estimates, and release 1.0's pins spread to
+17.0 ps from their mean on the routed top, against 15 ps. The top's GDS
+takes the partition's GDS.
 
 The router treats M6 as a transition layer (its default via is 0.054 um wide
 on a 0.064 um pitch) and halves it wherever M5 below is obstructed, which is

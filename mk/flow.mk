@@ -48,7 +48,7 @@ define flow_stage
 endef
 
 .PHONY: synth-bank floorplan-bank place-bank cts-bank route-bank fill-bank finish-bank abstract-bank report-bank
-.PHONY: synth-top floorplan-top place-top cts-top grt-top route-top finish-top report-top check-floorplan-top
+.PHONY: synth-top floorplan-top place-top cts-top grt-top route-top trim-top finish-top report-top check-floorplan-top
 .PHONY: ci-flow ci-checks-bad check-floorplan check-floorplan-bad report-bank picture-bank picture-top bus-slack-top bus-report-top
 .PHONY: bump-sources-top
 
@@ -240,10 +240,13 @@ FLOW_TOP_GRT_ITERATIONS ?= 20
 FLOW_TOP_GRT_REPAIR ?= 1
 FLOW_TOP_GRT_MARGINS = HRB_GRT_SLEW_MARGIN=35 HRB_GRT_CAP_MARGIN=20
 FLOW_TOP_LIBS_slow = $(filter-out %fakeram_256x128.lib %fakeram7_64x256.lib %fakeregfile_64x64.lib,$(FLOW_SLOW_LIBS)) $(FLOW_BANK_VIEWS)/hrb_bank_slow.lib
+FLOW_TOP_LIBS_fast = $(filter-out %fakeram_256x128.lib %fakeram7_64x256.lib %fakeregfile_64x64.lib,$(FLOW_CORNER_LIBS_fast)) $(FLOW_BANK_VIEWS)/hrb_bank_fast.lib
+FLOW_TOP_SETTING = $(shell sed -n 's/^export $(1) *= *//p' flow/hrb_top/config.mk)
 
 grt-top: cts-top
 	@hash=$$( { for file in $(FLOW_TOP_GRT); do echo "== $$file"; cat $$file; done; \
-	    echo '$(FLOW_TOP_GRT_ITERATIONS) $(FLOW_TOP_GRT_REPAIR) $(FLOW_TOP_GRT_MARGINS) $(FLOW_DONT_USE)'; } | sha256sum | cut -c1-16 ); \
+	    echo '$(FLOW_TOP_GRT_ITERATIONS) $(FLOW_TOP_GRT_REPAIR) $(FLOW_TOP_GRT_MARGINS) $(FLOW_DONT_USE)'; \
+	    echo '$(call FLOW_TOP_SETTING,HRB_HOLD_CELLS) $(call FLOW_TOP_SETTING,HOLD_SLACK_MARGIN)'; } | sha256sum | cut -c1-16 ); \
 	stamp=build/hrb_top/stamps/grt; \
 	if [ -f $(FLOW_TOP_RESULTS)/5_1_grt.odb ] && [ "$$(cat $$stamp 2>/dev/null)" = "$$hash" ]; then \
 	  echo "[hrb_top] grt is up to date ($$hash)"; \
@@ -253,7 +256,8 @@ grt-top: cts-top
 	  mkdir -p build/hrb_top/reports_flow; \
 	  HRB_ROOT=$(HRB_ROOT) PLATFORM_DIR=$(FLOW_PLATFORM) HRB_IN=$(FLOW_TOP_RESULTS)/4_cts.odb \
 	    HRB_OUT=$(FLOW_TOP_RESULTS)/5_1_grt.odb HRB_SDC=$(FLOW_TOP_RESULTS)/4_cts.sdc \
-	    HRB_LIBS='$(FLOW_TOP_LIBS_slow)' \
+	    HRB_LIBS_SLOW='$(FLOW_TOP_LIBS_slow)' HRB_LIBS_FAST='$(FLOW_TOP_LIBS_fast)' \
+	    HRB_HOLD_CELLS='$(call FLOW_TOP_SETTING,HRB_HOLD_CELLS)' HOLD_SLACK_MARGIN='$(call FLOW_TOP_SETTING,HOLD_SLACK_MARGIN)' \
 	    HRB_GRT_REPAIR=$(FLOW_TOP_GRT_REPAIR) $(FLOW_TOP_GRT_MARGINS) DONT_USE_CELLS='$(FLOW_DONT_USE)' \
 	    HRB_GRT_REPAIR_REPORT=build/hrb_top/reports_flow/grt_repair \
 	    HRB_CONGESTION=build/hrb_top/reports_flow/congestion.rpt HRB_GRT_ITERATIONS=$(FLOW_TOP_GRT_ITERATIONS) \
@@ -268,8 +272,32 @@ grt-top: cts-top
 route-top: grt-top
 	$(call flow_stage,hrb_top,route,build/hrb_top/stamps/grt flow/hrb_top/size_drivers.tcl,Finishing,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,$(FLOW_TOP_RESULTS)/5_route.odb,$(FLOW_TOP_RTL),$(FLOW_TOP_SDC))
 
-finish-top: route-top
-	$(call flow_stage,hrb_top,finish,build/hrb_top/stamps/route flow/hrb_top/final.tcl build/hrb_bank/final.gds,End,do-finish do-gds,$(FLOW_TOP_RESULTS)/6_final.gds,$(FLOW_TOP_RTL),$(FLOW_TOP_SDC))
+# Partition clock arrival trim on the routed top (trim.tcl), into 5_route.odb
+FLOW_TOP_TRIM_TARGET ?= 6
+
+trim-top: route-top
+	@hash=$$( { for file in build/hrb_top/stamps/route flow/hrb_top/trim.tcl flow/lib/extract.tcl $(FLOW_TOP_SDC); do \
+	    echo "== $$file"; cat $$file; done; echo '$(FLOW_TOP_TRIM_TARGET) $(FLOW_TOP_LIBS_slow)'; } | sha256sum | cut -c1-16 ); \
+	stamp=build/hrb_top/stamps/trim; \
+	if [ -f $(FLOW_TOP_RESULTS)/5_4_trim.odb ] && [ "$$(cat $$stamp 2>/dev/null)" = "$$hash" ]; then \
+	  echo "[hrb_top] trim is up to date ($$hash)"; \
+	else \
+	  echo "[hrb_top] trim starts ($$hash)"; \
+	  rm -f $$stamp $(FLOW_TOP_RESULTS)/5_4_trim.odb; \
+	  mkdir -p build/hrb_top/trim; \
+	  HRB_ROOT=$(HRB_ROOT) PLATFORM_DIR=$(FLOW_PLATFORM) NUM_CORES=$(NUM_CORES) \
+	    HRB_IN=$(FLOW_TOP_RESULTS)/5_3_fillcell.odb HRB_OUT=$(FLOW_TOP_RESULTS)/5_4_trim.odb \
+	    HRB_LIBS='$(FLOW_TOP_LIBS_slow)' HRB_SDC=$(FLOW_TOP_SDC) HRB_TRIM_DIR=build/hrb_top/trim \
+	    HRB_TRIM_TARGET=$(FLOW_TOP_TRIM_TARGET) \
+	    $(OPENROAD) -exit -no_splash -threads $(NUM_CORES) flow/hrb_top/trim.tcl \
+	    > build/hrb_top/trim.log 2>&1 || { tail -20 build/hrb_top/trim.log; exit 1; }; \
+	  grep -E '^trim: .*(swapped|latest)' build/hrb_top/trim.log | tail -3; \
+	  cp $(FLOW_TOP_RESULTS)/5_4_trim.odb $(FLOW_TOP_RESULTS)/5_route.odb; \
+	  echo $$hash > $$stamp; \
+	fi
+
+finish-top: trim-top
+	$(call flow_stage,hrb_top,finish,build/hrb_top/stamps/trim flow/hrb_top/final.tcl build/hrb_bank/final.gds,End,do-finish do-gds,$(FLOW_TOP_RESULTS)/6_final.gds,$(FLOW_TOP_RTL),$(FLOW_TOP_SDC))
 	@cp $(FLOW_TOP_RESULTS)/6_final.odb build/hrb_top/final.odb
 	@cp $(FLOW_TOP_RESULTS)/6_final.gds build/hrb_top/final.gds
 	@cp $(FLOW_TOP_RESULTS)/6_final.v build/hrb_top/final.v

@@ -23,6 +23,60 @@ puts "Freed $freed held cells for legalization"
 # the middle channel (run top-35: -282.8 ps at u_lane_ingress/req_bucket[57]/SI).
 source $::env(HRB_ROOT)/flow/hrb_top/home_cells.tcl
 
+# Take out the timing-driven placer's buffers next to the homed cells. They
+# stay where the placer put them, so a homed register drives its old spot
+# and back (trial top-46 at global route: -173 ps at
+# u_lane_ingress/banks_ready_q through a buffer left in the north strip).
+# The sizing repair after global placement buffers these nets again from
+# the cells' new places. A buffer goes only when it has a single load, and
+# a chain goes one buffer a round, from the homed cell outwards, since the
+# next buffer of the chain is the homed cell's neighbour once the first
+# has gone.
+set removed 0
+for { set round 0 } { $round < 8 } { incr round } {
+  set buffers [dict create]
+  foreach inst_name $::hrb_homed_cells {
+    set inst [$block findInst $inst_name]
+    if { $inst eq "NULL" } {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if { $net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$net isDoNotTouch] } {
+        continue
+      }
+      foreach other [$net getITerms] {
+        set buffer [$other getInst]
+        if { $buffer eq $inst || ![string match place* [$buffer getName]]
+             || ![regexp {^BUF} [[$buffer getMaster] getName]] } {
+          continue
+        }
+        set output [$buffer findITerm Y]
+        if { $output eq "NULL" || [$output getNet] eq "NULL" || [[$output getNet] isDoNotTouch]
+             || [llength [[$output getNet] getITerms]] != 2 || [llength [[$output getNet] getBTerms]] != 0 } {
+          continue
+        }
+        dict set buffers [$buffer getName] 1
+      }
+    }
+  }
+  if { [dict size $buffers] == 0 } {
+    break
+  }
+
+  # Name each buffer alone, since remove_buffers with an empty list
+  # removes every buffer in the design
+  foreach name [dict keys $buffers] {
+    set cell [get_cells -quiet $name]
+    if { [llength $cell] != 1 } {
+      continue
+    }
+    remove_buffers $cell
+    incr removed
+  }
+}
+puts "Removed $removed placer buffers next to homed cells"
+
 source $::env(HRB_ROOT)/flow/lib/scan_stitch.tcl
 
 # Move each partition pin's driver, and the gate that drives it, to the strip

@@ -5,8 +5,12 @@
 # -allow_congestion and then finds no routes to estimate parasitics from
 # (run top-15).
 read_db $::env(HRB_IN)
-foreach lib $::env(HRB_LIBS) {
-  read_liberty $lib
+define_corners slow fast
+foreach lib $::env(HRB_LIBS_SLOW) {
+  read_liberty -corner slow $lib
+}
+foreach lib $::env(HRB_LIBS_FAST) {
+  read_liberty -corner fast $lib
 }
 read_sdc $::env(HRB_SDC)
 source $::env(HRB_ROOT)/flow/hrb_top/setup.tcl
@@ -32,6 +36,8 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
+report_tns
+report_tns -min
 report_checks -path_delay max -format full_clock_expanded -fields {slew cap input_pins fanout} -digits 1
 
 # The drivers of the long nets are sized in the detailed-route stage

@@ -35,6 +35,7 @@ set home_strips [dict create u_miss_merge/* east u_lane_ingress/* west gen_bank*
 set clearance [expr { 2 * $dbu }]
 set core [$block getCoreArea]
 set homed 0
+set ::hrb_homed_cells {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if { [$master isBlock] || [$inst isFixed] || ![$inst isPlaced] } {
@@ -59,6 +60,7 @@ foreach inst [$block getInsts] {
   set x [expr { min(max($x, [$core xMin]), [$core xMax] - [$master getWidth]) }]
   set y [expr { min(max($y, [$core yMin]), [$core yMax] - [$master getHeight]) }]
   $inst setLocation $x $y
+  lappend ::hrb_homed_cells [$inst getName]
   incr homed
 }
 puts "Moved $homed cells into their unit's strip"

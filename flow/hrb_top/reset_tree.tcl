@@ -74,75 +74,6 @@ proc reset_ring_point { arc } {
   return [list $west [expr { $south + ($arc - 2 * $ring_width - $ring_height) }]]
 }
 
-# Collect the sinks behind the repair's buffers, and the buffers
-set port [$block findBTerm rst_n]
-set port_net [$port getNet]
-set sinks {}
-set buffers {}
-set nets {}
-set pending [list $port_net]
-while { [llength $pending] } {
-  set net [lindex $pending 0]
-  set pending [lrange $pending 1 end]
-  foreach iterm [$net getITerms] {
-    if { [$iterm isOutputSignal] } {
-      continue
-    }
-    set inst [$iterm getInst]
-    set master [[$inst getMaster] getName]
-    if { [string match BUF* $master] } {
-      lappend buffers $inst
-      foreach output [$inst getITerms] {
-        if { [$output isOutputSignal] } {
-          lappend pending [$output getNet]
-          lappend nets [$output getNet]
-        }
-      }
-    } elseif { [string match INV* $master] } {
-      utl::error FLW 960 "Inverter [$inst getName] on the core reset tree."
-    } else {
-      lappend sinks $iterm
-    }
-  }
-}
-
-# Remove them
-foreach inst $buffers {
-  foreach iterm [$inst getITerms] {
-    $iterm disconnect
-  }
-  odb::dbInst_destroy $inst
-}
-foreach net $nets {
-  odb::dbNet_destroy $net
-}
-
-# Place each sink on the ring. A partition's pin on the channel between the
-# rows goes to that channel's nearer mouth.
-set sink_arcs {}
-foreach iterm $sinks {
-  lassign [$iterm getAvgXY] found x y
-  if { $x > $array_x0 && $x < $array_x1 && $y > $array_y0 && $y < $array_y1 } {
-    set x [expr { ($x - $array_x0 < $array_x1 - $x) ? $west : $east }]
-  }
-  lappend sink_arcs [list $iterm [reset_ring_arc $x $y]]
-}
-
-# Build the chain from a root beside the port, both ways round, far enough
-# to pass the last sink on each side
-lassign [$port getFirstPinLocation] found port_x port_y
-set root_arc [reset_ring_arc $port_x $port_y]
-set reach_cw 0
-set reach_ccw 0
-foreach entry $sink_arcs {
-  set offset [expr { fmod([lindex $entry 1] - $root_arc + 2 * $ring_length, $ring_length) }]
-  if { $offset <= $ring_length / 2 } {
-    set reach_cw [expr { max($reach_cw, $offset) }]
-  } else {
-    set reach_ccw [expr { max($reach_ccw, $ring_length - $offset) }]
-  }
-}
-
 proc reset_buffer { name arc input_net } {
   upvar block block chain_master chain_master west west east east south south north north
   upvar ring_width ring_width ring_height ring_height ring_length ring_length
@@ -157,34 +88,108 @@ proc reset_buffer { name arc input_net } {
   return $output_net
 }
 
-set chain [list [list $root_arc [reset_buffer rst_tree_root $root_arc $port_net]]]
-foreach {direction reach sign} [list cw $reach_cw 1 ccw $reach_ccw -1] {
-  set net [lindex $chain 0 1]
-  for { set step 1 } { $step * $chain_step < $reach + $chain_step / 2 } { incr step } {
-    set arc [expr { $root_arc + $sign * $step * $chain_step }]
-    set net [reset_buffer rst_tree_${direction}_$step $arc $net]
-    lappend chain [list $arc $net]
-  }
-}
-
-# Hang each sink off the nearest chain buffer
-foreach entry $sink_arcs {
-  lassign $entry iterm arc
-  set best {}
-  set best_distance 1e12
-  foreach link $chain {
-    set distance [expr { fmod(abs($arc - [lindex $link 0]), $ring_length) }]
-    set distance [expr { min($distance, $ring_length - $distance) }]
-    if { $distance < $best_distance } {
-      set best_distance $distance
-      set best [lindex $link 1]
+# Build the same chain for scan_mode, a constant in both modes that reaches
+# the same synchronizers and partition pins, and whose repair tree left
+# pins over the slew limit in release 1.0
+foreach {port_name prefix} {rst_n rst_tree scan_mode scan_mode_tree} {
+  # Collect the sinks behind the repair's buffers, and the buffers
+  set port [$block findBTerm $port_name]
+  set port_net [$port getNet]
+  set sinks {}
+  set buffers {}
+  set nets {}
+  set pending [list $port_net]
+  while { [llength $pending] } {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] } {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if { [string match BUF* $master] } {
+        lappend buffers $inst
+        foreach output [$inst getITerms] {
+          if { [$output isOutputSignal] } {
+            lappend pending [$output getNet]
+            lappend nets [$output getNet]
+          }
+        }
+      } elseif { $port_name eq "rst_n" && [string match INV* $master] } {
+        utl::error FLW 960 "Inverter [$inst getName] on the core reset tree."
+      } else {
+        lappend sinks $iterm
+      }
     }
   }
-  $iterm connect $best
+
+  # Remove them
+  foreach inst $buffers {
+    foreach iterm [$inst getITerms] {
+      $iterm disconnect
+    }
+    odb::dbInst_destroy $inst
+  }
+  foreach net $nets {
+    odb::dbNet_destroy $net
+  }
+
+  # Place each sink on the ring. A partition's pin on the channel between the
+  # rows goes to that channel's nearer mouth.
+  set sink_arcs {}
+  foreach iterm $sinks {
+    lassign [$iterm getAvgXY] found x y
+    if { $x > $array_x0 && $x < $array_x1 && $y > $array_y0 && $y < $array_y1 } {
+      set x [expr { ($x - $array_x0 < $array_x1 - $x) ? $west : $east }]
+    }
+    lappend sink_arcs [list $iterm [reset_ring_arc $x $y]]
+  }
+
+  # Build the chain from a root beside the port, both ways round, far enough
+  # to pass the last sink on each side
+  lassign [$port getFirstPinLocation] found port_x port_y
+  set root_arc [reset_ring_arc $port_x $port_y]
+  set reach_cw 0
+  set reach_ccw 0
+  foreach entry $sink_arcs {
+    set offset [expr { fmod([lindex $entry 1] - $root_arc + 2 * $ring_length, $ring_length) }]
+    if { $offset <= $ring_length / 2 } {
+      set reach_cw [expr { max($reach_cw, $offset) }]
+    } else {
+      set reach_ccw [expr { max($reach_ccw, $ring_length - $offset) }]
+    }
+  }
+
+  set chain [list [list $root_arc [reset_buffer ${prefix}_root $root_arc $port_net]]]
+  foreach {direction reach sign} [list cw $reach_cw 1 ccw $reach_ccw -1] {
+    set net [lindex $chain 0 1]
+    for { set step 1 } { $step * $chain_step < $reach + $chain_step / 2 } { incr step } {
+      set arc [expr { $root_arc + $sign * $step * $chain_step }]
+      set net [reset_buffer ${prefix}_${direction}_$step $arc $net]
+      lappend chain [list $arc $net]
+    }
+  }
+
+  # Hang each sink off the nearest chain buffer
+  foreach entry $sink_arcs {
+    lassign $entry iterm arc
+    set best {}
+    set best_distance 1e12
+    foreach link $chain {
+      set distance [expr { fmod(abs($arc - [lindex $link 0]), $ring_length) }]
+      set distance [expr { min($distance, $ring_length - $distance) }]
+      if { $distance < $best_distance } {
+        set best_distance $distance
+        set best [lindex $link 1]
+      }
+    }
+    $iterm connect $best
+  }
+  # Keep the chain as built through the later repairs
+  foreach link $chain {
+    [lindex $link 1] setDoNotTouch 1
+  }
+  puts [format "%s tree: %d repair buffers replaced by %d chain buffers every %.0f um for %d sinks" \
+    $port_name [llength $buffers] [llength $chain] [expr { $chain_step / $dbu }] [llength $sinks]]
 }
-# Keep the chain as built through the later repairs
-foreach link $chain {
-  [lindex $link 1] setDoNotTouch 1
-}
-puts [format "Core reset tree: %d repair buffers replaced by %d chain buffers every %.0f um for %d sinks" \
-  [llength $buffers] [llength $chain] [expr { $chain_step / $dbu }] [llength $sinks]]

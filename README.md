@@ -131,7 +131,7 @@ HOME (9647885: 17 minutes at eight jobs).
 | `make model` | the Murphi protocol models and their fault variants |
 | `make model-test`, `make study` | the reference model's tests and the lookup rate study |
 | `make place-bank`, `make place-top` | synthesis, floorplan and placement of each level |
-| `make finish-bank`, `make finish-top` | each level through the clock tree and routing to its GDS; the partition's ECO stage (`make eco-bank`) and the top's global route (`make grt-top`) are steps of these |
+| `make finish-bank`, `make finish-top` | each level through the clock tree and routing to its GDS; the partition's ECO stage (`make eco-bank`) and the top's global route (`make grt-top`) and clock pin trim (`make trim-top`) are steps of these |
 | `make signoff` | both levels to GDS, `signoff run` on each, the hand-off views, and the project's own checks (hours, outside CI) |
 | `make views` | the hand-off views of both levels in `build/views` (GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF, SDC by mode), each read back in OpenROAD or OpenSTA |
 | `make checks` | the project's own checks (four-state reset, SLVT, utilization, scan flush, skew, partition clock pins, flat timing, idle power, hit latency on the netlists) |
