@@ -15,6 +15,9 @@ module hrb_top_tb;
   localparam real HCLK_PERIOD = 1.666;
   localparam int CORE_RESET_CYCLES = 16;
   localparam int FABRIC_RESET_CYCLES = 8;
+  // hresetn release after an hclk edge, ahead of and after its falling edge
+  localparam real RELEASE_EARLY = 0.1;
+  localparam real RELEASE_LATE = 1.3;
   localparam int FILL_DRAIN = 1024;
   localparam int READY_LIMIT = 80;
   localparam int TOP_MISS_ENTRIES = 4;
@@ -102,8 +105,17 @@ module hrb_top_tb;
   logic [SCAN_CHAINS-1:0] scan_in = '0;
   wire [SCAN_CHAINS-1:0] scan_out;
 
-  // one slave on the bus
-  assign ahb_hready = ahb_hreadyout;
+  // One slave on the bus. A run can add a default slave, which answers every
+  // data phase that is not this slave's with a zero-wait OKAY, so that
+  // ahb_hready can be high while this slave holds ahb_hreadyout low.
+  bit default_slave = 1'b0;
+  logic slave_data_phase = 1'b0;
+
+  always @(posedge hclk)
+    if (!hresetn) slave_data_phase <= 1'b0;
+    else if (ahb_hready) slave_data_phase <= ahb_hsel;
+
+  assign ahb_hready = (default_slave && !slave_data_phase) ? 1'b1 : ahb_hreadyout;
 
 `ifdef HRB_SIX_BANKS
   hrb_top #(.NUM_BANKS(6)) dut (
@@ -2247,6 +2259,101 @@ module hrb_top_tb;
     finish_run();
   endtask
 
+  // run: fabric_release
+  // Assert hresetn alone for its minimum length and drive one transfer on the
+  // pins, its address phase sampled at the given hclk edge after the release.
+  task automatic release_transfer(int edge_index, bit late, bit write, bit [11:0] offset, bit [31:0] wdata,
+                                  output bit [31:0] rdata, output int response, output int waits);
+    bit taken;
+    bit error_first;
+    response = TIMEOUT;
+    rdata = '0;
+    waits = 0;
+    error_first = 1'b0;
+
+    // hresetn alone, released after edge H0
+    @(posedge hclk);
+    #0.05;
+    hresetn = 1'b0;
+    repeat (FABRIC_RESET_CYCLES) @(posedge hclk);
+    #(late ? RELEASE_LATE : RELEASE_EARLY);
+    hresetn = 1'b1;
+
+    // A late release falls after the falling edge ahead of H1, so the
+    // address phase for H1 is driven at the release itself.
+    repeat (edge_index - 1) @(posedge hclk);
+    if (edge_index > 1 || !late) @(negedge hclk);
+    ahb_hsel = 1'b1;
+    ahb_htrans = 2'b10;
+    ahb_haddr = AHB_BASE | 32'(offset);
+    ahb_hwrite = write;
+    ahb_hsize = 3'd2;
+    @(posedge hclk);
+    taken = ahb_hready && hresetn;
+
+    // data phase
+    @(negedge hclk);
+    ahb_hsel = 1'b0;
+    ahb_htrans = 2'b00;
+    ahb_hwdata = write ? wdata : 32'h0;
+    if (!taken) begin
+      fail($sformatf("address phase of %03h not taken at edge %0d after hresetn rose: ahb_hready low", offset, edge_index));
+      return;
+    end
+    forever begin
+      @(posedge hclk);
+      if (ahb_hready) begin
+        if (ahb_hresp && !error_first) fail($sformatf("AHB ERROR on %03h without its first cycle", offset));
+        response = ahb_hresp ? ERROR : OKAY;
+        rdata = ahb_hrdata;
+        break;
+      end
+      error_first = ahb_hresp;
+      if (++waits > 400) begin
+        fail($sformatf("AHB data phase of %03h never ended", offset));
+        break;
+      end
+    end
+  endtask
+
+  task automatic test_fabric_release();
+    bit [31:0] value;
+    bit [31:0] written;
+    int response;
+    int waits;
+    string where;
+    power_on_reset();
+    default_slave = 1'b1;
+
+    for (int late = 0; late < 2; late++) begin
+      for (int edge_index = 1; edge_index <= 3; edge_index++) begin
+        where = $sformatf("sampled at hclk edge %0d after hresetn rose %0.1f ns after an edge", edge_index,
+                          late ? RELEASE_LATE : RELEASE_EARLY);
+
+        // Read SAMPLE_INTERVAL first, so that a dropped read of ID finds other data on ahb_hrdata.
+        ahb_read(SAMPLE_INTERVAL_ADDR, value);
+        release_transfer(edge_index, late[0], 1'b0, ID_ADDR, 32'h0, value, response, waits);
+        $display("[%0.1f ns] fabric_release: read of ID %s: outcome %0d, %08h after %0d wait cycles", $realtime, where,
+                 response, value, waits);
+        if (response != OKAY) fail($sformatf("read of ID %s ended with outcome %0d, expected OKAY", where, response));
+        else if (value != ID_VALUE) fail($sformatf("read of ID %s returned %08h with OKAY, expected %08h", where, value, ID_VALUE));
+        if (response == OKAY && waits == 0) fail($sformatf("read of ID %s ended OKAY with no wait cycle", where));
+
+        // write a new SAMPLE_INTERVAL, then read it back
+        written = 32'h20 + 32'(3 * late + edge_index);
+        release_transfer(edge_index, late[0], 1'b1, SAMPLE_INTERVAL_ADDR, written, value, response, waits);
+        $display("[%0.1f ns] fabric_release: write of SAMPLE_INTERVAL %s: outcome %0d after %0d wait cycles", $realtime, where,
+                 response, waits);
+        if (response != OKAY) fail($sformatf("write of SAMPLE_INTERVAL %s ended with outcome %0d, expected OKAY", where, response));
+        if (response == OKAY && waits == 0) fail($sformatf("write of SAMPLE_INTERVAL %s ended OKAY with no wait cycle", where));
+        ahb_read(SAMPLE_INTERVAL_ADDR, value);
+        if (value != written)
+          fail($sformatf("SAMPLE_INTERVAL reads back %08h after the write of %08h %s", value, written, where));
+      end
+    end
+    finish_run();
+  endtask
+
   // run: both_resets
   task automatic short_function_check(string when);
     longint prior;
@@ -2657,7 +2764,7 @@ module hrb_top_tb;
     sampler_clear();
     check_hash_vectors();
     $display("[%0.1f ns] run %s with %0d banks", $realtime, test, NUM_BANKS);
-    if (!(test inside {"basic", "latency", "workload", "swap_bulk", "swap_race", "miss_stall", "core_reset", "fabric_reset", "both_resets", "reset_sweep", "sampler", "random"})) begin
+    if (!(test inside {"basic", "latency", "workload", "swap_bulk", "swap_race", "miss_stall", "core_reset", "fabric_reset", "fabric_release", "both_resets", "reset_sweep", "sampler", "random"})) begin
       $display("BENCH FAIL: unknown test %s", test);
       $finish;
     end
@@ -2727,6 +2834,14 @@ module hrb_top_tb;
     if (test == "fabric_reset") begin
       watchdog_limit = 30000;
       test_fabric_reset();
+    end
+  end
+
+  initial begin : run_fabric_release
+    wait (bench_ready);
+    if (test == "fabric_release") begin
+      watchdog_limit = 10000;
+      test_fabric_release();
     end
   end
 
