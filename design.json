@@ -67,7 +67,6 @@
       "+test=miss_stall",
       "+test=core_reset",
       "+test=fabric_reset",
-      "+test=fabric_release",
       "+test=both_resets +verilator+rand+reset+2",
       "+test=reset_sweep",
       "+test=sampler",

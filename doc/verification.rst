@@ -10,7 +10,7 @@ hit count of every slot, all kept from the swap lists that the bench itself
 runs. The bench plays the lookup lanes, the pooling engine on the response
 ports, the HBM gather path on the miss and fill ports, and an AHB-Lite master.
 
-You run the bench in thirteen runs, each selected by a plusarg. Every run starts
+You run the bench in twelve runs, each selected by a plusarg. Every run starts
 from a power-on reset of both domains and ends with `BENCH PASS` or
 `BENCH FAIL`. A run stops at its tenth error, and a cycle watchdog of its own
 ends it with `BENCH FAIL` if it hangs.
@@ -24,7 +24,7 @@ Running it
    * - Command
      - What it does
    * - `make bench`
-     - builds the bench with Verilator through `signoff` and runs all thirteen
+     - builds the bench with Verilator through `signoff` and runs all twelve
        runs on the RTL, logs under `build/signoff/bench/`
    * - `make bench-six`
      - builds the bench directly with `NUM_BANKS` = 6 (`-DHRB_SIX_BANKS`) and
@@ -217,7 +217,7 @@ Runs
      - lookups and the list carry on; `CTRL`, `MREAD_CMD` and `SWAP_COUNT`
        keep their values; the pending write lands or not, and never later;
        the first access completes
-   * - `+test=fabric_release`
+   * - `+test=fabric_reset`, at its end
      - `hresetn` alone for 8 `hclk` cycles, released 0.1 ns and 1.3 ns after
        an `hclk` edge, each time followed by one read of `ID` and, after
        another such pulse, one write of a new `SAMPLE_INTERVAL`, with the
@@ -440,13 +440,13 @@ synchronizer stages with nothing at the ports.
 
 A partition may stay busy for a few edges after the ports go quiet, while
 a maintenance operation or the last lookup leaves its pipeline. Outside the
-sweeps the longest seen in all thirteen runs is 7 edges, and the bound of 16
+sweeps the longest seen in all twelve runs is 7 edges, and the bound of 16
 edges is more than twice that. Each of the four runs has a quiet stretch
 of 16 edges for every partition, and `make bench-power` prints the first.
-Of the other nine runs, `+test=latency`, `+test=swap_bulk` and
+Of the other eight runs, `+test=latency`, `+test=swap_bulk` and
 `+test=random` never keep the ports quiet for 16 edges, and
-`+test=reset_sweep` and `+test=fabric_release` send no lookups, so those
-five fail the reach check alone. The other four pass every check.
+`+test=reset_sweep` sends no lookups, so those four fail the reach check
+alone. The other four pass every check.
 
 `make bench-power-bad` builds the wrapper on four copies of the RTL, each with
 one file edited in the build folder, and runs `+test=basic` on each. It
@@ -618,9 +618,8 @@ On the RTL every run passes, from zero, all-ones and random start states.
        (100 before the swap list's read port was registered, when the same
        list took 1,150 cycles)
      - at least 90
-   * - simulation time of all thirteen runs
-     - 4.0 s, of which the sampler run takes 2.2 s and `+test=fabric_release`
-       0.01 s
+   * - simulation time of all twelve runs
+     - 3.0 s, of which the sampler run takes 1.1 to 1.5 s
      - 40 s
 
 Coverage and mutants

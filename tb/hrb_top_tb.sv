@@ -2256,10 +2256,12 @@ module hrb_top_tb;
     ahb_read(SAMPLE_INTERVAL_ADDR, first_value);
     if (first_value != value) fail("SAMPLE_INTERVAL changed long after hresetn");
     write_ctrl(32'h0);
+
+    $display("[%0.1f ns] fabric_reset: transfers sampled at the first three hclk edges after a release", $realtime);
+    release_cases();
     finish_run();
   endtask
 
-  // run: fabric_release
   // Assert hresetn alone for its minimum length and drive one transfer on the
   // pins, its address phase sampled at the given hclk edge after the release.
   task automatic release_transfer(int edge_index, bit late, bit write, bit [11:0] offset, bit [31:0] wdata,
@@ -2316,13 +2318,12 @@ module hrb_top_tb;
     end
   endtask
 
-  task automatic test_fabric_release();
+  task automatic release_cases();
     bit [31:0] value;
     bit [31:0] written;
     int response;
     int waits;
     string where;
-    power_on_reset();
     default_slave = 1'b1;
 
     for (int late = 0; late < 2; late++) begin
@@ -2333,7 +2334,7 @@ module hrb_top_tb;
         // Read SAMPLE_INTERVAL first, so that a dropped read of ID finds other data on ahb_hrdata.
         ahb_read(SAMPLE_INTERVAL_ADDR, value);
         release_transfer(edge_index, late[0], 1'b0, ID_ADDR, 32'h0, value, response, waits);
-        $display("[%0.1f ns] fabric_release: read of ID %s: outcome %0d, %08h after %0d wait cycles", $realtime, where,
+        $display("[%0.1f ns] fabric_reset: read of ID %s: outcome %0d, %08h after %0d wait cycles", $realtime, where,
                  response, value, waits);
         if (response != OKAY) fail($sformatf("read of ID %s ended with outcome %0d, expected OKAY", where, response));
         else if (value != ID_VALUE) fail($sformatf("read of ID %s returned %08h with OKAY, expected %08h", where, value, ID_VALUE));
@@ -2342,7 +2343,7 @@ module hrb_top_tb;
         // write a new SAMPLE_INTERVAL, then read it back
         written = 32'h20 + 32'(3 * late + edge_index);
         release_transfer(edge_index, late[0], 1'b1, SAMPLE_INTERVAL_ADDR, written, value, response, waits);
-        $display("[%0.1f ns] fabric_release: write of SAMPLE_INTERVAL %s: outcome %0d after %0d wait cycles", $realtime, where,
+        $display("[%0.1f ns] fabric_reset: write of SAMPLE_INTERVAL %s: outcome %0d after %0d wait cycles", $realtime, where,
                  response, waits);
         if (response != OKAY) fail($sformatf("write of SAMPLE_INTERVAL %s ended with outcome %0d, expected OKAY", where, response));
         if (response == OKAY && waits == 0) fail($sformatf("write of SAMPLE_INTERVAL %s ended OKAY with no wait cycle", where));
@@ -2351,7 +2352,7 @@ module hrb_top_tb;
           fail($sformatf("SAMPLE_INTERVAL reads back %08h after the write of %08h %s", value, written, where));
       end
     end
-    finish_run();
+    default_slave = 1'b0;
   endtask
 
   // run: both_resets
@@ -2764,7 +2765,7 @@ module hrb_top_tb;
     sampler_clear();
     check_hash_vectors();
     $display("[%0.1f ns] run %s with %0d banks", $realtime, test, NUM_BANKS);
-    if (!(test inside {"basic", "latency", "workload", "swap_bulk", "swap_race", "miss_stall", "core_reset", "fabric_reset", "fabric_release", "both_resets", "reset_sweep", "sampler", "random"})) begin
+    if (!(test inside {"basic", "latency", "workload", "swap_bulk", "swap_race", "miss_stall", "core_reset", "fabric_reset", "both_resets", "reset_sweep", "sampler", "random"})) begin
       $display("BENCH FAIL: unknown test %s", test);
       $finish;
     end
@@ -2834,14 +2835,6 @@ module hrb_top_tb;
     if (test == "fabric_reset") begin
       watchdog_limit = 30000;
       test_fabric_reset();
-    end
-  end
-
-  initial begin : run_fabric_release
-    wait (bench_ready);
-    if (test == "fabric_release") begin
-      watchdog_limit = 10000;
-      test_fabric_release();
     end
   end
 
