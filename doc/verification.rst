@@ -217,6 +217,17 @@ Runs
      - lookups and the list carry on; `CTRL`, `MREAD_CMD` and `SWAP_COUNT`
        keep their values; the pending write lands or not, and never later;
        the first access completes
+   * - `+test=fabric_reset`, at its end
+     - `hresetn` alone for 8 `hclk` cycles, released 0.1 ns and 1.3 ns after
+       an `hclk` edge, each time followed by one read of `ID` and, after
+       another such pulse, one write of a new `SAMPLE_INTERVAL`, with the
+       address phase sampled at the first, second and third `hclk` edge
+       after the release; a default slave keeps `ahb_hready` high outside
+       this slave's data phases, so the address phase is taken while the
+       slave's synchronizer still holds it
+     - each transfer waits with `ahb_hreadyout` low and ends OKAY; the read
+       returns 0x4852_4201 although the read before it left `SAMPLE_INTERVAL`
+       on `ahb_hrdata`; the written value reads back
    * - `+test=both_resets`
      - no reset before the first; both resets for 16 cycles, a short check,
        then both again in mid-traffic and the check again
