@@ -13,8 +13,9 @@ Lookups
 A lookup is one 40-bit key presented on a lane. The key holds the table ID in
 bits [39:32] and the row index in bits [31:0]. The lane's handshake is
 standard valid/ready: a lookup is accepted at a rising edge of `clk` at which
-`lane_valid[i]` and `lane_ready[i]` are both high. While `lane_valid[i]` is
-high and `lane_ready[i]` is low, the key and tag must be held.
+`lane_valid[i]` and `lane_ready[i]` are both high. Once `lane_valid[i]` is
+high, it must stay high, with the key and tag held, until the lookup is
+accepted.
 
 The block hashes the key to a bank and a bucket. Software computes the same
 function when it places rows:
@@ -54,10 +55,11 @@ arbiter chose them. The order between lanes, and between banks, is free.
 Misses
 ^^^^^^
 
-Misses leave in any order. Each miss is offered exactly once, on port 0 or
-port 1, held until `miss_ready` of that port is high. When `miss_ready` stays
-low, misses back up into the banks, and lanes whose bank queues fill see
-`lane_ready` low. A miss never overtakes a miss of the same bank and lane.
+Each miss is offered exactly once, on port 0 or port 1, held until
+`miss_ready` of that port is high. Misses of one bank leave in the order in
+which its arbiter chose them. The order between banks is free. When
+`miss_ready` stays low, misses back up into the banks, and lanes whose bank
+queues fill see `lane_ready` low.
 
 Throughput
 ^^^^^^^^^^
@@ -248,10 +250,12 @@ Fill port
 The swap engine asks for rows by key, in the order of its swap list, at most
 four entries ahead of the entry it is executing: the request of entry i waits
 until entry i-4 has finished, which frees its buffer. `fill_req_id` names the
-fill buffer and is the entry's index in the list modulo 4. The gather path returns each row once,
-with the request's ID, in any order, within 1,000 cycles of the request's
-handshake. That bound is part of this interface: the engine relies on it after
-a core reset (see Resets). `fill_ready` is high outside core reset and low
+fill buffer and is the entry's index in the list modulo 4. Outside core
+reset, `fill_req_valid`, `fill_req_key` and `fill_req_id` hold until
+`fill_req_ready` is high. The gather path returns each row once, with the
+request's ID, in any order, within 1,000 cycles of the request's handshake.
+That bound is part of this interface: the engine relies on it after a core
+reset (see Resets). `fill_ready` is high outside core reset and low
 around it as the Resets section gives. A return whose ID has no request
 outstanding is accepted and dropped.
 
@@ -260,11 +264,12 @@ AHB-Lite port
 
 The slave decodes `ahb_haddr[11:0]` when `ahb_hsel` is high. It accepts only
 32-bit transfers (`ahb_hsize` = 2) aligned to a word (`ahb_haddr[1:0]` = 0). `ahb_hburst` and `ahb_hprot` are
-ignored, and bursts are taken as single transfers. Every transfer waits while
-it crosses to `clk` and back, so `ahb_hreadyout` is low for several `hclk`
-cycles in its data phase. A read of `SWAP_KEY` or `SWAP_ENTRY` spends two
-`clk` cycles more in the core domain than other transfers, so its data phase
-can be up to two `hclk` cycles longer. A transfer of another size, to an unmapped address,
+ignored, and bursts are taken as single transfers. Every transfer waits in
+its data phase while its request crosses to `clk` and back, and a transfer
+that closely follows another also waits for the previous handshake to return
+to idle. `ahb_hreadyout` is low for at most 11 `hclk` cycles of a data phase,
+or 12 for a read of `SWAP_KEY` or `SWAP_ENTRY`, which spends two `clk` cycles
+more in the core domain. A transfer of another size, to an unmapped address,
 or while the core domain is in reset, gets the two-cycle ERROR response and
 has no effect. A write to a read-only register, or a write that the register's
 rules ignore, completes with OKAY and no effect. No read has a side effect.
@@ -353,9 +358,8 @@ Unused fields of a listed register read as zero. Every offset that the table
 does not list gives ERROR. The swap list entries are not cleared by reset and
 read back whatever was last written. A write to them that ends in ERROR
 because a core reset arrived during its data phase may or may not have taken
-effect. `STATUS` after `rst_n` reads
-`FILL_DRAIN` = 1 for 1,024 cycles and `BANKS_READY` = 0 until every bank has
-swept its tables.
+effect. `STATUS` after `rst_n` reads `SWAP_DONE` = 0, `FILL_DRAIN` = 1 for
+1,024 cycles and `BANKS_READY` = 0 until every bank has swept its tables.
 
 Swap list
 ^^^^^^^^^
@@ -363,9 +367,9 @@ Swap list
 Software writes the entries and `SWAP_COUNT`, then writes `CTRL.SWAP_START`.
 `SWAP_BUSY` rises at once and falls when every entry has finished. While
 `SWAP_BUSY` is high, writes to `SWAP_KEY`, `SWAP_ENTRY`, `SWAP_COUNT` and
-`SWAP_START` are ignored. An entry names a bank, a bucket, a way, a slot and
-the new key. The engine fetches the row over the fill port, then sends the
-bank three operations:
+`SWAP_START` are ignored (the other fields of `CTRL` still take the write).
+An entry names a bank, a bucket, a way, a slot and the new key. The engine
+fetches the row over the fill port, then sends the bank three operations:
 
 1. INVALIDATE: read the bucket, keep its image in the bank, and write it back
    with the way's valid bit cleared.
@@ -378,6 +382,12 @@ order, up to four. A bank starts at most one swap every 64 cycles
 (`SWAP_PACE`). An entry that names a bank at or above `NUM_BANKS` is skipped,
 with no fill request, and counts as finished. Installing a row into an empty way runs the same three
 operations, so the other ways of the bucket are kept.
+
+The first fill request follows within three cycles of the write of
+`SWAP_START` taking effect in the core domain, which is before that write's
+data phase ends. A list started while `FILL_DRAIN` is high raises it one
+cycle after `FILL_DRAIN` falls, or within three cycles of the write if that
+is later. Each skipped entry ahead of it adds two cycles.
 
 The slot of an entry must be free, or the current slot of the entry's own way,
 or freed by an earlier entry of the same list. A slot is free when no valid
@@ -395,10 +405,10 @@ are ignored and leave the register as it was. Kind 0 returns way `way` of bucket
 {15'b0, valid, slot[7:0], key[39:0]}. Kind 1 returns the hit-count word
 `word`, which holds the counts of slots 4*word to 4*word+3, slot 4*word+f in
 bits [16f +: 16]. When the data has arrived, `MREAD_LO` and `MREAD_HI` hold
-it and `MREAD_BUSY` falls. A read finishes within 200 cycles of the write
-once its bank is ready, whatever the miss ports do: read data has its own
-place in the bank's return path and at the top, and never waits behind a
-miss.
+it and `MREAD_BUSY` falls. A read finishes within 200 cycles of the end of
+the write's data phase, or of `BANKS_READY` rising if that is later, whatever
+the miss ports do: read data has its own place in the bank's return path and
+at the top, and never waits behind a miss.
 
 Miss sampler
 ^^^^^^^^^^^^
@@ -412,10 +422,13 @@ entry's count, saturating at 65535. Otherwise it takes the lowest-numbered
 invalid entry, or, with none free, the entry at a replacement pointer that
 then advances by one, modulo 16. A new entry starts with count 1.
 `CTRL.SAMPLER_CLEAR` empties the table, sets the replacement pointer to
-entry 0 and reloads the counter. A new `SAMPLE_INTERVAL` takes effect at the
-next reload. While `SAMPLER_EN` is low the counter holds and nothing is
-sampled. A read of an entry in the cycle that it is updated returns the value
-before the update.
+entry 0 and reloads the counter. An invalid entry reads as zero. A new
+`SAMPLE_INTERVAL` takes effect at the next reload. While `SAMPLER_EN` is low
+the counter holds and nothing is sampled.
+
+A miss sampled at edge n is in the table after edge n+1. A read returns the
+table as it stood at one `clk` edge inside the read's data phase, before any
+update at that edge.
 
 Resets
 ------
@@ -468,7 +481,6 @@ After `rst_n` is released:
   the port and acts on it one edge later. `FILL_DRAIN` still exceeds the
   1,000-cycle fill bound plus that edge, so a row requested before the reset
   never lands in a new buffer.
-  A list started in that window waits for it to end.
 - `fill_ready` rises at the fourth edge of `clk` after the release, two
   edges after the core domain leaves reset (one edge later if the release
   falls close to an edge). No fill return is accepted while the swap engine
@@ -478,12 +490,17 @@ After `rst_n` is released:
   own release. A transfer that starts in that window may get ERROR or OKAY,
   and when it gets OKAY it has taken effect.
 
-While `hresetn` is asserted, `ahb_hreadyout` is high and `ahb_hresp` is OKAY,
-and no transfer is taken. A transfer that starts after `hresetn` is released,
-while the slave's synchronizer still holds it in reset, waits with
-`ahb_hreadyout` low and is then served. A write whose request had already reached the core
-may or may not take effect. Lookups, swaps and maintenance reads in progress
-carry on.
+While `hresetn` is asserted, `ahb_hreadyout` is high, and `ahb_hresp` is OKAY
+from the first `hclk` edge. A write whose request had already reached the
+core when `hresetn` was asserted may or may not take effect. Any other
+transfer whose data phase ends while `hresetn` is asserted has no effect.
+After `hresetn` rises, `ahb_hreadyout` is low at the first three `hclk` edges
+(four if the rise falls close to an edge) while the slave leaves reset. IDLE
+and BUSY transfers see those edges low too, and then OKAY. A transfer whose
+data phase is open when `hresetn` rises, or whose address phase is sampled at
+any edge after that, is served like any other transfer, with OKAY and its
+effect or with the two-cycle ERROR. Lookups, swaps and maintenance reads in
+progress carry on.
 
 Ordering where requests meet
 ----------------------------

@@ -634,8 +634,9 @@ port, through two gates. On run top-35 it reached the 110 flops of the
 single held miss of each port through the grants and missed setup at SS on
 174 endpoints, 16.9 ns in all. A bank is kept out of one port while the
 other port holds one of its misses in either entry, so misses of one bank
-leave in FIFO order. With both ports held, the top holds up to six misses of
-one bank, four in its return stage and FIFO and two in one port buffer.
+keep the order that the interface document gives under Misses. With both
+ports held, the top holds up to six misses of one bank, four in its return
+stage and FIFO and two in one port buffer.
 
 The reset synchronizers, the synchronizers of both resets' status and of the
 register request, the reset holds, the `wake` registers, `fill_wake`, the

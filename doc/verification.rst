@@ -95,8 +95,8 @@ What every run checks
        With `scan_mode` high the core leaves reset at the release, so
        `fill_ready` rises two edges sooner.
      - Resets
-   * - `ahb_hreadyout` is high and `ahb_hresp` OKAY while `hresetn` is
-       asserted. Every ERROR takes its two cycles.
+   * - `ahb_hreadyout` is high while `hresetn` is asserted, and `ahb_hresp`
+       is OKAY from its first `hclk` edge. Every ERROR takes its two cycles.
      - AHB-Lite port, Resets
    * - Nothing is left outstanding at the end: every lookup answered, no list
        or maintenance read busy, no fill request expected.
