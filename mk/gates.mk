@@ -9,11 +9,14 @@
 # registered ready flags with the lane ingress's copies of them, which raise
 # lane_ready two edges later after reset, the swap list's registered read
 # port, which moves a list read's acknowledge by one more edge and paces the
-# walk, and the register block's sampler read, acknowledged one edge later.
+# walk, the register block's sampler read, acknowledged one edge later, and
+# the AHB slave's address phase held over the fabric reset's release, which
+# serves a transfer sampled in the synchronizer's window.
 GATE_BASE := 044accb
 GATE_BASE_PATCHES := tests/cases/gate_base_list_read.patch tests/cases/gate_base_fill_stage.patch \
 	tests/cases/gate_base_miss_ports.patch tests/cases/gate_base_ready_stage.patch \
-	tests/cases/gate_base_read_port.patch tests/cases/gate_base_sample_read.patch
+	tests/cases/gate_base_read_port.patch tests/cases/gate_base_sample_read.patch \
+	tests/cases/gate_base_ahb_release.patch
 GATE_BUILD := build/gate_equivalence
 GATE_BANK_COUNTS ?= 8 6
 GATE_SEEDS ?= 1 2 3 4

@@ -58,7 +58,11 @@ partition's wake pin (commit 1291a64) and a sampler entry read loaded one
 edge later (commit 5008168), then, from run top-42 and trial top-43, the
 wake copies as registers of the lane ingress (commit 1cb14dc) and the
 register block's ready flag on the north strip's reset copy (commit
-1327fa3).
+1327fa3). After release 1.0 the AHB-Lite slave keeps an address phase that
+it samples while its reset synchronizer still holds it after `hresetn`
+rises, and serves it at the first edge out of reset (commit 8ed9366); the
+bench's `fabric_reset` run drives such transfers at the first three `hclk`
+edges after a release.
 
 ![The routed top of release 1.0, M6 (orange) and M7 (blue) only: the response bus runs down M7 over the columns, the row buses cross on M6](runs/hrb_top_routed.png)
 
