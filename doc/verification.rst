@@ -273,7 +273,7 @@ The root clock gates of the top must change nothing at the ports. The
 testbench `tests/top/gate_equivalence_tb.sv` holds two tops, each with the
 RTL partitions inside: `hrb_top` and `base_hrb_top`, which make rebuilds
 from commit 044accb, the last RTL before those gates, with every module
-renamed. It never lands as a copy. Make applies four patches to that base
+renamed. It never lands as a copy. Make applies seven patches to that base
 first. `tests/cases/gate_base_list_read.patch` gives its register block the
 registered list read, since that moves the acknowledge of a list read by one
 edge and would otherwise show at `ahb_hreadyout`.
@@ -289,7 +289,12 @@ two edges later after reset. `tests/cases/gate_base_read_port.patch` gives
 its swap engine the registered read port of the swap list and its register
 block the list read that is acknowledged two edges after the request, since
 the port moves that acknowledge by one more edge and makes the walk wait an
-edge after each step. Both tops get the same inputs. The
+edge after each step. `tests/cases/gate_base_sample_read.patch` gives
+its register block the sampler read that is acknowledged one edge later, and
+`tests/cases/gate_base_ahb_release.patch` gives its AHB slave the address
+phase held over the release of `hresetn`, since the base would otherwise
+answer a transfer sampled in the synchronizer's window with OKAY and no
+effect. Both tops get the same inputs. The
 outputs on `clk` are compared at every falling edge of `clk`, and the AHB
 outputs at every falling edge of `hclk`. The first difference stops the run
 with the cycle, the signal and both values. The one allowed difference is
