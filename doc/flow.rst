@@ -425,12 +425,9 @@ short of setup are sized up in at most 200 passes, since the buses are held
 unrepeated. The database is written before that repair as well. The ORFS detailed route follows, stopped after
 40 iterations. A trim stage (`make trim-top`, `trim.tcl`) then extracts
 the filled route in a session of its own and times the partition clock
-pins at SS. While a pin stands more than 6 ps from the eight pins' mean,
-the nearest LVT buffer on the latest pin's own branch is swapped for its
-SLVT twin, which has the same footprint and pins, so the routes stay valid.
-Only late pins can move, so an early pin is brought in by the falling mean.
-When the late branches run out of LVT buffers the spread grows again, and
-the swaps made after the narrowest spread are undone. The
+pins at SS. While the latest pin stands more than 6 ps after the eight
+pins' mean, the nearest LVT buffer on its own branch is swapped for its SLVT
+twin, which has the same footprint and pins, so the routes stay valid. The
 tree is balanced on placement estimates, and release 1.0's pins spread to
 17.0 ps from their mean on the routed top, against 15 ps. The top's GDS
 takes the partition's GDS.

@@ -291,7 +291,7 @@ trim-top: route-top
 	    HRB_TRIM_TARGET=$(FLOW_TOP_TRIM_TARGET) \
 	    $(OPENROAD) -exit -no_splash -threads $(NUM_CORES) flow/hrb_top/trim.tcl \
 	    > build/hrb_top/trim.log 2>&1 || { tail -20 build/hrb_top/trim.log; exit 1; }; \
-	  grep -E '^trim: .*(kept|latest)' build/hrb_top/trim.log | tail -2; \
+	  grep -E '^trim: .*(swapped|latest)' build/hrb_top/trim.log | tail -3; \
 	  cp $(FLOW_TOP_RESULTS)/5_4_trim.odb $(FLOW_TOP_RESULTS)/5_route.odb; \
 	  echo $$hash > $$stamp; \
 	fi

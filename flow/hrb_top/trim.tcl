@@ -4,9 +4,9 @@
 # partition clock pins spread by up to 17.0 ps from their mean at SS
 # (release 1.0: u_bank0 early, gen_upper.u_bank7 late), where the
 # specification allows 15 ps. Each partition's branch below the trunk is its
-# own, so the late pins' private buffers are swapped from LVT to SLVT, the
-# same footprint and pins, until every pin is within the target of the mean.
-# The routes stay as they are.
+# own, so the latest pin's private buffers are swapped from LVT to SLVT, the
+# same footprint and pins, until it is within the target of the mean. The
+# routes stay as they are.
 read_db $::env(HRB_IN)
 foreach lib $::env(HRB_LIBS) {
   read_liberty $lib
@@ -74,61 +74,41 @@ proc trim_branch { pin_name } {
 }
 
 set target $::env(HRB_TRIM_TARGET)
-set swaps {}
-set best_spread 1e9
-set best_swaps 0
-for { set step 0 } { $step < 400 } { incr step } {
+set swaps 0
+for { set step 0 } { $step < 40 } { incr step } {
   set arrivals [trim_arrivals]
   set mean 0.0
   dict for {pin arrival} $arrivals {
     set mean [expr { $mean + $arrival / [dict size $arrivals] }]
   }
-  set order [lsort -real -decreasing -stride 2 -index 1 $arrivals]
-  set late [expr { [lindex $order 1] - $mean }]
-  set early [expr { $mean - [lindex $order end] }]
-  puts [format "trim: mean %.1f ps, latest %s %+.1f ps, earliest %s %+.1f ps" $mean \
-    [lindex $order 0] $late [lindex $order end-1] [expr { -$early }]]
-  if { max($late, $early) < $best_spread } {
-    set best_spread [expr { max($late, $early) }]
-    set best_swaps [llength $swaps]
-  }
-  if { max($late, $early) <= $target } {
+  set latest [lindex [lsort -real -decreasing -stride 2 -index 1 $arrivals] 0]
+  set offset [expr { [dict get $arrivals $latest] - $mean }]
+  puts [format "trim: mean %.1f ps, latest %s %+.1f ps" $mean $latest $offset]
+  if { $offset <= $target } {
     break
   }
 
-  # Speed up the latest pin that still has an LVT buffer of its own. Only
-  # the late side can move, so an early pin is brought in by the mean, and
-  # once the latest pins run out of buffers the spread grows again.
+  # Swap the nearest LVT buffer of its branch
   set swapped 0
-  foreach {pin arrival} $order {
-    foreach inst [trim_branch $pin] {
-      set master [[$inst getMaster] getName]
-      if { [regsub {_L$} $master _SL faster] } {
-        replace_cell [$inst getName] $faster
-        puts "trim: [$inst getName] $master -> $faster"
-        lappend swaps [list [$inst getName] $master]
-        set swapped 1
-        break
-      }
-    }
-    if { $swapped || $arrival - $mean <= 0 } {
+  foreach inst [trim_branch $latest] {
+    set master [[$inst getMaster] getName]
+    if { [regsub {_L$} $master _SL faster] } {
+      replace_cell [$inst getName] $faster
+      puts "trim: [$inst getName] $master -> $faster"
+      incr swaps
+      set swapped 1
       break
     }
   }
   if { !$swapped } {
-    puts "trim: no LVT buffer left on the late branches"
+    puts "trim: no LVT buffer left on the branch of $latest"
     break
   }
 }
-
-# Undo the swaps made after the narrowest spread
-foreach swap [lrange $swaps $best_swaps end] {
-  replace_cell {*}$swap
-}
-puts [format "trim: %d swaps kept, every pin within %.1f ps of the mean" $best_swaps $best_spread]
 dict for {pin arrival} [trim_arrivals] {
   puts [format "trim: %s arrival %.1f ps" $pin $arrival]
 }
+puts "trim: $swaps buffers swapped to SLVT"
 
 # Give the drivers their names back and write the database
 foreach name $renamed {
