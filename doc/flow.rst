@@ -429,7 +429,10 @@ pins at SS. While the latest pin stands more than 6 ps after the eight
 pins' mean, the nearest LVT buffer on its own branch is swapped for its SLVT
 twin, which has the same footprint and pins, so the routes stay valid. The
 tree is balanced on placement estimates, and release 1.0's pins spread to
-17.0 ps from their mean on the routed top, against 15 ps. The top's GDS
+17.0 ps from their mean on the routed top, against 15 ps. Note that the
+trim times OpenRCX's extraction, and on run top-47 sign-off's extraction
+put the two branches that it sped up most 17.8 and 17.2 ps early, so the
+stage must move to sign-off's parasitics before it can be relied on. The top's GDS
 takes the partition's GDS.
 
 The router treats M6 as a transition layer (its default via is 0.054 um wide

@@ -92,3 +92,6 @@ release-1.0-bank,2026-12-29,hrb_bank,release 1.0: clean clone on 1327fa3 next to
 release-1.0-top,2026-12-29,hrb_top,release 1.0: clean clone on 1327fa3; detailed route 0 violations after 8 iterations (68 min); SIGNOFF FAIL: clocks only on its stale pending row; open slack electrical; 496 slew pins; IR passes,-0.307,-4.551,-0.046,0,0,11302.2,45707
 top-42-grt-repair-a,2026-12-28,hrb_top,global route of run 42's tree with slew repair at a 20% margin and hold repair at 12 ps at FF (experiment; record runs/top-43-trial.rst); 321 slew and 667 hold buffers; hold total -1119.8 to -1097.1 ps; hold repair left out,-0.382,-,-0.091,0,-,-,-
 top-42-grt-repair-b,2026-12-28,hrb_top,global route of run 42's tree with slew repair at a 35% margin and no hold repair (experiment; record runs/top-43-trial.rst); 1400 buffers; 1803 of 1854 unheld sign-off slew pins under 200 ps; adopted in commit 1327fa3,-0.365,-,-0.090,0,-,-,-
+bank-47,2026-12-30,hrb_bank,the partition of run top-47 (commit 7773ff9; empty build folder; same inputs as release 1.0); SIGNOFF PASS (28 checks),0.006,0.000,0.005,0,0,2590.1,10721
+top-47-grt,2026-12-30,hrb_top,global route of run top-47 (commit 7773ff9; placer buffers next to homed cells removed; scan_mode chain; hold repair at FF on the global routes: 651 buffers); before driver sizing; wake pins of banks 0 1 3 -166 to -188 ps; strip hold met; 12 partition scan inputs on held nets,-0.188,-2.866,-0.078,0,-,-,-
+top-47,2026-12-30,hrb_top,run top-47 (commit 7773ff9 with the AHB slave repair 8ed9366; empty build folder); detailed route 0 violations after 9 iterations (87 min); trim 40 swaps; SIGNOFF OPEN: 27 passed; open slack electrical; 447 slew pins; check-bank-clock 17.8 ps and own port skew 60.6 ps fail,-0.102,-0.188,-0.012,0,0,11091,45608

@@ -28,17 +28,17 @@ hrb_top,bench_lookup_rate_pct,92
 hrb_top,bench_swap_rate_ratio_pct,98
 hrb_top,bench_workload_end_ns,10352
 hrb_top,bench_workload_start_ns,7352
-hrb_top,cell_area_um2,11302.2
+hrb_top,cell_area_um2,11090.9
 hrb_top,core_area_um2,158632
 hrb_top,die_area_um2,160428
-hrb_top,excepted_endpoints,2878
+hrb_top,excepted_endpoints,2862
 hrb_top,exceptions,24
 hrb_top,hit_latency_spread_cycles,0
-hrb_top,hold_slack_ns,-0.046111
+hrb_top,hold_slack_ns,-0.012224
 hrb_top,max_delays_ns,11.75
 hrb_top,period_ns,1
-hrb_top,power_mw,342.312
-hrb_top,setup_slack_ns,-0.307177
-hrb_top,synth_cells,45707
-hrb_top,timed_endpoints,80389
-hrb_top,wire_length_um,1.73228e+06
+hrb_top,power_mw,338.922
+hrb_top,setup_slack_ns,-0.102402
+hrb_top,synth_cells,45608
+hrb_top,timed_endpoints,80329
+hrb_top,wire_length_um,1.63545e+06

@@ -11,38 +11,29 @@ top (`hrb_top`), controlled over AHB-Lite.
 
 ![The routed partition of release 1.0 (as run bank-31), signal metals M2 to M5 only: the two row SRAMs 4 um in from the side edges, the remap SRAM and the counter register file above the spine](runs/hrb_bank_routed.png)
 
-**Status: not signed off. Release 1.0 is commit 1327fa3** (runs/release-1.0.rst):
-one `make signoff` from a clean clone next to the working checkout, then
-`signoff run --release` on each level.
+**Status: not signed off.** The newest layout is run top-47
+(runs/top-47-closure.rst): both levels built from an empty build folder on
+commit 7773ff9, which carries the AHB-Lite slave's repair, then `signoff
+run` on each level. Release 1.0 (commit 1327fa3, runs/release-1.0.rst) is
+the last release made from a clean clone.
 
-The partition `hrb_bank` passes: `SIGNOFF PASS hrb_bank: 28 passed`, and
-29 with `--release` (setup +6.5 ps at SS, hold +5.1 ps at FF, IR drop
-0.48%, DRC and LVS clean, outline 13,108.5 um2 against the 13,200 um2
-goal), figure for figure as runs bank-31 and bank-32.
+The partition `hrb_bank` passes: `SIGNOFF PASS hrb_bank: 28 passed` on run
+top-47, and 29 with `--release` on release 1.0 (setup +6.5 ps at SS, hold
++5.1 ps at FF, IR drop 0.48%, DRC and LVS clean, outline 13,108.5 um2
+against the 13,200 um2 goal), figure for figure as runs bank-31 and
+bank-32.
 
-The top `hrb_top` gives `SIGNOFF FAIL hrb_top (not signed off): 26
-passed; failed: clocks; open: slack, electrical`, and with `--release`,
-whose bars fail every open item, `SIGNOFF FAIL hrb_top (not signed off):
-27 passed; failed: slack, clocks, electrical`. The `clocks` group fails
-only on its pending row, since every clock item now passes (port skew and
-the clock pin slew at TT); the row, from run 40, was removed after the
-release run. The lock, the outline goal, routing (0 violations after 8
-iterations), DRC, LVS, IR, the bench on the final netlist, equivalence,
-crossings, coverage, mutants and the levels check pass. Against run top-40,
-the best top before, setup at SS went from -205.2 ps on 212 endpoints to
--307.2 ps on 105 (the lane wake copies' input net, fixed at global route
-in trial top-45 but not in the release), hold at FF from -49.0 ps on 509
-endpoints to -31.1 ps on 115, shift hold from -95.3 ps to -46.1 ps, pins
-over the slew limit from 2,022 to 496, and capacitance from 5 pins to 1.
-Flat timing, the project's port skew measure, the partition clock pins'
-arrival window and idle power still fail (the table below). Every open item
-stands in `signoff/pending` with its figure.
-
-After the release, trials top-45 and top-46 (runs/top-43-trial.rst, global
-route only) hold the lane wake copies and the east wake registers in their
-strips during global placement: the total setup miss at global route fell
-from -6,625 ps (the release's placement) to -792 ps on 8 endpoints. They
-are the next closure pass's starting point, not signed-off runs.
+The top `hrb_top` gives `SIGNOFF OPEN hrb_top (not signed off): 27 passed;
+open: slack, electrical` on run top-47. Every clock item, the lock, the
+outline goal, routing (0 violations after 9 iterations), DRC, LVS, IR, the
+bench on the final netlist, equivalence, crossings, coverage, mutants and
+the levels check pass. Against release 1.0, setup at SS went from -307.2 ps
+on 105 endpoints to -102.4 ps on 8 (inside the swap engine), hold at FF
+from -31.1 ps on 115 endpoints to -7.8 ps on 14, shift hold from -46.1 ps to
+-12.2 ps (the partition scan inputs behind held nets), and pins over the
+slew limit from 496 to 447, with no capacitance pin left. The project's
+partition clock pin window and port skew measures still fail (the table
+below). Every open item stands in `signoff/pending` with its figure.
 
 **RTL: frozen at commit 3f73ae2, with the closure's changes since.** The
 freeze added two-entry buffers at the miss ports, a register stage at the
@@ -64,14 +55,15 @@ rises, and serves it at the first edge out of reset (commit 8ed9366); the
 bench's `fabric_reset` run drives such transfers at the first three `hclk`
 edges after a release.
 
-![The routed top of release 1.0, M6 (orange) and M7 (blue) only: the response bus runs down M7 over the columns, the row buses cross on M6](runs/hrb_top_routed.png)
+![The routed top of run top-47, M6 (orange) and M7 (blue) only: the response bus runs down M7 over the columns, the row buses cross on M6](runs/hrb_top_routed.png)
 
-![The top's clock nets alone, release 1.0: the trunk and its trees in the four strips, and the four row 0 partition branches, each one M7 column down to the channel between the rows](runs/hrb_top_clock.png)
+![The top's clock nets alone, run top-47: the trunk and its trees in the four strips, and the four row 0 partition branches, each one M7 column down to the channel between the rows](runs/hrb_top_clock.png)
 
 ## Targets and results
 
-The figures below are release 1.0's (commit 1327fa3, a clean clone, one
-`make signoff`), unless a row names another run. Earlier runs named in the
+The figures below are run top-47's (commit 7773ff9, an empty build folder)
+where a row names it, and release 1.0's (commit 1327fa3, a clean clone, one
+`make signoff`) where a row names that. Earlier runs named in the
 documents were built on: run bank-31 on 9fe58a1, run top-40 on c11d835,
 run top-42 on d099556 and d8c2fba.
 
@@ -83,19 +75,19 @@ run top-42 on d099556 and d8c2fba.
 | Rate during a bulk swap | at least 90% of the rate without | 98% | bench `+test=swap_bulk` |
 | Outline | at most 13,200 um2 partition, 161,000 um2 top | 13,108.5 um2 and 160,428 um2 | sign-off goals of release 1.0 |
 | Starting utilization, partition | 53% | 53.08% | `make check-utilization` on release 1.0 |
-| SLVT share, all levels | at most 28% | 11.12% | `make check-slvt` on release 1.0 |
+| SLVT share, all levels | at most 28% | 11.39% (release 1.0: 11.12%) | `make check-slvt` on run top-47 |
 | Setup and hold, partition, SS and FF, both modes, extracted | no negative slack | setup +6.5 ps at SS, hold +5.1 ps at FF | sign-off of release 1.0 (PASS) |
-| Setup and hold, top, extracted | no negative slack | func: setup -307.2 ps at SS (105 endpoints, 4.55 ns; the lane wake copies' inputs), hold -31.1 ps at FF (115 endpoints) and -46.1 ps at SS; shift: setup met, hold -46.1 ps at SS and -31.1 ps at FF; run 40: setup -205.2 ps on 212, hold -49.0 ps on 509 | sign-off of release 1.0 |
+| Setup and hold, top, extracted | no negative slack | func: setup -102.4 ps at SS (8 endpoints, 188.2 ps; the swap engine's `current` into `maint_key`), `scan_out[0]` -7.6 ps, hold -7.8 ps at FF (14 endpoints; the swap list read into the slot fields); shift: setup met, hold -12.2 ps at SS and FF (the partition scan inputs behind held nets); release 1.0: setup -307.2 ps on 105, hold -31.1 ps on 115, shift hold -46.1 ps | sign-off of run top-47 |
 | Flat timing across both levels | no negative slack | func: setup -358.2 ps at SS and -114.0 ps at FF, hold -46.1 ps at SS and -31.1 ps at FF; shift met at both corners; the return bus (`maint_done`) +38.6 ps (run 40: setup -285.9 ps, hold -49.0 ps) | `make check-flat` on release 1.0 |
-| Clock pin slew at TT | at most 60 ps | passes at both levels (run 38: 66.1 ps at the top) | sign-off of release 1.0 |
-| Partition clock pins, SS, TT and FF | slew at most 100 ps, arrival within 15 ps of the eight pins' mean | slew 85.6 ps, arrival within 17.0 ps at SS (`u_bank0/clk` -17.0, `gen_upper.u_bank7/clk` +16.0); run 42 passed (11.0 ps); run 38: 612.7 ps and 108.4 ps | `make check-bank-clock` on release 1.0 |
-| Skew at the port registers | within 50 ps of the mean | partition 24.5 ps; top: sign-off's port skew passes; the project's measure 59.1 ps in shift mode at SS and 52.6 ps at FF (func SS within; run 38: 108.1 ps) | `make check-skew` and sign-off of release 1.0 |
-| Data slew, capacitance, port buffers | at most 320 ps, Liberty's capacitance, a buffer at each port | partition met; top 496 pins over the slew limit at SS (run 40: 2,022; most now on held buses and `scan_mode`), 1 over capacitance (25.1 fF against 23.0 fF), every port buffered | sign-off of release 1.0 |
-| Static IR drop | 0.8% partition, 1.7% top | both pass (partition 0.48%; run 42's top had 1.74% on VSS) | sign-off of release 1.0 |
-| DRC, LVS, routing | clean | both levels clean | sign-off of release 1.0 |
-| Detailed route, top | no violation | 0 after 8 iterations, 68 minutes at eight threads | release 1.0 |
-| Scan flush | every chain flushes | 56 chains on the final netlists, the longest 982 flops at the top and 771 in a partition | `make check-scan` on release 1.0 |
-| Four-state reset | no control output unknown after reset | 0 unknown samples on the RTL and on the final netlists | `make check-xreset` on release 1.0 |
+| Clock pin slew at TT | at most 60 ps | passes at both levels (run 38: 66.1 ps at the top) | sign-off of run top-47 |
+| Partition clock pins, SS, TT and FF | slew at most 100 ps, arrival within 15 ps of the eight pins' mean | slew 88.4 ps, arrival within 17.8 ps at SS (`gen_upper.u_bank6/clk` -17.8, `u_bank2/clk` -17.2, the branches that the trim stage sped up most on OpenRCX's extraction); release 1.0: 17.0 ps; run 42 passed (11.0 ps) | `make check-bank-clock` on run top-47 |
+| Skew at the port registers | within 50 ps of the mean | partition 24.5 ps; top: sign-off's port skew passes; the project's measure 60.6 ps (release 1.0: 59.1 ps in shift mode at SS) | `make check-skew` on run top-47, sign-off |
+| Data slew, capacitance, port buffers | at most 320 ps, Liberty's capacitance, a buffer at each port | partition met; top 447 pins over the slew limit at SS (release 1.0: 496), worst 1.225 ns on a held partition output into the miss merge; capacitance met; every port buffered | sign-off of run top-47 |
+| Static IR drop | 0.8% partition, 1.7% top | both pass (partition 0.48%) | sign-off of run top-47 |
+| DRC, LVS, routing | clean | both levels clean | sign-off of run top-47 |
+| Detailed route, top | no violation | 0 after 9 iterations, 87 minutes at eight threads | run top-47 |
+| Scan flush | every chain flushes | 56 chains on the final netlists, the longest 982 flops at the top and 771 in a partition | `make check-scan` on run top-47 |
+| Four-state reset | no control output unknown after reset | 0 unknown samples on the RTL and on the final netlists | `make check-xreset` on run top-47 |
 | Cells | 210,000 planned | 177,856 leaf cells in the final netlists: 14,427 placed in a partition and 62,408 at the top (run 40; release 1.0 has 45,707 top cells after synthesis) | sign-off of runs bank-31 and top-40 |
 | Idle standard-cell power | at most 15% of the workload's | 21.16%: 7.28 mW idle against 34.40 mW (run 38: 20.9%) | `make check-idle-power` on release 1.0 |
 
