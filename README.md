@@ -78,7 +78,7 @@ run top-42 on d099556 and d8c2fba.
 | SLVT share, all levels | at most 28% | 11.39% (release 1.0: 11.12%) | `make check-slvt` on run top-47 |
 | Setup and hold, partition, SS and FF, both modes, extracted | no negative slack | setup +6.5 ps at SS, hold +5.1 ps at FF | sign-off of release 1.0 (PASS) |
 | Setup and hold, top, extracted | no negative slack | func: setup -102.4 ps at SS (8 endpoints, 188.2 ps; the swap engine's `current` into `maint_key`), `scan_out[0]` -7.6 ps, hold -7.8 ps at FF (14 endpoints; the swap list read into the slot fields); shift: setup met, hold -12.2 ps at SS and FF (the partition scan inputs behind held nets); release 1.0: setup -307.2 ps on 105, hold -31.1 ps on 115, shift hold -46.1 ps | sign-off of run top-47 |
-| Flat timing across both levels | no negative slack | func: setup -358.2 ps at SS and -114.0 ps at FF, hold -46.1 ps at SS and -31.1 ps at FF; shift met at both corners; the return bus (`maint_done`) +38.6 ps (run 40: setup -285.9 ps, hold -49.0 ps) | `make check-flat` on release 1.0 |
+| Flat timing across both levels | no negative slack | func: setup -102.4 ps at SS (inside the swap engine) and met at FF, hold met at SS and -15.4 ps at FF (the request bus into a partition); shift met at both corners; every bus segment meets setup at SS; release 1.0: setup -358.2 ps, hold -46.1 ps at SS and -31.1 ps at FF | `make check-flat` on run top-47 |
 | Clock pin slew at TT | at most 60 ps | passes at both levels (run 38: 66.1 ps at the top) | sign-off of run top-47 |
 | Partition clock pins, SS, TT and FF | slew at most 100 ps, arrival within 15 ps of the eight pins' mean | slew 88.4 ps, arrival within 17.8 ps at SS (`gen_upper.u_bank6/clk` -17.8, `u_bank2/clk` -17.2, the branches that the trim stage sped up most on OpenRCX's extraction); release 1.0: 17.0 ps; run 42 passed (11.0 ps) | `make check-bank-clock` on run top-47 |
 | Skew at the port registers | within 50 ps of the mean | partition 24.5 ps; top: sign-off's port skew passes; the project's measure 60.6 ps (release 1.0: 59.1 ps in shift mode at SS) | `make check-skew` on run top-47, sign-off |
