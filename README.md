@@ -89,7 +89,7 @@ run top-42 on d099556 and d8c2fba.
 | Scan flush | every chain flushes | 56 chains on the final netlists, the longest 982 flops at the top and 771 in a partition | `make check-scan` on run top-47 |
 | Four-state reset | no control output unknown after reset | 0 unknown samples on the RTL and on the final netlists | `make check-xreset` on run top-47 |
 | Cells | 210,000 planned | 177,856 leaf cells in the final netlists: 14,427 placed in a partition and 62,408 at the top (run 40; release 1.0 has 45,707 top cells after synthesis) | sign-off of runs bank-31 and top-40 |
-| Idle standard-cell power | at most 15% of the workload's | 21.16%: 7.28 mW idle against 34.40 mW (run 38: 20.9%) | `make check-idle-power` on release 1.0 |
+| Idle standard-cell power | at most 15% of the workload's | 22.33%: 7.48 mW idle against 33.50 mW, of which the top's clock network 5.12 mW idle (release 1.0: 21.16%; run 38: 20.9%) | `make check-idle-power` on run top-47 |
 
 The constraints (period, uncertainty, port budgets, OCV, corners) are held to
 the specification's limits by `signoff`; the early check passes on the placed
