@@ -170,3 +170,37 @@ every wire as it is, so they stay valid after it). A version that went on
 swapping on OpenRCX, to within 9.6 ps by that measure, was tried on this
 run's filled route in a scratch folder and reverted (commits 18c2377 and
 6e76bf9).
+
+Own checks
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Release 1.0
+     - Run top-47
+   * - four-state reset, SLVT, utilization, scan flush, partition skew
+     - pass (SLVT 11.12%)
+     - pass (SLVT 11.39%, longest chains 982 and 771 flops)
+   * - partition clock pins
+     - 17.0 ps from the mean (FAIL)
+     - 17.8 ps, `gen_upper.u_bank6` and `u_bank2` early (FAIL)
+   * - the top's port skew
+     - 59.1 ps (FAIL)
+     - 60.6 ps (FAIL)
+   * - flat timing
+     - setup -358.2 ps SS, hold -46.1 ps SS, -31.1 ps FF (FAIL)
+     - setup -102.4 ps SS, hold -15.4 ps FF on the request bus into
+       `u_bank0`, every bus segment met at SS, shift met (FAIL)
+   * - idle power
+     - 21.16% (FAIL)
+     - 22.33%: 7.48 mW idle against 33.50 mW, the top's clock network
+       5.12 mW of it (FAIL)
+   * - netlist latency without delays
+     - every bank in 7 cycles (PASS)
+     - every bank in 7 cycles (PASS)
+
+The views were written and read back, and every broken view was rejected.
+Idle power rose by 0.2 mW idle and fell by 0.9 mW in the workload. The
+breakdown was not read further in this run.
