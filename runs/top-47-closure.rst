@@ -204,3 +204,8 @@ Own checks
 The views were written and read back, and every broken view was rejected.
 Idle power rose by 0.2 mW idle and fell by 0.9 mW in the workload. The
 breakdown was not read further in this run.
+
+The hit latency bench on the final netlists with SS delays annotated
+(`make check-latency-sdf`) passes on run top-47: every bank answers every
+lane in 7 cycles. On release 1.0 banks 6 and 7 gave lane 2 no response,
+with the lane wake copies' setup miss (-307.2 ps) standing on that path.

@@ -69,7 +69,7 @@ run top-42 on d099556 and d8c2fba.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Hit latency, every bank | at most 14 cycles, equal | 7 min, 7 max, spread 0 on the bench; 7 cycles from every lane to every bank on the final netlists without delays (PASS); with SS delays annotated, 62 of 64 lookups take 7 cycles and banks 6 and 7 give lane 2 no response (FAIL, likely the setup miss into the upper row's lane wake copies; run 42 passed) | bench `+test=latency`; `make check-latency-netlist` and `make check-latency-sdf` on release 1.0 |
+| Hit latency, every bank | at most 14 cycles, equal | 7 min, 7 max, spread 0 on the bench; 7 cycles from every lane to every bank on the final netlists, without delays and with SS delays annotated (both PASS; release 1.0 failed the second, banks 6 and 7 giving lane 2 no response) | bench `+test=latency`; `make check-latency-netlist` and `make check-latency-sdf` on run top-47 |
 | Bench quality | 90% lines and branches, mutant bars | partition 100% lines and branches, mutants 27 of 30 and 16 of 20 (run bank-31; the release's partition passes both items again); top 100% of lines and 99.7% of branches, mutants 96.7% (all) and 90.0% (control) by the bench alone | sign-off of release 1.0 |
 | Sustained lookup rate | at least 80% of peak | 92% (8 banks), 94% (6 banks) | bench `+test=workload`; `make bench-six` |
 | Rate during a bulk swap | at least 90% of the rate without | 98% | bench `+test=swap_bulk` |
