@@ -209,3 +209,8 @@ The hit latency bench on the final netlists with SS delays annotated
 (`make check-latency-sdf`) passes on run top-47: every bank answers every
 lane in 7 cycles. On release 1.0 banks 6 and 7 gave lane 2 no response,
 with the lane wake copies' setup miss (-307.2 ps) standing on that path.
+
+Every bad input of the own checks was rejected (`checks-bad: PASS`), and
+the reports that the bus plan and the budgets quote were written
+(`make signoff-reports`). The bus plan and the budgets still give release
+1.0's figures, and say so.
