@@ -95,3 +95,4 @@ top-42-grt-repair-b,2026-12-28,hrb_top,global route of run 42's tree with slew r
 bank-47,2026-12-30,hrb_bank,the partition of run top-47 (commit 7773ff9; empty build folder; same inputs as release 1.0); SIGNOFF PASS (28 checks),0.006,0.000,0.005,0,0,2590.1,10721
 top-47-grt,2026-12-30,hrb_top,global route of run top-47 (commit 7773ff9; placer buffers next to homed cells removed; scan_mode chain; hold repair at FF on the global routes: 651 buffers); before driver sizing; wake pins of banks 0 1 3 -166 to -188 ps; strip hold met; 12 partition scan inputs on held nets,-0.188,-2.866,-0.078,0,-,-,-
 top-47,2026-12-30,hrb_top,run top-47 (commit 7773ff9 with the AHB slave repair 8ed9366; empty build folder); detailed route 0 violations after 9 iterations (87 min); trim 40 swaps; SIGNOFF OPEN: 27 passed; open slack electrical; 447 slew pins; check-bank-clock 17.8 ps and own port skew 60.6 ps fail,-0.102,-0.188,-0.012,0,0,11091,45608
+top-47-trim-trial,2026-12-30,hrb_top,trim stage that speeds the latest pin with an LVT buffer up to 400 steps and undoes the swaps after the narrowest spread (commit 18c2377) on run top-47's filled route in a scratch folder; 72 swaps kept; every pin within 9.6 ps by OpenRCX; reverted in 6e76bf9 since sign-off's extraction disagrees with OpenRCX (record runs/top-47-closure.rst),-,-,-,-,-,-,-

@@ -31,9 +31,10 @@ the levels check pass. Against release 1.0, setup at SS went from -307.2 ps
 on 105 endpoints to -102.4 ps on 8 (inside the swap engine), hold at FF
 from -31.1 ps on 115 endpoints to -7.8 ps on 14, shift hold from -46.1 ps to
 -12.2 ps (the partition scan inputs behind held nets), and pins over the
-slew limit from 496 to 447, with no capacitance pin left. The project's
-partition clock pin window and port skew measures still fail (the table
-below). Every open item stands in `signoff/pending` with its figure.
+slew limit from 496 to 447, with no capacitance pin left. Of the project's
+own checks, flat timing, the partition clock pin window, the port skew
+measure and idle power still fail (the table below). Every open item stands
+in `signoff/pending` with its figure.
 
 **RTL: frozen at commit 3f73ae2, with the closure's changes since.** The
 freeze added two-entry buffers at the miss ports, a register stage at the
